@@ -1,0 +1,115 @@
+module lane_fir #(
+    parameter TAPS = 6
+) (
+    input clk,
+    input rst,
+    input second,
+    input mute,
+    input [24*TAPS-1:0] samples,
+    input [47:0] basis,
+    input [36*(TAPS+2)-1:0] coefficients,
+    output reg [17:0] replica_i,
+    output reg [17:0] replica_q
+);
+
+    localparam TERMS = TAPS + 2;
+
+    // Operands arrive with I and Q exchanged in the second cycle, so each
+    // multiplier gives real-part terms in the first cycle and imaginary-part
+    // terms in the second. Each product is formed as two halves of the sample.
+    reg signed [24:0] low_a [0:TERMS-1];
+    reg signed [23:0] high_a [0:TERMS-1];
+    reg signed [24:0] low_b [0:TERMS-1];
+    reg signed [23:0] high_b [0:TERMS-1];
+
+    genvar k;
+    generate
+        for (k = 0; k < TERMS; k = k + 1) begin : gen_term
+            wire [23:0] operand;
+            if (k < TAPS) begin : gen_fir
+                assign operand = samples[24*k+23:24*k];
+            end else begin : gen_im3
+                assign operand = basis[24*(k-TAPS)+23:24*(k-TAPS)];
+            end
+            wire signed [17:0] coef_i = coefficients[36*k+17:36*k];
+            wire signed [17:0] coef_q = coefficients[36*k+35:36*k+18];
+            wire signed [6:0] a_low = {1'b0, operand[17:12]};
+            wire signed [5:0] a_high = operand[23:18];
+            wire signed [6:0] b_low = {1'b0, operand[5:0]};
+            wire signed [5:0] b_high = operand[11:6];
+            always @(posedge clk) begin
+                low_a[k] <= coef_i * a_low;
+                high_a[k] <= coef_i * a_high;
+                low_b[k] <= coef_q * b_low;
+                high_b[k] <= coef_q * b_high;
+            end
+        end
+    endgenerate
+
+    // column sums
+    reg signed [28:0] sum_low_a;
+    reg signed [27:0] sum_high_a;
+    reg signed [28:0] sum_low_b;
+    reg signed [27:0] sum_high_b;
+    reg signed [28:0] next_low_a;
+    reg signed [27:0] next_high_a;
+    reg signed [28:0] next_low_b;
+    reg signed [27:0] next_high_b;
+    integer j;
+
+    always @(*) begin
+        next_low_a = 29'sd0;
+        next_high_a = 28'sd0;
+        next_low_b = 29'sd0;
+        next_high_b = 28'sd0;
+        for (j = 0; j < TERMS; j = j + 1) begin
+            next_low_a = next_low_a + {{4{low_a[j][24]}}, low_a[j]};
+            next_high_a = next_high_a + {{4{high_a[j][23]}}, high_a[j]};
+            next_low_b = next_low_b + {{4{low_b[j][24]}}, low_b[j]};
+            next_high_b = next_high_b + {{4{high_b[j][23]}}, high_b[j]};
+        end
+    end
+
+    always @(posedge clk) begin
+        sum_low_a <= next_low_a;
+        sum_high_a <= next_high_a;
+        sum_low_b <= next_low_b;
+        sum_high_b <= next_high_b;
+    end
+
+    // real part minus, imaginary part plus
+    reg real_part;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            real_part <= 1'b0;
+        end else begin
+            real_part <= second;
+        end
+    end
+
+    wire signed [35:0] total_a = {{7{sum_low_a[28]}}, sum_low_a} + {{2{sum_high_a[27]}}, sum_high_a, 6'd0};
+    wire signed [35:0] total_b = {{7{sum_low_b[28]}}, sum_low_b} + {{2{sum_high_b[27]}}, sum_high_b, 6'd0};
+    reg signed [35:0] total;
+
+    always @(posedge clk) begin
+        total <= real_part ? total_a - total_b : total_a + total_b;
+    end
+
+    // scale and saturate
+    wire [35:0] total_bits = total;
+    wire unused_total = ^total_bits[11:0];
+    wire fits = (total_bits[35:29] == 7'h00) || (total_bits[35:29] == 7'h7f);
+    wire [17:0] saturated = fits ? total_bits[29:12] : (total_bits[35] ? 18'h20000 : 18'h1ffff);
+    reg [17:0] held_i;
+
+    always @(posedge clk) begin
+        if (real_part) begin
+            replica_i <= mute ? 18'd0 : held_i;
+            replica_q <= mute ? 18'd0 : saturated;
+        end else begin
+            held_i <= saturated;
+        end
+    end
+
+endmodule
