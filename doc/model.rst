@@ -1,0 +1,285 @@
+Reference model
+===============
+
+The reference model is a bit-accurate Python rendering of the Tusker-PCC
+specification. It computes, for every sample period, the replica of each of
+the eight lanes, the replica sum, the cancelled output and the shared error,
+and at every block boundary the coefficient load, the delay loop, ring writes
+of the delay and the activation rules, all with the integer widths of the
+specification (Arithmetic). It was written from the specification before the
+RTL, and the testbench uses it only through the files it generates in
+``tests/cases``.
+
+A scenario generator drives the model. It builds eight reference carriers, an
+echo of each at an integer delay through a short complex channel with a small
+third-order term, a remote-terminal signal and noise, and quantizes the sum
+to the 12-bit receive port. Each scenario has fixed seeds, so the files are
+regenerated exactly.
+
+Running
+-------
+
+NumPy is the only package needed. Every command takes ``--taps``,
+``--d-min``, ``--d-max`` and ``--fifo-latency`` (defaults 6, 14, 1250 and 6)
+and ``--only NAME...`` to run some scenarios.
+
+=================================== ======= =========================================================
+command                             time    result
+=================================== ======= =========================================================
+``python3 model/generate.py``       7 s     rewrites ``tests/cases`` and prints each scenario's final ERLE
+``python3 model/report.py``         7 s     ERLE of every window for every model run, and the final delays
+``python3 model/check.py``          2 s     compares the model with a plain per-sample rendering
+=================================== ======= =========================================================
+
+``check.py`` runs a 6,144-sample stream with activation in mid-block, ring
+writes of the delay (one clamped), a loop with a hold of 1 and 2, a lane
+dropped and restored, a DELTA change and a core reset, for TAPS of 4, 6 and
+8. It compares every cancelled output, the final delays, coefficients and
+limit bits, and it fails when any rounding, tap offset, shift or loop rule of
+the model is changed.
+
+The model is built from four modules:
+
+================ ===========================================================================
+module           contents
+================ ===========================================================================
+``pcc.py``       the block: register timeline, activation, lanes, summer and receive path
+``stimulus.py``  reference carrier generator, echo, remote signal, noise and quantization
+``scenarios.py`` the scenarios, the bench timings run for each, and the expected figures
+``check.py``     the per-sample rendering used to cross-check ``pcc.py``
+================ ===========================================================================
+
+Model of the block
+------------------
+
+The model processes one block of 32 samples at a time. Within a block the
+coefficient set and the delay are fixed, so the replica, the error and the
+gradient of a block are computed together, and the per-sample activity of a
+lane masks its replica and its error. The sample index is the receive index
+of the specification, with the block grid starting at sample 0.
+
+Register writes reach clk_core at a given sample. CTRL and LOOP_CFG are read
+at the next block boundary, a DELAY write is applied at the next boundary,
+and LANE_CLK_EN and LANE_ACTIVE change the effective active bit at once. A
+lane's history counts as refilled 1,280 samples after its gate opened or the
+reference FIFO restarted. MU and DELTA are taken as they stand when a block
+ends, because the step of a block is computed from that block's power after
+the block.
+
+At a boundary the model loads c(k) with the update of block k-2, clears the
+set when the lane has just become active, then applies a pending DELAY write
+(clearing the set and discarding the gradients of blocks k-1 and k) or else
+takes a loop vote on c(k). A step shifts the FIR and IM3 taps, zeroes the
+vacated tap and discards the gradient of block k-1.
+
+The specification leaves some behaviour open. The model takes the following
+reading, and none of the expected figures depends on the choice:
+
+* The loop votes only while the lane is effectively active. While it is
+  inactive, and while ``loop_en`` is 0, the run is cleared.
+* A DELAY write clears the run.
+* A limit bit is set by a step that is not taken and stays set until the
+  delay changes.
+* The loop votes while ``adapt_en`` is 0, as the specification states. A
+  balanced frozen set gives no steps.
+
+Stimulus
+--------
+
+Reference carriers
+~~~~~~~~~~~~~~~~~~
+
+The testbench generates the reference carriers itself, so the generator is
+given here exactly. Carrier c has a 32-bit state, a mode and a gain, set by
+the events file. In each sample period k, counted from 0 at the first
+reference word, the state is advanced by ``s ^= s << 13; s ^= s >> 17;
+s ^= s << 5`` (32 bits) and a symbol is drawn from the new state:
+
+============ ======================================================
+mode bit 2   symbol (a_i, a_q)
+============ ======================================================
+0 (16-QAM)   ``a_i = 2*(s & 3) - 3``, ``a_q = 2*((s >> 2) & 3) - 3``
+1 (QPSK)     ``a_i = s[0] ? 2 : -2``, ``a_q = s[1] ? 2 : -2``
+============ ======================================================
+
+The symbols are shaped by the filter (-1, 2, 6, 2, -1), with zero symbols
+before period 0, ``f[k] = -a[k] + 2a[k-1] + 6a[k-2] + 2a[k-3] - a[k-4]``.
+The shaped sample is rotated by ``q = (mode[1:0] * k) mod 4`` quarter turns,
+giving (f_i, f_q), (-f_q, f_i), (-f_i, -f_q) or (f_q, -f_i) for q = 0 to 3.
+The port sample is ``x = sat_12((gain * r) >>> 8)`` for each of I and Q. A
+gain event changes the gain from its period on. The state advances in every
+period, also at a gain of 0.
+
+At the nominal gains (5,000 to 6,800) a carrier has an RMS of 260 to 400 per
+component, about -16 dBFS, and never clips. The full-scale gain of 17,000
+(less 300 per lane) gives 790 to 1,010 RMS and clips about 0.5% of samples
+at 12 bits.
+
+Echo and receive samples
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier's echo is its port samples through a complex channel whose first
+tap is D + F samples after the port, where D is the delay in the
+specification's indices for the smaller FIFO latency F. The channels are,
+relative to the main tap, (0.15, 1, 0.4) in most scenarios, (0.15, 1, 0.5,
+0.25) where the echo drifts, and (0.5, 1, 0.5, 0.25) or its reverse where
+the loop is driven to a limit. The main tap is 0.26 to 0.36 and every tap has
+its own fixed phase. A third-order term ``0.25 * main * x * abs(x)^2`` is
+added one sample after the first tap, at -32 to -38 dB of the echo at
+nominal level. A remote signal, shaped noise 30 dB under the total echo, and white
+noise 40 dB under it are added, and the sum is rounded and saturated to 12
+bits. The receive RMS is about 300 per component at nominal level and 820 at
+full scale, where about 2.5% of receive samples clip.
+
+These levels set the converged ERLE near 29 dB at nominal level, because the
+remote signal and the noise cannot be cancelled. At full scale the
+third-order term is stronger and receive clipping adds an error that no lane
+can model.
+
+Scenarios
+---------
+
+Every scenario but idle starts the same way. LANE_CLK_EN is written in
+period 64, then MU, then CTRL, DELAY and LOOP_CFG of each lane, one packet
+every 128 periods, and LANE_ACTIVE in period 3,392 (2,240 in column, which
+configures five lanes). No lane is active before then, so the cancelled
+output of windows 0 and 1 (0 to 2 outside column) equals the receive input
+exactly.
+
+=============== ======= ==============================================================================
+scenario        periods content
+=============== ======= ==============================================================================
+workload        20,480  all eight lanes adapting with the loop on, echoes at delays 40 to 1,187
+idle            4,096   no lane clock enabled and LANE_ACTIVE set to 0xFF, so every output is exact
+delay_min       12,288  every lane at D_MIN with the loop off, odd lanes written D_MIN - 4 (clamped)
+delay_max       12,288  every lane at D_MAX with the loop off, odd lanes written D_MAX + 100 (clamped)
+loop_limits     12,288  echoes drift by four steps past D_MIN (lanes 0 to 3) and D_MAX (lanes 4 to 7)
+drift           20,480  every echo steps by one sample four times, up on lanes 0 to 3, down on 4 to 7
+power_step      20,480  carrier 3 silent until period 8,192, then at full scale, with lane 3 adapting
+column          20,480  lanes 0, 2 and 3 off and their carriers silent, lanes 1 and 4 to 7 adapting
+full_scale      20,480  full-scale carriers, every echo path inverted in period 12,288
+reenable        20,480  lane 2 stopped in period 8,192 and restarted in period 11,264
+adapt_toggle    20,480  adaptation off in mid-block, echo rotated by 90 degrees, adaptation on again
+reset_core      20,480  rst_core_n for 32 periods from period 8,192, then the whole sequence again
+reset_tx        20,480  rst_tx_n for 16 periods from period 8,192
+reset_ring      20,480  rst_ring_n for 16 periods from period 8,192
+=============== ======= ==============================================================================
+
+Settings
+~~~~~~~~
+
+============ ========== =====================================================================
+register     value      reason
+============ ========== =====================================================================
+MU           0x2000     converges to within 3 dB of the floor about 6,000 samples after the
+                        lanes become active; 0x4000 loses 1 dB of floor and 0x8000 diverges
+DELTA        0x000400   reset value, about 0.5% of a nominal block power
+LOOP_CFG     0xC_0C00   threshold 3,072, ten times the edge-tap noise of a converged set and
+                        below the smallest edge tap the loop must follow (about 4,300); hold of
+                        12 blocks, longer than the relearning of a shifted set
+============ ========== =====================================================================
+
+With the reset value of LOOP_CFG (threshold 512, hold 4) the loop steps and
+steps back every four blocks while a set is being relearned, about 900
+delay changes in the drift scenario against the 32 that the echo needs.
+
+Converged ERLE
+~~~~~~~~~~~~~~
+
+The figure is the ERLE of the last window, the lowest over the three bench
+timings, for each FIFO latency.
+
+=============== ========== ========== ===================================================
+scenario        F = 6      F = 7      note
+=============== ========== ========== ===================================================
+workload        28.8 dB    28.8 dB
+idle            0.0 dB     0.0 dB     exact outputs throughout
+delay_min       27.6 dB    28.2 dB
+delay_max       27.4 dB    27.5 dB
+loop_limits     13.5 dB    12.3 dB    part of each echo lies outside the window
+drift           25.9 dB    25.9 dB    about 6 dB in the window after each echo step
+power_step      28.3 dB    28.3 dB    11.0 dB in the window of the step
+column          28.9 dB    29.0 dB
+full_scale      20.0 dB    20.4 dB    receive clipping; 3.0 dB in the window of the inversion
+reenable        28.5 dB    28.6 dB    about 5.5 dB while lane 2 is stopped
+adapt_toggle    26.0 dB    26.1 dB    -3.0 dB while adaptation is off after the rotation
+reset_core      27.2 dB    27.2 dB
+reset_tx        28.0 dB    28.0 dB
+reset_ring      28.6 dB    28.7 dB
+=============== ========== ========== ===================================================
+
+Bench timings and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outputs of adapting lanes cannot be compared sample by sample. The FIFO
+latency is F or F + 1 depending on the phase of clk_tx, and a ring write
+takes effect at a block boundary that depends on the asynchronous ring
+timing. Each scenario is therefore run for F and F + 1 and for writes that
+take effect 0, 48 and 112 periods after the bench starts the packet, and
+scenarios with a core or tx reset also for F changing across the reset. An
+ERLE bound is the lowest (or highest) figure over these runs with a margin of
+3 dB. The margin covers what the runs do not: the exact cycle of activation
+inside a block changes which samples enter the first gradients, and with it
+the noise of the adaptation. Between the runs a checked window moves by at
+most 1.9 dB (full_scale), and by less than 1 dB once converged at nominal
+level.
+
+A delay bound is the range over the runs, widened by one sample on each side
+for lanes whose loop is on and not held at a limit, because the loop has a
+dead zone. The figures hold for the FIFO latency given to the generator. A
+different F in the RTL moves every final delay, and the files must be
+regenerated with ``--fifo-latency``, as with D_MIN, D_MAX and ``TAPS``.
+
+Testbench files
+---------------
+
+Every file starts with a comment line that names the generator command.
+Lines are hexadecimal words for ``$readmemh``, and a comment may follow a
+word. Periods count from the first receive sample, which the bench drives in
+the same sample period as the first reference word.
+
+===================== ===========================================================================================
+file                  one line
+===================== ===========================================================================================
+``NAME.rx.hex``       ``{rx_i[11:0], rx_q[11:0]}`` for one sample period, with ``rx_valid`` 1 in every period
+``NAME.events.hex``   ``{period[23:0], kind[7:0], a[7:0], b[7:0], data[31:0]}``, in order of period
+``NAME.refcheck.hex`` ``ref_data[191:0]`` of every 64th period, to check the bench's generator
+``NAME.erle.hex``     ``{flags[3:0], rx_energy[39:0], cancel_max[39:0], cancel_min[39:0], lower[15:0], upper[15:0]}``
+                      for window w, samples 1,024w to 1,024w + 1,023
+``NAME.lanes.hex``    ``{flags[3:0], delay_lo[11:0], delay_hi[11:0], status[3:0], coef_bound[19:0]}`` for lane l
+===================== ===========================================================================================
+
+Event kinds:
+
+====== ================================================================================
+kind   meaning
+====== ================================================================================
+0x01   ring write of data to register b at hop a, started in that period, status 0x01
+0x02   ring read of register b at hop a, expecting data and status 0x01
+0x03   ring read of register b at hop a (lane a - 1), checked against the lanes file
+0x10   carrier a: seed data, mode b
+0x11   carrier a: gain data from this period on
+0x20   reset of domain a (0 core, 1 tx, 2 ring), asserted for data sample periods
+0xFF   end of the stream after period - 1
+====== ================================================================================
+
+The bench starts each ring packet in the period given, or later only if the
+previous packet has not returned, and events are at least 128 periods apart.
+
+An ERLE line is checked as follows, with energies summed as ``i^2 + q^2``
+over the window's cancelled outputs and the matching receive samples.
+Windows that contain a core or tx reset carry no bound. ``lower`` and
+``upper`` are signed, in hundredths of a dB, and bit 3 of ``flags`` is 0.
+
+====== ===================================================================================
+flag   check
+====== ===================================================================================
+bit 0  cancelled energy at most ``cancel_max``, an ERLE of at least ``lower``
+bit 1  cancelled energy at least ``cancel_min``, an ERLE of at most ``upper``
+bit 2  every cancelled output of the window equals its receive sample
+====== ===================================================================================
+
+A lanes line is checked against the reads of kind 0x03: DELAY within
+``delay_lo`` to ``delay_hi`` (flag bit 0), LANE_STATUS bits 1 and 0 equal to
+``status`` (flag bit 1), and every COEF and IM3 read at most ``coef_bound``
+in magnitude (flag bit 2).
