@@ -12,9 +12,9 @@ of the hardened partition ``pcc_lane`` and eight 256x128 history SRAMs, in
 ASAP7 at 1.10 GHz.
 
 This document is the reference for the RTL, the reference model and the
-testbench. Port-level detail and register behaviour are in the interface
-document (Tusker-PCC interface). Sections marked *pipeline owner* are
-completed from the final RTL.
+testbench. What each port and register shows, and the outcome where two
+requests meet, is given in Tusker-PCC interface. Sections and figures marked
+*pipeline owner* are completed from the final RTL.
 
 Clocks, resets and modes
 ------------------------
@@ -38,8 +38,13 @@ active-high reset of its own domain. The core and ring resets reach the lanes
 as registered synchronous resets (``rst_core``, ``rst_ring``) through the
 same number of stages, so all lanes leave reset in the same cycle.
 
-Minimum reset lengths: ``rst_core_n`` 16 clk_core cycles, ``rst_tx_n`` 8
-clk_tx cycles, ``rst_ring_n`` 4 clk_ring cycles.
+============== ==================
+reset          minimum length
+============== ==================
+``rst_core_n`` 16 clk_core cycles
+``rst_tx_n``   8 clk_tx cycles
+``rst_ring_n`` 4 clk_ring cycles
+============== ==================
 
 Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
 are 1, every clock runs at 10 ns, every clock gate is held open through its
@@ -55,10 +60,12 @@ After a core reset the sample phase is free until the first ``rx_valid``.
 The receive input register that captures that sample defines phase 0, and
 the sample strobe then runs freely at that phase. A later ``rx_valid`` in
 the other phase is dropped and sets the sticky status bit
-``rx_phase_error`` (cleared only by a core reset). A sample period without
-``rx_valid`` is carried through as an empty sample: its cancelled output has
-``cancel_valid`` low and its error is not used for adaptation. FIFO reads,
-history writes and lane activity start only once the phase is locked.
+``rx_phase_error``, which only a core reset clears. A sample period without
+``rx_valid`` is carried through as an empty sample. Its cancelled output has
+``cancel_valid`` low and its error is not used for adaptation. The FIFO is
+read from a free-running phase as soon as its start fill is reached, so that
+it never overflows, and the read phase follows the sample strobe once the
+phase is locked. Lane activity starts only once the phase is locked.
 
 Sample indices
 --------------
@@ -74,6 +81,9 @@ delay measured from the reference port is ``d + F``.
 Arithmetic
 ----------
 
+Formats
+~~~~~~~
+
 All values are two's complement unless stated. ``sat_w(v)`` clamps ``v`` to
 ``w`` signed bits. ``>>>`` is an arithmetic shift right (floor).
 
@@ -87,12 +97,15 @@ replica y         18     Q2.15                   one lane, each of I and Q
 replica sum       21     Q5.15                   eight lanes
 error e           14     Q2.11                   shared error, saturating
 cancelled output  12     Q0.11                   saturating
-block power P     24     unsigned, Q1.22         mean of abs(x)^2 over the block
+block power P     24     unsigned, Q2.22         mean of abs(x)^2 over the block
 step s            16     unsigned, scale 2^-10   mu / (P + delta)
 mu                16     unsigned, Q0.16         register
-delta             24     unsigned, Q1.22         register, regularization
-gradient g        32     Q?.22                   accumulated, never saturates
+delta             24     unsigned, Q2.22         register, regularization
+gradient g        32     Q9.22                   accumulated, never saturates
 ================= ====== ======================= ==================================
+
+Replica and error
+~~~~~~~~~~~~~~~~~
 
 IM3 basis, for each reference sample x::
 
@@ -112,37 +125,44 @@ Receive path, with the sum over lanes whose effective active bit is set::
     cancel = sat_12(full)
     e      = sat_14(full)
 
+Block update
+~~~~~~~~~~~~
+
 Blocks are 32 samples. Block boundaries are the sample indices ``n`` with
 ``n = n0 (mod 32)``, where ``n0`` is fixed when the sample phase locks.
 
-Gradient and power of block b, over the samples n of the block for which the
-error is valid (the lane is active and the receive sample was valid)::
+Gradient and power of block b are taken over the samples n of the block for
+which the error is valid, that is, the lane is active and the receive sample
+was valid::
 
     g[t]     = sum e[n] * conj(x[n-d-t])                         t = 0..T-1
     g_im[m]  = sum e[n] * conj(u[n-d-1-m])                       m = 0, 1
     P        = (sum over all n of the block of x_i[n-d]^2 + x_q[n-d]^2) >> 5
 
-Step, computed at the top level from the same block's power::
+The step is computed at the top level from the same block's power::
 
     s = min(65535, floor(mu * 2^16 / (P + delta)))               (65535 when P + delta = 0)
 
-Update of every tap, real and imaginary parts separately::
+Every tap is updated with its real and imaginary parts taken separately::
 
     c_new = sat_18(c + ((s * g) >>> 21))
 
-Coefficient timing. Let c(k) be the set that forms the replicas of block k.
-The update computed from block b's gradient is added to c(b+1), and the
-result is c(b+2). A set therefore changes only at a block boundary, and each
-block's gradient is applied exactly once.
+Let c(k) be the set that forms the replicas of block k. The update computed
+from block b's gradient is added to c(b+1), and the result is c(b+2). A set
+therefore changes only at a block boundary, and each block's gradient is
+applied exactly once.
 
-Adaptation. The lane's ``adapt_en`` bit is sampled at each block boundary.
-Block b adapts (its gradient is accumulated and later applied) when
-``adapt_en`` was 1 at the start of block b and the lane was effectively
-active for the whole block. An update in progress always completes. The
-first partial block after adaptation or activation starts is not applied.
+The lane's ``adapt_en`` bit is sampled at each block boundary. Block b
+adapts (its gradient is accumulated and later applied) when ``adapt_en`` was
+1 at the start of block b and the lane was effectively active for the whole
+block. An update in progress always completes. The first partial block after
+adaptation or activation starts is not applied.
 
-Delay loop. At each block boundary k, before the set c(k) is loaded, the
-loop compares the L1 magnitudes of the first and last FIR taps of that set::
+Delay loop
+~~~~~~~~~~
+
+At each block boundary k, before the set c(k) is loaded, the loop compares
+the L1 magnitudes of the first and last FIR taps of that set::
 
     early = abs(c_i[0])   + abs(c_q[0])
     late  = abs(c_i[T-1]) + abs(c_q[T-1])
@@ -150,28 +170,46 @@ loop compares the L1 magnitudes of the first and last FIR taps of that set::
 
 A run of ``hold`` equal, non-zero votes in consecutive boundaries steps the
 delay by the vote, at that boundary, and clears the run. A zero vote or a
-change of sign clears the run. With ``loop_en`` at 0 no vote is taken. A
-step that would leave [D_MIN, D_MAX] is not taken, clears the run, and sets
-the limit status bit of that side (live, while the loop is held there).
+change of sign clears the run. A vote is taken only while ``loop_en`` is 1
+and the lane is effectively active, and the run is cleared when either is 0
+and by a ring write of the delay. A step that would leave [D_MIN, D_MAX] is
+not taken. It clears the run and sets the limit status bit of that side,
+which stays set until the delay next changes. The loop does not look at
+``adapt_en``, so software sets ``loop_en`` only together with ``adapt_en``,
+because a frozen set whose edge taps differ would otherwise be stepped
+again and again.
 
 A step at boundary k is applied to the set being loaded, in the same cycle
 as the swap. For a step of +1 (longer delay) every tap moves down one
 position, c'[t] = c[t+1], and the last tap is zeroed. For -1, c'[t] = c[t-1]
-and tap 0 is zeroed. The two IM3 taps shift in the same way. The gradient of
-block k-1, which completes after boundary k and would be added to the
-shifted set, is discarded, so c(k+1) = c(k).
+and tap 0 is zeroed. The two IM3 taps shift in the same way.
 
-Ring write of the delay. A value written to the lane's delay register is
-clamped to [D_MIN, D_MAX] and applied at the next block boundary k. At that
-boundary the coefficient set is cleared, and the gradients of blocks k-1 and
-k are discarded. A ring write wins over a loop step at the same boundary.
+The gradient of block k-1 completes after boundary k. It was taken against
+the unshifted taps, so it is discarded when a step is taken at boundary k,
+and c(k+1) = c(k). Without this rule it would be added to the shifted set,
+one tap off.
 
-Activation. A lane's effective active bit is its active register bit, its
-open gate and its refilled history, all together. While it is 0 the lane's
-replica is masked to zero at the summer, the lane receives no valid error,
-and its update state (gradient accumulators, pending set, step wait) is
-cleared. When it rises the coefficients are cleared, and adaptation starts
-at the next block boundary.
+A value written to the lane's delay register over the ring is clamped to
+[D_MIN, D_MAX] and applied at the first block boundary k that follows its
+arrival in clk_core by at least two cycles. At that boundary
+the coefficient set is cleared, and the gradients of blocks k-1 and k are
+discarded. A ring write wins over a loop step at the same boundary.
+
+Lane activation
+~~~~~~~~~~~~~~~
+
+A lane's effective active bit is its active register bit, its open gate and
+its refilled history, all together. A lane's history counts as refilled
+once 1,280 reference samples have been written into it since its gate
+opened or the reference FIFO restarted. Each time a gate opens, the
+effective active bit therefore stays 0 for at least 1,280 samples.
+
+While the effective active bit is 0 the lane's replica is masked to zero at
+the summer, the lane receives no valid error, and its update state
+(gradient accumulators, pending set, step wait) is cleared. A gate that
+closes during a coefficient update therefore leaves nothing behind. When the
+bit rises the coefficients are cleared, so they restart from zero, and
+adaptation starts at the next block boundary.
 
 Lane port timing (*pipeline owner*)
 -----------------------------------
@@ -206,11 +244,14 @@ ring_quiet             1 while no ring access is allowed or outstanding (clk_rin
 ====================== ==================================================================
 
 D_MIN and D_MAX are derived from the final pipeline (*pipeline owner*).
+D_MIN is set by the newest sample that a replica needs, whose word must be
+complete when the lane reads it. D_MAX is set by the oldest, whose word must
+not yet have been overwritten.
 
 Ring
 ----
 
-The register ring is a daisy chain on clk_ring: ``ring_in`` enters the top
+The register ring is a daisy chain on clk_ring. ``ring_in`` enters the top
 level's node (hop 0), passes lanes 0, 1, 2, 3 (hops 1 to 4) and lanes 7, 6,
 5, 4 (hops 5 to 8), returns to the top level and leaves on ``ring_out``. A
 packet is seven consecutive bytes with ``valid`` high:
@@ -229,10 +270,12 @@ node passes each byte on after one clk_ring cycle with the hop count
 decremented. The node that handles a packet holds it, completes the access
 in clk_core, and then sends all seven bytes on with the status and, for a
 read, the read data. A refused or unknown access leaves the data bytes as
-they arrived. A valid gap inside a packet discards the partial packet.
+they arrived. A write to a read-only register is accepted (0x01) and
+changes nothing. A valid gap inside a packet makes the node that would have
+handled it discard it, and the other nodes pass the pieces on.
 
-Only one packet may be on the ring at a time: the host sends the next
-packet after the previous one has returned on ``ring_out``. A packet that
+Only one packet may be on the ring at a time. The host sends the next
+packet only after the previous one has returned on ``ring_out``. A packet that
 returns with status 0x00 reached no node.
 
 A lane refuses an access while ``ring_allow`` is 0 or while its core reset
@@ -240,9 +283,9 @@ is active. To close a lane gate, the top level withdraws ``ring_allow``,
 waits until the lane's ``ring_quiet`` (synchronized) is 1, and only then
 stops the clock. An access already acknowledged by the lane's clk_core half
 therefore always completes, and one that arrives later is refused in the
-clk_ring domain. A reset of clk_ring alone aborts the packet in flight
-(whether a write in flight at that moment takes effect is not defined, and
-its status never returns) and changes nothing else.
+clk_ring domain. A reset of clk_ring alone aborts the packet in flight and
+changes nothing else. Whether a write in flight at that moment takes effect
+is not defined, and its status never returns.
 
 Registers
 ---------
@@ -282,12 +325,13 @@ address    name         type contents
 Lane enable sequence
 --------------------
 
-Software opens a lane in three steps: set its bit in LANE_CLK_EN, configure
-the lane (CTRL, DELAY, LOOP_CFG), then set its bit in LANE_ACTIVE. The clock
-enable opens the lane gate and starts writing that carrier's history. The
-history is refilled 1,280 samples later, and only then does the active bit
-take effect. To stop a lane, clear its LANE_ACTIVE bit, then its LANE_CLK_EN
-bit. Clearing LANE_CLK_EN alone also drops the effective active bit at once.
+Software opens a lane in three steps. It sets the lane's bit in LANE_CLK_EN,
+configures the lane (CTRL, DELAY, LOOP_CFG), and then sets its bit in
+LANE_ACTIVE. The clock enable opens the lane gate and starts writing that
+carrier's history. The history is refilled 1,280 samples later, and only
+then does the active bit take effect. To stop a lane, software clears its
+LANE_ACTIVE bit and then its LANE_CLK_EN bit. Clearing LANE_CLK_EN alone
+also drops the effective active bit at once.
 
 Resets of one domain
 --------------------
@@ -295,31 +339,137 @@ Resets of one domain
 ===================== =====================================================================
 reset                 outcome
 ===================== =====================================================================
-rst_core_n alone      every clk_core register returns to reset: lanes disabled, sample
-                      phase free until the next rx_valid; the reference FIFO restarts as a
-                      unit; a ring access in flight to any node is refused. While the reset
-                      is active, every functional clock gate is open.
-rst_tx_n alone        the reference FIFO restarts as a unit; every history is rewritten;
-                      replicas are masked and adaptation held until each history is
-                      refilled, after which the coefficients restart from zero; registers
-                      keep their values
-rst_ring_n alone      the packet in flight is aborted; every register keeps its value and
-                      every lane keeps running
+rst_core_n alone      Every clk_core register returns to reset, so the lanes are disabled
+                      and the sample phase is free until the next rx_valid. The reference
+                      FIFO restarts as a unit, and a ring access in flight to any node is
+                      refused. While the reset is active, every functional clock gate is
+                      open.
+rst_tx_n alone        The reference FIFO restarts as a unit and every history is
+                      rewritten. Replicas are masked and adaptation held until each
+                      history is refilled, after which the coefficients restart from
+                      zero. Registers keep their values.
+rst_ring_n alone      The packet in flight is aborted. Every register keeps its value and
+                      every lane keeps running.
 ===================== =====================================================================
 
-The FIFO resets as a unit: each side's reset is synchronized into the other
+The FIFO resets as a unit. Each side's reset is synchronized into the other
 side, and both pointers are released together. Reading starts once the
-fill reaches 4 entries, then takes one entry every sample period. An entry
-written without ``ref_valid`` reaches the history as zero samples, so the
-history position never slips.
+fill reaches 4 entries, and then takes one entry every sample period. An
+entry written without ``ref_valid`` reaches the history as zero samples, so
+the history position never slips.
 
 Scan
 ----
 
 Each level has its own chains per clock domain, at most 1,000 flops a chain.
 The lane has 32 clk_core chains (``scan_in[31:0]``) and one clk_ring chain
-(``scan_in[32]``). The top level has ``scan_in[34:0]``: bits 31 to 0 are
-clk_core chains that pass through the lanes in ring order, bit 32 the
-clk_ring chain through the lanes, and bits 34 and 33 the clk_tx chains. In
-the RTL the chains are wired through the lanes and the scan outputs of the
-lane are tied low; flops are stitched after placement.
+(``scan_in[32]``). The top level has ``scan_in[34:0]``. Bits 31 to 0 are
+clk_core chains that pass through the lanes in ring order, bit 32 is the
+clk_ring chain through the lanes, and bits 34 and 33 are the clk_tx chains.
+In the RTL the chains are wired through the lanes and the scan outputs of
+the lane are tied low. Flops are stitched after placement.
+
+Sizes and margins
+-----------------
+
+The sizes below are first estimates. They are replaced by the figures of
+the trial synthesis, and the outline is frozen with the RTL.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+=========================== ================ ==========================================
+quantity                    first estimate   derivation
+=========================== ================ ==========================================
+lane instances              28,000           ``TAPS`` = 6, the sizing parameter
+lane cell area              3,970 um2        at about 0.14 um2 a cell
+lane core                   6,840 um2        cell area at 58% utilization
+lane outline                89 x 77 um       6,853 um2, long side along the spine
+history SRAM                84 x 16.72 um    256x128 macro turned so its pins face the spine
+top's own instances         16,000
+top cell area               2,900 um2
+top placeable area          5,580 um2        cell area at 52% utilization
+outline                     411 x 205 um     84,000 um2, ratio 2.0
+=========================== ================ ==========================================
+
+The north-south height is two lane rows, two SRAM rows with a 2 um halo
+above and below each, and the 10 um spine: 2 x 77 + 2 x (16.72 + 4) + 10 =
+205.4 um. The 84 um SRAM with its halos (88 um) fits along the 89 um side of
+its own lane. The east-west length is the west end (about 41 um), four lanes
+and three 4 um channels, 409 um, and the outline is taken as about 411 um.
+The channels are well inside the 12 um limit.
+
+The outline is found by placing the blocks, not by adding areas. The top
+places cells only in the spine, the west end and the west strip, and its
+utilization is its own cells over those regions. The spine is about 10 x
+370 um (3,700 um2), so the west end and the west strip together must give
+about 1,900 um2 to hold the top at 52%. The rest of the top's area carries
+placement blockages and is left to routing and trunk repeaters.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+=============================== ========= =========== =======================
+quantity                        budget    limit       margin
+=============================== ========= =========== =======================
+trunk to the lane gates         260 ps
+lane gate                       40 ps
+lane tree                       200 ps
+clk_core insertion              500 ps    595 ps      95 ps
+clk_core skew                   60 ps     100 ps      40 ps
+lane-gate arrival spread                  30 ps
+=============================== ========= =========== =======================
+
+The trunk runs about 441 um from the southwest corner to the column taps. At
+repeater spacings of 120 to 160 um (three or four stages) it costs about 0.4
+ps/um, 176 ps, and the splits and tap drivers take the rest of its 260 ps.
+At 80 um spacing the same route would cost about 300 ps.
+
+Each lane gate receives its clock about 240 ps (gate and lane tree) before
+the leaf flop that launches its enable. The enable path therefore has about
+909 - 240 - 27 = 642 ps, less the flop's clock-to-output and the gate's
+setup, and it holds only because the launching flop sits beside the gate
+and is fed a cycle earlier from the lane-enable register.
+
+Power, latency and storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 2.2% at the top and
+0.8% in a lane, because the lane's grid is fed from the top's and the two
+drops add. Each SRAM is counted at 2 mW.
+
+The receive path is the input register, the subtraction and saturation, and
+the output register, inside the 5-cycle bound. The error reaches a lane's
+update engine in exactly the 3 cycles allowed: the west-end error register,
+the column stage in the spine and the lane's input register. No stage can
+be added, so each column stage is fed straight from the west-end register.
+
+The history holds 256 words of five 24-bit samples, 1,280 samples, in 120 of
+the 128 bits. Each SRAM port takes one packed write and one lane read every
+five sample periods, in different cycles of the period, so they never meet.
+
+The reference FIFO is written and read at one entry per sample period,
+because the clocks are locked at 1:2. Its fill therefore stays within one
+entry of the starting fill of 4, which leaves 3 of its 8 entries as margin
+on each side.
+
+The step normalizer serves one lane per cycle, so the eight steps of a block
+take 8 of its 64 cycles. A radix-2 divider time-shared over the lanes would
+need 128.
+
+Scan chains
+~~~~~~~~~~~
+
+A clk_core chain of the top passes through its own flops and the matching
+chain of all eight lanes. With 32 chains and 1,000 flops a chain, the eight
+lanes together can hold at most 32,000 clk_core flops less the top's own,
+so a lane can hold at most 4,000 clk_core flops, less one eighth of the
+top's own. The two clk_tx chains hold the FIFO storage (8 entries of 193 bits,
+1,544 flops), the 193 reference input registers and the pointers, about
+1,750 flops or 875 a chain. The one clk_ring chain passes the ring halves of
+all nine nodes, about 80 flops each.
+
+The first RTL holds about 4,470 clk_core flops in a lane and about 4,400 in
+the top's own logic, which would put about 1,250 flops on each clk_core
+chain. The bound therefore needs fewer flops or at least 41 clk_core chains,
+and it is settled with the figures of the trial synthesis.

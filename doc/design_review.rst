@@ -1,0 +1,220 @@
+Tusker-PCC design review
+========================
+
+The plan was reviewed before design work began, against the requirements
+alone. Concrete cases were worked through it step by step (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards), its budgets were
+recomputed, and only faults that could be shown with a failing case were
+kept. The plan was then fixed. A fault is serious when the design loses
+cancellation, data or a register access, or when the floorplan cannot hold
+it. It is moderate when adaptation degrades or a budget needs a change to
+close.
+
+Bench runs are named as they are selected on the testbench
+(``test=NAME``). Other checks are the project's own scripts and the sign-off
+command.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The echo delay had no stated minimum or maximum and the loop no
+       clamp. With a residual delay of 6 samples, tap 0 needs x[990] in
+       word 198, which is complete only when x[994] arrives but must be
+       read about 4.5 periods before sample 996, so the lane reads the word
+       written 1,280 samples earlier. A delay near 1,280 reads the word
+       being overwritten.
+     - serious
+     - D_MIN and D_MAX are derived from the final pipeline. The delay
+       register, the loop and ring writes are clamped to them, a loop held
+       at a limit sets a status bit, and the integration notes give the
+       modulator its coarse-delay rule.
+     - ``test=delay_limits``
+   * - R2
+     - A delay step met a pending coefficient set. The set computed from
+       block b waits for the next boundary, a step in mid-block shifts the
+       active set, and the unshifted pending set then replaces it. Every
+       tap is one sample off for a whole block (residual -5.7 dB at fs/12,
+       +3 dB at fs/4), and the loop steps back.
+     - serious
+     - Steps are taken only at ``block_strobe``, in the cycle of the
+       coefficient swap, and are applied to the set being loaded. Gradient
+       products that straddle a step are discarded. Tusker-PCC interface
+       gives the order of the two writes.
+     - ``test=delay_drift``
+   * - R3
+     - A lane enable that resets to 0 closed the gate before the lane's
+       registered reset reached its flops. Coefficients and accumulators
+       stayed unknown in four-state simulation, the update kept them so,
+       and the delay loop and ``hist_rd_addr`` went unknown.
+     - serious
+     - The core reset forces every functional clock gate open, the
+       minimum reset length is stated, and every register in a feedback
+       loop and every control register is reset or cleared before use.
+     - four-state reset check with all lanes disabled, ``test=reset_core``,
+       ``test=enable_sequence``
+   * - R4
+     - The reference FIFO under a reset of one domain. With ``rst_core``
+       alone for 20 cycles the writer advances 10 entries while the read
+       pointer returns to 0, giving a fill of 13 on 8 entries and torn
+       192-bit words. ``rst_tx`` alone leaves stale valid entries. The
+       reference moves against the receive stream by up to 8 samples,
+       beyond what a one-sample loop can recover.
+     - serious
+     - The FIFO resets as a unit, with each side's reset synchronized into
+       the other and both pointers released together. Reading starts at a
+       fixed fill and then takes one entry per sample period. Entries
+       without ``ref_valid`` are written as zeros, so the history position
+       never slips. Replicas are masked and adaptation held until the
+       history is rewritten.
+     - ``test=reset_tx``, ``test=reset_core``, each in mid-traffic with an
+       access in the first cycle after the reset ends
+   * - R5
+     - A ring access to a gated lane, made to configure a spare lane before
+       enabling it, was never acknowledged because the lane's core-side
+       handshake had no clock, and later writes were lost. A ring reset
+       that cleared ring-side register copies turned a read-modify-write of
+       the lane enables into disabling seven lanes.
+     - serious
+     - Every register's authoritative copy is in clk_core. Every packet
+       returns a status, and accesses to a gated or in-reset lane are
+       refused. The lane enable is split into a clock enable and an active
+       bit. A ring reset alone aborts only the packet in flight.
+     - ``test=ring_refusal``, ``test=reset_ring``
+   * - R6
+     - The outline did not hold the floorplan. North-south, 2 x 73 + 2 x
+       (16.72 + 4) + 10 = 197.4 um exceeded 196 um, and east-west 4 um
+       were left for the whole west end. Any 2:1 outline of this
+       arrangement left the top at most 40% utilized if every leftover
+       area counted, while the spine alone would be at 70%.
+     - serious
+     - The outline is found by placing the blocks. Lanes are about 89 x 77
+       um, the die about 411 x 205 um and the west end about 41 um. The top
+       places cells only in the spine, the west end and the west strip,
+       with placement blockages elsewhere, at 52% over those regions.
+     - floorplan check in CI (utilization by level, channel widths, pin
+       sides, macro orientation), placed top
+   * - R7
+     - A radix-2 step divider needs 128 cycles for eight lanes in a
+       64-cycle block, so lane 7's gradient of block b was scaled by the
+       power of block b-1. A carrier starting from idle got mu/delta
+       against full power, and its coefficients saturated.
+     - moderate
+     - The normalizer is pipelined at one lane per cycle, and the step
+       applied to a block's gradient is computed from that block's power.
+       The gradient is held until the step arrives.
+     - ``test=power_step``
+   * - R8
+     - A column's broadcast stage was gated by one lane's enable. With lane
+       0 off and lane 4 on, lane 4's error froze and its coefficients
+       drifted.
+     - moderate
+     - Column stages and column adders are gated by the OR of the two
+       lanes' enables, and each lane's data is masked by its own.
+     - ``test=column_share``
+   * - R9
+     - Widths wrapped. A 24-bit block power overflowed at -12 dBFS over 32
+       samples, and a 14-bit error wrapped at a residual of +8,200,
+       turning the gradient's sign.
+     - moderate
+     - Accumulators are full width, the error, power and coefficients
+       saturate, and the power is sent in a shifted form.
+     - ``test=full_scale``
+   * - R10
+     - A re-enabled lane resumed from stale history and coefficients, and
+       its stale replica disturbed every carrier through the shared error.
+     - moderate
+     - The gate and history open first, the active bit takes effect only
+       after the history is refilled, and the coefficients are cleared on
+       activation.
+     - ``test=enable_sequence``
+   * - R11
+     - Switching the adaptation gate in mid-block left a half-written
+       coefficient set, and the first update after power-up used
+       uncleared accumulators.
+     - moderate
+     - ``adapt_en`` is sampled at ``block_strobe``, the engine's clock runs
+       until an update in progress has finished, and the first partial
+       block is not applied.
+     - ``test=enable_sequence``
+   * - R12
+     - The trunk budget of 250 ps was too small. The 441 um route with
+       repeaters every 80 um costs about 300 ps with its splits.
+     - moderate
+     - Repeaters are placed every 120 to 160 um (about 0.4 ps/um), and the
+       trunk budget is 260 ps with its splits and tap drivers.
+     - trunk arrival script on the routed top, flat insertion and skew
+   * - R13
+     - The cancelled output would fail setup if its 409 ps budget counted
+       from the clock port, since 500 ps of insertion plus clock-to-output
+       exceeds 909 - 409 - 27 ps.
+     - rejected
+     - Not a fault. The clk_core port budgets count from the mean clock
+       arrival at the port registers, because the converter's flops run in
+       step with this block's, and the plan now says so. The rest of the
+       case stands. Inputs with a minimum delay of 0 need hold delay, and
+       the reference bus, timed from the clk_tx pin, needs hold delay of
+       about the clk_tx insertion.
+     - sign-off timing of both modes at both corners
+
+Review of later changes
+-----------------------
+
+The changes made to the plan for the faults above were reviewed in the same
+way. Four further cases were found, and each is settled by a rule in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - case
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - R14
+     - A lane gate closed while a ring access was in the lane's clk_core
+       half left the access without an answer, and the ring stopped.
+     - serious
+     - Settled in the specification (Ring). The top withdraws
+       ``ring_allow``, waits for the lane's ``ring_quiet``, and only then
+       stops the clock. Accesses that arrive later are refused in clk_ring.
+     - ``test=ring_refusal``, ``test=enable_sequence``
+   * - R15
+     - ``sample_strobe`` was never aligned to ``rx_valid``, so the receive
+       samples could fall in the wrong cycle of every period.
+     - serious
+     - Settled in the specification (Sample timing). The phase is taken
+       from the first ``rx_valid`` after a core reset. A later ``rx_valid``
+       in the other phase is dropped and sets ``rx_phase_error``.
+     - ``test=reset_core``, run with each of the two phases of the first
+       ``rx_valid`` after the reset
+   * - R16
+     - After a delay step at boundary k, the gradient of block k-1, taken
+       against the unshifted taps, was added to the shifted set and landed
+       one tap off.
+     - serious
+     - Settled in the specification (Arithmetic, delay loop). The gradient
+       of block k-1 is discarded when a step is taken at boundary k.
+     - ``test=delay_drift``
+   * - R17
+     - A lane gate closed during a coefficient update froze the pending
+       gradient, the pending set and the step wait, and the step was lost
+       or applied to the wrong history when the gate reopened.
+     - moderate
+     - Settled in the specification (Arithmetic, lane activation). When a
+       gate opens, the effective active bit stays 0 for at least the
+       history refill of 1,280 samples. While it is 0 the lane clears its
+       update state, and the coefficients restart from zero when it rises.
+     - ``test=enable_sequence``

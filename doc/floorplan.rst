@@ -1,0 +1,211 @@
+Tusker-PCC top-level floorplan
+==============================
+
+The top level ``tusker_pcc`` holds eight placed copies of the lane partition
+``pcc_lane``, eight history SRAMs (``fakeram_256x128``) and its own logic.
+The lanes stand in two rows of four, lanes 0 to 3 in the north row from west
+to east and lanes 4 to 7 below them. Between the rows runs a central band: a
+row of four SRAMs under the north lanes, the spine of standard-cell rows,
+and a row of four SRAMs above the south lanes. Each SRAM sits in the column
+of its own lane with its pins facing the spine. The west end of the die holds
+the receive path, the summer's last stages, the error register, the step
+normalizer and the ring node, and a strip along the west edge carries the
+clock trunk from the southwest corner and the reset and test logic.
+
+The outline is found by stacking these blocks on the ASAP7 grid, not by
+adding areas. The lane size used below, 88.992 x 76.950 um, is the planned
+estimate of 89 x 77 um on that grid. The floorplan script takes the lane's
+size from its abstract and applies the same rules, so the outline follows
+the placed lane when its abstract replaces the estimate. A lane of
+108.918 x 94.500 um, for example, gives a 483.840 x 241.920 um outline with
+a 40-row spine and a west end 31.5 um wide and 38.9 um tall.
+
+.. figure:: images/tusker_pcc_placed.png
+   :width: 100%
+
+   The top level after placement, with the lanes at the estimated size. The
+   spine and the west end hold the top's cells; the west strip runs down
+   from the west end to the clock pin at the southwest corner.
+
+Grid
+----
+
+Rows are 0.270 um high and sites 0.054 um wide. Lanes are placed on a
+0.432 um step in x, the least common multiple of the site width and the M5
+pitch (0.048 um), so that the pins on their spine edge stay on the top's M5
+tracks in both orientations. A die height on a 1.08 um step (four rows)
+gives a 2:1 die whose width falls on the 0.432 um step as well.
+
+North-south
+-----------
+
+The die height is the sum of the bands below, in rows. The spine needs at
+least 37 rows (10 um). With 37 the total is 763 rows, so the spine takes 38
+to bring the total to a multiple of four. The west end then takes the width
+that the 2:1 outline leaves, which is 4 (H - W) + 69.1 + 2 S um of
+placeable width for a lane of W x H um and a spine of S um. The spine grows
+further only where that width would be under 30 um.
+
+======================= ====== ========= ========= =========
+band                    rows   height    from y    to y
+======================= ====== ========= ========= =========
+south lanes (MX)        285    76.950    0.000     76.950
+lane to SRAM            8      2.160     76.950    79.110
+south SRAMs (R270)      62     16.740    79.110    95.850
+SRAM to spine           8      2.160     95.850    98.010
+spine                   38     10.260    98.010    108.270
+spine to SRAM           8      2.160     108.270   110.430
+north SRAMs (R90)       62     16.740    110.430   127.170
+SRAM to lane            8      2.160     127.170   129.330
+north lanes (R0)        285    76.950    129.330   206.280
+======================= ====== ========= ========= =========
+
+Each SRAM, 16.72 um deep once turned, lies against the spine's halo, so its
+pin edge is 2.16 um from the first spine row. The spine's centre line is at
+y = 103.14 um, the middle of the die.
+
+East-west and outline
+---------------------
+
+The die is 2 x 206.280 = 412.560 um wide. The lane columns are packed
+against the east edge with 4.32 um channels, and what is left at the west is
+the west end.
+
+=================== ========= ========= ===========================
+part                from x    to x      width
+=================== ========= ========= ===========================
+west end and strip  0.000     43.632    43.632 (41.472 placeable)
+lane column 0       43.632    132.624   88.992
+channel             132.624   136.944   4.320
+lane column 1       136.944   225.936   88.992
+channel             225.936   230.256   4.320
+lane column 2       230.256   319.248   88.992
+channel             319.248   323.568   4.320
+lane column 3       323.568   412.560   88.992
+=================== ========= ========= ===========================
+
+The outline is 412.560 x 206.280 um, 85,103 um2. The lane array's centre is
+at x = 228.096 um, 21.8 um east of the die's centre, because of the west
+end. Every channel is 4.32 um, under the 12 um limit.
+
+Macros
+------
+
+Lanes of the north row are placed in R0 and those of the south row in MX, so
+that the edge of every lane that carries its pins faces the spine. The ring
+ports on the lanes' side edges then run west to east in both rows, so the
+ring's hops through the south row (lanes 7, 6, 5, 4) cross a lane on M6.
+
+An SRAM's pins all lie on the west edge of its LEF, on M4. Each SRAM is
+turned a quarter, R90 in the north row and R270 in the south row, so that
+this edge faces the spine, and is centred in its lane's column, which leaves
+9.31 um between neighbouring SRAMs. The placer does not snap turned macros,
+so the script shifts each SRAM by less than half a track until its pins,
+0.288 um apart, lie under M5 tracks.
+
+====== ========== ================ ================
+column lane x     north SRAM x     south SRAM x
+====== ========== ================ ================
+0      43.632     46.104           46.128
+1      136.944    139.416          139.440
+2      230.256    232.728          232.752
+3      323.568    326.040          326.064
+====== ========== ================ ================
+
+North lanes stand at y = 129.312 and south lanes at y = 0.018, moved by
+0.018 um from the rows' positions by the placer, which puts the lanes' pins
+on the top's tracks. The north SRAMs stand at y = 110.430 and the south ones at 79.130.
+
+Placeable regions and utilization
+---------------------------------
+
+The top places cells in three regions only. Rows exist only there, and a
+placement blockage covers the rest of the die, which is left to routing and
+to the clock trunk. Every macro also carries a halo of 2.16 um (eight rows).
+
+================ ======================================== ==========
+region           extent                                   area, um2
+================ ======================================== ==========
+spine            x 41.472 to 412.560, y 98.010 to 108.270 3,807
+west end         x 0 to 41.472, y 73.440 to 132.840       2,463
+west strip       x 0 to 5.400, y 0 to 73.440              397
+total                                                     6,667
+================ ======================================== ==========
+
+The west end's height is not fixed in advance. It grows evenly north and
+south of the spine until the three regions hold the top's cells at 52%,
+where the cells are the synthesized netlist's with every flop counted as its
+scan twin. The netlist of 18,705 cells has 3,461 um2 of such cells, which
+sets the west end at 220 rows (59.40 um) and the utilization at 51.9%, or
+52.6% with the taps, end caps and trunk cells. The west end still ends
+2.16 um short of lane column 0. The rest up to about 60% is kept for the
+clock tree and for hold buffers: each of the SRAMs' 1,100 inputs needs about
+50 ps of hold delay, some 450 um2 of buffers in the spine.
+
+Pins
+----
+
+=================================================== ======= =========================================
+ports                                               layer   place
+=================================================== ======= =========================================
+``clk_core``                                        M7      south edge at x = 2.70, under the trunk
+``ref_data``, ``ref_valid``, ``clk_tx``             M7      north edge, 0.256 um apart, centred on
+                                                            the lane array (x = 228.10)
+``rx_*``, ``cancel_*``, ``ring_*``, ``clk_ring``    M4      west edge, y = 79.13 to 127.15
+``rst_*_n``, ``test_mode``, ``scan_en``, ``scan_*`` M5      south edge, x = 6.40 to 41.47
+=================================================== ======= =========================================
+
+The reference bus crosses the north lane row on M7 into the FIFO in the
+middle of the spine, so its pins stand over lanes 1 and 2. The other sides
+of the die carry no pins.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7. The lanes' abstracts block M1 to M5, so above a
+lane the top routes on M6 and M7 only. Clock nets that reach no register,
+the trunk, route on M6 and M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+================ ============================== ======= ============
+layer            use                            width   pitch (pair)
+================ ============================== ======= ============
+M1, M2           rails along the placeable rows 0.018   0.54
+M5               straps, cut over the lanes     0.120   5.4
+M6               straps, across the lanes' M5   0.288   5.4
+                 supply pins and the SRAMs' M4
+                 pins
+M7               straps                         0.544   10.8
+M8               straps                         1.600   8.0
+M9               straps, under the bumps        1.600   8.0
+================ ============================== ======= ============
+
+The lanes are joined by vias from the top's M6 straps down to their M5
+supply pins, and each SRAM by via stacks from M6 to the M4 supply pins that
+run north-south once it is turned. Above M5 the vias follow the rule deck,
+not the technology LEF: V6 and V7 cuts need 45 nm between them, so their
+arrays use a 0.078 um cut pitch, and V8 arrays a 0.114 um pitch. Widths on
+M6 and M7 are odd multiples of the minimum width, which the deck requires.
+
+The grid is fed from a bump array on M9: 9 columns 44 um apart and 5 rows
+40 um apart, centred on the die (x = 30.28 + 44 i, y = 23.14 + 40 j), VDD and
+VSS alternating like a chessboard, 23 VDD and 22 VSS bumps. The M8 and M9
+straps are set from the first column, and the column pitch is a multiple of
+half their pitch, so every bump has two straps of its own net under its
+16 um pad, 2 and 6 um from its centre. Each bump is a
+pin of its net on those straps, and the drop analysis takes three source
+points on each, at the pad's centre and 6 um either side, 138 for VDD and
+132 for VSS. The floorplan writes them to ``power_sources.toml`` in the
+build folder in the form of the sign-off configuration's ``[power]`` table.
+
+Checks
+------
+
+``flow/top/check.tcl`` reads a floorplan or placed DEF and fails on any of:
+a die that is not 2:1, a lane in the wrong orientation, an SRAM whose pins
+face away from the spine, a channel over 12 um, a standard cell outside the
+rows, a port off its side, and a utilization outside a given range (50 to
+54% at the floorplan). On the floorplan above it reports 52.6%, and on the
+placed design 55.4%.

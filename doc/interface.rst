@@ -1,0 +1,408 @@
+Tusker-PCC interface
+====================
+
+Tusker-PCC has ports at two levels. The top level ``tusker_pcc`` is what the
+chip sees, and the lane partition ``pcc_lane`` is hardened once and placed
+eight times inside it. Formats, sample indices and the arithmetic behind
+every value are defined in Tusker-PCC specification, and the symbols used
+here (D_MIN, D_MAX, R_READ, A_REPLICA, B_ERROR, F, ``TAPS``) are defined
+there. Cycles are clk_core cycles unless another clock is named.
+
+Top-level ports
+---------------
+
+Every data input is captured by a register of its own clock domain, and
+every data output leaves from a register.
+
+============================ === ===== ========== ================== ==============================================
+port                         dir width clock      edge               function
+============================ === ===== ========== ================== ==============================================
+``clk_core``                 in  1                southwest corner   1.10 GHz master clock from the converter PLL
+``clk_tx``                   in  1                north              550 MHz, arrives with the reference bus
+``clk_ring``                 in  1                west               200 MHz ring clock
+``rst_core_n``               in  1     async      south, west end    core reset, active low
+``rst_tx_n``                 in  1     async      south, west end    reference reset, active low
+``rst_ring_n``               in  1     async      south, west end    ring reset, active low
+``test_mode``                in  1     static     south, west end    1 in shift mode
+``scan_en``                  in  1     static     south, west end    1 while the chains shift
+``scan_in``                  in  35    per chain  south, west end    chain inputs, see Scan
+``scan_out``                 out 35    per chain  south, west end    chain outputs, see Scan
+``rx_i``, ``rx_q``           in  12    clk_core   west, middle       receive sample, I and Q, Q0.11
+``rx_valid``                 in  1     clk_core   west, middle       receive sample present
+``cancel_i``, ``cancel_q``   out 12    clk_core   west, middle       cancelled sample, I and Q, Q0.11
+``cancel_valid``             out 1     clk_core   west, middle       cancelled sample present
+``ref_data``                 in  192   clk_tx     north, middle      eight reference samples
+``ref_valid``                in  1     clk_tx     north, middle      reference samples present
+``ring_in_data``             in  8     clk_ring   west               ring byte in
+``ring_in_valid``            in  1     clk_ring   west               ring byte in present
+``ring_out_data``            out 8     clk_ring   west               ring byte out
+``ring_out_valid``           out 1     clk_ring   west               ring byte out present
+============================ === ===== ========== ================== ==============================================
+
+Receive and cancelled output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_valid`` is 1 in one cycle of every two. The first ``rx_valid`` captured
+after a core reset fixes the sample phase. A later ``rx_valid`` in the other
+cycle of the period is dropped and sets ``rx_phase_error`` (TOP_STATUS bit
+0). A period whose ``rx_valid`` is 0 is an empty sample.
+
+``cancel_i``, ``cancel_q`` and ``cancel_valid`` leave two cycles after the
+sample was presented at ``rx_i``, ``rx_q`` and ``rx_valid``, through the
+input register and the output register. ``cancel_valid`` is a one-cycle
+pulse for each accepted sample, and ``cancel_i`` and ``cancel_q`` hold their
+value for the whole period. They carry no meaning while ``cancel_valid`` is
+0.
+
+Reference input
+~~~~~~~~~~~~~~~
+
+Carrier c occupies ``ref_data[24c+23:24c]``, with I in the upper 12 bits
+(``[24c+23:24c+12]``) and Q in the lower 12. Every clk_tx cycle writes one
+FIFO entry, one sample of each carrier. The entry of a cycle in which
+``ref_valid`` is 0 reaches every carrier's history as zero samples, so the
+history position never slips. A sample written in the FIFO becomes
+reference sample n of its carrier when it is read in period n, F or F + 1
+periods after it was at the port.
+
+Lane partition ports
+--------------------
+
+Every lane data input and output is registered at the lane's edge, and the
+top level drives and samples each from its own register. The clk_core ports are timed against the lane's gated clock. A
+lane period is two cycles, beginning with the cycle in which
+``sample_strobe`` is 1 at the port, so every clk_core port runs on a
+two-cycle period whose phase ``sample_strobe`` carries across the boundary.
+The index relations are those of the specification (Lane port timing).
+
+============================ === ===== ========= ======================================================
+port                         dir width clock     function
+============================ === ===== ========= ======================================================
+``clk_core``                 in  1               the lane's clock, from its lane gate at the top level
+``clk_ring``                 in  1               ring clock, not gated
+``rst_core``                 in  1     clk_core  synchronous reset, active high, the same cycle in
+                                                 every lane
+``rst_ring``                 in  1     clk_ring  synchronous reset, active high, the same cycle in
+                                                 every lane
+``test_mode``                in  1     static    1 in shift mode
+``scan_en``                  in  1     static    1 while the chains shift
+``scan_in``                  in  33    per chain bits 31 to 0 clk_core chains, bit 32 the clk_ring chain
+``scan_out``                 out 33    per chain chain outputs, tied low in the RTL
+``sample_strobe``            in  1     clk_core  1 in the first cycle of every lane period
+``block_strobe``             in  1     clk_core  1 with ``sample_strobe`` in the first period of a block
+``hist_wr_pos``              in  11    clk_core  ``{word, slot}`` position of reference sample m in lane
+                                                 period m, held for the period
+``active``                   in  1     clk_core  effective active bit, changes only at a period start
+``ring_allow``               in  1     clk_core  1 while the top level allows ring accesses
+``hist_rd_en``               out 1     clk_core  history read, only in the second cycle of a period
+``hist_rd_addr``             out 8     clk_core  history word address, with ``hist_rd_en``
+``hist_rd_data``             in  120   clk_core  word read, in the first cycle of the next period
+``replica_i``, ``replica_q`` out 18    clk_core  replica y[m + A_REPLICA] in lane period m, Q2.15
+``err_i``, ``err_q``         in  14    clk_core  error e[m - B_ERROR] in lane period m, Q2.11
+``err_valid``                in  1     clk_core  the error is valid for adaptation
+``step``                     in  16    clk_core  step of one block, held until the next
+``step_valid``               in  1     clk_core  one-cycle pulse with a new ``step``
+``power``                    out 24    clk_core  block power P
+``power_valid``              out 1     clk_core  one-cycle pulse with a new ``power``
+``ring_in_data``             in  8     clk_ring  ring byte from the previous node
+``ring_in_valid``            in  1     clk_ring  ring byte present
+``ring_out_data``            out 8     clk_ring  ring byte to the next node
+``ring_out_valid``           out 1     clk_ring  ring byte present
+``ring_quiet``               out 1     clk_ring  1 while no ring access is allowed or outstanding
+============================ === ===== ========= ======================================================
+
+A history word holds the sample of slot s in bits ``[24s+23:24s]``, with I
+in the upper 12 bits. ``hist_rd_data`` is defined only in the first cycle
+of the period after a read, and only for a word that is complete by the
+rule of R_READ. The SRAM drives unknown values after a cycle without a
+read.
+
+``err_valid`` is 0 unless the lane's effective active bit is 1 and the
+receive sample was valid. ``active`` and ``err_valid`` change together at
+the start of a lane period, and the summer masks the replica with the same
+bit. While a lane's gate is open and its ``active`` bit is 0, its replica is
+taken as zero.
+
+The power of block b leaves within 4 lane periods after the last sample of
+block b has entered tap 0, and its step returns within 24 lane periods of
+that power. A ``step_valid`` reaches a lane only while its gate is open.
+
+While both lanes of a column are gated, the top level holds that column's
+``sample_strobe``, ``block_strobe`` and ``hist_wr_pos`` at 0.
+
+Ring
+----
+
+The ring runs on clk_ring from ``ring_in`` through the top level's node
+(hop 0), lanes 0, 1, 2 and 3 (hops 1 to 4), lanes 7, 6, 5 and 4 (hops 5 to
+8), and back through the top level to ``ring_out``. A node passes on, with
+the hop count reduced by one, every packet whose hop count is not 0, and
+handles a packet whose hop count is 0.
+
+Packet format
+~~~~~~~~~~~~~
+
+A packet is seven bytes in consecutive clk_ring cycles with ``valid`` high.
+
+==== ========= ===================================================================
+byte bits      contents
+==== ========= ===================================================================
+0    7         1 write, 0 read
+0    6 to 4    0
+0    3 to 0    hop count, the position of the node addressed
+1    7 to 0    register address
+2    7 to 0    data bits 31 to 24
+3    7 to 0    data bits 23 to 16
+4    7 to 0    data bits 15 to 8
+5    7 to 0    data bits 7 to 0
+6    7 to 0    status
+==== ========= ===================================================================
+
+The host sends a status of 0x00, and the data bytes of a read are not used.
+A hop count of 9 or more reaches no node. On return the status is one of
+these:
+
+====== ================= =============================================================
+status meaning           data bytes on return
+====== ================= =============================================================
+0x00   sent              as sent, since no node had a hop count of 0
+0x01   accepted          read data for a read, write data as sent for a write
+0x02   refused           as sent, and no access was made
+0x03   no such register  as sent, and no access was made
+====== ================= =============================================================
+
+Every node, the one that handles the packet included, decrements the hop
+count modulo 16 as it passes byte 0 on. A packet therefore returns with a
+hop count of its original value minus 9, modulo 16, and a handled packet
+never reaches a second node with a count of 0.
+
+Timing
+~~~~~~
+
+A node that passes a packet on sends each byte one clk_ring cycle after it
+arrived, and the top level adds one register on the way out to
+``ring_out``. The node that handles a packet holds all seven bytes, makes
+the access in clk_core through a request and acknowledge handshake with
+two-flop synchronizers, and then sends the seven bytes on in consecutive
+cycles. The handshake takes about five clk_ring cycles for every register.
+
+Counted from the cycle in which byte 0 enters ``ring_in``, the last byte
+leaves ``ring_out`` about the number of clk_ring cycles below later, in the
+RTL as it stands. The spread comes from the phase of clk_core.
+
+============================ =========
+packet                       cycles
+============================ =========
+accepted or no such register 26 to 28
+refused                      23
+reaching no node             17
+============================ =========
+
+Only one packet may be on the ring. The host sends the next packet only
+after every byte of the previous one has returned on ``ring_out``. A packet
+with a gap in ``valid`` is never handled. The handling node drops it, and
+the nodes that pass it on may pass its pieces, which return on ``ring_out``
+without a status.
+
+Registers
+---------
+
+The authoritative copy of every register is in clk_core. Bits not listed
+read 0 and ignore writes. A write to a read-only register is accepted
+(status 0x01) and changes nothing. An address not listed returns status
+0x03.
+
+Top level, hop 0
+~~~~~~~~~~~~~~~~
+
+======= ============ ==== =========== ==========================================================
+address name         type reset       contents
+======= ============ ==== =========== ==========================================================
+0x00    ID           RO   0x5043_4301 identification
+0x01    LANE_CLK_EN  RW   0x00        [7:0] clock enable of lanes 7 to 0
+0x02    LANE_ACTIVE  RW   0x00        [7:0] active bit of lanes 7 to 0
+0x03    LANE_STATE   RO               [7:0] gate open, [15:8] history refilled, [23:16]
+                                      effective active, each for lanes 7 to 0
+0x04    MU           RW   0x0800      [15:0] NLMS step numerator, Q0.16
+0x05    DELTA        RW   0x000400    [23:0] regularization, Q1.22
+0x06    TOP_STATUS   RO   0           [0] ``rx_phase_error``, [1] FIFO running, [2] FIFO error
+0x07    SCRATCH      RW   0           [31:0] no effect on the design
+======= ============ ==== =========== ==========================================================
+
+Setting a bit of LANE_CLK_EN opens that lane's gate within two cycles,
+starts its history writes and then raises its ``ring_allow``. The history
+counts 1,280 samples read from the FIFO before its refilled bit rises.
+Clearing the bit drops the lane's effective active bit, ``ring_allow`` and
+its history writes in the next cycle. The gate closes once at least 8 cycles
+have passed and the lane's ``ring_quiet``, synchronized, is 1. LANE_CLK_EN
+reads back as written, and LANE_STATE shows the gates themselves.
+
+A LANE_ACTIVE bit is a request. The effective active bit in LANE_STATE is
+the request, the open gate and the refilled history together, and is the
+one that masks replicas and errors.
+
+MU and DELTA are taken by each step when it enters the normalizer. A step
+already in the normalizer keeps the values it started with.
+
+TOP_STATUS bit 0 and bit 2 are sticky and only a core reset clears them.
+Bit 1 rises once the FIFO has reached its starting fill of 4 entries after
+a restart, and stays 1 until the next FIFO reset. Bit 2 is set by an
+overflow or an underflow of the FIFO.
+
+Lane, hops 1 to 8
+~~~~~~~~~~~~~~~~~
+
+========== ============ ==== ========= =================================================
+address    name         type reset     contents
+========== ============ ==== ========= =================================================
+0x00       CTRL         RW   0         [0] ``adapt_en``, [1] ``loop_en``
+0x01       DELAY        RW   D_MIN     [10:0] requested delay on write, delay in use on read
+0x02       LOOP_CFG     RW   0x4_0200  [15:0] threshold, [19:16] hold
+0x03       LANE_STATUS  RO   0         [0] held at D_MIN, [1] held at D_MAX, [2] adapting
+0x04       POWER        RO   none      [23:0] power P of the last block
+0x10+2t    COEF_I(t)    RO   0         tap t real part, Q1.16 sign-extended to 32 bits,
+                                       t = 0 to ``TAPS`` - 1
+0x11+2t    COEF_Q(t)    RO   0         tap t imaginary part, as COEF_I(t)
+0x20, 0x21 IM3_0 I, Q   RO   0         IM3 tap 0, as COEF_I(t)
+0x22, 0x23 IM3_1 I, Q   RO   0         IM3 tap 1, as COEF_I(t)
+========== ============ ==== ========= =================================================
+
+``adapt_en`` is sampled at each block boundary. ``loop_en`` at 0 stops the
+delay loop from voting.
+
+A DELAY write is clamped to [D_MIN, D_MAX] and applied at the next block
+boundary. At that boundary the coefficient set is cleared and the gradients
+of the two blocks around it are discarded. A read returns the delay in use,
+so a read between a write and the next boundary returns the old delay.
+
+A LOOP_CFG hold of 0 is taken as 1 and reads back as 0.
+
+LANE_STATUS bits 0 and 1 are live. Each is 1 while the loop is held at that
+limit. POWER has no reset and is valid from the end of the first block
+after the gate opens.
+
+COEF_I, COEF_Q and the IM3 registers read the set in use. The two halves of
+a tap are read by two packets and can therefore come from the sets of two
+different blocks.
+
+Scan
+----
+
+======================= ============= ====================================================
+chain                   clock         path
+======================= ============= ====================================================
+``scan_in[31:0]``       clk_core      the top's flops, then chain i of lanes 0, 1, 2, 3,
+                                      7, 6, 5, 4, to ``scan_out[i]``
+``scan_in[32]``         clk_ring      the top's ring flops, then chain 32 of every lane in
+                                      the same order, to ``scan_out[32]``
+``scan_in[34:33]``      clk_tx        the top's clk_tx flops, to ``scan_out[34:33]``
+======================= ============= ====================================================
+
+In the RTL the lane's ``scan_out`` and the top's ``scan_out[34:33]`` are
+tied low, and the top's ``scan_in`` bits pass straight to the lanes. The
+flops are stitched into these chains after placement.
+
+Where requests meet
+-------------------
+
+Each row names a register, memory or resource that two requests can reach
+in the same cycle or the same window, and gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - resource
+     - requests
+     - outcome
+   * - delay of a lane
+     - DELAY write and a loop step at the same block boundary
+     - The ring write wins. The written delay, clamped, is applied, the
+       loop's step is not taken, and the set is cleared.
+   * - coefficient set
+     - delay step and coefficient swap at boundary k
+     - Same cycle. The step is applied to the set being loaded, c(k), and
+       the gradient of block k-1 is discarded, so c(k+1) = c(k).
+   * - coefficient set
+     - DELAY write and a pending update
+     - The set is cleared at the boundary and the gradients of blocks k-1
+       and k are discarded.
+   * - coefficient set
+     - gate closing, or LANE_ACTIVE cleared, during an update
+     - The effective active bit falls, and the lane clears its gradient
+       accumulators, pending set and step wait. The coefficients restart
+       from zero when the bit rises again, at least 1,280 samples after the
+       gate reopens.
+   * - coefficient registers
+     - COEF read and a coefficient swap
+     - Order free. The read returns the old or the new set.
+   * - history SRAM of a lane
+     - packed write from the FIFO and lane read
+     - Never in the same cycle. The write takes the first cycle of a lane
+       period and the read the second. A word becomes readable by the rule
+       of R_READ.
+   * - MU, DELTA
+     - write and a step computation
+     - Order free. A step uses the values present when it enters the
+       normalizer.
+   * - CTRL ``adapt_en``
+     - write and a block boundary
+     - Order free. The write takes effect at the first boundary that
+       samples it, and an update in progress always completes.
+   * - lane registers
+     - ring access to a lane whose gate is closed or whose core is in
+       reset
+     - Refused in clk_ring with status 0x02, data bytes as sent, no access.
+   * - lane registers
+     - ring access while the lane's gate is closing
+     - An access that the lane's clk_core half completed before
+       ``ring_allow`` fell returns accepted, and the gate waits for its
+       handshake to end through ``ring_quiet``. An access not yet completed
+       is abandoned without effect and refused (0x02), and one that arrives
+       later is refused in clk_ring.
+   * - any node
+     - ring access and ``rst_core_n``
+     - Refused (0x02) at every node while the core reset is active. A write
+       acknowledged before the reset is then cleared by it.
+   * - any node
+     - packet in flight and ``rst_ring_n``
+     - The packet is aborted and no status returns. Whether a write in
+       flight takes effect is not defined, so the host reads the register
+       back. Every register keeps its value and every lane keeps running.
+   * - ring
+     - a second packet sent before the first has returned
+     - Not allowed. A node that is holding or sending a packet drops bytes
+       that arrive meanwhile, and the outcome is undefined.
+   * - reference history
+     - FIFO restart while lanes run
+     - Every history refills. Each lane's effective active bit is 0 until
+       its history has counted 1,280 samples, and its coefficients then
+       restart from zero. Registers keep their values.
+   * - receive phase
+     - ``rx_valid`` in both cycles of a period
+     - The sample in the locked phase is taken, the other is dropped, and
+       ``rx_phase_error`` is set.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin is synchronized by two flops of its clock, and the core and
+ring resets reach the lanes two cycles later. No port accepts a
+transfer while the logic behind it is in reset.
+
+================= ================================================================
+reset released    outcome of a transfer in the first cycle after the pin rises
+================= ================================================================
+``rst_core_n``    ``rx_valid`` is ignored until the synchronized reset falls, and
+                  the first one captured after that fixes the phase. A ring access
+                  to the top level is refused until its clk_core half is out of
+                  reset and accepted after. Every lane access is refused, because
+                  every LANE_CLK_EN bit is 0.
+``rst_tx_n``      Reference entries are written from the cycle in which the write
+                  pointer is released, three clk_tx cycles after the synchronized
+                  reset falls. Earlier cycles are not written. Reading starts at a
+                  fill of 4, and every history then refills.
+``rst_ring_n``    Bytes that reach a node still in reset are dropped. A packet
+                  whose byte 0 enters within about 4 clk_ring cycles of the
+                  release is lost, makes no access and returns no status.
+================= ================================================================
