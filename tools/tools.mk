@@ -1,0 +1,77 @@
+# synthesis: gatesyn, place and route: laypnr, equivalence: eqcheck
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+THREADS := 8
+comma := ,
+space := $(subst ,, )
+SYNTH_EFFORT ?= high
+
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# $(call synthesize,top,netlist,sdc,TAPS)
+# The RTL is copied beside the netlist first, so that the equivalence check
+# reads exactly the text that was synthesized.
+define synthesize
+	rm -rf $(basename $(2))/rtl && mkdir -p $(basename $(2))/rtl
+	cp $(foreach dir,$(RTL_DIRS),$(dir)/*.v) $(basename $(2))/rtl/
+	RTL_DIRS=$(basename $(2))/rtl SYNTH_SDC=$(3) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		$(GATESYN) tools/synth.tcl $(1) $(2) $(basename $(2)) $(4) > $(basename $(2))/synth.log 2>&1 \
+		|| (tail -20 $(basename $(2))/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(basename $(2))/synth.log
+endef
+
+# $(call lane_step,script,log)
+define lane_step
+	mkdir -p $(LANE_BUILD)
+	$(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -5 $(2); exit 1)
+endef
+
+# a constraint that names nothing is only a warning to the tools
+define sdc_names_check
+	! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(1)
+endef
+
+# equivalence of the placed lane with its RTL
+# The checker refuses links and inputs in its own folder: it runs in the real
+# folder, with its inputs one folder below. The RTL ties scan_out low, so the
+# port leaves both sides, and scan_en is held at 0.
+EQ_DIR = $(LANE_BUILD)/eqcheck
+define LANE_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'pcc_lane'
+verilog_design2_top: 'pcc_lane'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_ring']
+control_rule: off
+reset: {rst_core: 1, rst_ring: 1}
+reset_cycles: 4
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: 900
+report_json: report.json
+endef
+export LANE_JOB
+define lane_equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top pcc_lane -G TAPS=$(TAPS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
+		$(basename $(LANE_NETLIST))/rtl/*.v > $(EQ_DIR)/ref.log 2>&1 \
+		|| (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	python3 scripts/drop_port.py scan_out $(LANE_BUILD)/placed.v $(EQ_DIR)/in/net.v
+	cp -r $(basename $(LANE_NETLIST))/stages $(EQ_DIR)/in/stages
+	printf '%s\n' "$$LANE_JOB" > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > check.log 2>&1; \
+		status=$$?; tail -15 check.log; test $$status -eq 0
+endef
