@@ -1,0 +1,143 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $::env(LANE_LEF)
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {message} {
+    global failures
+    lappend failures $message
+    puts "check: FAIL $message"
+}
+
+proc microns {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# outline
+set die [$block getDieArea]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+puts [format "check: die %.3f x %.3f um, %.0f um2" $width $height [expr {$width * $height}]]
+if {abs($width - 2.0 * $height) > 0.01} {
+    fail "the die is not 2:1"
+}
+
+# macros
+array unset lanes
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "pcc_lane"} {
+        regexp {u_lane_([0-7])} $name -> lane
+        set box [$inst getBBox]
+        set lanes($lane) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        set wanted [expr {$lane < 4 ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $wanted} {
+            fail "$name is [$inst getOrient], not $wanted"
+        }
+    } elseif {$master eq "fakeram_256x128"} {
+        set box [$inst getBBox]
+        set pin [[$inst findITerm clk] getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set pins_low [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+        if {$pins_low != ($centre > $height / 2.0)} {
+            fail "$name has its pins away from the spine"
+        }
+    }
+}
+if {[array size lanes] != 8} {
+    fail "[array size lanes] lanes placed, 8 expected"
+}
+
+# channels
+foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
+    set channel [expr {[lindex $lanes($east) 0] - [lindex $lanes($west) 2]}]
+    puts [format "check: channel u_lane_%d to u_lane_%d %.3f um" $west $east $channel]
+    if {$channel < 0.0 || $channel > 12.0} {
+        fail "channel between u_lane_$west and u_lane_$east is $channel um"
+    }
+}
+
+# utilization over the rows
+# unplaced cells count too, so that a floorplan shows where placement starts
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cell_area 0.0
+set outside 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set inside 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$box xMin] >= [$rbox xMin] && [$box xMax] <= [$rbox xMax] && [$box yMin] == [$rbox yMin]} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        incr outside
+    }
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+puts [format "check: utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows)" $utilization $cell_area $row_area]
+if {$outside > 0} {
+    fail "$outside cells lie outside the placeable regions"
+}
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+    lassign $::env(CHECK_UTILIZATION) lowest highest
+    if {$utilization < $lowest || $utilization > $highest} {
+        fail [format "utilization is %.1f%%, outside %s to %s%%" $utilization $lowest $highest]
+    }
+}
+
+# pin sides
+set west_end [lindex $lanes(0) 0]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^(rx_|cancel_|ring_|clk_ring)} $name]} {
+        set ok [expr {$x < 0.5}]
+        set side "the west edge"
+    } elseif {[regexp {^(ref_|clk_tx)} $name]} {
+        set ok [expr {$y > $height - 0.5 && abs($x - $width / 2.0) < $width / 4.0}]
+        set side "the middle of the north edge"
+    } elseif {$name eq "clk_core"} {
+        set ok [expr {$x < 10.0 && $y < 10.0}]
+        set side "the southwest corner"
+    } else {
+        set ok [expr {$y < 0.5 && $x < $west_end}]
+        set side "the south edge beside the west end"
+    }
+    if {!$ok} {
+        fail "$name at $x $y is not on $side"
+    }
+}
+
+if {[llength $failures] > 0} {
+    error "check: [llength $failures] failures"
+}
+puts "check: floorplan rules met"

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/floorplan.odb
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DFF* ICG* DHL* DLL*}
+
+# placement
+# a density above the planned 52% keeps room for repair, the tree and the
+# SRAMs' hold buffers
+global_placement -timing_driven -density 0.62 -skip_io
+estimate_parasitics -placement
+puts "timing after global placement:"
+source [file join [file dirname [info script]] report.tcl]
+
+# repair
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "timing after repair:"
+source [file join [file dirname [info script]] report.tcl]
+
+# trunk leaves
+source [file join [file dirname [info script]] trunk_connect.tcl]
+
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v

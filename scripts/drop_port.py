@@ -1,0 +1,25 @@
+"""Copy a flat Verilog netlist with one output port turned into a wire."""
+import re
+import sys
+
+
+def main():
+    port, source, target = sys.argv[1:4]
+    text = open(source).read()
+    header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit(f"{source}: no module header")
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"{source}: no port {port}")
+    kept = ", ".join(name for name in names if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    text, count = re.subn(rf"\boutput(\s*\[[^\]]*\])?\s+{re.escape(port)}\s*;",
+                          lambda match: f"wire{match.group(1) or ''} {port};", text, count=1)
+    if count != 1:
+        sys.exit(f"{source}: no output declaration of {port}")
+    open(target, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
