@@ -16,7 +16,7 @@
     "files": ["rtl/common/hist_ram.v", "rtl/common/pcc_reset_sync.v", "rtl/top/*.v", "tb/tusker_pcc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane_0",
     "plusargs": [

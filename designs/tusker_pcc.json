@@ -17,7 +17,7 @@
     "files": ["tb/tusker_pcc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

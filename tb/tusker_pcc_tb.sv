@@ -11,6 +11,10 @@ module tusker_pcc_tb;
     localparam int LATENCY_LIMIT = 5;
     localparam int MAX_FAILURES = 10;
 
+    // inputs change this long after a clock edge, never on it, so that no
+    // simulator can order the change before the edge's own sampling
+    localparam real DRIVE_NS = 0.01;
+
     // registers
     localparam int TOP_ID = 8'h00;
     localparam int TOP_LANE_CLK_EN = 8'h01;

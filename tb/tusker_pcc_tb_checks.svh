@@ -37,7 +37,7 @@
         core_loose = 1'b0;
         drop_next_sample = 1'b1;
         @(posedge clk_core);
-        rst_core_n <= 1'b1;
+        #(DRIVE_NS) rst_core_n = 1'b1;
     endtask
 
     function automatic void core_assert();
@@ -59,14 +59,14 @@
         rst_ring_n = 1'b0;
         wait_samples(periods);
         @(posedge clk_ring);
-        rst_ring_n <= 1'b1;
+        #(DRIVE_NS) rst_ring_n = 1'b1;
     endtask
 
     task automatic tx_reset(input int cycles);
         #((random_below(core_ps - 40) + 20) / 1000.0);
         rst_tx_n = 1'b0;
         repeat (cycles) @(posedge clk_tx);
-        rst_tx_n <= 1'b1;
+        #(DRIVE_NS) rst_tx_n = 1'b1;
     endtask
 
     // every reset from time 0; the stream starts offset cycles after the
@@ -82,11 +82,11 @@
         fork
             begin
                 repeat (8) @(posedge clk_tx);
-                rst_tx_n <= 1'b1;
+                #(DRIVE_NS) rst_tx_n = 1'b1;
             end
             begin
                 repeat (4) @(posedge clk_ring);
-                rst_ring_n <= 1'b1;
+                #(DRIVE_NS) rst_ring_n = 1'b1;
 
                 // the ring's own reset stages drain before the first packet
                 repeat (16) @(posedge clk_ring);
@@ -96,7 +96,7 @@
                 @(negedge clk_core);
                 release_cycle = cycle + 1;
                 @(posedge clk_core);
-                rst_core_n <= 1'b1;
+                #(DRIVE_NS) rst_core_n = 1'b1;
                 armed = 1'b1;
                 repeat (10) @(posedge clk_core);
                 core_loose = 1'b0;

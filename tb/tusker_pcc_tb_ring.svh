@@ -57,12 +57,12 @@
             if (k > 0 || !start_now) begin
                 @(posedge clk_ring);
             end
-            ring_in_data <= bytes[k];
-            ring_in_valid <= 1'b1;
+            #(DRIVE_NS) ring_in_data = bytes[k];
+            ring_in_valid = 1'b1;
         end
         @(posedge clk_ring);
-        ring_in_data <= 8'h00;
-        ring_in_valid <= 1'b0;
+        #(DRIVE_NS) ring_in_data = 8'h00;
+        ring_in_valid = 1'b0;
         waited = 0;
         while (ring_packets_back == count_before && waited < RING_TIMEOUT) begin
             @(posedge clk_ring);

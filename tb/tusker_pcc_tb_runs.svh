@@ -387,18 +387,18 @@
         ring_partial_allowed = 1'b1;
         for (int k = 0; k < 7; k++) begin
             @(posedge clk_ring);
-            ring_in_data <= bytes[k];
-            ring_in_valid <= 1'b1;
+            #(DRIVE_NS) ring_in_data = bytes[k];
+            ring_in_valid = 1'b1;
             if (k == 3) begin
                 #(0.5 + random_below(40) / 10.0);
                 rst_ring_n = 1'b0;
             end
         end
         @(posedge clk_ring);
-        ring_in_valid <= 1'b0;
+        #(DRIVE_NS) ring_in_valid = 1'b0;
         wait_samples(int'(events[next_event][31:0]) - 5);
         @(posedge clk_ring);
-        rst_ring_n <= 1'b1;
+        #(DRIVE_NS) rst_ring_n = 1'b1;
         next_event++;
 
         // a packet from the first ring cycle after the reset is lost
