@@ -17,3 +17,62 @@ sdc = ["flow/sdc/pcc_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/pcc_lane_shift.sdc"]
+
+# port budgets of the lane; every lane port is registered at both ends, so
+# clk_core ports get the top-to-lane register path less the far register's
+# own delays, as derived in the lane's functional constraints
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_ring"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[48]"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.25]
+load_ff = 6.0
+
+[[timing.port]]
+name = "ring_quiet"
+modes = ["func"]
+output_ns = [0.0, 2.25]
+load_ff = 6.0
+
+[[timing.port]]
+name = "scan_out[48]"
+modes = ["func"]
+output_ns = [0.0, 2.25]
+load_ff = 6.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.43]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0

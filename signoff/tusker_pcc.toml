@@ -22,3 +22,61 @@ sdc = ["flow/sdc/tusker_pcc_shift.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# ports that the specification's limits leave to the implementation
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[48]"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[48]"
+modes = ["func"]
+output_ns = [0.0, 2.25]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in[49]"
+modes = ["func"]
+input_ns = [0.0, 0.91]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[50]"
+modes = ["func"]
+input_ns = [0.0, 0.91]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[49]"
+modes = ["func"]
+output_ns = [0.0, 0.91]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out[50]"
+modes = ["func"]
+output_ns = [0.0, 0.91]
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.409]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
