@@ -32,6 +32,18 @@ define lane_step
 	$(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -5 $(2); exit 1)
 endef
 
+# $(call top_step,script,log,environment): the top level runs on four threads
+define top_step
+	mkdir -p $(TOP_BUILD)
+	$(3) $(LAYPNR) -threads 4 -exit $(1) > $(2) 2>&1 || (tail -5 $(2); exit 1)
+endef
+
+# $(call top_step_fails,script,log,environment): passes only if the step fails
+define top_step_fails
+	mkdir -p $(TOP_BUILD)
+	! $(3) $(LAYPNR) -threads 4 -exit $(1) > $(2) 2>&1
+endef
+
 # a constraint that names nothing is only a warning to the tools
 define sdc_names_check
 	! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(1)
