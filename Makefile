@@ -1,6 +1,8 @@
 BUILD := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-TAPS ?= 6
+# the lane's tap count is set in its RTL; a trial may override it here
+TAPS_RTL := $(shell sed -n 's/^ *parameter TAPS = \([0-9]*\).*/\1/p' rtl/lane/pcc_lane.v)
+TAPS ?= $(TAPS_RTL)
 LANE_RTL := rtl/lane rtl/common
 TOP_RTL := rtl/common rtl/lane rtl/top
 
@@ -8,16 +10,39 @@ export PLATFORM_DIR
 export LANE_BUILD := $(BUILD)/lane
 export LANE_NETLIST := $(BUILD)/synth/pcc_lane.v
 export LANE_SDC := flow/sdc/pcc_lane_func.sdc
+export TOP_BUILD := $(BUILD)/top
+export TOP_NETLIST := $(BUILD)/synth/tusker_pcc.v
+export TOP_SDC := flow/sdc/tusker_pcc_func.sdc
+export LANE_LEF := $(LANE_BUILD)/views/pcc_lane.lef
+export LANE_LIB := $(LANE_BUILD)/views/pcc_lane_SS.lib
 
 include tools/tools.mk
 
-.PHONY: lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
+.PHONY: cases cases-check bench-ci ci lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
+
+# reference model and the bench's cases
+CASE_OPTIONS := --taps $(TAPS) --d-min 17 --d-max 1284 --fifo-latency 6
+
+cases:
+	python3 model/generate.py $(CASE_OPTIONS) --out tests/cases
+
+cases-check:
+	python3 model/check.py
+	rm -rf $(BUILD)/cases && python3 model/generate.py $(CASE_OPTIONS) --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+# testbench, coverage and mutants at both levels, as in CI
+bench-ci:
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/top
+	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/lane
+
+ci: cases-check bench-ci ci-flow
 
 # synthesis
 lane-synth: RTL_DIRS = $(LANE_RTL)
 lane-synth:
-	$(call synthesize,pcc_lane,$(LANE_NETLIST),flow/sdc/pcc_lane_func.sdc,$(TAPS))
+	$(call synthesize,pcc_lane,$(LANE_NETLIST),flow/sdc/pcc_lane_func.sdc,$(filter-out $(TAPS_RTL),$(TAPS)))
 	python3 scripts/netlist_stats.py $(LANE_NETLIST)
 
 top-synth: RTL_DIRS = $(TOP_RTL)
@@ -50,6 +75,65 @@ lane-abstract:
 
 lane-view:
 	$(call lane_step,flow/lane/abstract.tcl,$(LANE_BUILD)/view_$(LANE_CORNER).log)
+
+# clock trees, routing and the finished lane
+.PHONY: lane-cts lane-route lane-finish lane-gds lane-views lane-routed-view
+PYTHON_EXE ?= python3
+
+lane-cts:
+	$(call lane_step,flow/lane/cts.tcl,$(LANE_BUILD)/cts.log)
+	grep -E '^(cts_built|cts|mean insertion)' $(LANE_BUILD)/cts.log
+
+lane-route:
+	$(call lane_step,flow/lane/route.tcl,$(LANE_BUILD)/route.log)
+	grep -E '^(global route|global_route|routed|antennas|detailed route)' $(LANE_BUILD)/route.log
+
+lane-finish:
+	$(call lane_step,flow/lane/finish.tcl,$(LANE_BUILD)/finish.log)
+	grep -E '^(finish|final)' $(LANE_BUILD)/finish.log
+
+lane-gds:
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LANE_BUILD)/final.def --platform $(PLATFORM_DIR) \
+		--out $(LANE_BUILD)/final.gds > $(LANE_BUILD)/gds.log 2>&1 || (tail -5 $(LANE_BUILD)/gds.log; exit 1)
+	tail -3 $(LANE_BUILD)/gds.log
+
+# views of the routed lane for the top, one corner a session
+lane-views:
+	$(MAKE) --no-print-directory lane-routed-view LANE_CORNER=SS
+	$(MAKE) --no-print-directory lane-routed-view LANE_CORNER=TT
+	$(MAKE) --no-print-directory lane-routed-view LANE_CORNER=FF
+
+lane-routed-view:
+	$(call lane_step,flow/lane/views.tcl,$(LANE_BUILD)/routed_view_$(LANE_CORNER).log)
+	grep -E '^view' $(LANE_BUILD)/routed_view_$(LANE_CORNER).log
+
+# top layout, with the placed lane's views
+top-floorplan:
+	$(call top_step,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
+	grep -E '^(outline|placeable|bumps|scan swap|trunk):' $(TOP_BUILD)/floorplan.log
+
+top-place:
+	$(call top_step,flow/top/place.tcl,$(TOP_BUILD)/place.log)
+	grep -E '^(placed|repair)' $(TOP_BUILD)/place.log || true
+
+top-trunk-estimate:
+	$(call top_step,flow/top/trunk_estimate.tcl,$(TOP_BUILD)/trunk_estimate.log)
+
+check-floorplan-top:
+	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_floorplan.log,CHECK_DEF=$(TOP_BUILD)/floorplan.def CHECK_UTILIZATION="50 54")
+	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_placed.log,CHECK_DEF=$(TOP_BUILD)/placed.def CHECK_UTILIZATION="50 62")
+
+# the same check with clk_core moved to the middle of the south edge must fail
+check-floorplan-top-bad:
+	sed '/^ *- clk_core + NET/,/FIXED/ s/FIXED ( [0-9]* 0 ) N/FIXED ( 206280 0 ) N/' \
+		$(TOP_BUILD)/placed.def > $(TOP_BUILD)/broken.def
+	$(call top_step_fails,flow/top/check.tcl,$(TOP_BUILD)/check_broken.log,CHECK_DEF=$(TOP_BUILD)/broken.def)
+	grep -q 'FAIL clk_core .* not on the southwest corner' $(TOP_BUILD)/check_broken.log
+
+top-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/placed.png \
+		IMAGE_RESOLUTION=0.25 openroad -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	convert $(TOP_BUILD)/placed.png -colors 16 PNG8:doc/images/tusker_pcc_placed.png
 
 # sign-off of the constraints before routing
 LANE_SIGNOFF ?= signoff/pcc_lane.toml
