@@ -1,6 +1,6 @@
 BUILD := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-TAPS ?= 6
+TAPS ?= 4
 LANE_RTL := rtl/lane rtl/common
 TOP_RTL := rtl/common rtl/lane rtl/top
 

@@ -50,7 +50,7 @@ symbol       meaning                                     current figure
 D_MIN        shortest lane delay, DELAY units            16 (provisional)
 D_MAX        longest lane delay, DELAY units             1,283 (provisional)
 F            FIFO latency, port to FIFO read, periods    6 (provisional)
-``TAPS``     window length, samples                      6
+``TAPS``     window length, samples                      4
 rule         shortest residual at the port, samples      26 (provisional)
 ============ =========================================== ===================
 

@@ -381,7 +381,7 @@ Area and outline
 =========================== ================ ==========================================
 quantity                    first estimate   derivation
 =========================== ================ ==========================================
-lane instances              28,000           ``TAPS`` = 6, the sizing parameter
+lane instances              28,000           ``TAPS`` = 4, the sizing parameter
 lane cell area              3,970 um2        at about 0.14 um2 a cell
 lane core                   6,840 um2        cell area at 58% utilization
 lane outline                89 x 77 um       6,853 um2, long side along the spine

@@ -3,7 +3,7 @@
 module tusker_pcc_tb;
 
     localparam int LANES = 8;
-    localparam int TAPS = 6;
+    localparam int TAPS = 4;
     localparam int BLOCK = 32;
     localparam int DEPTH = 4096;
     localparam int LOG = 64;

@@ -1,5 +1,5 @@
 module pcc_lane #(
-    parameter TAPS = 6
+    parameter TAPS = 4
 ) (
     input clk_core,
     input clk_ring,
