@@ -25,8 +25,8 @@ port                         dir width clock      edge               function
 ``rst_ring_n``               in  1     async      south, west end    ring reset, active low
 ``test_mode``                in  1     static     south, west end    1 in shift mode
 ``scan_en``                  in  1     static     south, west end    1 while the chains shift
-``scan_in``                  in  35    per chain  south, west end    chain inputs, see Scan
-``scan_out``                 out 35    per chain  south, west end    chain outputs, see Scan
+``scan_in``                  in  51    per chain  south, west end    chain inputs, see Scan
+``scan_out``                 out 51    per chain  south, west end    chain outputs, see Scan
 ``rx_i``, ``rx_q``           in  12    clk_core   west, middle       receive sample, I and Q, Q0.11
 ``rx_valid``                 in  1     clk_core   west, middle       receive sample present
 ``cancel_i``, ``cancel_q``   out 12    clk_core   west, middle       cancelled sample, I and Q, Q0.11
@@ -86,8 +86,8 @@ port                         dir width clock     function
                                                  every lane
 ``test_mode``                in  1     static    1 in shift mode
 ``scan_en``                  in  1     static    1 while the chains shift
-``scan_in``                  in  33    per chain bits 31 to 0 clk_core chains, bit 32 the clk_ring chain
-``scan_out``                 out 33    per chain chain outputs, tied low in the RTL
+``scan_in``                  in  49    per chain bits 47 to 0 clk_core chains, bit 48 the clk_ring chain
+``scan_out``                 out 49    per chain chain outputs, tied low in the RTL
 ``sample_strobe``            in  1     clk_core  1 in the first cycle of every lane period
 ``block_strobe``             in  1     clk_core  1 with ``sample_strobe`` in the first period of a block
 ``hist_wr_pos``              in  11    clk_core  ``{word, slot}`` position of reference sample m in lane
@@ -291,14 +291,14 @@ Scan
 ======================= ============= ====================================================
 chain                   clock         path
 ======================= ============= ====================================================
-``scan_in[31:0]``       clk_core      the top's flops, then chain i of lanes 0, 1, 2, 3,
+``scan_in[47:0]``       clk_core      the top's flops, then chain i of lanes 0, 1, 2, 3,
                                       7, 6, 5, 4, to ``scan_out[i]``
-``scan_in[32]``         clk_ring      the top's ring flops, then chain 32 of every lane in
-                                      the same order, to ``scan_out[32]``
-``scan_in[34:33]``      clk_tx        the top's clk_tx flops, to ``scan_out[34:33]``
+``scan_in[48]``         clk_ring      the top's ring flops, then chain 48 of every lane in
+                                      the same order, to ``scan_out[48]``
+``scan_in[50:49]``      clk_tx        the top's clk_tx flops, to ``scan_out[50:49]``
 ======================= ============= ====================================================
 
-In the RTL the lane's ``scan_out`` and the top's ``scan_out[34:33]`` are
+In the RTL the lane's ``scan_out`` and the top's ``scan_out[50:49]`` are
 tied low, and the top's ``scan_in`` bits pass straight to the lanes. The
 flops are stitched into these chains after placement.
 

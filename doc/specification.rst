@@ -362,10 +362,11 @@ Scan
 ----
 
 Each level has its own chains per clock domain, at most 1,000 flops a chain.
-The lane has 32 clk_core chains (``scan_in[31:0]``) and one clk_ring chain
-(``scan_in[32]``). The top level has ``scan_in[34:0]``. Bits 31 to 0 are
-clk_core chains that pass through the lanes in ring order, bit 32 is the
-clk_ring chain through the lanes, and bits 34 and 33 are the clk_tx chains.
+The lane has 48 clk_core chains (``scan_in[47:0]``) and one clk_ring chain
+(``scan_in[48]``). The top level has ``scan_in[50:0]``. Bits 47 to 0 are
+clk_core chains that pass through the lanes in ring order (lanes 0, 1, 2, 3,
+7, 6, 5, 4), bit 48 is the clk_ring chain through the lanes in the same
+order, and bits 50 and 49 are the clk_tx chains.
 In the RTL the chains are wired through the lanes and the scan outputs of
 the lane are tied low. Flops are stitched after placement.
 
@@ -461,15 +462,15 @@ Scan chains
 ~~~~~~~~~~~
 
 A clk_core chain of the top passes through its own flops and the matching
-chain of all eight lanes. With 32 chains and 1,000 flops a chain, the eight
-lanes together can hold at most 32,000 clk_core flops less the top's own,
-so a lane can hold at most 4,000 clk_core flops, less one eighth of the
+chain of all eight lanes. With 48 chains and 1,000 flops a chain, the eight
+lanes together can hold at most 48,000 clk_core flops less the top's own,
+so a lane can hold at most 6,000 clk_core flops, less one eighth of the
 top's own. The two clk_tx chains hold the FIFO storage (8 entries of 193 bits,
 1,544 flops), the 193 reference input registers and the pointers, about
 1,750 flops or 875 a chain. The one clk_ring chain passes the ring halves of
 all nine nodes, about 80 flops each.
 
-The first RTL holds about 4,470 clk_core flops in a lane and about 4,400 in
-the top's own logic, which would put about 1,250 flops on each clk_core
-chain. The bound therefore needs fewer flops or at least 41 clk_core chains,
-and it is settled with the figures of the trial synthesis.
+A lane holds about 4,500 clk_core flops, about 94 on each of its 48
+chains, and the top's own logic about 4,400, about 92 a chain. A clk_core
+chain therefore holds about 8 x 94 + 92 = 844 flops, which leaves about 150
+flops of margin under the bound of 1,000.

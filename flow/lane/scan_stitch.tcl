@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
-set core_chains 32
-set ring_chain 32
+set core_chains 48
+set ring_chain 48
 
 # clock of each scan flop
 proc clock_root {iterm} {

@@ -26,12 +26,12 @@ set_load 6 [all_outputs]
 # port groups
 set core_inputs [get_ports {rst_core test_mode scan_en sample_strobe block_strobe hist_wr_pos* active ring_allow hist_rd_data* err_* step*}]
 set core_outputs [get_ports {hist_rd_en hist_rd_addr* replica_* power*}]
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
-set ring_inputs [get_ports {rst_ring ring_in_* scan_in[32]}]
-set ring_outputs [get_ports {ring_out_* ring_quiet scan_out[32]}]
+set ring_inputs [get_ports {rst_ring ring_in_* scan_in[48]}]
+set ring_outputs [get_ports {ring_out_* ring_quiet scan_out[48]}]
 
 # clk_core ports
 # Every lane port is registered in the lane and at the top, about 30 um apart.

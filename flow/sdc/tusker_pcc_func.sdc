@@ -30,12 +30,12 @@ set_load 4 [all_outputs]
 # port groups
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set tx_scan_in [get_ports {scan_in[33] scan_in[34]}]
-set tx_scan_out [get_ports {scan_out[33] scan_out[34]}]
+set tx_scan_in [get_ports {scan_in[49] scan_in[50]}]
+set tx_scan_out [get_ports {scan_out[49] scan_out[50]}]
 
 # clk_core ports
 source /opt/signoff/sdc.tcl
@@ -61,10 +61,10 @@ set_output_delay {*}$tx_clock -min 0 $tx_scan_out
 
 # clk_ring ports
 set ring_clock [at_mean_arrival clk_ring]
-set_input_delay {*}$ring_clock -max 2250 [get_ports {ring_in_* scan_in[32]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_* scan_in[32]}]
-set_output_delay {*}$ring_clock -max 2250 [get_ports {ring_out_* scan_out[32]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_* scan_out[32]}]
+set_input_delay {*}$ring_clock -max 2250 [get_ports {ring_in_* scan_in[48]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_* scan_in[48]}]
+set_output_delay {*}$ring_clock -max 2250 [get_ports {ring_out_* scan_out[48]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_* scan_out[48]}]
 
 # resets
 # the resets are asynchronous and each meets its synchronizer: bounded by

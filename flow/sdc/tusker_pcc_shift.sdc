@@ -28,16 +28,16 @@ set_load 4 [all_outputs]
 # port groups
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set core_inputs [concat [get_ports {rx_* test_mode scan_en}] $core_scan_in]
 set core_outputs [concat [get_ports cancel_*] $core_scan_out]
-set tx_scan_in [get_ports {scan_in[33] scan_in[34]}]
-set tx_scan_out [get_ports {scan_out[33] scan_out[34]}]
-set ring_inputs [get_ports {ring_in_* scan_in[32]}]
-set ring_outputs [get_ports {ring_out_* scan_out[32]}]
+set tx_scan_in [get_ports {scan_in[49] scan_in[50]}]
+set tx_scan_out [get_ports {scan_out[49] scan_out[50]}]
+set ring_inputs [get_ports {ring_in_* scan_in[48]}]
+set ring_outputs [get_ports {ring_out_* scan_out[48]}]
 
 # clk_core ports
 # the tester's 10 ns cycle leaves 40% to each side of every port

@@ -7,8 +7,8 @@ module pcc_lane #(
     input rst_ring,
     input test_mode,
     input scan_en,
-    input [32:0] scan_in,
-    output [32:0] scan_out,
+    input [48:0] scan_in,
+    output [48:0] scan_out,
     input sample_strobe,
     input block_strobe,
     input [10:0] hist_wr_pos,
@@ -37,7 +37,7 @@ module pcc_lane #(
     localparam LINE = TAPS + 9;
 
     // chains are stitched after placement
-    assign scan_out = 33'd0;
+    assign scan_out = 49'd0;
     wire unused_scan = scan_en ^ (^scan_in);
 
     // port input registers

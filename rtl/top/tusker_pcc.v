@@ -7,8 +7,8 @@ module tusker_pcc (
     input  wire         rst_ring_n,
     input  wire         test_mode,
     input  wire         scan_en,
-    input  wire [34:0]  scan_in,
-    output wire [34:0]  scan_out,
+    input  wire [50:0]  scan_in,
+    output wire [50:0]  scan_out,
     input  wire [11:0]  rx_i,
     input  wire [11:0]  rx_q,
     input  wire         rx_valid,
@@ -61,8 +61,8 @@ module tusker_pcc (
     wire [7:0] ring_lane_out_valid;
 
     // scan chains through the lanes in ring order
-    wire [32:0] lane_scan_in [0:7];
-    wire [32:0] lane_scan_out [0:7];
+    wire [48:0] lane_scan_in [0:7];
+    wire [48:0] lane_scan_out [0:7];
 
     // registers of the top node
     wire [7:0]  lane_clk_en;
@@ -264,7 +264,7 @@ module tusker_pcc (
     assign ring_lane_in_data[4] = ring_lane_out_data[5];
     assign ring_lane_in_valid[4] = ring_lane_out_valid[5];
 
-    assign lane_scan_in[0] = scan_in[32:0];
+    assign lane_scan_in[0] = scan_in[48:0];
     assign lane_scan_in[1] = lane_scan_out[0];
     assign lane_scan_in[2] = lane_scan_out[1];
     assign lane_scan_in[3] = lane_scan_out[2];
@@ -272,11 +272,11 @@ module tusker_pcc (
     assign lane_scan_in[6] = lane_scan_out[7];
     assign lane_scan_in[5] = lane_scan_out[6];
     assign lane_scan_in[4] = lane_scan_out[5];
-    assign scan_out[32:0] = lane_scan_out[4];
-    assign scan_out[34:33] = 2'b00;
+    assign scan_out[48:0] = lane_scan_out[4];
+    assign scan_out[50:49] = 2'b00;
 
     // the clk_tx chains are stitched after placement
-    wire [1:0] unused_scan_in = scan_in[34:33];
+    wire [1:0] unused_scan_in = scan_in[50:49];
 
     // the refill counters clear while the fifo is not running
     wire unused_fifo_restart = fifo_restart;
