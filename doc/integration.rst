@@ -142,11 +142,11 @@ means the lane was gated or in reset, and 0x00 means the hop count reached
 no node.
 
 After ``rst_ring_n`` is released, the host waits at least 8 clk_ring cycles
-before its first packet. The top level's node leaves reset two cycles after
-the pin and the lanes two cycles later, and a packet that starts within
-about 4 cycles of the release is lost without a status.
+before its first packet. The top level's node and the lanes leave reset
+together, five cycles after the pin, and a packet that starts within about
+5 cycles of the release is lost without a status.
 
-A handled packet returns within about 28 clk_ring cycles of its first
+A handled packet returns within about 36 clk_ring cycles of its first
 byte, so one that has not returned within 64 is lost. Apart from the first
 cycles after a ring reset, a packet is lost only when a ring reset aborts
 it. A write in it may or may not have taken effect, so the host reads the

@@ -180,8 +180,10 @@ Timing
 ~~~~~~
 
 A node that passes a packet on sends each byte one clk_ring cycle after it
-arrived, and the top level adds one register on the way out to
-``ring_out``. The node that handles a packet holds all seven bytes, makes
+reached the node's logic, and the top level adds one register on the way
+out to ``ring_out``. A lane registers ``ring_in_data`` and ``ring_in_valid``
+at its edge, so a lane passes each byte on two cycles after it arrived at
+the lane's port, and the top level's node one cycle after. The node that handles a packet holds all seven bytes, makes
 the access in clk_core through a request and acknowledge handshake with
 two-flop synchronizers, and then sends the seven bytes on in consecutive
 cycles. The handshake takes about five clk_ring cycles for every register.
@@ -193,9 +195,9 @@ RTL as it stands. The spread comes from the phase of clk_core.
 ============================ =========
 packet                       cycles
 ============================ =========
-accepted or no such register 26 to 28
-refused                      23
-reaching no node             17
+accepted or no such register 34 to 36
+refused                      31
+reaching no node             25
 ============================ =========
 
 Only one packet may be on the ring. The host sends the next packet only
@@ -387,7 +389,9 @@ First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset pin is synchronized by two flops of its clock, and the core and
-ring resets reach the lanes two cycles later. No port accepts a
+ring resets reach the lanes' logic three cycles later, through two stages at
+the top level and the lane's input register. The top level's ring node
+waits the same three cycles, so it leaves reset with the lanes. No port accepts a
 transfer while the logic behind it is in reset.
 
 ================= ================================================================
@@ -403,6 +407,6 @@ reset released    outcome of a transfer in the first cycle after the pin rises
                   reset falls. Earlier cycles are not written. Reading starts at a
                   fill of 4, and every history then refills.
 ``rst_ring_n``    Bytes that reach a node still in reset are dropped. A packet
-                  whose byte 0 enters within about 4 clk_ring cycles of the
+                  whose byte 0 enters within about 5 clk_ring cycles of the
                   release is lost, makes no access and returns no status.
 ================= ================================================================

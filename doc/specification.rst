@@ -266,10 +266,11 @@ byte contents
 ==== ==================================================================
 
 A node that receives a packet with a hop count of 0 handles it. Every other
-node passes each byte on after one clk_ring cycle with the hop count
-decremented. The node that handles a packet holds it, completes the access
-in clk_core, and then sends all seven bytes on with the status and, for a
-read, the read data. A refused or unknown access leaves the data bytes as
+node passes each byte on with the hop count decremented, the top level's
+node after one clk_ring cycle and a lane after two, because a lane registers
+its ring input at its edge. The node that handles a packet holds it,
+completes the access in clk_core, and then sends all seven bytes on with
+the status and, for a read, the read data. A refused or unknown access leaves the data bytes as
 they arrived. A write to a read-only register is accepted (0x01) and
 changes nothing. A valid gap inside a packet makes the node that would have
 handled it discard it, and the other nodes pass the pieces on.

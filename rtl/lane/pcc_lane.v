@@ -40,6 +40,32 @@ module pcc_lane #(
     assign scan_out = 49'd0;
     wire unused_scan = scan_en ^ (^scan_in);
 
+    // reset and ring input registers
+    reg core_reset;
+    reg ring_reset;
+    reg [7:0] ring_data_in;
+    reg ring_valid_in;
+
+    always @(posedge clk_core) begin
+        core_reset <= rst_core;
+    end
+
+    always @(posedge clk_ring) begin
+        ring_reset <= rst_ring;
+    end
+
+    always @(posedge clk_ring) begin
+        if (ring_reset) begin
+            ring_valid_in <= 1'b0;
+        end else begin
+            ring_valid_in <= ring_in_valid;
+        end
+    end
+
+    always @(posedge clk_ring) begin
+        ring_data_in <= ring_in_data;
+    end
+
     // port input registers
     reg strobe_in;
     reg block_in;
@@ -55,7 +81,7 @@ module pcc_lane #(
     reg active_last;
 
     always @(posedge clk_core) begin
-        if (rst_core) begin
+        if (core_reset) begin
             strobe_in <= 1'b0;
             block_in <= 1'b0;
             active_in <= 1'b0;
@@ -101,7 +127,7 @@ module pcc_lane #(
 
     lane_timing u_timing (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_reset),
         .strobe(strobe_in),
         .block_start(block_in),
         .second(second),
@@ -131,11 +157,11 @@ module pcc_lane #(
         .TAPS(TAPS)
     ) u_ring (
         .clk_ring(clk_ring),
-        .rst_ring(rst_ring),
+        .rst_ring(ring_reset),
         .clk_core(clk_core),
-        .rst_core(rst_core),
-        .ring_in_data(ring_in_data),
-        .ring_in_valid(ring_in_valid),
+        .rst_core(core_reset),
+        .ring_in_data(ring_data_in),
+        .ring_in_valid(ring_valid_in),
         .ring_out_data(ring_out_data),
         .ring_out_valid(ring_out_valid),
         .ring_allow(allow_in),
@@ -167,7 +193,7 @@ module pcc_lane #(
 
     lane_delay_loop u_loop (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_reset),
         .boundary_lead3(boundary_lead3),
         .boundary_lead2(boundary_lead2),
         .boundary_lead1(boundary_lead1),
@@ -201,7 +227,7 @@ module pcc_lane #(
         .LINE(LINE)
     ) u_window (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_reset),
         .first(strobe_in),
         .second(second),
         .write_position(position_in),
@@ -223,7 +249,7 @@ module pcc_lane #(
 
     lane_im3 u_im3 (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_reset),
         .first(strobe_in),
         .second(second),
         .step_later(step_later),
@@ -245,7 +271,7 @@ module pcc_lane #(
         .TAPS(TAPS)
     ) u_coef (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_reset),
         .boundary(boundary),
         .step_later(step_later),
         .step_earlier(step_earlier),
@@ -267,7 +293,7 @@ module pcc_lane #(
     reg [3:0] mute_count;
 
     always @(posedge clk_core) begin
-        if (rst_core | ~active_in) begin
+        if (core_reset | ~active_in) begin
             mute_count <= MUTE_PERIODS;
         end else if (strobe_in && mute_count != 4'd0) begin
             mute_count <= mute_count - 4'd1;
@@ -279,7 +305,7 @@ module pcc_lane #(
         .TAPS(TAPS)
     ) u_fir (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_reset),
         .second(second),
         .mute(mute_count != 4'd0),
         .samples(line[24*TAPS-1:0]),
@@ -294,7 +320,7 @@ module pcc_lane #(
         .TAPS(TAPS)
     ) u_nlms (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_reset),
         .test_mode(test_mode),
         .first(strobe_in),
         .second(second),
