@@ -3,7 +3,7 @@ module lane_fir #(
 ) (
     input clk,
     input rst,
-    input second,
+    input first,
     input mute,
     input [24*TAPS-1:0] samples,
     input [47:0] basis,
@@ -46,50 +46,74 @@ module lane_fir #(
         end
     endgenerate
 
-    // column sums
-    reg signed [28:0] sum_low_a;
-    reg signed [27:0] sum_high_a;
-    reg signed [28:0] sum_low_b;
-    reg signed [27:0] sum_high_b;
-    reg signed [28:0] next_low_a;
-    reg signed [27:0] next_high_a;
-    reg signed [28:0] next_low_b;
-    reg signed [27:0] next_high_b;
+    // column sums in two groups of terms
+    localparam SPLIT = TERMS / 2;
+
+    reg signed [28:0] part_low_a [0:1];
+    reg signed [27:0] part_high_a [0:1];
+    reg signed [28:0] part_low_b [0:1];
+    reg signed [27:0] part_high_b [0:1];
+    reg signed [28:0] next_low_a [0:1];
+    reg signed [27:0] next_high_a [0:1];
+    reg signed [28:0] next_low_b [0:1];
+    reg signed [27:0] next_high_b [0:1];
+    integer g;
     integer j;
 
     always @(*) begin
-        next_low_a = 29'sd0;
-        next_high_a = 28'sd0;
-        next_low_b = 29'sd0;
-        next_high_b = 28'sd0;
+        for (g = 0; g < 2; g = g + 1) begin
+            next_low_a[g] = 29'sd0;
+            next_high_a[g] = 28'sd0;
+            next_low_b[g] = 29'sd0;
+            next_high_b[g] = 28'sd0;
+        end
         for (j = 0; j < TERMS; j = j + 1) begin
-            next_low_a = next_low_a + {{4{low_a[j][24]}}, low_a[j]};
-            next_high_a = next_high_a + {{4{high_a[j][23]}}, high_a[j]};
-            next_low_b = next_low_b + {{4{low_b[j][24]}}, low_b[j]};
-            next_high_b = next_high_b + {{4{high_b[j][23]}}, high_b[j]};
+            g = (j < SPLIT) ? 0 : 1;
+            next_low_a[g] = next_low_a[g] + {{4{low_a[j][24]}}, low_a[j]};
+            next_high_a[g] = next_high_a[g] + {{4{high_a[j][23]}}, high_a[j]};
+            next_low_b[g] = next_low_b[g] + {{4{low_b[j][24]}}, low_b[j]};
+            next_high_b[g] = next_high_b[g] + {{4{high_b[j][23]}}, high_b[j]};
         end
     end
 
     always @(posedge clk) begin
-        sum_low_a <= next_low_a;
-        sum_high_a <= next_high_a;
-        sum_low_b <= next_low_b;
-        sum_high_b <= next_high_b;
+        for (g = 0; g < 2; g = g + 1) begin
+            part_low_a[g] <= next_low_a[g];
+            part_high_a[g] <= next_high_a[g];
+            part_low_b[g] <= next_low_b[g];
+            part_high_b[g] <= next_high_b[g];
+        end
     end
 
-    // real part minus, imaginary part plus
+    // both groups and both halves of the sample
+    wire signed [35:0] low_a_sum = {{7{part_low_a[0][28]}}, part_low_a[0]} + {{7{part_low_a[1][28]}}, part_low_a[1]};
+    wire signed [35:0] high_a_sum = {{2{part_high_a[0][27]}}, part_high_a[0], 6'd0} + {{2{part_high_a[1][27]}}, part_high_a[1], 6'd0};
+    wire signed [35:0] low_b_sum = {{7{part_low_b[0][28]}}, part_low_b[0]} + {{7{part_low_b[1][28]}}, part_low_b[1]};
+    wire signed [35:0] high_b_sum = {{2{part_high_b[0][27]}}, part_high_b[0], 6'd0} + {{2{part_high_b[1][27]}}, part_high_b[1], 6'd0};
+    reg signed [35:0] total_a;
+    reg signed [35:0] total_b;
+
+    always @(posedge clk) begin
+        total_a <= low_a_sum + high_a_sum;
+        total_b <= low_b_sum + high_b_sum;
+    end
+
+    // Real-part terms reach total_a and total_b in the second cycle of a
+    // lane period. Each of the last two stages has its own copy of that
+    // phase to keep the select local.
     reg real_part;
+    reg imaginary_part;
 
     always @(posedge clk) begin
         if (rst) begin
             real_part <= 1'b0;
+            imaginary_part <= 1'b0;
         end else begin
-            real_part <= second;
+            real_part <= first;
+            imaginary_part <= first;
         end
     end
 
-    wire signed [35:0] total_a = {{7{sum_low_a[28]}}, sum_low_a} + {{2{sum_high_a[27]}}, sum_high_a, 6'd0};
-    wire signed [35:0] total_b = {{7{sum_low_b[28]}}, sum_low_b} + {{2{sum_high_b[27]}}, sum_high_b, 6'd0};
     reg signed [35:0] total;
 
     always @(posedge clk) begin
@@ -104,7 +128,7 @@ module lane_fir #(
     reg [17:0] held_i;
 
     always @(posedge clk) begin
-        if (real_part) begin
+        if (imaginary_part) begin
             replica_i <= mute ? 18'd0 : held_i;
             replica_q <= mute ? 18'd0 : saturated;
         end else begin

@@ -306,7 +306,7 @@ module pcc_lane #(
     ) u_fir (
         .clk(clk_core),
         .rst(core_reset),
-        .second(second),
+        .first(strobe_in),
         .mute(mute_count != 4'd0),
         .samples(line[24*TAPS-1:0]),
         .basis(basis[71:24]),
