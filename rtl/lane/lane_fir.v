@@ -5,7 +5,7 @@ module lane_fir #(
     input rst,
     input first,
     input mute,
-    input [24*TAPS-1:0] samples,
+    input [24*TAPS-1:0] samples_next,
     input [47:0] basis,
     input [36*(TAPS+2)-1:0] coefficients,
     output reg [17:0] replica_i,
@@ -13,6 +13,20 @@ module lane_fir #(
 );
 
     localparam TERMS = TAPS + 2;
+
+    // The window's taps are copied into local operand registers from the
+    // same next values, so the multipliers get the whole cycle after the
+    // route from the window.
+    reg [23:0] operand_tap [0:TAPS-1];
+
+    genvar k;
+    generate
+        for (k = 0; k < TAPS; k = k + 1) begin : gen_operand
+            always @(posedge clk) begin
+                operand_tap[k] <= samples_next[24*k+23:24*k];
+            end
+        end
+    endgenerate
 
     // Operands arrive with I and Q exchanged in the second cycle, so each
     // multiplier gives real-part terms in the first cycle and imaginary-part
@@ -22,12 +36,11 @@ module lane_fir #(
     reg signed [24:0] low_b [0:TERMS-1];
     reg signed [23:0] high_b [0:TERMS-1];
 
-    genvar k;
     generate
         for (k = 0; k < TERMS; k = k + 1) begin : gen_term
             wire [23:0] operand;
             if (k < TAPS) begin : gen_fir
-                assign operand = samples[24*k+23:24*k];
+                assign operand = operand_tap[k];
             end else begin : gen_im3
                 assign operand = basis[24*(k-TAPS)+23:24*(k-TAPS)];
             end

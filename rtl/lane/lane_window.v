@@ -16,6 +16,7 @@ module lane_window #(
     output reg hist_rd_en,
     output reg [7:0] hist_rd_addr,
     output [24*LINE-1:0] line,
+    output [24*TAPS-1:0] line_next,
     output [23:0] ahead_near,
     output [23:0] ahead_far
 );
@@ -198,14 +199,16 @@ module lane_window #(
                 assign shift_one = gen_tap[p-1].natural;
                 assign shift_two = gen_tap[p-2].natural;
             end
+            wire [23:0] shifted = step_later ? natural : (step_earlier ? shift_two : shift_one);
+            wire [23:0] held = (first & EXCHANGED) ? swap(tap[p]) : tap[p];
+            wire [23:0] tap_next = second ? shifted : held;
             always @(posedge clk) begin
-                if (second) begin
-                    tap[p] <= step_later ? natural : (step_earlier ? shift_two : shift_one);
-                end else if (first & EXCHANGED) begin
-                    tap[p] <= swap(tap[p]);
-                end
+                tap[p] <= tap_next;
             end
             assign line[24*p+23:24*p] = tap[p];
+            if (p < TAPS) begin : gen_fir_next
+                assign line_next[24*p+23:24*p] = tap_next;
+            end
         end
     endgenerate
 

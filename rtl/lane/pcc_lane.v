@@ -219,6 +219,7 @@ module pcc_lane #(
 
     // history window and tap line
     wire [24*LINE-1:0] line;
+    wire [24*TAPS-1:0] line_next;
     wire [23:0] ahead_near;
     wire [23:0] ahead_far;
 
@@ -240,6 +241,7 @@ module pcc_lane #(
         .hist_rd_en(hist_rd_en),
         .hist_rd_addr(hist_rd_addr),
         .line(line),
+        .line_next(line_next),
         .ahead_near(ahead_near),
         .ahead_far(ahead_far)
     );
@@ -308,7 +310,7 @@ module pcc_lane #(
         .rst(core_reset),
         .first(strobe_in),
         .mute(mute_count != 4'd0),
-        .samples(line[24*TAPS-1:0]),
+        .samples_next(line_next),
         .basis(basis[71:24]),
         .coefficients(coefficients),
         .replica_i(replica_i),
@@ -345,6 +347,6 @@ module pcc_lane #(
     );
 
     wire unused_basis = ^{basis[23:0], basis[239:72]};
-    wire unused_line = ^line[215:24*TAPS];
+    wire unused_line = ^line[215:0];
 
 endmodule
