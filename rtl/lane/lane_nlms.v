@@ -96,21 +96,21 @@ module lane_nlms #(
     end
 
     // take and restart, seen 4 and 5 cycles after the error
-    reg [4:0] take_pipe;
+    reg [3:0] take_pipe;
     reg [4:0] start_pipe;
 
     always @(posedge gclk) begin
         if (rst) begin
-            take_pipe <= 5'd0;
+            take_pipe <= 4'd0;
             start_pipe <= 5'd0;
         end else begin
-            take_pipe <= {take_pipe[3:0], first & error_valid};
+            take_pipe <= {take_pipe[2:0], first & error_valid};
             start_pipe <= {start_pipe[3:0], first & error_start};
         end
     end
 
-    wire take = take_pipe[3] | take_pipe[4];
-    wire restart = start_pipe[3] | start_pipe[4];
+    wire take_early = take_pipe[2] | take_pipe[3];
+    wire restart_early = start_pipe[2] | start_pipe[3];
     wire hold_real = first & start_pipe[3] & apply_last;
     wire hold_imag = second & start_pipe[4] & apply_last;
 
@@ -147,6 +147,21 @@ module lane_nlms #(
 
             always @(posedge gclk) begin
                 term <= product_sum;
+            end
+
+            // Each accumulator has its own take and restart, registered one
+            // cycle ahead, since a shared restart reached all of them late.
+            reg take;
+            reg restart;
+
+            always @(posedge gclk) begin
+                if (rst) begin
+                    take <= 1'b0;
+                    restart <= 1'b0;
+                end else begin
+                    take <= take_early;
+                    restart <= restart_early;
+                end
             end
 
             reg [31:0] accumulator_head;
