@@ -294,9 +294,10 @@ module lane_nlms #(
         end
     end
 
-    // update pipeline: byte products, scaled sum, saturating add
+    // update pipeline: byte products, scaled sum, add, saturation
     reg [3:0] issue_1;
     reg [3:0] issue_2;
+    reg [3:0] issue_3;
 
     always @(posedge gclk) begin
         if (rst | ~active) begin
@@ -306,6 +307,7 @@ module lane_nlms #(
         end
         issue_1 <= issue;
         issue_2 <= issue_1;
+        issue_3 <= issue_2;
     end
 
     wire signed [16:0] step_signed = {1'b0, step};
@@ -354,7 +356,12 @@ module lane_nlms #(
                     base <= base_pair[18*part+17:18*part];
                 end
 
-                wire signed [28:0] sum = {{11{base[17]}}, base} + {scaled[27], scaled};
+                reg signed [28:0] sum;
+
+                always @(posedge gclk) begin
+                    sum <= {{11{base[17]}}, base} + {scaled[27], scaled};
+                end
+
                 wire fits = (sum[28:17] == 12'h000) || (sum[28:17] == 12'hfff);
                 wire [17:0] result = fits ? sum[17:0] : (sum[28] ? 18'h20000 : 18'h1ffff);
 
@@ -373,7 +380,7 @@ module lane_nlms #(
             localparam integer ISSUE = SLOT / PAIRS;
             localparam integer PAIR = SLOT % PAIRS;
             always @(posedge gclk) begin
-                if (update_valid[1] & (issue_2 == ISSUE[3:0])) begin
+                if (update_valid[2] & (issue_3 == ISSUE[3:0])) begin
                     pending_reg[2*w] <= result_flat[18*(2*PAIR)+17:18*(2*PAIR)];
                     pending_reg[2*w+1] <= result_flat[18*(2*PAIR+1)+17:18*(2*PAIR+1)];
                 end
@@ -389,7 +396,7 @@ module lane_nlms #(
     always @(posedge gclk) begin
         if (rst | ~active | boundary) begin
             pending_valid <= 1'b0;
-        end else if (update_valid[1] & (issue_2 == 4'd0)) begin
+        end else if (update_valid[2] & (issue_3 == 4'd0)) begin
             pending_valid <= 1'b1;
         end
     end
