@@ -75,30 +75,65 @@ module lane_window #(
     wire [23:0] stream_crossing = following_ok ? buffer[~entry][23:0] : 24'd0;
     wire [23:0] stream1 = (read_slot == 3'd4) ? stream_crossing : stream_within;
 
+    // The read pointer after a later step, no step and an earlier step, and
+    // whether the buffer holds each word and the one after it, are
+    // registered in the first cycle of the lane period. The pointer and the
+    // tags change only at the end of the second, where the step chooses.
+    reg [7:0] candidate_word [0:2];
+    reg [7:0] candidate_after [0:2];
+    reg [2:0] candidate_slot [0:2];
+    reg [2:0] candidate_held;
+    reg [2:0] candidate_after_held;
+
+    genvar a;
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : gen_candidate
+            localparam [3:0] ADVANCE = a;
+            wire [3:0] slot_sum = {1'b0, read_slot} + ADVANCE;
+            wire wrap = slot_sum >= 4'd5;
+            wire [3:0] slot_wrapped = wrap ? slot_sum - 4'd5 : slot_sum;
+            wire unused_slot = slot_wrapped[3];
+            wire [7:0] word = read_word + {7'd0, wrap};
+            wire [7:0] after = word + 8'd1;
+            always @(posedge clk) begin
+                if (rst) begin
+                    candidate_word[a] <= 8'd0;
+                    candidate_after[a] <= 8'd0;
+                    candidate_slot[a] <= 3'd0;
+                    candidate_held[a] <= 1'b0;
+                    candidate_after_held[a] <= 1'b0;
+                end else begin
+                    candidate_word[a] <= word;
+                    candidate_after[a] <= after;
+                    candidate_slot[a] <= slot_wrapped[2:0];
+                    candidate_held[a] <= tag_valid[word[0]] & (tag[word[0]] == word);
+                    candidate_after_held[a] <= tag_valid[~word[0]] & (tag[~word[0]] == after);
+                end
+            end
+        end
+    endgenerate
+
     // read pointer after the line shift
-    wire [1:0] advance = step_later ? 2'd0 : (step_earlier ? 2'd2 : 2'd1);
-    wire [3:0] slot_sum = {1'b0, read_slot} + {2'b00, advance};
-    wire wrap = slot_sum >= 4'd5;
-    wire [3:0] slot_wrapped = wrap ? slot_sum - 4'd5 : slot_sum;
-    wire unused_slot = slot_wrapped[3];
-    wire [7:0] word_advanced = read_word + {7'd0, wrap};
+    wire [7:0] word_advanced = step_later ? candidate_word[0] : (step_earlier ? candidate_word[2] : candidate_word[1]);
+    wire [7:0] after_advanced = step_later ? candidate_after[0] : (step_earlier ? candidate_after[2] : candidate_after[1]);
+    wire [2:0] slot_advanced = step_later ? candidate_slot[0] : (step_earlier ? candidate_slot[2] : candidate_slot[1]);
+    wire held_advanced = step_later ? candidate_held[0] : (step_earlier ? candidate_held[2] : candidate_held[1]);
+    wire after_held_advanced = step_later ? candidate_after_held[0] : (step_earlier ? candidate_after_held[2] : candidate_after_held[1]);
 
     // A jump to the position the pointer reaches anyway keeps the buffer and
     // the line, so a resynchronization of a window in step costs nothing.
-    wire relocate = jump & ((target_word != word_advanced) | (target_slot != slot_wrapped[2:0]));
-    wire [2:0] slot_next = relocate ? target_slot : slot_wrapped[2:0];
+    wire relocate = jump & ((target_word != word_advanced) | (target_slot != slot_advanced));
+    wire [2:0] slot_next = relocate ? target_slot : slot_advanced;
     wire [7:0] word_next = relocate ? target_word : word_advanced;
 
     // word fetch, one per lane period at most
-    wire next_entry = word_next[0];
-    wire [7:0] next_after = word_next + 8'd1;
-    wire next_held = ~relocate & tag_valid[next_entry] & (tag[next_entry] == word_next);
-    wire after_held = ~relocate & tag_valid[~next_entry] & (tag[~next_entry] == next_after);
+    wire next_held = ~relocate & held_advanced;
+    wire after_held = ~relocate & after_held_advanced;
     wire [2:0] trigger_slot = lookahead ? 3'd3 : 3'd4;
     wire fetch_current = ~next_held;
     wire fetch_after = next_held & ~after_held & (slot_next >= trigger_slot);
     wire fetch = second & (fetch_current | fetch_after);
-    wire [7:0] fetch_word = fetch_current ? word_next : next_after;
+    wire [7:0] fetch_word = fetch_current ? word_next : after_advanced;
     wire fetch_entry = fetch_word[0];
     wire arrive_entry = issue_word[2][0];
     wire arrive_ok = issue_valid[2] & tag_valid[arrive_entry] & (tag[arrive_entry] == issue_word[2]);
