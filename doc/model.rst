@@ -256,7 +256,7 @@ kind   meaning
 ====== ================================================================================
 0x01   ring write of data to register b at hop a, started in that period, status 0x01
 0x02   ring read of register b at hop a, expecting data and status 0x01
-0x03   ring read of register b at hop a (lane a - 1), checked against the lanes file
+0x03   ring read of register b at hop a (lanes 0 to 3 at hops 1 to 4, lanes 7 to 4 at hops 5 to 8), checked against the lanes file
 0x10   carrier a: seed data, mode b
 0x11   carrier a: gain data from this period on
 0x20   reset of domain a (0 core, 1 tx, 2 ring), asserted for data sample periods

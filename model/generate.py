@@ -42,7 +42,12 @@ def event_lines(scenario):
     events.sort(key=lambda event: (event[0], order.get(event[1], 2)))
     lines = []
     for period, kind, a, b, data in events:
-        text = "%06x%02x%02x%02x%08x // %s" % (period, kind, a, b, data, describe(kind, a, b, data))
+        if kind in (scenarios.EVENT_WRITE, scenarios.EVENT_READ_VALUE, scenarios.EVENT_READ_LANE) and a >= 1:
+            lane_index = a - 1
+            hop = lane_index + 1 if lane_index < 4 else 12 - lane_index
+        else:
+            hop = a
+        text = "%06x%02x%02x%02x%08x // %s" % (period, kind, hop, b, data, describe(kind, a, b, data))
         lines.append(text + "\n")
     return lines
 

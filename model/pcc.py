@@ -45,7 +45,7 @@ class Params:
     def __init__(self, taps=6, d_min=14, d_max=1250):
         if not 4 <= taps <= 8:
             raise ValueError("TAPS must be 4 to 8")
-        if not 0 < d_min <= d_max < HISTORY - taps - 2:
+        if not 0 < d_min <= d_max < 2048:
             raise ValueError("delay limits outside the history")
         self.taps = taps
         self.d_min = d_min
