@@ -47,17 +47,16 @@ writes DELAY as the residual measured at the port less F.
 ============ =========================================== ===================
 symbol       meaning                                     current figure
 ============ =========================================== ===================
-D_MIN        shortest lane delay, DELAY units            16 (provisional)
-D_MAX        longest lane delay, DELAY units             1,283 (provisional)
+D_MIN        shortest lane delay, DELAY units            17
+D_MAX        longest lane delay, DELAY units             1,273 (1,277 - TAPS)
 F            FIFO latency, port to FIFO read, periods    6 (provisional)
 ``TAPS``     window length, samples                      4
-rule         shortest residual at the port, samples      26 (provisional)
+rule         shortest residual at the port, samples      26
 ============ =========================================== ===================
 
-The provisional figures are those of the RTL as it stands, with F taken
-from a simulation of the FIFO at several phases of clk_tx. The final
-D_MIN, D_MAX and F are derived in the specification from the frozen
-pipeline.
+D_MIN and D_MAX are derived in the specification from the pipeline. F is
+still provisional, taken from a simulation of the FIFO at several phases
+of clk_tx.
 
 The loop steps the delay by at most one sample every ``hold`` blocks (4
 blocks, 128 samples, by default). A residual that drifts outside [D_MIN,

@@ -1,4 +1,6 @@
-module lane_delay_loop (
+module lane_delay_loop #(
+    parameter TAPS = 6
+) (
     input clk,
     input rst,
     input boundary_lead3,
@@ -24,11 +26,13 @@ module lane_delay_loop (
     output reg at_max
 );
 
-    // The smallest delay at which every word is read after it is complete,
-    // and the largest at which every word is read before any of its
-    // positions is given to a new sample.
+    // The smallest delay at which every word is read after it is complete.
+    // The window would read every word before it is rewritten up to a delay
+    // of 1284, but the oldest sample of a replica, TAPS + 2 behind the
+    // newest, is kept within the 1,280 samples of the history.
     localparam [10:0] D_MIN = 11'd17;
-    localparam [10:0] D_MAX = 11'd1284;
+    localparam integer D_MAX_VALUE = 1277 - TAPS;
+    localparam [10:0] D_MAX = D_MAX_VALUE[10:0];
 
     function [17:0] magnitude;
         input [17:0] value;
