@@ -48,7 +48,7 @@ writes DELAY as the residual measured at the port less F.
 symbol       meaning                                     current figure
 ============ =========================================== ===================
 D_MIN        shortest lane delay, DELAY units            17
-D_MAX        longest lane delay, DELAY units             1,273 (1,277 - TAPS)
+D_MAX        longest lane delay, DELAY units             1,284
 F            FIFO latency, port to FIFO read, periods    6 (provisional)
 ``TAPS``     window length, samples                      4
 rule         shortest residual at the port, samples      26

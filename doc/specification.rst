@@ -251,11 +251,10 @@ not yet have been overwritten.
 The newest sample of replica y[n], x[n - d], enters tap 0 in lane period
 n - 6. Its word is fetched ahead of that, the next word at slot 3 or 4 of
 the word in use, and with the read rule of R_READ every fetched word is
-complete from a delay of D_MIN = 17. The window reads every
-word before it is rewritten up to a delay of 1,284, but the reference model
-keeps the oldest sample of a replica within the 1,280 samples of the
-history (d + ``TAPS`` + 2 < 1,280), so D_MAX = 1,277 - ``TAPS``, which is
-1,273 at four taps.
+complete from a delay of D_MIN = 17. Because every sample is read into the
+lane before it reaches tap 0, the oldest sample of a window can lie beyond
+the 1,280 samples of the history. Every word is read before any of its
+positions is given to a new sample up to a delay of D_MAX = 1,284.
 
 Ring
 ----

@@ -1,6 +1,4 @@
-module lane_delay_loop #(
-    parameter TAPS = 6
-) (
+module lane_delay_loop (
     input clk,
     input rst,
     input boundary_lead3,
@@ -26,13 +24,11 @@ module lane_delay_loop #(
     output reg at_max
 );
 
-    // The smallest delay at which every word is read after it is complete.
-    // The window would read every word before it is rewritten up to a delay
-    // of 1284, but the oldest sample of a replica, TAPS + 2 behind the
-    // newest, is kept within the 1,280 samples of the history.
+    // The smallest delay at which every word is read after it is complete,
+    // and the largest at which every word is read before any of its
+    // positions is given to a new sample.
     localparam [10:0] D_MIN = 11'd17;
-    localparam integer D_MAX_VALUE = 1277 - TAPS;
-    localparam [10:0] D_MAX = D_MAX_VALUE[10:0];
+    localparam [10:0] D_MAX = 11'd1284;
 
     function [17:0] magnitude;
         input [17:0] value;

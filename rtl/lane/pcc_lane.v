@@ -191,9 +191,7 @@ module pcc_lane #(
     wire [35:0] candidate_first;
     wire [35:0] candidate_last;
 
-    lane_delay_loop #(
-        .TAPS(TAPS)
-    ) u_loop (
+    lane_delay_loop u_loop (
         .clk(clk_core),
         .rst(core_reset),
         .boundary_lead3(boundary_lead3),
