@@ -117,6 +117,10 @@ of the period after a read, and only for a word that is complete by the
 rule of R_READ. The SRAM drives unknown values after a cycle without a
 read.
 
+The replica registers load at the end of the first cycle of a lane period,
+so ``replica_i`` and ``replica_q`` hold y[m + A_REPLICA] in the second cycle
+of lane period m, which is where the top level samples them.
+
 ``err_valid`` is 0 unless the lane's effective active bit is 1 and the
 receive sample was valid. ``active`` and ``err_valid`` change together at
 the start of a lane period, and the summer masks the replica with the same
