@@ -479,7 +479,8 @@ top's own. The two clk_tx chains hold the FIFO storage (8 entries of 193 bits,
 1,750 flops or 875 a chain. The one clk_ring chain passes the ring halves of
 all nine nodes, about 80 flops each.
 
-A lane holds about 4,500 clk_core flops, about 94 on each of its 48
-chains, and the top's own logic about 4,400, about 92 a chain. A clk_core
-chain therefore holds about 8 x 94 + 92 = 844 flops, which leaves about 150
-flops of margin under the bound of 1,000.
+At four taps a lane holds about 5,100 clk_core flops, about 107 on each of
+its 48 chains, and the top's own logic about 4,400, about 92 a chain. A
+clk_core chain therefore holds about 8 x 107 + 92 = 948 flops, under the
+bound of 1,000. The margin of about 50 flops a chain leaves room for little
+more pipelining in the lane before the chain count has to grow again.
