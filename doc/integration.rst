@@ -47,17 +47,16 @@ writes DELAY as the residual measured at the port less F.
 ============ =========================================== ===================
 symbol       meaning                                     current figure
 ============ =========================================== ===================
-D_MIN        shortest lane delay, DELAY units            16 (provisional)
-D_MAX        longest lane delay, DELAY units             1,283 (provisional)
+D_MIN        shortest lane delay, DELAY units            17
+D_MAX        longest lane delay, DELAY units             1,284
 F            FIFO latency, port to FIFO read, periods    6 (provisional)
-``TAPS``     window length, samples                      6
-rule         shortest residual at the port, samples      26 (provisional)
+``TAPS``     window length, samples                      4
+rule         shortest residual at the port, samples      26
 ============ =========================================== ===================
 
-The provisional figures are those of the RTL as it stands, with F taken
-from a simulation of the FIFO at several phases of clk_tx. The final
-D_MIN, D_MAX and F are derived in the specification from the frozen
-pipeline.
+D_MIN and D_MAX are derived in the specification from the pipeline. F is
+still provisional, taken from a simulation of the FIFO at several phases
+of clk_tx.
 
 The loop steps the delay by at most one sample every ``hold`` blocks (4
 blocks, 128 samples, by default). A residual that drifts outside [D_MIN,
@@ -142,11 +141,11 @@ means the lane was gated or in reset, and 0x00 means the hop count reached
 no node.
 
 After ``rst_ring_n`` is released, the host waits at least 8 clk_ring cycles
-before its first packet. The top level's node leaves reset two cycles after
-the pin and the lanes two cycles later, and a packet that starts within
-about 4 cycles of the release is lost without a status.
+before its first packet. The top level's node and the lanes leave reset
+together, five cycles after the pin, and a packet that starts within about
+5 cycles of the release is lost without a status.
 
-A handled packet returns within about 28 clk_ring cycles of its first
+A handled packet returns within about 36 clk_ring cycles of its first
 byte, so one that has not returned within 64 is lost. Apart from the first
 cycles after a ring reset, a packet is lost only when a ring reset aborts
 it. A write in it may or may not have taken effect, so the host reads the

@@ -25,8 +25,8 @@ port                         dir width clock      edge               function
 ``rst_ring_n``               in  1     async      south, west end    ring reset, active low
 ``test_mode``                in  1     static     south, west end    1 in shift mode
 ``scan_en``                  in  1     static     south, west end    1 while the chains shift
-``scan_in``                  in  35    per chain  south, west end    chain inputs, see Scan
-``scan_out``                 out 35    per chain  south, west end    chain outputs, see Scan
+``scan_in``                  in  51    per chain  south, west end    chain inputs, see Scan
+``scan_out``                 out 51    per chain  south, west end    chain outputs, see Scan
 ``rx_i``, ``rx_q``           in  12    clk_core   west, middle       receive sample, I and Q, Q0.11
 ``rx_valid``                 in  1     clk_core   west, middle       receive sample present
 ``cancel_i``, ``cancel_q``   out 12    clk_core   west, middle       cancelled sample, I and Q, Q0.11
@@ -86,8 +86,8 @@ port                         dir width clock     function
                                                  every lane
 ``test_mode``                in  1     static    1 in shift mode
 ``scan_en``                  in  1     static    1 while the chains shift
-``scan_in``                  in  33    per chain bits 31 to 0 clk_core chains, bit 32 the clk_ring chain
-``scan_out``                 out 33    per chain chain outputs, tied low in the RTL
+``scan_in``                  in  49    per chain bits 47 to 0 clk_core chains, bit 48 the clk_ring chain
+``scan_out``                 out 49    per chain chain outputs, tied low in the RTL
 ``sample_strobe``            in  1     clk_core  1 in the first cycle of every lane period
 ``block_strobe``             in  1     clk_core  1 with ``sample_strobe`` in the first period of a block
 ``hist_wr_pos``              in  11    clk_core  ``{word, slot}`` position of reference sample m in lane
@@ -116,6 +116,10 @@ in the upper 12 bits. ``hist_rd_data`` is defined only in the first cycle
 of the period after a read, and only for a word that is complete by the
 rule of R_READ. The SRAM drives unknown values after a cycle without a
 read.
+
+The replica registers load at the end of the first cycle of a lane period,
+so ``replica_i`` and ``replica_q`` hold y[m + A_REPLICA] in the second cycle
+of lane period m, which is where the top level samples them.
 
 ``err_valid`` is 0 unless the lane's effective active bit is 1 and the
 receive sample was valid. ``active`` and ``err_valid`` change together at
@@ -180,8 +184,10 @@ Timing
 ~~~~~~
 
 A node that passes a packet on sends each byte one clk_ring cycle after it
-arrived, and the top level adds one register on the way out to
-``ring_out``. The node that handles a packet holds all seven bytes, makes
+reached the node's logic, and the top level adds one register on the way
+out to ``ring_out``. A lane registers ``ring_in_data`` and ``ring_in_valid``
+at its edge, so a lane passes each byte on two cycles after it arrived at
+the lane's port, and the top level's node one cycle after. The node that handles a packet holds all seven bytes, makes
 the access in clk_core through a request and acknowledge handshake with
 two-flop synchronizers, and then sends the seven bytes on in consecutive
 cycles. The handshake takes about five clk_ring cycles for every register.
@@ -193,9 +199,9 @@ RTL as it stands. The spread comes from the phase of clk_core.
 ============================ =========
 packet                       cycles
 ============================ =========
-accepted or no such register 26 to 28
-refused                      23
-reaching no node             17
+accepted or no such register 34 to 36
+refused                      31
+reaching no node             25
 ============================ =========
 
 Only one packet may be on the ring. The host sends the next packet only
@@ -291,14 +297,14 @@ Scan
 ======================= ============= ====================================================
 chain                   clock         path
 ======================= ============= ====================================================
-``scan_in[31:0]``       clk_core      the top's flops, then chain i of lanes 0, 1, 2, 3,
+``scan_in[47:0]``       clk_core      the top's flops, then chain i of lanes 0, 1, 2, 3,
                                       7, 6, 5, 4, to ``scan_out[i]``
-``scan_in[32]``         clk_ring      the top's ring flops, then chain 32 of every lane in
-                                      the same order, to ``scan_out[32]``
-``scan_in[34:33]``      clk_tx        the top's clk_tx flops, to ``scan_out[34:33]``
+``scan_in[48]``         clk_ring      the top's ring flops, then chain 48 of every lane in
+                                      the same order, to ``scan_out[48]``
+``scan_in[50:49]``      clk_tx        the top's clk_tx flops, to ``scan_out[50:49]``
 ======================= ============= ====================================================
 
-In the RTL the lane's ``scan_out`` and the top's ``scan_out[34:33]`` are
+In the RTL the lane's ``scan_out`` and the top's ``scan_out[50:49]`` are
 tied low, and the top's ``scan_in`` bits pass straight to the lanes. The
 flops are stitched into these chains after placement.
 
@@ -387,7 +393,9 @@ First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset pin is synchronized by two flops of its clock, and the core and
-ring resets reach the lanes two cycles later. No port accepts a
+ring resets reach the lanes' logic three cycles later, through two stages at
+the top level and the lane's input register. The top level's ring node
+waits the same three cycles, so it leaves reset with the lanes. No port accepts a
 transfer while the logic behind it is in reset.
 
 ================= ================================================================
@@ -403,6 +411,6 @@ reset released    outcome of a transfer in the first cycle after the pin rises
                   reset falls. Earlier cycles are not written. Reading starts at a
                   fill of 4, and every history then refills.
 ``rst_ring_n``    Bytes that reach a node still in reset are dropped. A packet
-                  whose byte 0 enters within about 4 clk_ring cycles of the
+                  whose byte 0 enters within about 5 clk_ring cycles of the
                   release is lost, makes no access and returns no status.
 ================= ================================================================

@@ -248,6 +248,14 @@ D_MIN is set by the newest sample that a replica needs, whose word must be
 complete when the lane reads it. D_MAX is set by the oldest, whose word must
 not yet have been overwritten.
 
+The newest sample of replica y[n], x[n - d], enters tap 0 in lane period
+n - 6. Its word is fetched ahead of that, the next word at slot 3 or 4 of
+the word in use, and with the read rule of R_READ every fetched word is
+complete from a delay of D_MIN = 17. Because every sample is read into the
+lane before it reaches tap 0, the oldest sample of a window can lie beyond
+the 1,280 samples of the history. Every word is read before any of its
+positions is given to a new sample up to a delay of D_MAX = 1,284.
+
 Ring
 ----
 
@@ -266,10 +274,11 @@ byte contents
 ==== ==================================================================
 
 A node that receives a packet with a hop count of 0 handles it. Every other
-node passes each byte on after one clk_ring cycle with the hop count
-decremented. The node that handles a packet holds it, completes the access
-in clk_core, and then sends all seven bytes on with the status and, for a
-read, the read data. A refused or unknown access leaves the data bytes as
+node passes each byte on with the hop count decremented, the top level's
+node after one clk_ring cycle and a lane after two, because a lane registers
+its ring input at its edge. The node that handles a packet holds it,
+completes the access in clk_core, and then sends all seven bytes on with
+the status and, for a read, the read data. A refused or unknown access leaves the data bytes as
 they arrived. A write to a read-only register is accepted (0x01) and
 changes nothing. A valid gap inside a packet makes the node that would have
 handled it discard it, and the other nodes pass the pieces on.
@@ -362,10 +371,11 @@ Scan
 ----
 
 Each level has its own chains per clock domain, at most 1,000 flops a chain.
-The lane has 32 clk_core chains (``scan_in[31:0]``) and one clk_ring chain
-(``scan_in[32]``). The top level has ``scan_in[34:0]``. Bits 31 to 0 are
-clk_core chains that pass through the lanes in ring order, bit 32 is the
-clk_ring chain through the lanes, and bits 34 and 33 are the clk_tx chains.
+The lane has 48 clk_core chains (``scan_in[47:0]``) and one clk_ring chain
+(``scan_in[48]``). The top level has ``scan_in[50:0]``. Bits 47 to 0 are
+clk_core chains that pass through the lanes in ring order (lanes 0, 1, 2, 3,
+7, 6, 5, 4), bit 48 is the clk_ring chain through the lanes in the same
+order, and bits 50 and 49 are the clk_tx chains.
 In the RTL the chains are wired through the lanes and the scan outputs of
 the lane are tied low. Flops are stitched after placement.
 
@@ -381,7 +391,7 @@ Area and outline
 =========================== ================ ==========================================
 quantity                    first estimate   derivation
 =========================== ================ ==========================================
-lane instances              28,000           ``TAPS`` = 6, the sizing parameter
+lane instances              28,000           ``TAPS`` = 4, the sizing parameter
 lane cell area              3,970 um2        at about 0.14 um2 a cell
 lane core                   6,840 um2        cell area at 58% utilization
 lane outline                89 x 77 um       6,853 um2, long side along the spine
@@ -461,15 +471,16 @@ Scan chains
 ~~~~~~~~~~~
 
 A clk_core chain of the top passes through its own flops and the matching
-chain of all eight lanes. With 32 chains and 1,000 flops a chain, the eight
-lanes together can hold at most 32,000 clk_core flops less the top's own,
-so a lane can hold at most 4,000 clk_core flops, less one eighth of the
+chain of all eight lanes. With 48 chains and 1,000 flops a chain, the eight
+lanes together can hold at most 48,000 clk_core flops less the top's own,
+so a lane can hold at most 6,000 clk_core flops, less one eighth of the
 top's own. The two clk_tx chains hold the FIFO storage (8 entries of 193 bits,
 1,544 flops), the 193 reference input registers and the pointers, about
 1,750 flops or 875 a chain. The one clk_ring chain passes the ring halves of
 all nine nodes, about 80 flops each.
 
-The first RTL holds about 4,470 clk_core flops in a lane and about 4,400 in
-the top's own logic, which would put about 1,250 flops on each clk_core
-chain. The bound therefore needs fewer flops or at least 41 clk_core chains,
-and it is settled with the figures of the trial synthesis.
+At four taps a lane holds about 5,100 clk_core flops, about 107 on each of
+its 48 chains, and the top's own logic about 4,400, about 92 a chain. A
+clk_core chain therefore holds about 8 x 107 + 92 = 948 flops, under the
+bound of 1,000. The margin of about 50 flops a chain leaves room for little
+more pipelining in the lane before the chain count has to grow again.

@@ -3,7 +3,7 @@
 module tusker_pcc_tb;
 
     localparam int LANES = 8;
-    localparam int TAPS = 6;
+    localparam int TAPS = 4;
     localparam int BLOCK = 32;
     localparam int DEPTH = 4096;
     localparam int LOG = 64;
@@ -58,8 +58,8 @@ module tusker_pcc_tb;
     logic         rst_ring_n = 1'b0;
     logic         test_mode = 1'b0;
     logic         scan_en = 1'b0;
-    logic [34:0]  scan_in = '0;
-    wire  [34:0]  scan_out;
+    logic [50:0]  scan_in = '0;
+    wire  [50:0]  scan_out;
     logic [11:0]  rx_i = '0;
     logic [11:0]  rx_q = '0;
     logic         rx_valid = 1'b0;

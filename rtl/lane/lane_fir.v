@@ -3,9 +3,9 @@ module lane_fir #(
 ) (
     input clk,
     input rst,
-    input second,
+    input first,
     input mute,
-    input [24*TAPS-1:0] samples,
+    input [24*TAPS-1:0] samples_next,
     input [47:0] basis,
     input [36*(TAPS+2)-1:0] coefficients,
     output reg [17:0] replica_i,
@@ -13,6 +13,20 @@ module lane_fir #(
 );
 
     localparam TERMS = TAPS + 2;
+
+    // The window's taps are copied into local operand registers from the
+    // same next values, so the multipliers get the whole cycle after the
+    // route from the window.
+    reg [23:0] operand_tap [0:TAPS-1];
+
+    genvar k;
+    generate
+        for (k = 0; k < TAPS; k = k + 1) begin : gen_operand
+            always @(posedge clk) begin
+                operand_tap[k] <= samples_next[24*k+23:24*k];
+            end
+        end
+    endgenerate
 
     // Operands arrive with I and Q exchanged in the second cycle, so each
     // multiplier gives real-part terms in the first cycle and imaginary-part
@@ -22,12 +36,11 @@ module lane_fir #(
     reg signed [24:0] low_b [0:TERMS-1];
     reg signed [23:0] high_b [0:TERMS-1];
 
-    genvar k;
     generate
         for (k = 0; k < TERMS; k = k + 1) begin : gen_term
             wire [23:0] operand;
             if (k < TAPS) begin : gen_fir
-                assign operand = samples[24*k+23:24*k];
+                assign operand = operand_tap[k];
             end else begin : gen_im3
                 assign operand = basis[24*(k-TAPS)+23:24*(k-TAPS)];
             end
@@ -46,50 +59,74 @@ module lane_fir #(
         end
     endgenerate
 
-    // column sums
-    reg signed [28:0] sum_low_a;
-    reg signed [27:0] sum_high_a;
-    reg signed [28:0] sum_low_b;
-    reg signed [27:0] sum_high_b;
-    reg signed [28:0] next_low_a;
-    reg signed [27:0] next_high_a;
-    reg signed [28:0] next_low_b;
-    reg signed [27:0] next_high_b;
+    // column sums in two groups of terms
+    localparam SPLIT = TERMS / 2;
+
+    reg signed [28:0] part_low_a [0:1];
+    reg signed [27:0] part_high_a [0:1];
+    reg signed [28:0] part_low_b [0:1];
+    reg signed [27:0] part_high_b [0:1];
+    reg signed [28:0] next_low_a [0:1];
+    reg signed [27:0] next_high_a [0:1];
+    reg signed [28:0] next_low_b [0:1];
+    reg signed [27:0] next_high_b [0:1];
+    integer g;
     integer j;
 
     always @(*) begin
-        next_low_a = 29'sd0;
-        next_high_a = 28'sd0;
-        next_low_b = 29'sd0;
-        next_high_b = 28'sd0;
+        for (g = 0; g < 2; g = g + 1) begin
+            next_low_a[g] = 29'sd0;
+            next_high_a[g] = 28'sd0;
+            next_low_b[g] = 29'sd0;
+            next_high_b[g] = 28'sd0;
+        end
         for (j = 0; j < TERMS; j = j + 1) begin
-            next_low_a = next_low_a + {{4{low_a[j][24]}}, low_a[j]};
-            next_high_a = next_high_a + {{4{high_a[j][23]}}, high_a[j]};
-            next_low_b = next_low_b + {{4{low_b[j][24]}}, low_b[j]};
-            next_high_b = next_high_b + {{4{high_b[j][23]}}, high_b[j]};
+            g = (j < SPLIT) ? 0 : 1;
+            next_low_a[g] = next_low_a[g] + {{4{low_a[j][24]}}, low_a[j]};
+            next_high_a[g] = next_high_a[g] + {{4{high_a[j][23]}}, high_a[j]};
+            next_low_b[g] = next_low_b[g] + {{4{low_b[j][24]}}, low_b[j]};
+            next_high_b[g] = next_high_b[g] + {{4{high_b[j][23]}}, high_b[j]};
         end
     end
 
     always @(posedge clk) begin
-        sum_low_a <= next_low_a;
-        sum_high_a <= next_high_a;
-        sum_low_b <= next_low_b;
-        sum_high_b <= next_high_b;
+        for (g = 0; g < 2; g = g + 1) begin
+            part_low_a[g] <= next_low_a[g];
+            part_high_a[g] <= next_high_a[g];
+            part_low_b[g] <= next_low_b[g];
+            part_high_b[g] <= next_high_b[g];
+        end
     end
 
-    // real part minus, imaginary part plus
+    // both groups and both halves of the sample
+    wire signed [35:0] low_a_sum = {{7{part_low_a[0][28]}}, part_low_a[0]} + {{7{part_low_a[1][28]}}, part_low_a[1]};
+    wire signed [35:0] high_a_sum = {{2{part_high_a[0][27]}}, part_high_a[0], 6'd0} + {{2{part_high_a[1][27]}}, part_high_a[1], 6'd0};
+    wire signed [35:0] low_b_sum = {{7{part_low_b[0][28]}}, part_low_b[0]} + {{7{part_low_b[1][28]}}, part_low_b[1]};
+    wire signed [35:0] high_b_sum = {{2{part_high_b[0][27]}}, part_high_b[0], 6'd0} + {{2{part_high_b[1][27]}}, part_high_b[1], 6'd0};
+    reg signed [35:0] total_a;
+    reg signed [35:0] total_b;
+
+    always @(posedge clk) begin
+        total_a <= low_a_sum + high_a_sum;
+        total_b <= low_b_sum + high_b_sum;
+    end
+
+    // Real-part terms reach total_a and total_b in the second cycle of a
+    // lane period. Each of the last two stages has its own copy of that
+    // phase to keep the select local.
     reg real_part;
+    reg imaginary_part;
 
     always @(posedge clk) begin
         if (rst) begin
             real_part <= 1'b0;
+            imaginary_part <= 1'b0;
         end else begin
-            real_part <= second;
+            real_part <= first;
+            imaginary_part <= first;
         end
     end
 
-    wire signed [35:0] total_a = {{7{sum_low_a[28]}}, sum_low_a} + {{2{sum_high_a[27]}}, sum_high_a, 6'd0};
-    wire signed [35:0] total_b = {{7{sum_low_b[28]}}, sum_low_b} + {{2{sum_high_b[27]}}, sum_high_b, 6'd0};
     reg signed [35:0] total;
 
     always @(posedge clk) begin
@@ -104,7 +141,7 @@ module lane_fir #(
     reg [17:0] held_i;
 
     always @(posedge clk) begin
-        if (real_part) begin
+        if (imaginary_part) begin
             replica_i <= mute ? 18'd0 : held_i;
             replica_q <= mute ? 18'd0 : saturated;
         end else begin
