@@ -30,7 +30,7 @@ cases:
 cases-check:
 	python3 model/check.py
 	rm -rf $(BUILD)/cases && python3 model/generate.py $(CASE_OPTIONS) --out $(BUILD)/cases
-	diff -r -q tests/cases $(BUILD)/cases
+	diff -r -q -x README.rst tests/cases $(BUILD)/cases
 
 # testbench, coverage and mutants at both levels, as in CI
 bench-ci:
