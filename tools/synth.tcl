@@ -20,8 +20,14 @@ foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 flow_source $platform/setRC.tcl
-# leakier twins count 10% larger, which keeps SLVT near a quarter of the cells
-set_layout_estimate -figures {leak_price 0.1}
+# Leakier twins count 10% larger, which keeps SLVT near a quarter of the
+# cells. The top aims at part of its period, because its spine wires are
+# longer than the estimate allows for.
+set aim 1.0
+if {[info exists env(SYNTH_AIM)]} {
+    set aim $env(SYNTH_AIM)
+}
+set_layout_estimate -figures [list leak_price 0.1 aim $aim]
 
 # cells
 # DFFHQx4 has no scan twin, and scan flops are put in after the floorplan

@@ -6,6 +6,7 @@ THREADS := 8
 comma := ,
 space := $(subst ,, )
 SYNTH_EFFORT ?= high
+SYNTH_AIM ?= 1.0
 
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -20,7 +21,7 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
 define synthesize
 	rm -rf $(basename $(2))/rtl && mkdir -p $(basename $(2))/rtl
 	cp $(foreach dir,$(RTL_DIRS),$(dir)/*.v) $(basename $(2))/rtl/
-	RTL_DIRS=$(basename $(2))/rtl SYNTH_SDC=$(3) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	RTL_DIRS=$(basename $(2))/rtl SYNTH_SDC=$(3) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_AIM=$(SYNTH_AIM) \
 		$(GATESYN) tools/synth.tcl $(1) $(2) $(basename $(2)) $(4) > $(basename $(2))/synth.log 2>&1 \
 		|| (tail -20 $(basename $(2))/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(basename $(2))/synth.log
