@@ -46,6 +46,8 @@ lane-synth:
 	python3 scripts/netlist_stats.py $(LANE_NETLIST)
 
 top-synth: RTL_DIRS = $(TOP_RTL)
+# the top's spine wires are longer than synthesis estimates, so it aims at 85% of the period
+top-synth: SYNTH_AIM = 0.85
 top-synth:
 	$(call synthesize,tusker_pcc,$(BUILD)/synth/tusker_pcc.v,flow/sdc/tusker_pcc_func.sdc,)
 	python3 scripts/netlist_stats.py $(BUILD)/synth/tusker_pcc.v
@@ -143,7 +145,7 @@ early-lane:
 	signoff run $(LANE_SIGNOFF) --early $(LANE_BUILD)/placed.def
 
 early-top:
-	signoff run $(TOP_SIGNOFF) --early $(BUILD)/synth/tusker_pcc.v
+	signoff run $(TOP_SIGNOFF) --early $(TOP_BUILD)/placed.def
 
 # floorplan and scan targets
 check-floorplan-lane:
@@ -154,11 +156,14 @@ check-floorplan-lane:
 check-floorplan-lane-bad:
 	python3 scripts/break_def.py $(LANE_BUILD)/placed.def $(LANE_BUILD)/broken.def
 	! python3 scripts/check_lane_floorplan.py --def $(LANE_BUILD)/broken.def \
-		--floorplan $(LANE_BUILD)/floorplan.def --flow flow/lane --platform $(PLATFORM_DIR)
+		--floorplan $(LANE_BUILD)/floorplan.def --flow flow/lane --platform $(PLATFORM_DIR) \
+		> $(LANE_BUILD)/check_broken.log
+	grep -q '^FAULT ring_in on the west edge' $(LANE_BUILD)/check_broken.log
 
 # the CI part of the flow, timed step by step
-CI_STEPS := lane-synth lane-floorplan lane-place lane-verify equivalence-lane early-lane top-synth early-top \
-	check-floorplan-lane check-floorplan-lane-bad
+CI_STEPS := lane-synth lane-floorplan lane-place lane-verify equivalence-lane check-floorplan-lane \
+	check-floorplan-lane-bad early-lane lane-abstract top-synth top-floorplan top-place check-floorplan-top \
+	check-floorplan-top-bad early-top
 ci-flow:
 	@mkdir -p $(BUILD)/ci && : > $(BUILD)/ci/times.txt
 	@start=$$(date +%s); \

@@ -1,43 +1,51 @@
-Lane runs
-=========
-
-The lane partition ``pcc_lane`` is built by ``make ci-flow`` up to a placed
-and repaired layout at the slow corner (SS, 5% derates, 27 ps setup
-uncertainty on clk_core, scan flops and the adaptation clock gate in
-place, ideal clocks). Each row is one run of the flow on the RTL of that
-time. Global placement is the state before timing repair; placed is after
-repair and legalization. Routing is not part of these runs, so no DRC count
-exists yet; overflow is the placer's final density overflow. The log
-excerpts behind the figures are in the ``tools/logs`` folder.
-
 Runs
-----
+====
 
-== ======= ========= ========== ========== ========== ======== ====== ========= ========= ======== ===============
-#  RTL     synthesis stage      setup WNS  setup TNS  failing  hold   overflow  cell area util     die (um)
-                                (ps)       (ps)       ends     (ps)             (um2)
-== ======= ========= ========== ========== ========== ======== ====== ========= ========= ======== ===============
-1  05:19   medium    placed     -104.2     -44,988    n/a      n/a    n/a       6,079     62.1%    108.9 x 94.5
-2  05:41   medium    global     -252.3     -60,693    1,040    4.6    0.10      6,081     59%      111.0 x 96.7
-2  05:41   medium    placed     +25.9      0          0        17.6   0.10      6,157     60%      111.0 x 96.7
-3  05:41   medium    global     -241.4     -60,586    1,052    4.5    0.10      n/a       n/a      111.0 x 97.2
-3  05:41   medium    placed     +18.7      0          0        17.5   0.10      6,157     59.5%    111.0 x 97.2
-4  05:41   leak 0.06 global     -256.3     -81,221    1,343    5.4    0.10      6,062     59.3%    111.0 x 96.1
-4  05:41   leak 0.06 placed     +13.2      0          0        18.4   0.10      6,149     60.1%    111.0 x 96.1
-5  05:41   high      global     -255.2     -83,440    1,327    7.7    0.10      5,864     58.9%    109.3 x 95.0
-5  05:41   high      placed     +11.8      0          0        20.7   0.10      5,957     59.9%    109.3 x 95.0
-6  06:13   high      global     -251.2     -82,188    1,274    4.4    0.10      5,892     59.0%    109.7 x 95.0
-6  06:13   high      placed     +29.8      0          0        16.3   0.10      5,994     60.0%    109.7 x 95.0
-== ======= ========= ========== ========== ========== ======== ====== ========= ========= ======== ===============
+Both levels are built by ``make ci-flow`` up to a placed and repaired
+layout: the lane partition ``pcc_lane`` first, then the top level
+``tusker_pcc`` with the lanes as hard macros described by the placed lane's
+views.
 
-The RTL column gives the time (UTC) at which the lane RTL was read. Run 1
-is the first complete lane RTL; run 2 the RTL with the update stage of the
-NLMS engine split; run 3 puts the outline on the top's grid (width in steps
-of 0.432 um, height in steps of four rows); run 4 tries a lower price on
-leaky cells and is not kept; run 5 is at high synthesis effort, the
-present setting; run 6 is the same flow on the RTL of 06:03, which holds the
-replica at zero for a few periods after activation. Hold is reported with ideal clocks and only for
-orientation. All runs are at ``TAPS`` = 6.
+Each row is one run of the flow. Global placement is the state before
+timing repair, placed is after repair and legalization, both at the slow
+corner with 5% derates, 27 ps of setup uncertainty on clk_core, scan flops
+and clock gates in place, and ideal clocks. Routing is not yet part of
+these runs, so no DRC count exists; overflow is the placer's final density
+overflow. Hold is with ideal clocks and only for orientation. Area is the
+standard-cell area of the level's own cells. The log excerpts behind the
+figures are in the ``tools/logs`` folder.
+
+== ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
+#  level RTL      setting       stage      setup WNS  setup TNS  hold   overflow  cell area util     die (um)
+                                           (ps)       (ps)       (ps)             (um2)
+== ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
+1  lane  05:19    TAPS 6        placed     -104.2     -44,988    n/a    n/a       6,079     62.1%    108.9 x 94.5
+2  lane  05:41    TAPS 6        global     -252.3     -60,693    4.6    0.10      6,081     59%      111.0 x 96.7
+2  lane  05:41    TAPS 6        placed     +25.9      0          17.6   0.10      6,157     60%      111.0 x 96.7
+3  lane  05:41    TAPS 6, grid  placed     +18.7      0          17.5   0.10      6,157     59.5%    111.0 x 97.2
+4  lane  05:41    leak 0.06     placed     +13.2      0          18.4   0.10      6,149     60.1%    111.0 x 96.1
+5  lane  05:41    effort high   placed     +11.8      0          20.7   0.10      5,957     59.9%    109.3 x 95.0
+6  lane  06:13    effort high   global     -251.2     -82,188    4.4    0.10      5,892     59.0%    109.7 x 95.0
+6  lane  06:13    effort high   placed     +29.8      0          16.3   0.10      5,994     60.0%    109.7 x 95.0
+7  top   05:45    stand-in lane placed     -6.1       -17.2      -6.2   n/a       3,696     55.4%    412.6 x 206.3
+8  lane  720ec17  TAPS 4        global     -173.3     -20,697    6.5    0.10      4,974     57.7%    102.0 x 88.6
+8  lane  720ec17  TAPS 4        placed     +44.5      0          19.3   0.10      n/a       n/a      102.0 x 88.6
+9  top   720ec17  aim 1.0       global     -1,806.0   -1,521,250 -5.5   n/a       n/a       n/a      460.1 x 230.0
+9  top   720ec17  aim 1.0       placed     -151.8     -9,505     -5.6   n/a       n/a       n/a      460.1 x 230.0
+10 top   720ec17  aim 0.85      global     -2,127.5   -1,222,756 -8.6   n/a       3,479     52.0%    460.1 x 230.0
+10 top   720ec17  aim 0.85      placed     +30.7      0          -8.7   n/a       3,791     56.6%    460.1 x 230.0
+== ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
+
+The RTL column gives the time (UTC) at which the RTL was read, or its
+commit. Runs 1 to 6 are at ``TAPS`` = 6: run 2 splits the NLMS update stage,
+run 3 puts the outline on the top's grid, run 4 tries a lower price on
+leaky cells and is not kept, run 5 is at high synthesis effort, the present
+setting, and run 6 holds the replica at zero after activation. Run 7 is the
+first top floorplan, with an abstract of the planned lane size and no timing
+arcs into the lanes. Run 8 is the lane at ``TAPS`` = 4 with the RTL's long
+paths split (top_placement_2 gives the top's side). Runs 9 and 10 are the
+top with the placed lane's views; top utilization is over its placeable
+regions (spine, west end and west strip).
 
 Records
 -------
@@ -50,3 +58,8 @@ Records
   RTL, and its run time.
 * ``lane_checks.rst``: the checks of the flow, each seen to fail once, the
   early sign-off of both levels and the time of ``make ci-flow``.
+* ``top_floorplan_1.rst``: the first top floorplan, on a lane of the planned
+  size.
+* ``top_trunk_sizing.rst``: repeater cells and sites of the clock trunk.
+* ``top_placement_2.rst``: the top on the placed lane's views, and why its
+  synthesis aims at 85% of the period.

@@ -12,9 +12,10 @@ ASPECT = 77.0 / 89.0
 ASPECT_SPAN = 0.10
 CORNER_KEEPOUT = 2.0
 TOP_LAYER = 5
-CORE_CHAINS = 32
-RING_CHAIN = 32
-MAX_CHAIN = 1000
+CORE_CHAINS = 48
+RING_CHAIN = 48
+# eight lane chains and the top's share of about 95 flops stay under 1,000 a top chain
+MAX_CHAIN = 112
 PASS_THROUGH = {"BUF": ("A", "Y"), "INV": ("A", "Y")}
 
 

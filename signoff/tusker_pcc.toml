@@ -10,6 +10,13 @@ gds = "build/top/final.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the hardened lane, by the views of its own flow
+[[macro]]
+name = "pcc_lane"
+lef = "build/lane/views/pcc_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/pcc_lane_SS.lib", typical = "build/lane/views/pcc_lane_TT.lib", fast = "build/lane/views/pcc_lane_FF.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/tusker_pcc_func.sdc"]
