@@ -88,3 +88,13 @@ define lane_equivalence
 	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > check.log 2>&1; \
 		status=$$?; tail -15 check.log; test $$status -eq 0
 endef
+
+# $(call four_state,test,seed): one bench run in the four-state simulator
+POPPY ?= poppy
+define four_state
+	mkdir -p $(BUILD)/four_state
+	$(POPPY) sim --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
+		tb/models/*.v tb/tusker_pcc_tb.sv +test=$(1) +seed=$(2) > $(BUILD)/four_state/$(1).log 2>&1 \
+		|| (tail -5 $(BUILD)/four_state/$(1).log; exit 1)
+	tail -1 $(BUILD)/four_state/$(1).log | grep -qx 'BENCH PASS'
+endef
