@@ -18,7 +18,7 @@ export LANE_LIB := $(LANE_BUILD)/views/pcc_lane_SS.lib
 
 include tools/tools.mk
 
-.PHONY: cases cases-check bench-ci ci lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
+.PHONY: cases cases-check bench-ci ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
 
 # reference model and the bench's cases
@@ -37,7 +37,13 @@ bench-ci:
 	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/top
 	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/lane
 
-ci: cases-check bench-ci ci-flow
+ci: cases-check bench-ci bench-four-state ci-flow
+
+# the bench in the four-state simulator, where no output may be unknown
+bench-four-state:
+	$(call four_state,idle,2)
+	$(call four_state,reset_core,10)
+	$(call four_state,workload,1)
 
 # synthesis
 lane-synth: RTL_DIRS = $(LANE_RTL)
