@@ -65,6 +65,12 @@ is 45% over the plan, and the die is 109.3 x 95.0 um instead of 89 x 77 um.
 On the RTL read at 06:13 UTC (run 6) the lane has 37,503 cells and 5,632
 flops at ``TAPS`` = 6, within 1% of these figures.
 
+``TAPS`` is therefore set to 4 in the RTL. With the long paths of run 6
+split (commit ``720ec17``), the lane synthesizes to 31,946 cells and 5,196
+flops and places at 33,653 instances (run 8), 20% over the plan's 28,000.
+The reference model converges to 28.5 dB on the workload at four taps,
+against 28.8 dB at six.
+
 Most of the registers are in the update engine (2,548 of 5,628 at
 ``TAPS`` = 6), then the FIR (977), the window (737) and the IM3 basis
 (589).
@@ -75,11 +81,4 @@ Top
 The top without its lanes has 18,673 cells (6,279 registers, 16 clock
 gates, eight SRAMs and eight lane instances), 17% over its estimate of
 16,000, and meets the clock by the synthesis estimate. Its SLVT share is
-5%.
-
-Not done
---------
-
-The top is synthesized only; its floorplan and layout belong to another
-part of the flow. The counts above are for the RTL of 05:41 UTC and move
-with every change of the lane.
+5%. Aiming at 85% of the period (top_placement_2) it has 18,906 cells.
