@@ -51,7 +51,7 @@ Plan review
        coefficient swap, and are applied to the set being loaded. Gradient
        products that straddle a step are discarded. Tusker-PCC interface
        gives the order of the two writes.
-     - ``test=delay_drift``
+     - ``test=drift``
    * - R3
      - A lane enable that resets to 0 closed the gate before the lane's
        registered reset reached its flops. Coefficients and accumulators
@@ -61,8 +61,9 @@ Plan review
      - The core reset forces every functional clock gate open, the
        minimum reset length is stated, and every register in a feedback
        loop and every control register is reset or cleared before use.
-     - four-state reset check with all lanes disabled, ``test=reset_core``,
-       ``test=enable_sequence``
+     - ``test=idle`` (reset with every lane disabled, then registers and
+       coefficients read), the four-state runs of ``make bench-four-state``,
+       ``test=reset_core``, ``test=reenable``
    * - R4
      - The reference FIFO under a reset of one domain. With ``rst_core``
        alone for 20 cycles the writer advances 10 entries while the read
@@ -90,7 +91,7 @@ Plan review
        returns a status, and accesses to a gated or in-reset lane are
        refused. The lane enable is split into a clock enable and an active
        bit. A ring reset alone aborts only the packet in flight.
-     - ``test=ring_refusal``, ``test=reset_ring``
+     - ``test=idle``, ``test=column`` (refused accesses), ``test=reset_ring``
    * - R6
      - The outline did not hold the floorplan. North-south, 2 x 73 + 2 x
        (16.72 + 4) + 10 = 197.4 um exceeded 196 um, and east-west 4 um
@@ -121,7 +122,7 @@ Plan review
      - moderate
      - Column stages and column adders are gated by the OR of the two
        lanes' enables, and each lane's data is masked by its own.
-     - ``test=column_share``
+     - ``test=column``
    * - R9
      - Widths wrapped. A 24-bit block power overflowed at -12 dBFS over 32
        samples, and a 14-bit error wrapped at a residual of +8,200,
@@ -137,7 +138,7 @@ Plan review
      - The gate and history open first, the active bit takes effect only
        after the history is refilled, and the coefficients are cleared on
        activation.
-     - ``test=enable_sequence``
+     - ``test=reenable``
    * - R11
      - Switching the adaptation gate in mid-block left a half-written
        coefficient set, and the first update after power-up used
@@ -146,7 +147,7 @@ Plan review
      - ``adapt_en`` is sampled at ``block_strobe``, the engine's clock runs
        until an update in progress has finished, and the first partial
        block is not applied.
-     - ``test=enable_sequence``
+     - ``test=adapt_toggle``
    * - R12
      - The trunk budget of 250 ps was too small. The 441 um route with
        repeaters every 80 um costs about 300 ps with its splits.
@@ -190,7 +191,8 @@ specification.
      - Settled in the specification (Ring). The top withdraws
        ``ring_allow``, waits for the lane's ``ring_quiet``, and only then
        stops the clock. Accesses that arrive later are refused in clk_ring.
-     - ``test=ring_refusal``, ``test=enable_sequence``
+     - ``test=column`` (an access right behind a gate close and right
+       behind its re-open)
    * - R15
      - ``sample_strobe`` was never aligned to ``rx_valid``, so the receive
        samples could fall in the wrong cycle of every period.
@@ -207,7 +209,8 @@ specification.
      - serious
      - Settled in the specification (Arithmetic, delay loop). The gradient
        of block k-1 is discarded when a step is taken at boundary k.
-     - ``test=delay_drift``
+     - ``test=drift``; a lane without the discard passed every run, so
+       the test is listed as a gap in Tusker-PCC verification
    * - R17
      - A lane gate closed during a coefficient update froze the pending
        gradient, the pending set and the step wait, and the step was lost
@@ -217,4 +220,4 @@ specification.
        gate opens, the effective active bit stays 0 for at least the
        history refill of 1,280 samples. While it is 0 the lane clears its
        update state, and the coefficients restart from zero when it rises.
-     - ``test=enable_sequence``
+     - ``test=reenable``
