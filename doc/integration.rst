@@ -49,14 +49,15 @@ symbol       meaning                                     current figure
 ============ =========================================== ===================
 D_MIN        shortest lane delay, DELAY units            17
 D_MAX        longest lane delay, DELAY units             1,284
-F            FIFO latency, port to FIFO read, periods    6 (provisional)
+F            FIFO latency, port to FIFO read, periods    6, or 7 at some clk_tx phases
 ``TAPS``     window length, samples                      4
 rule         shortest residual at the port, samples      26
 ============ =========================================== ===================
 
-D_MIN and D_MAX are derived in the specification from the pipeline. F is
-still provisional, taken from a simulation of the FIFO at several phases
-of clk_tx.
+D_MIN and D_MAX are derived in the specification from the pipeline. F was
+measured in simulations of the FIFO over many phases of clk_tx. It is
+fixed for a given phase and returns to the same value after every FIFO
+reset, and the delay loop absorbs the difference between the two values.
 
 The loop steps the delay by at most one sample every ``hold`` blocks (4
 blocks, 128 samples, by default). A residual that drifts outside [D_MIN,
@@ -216,11 +217,9 @@ SPEF        extracted parasitics, one file per corner
 SDC         constraints, one file per mode
 =========== ====================================================================
 
-The Makefile builds every view from a clean checkout. ``make handoff``
-builds them all under ``build/handoff/``, and ``make gds``, ``make lef``,
-``make liberty``, ``make netlist``, ``make spef`` and ``make sdc`` build
-one kind each. These target names are provisional until the Makefile is
-in place.
+The hand-off views come from the routed databases of both levels, which
+are not built yet. The Makefile will build them all from a clean checkout
+under ``build/handoff/``.
 
 Each Liberty view is written for its corner alone, from constraints
 without a driving cell on the clock ports. The history SRAM has a

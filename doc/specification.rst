@@ -13,8 +13,7 @@ ASAP7 at 1.10 GHz.
 
 This document is the reference for the RTL, the reference model and the
 testbench. What each port and register shows, and the outcome where two
-requests meet, is given in Tusker-PCC interface. Sections and figures marked
-*pipeline owner* are completed from the final RTL.
+requests meet, is given in Tusker-PCC interface.
 
 Clocks, resets and modes
 ------------------------
@@ -211,8 +210,8 @@ closes during a coefficient update therefore leaves nothing behind. When the
 bit rises the coefficients are cleared, so they restart from zero, and
 adaptation starts at the next block boundary.
 
-Lane port timing (*pipeline owner*)
------------------------------------
+Lane port timing
+----------------
 
 The lane's ports are registered at the lane's edge, and the top level drives
 and samples them from its own registers. All lanes run in lockstep. A lane
@@ -243,8 +242,7 @@ ring_allow             1 while the top level allows ring accesses to this lane (
 ring_quiet             1 while no ring access is allowed or outstanding (clk_ring)
 ====================== ==================================================================
 
-D_MIN and D_MAX are derived from the final pipeline (*pipeline owner*).
-D_MIN is set by the newest sample that a replica needs, whose word must be
+D_MIN and D_MAX are derived from the pipeline. D_MIN is set by the newest sample that a replica needs, whose word must be
 complete when the lane reads it. D_MAX is set by the oldest, whose word must
 not yet have been overwritten.
 
