@@ -36,7 +36,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pcc.py",
-  "macros": ["fakeram_256x128"],
+  "macros": ["fakeram_256x128", "pcc_lane"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["flow/sdc/tusker_pcc_func.sdc", "flow/sdc/tusker_pcc_shift.sdc"]},
   "goal": {"figure": "bench_cycles_per_sample", "claimed": null},
