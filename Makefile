@@ -100,10 +100,12 @@ lane-finish:
 	$(call lane_step,flow/lane/finish.tcl,$(LANE_BUILD)/finish.log)
 	grep -E '^(finish|final)' $(LANE_BUILD)/finish.log
 
+LANE_FINAL_DEF ?= $(LANE_BUILD)/final.def
+LANE_GDS ?= $(LANE_BUILD)/final.gds
 lane-gds:
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(LANE_BUILD)/final.def --platform $(PLATFORM_DIR) \
-		--out $(LANE_BUILD)/final.gds > $(LANE_BUILD)/gds.log 2>&1 || (tail -5 $(LANE_BUILD)/gds.log; exit 1)
-	tail -3 $(LANE_BUILD)/gds.log
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LANE_FINAL_DEF) --platform $(PLATFORM_DIR) \
+		--out $(LANE_GDS) > $(LANE_BUILD)/gds.log 2>&1 || (tail -5 $(LANE_BUILD)/gds.log; exit 1)
+	grep -E '^(read|wrote)' $(LANE_BUILD)/gds.log
 
 # views of the routed lane for the top, one corner a session
 lane-views:

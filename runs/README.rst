@@ -61,5 +61,7 @@ Records
 * ``top_floorplan_1.rst``: the first top floorplan, on a lane of the planned
   size.
 * ``top_trunk_sizing.rst``: repeater cells and sites of the clock trunk.
+* ``lane_route_trial.rst``: clock trees, routing, GDS and routed views of
+  the lane, and its first sign-off.
 * ``top_placement_2.rst``: the top on the placed lane's views, and why its
   synthesis aims at 85% of the period.
