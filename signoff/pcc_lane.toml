@@ -76,3 +76,26 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6.0
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# clock-domain crossings of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.ack", "u_ring.u_core.allow_q", "u_ring.u_engine.req"]
+reason = "request, acknowledge and access allowance of the ring handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_engine.req_write", "u_ring.u_engine.req_address", "u_ring.u_engine.req_wdata"]
+reason = "held while the request is high and taken in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core.ack_rdata", "u_ring.u_core.ack_status"]
+reason = "held while the acknowledge is high and taken in clk_ring only after the synchronized acknowledge"

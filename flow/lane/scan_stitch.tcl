@@ -82,6 +82,33 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Once the port leaves it, the net that held scan_out low goes, with every
+# buffer or tie cell that drove only it, so that no dead driver is left on a
+# net that still bears the port's name.
+proc remove_dead {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set next "NULL"
+        if {$driver ne "NULL"} {
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 proc stitch {chain index} {
     set block [ord::get_db_block]
     set net [port_net "scan_in\[$index\]"]
@@ -89,26 +116,11 @@ proc stitch {chain index} {
         [$inst findITerm SI] connect $net
         set net [output_net $inst QN]
     }
-    # the tie cell that held scan_out low in the RTL goes
     set bterm [$block findBTerm "scan_out\[$index\]"]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        set loads 0
-        set ties {}
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                lappend ties [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-            foreach tie $ties {
-                odb::dbInst_destroy $tie
-            }
-            odb::dbNet_destroy $old
-        }
+        remove_dead $old
     }
     $bterm connect $net
 }
