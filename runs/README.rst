@@ -34,6 +34,11 @@ figures are in the ``tools/logs`` folder.
 9  top   720ec17  aim 1.0       placed     -151.8     -9,505     -5.6   n/a       n/a       n/a      460.1 x 230.0
 10 top   720ec17  aim 0.85      global     -2,127.5   -1,222,756 -8.6   n/a       3,479     52.0%    460.1 x 230.0
 10 top   720ec17  aim 0.85      placed     +30.7      0          -8.7   n/a       3,791     56.6%    460.1 x 230.0
+11 lane  720ec17  chains fixed  placed     +15.6      0          19.4   0.10      4,974     57.7%    102.0 x 88.6
+11 lane  720ec17  chains fixed  trees      +25.9      0          15.0   n/a       n/a       n/a      102.0 x 88.6
+11 lane  720ec17  chains fixed  routed     +19.6      0          13.0   0         5,225     61.0%    102.0 x 88.6
+11 lane  720ec17  chains fixed  sign-off   +26.2      0          10.0   0         5,225     61.0%    102.0 x 88.6
+12 top   720ec17  routed lanes  placed     +15.3      0          -6.5   n/a       n/a       n/a      460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -45,7 +50,11 @@ first top floorplan, with an abstract of the planned lane size and no timing
 arcs into the lanes. Run 8 is the lane at ``TAPS`` = 4 with the RTL's long
 paths split (top_placement_2 gives the top's side). Runs 9 and 10 are the
 top with the placed lane's views; top utilization is over its placeable
-regions (spine, west end and west strip).
+regions (spine, west end and west strip). Run 11 is the lane with its
+chains stitched without dead drivers, through the trees and routing to its
+first whole sign-off (lane_signoff_1), where the router and the DRC deck
+found no violation; hold after the trees is at the fast corner. Run 12 is
+the top placed on the routed lane's views.
 
 Records
 -------
@@ -63,5 +72,6 @@ Records
 * ``top_trunk_sizing.rst``: repeater cells and sites of the clock trunk.
 * ``lane_route_trial.rst``: clock trees, routing, GDS and routed views of
   the lane, and its first sign-off.
+* ``lane_signoff_1.rst``: the lane's first whole sign-off run.
 * ``top_placement_2.rst``: the top on the placed lane's views, and why its
   synthesis aims at 85% of the period.
