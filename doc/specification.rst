@@ -380,39 +380,42 @@ the lane are tied low. Flops are stitched after placement.
 Sizes and margins
 -----------------
 
-The sizes below are first estimates. They are replaced by the figures of
-the trial synthesis, and the outline is frozen with the RTL.
+The plan's first estimates are kept beside the figures of the trial
+synthesis and placement (runs 8 and 10 of the run table, RTL of commit
+720ec17), which replace them. The outline is frozen with the RTL.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-=========================== ================ ==========================================
-quantity                    first estimate   derivation
-=========================== ================ ==========================================
-lane instances              28,000           ``TAPS`` = 4, the sizing parameter
-lane cell area              3,970 um2        at about 0.14 um2 a cell
-lane core                   6,840 um2        cell area at 58% utilization
-lane outline                89 x 77 um       6,853 um2, long side along the spine
-history SRAM                84 x 16.72 um    256x128 macro turned so its pins face the spine
-top's own instances         16,000
-top cell area               2,900 um2
-top placeable area          5,580 um2        cell area at 52% utilization
-outline                     411 x 205 um     84,000 um2, ratio 2.0
-=========================== ================ ==========================================
+=========================== ================ ================= ================================
+quantity                    first estimate   trial             derivation
+=========================== ================ ================= ================================
+lane instances              28,000           33,653 placed     ``TAPS`` = 4, the least accepted
+lane cell area              3,970 um2        4,974 um2         after the scan swap
+lane core                   6,840 um2        8,622 um2         cell area at 57.7% utilization
+lane outline                89 x 77 um       101.95 x 88.56 um core plus a 1.08 um margin, on
+                                                               the top's 0.432 um and 4-row grid
+history SRAM                84 x 16.72 um    84 x 16.72 um     turned so its pins face the spine
+top's own instances         16,000           18,906            synthesis
+top cell area               2,900 um2        3,479 um2         after the scan swap
+top placeable area          5,580 um2        6,696 um2         cell area at 52.0% utilization
+outline                     411 x 205 um     460.08 x 230.04   105,837 um2, ratio 2.0
+                                             um
+=========================== ================ ================= ================================
 
-The north-south height is two lane rows, two SRAM rows with a 2 um halo
-above and below each, and the 10 um spine: 2 x 77 + 2 x (16.72 + 4) + 10 =
-205.4 um. The 84 um SRAM with its halos (88 um) fits along the 89 um side of
-its own lane. The east-west length is the west end (about 41 um), four lanes
-and three 4 um channels, 409 um, and the outline is taken as about 411 um.
-The channels are well inside the 12 um limit.
+The outline is found by placing the blocks, not by adding areas. North to
+south it holds two lane rows, two SRAM rows with their halos and the gaps
+beside them, and the spine of 40 rows (10.8 um), in 852 rows of 0.27 um.
+East to west it holds the west end and four lane columns with 4.32 um
+channels, well inside the 12 um limit, and it is twice the height. The
+SRAMs sit along the 102 um side of their own lanes.
 
-The outline is found by placing the blocks, not by adding areas. The top
-places cells only in the spine, the west end and the west strip, and its
-utilization is its own cells over those regions. The spine is about 10 x
-370 um (3,700 um2), so the west end and the west strip together must give
-about 1,900 um2 to hold the top at 52%. The rest of the top's area carries
-placement blockages and is left to routing and trunk repeaters.
+The top places cells only in the spine, the west end and the west strip,
+and its utilization is its own cells over those regions. The spine gives
+about 4,000 um2, so the west end (37.15 um wide) and the west strip make up
+the rest of the 6,696 um2 that holds the top at 52%. The rest of the top's
+area carries placement blockages and is left to routing and trunk
+repeaters. Floorplan gives the derivation step by step.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
