@@ -13,17 +13,16 @@ normalizer and the ring node, and a strip along the west edge carries the
 clock trunk from the southwest corner and the reset and test logic.
 
 The outline is found by stacking these blocks on the ASAP7 grid, not by
-adding areas. The lane size used below, 88.992 x 76.950 um, is the planned
-estimate of 89 x 77 um on that grid. The floorplan script takes the lane's
-size from its abstract and applies the same rules, so the outline follows
-the placed lane when its abstract replaces the estimate. A lane of
-108.918 x 94.500 um, for example, gives a 483.840 x 241.920 um outline with
-a 40-row spine and a west end 31.5 um wide and 38.9 um tall.
+adding areas. The figures below are those of the floorplan built from the
+placed lane's abstract, 101.952 x 88.560 um, which already falls on that
+grid (runs 10 and 12 of the run table in ``runs/README.rst``). The
+floorplan script takes the lane's size from its abstract and applies the
+same rules, so the outline follows the lane whenever its abstract changes.
 
 .. figure:: images/tusker_pcc_placed.png
    :width: 100%
 
-   The top level after placement, with the lanes at the estimated size. The
+   The top level after placement, with the placed lane's abstract. The
    spine and the west end hold the top's cells; the west strip runs down
    from the west end to the clock pin at the southwest corner.
 
@@ -40,52 +39,53 @@ North-south
 -----------
 
 The die height is the sum of the bands below, in rows. The spine needs at
-least 37 rows (10 um). With 37 the total is 763 rows, so the spine takes 38
+least 37 rows (10 um). With 37 the total is 849 rows, so the spine takes 40
 to bring the total to a multiple of four. The west end then takes the width
 that the 2:1 outline leaves, which is 4 (H - W) + 69.1 + 2 S um of
-placeable width for a lane of W x H um and a spine of S um. The spine grows
-further only where that width would be under 30 um.
+placeable width for a lane of W x H um and a spine of S um, here
+37.152 um. The spine grows further only where that width would be under
+30 um.
 
 ======================= ====== ========= ========= =========
 band                    rows   height    from y    to y
 ======================= ====== ========= ========= =========
-south lanes (MX)        285    76.950    0.000     76.950
-lane to SRAM            8      2.160     76.950    79.110
-south SRAMs (R270)      62     16.740    79.110    95.850
-SRAM to spine           8      2.160     95.850    98.010
-spine                   38     10.260    98.010    108.270
-spine to SRAM           8      2.160     108.270   110.430
-north SRAMs (R90)       62     16.740    110.430   127.170
-SRAM to lane            8      2.160     127.170   129.330
-north lanes (R0)        285    76.950    129.330   206.280
+south lanes (MX)        328    88.560    0.000     88.560
+lane to SRAM            8      2.160     88.560    90.720
+south SRAMs (R270)      62     16.740    90.720    107.460
+SRAM to spine           8      2.160     107.460   109.620
+spine                   40     10.800    109.620   120.420
+spine to SRAM           8      2.160     120.420   122.580
+north SRAMs (R90)       62     16.740    122.580   139.320
+SRAM to lane            8      2.160     139.320   141.480
+north lanes (R0)        328    88.560    141.480   230.040
 ======================= ====== ========= ========= =========
 
 Each SRAM, 16.72 um deep once turned, lies against the spine's halo, so its
 pin edge is 2.16 um from the first spine row. The spine's centre line is at
-y = 103.14 um, the middle of the die.
+y = 115.02 um, the middle of the die.
 
 East-west and outline
 ---------------------
 
-The die is 2 x 206.280 = 412.560 um wide. The lane columns are packed
+The die is 2 x 230.040 = 460.080 um wide. The lane columns are packed
 against the east edge with 4.32 um channels, and what is left at the west is
 the west end.
 
 =================== ========= ========= ===========================
 part                from x    to x      width
 =================== ========= ========= ===========================
-west end and strip  0.000     43.632    43.632 (41.472 placeable)
-lane column 0       43.632    132.624   88.992
-channel             132.624   136.944   4.320
-lane column 1       136.944   225.936   88.992
-channel             225.936   230.256   4.320
-lane column 2       230.256   319.248   88.992
-channel             319.248   323.568   4.320
-lane column 3       323.568   412.560   88.992
+west end and strip  0.000     39.312    39.312 (37.152 placeable)
+lane column 0       39.312    141.264   101.952
+channel             141.264   145.584   4.320
+lane column 1       145.584   247.536   101.952
+channel             247.536   251.856   4.320
+lane column 2       251.856   353.808   101.952
+channel             353.808   358.128   4.320
+lane column 3       358.128   460.080   101.952
 =================== ========= ========= ===========================
 
-The outline is 412.560 x 206.280 um, 85,103 um2. The lane array's centre is
-at x = 228.096 um, 21.8 um east of the die's centre, because of the west
+The outline is 460.080 x 230.040 um, 105,837 um2. The lane array's centre
+is at x = 249.696 um, 19.7 um east of the die's centre, because of the west
 end. Every channel is 4.32 um, under the 12 um limit.
 
 Macros
@@ -99,22 +99,23 @@ ring's hops through the south row (lanes 7, 6, 5, 4) cross a lane on M6.
 An SRAM's pins all lie on the west edge of its LEF, on M4. Each SRAM is
 turned a quarter, R90 in the north row and R270 in the south row, so that
 this edge faces the spine, and is centred in its lane's column, which leaves
-9.31 um between neighbouring SRAMs. The placer does not snap turned macros,
+22.27 um between neighbouring SRAMs. The placer does not snap turned macros,
 so the script shifts each SRAM by less than half a track until its pins,
 0.288 um apart, lie under M5 tracks.
 
 ====== ========== ================ ================
 column lane x     north SRAM x     south SRAM x
 ====== ========== ================ ================
-0      43.632     46.104           46.128
-1      136.944    139.416          139.440
-2      230.256    232.728          232.752
-3      323.568    326.040          326.064
+0      39.312     48.264           48.288
+1      145.584    154.536          154.560
+2      251.856    260.808          260.832
+3      358.128    367.080          367.104
 ====== ========== ================ ================
 
-North lanes stand at y = 129.312 and south lanes at y = 0.018, moved by
-0.018 um from the rows' positions by the placer, which puts the lanes' pins
-on the top's tracks. The north SRAMs stand at y = 110.430 and the south ones at 79.130.
+North lanes stand at y = 141.456 and south lanes at y = 0.024, moved by
+0.024 um from the rows' positions by the placer, which puts the lanes' pins
+on the top's tracks. The north SRAMs stand at y = 122.580 and the south
+ones at y = 90.740.
 
 Placeable regions and utilization
 ---------------------------------
@@ -123,21 +124,21 @@ The top places cells in three regions only. Rows exist only there, and a
 placement blockage covers the rest of the die, which is left to routing and
 to the clock trunk. Every macro also carries a halo of 2.16 um (eight rows).
 
-================ ======================================== ==========
-region           extent                                   area, um2
-================ ======================================== ==========
-spine            x 41.472 to 412.560, y 98.010 to 108.270 3,807
-west end         x 0 to 41.472, y 73.440 to 132.840       2,463
-west strip       x 0 to 5.400, y 0 to 73.440              397
-total                                                     6,667
-================ ======================================== ==========
+================ ========================================== ==========
+region           extent                                     area, um2
+================ ========================================== ==========
+spine            x 37.152 to 460.080, y 109.620 to 120.420   4,568
+west end         x 0 to 37.152, y 93.150 to 136.890         1,625
+west strip       x 0 to 5.400, y 0 to 93.150                503
+total                                                       6,696
+================ ========================================== ==========
 
 The west end's height is not fixed in advance. It grows evenly north and
 south of the spine until the three regions hold the top's cells at 52%,
 where the cells are the synthesized netlist's with every flop counted as its
-scan twin. The netlist of 18,705 cells has 3,461 um2 of such cells, which
-sets the west end at 220 rows (59.40 um) and the utilization at 51.9%, or
-52.6% with the taps, end caps and trunk cells. The west end still ends
+scan twin. The netlist of 18,906 cells has 3,479 um2 of such cells, which
+sets the west end at 162 rows (43.74 um) and the utilization at 52.0%, or
+52.7% with the taps, end caps and trunk cells. The west end still ends
 2.16 um short of lane column 0. The rest up to about 60% is kept for the
 clock tree and for hold buffers: each of the SRAMs' 1,100 inputs needs about
 50 ps of hold delay, some 450 um2 of buffers in the spine.
@@ -150,9 +151,9 @@ ports                                               layer   place
 =================================================== ======= =========================================
 ``clk_core``                                        M7      south edge at x = 2.70, under the trunk
 ``ref_data``, ``ref_valid``, ``clk_tx``             M7      north edge, 0.256 um apart, centred on
-                                                            the lane array (x = 228.10)
-``rx_*``, ``cancel_*``, ``ring_*``, ``clk_ring``    M4      west edge, y = 79.13 to 127.15
-``rst_*_n``, ``test_mode``, ``scan_en``, ``scan_*`` M5      south edge, x = 6.40 to 41.47
+                                                            the lane array (x = 249.70)
+``rx_*``, ``cancel_*``, ``ring_*``, ``clk_ring``    M4      west edge, y = 90.74 to 139.30
+``rst_*_n``, ``test_mode``, ``scan_en``, ``scan_*`` M5      south edge, x = 6.40 to 37.15
 =================================================== ======= =========================================
 
 The reference bus crosses the north lane row on M7 into the FIFO in the
@@ -189,16 +190,16 @@ not the technology LEF: V6 and V7 cuts need 45 nm between them, so their
 arrays use a 0.078 um cut pitch, and V8 arrays a 0.114 um pitch. Widths on
 M6 and M7 are odd multiples of the minimum width, which the deck requires.
 
-The grid is fed from a bump array on M9: 9 columns 44 um apart and 5 rows
-40 um apart, centred on the die (x = 30.28 + 44 i, y = 23.14 + 40 j), VDD and
-VSS alternating like a chessboard, 23 VDD and 22 VSS bumps. The M8 and M9
-straps are set from the first column, and the column pitch is a multiple of
-half their pitch, so every bump has two straps of its own net under its
-16 um pad, 2 and 6 um from its centre. Each bump is a
-pin of its net on those straps, and the drop analysis takes three source
-points on each, at the pad's centre and 6 um either side, 138 for VDD and
-132 for VSS. The floorplan writes them to ``power_sources.toml`` in the
-build folder in the form of the sign-off configuration's ``[power]`` table.
+The grid is fed from a bump array on M9: 10 columns 44 um apart and 5 rows
+40 um apart, centred on the die (x = 32.04 + 44 i, y = 35.02 + 40 j), VDD
+and VSS alternating like a chessboard, 25 VDD and 25 VSS bumps. The M8 and
+M9 straps are set from the first column, and the column pitch is a multiple
+of half their pitch, so every bump has two straps of its own net under its
+16 um pad, 2 and 6 um from its centre. Each bump is a pin of its net on
+those straps, and the drop analysis takes three source points on each, at
+the pad's centre and 6 um either side, 150 for each net. The floorplan
+writes them to ``power_sources.toml`` in the build folder in the form of
+the sign-off configuration's ``[power]`` table.
 
 Checks
 ------
@@ -207,5 +208,5 @@ Checks
 a die that is not 2:1, a lane in the wrong orientation, an SRAM whose pins
 face away from the spine, a channel over 12 um, a standard cell outside the
 rows, a port off its side, and a utilization outside a given range (50 to
-54% at the floorplan). On the floorplan above it reports 52.6%, and on the
-placed design 55.4%.
+54% at the floorplan). On the floorplan above it reports 52.7%, and on the
+placed design 56.6%.

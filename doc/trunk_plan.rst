@@ -13,14 +13,16 @@ only the leaf trees.
 The sites, cells and connections below are data of the flow
 (``flow/top/trunk_plan.tcl``). The floorplan builds the trunk from them before
 placement, so the placer works around fixed repeaters and gates. Positions
-are in um for the outline of the floorplan document, and follow it when the
-lane's size changes. Delays are estimates at the slow corner, made on the
-placed top with the lanes' clock pins as their abstracts give them.
+are in um on the floorplan built from the placed lane's abstract (runs 10
+and 12 of the run table in ``runs/README.rst``), and follow the outline when
+the lane's size changes. Delays are estimates at the slow corner, made on
+the placed top before the leaf trees and routing, with the lanes' clock
+pins as their abstracts give them.
 
 Route
 -----
 
-The split is at the centre of the lane array (x = 228.096), not of the die,
+The split is at the centre of the lane array (x = 249.696), not of the die,
 so that the four column taps lie at equal distance from it. The west end's
 logic does not move this centre.
 
@@ -28,17 +30,17 @@ logic does not move this centre.
 from                     to                      at                       layer   um
 ======================== ======================= ======================== ======= ======
 ``clk_core`` (2.70, 0)   ``clk_port``            (2.700, 1.350)           M7      1.4
-``clk_port``             ``clk_trunk``           (65.070, 103.140)        M7, M6  164.2
-``clk_trunk``            ``clk_split``           (228.096, 103.140)       M6      163.0
-``clk_split``            ``clk_quarter_west``    (134.784, 103.140)       M6      93.3
-``clk_split``            ``clk_quarter_east``    (321.408, 103.140)       M6      93.3
-``clk_quarter_west``     ``clk_tap_0``, ``_1``   x = 88.128, 181.440      M6      46.7
-``clk_quarter_east``     ``clk_tap_2``, ``_3``   x = 274.752, 368.064     M6      46.7
-``clk_trunk``            ``clk_tap_west``        (20.736, 103.140)        M6      44.3
+``clk_port``             ``clk_trunk``           (86.670, 115.020)        M7, M6  197.6
+``clk_trunk``            ``clk_split``           (249.696, 115.020)       M6      163.0
+``clk_split``            ``clk_quarter_west``    (143.424, 115.020)       M6      106.3
+``clk_split``            ``clk_quarter_east``    (355.968, 115.020)       M6      106.3
+``clk_quarter_west``     ``clk_tap_0``, ``_1``   x = 90.288, 196.560      M6      53.1
+``clk_quarter_east``     ``clk_tap_2``, ``_3``   x = 302.832, 409.104     M6      53.1
+``clk_trunk``            ``clk_tap_west``        (18.576, 115.020)        M6      68.1
 ======================== ======================= ======================== ======= ======
 
-The section from ``clk_port`` runs north in the west strip on M7 (101.8 um)
-and then east along the spine on M6 (62.4 um).
+The section from ``clk_port`` runs north in the west strip on M7 (113.7 um)
+and then east along the spine on M6 (84.0 um).
 
 The trunk runs on M7 and M6 under a non-default rule of 0.160 um width and
 0.064 um spacing. Double width would be 0.064 um, an even multiple of the
@@ -47,38 +49,41 @@ and which the layers' width table does not list, so the rule takes the next
 legal width with double spacing. Clock nets that reach no register route on
 M6 and M7.
 
-The 327 um from the port buffer to the split are cut into two sections of
-164 and 163 um. The plan's 120 to 160 um between repeaters does not divide
-this route. Two sections just over 160 um were chosen over three of 109 um,
-because a section of the wide rule costs about 9 ps of wire and a repeater
-about 45 ps.
+The 361 um from the port buffer to the split are cut into two sections of
+198 and 163 um. The plan puts ``clk_trunk`` 163 um west of the split, and
+the first section takes the rest, which is longer than the plan's 120 to
+160 um between repeaters. Three sections of 120 um would keep to that
+range, but two cost less, because the 198 um section costs 12.9 ps of wire
+and a repeater about 50 ps.
 
 Repeaters
 ---------
 
-All repeaters are LVT. With RVT cells the trunk took 280 ps to the lane
-gates, above its budget, and with LVT it takes 215 ps. BUFx24 was slower
-than BUFx16f at these loads (60 to 75 ps against 40 to 50 ps).
+All repeaters are LVT. On the outline of the planned lane, RVT cells took
+the trunk to the lane gates in 280 ps, above its budget, and BUFx24 was
+slower than BUFx16f at the loads of that outline (60 to 75 ps against 40 to
+50 ps). On the present outline the LVT trunk takes 229.5 ps. RVT cells and
+BUFx24 were not timed on it.
 
 =================== ==================== ============ ======== ======= ======= ======
 repeater            cell                 drives       load fF  in ps   out ps  slew
 =================== ==================== ============ ======== ======= ======= ======
-``clk_port``        BUFx16f_ASAP7_75t_L  164 um       38.4     4.9     38.2    41.8
-``clk_trunk``       BUFx16f_ASAP7_75t_L  207 um       50.2     47.5    93.2    51.3
-``clk_split``       BUFx16f_ASAP7_75t_L  187 um       45.6     102.4   149.3   46.9
-``clk_quarter_*``   BUFx12f_ASAP7_75t_L  93 um        25.0     152.6   189.7   33.0
-``clk_tap_0..3``    BUFx12f_ASAP7_75t_L  gates, chain 4.6      190.6   214.5   11.6
-``clk_tap_west``    BUFx12f_ASAP7_75t_L  chain        0.9      94.1    118.9   9.1
+``clk_port``        BUFx16f_ASAP7_75t_L  198 um       45.7     4.9     39.3    48.4
+``clk_trunk``       BUFx16f_ASAP7_75t_L  231 um       55.4     52.2    101.8   56.1
+``clk_split``       BUFx16f_ASAP7_75t_L  213 um       51.3     111.0   160.4   51.9
+``clk_quarter_*``   BUFx12f_ASAP7_75t_L  106 um       27.9     164.7   203.7   36.3
+``clk_tap_0..3``    BUFx12f_ASAP7_75t_L  gates, chain 4.6      205.0   229.5   11.8
+``clk_tap_west``    BUFx12f_ASAP7_75t_L  chain        0.9      103.7   129.1   9.3
 =================== ==================== ============ ======== ======= ======= ======
 
 ``clk_trunk`` drives the section to the split and the west branch (163 and
-44 um). The wire delays of the sections are 9.3 ps (164 um), 9.2 ps
-(163 um), 3.3 ps (93 um) and 0.9 ps (47 um). They are computed for the
-0.160 um rule from the layers' minimum-width resistance scaled by width
+68 um). The wire delays of the sections are 12.9 ps (198 um), 9.2 ps
+(163 um), 4.3 ps (106 um) and 1.2 to 1.3 ps (53 um). They are computed for
+the 0.160 um rule from the layers' minimum-width resistance scaled by width
 (2.37 ohm/um on M6, 2.51 on M7) and 0.22 fF/um, a value between the
-minimum-width capacitance and that of the wider plate. At minimum width the
-same sections would cost about 33 ps each. From the port to a lane gate the
-trunk averages 0.46 ps/um over 468 um, splits and tap drivers included.
+minimum-width capacitance and that of the wider plate. At minimum width a
+163 um section would cost about 33 ps. From the port to a lane gate the
+trunk averages 0.44 ps/um over 521 um, splits and tap drivers included.
 
 Every trunk cell and every trunk net down to the taps is marked
 dont_touch, so placement repair leaves them as built. The split's net and
@@ -95,16 +100,18 @@ with its enable flop (``gate_enable_q``) on the next sites to the west.
 ===================== ============= ========= ==================
 gate                  x             y         row
 ===================== ============= ========= ==================
-north lane of column  tap x - 1.512 107.730   second from the top
-south lane of column  tap x - 1.512 98.280    second from the bottom
+north lane of column  tap x - 1.512 119.880   second from the top
+south lane of column  tap x - 1.512 109.890   second from the bottom
 ===================== ============= ========= ==================
 
-The tap drives both gates and nothing else but its chain, over 5 to 6 um.
-From each gate the gated clock crosses the SRAM row to its lane's clock pin,
-21.6 um to the north lane's edge and 21.3 um to the south lane's, and runs
-along the edge to the pin. The south lanes are mirrored about the spine, so
-the two wires of a column are mirror images wherever the pin stands. A pin
-near the middle of the edge keeps them short.
+The tap drives both gates and nothing else but its chain, over about
+6.5 um. From each gate the gated clock crosses the SRAM row to its lane's
+clock pin, 21.6 um to the north lane's edge and 21.3 um to the south
+lane's, and runs along the edge to the pin. The south lanes are mirrored
+about the spine, so the two wires of a column are mirror images wherever
+the pin stands. A pin near the middle of the edge keeps them short. The
+placed lane's clock pin stands 42.444 um from its west corner, 8.5 um west
+of the middle, so each wire runs about 7 um along the edge.
 
 The enable flop is clocked from the column's chain like the other spine
 registers, about 240 ps after its gate. The path from the flop to the gate's
@@ -122,22 +129,26 @@ registers and the SRAMs' clock pins are clocked with the lanes' flops. The
 west tap leaves the trunk two stages before the column taps, and its chain
 has eight buffers.
 
-================= ========= ============ ===================================
-chain             buffers   output ps    registers on the root after placement
-================= ========= ============ ===================================
-column 0          5         349.3        869 and 2 SRAMs
-column 1          5         349.3        800 and 2 SRAMs
-column 2          5         349.3        700 and 2 SRAMs
-column 3          5         349.3        585 and 2 SRAMs
-west end          8         354.5        1,464
-================= ========= ============ ===================================
+================= ========= ================= ===================================
+chain             buffers   last buffer in ps registers on the root after placement
+================= ========= ================= ===================================
+column 0          5         364.4             911 and 2 SRAMs
+column 1          5         364.4             903 and 2 SRAMs
+column 2          5         364.4             744 and 2 SRAMs
+column 3          5         364.4             608 and 2 SRAMs
+west end          8         364.8             1,259
+================= ========= ================= ===================================
+
+The arrival is given at the input of each chain's last buffer. Before the
+leaf trees are built, that buffer drives every register of its column
+directly, so the arrival at the chains' outputs was not measured.
 
 An SRAM's clock pin lies at one end of its pin edge once the SRAM is turned,
 about 42 um from its column tap, and its pin load is 25 fF, so the leaf tree
-reaches it through a buffer of its own. The leaf trees are to add about
-105 ps, which brings the top's registers to the lanes' flops at about
-455 ps. The number of buffers in the chains is set again from the lane's
-measured insertion delay and the leaf trees as built.
+reaches it through a buffer of its own. The leaf trees are to bring the
+top's registers to the lanes' flops at about 470 ps. The number of buffers
+in the chains is set again from the lane's measured insertion delay and the
+leaf trees as built.
 
 Budget
 ------
@@ -147,10 +158,10 @@ The budget holds at the slow corner against the 595 ps insertion limit.
 ========================================== ========== ===============================
 part                                       budget ps  estimate ps
 ========================================== ========== ===============================
-trunk to the lane gates, splits included   260        214.5
+trunk to the lane gates, splits included   260        229.5
 lane gate                                  40         from the lane's clock pin load
 lane tree                                  200        the lane's own
-insertion to a lane flop                   595        454.5 with the two budgets above
+insertion to a lane flop                   595        469.5 with the two budgets above
 arrival spread at the lane gates           30         0.0
 ========================================== ========== ===============================
 
