@@ -203,14 +203,21 @@ module pcc_step (
     assign last_quotient = stage_quotient[16*(DIGITS-1) +: 16];
     assign unused_last_stage = {stage_divisor[25*(DIGITS-1) +: 25], stage_triple[27*(DIGITS-1) +: 27], stage_remainder[25*(DIGITS-1) +: 25]};
 
+    // Each lane's word is written under its own decoded enable. A part
+    // select at a variable offset is flattened into a shift that Verilator
+    // clips to lane 0, so the flattened copy would lose lanes 1 to 7.
+    integer lane;
+
     always @(posedge clk) begin
         if (rst) begin
             step_valid <= 8'd0;
             step_data <= 128'd0;
         end else begin
             step_valid <= last_valid ? 8'd1 << last_lane : 8'd0;
-            if (last_valid) begin
-                step_data[last_lane*16 +: 16] <= last_saturate ? 16'hffff : last_quotient;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                if (last_valid && last_lane == lane[2:0]) begin
+                    step_data[lane*16 +: 16] <= last_saturate ? 16'hffff : last_quotient;
+                end
             end
         end
     end
