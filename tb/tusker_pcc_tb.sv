@@ -48,6 +48,7 @@ module tusker_pcc_tb;
     localparam int CANCEL = 2;
     localparam int LOOSE = 3;
     localparam int DROP = 4;
+    localparam int REPLICA = 5;
 
     // ports
     logic         clk_core = 1'b0;

@@ -298,6 +298,456 @@
         end
     endtask
 
+    // exact replica and block power of frozen sets; the FIFO latency is F
+    // or F + 1 for a whole run, so both are tried and must stay consistent
+    localparam int FIFO_LATENCY = 6;
+
+    int lane_delay [LANES];
+    logic [1:0] latency_match = 2'b11;
+    int replica_checked = 0;
+
+    function automatic void reference_sample(input int lane, input int index, output int x_i, output int x_q);
+        if (index < 0) begin
+            x_i = 0;
+            x_q = 0;
+        end else begin
+            x_i = history_i[lane][index % DEPTH];
+            x_q = history_q[lane][index % DEPTH];
+        end
+    endfunction
+
+    // the two sets and delays that a stepping lane alternates between
+    int state_i [2][LANES][TAPS + 2];
+    int state_q [2][LANES][TAPS + 2];
+    int state_delay [2][LANES];
+    int replica_state = -1;
+    bit stepping = 1'b0;
+    logic [1:0] step_phase = 2'b11;
+    int stepping_checked = 0;
+
+    function automatic int set_i(input int lane, input int t);
+        return (replica_state < 0) ? coef_i[lane][t] : state_i[replica_state][lane][t];
+    endfunction
+
+    function automatic int set_q(input int lane, input int t);
+        return (replica_state < 0) ? coef_q[lane][t] : state_q[replica_state][lane][t];
+    endfunction
+
+    function automatic int set_delay(input int lane);
+        return (replica_state < 0) ? lane_delay[lane] : state_delay[replica_state][lane];
+    endfunction
+
+    function automatic void lane_replica(input int lane, input int n, input int fifo, output int y_i, output int y_q);
+        longint acc_i;
+        longint acc_q;
+        int x_i;
+        int x_q;
+        int p;
+        int u_i;
+        int u_q;
+        int first;
+        acc_i = 0;
+        acc_q = 0;
+        first = n - set_delay(lane) - fifo;
+        for (int t = 0; t < TAPS; t++) begin
+            reference_sample(lane, first - t, x_i, x_q);
+            acc_i += longint'(set_i(lane, t)) * x_i - longint'(set_q(lane, t)) * x_q;
+            acc_q += longint'(set_i(lane, t)) * x_q + longint'(set_q(lane, t)) * x_i;
+        end
+        for (int m = 0; m < 2; m++) begin
+            reference_sample(lane, first - 1 - m, x_i, x_q);
+            p = (x_i * x_i + x_q * x_q) >> 11;
+            u_i = sat((longint'(x_i) * p) >>> 11, 12);
+            u_q = sat((longint'(x_q) * p) >>> 11, 12);
+            acc_i += longint'(set_i(lane, TAPS + m)) * u_i - longint'(set_q(lane, TAPS + m)) * u_q;
+            acc_q += longint'(set_i(lane, TAPS + m)) * u_q + longint'(set_q(lane, TAPS + m)) * u_i;
+        end
+        y_i = sat(acc_i >>> 12, 18);
+        y_q = sat(acc_q >>> 12, 18);
+    endfunction
+
+    // receive path of a pattern sample, before its saturation
+    function automatic void receive_full(input int n, input int fifo, output int full_i, output int full_q);
+        int sum_i;
+        int sum_q;
+        int y_i;
+        int y_q;
+        sum_i = 0;
+        sum_q = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_replica(lane, n, fifo, y_i, y_q);
+            sum_i += y_i;
+            sum_q += y_q;
+        end
+        full_i = ((pattern_i(n) <<< 4) - sum_i + 8) >>> 4;
+        full_q = ((pattern_q(n) <<< 4) - sum_q + 8) >>> 4;
+    endfunction
+
+    // cancelled output of a pattern sample
+    function automatic void check_replica(input int n, input int out_i, input int out_q);
+        int full_i;
+        int full_q;
+        int expected_i [2];
+        int expected_q [2];
+        logic [1:0] previous;
+        previous = latency_match;
+        for (int f = 0; f < 2; f++) begin
+            receive_full(n, FIFO_LATENCY + f, full_i, full_q);
+            expected_i[f] = sat(full_i, 12);
+            expected_q[f] = sat(full_q, 12);
+            if (out_i != expected_i[f] || out_q != expected_q[f]) begin
+                latency_match[f] = 1'b0;
+            end
+        end
+        replica_checked++;
+        if (previous != 0 && latency_match == 0) begin
+            fail($sformatf("period %0d: cancel (%0d, %0d), the frozen sets give (%0d, %0d) at FIFO latency F and (%0d, %0d) at F + 1",
+                           n, out_i, out_q, expected_i[0], expected_q[0], expected_i[1], expected_q[1]));
+        end
+    endfunction
+
+    // cancelled output while the loop steps at every boundary; which of
+    // the two states a block has is fixed by the first step, so both
+    // phases are tried and one must hold throughout
+    function automatic void check_stepping(input int n, input int out_i, input int out_q);
+        int fifo;
+        int full_i;
+        int full_q;
+        int expected_i [2];
+        int expected_q [2];
+        logic [1:0] previous;
+        fifo = FIFO_LATENCY + (latency_match[0] ? 0 : 1);
+        previous = step_phase;
+        for (int phase = 0; phase < 2; phase++) begin
+            replica_state = (n / BLOCK + phase) % 2;
+            receive_full(n, fifo, full_i, full_q);
+            replica_state = -1;
+            expected_i[phase] = sat(full_i, 12);
+            expected_q[phase] = sat(full_q, 12);
+            if (out_i != expected_i[phase] || out_q != expected_q[phase]) begin
+                step_phase[phase] = 1'b0;
+            end
+        end
+        stepping_checked++;
+        if (previous != 0 && step_phase == 0) begin
+            fail($sformatf("period %0d: cancel (%0d, %0d) while the loop steps, the two states give (%0d, %0d) and (%0d, %0d)",
+                           n, out_i, out_q, expected_i[0], expected_q[0], expected_i[1], expected_q[1]));
+        end
+    endfunction
+
+    function automatic longint block_power(input int lane, input int first);
+        longint sum;
+        int x_i;
+        int x_q;
+        sum = 0;
+        for (int k = 0; k < BLOCK; k++) begin
+            reference_sample(lane, first + k, x_i, x_q);
+            sum += longint'(x_i) * x_i + longint'(x_q) * x_q;
+        end
+        return sum >>> 5;
+    endfunction
+
+    // POWER of a block that ended during the read, or shortly before it
+    task automatic expect_block_power(input int lane);
+        logic [31:0] value;
+        logic [1:0] match;
+        int first_period;
+        int last_period;
+        first_period = current_period();
+        reg_read(lane_hop(lane), LANE_POWER, value);
+        last_period = current_period();
+        match = 2'b00;
+        for (int block = (first_period - 6 * BLOCK) / BLOCK; block <= last_period / BLOCK; block++) begin
+            for (int f = 0; f < 2; f++) begin
+                if (longint'(value) == block_power(lane, BLOCK * block - lane_delay[lane] - FIFO_LATENCY - f)) begin
+                    match[f] = 1'b1;
+                end
+            end
+        end
+        if ((match & latency_match) == 0) begin
+            fail($sformatf("lane %0d POWER %0d is the power of no recent block at DELAY %0d (FIFO latencies %b)", lane,
+                           value, lane_delay[lane], latency_match));
+        end
+        latency_match = latency_match & match;
+    endtask
+
+    // The reference stream runs on past the scenario with no receive
+    // sample, so nothing adapts, while adaptation and the loop are turned
+    // off and every set is read back. Receive samples of a fixed pattern
+    // then follow, and each output must equal the pattern less the replicas
+    // of the frozen sets.
+    task automatic check_frozen_sets();
+        logic [31:0] value;
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_write(lane_hop(lane), LANE_CTRL, 0);
+        end
+        wait_samples(4 * BLOCK);
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_read(lane_hop(lane), LANE_DELAY, value);
+            lane_delay[lane] = value[10:0];
+            read_coefficients(lane);
+        end
+        replica_from = current_period() + 4;
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_block_power(lane);
+        end
+        replica_from = -1;
+        wait_samples(8);
+        note($sformatf("%0d outputs checked against the frozen sets, FIFO latencies %b", replica_checked,
+                       latency_match));
+        if (replica_checked < 256) begin
+            fail($sformatf("only %0d outputs checked against the frozen sets", replica_checked));
+        end
+
+        check_one_update();
+
+        // a DELAY write two samples away clears the set and moves the window
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_delay[lane] = lane_delay[lane] + ((lane_delay[lane] > 640) ? -2 : 2);
+            reg_write(lane_hop(lane), LANE_DELAY, lane_delay[lane]);
+        end
+        wait_samples(3 * BLOCK);
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_block_power(lane);
+            reg_read(lane_hop(lane), LANE_COEF + 2, value);
+            coef_i[lane][1] = coefficient(value, $sformatf("lane %0d tap 1 real", lane));
+            reg_read(lane_hop(lane), LANE_COEF + 3, value);
+            coef_q[lane][1] = coefficient(value, $sformatf("lane %0d tap 1 imaginary", lane));
+            if (coef_i[lane][1] != 0 || coef_q[lane][1] != 0) begin
+                fail($sformatf("lane %0d tap 1 reads (%0d, %0d) after a DELAY write, expected a cleared set", lane,
+                               coef_i[lane][1], coef_q[lane][1]));
+            end
+        end
+
+        // a set grown from zero by one block of the pattern, then stepped
+        check_one_update();
+        check_stepping_loop();
+        stream_periods = current_period() + 1;
+        wait_samples(8);
+    endtask
+
+    // tap after the update of one block
+    function automatic int updated(input int c, input longint step, input longint gradient);
+        return sat(longint'(c) + ((step * gradient) >>> 21), 18);
+    endfunction
+
+    // Adaptation is turned on while no receive sample is valid, so every
+    // gradient is zero, and then exactly one block of pattern samples is
+    // given. The set after its update must be the one the specification
+    // computes from the set before, the block's errors and its power.
+    task automatic check_one_update();
+        logic [31:0] value;
+        longint mu;
+        longint delta;
+        longint power;
+        longint step;
+        longint gradient_i [LANES][TAPS + 2];
+        longint gradient_q [LANES][TAPS + 2];
+        int expected_i [LANES][TAPS + 2];
+        int expected_q [LANES][TAPS + 2];
+        int first;
+        int fifo;
+        int full_i;
+        int full_q;
+        int e_i;
+        int e_q;
+        int x_i;
+        int x_q;
+        int p;
+        int block;
+        fifo = FIFO_LATENCY + (latency_match[0] ? 0 : 1);
+        reg_read(0, TOP_MU, value);
+        mu = value[15:0];
+        reg_read(0, TOP_DELTA, value);
+        delta = value[23:0];
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_write(lane_hop(lane), LANE_CTRL, 1);
+            read_coefficients(lane);
+        end
+        block = current_period() / BLOCK + 2;
+        replica_from = BLOCK * block;
+        replica_to = BLOCK * block + BLOCK - 1;
+        wait_period(BLOCK * block + 6 * BLOCK);
+        replica_from = -1;
+        replica_to = -1;
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int t = 0; t < TAPS + 2; t++) begin
+                gradient_i[lane][t] = 0;
+                gradient_q[lane][t] = 0;
+            end
+        end
+        for (int n = BLOCK * block; n < BLOCK * block + BLOCK; n++) begin
+            receive_full(n, fifo, full_i, full_q);
+            e_i = sat(full_i, 14);
+            e_q = sat(full_q, 14);
+            for (int lane = 0; lane < LANES; lane++) begin
+                first = n - lane_delay[lane] - fifo;
+                for (int t = 0; t < TAPS + 2; t++) begin
+                    reference_sample(lane, (t < TAPS) ? first - t : first - 1 - (t - TAPS), x_i, x_q);
+                    if (t >= TAPS) begin
+                        p = (x_i * x_i + x_q * x_q) >> 11;
+                        x_i = sat((longint'(x_i) * p) >>> 11, 12);
+                        x_q = sat((longint'(x_q) * p) >>> 11, 12);
+                    end
+                    gradient_i[lane][t] += longint'(e_i) * x_i + longint'(e_q) * x_q;
+                    gradient_q[lane][t] += longint'(e_q) * x_i - longint'(e_i) * x_q;
+                end
+            end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            power = block_power(lane, BLOCK * block - lane_delay[lane] - fifo);
+            step = (power + delta == 0) ? 65535 : (mu << 16) / (power + delta);
+            if (step > 65535) begin
+                step = 65535;
+            end
+            for (int t = 0; t < TAPS + 2; t++) begin
+                expected_i[lane][t] = updated(coef_i[lane][t], step, gradient_i[lane][t]);
+                expected_q[lane][t] = updated(coef_q[lane][t], step, gradient_q[lane][t]);
+            end
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            read_coefficients(lane);
+            for (int t = 0; t < TAPS + 2; t++) begin
+                if (coef_i[lane][t] != expected_i[lane][t] || coef_q[lane][t] != expected_q[lane][t]) begin
+                    fail($sformatf("lane %0d tap %0d (%0d, %0d) after one block of adaptation, expected (%0d, %0d)",
+                                   lane, t, coef_i[lane][t], coef_q[lane][t], expected_i[lane][t],
+                                   expected_q[lane][t]));
+                end
+            end
+        end
+    endtask
+
+    // one boundary of the loop on the set of state 0 into state 1, with a
+    // threshold of 0 and a hold of 1
+    task automatic loop_boundary(input int lane);
+        int early;
+        int late;
+        int vote;
+        early = magnitude(state_i[0][lane][0]) + magnitude(state_q[0][lane][0]);
+        late = magnitude(state_i[0][lane][TAPS - 1]) + magnitude(state_q[0][lane][TAPS - 1]);
+        vote = (late > early) ? 1 : ((early > late) ? -1 : 0);
+        state_delay[1][lane] = state_delay[0][lane] + vote;
+        for (int t = 0; t < TAPS; t++) begin
+            if (vote == 0 || (vote > 0 && t + 1 < TAPS) || (vote < 0 && t > 0)) begin
+                state_i[1][lane][t] = state_i[0][lane][t + vote];
+                state_q[1][lane][t] = state_q[0][lane][t + vote];
+            end else begin
+                state_i[1][lane][t] = 0;
+                state_q[1][lane][t] = 0;
+            end
+        end
+        for (int m = 0; m < 2; m++) begin
+            if (vote == 0 || (vote > 0 && m == 0) || (vote < 0 && m == 1)) begin
+                state_i[1][lane][TAPS + m] = state_i[0][lane][TAPS + m + vote];
+                state_q[1][lane][TAPS + m] = state_q[0][lane][TAPS + m + vote];
+            end else begin
+                state_i[1][lane][TAPS + m] = 0;
+                state_q[1][lane][TAPS + m] = 0;
+            end
+        end
+    endtask
+
+    // The loop is turned on with adaptation off, a threshold of 0 and a
+    // hold of 1, so it steps at every boundary. The first step zeroes an
+    // edge tap and the set then swings between two states, whose replicas
+    // every output must follow.
+    task automatic check_stepping_loop();
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_write(lane_hop(lane), LANE_LOOP_CFG, 32'h0001_0000);
+            reg_write(lane_hop(lane), LANE_CTRL, 2);
+            state_delay[0][lane] = lane_delay[lane];
+            for (int t = 0; t < TAPS + 2; t++) begin
+                state_i[0][lane][t] = coef_i[lane][t];
+                state_q[0][lane][t] = coef_q[lane][t];
+            end
+            for (int k = 0; k < 6; k++) begin
+                loop_boundary(lane);
+                state_delay[0][lane] = state_delay[1][lane];
+                for (int t = 0; t < TAPS + 2; t++) begin
+                    state_i[0][lane][t] = state_i[1][lane][t];
+                    state_q[0][lane][t] = state_q[1][lane][t];
+                end
+            end
+            loop_boundary(lane);
+        end
+        wait_samples(8 * BLOCK);
+        stepping = 1'b1;
+        replica_from = current_period() + 4;
+        replica_to = replica_from + 16 * BLOCK - 1;
+        wait_period(replica_to + 8);
+        stepping = 1'b0;
+        replica_from = -1;
+        replica_to = -1;
+        note($sformatf("%0d outputs checked while the loop steps, phases %b", stepping_checked, step_phase));
+        if (stepping_checked < 16 * BLOCK) begin
+            fail($sformatf("only %0d outputs checked while the loop steps", stepping_checked));
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_stepping_power(lane);
+        end
+    endtask
+
+    // POWER of a recent block at the delay of that block's state
+    task automatic expect_stepping_power(input int lane);
+        logic [31:0] value;
+        bit match;
+        int fifo;
+        int first_period;
+        int last_period;
+        int delay;
+        fifo = FIFO_LATENCY + (latency_match[0] ? 0 : 1);
+        first_period = current_period();
+        reg_read(lane_hop(lane), LANE_POWER, value);
+        last_period = current_period();
+        match = 1'b0;
+        for (int block = (first_period - 6 * BLOCK) / BLOCK; block <= last_period / BLOCK; block++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                delay = state_delay[(block + phase) % 2][lane];
+                if (step_phase[phase] && longint'(value) == block_power(lane, BLOCK * block - delay - fifo)) begin
+                    match = 1'b1;
+                end
+            end
+        end
+        if (!match) begin
+            fail($sformatf("lane %0d POWER %0d is the power of no recent block while the loop steps", lane, value));
+        end
+    endtask
+
+    // An inactive lane keeps its set, because a set is cleared only when a
+    // lane becomes active or by a DELAY write.
+    task automatic check_set_kept();
+        logic [31:0] value;
+        int now_i;
+        int now_q;
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_write(lane_hop(lane), LANE_CTRL, 0);
+        end
+        wait_samples(4 * BLOCK);
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_read(lane_hop(lane), LANE_COEF + 2, value);
+            coef_i[lane][1] = coefficient(value, $sformatf("lane %0d tap 1 real", lane));
+            reg_read(lane_hop(lane), LANE_COEF + 3, value);
+            coef_q[lane][1] = coefficient(value, $sformatf("lane %0d tap 1 imaginary", lane));
+            if (coef_i[lane][1] == 0 && coef_q[lane][1] == 0) begin
+                fail($sformatf("lane %0d tap 1 is zero after the lane cancelled its echo", lane));
+            end
+        end
+        reg_write(0, TOP_LANE_ACTIVE, 0);
+        wait_samples(4 * BLOCK);
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_read(lane_hop(lane), LANE_COEF + 2, value);
+            now_i = coefficient(value, $sformatf("lane %0d tap 1 real", lane));
+            reg_read(lane_hop(lane), LANE_COEF + 3, value);
+            now_q = coefficient(value, $sformatf("lane %0d tap 1 imaginary", lane));
+            if (now_i != coef_i[lane][1] || now_q != coef_q[lane][1]) begin
+                fail($sformatf("lane %0d tap 1 changed from (%0d, %0d) to (%0d, %0d) after LANE_ACTIVE was cleared",
+                               lane, coef_i[lane][1], coef_q[lane][1], now_i, now_q));
+            end
+        end
+    endtask
+
     function automatic void finish_bench();
         if (failures == 0) begin
             $display("BENCH PASS");

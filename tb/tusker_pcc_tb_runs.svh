@@ -18,6 +18,7 @@
     task automatic run_workload();
         real cycles_per_sample;
         start_case("workload", 0, 1'b0);
+        stream_periods = case_periods + 80000;
         play_until(5000);
         wait_period(5000);
         expect_lane_state(8'hFF, 8'hFF, 8'hFF, "every lane open and active");
@@ -44,6 +45,7 @@
                            measure_last - measure_first + 1));
         end
         play_to_end();
+        check_frozen_sets();
     endtask
 
     // every lane gate closed, then the register map; then the loop driven
@@ -259,6 +261,7 @@
         wait_period(11500);
         expect_lane_state(8'hFF, 8'hFB, 8'hFB, "lane 2 gate open, history refilling");
         play_to_end();
+        check_set_kept();
     endtask
 
     // adaptation off in mid-block while the echo turns, then on again

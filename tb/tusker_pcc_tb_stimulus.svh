@@ -18,6 +18,7 @@
     logic [155:0] erle_lines [MAX_WINDOWS];
     logic [51:0] lane_lines [LANES];
     int case_periods = 0;
+    int stream_periods = 0;
     int event_count = 0;
 
     function automatic int event_period(input int index);
@@ -57,6 +58,7 @@
         end else begin
             case_periods = event_period(event_count);
         end
+        stream_periods = case_periods;
         note($sformatf("scenario %s: %0d periods, %0d events", name, case_periods, event_count));
     endtask
 
@@ -133,7 +135,7 @@
         int lane;
         word = '0;
         period = current_period();
-        if (period >= 0 && period < case_periods) begin
+        if (period >= 0 && period < stream_periods) begin
             if (period != ref_period + 1) begin
                 fail($sformatf("reference word of period %0d follows period %0d", period, ref_period));
             end
@@ -158,7 +160,7 @@
                 history_i[lane][period % DEPTH] = x_i;
                 history_q[lane][period % DEPTH] = x_q;
             end
-            if (period % 64 == 0 && word != refcheck[period / 64]) begin
+            if (period < case_periods && period % 64 == 0 && word != refcheck[period / 64]) begin
                 refcheck_failures++;
                 if (refcheck_failures <= 3) begin
                     fail($sformatf("reference word of period %0d differs from the scenario's refcheck file", period));
@@ -177,6 +179,8 @@
     bit drop_next_sample = 1'b0;
     int exact_first = -1;
     int exact_last = -1;
+    int replica_from = -1;
+    int replica_to = -1;
     bit core_loose = 1'b0;
 
     int log_edge [LOG];
@@ -199,6 +203,15 @@
         return erle_lines[period / WINDOW][154];
     endfunction
 
+    // receive input past the scenario, a pattern unrelated to the carriers
+    function automatic int pattern_i(input int period);
+        return ((period * 37) & 1023) - 512;
+    endfunction
+
+    function automatic int pattern_q(input int period);
+        return ((period * 91) & 1023) - 512;
+    endfunction
+
     task automatic drive_receive();
         int entry;
         int period;
@@ -209,6 +222,18 @@
         mode = core_loose ? LOOSE : NONE;
         period = -1;
         if (stream_on && cycle >= stream_edge && ((cycle - stream_edge) % 2) == 0
+            && (cycle - stream_edge) / 2 >= case_periods && (cycle - stream_edge) / 2 < stream_periods
+            && replica_from >= 0 && (cycle - stream_edge) / 2 >= replica_from
+            && (replica_to < 0 || (cycle - stream_edge) / 2 <= replica_to)) begin
+            // receive pattern past the scenario, checked against the frozen sets
+            period = (cycle - stream_edge) / 2;
+            mode = REPLICA;
+            v_i = pattern_i(period);
+            v_q = pattern_q(period);
+            rx_i <= 12'(v_i);
+            rx_q <= 12'(v_q);
+            rx_valid <= 1'b1;
+        end else if (stream_on && cycle >= stream_edge && ((cycle - stream_edge) % 2) == 0
             && (cycle - stream_edge) / 2 < case_periods) begin
             period = (cycle - stream_edge) / 2;
             v_i = $signed(rx_words[period][23:12]);
@@ -385,6 +410,16 @@
             DROP: begin
                 if (cancel_valid === 1'b1) begin
                     fail($sformatf("receive sample captured at cycle %0d (period %0d) came out, but must be dropped", capture, log_period[entry]));
+                end
+            end
+            REPLICA: begin
+                if (cancel_valid !== 1'b1) begin
+                    fail($sformatf("receive sample of period %0d has no output after %0d cycles", log_period[entry],
+                                   latency));
+                end else if (stepping) begin
+                    check_stepping(log_period[entry], out_i, out_q);
+                end else begin
+                    check_replica(log_period[entry], out_i, out_q);
                 end
             end
             LOOSE: begin
