@@ -40,7 +40,27 @@ ring                             status codes, returned hop count (sent minus 9,
 lane state                       DELAY range, LANE_STATUS limit bits and a bound on every
                                  coefficient, per lane, at the end of a scenario
 unknown values                   no output unknown after reset (four-state simulator)
+frozen sets                      with adaptation and the loop off and the reference running on
+                                 past the scenario, every cancelled output of a fixed receive
+                                 pattern equal to the pattern less the replicas that the sets
+                                 read back give, bit for bit, and POWER equal to the exact power
+                                 of a recent block at the lane's delay
+one update                       one block of pattern samples with adaptation on changes every
+                                 tap by exactly the specified update, for all lanes and again
+                                 for lanes 6 and 7 alone, whose steps then arrive ahead of their
+                                 gradients
+delay write                      a DELAY write two samples away clears the set at the next
+                                 boundary and moves the window, so POWER follows the new delay
+stepping loop                    with a threshold of 0 and a hold of 1 the loop steps at every
+                                 boundary, and every output follows the two states the set then
+                                 swings between
+inactive set                     with adaptation off, clearing LANE_ACTIVE leaves every set as
+                                 it was
 ================================ ===============================================================
+
+The exact checks take the FIFO latency as F or F + 1 for the whole run.
+Both are tried, and every output and every POWER read must agree with the
+same one.
 
 Runs
 ----
@@ -49,7 +69,9 @@ Runs
 run             scenario                          covers
 =============== ================================= =========================================================
 workload        all eight lanes adapting          throughput and latency figures, the power window,
-                                                  LANE_STATE, TOP_STATUS, POWER against the carrier
+                                                  LANE_STATE, TOP_STATUS, POWER against the carrier,
+                                                  then the frozen sets, one update, the delay write
+                                                  and the stepping loop
 idle            no lane enabled, then the loop    the idle power window, register map and reset values,
                 driven into both limits           refused access to a gated lane (R5), R1 limits, R3
 delay_limits    every lane at D_MIN, then D_MAX   R1 cancellation at both limits, delay clamps
@@ -59,7 +81,8 @@ power_step      a carrier from zero to full scale R7, POWER exactly 0 while sile
 column          one lane of a column disabled     R8, R5, an access right behind a gate close (refused)
                                                   and right behind a re-open
 full_scale      full-scale input                  R9 (block power without wrap)
-reenable        a lane disabled and re-enabled    R10, LANE_STATE while stopped and while refilling
+reenable        a lane disabled and re-enabled    R10, LANE_STATE while stopped and while refilling,
+                                                  then every set kept while inactive
 adapt_toggle    adaptation toggled mid-block      R11, coefficients frozen while adaptation is off
 reset_core      rst_core_n alone in mid-traffic   R4, the sample in the first cycle after release
                                                   dropped, rx_phase_error, both sample phases, a lane
@@ -74,6 +97,80 @@ reset_ring      rst_ring_n alone in mid-traffic   R5, a packet cut by the reset 
 The first receive sample comes an even number of cycles after the core
 reset in workload, delay_min, power_step, column, reenable and reset_tx,
 and an odd number in the others, so both sample phases are covered.
+
+Mutants
+-------
+
+The sign-off mutant check flattens the RTL with Yosys and runs every bench
+run on the flattened copy in Verilator, first with no mutant and then with
+each mutant drawn. The step normalizer once wrote each lane's step through
+a part select at a variable offset. Flattened, that write became a shifted
+mask whose part select Verilator clips to lane 0, so lanes 1 to 7 never
+adapted and every run failed on the copy while the RTL passed. The write
+now has one decoded enable a lane, which was proved equivalent to the old
+form.
+
+Most survivors of the first count changed the datapath by less than the
+ERLE bounds can see. The checks on frozen sets, one update and the stepping
+loop compare outputs, POWER and coefficients bit for bit, and they brought
+the counts to the following, with the default draw and 8 threads.
+
+===== ============ ============= ========= ======================
+level all modules  control logic bars      mutant check time
+===== ============ ============= ========= ======================
+top   26 of 30     14 of 20      26 and 14 550 s
+lane  25 of 30     19 of 20      26 and 14 198 s
+===== ============ ============= ========= ======================
+
+The lane's mutants are simulated in all eight lanes of the top level. The
+lane level falls one short of its bar over all modules. The survivors below
+are left, with the reason no run reaches them.
+
+===== ========================================== ==========================================================
+level mutant                                     reason
+===== ========================================== ==========================================================
+top   refused status constant in the ring        reached only when a packet finds the acknowledge of the
+      engine's wait for a stale acknowledge      previous access still visible and ring_allow falls at the
+      (lane 0)                                   same time, which one packet at a time on the ring never
+                                                 gives
+top   bit 8 of the west-end error register       the register reloads every period, and the inverted bit
+      inverted                                   is back in place in the cycle in which the lanes take the
+                                                 error
+top   first stage of the lanes' ring reset       the lanes leave the ring reset one clk_ring cycle earlier,
+      stuck at 0                                 and no packet from the top node can reach them in that
+                                                 cycle
+top   lane 1 taken as open in the column-open    column 1 keeps its strobes running while both its lanes
+      mask                                       are gated, which only costs power
+top   next value of step_ready inverted (lane 6) after the step arrives the flag toggles every cycle, so
+                                                 the update starts at most one cycle later and still
+                                                 reaches the set before the boundary
+top   ring core leaves DONE through BUSY         one extra clk_core cycle before IDLE, far shorter than the
+      (lane 2)                                   time before the next request can arrive
+top   pending set flagged by every write of an   an update never runs across a boundary, so every write
+      update, not only the first (lane 7)        follows the first within the same block
+top   lane 1's pending bit inverted in the       lane 0 is served again while nothing is pending, with the
+      step normalizer's search                   step it already has, because its new step always arrives
+                                                 before its gradient is held
+top   strobe_last reset to 1 (lane 0)            the lane's strobes are off after a core reset until the
+                                                 phase locks, so the extra cycle reads nothing that is used
+top   gate 3's close count reset to 8            the gate closes 8 cycles earlier after a core reset, after
+                                                 the lane's own reset has already acted
+lane  !allow_q stuck at 0 in the ring core's     the access stays in BUSY instead of IDLE while allow is
+      exit from BUSY                             low, and the ring half gives it up in the same way
+lane  allow_sync stuck at 1 where the ring       the access is refused one clk_ring cycle later from
+      engine refuses a captured packet           ACCESS, with the same status and data
+lane  real_part reset to 1 in the FIR            the wrong select lasts only through the reset, while the
+                                                 replica is muted
+lane  data_valid[1] stuck at 1 in the window     a word is only ever read after it has arrived, except
+                                                 right after a relocation, whose first samples never
+                                                 reach an unmuted replica or an exact check
+lane  allow_last stuck at 0 in the ring engine   an access is given up on the first low sample of allow
+                                                 instead of the second, which matters only when an
+                                                 acknowledge and the fall of allow meet within one
+                                                 clk_ring cycle, and no ring access can be timed to that
+lane  tag_valid of the wrong entry checked on    both tags are valid whenever a word arrives, except
+      arrival (control)                          right after a relocation, as above
+===== ========================================== ==========================================================
 
 Known gaps
 ----------
