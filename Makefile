@@ -145,6 +145,32 @@ top-image:
 		IMAGE_RESOLUTION=0.25 openroad -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
 	convert $(TOP_BUILD)/placed.png -colors 16 PNG8:doc/images/tusker_pcc_placed.png
 
+# scan chains, clock trees, routing and the finished top
+.PHONY: top-scan top-cts top-route top-finish top-gds
+top-scan:
+	$(call top_step,flow/top/scan_stitch.tcl,$(TOP_BUILD)/scan.log)
+	grep -E '^scan stitch' $(TOP_BUILD)/scan.log
+
+top-cts:
+	$(call top_step,flow/top/cts.tcl,$(TOP_BUILD)/cts.log)
+	grep -E '^(cts_built|cts|clock)' $(TOP_BUILD)/cts.log
+
+top-route:
+	$(call top_step,flow/top/route.tcl,$(TOP_BUILD)/route.log)
+	grep -E '^(global route|global_route|antennas|detailed route|routed|clock)' $(TOP_BUILD)/route.log
+
+top-finish:
+	$(call top_step,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
+	grep -E '^(finish|final|clock)' $(TOP_BUILD)/finish.log
+
+TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
+TOP_GDS ?= $(TOP_BUILD)/final.gds
+top-gds:
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP_FINAL_DEF) --platform $(PLATFORM_DIR) \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(LANE_LEF) --gds $(LANE_GDS) \
+		--allow-empty 'fakeram_*' --out $(TOP_GDS) > $(TOP_BUILD)/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/gds.log; exit 1)
+	grep -E '^(read|empty|wrote)' $(TOP_BUILD)/gds.log
+
 # sign-off of the constraints before routing
 LANE_SIGNOFF ?= signoff/pcc_lane.toml
 TOP_SIGNOFF ?= signoff/tusker_pcc.toml

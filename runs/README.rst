@@ -39,6 +39,10 @@ figures are in the ``tools/logs`` folder.
 11 lane  720ec17  chains fixed  routed     +19.6      0          13.0   0         5,225     61.0%    102.0 x 88.6
 11 lane  720ec17  chains fixed  sign-off   +26.2      0          10.0   0         5,225     61.0%    102.0 x 88.6
 12 top   720ec17  routed lanes  placed     +15.3      0          -6.5   n/a       n/a       n/a      460.1 x 230.0
+13 top   720ec17  trial plan    trees      +10.6      0          15.0   n/a       4,327     64.6%    460.1 x 230.0
+13 top   720ec17  trial plan    global     -115.5     -4,411     -78.0  4         4,327     64.6%    460.1 x 230.0
+13 top   720ec17  trial plan    routed     -100.0     -1,296     -14.2  n/a       4,985     74.4%    460.1 x 230.0
+13 top   720ec17  trial plan    sign-off   -58.8      -433       -5.0   n/a       4,942     73.8%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -54,7 +58,12 @@ regions (spine, west end and west strip). Run 11 is the lane with its
 chains stitched without dead drivers, through the trees and routing to its
 first whole sign-off (lane_signoff_1), where the router and the DRC deck
 found no violation; hold after the trees is at the fast corner. Run 12 is
-the top placed on the routed lane's views.
+the top placed on the routed lane's views. Run 13 takes run 12 through the
+chains, trees and routing to a first sign-off of timing and layout
+(top_route_trial), on a trial floorplan with the SRAM abstract and the east
+channel described there. Its global row is before the repair on global
+routes, with overflow as gcell edges over capacity, and the routed top has
+2 router markers.
 
 Records
 -------
@@ -75,3 +84,5 @@ Records
 * ``lane_signoff_1.rst``: the lane's first whole sign-off run.
 * ``top_placement_2.rst``: the top on the placed lane's views, and why its
   synthesis aims at 85% of the period.
+* ``top_route_trial.rst``: scan chains, clock trees, routing, GDS and the
+  first sign-off of the top, and the floorplan faults that stop routing.

@@ -1,0 +1,45 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(TOP_BUILD)
+
+# libraries
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $::env(LANE_LEF)
+
+# setup at the slow corner, hold at the fast one
+# The SRAM has a typical view only, which serves both corners under its own
+# derates.
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty -corner $corner [string map [list _SS.lib _$process.lib] $::env(LANE_LIB)]
+}
+
+# databases of the stages, in the build folder unless named
+proc stage_file {variable name} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        return $::env($variable)
+    }
+    return [file join $::env(TOP_BUILD) $name]
+}
+
+# entries of a report of the router or the checker
+proc report_entries {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}

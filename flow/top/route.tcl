@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db [stage_file TOP_CTS_DB cts.odb]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DFF* ICG* DHL* DLL*}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SRAM pins on M4 tracks
+# The floorplan puts the turned SRAMs' pins under M5 tracks, and the router
+# also needs them across an M4 track, or it finds no access point for any of
+# them. Each SRAM moves north or south by less than half an M4 track, along
+# its supply pins.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+    }
+    set pin [[$inst findITerm clk] getBBox]
+    set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_step}]
+    set shift [expr {$offset > $track_step / 2 ? $track_step - $offset : -$offset}]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus $status
+    puts "route: [$inst getName] moved by [expr {double($shift) / $dbu}] um"
+}
+
+# layers
+# Signals route on M2 to M7, and over the lanes, whose abstracts block M1 to
+# M5, on M6 and M7 only. Clock nets that reach no register, the trunk among
+# them under its wide rule, are given M6 and M7. M2 to M5 are used only in
+# the spine, the west end and the strip, so they keep the lane's shares.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+# global route
+set route_reports $build/reports/route
+file mkdir $route_reports
+file delete $route_reports/congestion.rpt
+global_route -congestion_report_file $route_reports/congestion.rpt -verbose
+puts "global route: [report_entries $route_reports/congestion.rpt] gcell edges over capacity"
+estimate_parasitics -global_routing
+set stage global_route
+source [file join [file dirname [info script]] .. lane report.tcl]
+
+# repair on global routes
+global_route -start_incremental
+
+# scan enable and test mode
+# held constant by the functional constraints, so repaired with both free
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20
+
+# port buffers
+# Hold repair after the trees can leave an input port driving logic beside
+# its hold buffers, and every port that switches needs a buffer of its own.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match clk_* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R
+            puts "route: buffer on [$bterm getName]"
+            break
+        }
+    }
+}
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set stage global_route_repaired
+source [file join [file dirname [info script]] .. lane report.tcl]
+
+# antennas
+set antennas [check_antennas -report_file $route_reports/antennas.txt]
+puts "antennas after global route: $antennas nets"
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+}
+
+# detailed route
+detailed_route -output_drc $route_reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+puts "detailed route: [report_entries $route_reports/drc.rpt] violations left"
+write_db [stage_file TOP_ROUTED_DB routed.odb]
+
+# routed timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $route_reports/routed.spef
+read_spef $route_reports/routed.spef
+set stage routed
+source [file join [file dirname [info script]] .. lane report.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
