@@ -1,0 +1,20 @@
+name,figure,value
+pcc_lane,bench_cycles_per_sample,2
+pcc_lane,bench_idle_end_ns,7372.9
+pcc_lane,bench_idle_start_ns,1031.7
+pcc_lane,bench_latency_cycles,2
+pcc_lane,bench_workload_end_ns,35005.6
+pcc_lane,bench_workload_start_ns,18716.3
+pcc_lane,cell_area_um2,5224.89
+pcc_lane,core_area_um2,8622.03
+pcc_lane,die_area_um2,9028.87
+pcc_lane,excepted_endpoints,264
+pcc_lane,exceptions,12
+pcc_lane,hold_slack_ns,0.010026
+pcc_lane,max_delays_ns,15.909
+pcc_lane,period_ns,0.909
+pcc_lane,power_mw,17.8406
+pcc_lane,setup_slack_ns,0.0262
+pcc_lane,synth_cells,31946
+pcc_lane,timed_endpoints,21016
+pcc_lane,wire_length_um,155268
