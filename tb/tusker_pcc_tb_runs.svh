@@ -346,6 +346,63 @@
         expect_lane_state(0, 0, 0, "after core reset");
         reg_expect(0, TOP_MU, MU_RESET, 32'hFFFF_FFFF, "MU after core reset");
         ring_expect(1'b0, lane_hop(3), LANE_CTRL, 0, STATUS_REFUSED, "lane access after core reset");
+        reset_sweep();
+    endtask
+
+    // core reset stepped across a lane write
+    localparam int SWEEP_TRIALS = 120;
+    localparam real SWEEP_STEP_NS = 0.65;
+    localparam logic [31:0] SWEEP_VALUE = 32'h0009_1357;
+
+    task automatic reset_sweep();
+        int status;
+        logic [31:0] value;
+        real offset_ns;
+        realtime start_ns;
+        realtime last_byte_ns;
+        realtime back_ns;
+        realtime assert_ns;
+        int accepted = 0;
+        for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+            offset_ns = trial * SWEEP_STEP_NS;
+            reg_write(0, TOP_LANE_CLK_EN, 32'h01);
+            fork
+                begin
+                    ring_access(1'b1, lane_hop(0), LANE_LOOP_CFG, SWEEP_VALUE, status, value);
+                    back_ns = $realtime;
+                end
+                begin
+                    @(posedge clk_ring);
+                    start_ns = $realtime;
+                    last_byte_ns = start_ns + 7 * 5.0;
+                    #(offset_ns);
+                    assert_ns = $realtime;
+                    core_assert();
+                    repeat (16) @(posedge clk_core);
+                    core_release_at(current_period() + 1);
+                end
+            join
+            // a reset before the last byte finds the access unacknowledged,
+            // and whatever the status, a write after the reset would be stale
+            if (status < 0) begin
+                fail($sformatf("reset sweep %0d: write never came back", trial));
+            end else if (back_ns < assert_ns) begin
+                fail($sformatf("reset sweep %0d: write came back before the reset", trial));
+            end else if (status != STATUS_ACCEPTED && status != STATUS_REFUSED) begin
+                fail($sformatf("reset sweep %0d: write came back with status %0d", trial, status));
+            end else if (assert_ns < last_byte_ns && status != STATUS_REFUSED) begin
+                fail($sformatf("reset sweep %0d: reset %0.2f ns before the last byte, status %0d", trial,
+                               last_byte_ns - assert_ns, status));
+            end
+            reg_write(0, TOP_LANE_CLK_EN, 32'h01);
+            reg_expect(lane_hop(0), LANE_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF,
+                       $sformatf("reset sweep %0d: LOOP_CFG after status %0d", trial, status));
+            if (status == STATUS_ACCEPTED) begin
+                accepted++;
+            end
+        end
+        note($sformatf("reset sweep: %0d of %0d writes accepted", accepted, SWEEP_TRIALS));
+        reg_write(0, TOP_LANE_CLK_EN, 32'h00);
     endtask
 
     // tx reset alone: fifo restart, every history rewritten, registers kept
