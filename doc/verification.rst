@@ -56,11 +56,20 @@ stepping loop                    with a threshold of 0 and a hold of 1 the loop 
                                  swings between
 inactive set                     with adaptation off, clearing LANE_ACTIVE leaves every set as
                                  it was
+reset across a write             rst_core_n asserted for its minimum length at 120 offsets,
+                                 0.65 ns apart, across a write to lane 0's LOOP_CFG: every
+                                 write returns, refused if the reset came before its last byte,
+                                 and LOOP_CFG reads its reset value afterwards
 ================================ ===============================================================
 
 The exact checks take the FIFO latency as F or F + 1 for the whole run.
 Both are tried, and every output and every POWER read must agree with the
 same one.
+
+The specification leaves two things open in the reset across a write, and
+neither is checked. A write acknowledged before the reset may or may not
+have taken effect before the reset cleared it, and the time a node takes to
+handle a packet is not given.
 
 Runs
 ----
@@ -86,7 +95,7 @@ reenable        a lane disabled and re-enabled    R10, LANE_STATE while stopped 
 adapt_toggle    adaptation toggled mid-block      R11, coefficients frozen while adaptation is off
 reset_core      rst_core_n alone in mid-traffic   R4, the sample in the first cycle after release
                                                   dropped, rx_phase_error, both sample phases, a lane
-                                                  read in flight refused
+                                                  read in flight refused, then the reset across a write
 reset_tx        rst_tx_n alone in mid-traffic     R4, replicas masked during the refill, registers kept,
                                                   a reference word in the first cycle after release
 reset_ring      rst_ring_n alone in mid-traffic   R5, a packet cut by the reset never returns, a packet
@@ -118,13 +127,19 @@ the counts to the following, with the default draw and 8 threads.
 ===== ============ ============= ========= ======================
 level all modules  control logic bars      mutant check time
 ===== ============ ============= ========= ======================
-top   26 of 30     14 of 20      26 and 14 550 s
-lane  25 of 30     19 of 20      26 and 14 198 s
+top   26 of 30     14 of 20      26 and 14 573 s
+lane  25 of 30     19 of 20      26 and 14 210 s
 ===== ============ ============= ========= ======================
 
 The lane's mutants are simulated in all eight lanes of the top level. The
-lane level falls one short of its bar over all modules. The survivors below
-are left, with the reason no run reaches them.
+lane level falls one short of its bar over all modules. The reset across a
+write was added for the lane's three ring-timing survivors, which need
+ring_allow to fall while a lane access is outstanding. With each of them
+the 120 trials return the same status and leave LOOP_CFG as without the
+mutant (44 accepted, 76 refused with seed 10), and only the time at which
+the packet returns moves by one clk_ring cycle, which the specification
+does not fix. The survivors below are left, with the reason no run reaches
+them.
 
 ===== ========================================== ==========================================================
 level mutant                                     reason
@@ -156,9 +171,13 @@ top   strobe_last reset to 1 (lane 0)            the lane's strobes are off afte
 top   gate 3's close count reset to 8            the gate closes 8 cycles earlier after a core reset, after
                                                  the lane's own reset has already acted
 lane  !allow_q stuck at 0 in the ring core's     the access stays in BUSY instead of IDLE while allow is
-      exit from BUSY                             low, and the ring half gives it up in the same way
+      exit from BUSY                             low, and the ring half gives it up in the same way. A
+                                                 core reset clears BUSY in the same cycle in which
+                                                 allow_q falls, and a closing gate keeps allow low until
+                                                 the request has gone
 lane  allow_sync stuck at 1 where the ring       the access is refused one clk_ring cycle later from
-      engine refuses a captured packet           ACCESS, with the same status and data
+      engine refuses a captured packet           ACCESS, with the same status and data, as the reset
+                                                 across a write shows
 lane  real_part reset to 1 in the FIR            the wrong select lasts only through the reset, while the
                                                  replica is muted
 lane  data_valid[1] stuck at 1 in the window     a word is only ever read after it has arrived, except
@@ -166,8 +185,10 @@ lane  data_valid[1] stuck at 1 in the window     a word is only ever read after 
                                                  reach an unmuted replica or an exact check
 lane  allow_last stuck at 0 in the ring engine   an access is given up on the first low sample of allow
                                                  instead of the second, which matters only when an
-                                                 acknowledge and the fall of allow meet within one
-                                                 clk_ring cycle, and no ring access can be timed to that
+                                                 acknowledge and the fall of allow resolve in different
+                                                 clk_ring cycles. In simulation both synchronizers take
+                                                 the same edge, so the reset across a write sees only a
+                                                 refusal one clk_ring cycle earlier
 lane  tag_valid of the wrong entry checked on    both tags are valid whenever a word arrives, except
       arrival (control)                          right after a relocation, as above
 ===== ========================================== ==========================================================
