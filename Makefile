@@ -18,7 +18,7 @@ export LANE_LIB := $(LANE_BUILD)/views/pcc_lane_SS.lib
 
 include tools/tools.mk
 
-.PHONY: cases cases-check bench-ci ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
+.PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
 
 # reference model and the bench's cases
@@ -32,10 +32,18 @@ cases-check:
 	rm -rf $(BUILD)/cases && python3 model/generate.py $(CASE_OPTIONS) --out $(BUILD)/cases
 	diff -r -q -x README.rst tests/cases $(BUILD)/cases
 
-# testbench, coverage and mutants at both levels, as in CI
+# testbench, coverage and mutants at both levels, as in CI, the two levels side by side
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench-ci:
-	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/top
-	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/lane
+	$(MAKE) --no-print-directory -j 2 bench-ci-top bench-ci-lane
+
+bench-ci-top:
+	mkdir -p $(BUILD)/ci && signoff run $(TOP_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/top > $(BUILD)/ci/top.log 2>&1; \
+		status=$$?; cat $(BUILD)/ci/top.log; test $$status -eq 0
+
+bench-ci-lane:
+	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/lane > $(BUILD)/ci/lane.log 2>&1; \
+		status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
 
 ci: cases-check bench-ci bench-four-state ci-flow
 
