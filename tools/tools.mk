@@ -98,3 +98,17 @@ define four_state
 		|| (tail -5 $(BUILD)/four_state/$(1).log; exit 1)
 	tail -1 $(BUILD)/four_state/$(1).log | grep -qx 'BENCH PASS'
 endef
+
+# $(call scan_shift,log,netlists and cell models,defines): the scan shift bench
+# on netlists in the four-state simulator, without cell timing
+define scan_shift
+	$(POPPY) sim --timescale 1ns/1ps --top scan_shift_tb -nospecify $(3) $(2) tb/scan/scan_shift_tb.sv \
+		> $(1) 2>&1 || (tail -5 $(1); exit 1)
+endef
+
+# $(call reset_unknown,log,RTL files,release order): the reset bench in the
+# four-state simulator
+define reset_unknown
+	$(POPPY) sim --timescale 1ns/1ps --top reset_unknown_tb $(2) tb/models/*.v tb/reset/reset_unknown_tb.sv \
+		+order=$(3) > $(1) 2>&1 || (tail -5 $(1); exit 1)
+endef
