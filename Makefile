@@ -207,3 +207,37 @@ ci-flow:
 		echo "$$step $$(( $$(date +%s) - begin )) s" | tee -a $(BUILD)/ci/times.txt; \
 	done; \
 	echo "ci-flow $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/times.txt
+
+# scan shift through every chain of the routed netlists
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-top
+SCAN_BUILD := $(BUILD)/scan
+LANE_FINAL_NETLIST ?= $(LANE_BUILD)/final.v
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+
+scan-shift-lane:
+	mkdir -p $(SCAN_BUILD)/lane
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST)
+	$(call scan_shift,$(SCAN_BUILD)/lane/shift.log,$(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST),)
+	tail -1 $(SCAN_BUILD)/lane/shift.log | grep -qx 'SCAN PASS 49 chains' || (grep -v 'intact$$' $(SCAN_BUILD)/lane/shift.log; exit 1)
+	python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane/shift.log --lane-stitch $(LANE_BUILD)/place.log
+
+# the same run on a copy with one scan input left open must fail on that chain alone
+scan-shift-lane-bad:
+	mkdir -p $(SCAN_BUILD)/lane_bad
+	python3 scripts/break_scan.py $(LANE_FINAL_NETLIST) $(SCAN_BUILD)/lane_bad/final.v
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v
+	$(call scan_shift,$(SCAN_BUILD)/lane_bad/shift.log,$(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v,)
+	tail -1 $(SCAN_BUILD)/lane_bad/shift.log | grep -qx 'SCAN FAIL 1 of 49 chains'
+	grep -E '^chain [0-9]+ clk_core broken' $(SCAN_BUILD)/lane_bad/shift.log
+
+# the top's chains run through the lanes, whose own lengths come from the lane's run
+scan-shift-top: scan-shift-lane
+	mkdir -p $(SCAN_BUILD)/top
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/top/cells.v \
+		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST)
+	$(call scan_shift,$(SCAN_BUILD)/top/shift.log,$(SCAN_BUILD)/top/cells.v tb/models/fakeram_256x128.v \
+		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST),-DSCAN_TOP)
+	tail -1 $(SCAN_BUILD)/top/shift.log | grep -qx 'SCAN PASS 51 chains' || (grep -v 'intact$$' $(SCAN_BUILD)/top/shift.log; exit 1)
+	python3 scripts/scan_record.py --log $(SCAN_BUILD)/top/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+		--top-chains $(TOP_BUILD)/scan_chains.txt --lane-log $(SCAN_BUILD)/lane/shift.log
+
