@@ -241,3 +241,33 @@ scan-shift-top: scan-shift-lane
 	python3 scripts/scan_record.py --log $(SCAN_BUILD)/top/shift.log --lane-stitch $(LANE_BUILD)/place.log \
 		--top-chains $(TOP_BUILD)/scan_chains.txt --lane-log $(SCAN_BUILD)/lane/shift.log
 
+# no control output unknown after reset, every lane disabled, both release orders
+.PHONY: reset-four-state reset-four-state-bad
+RESET_RTL := $(wildcard rtl/common/*.v rtl/lane/*.v rtl/top/*.v)
+RESET_BUILD := $(BUILD)/reset
+
+reset-four-state:
+	mkdir -p $(RESET_BUILD)
+	$(call reset_unknown,$(RESET_BUILD)/core_first.log,$(RESET_RTL),core_first)
+	tail -2 $(RESET_BUILD)/core_first.log
+	tail -1 $(RESET_BUILD)/core_first.log | grep -qx 'RESET PASS'
+	$(call reset_unknown,$(RESET_BUILD)/ring_first.log,$(RESET_RTL),ring_first)
+	tail -2 $(RESET_BUILD)/ring_first.log
+	tail -1 $(RESET_BUILD)/ring_first.log | grep -qx 'RESET PASS'
+
+# Each copy must fail: LANE_CLK_EN without its reset, and the lane gates
+# closed during reset, as in the design review's finding R3.
+reset-four-state-bad:
+	mkdir -p $(RESET_BUILD)/no_reset $(RESET_BUILD)/gate_closed
+	sed "/lane_clk_en <= 8'h00;/d" rtl/top/pcc_ring_node.v > $(RESET_BUILD)/no_reset/pcc_ring_node.v
+	! cmp -s rtl/top/pcc_ring_node.v $(RESET_BUILD)/no_reset/pcc_ring_node.v
+	$(call reset_unknown,$(RESET_BUILD)/no_reset.log,$(filter-out rtl/top/pcc_ring_node.v,$(RESET_RTL)) \
+		$(RESET_BUILD)/no_reset/pcc_ring_node.v,core_first)
+	tail -1 $(RESET_BUILD)/no_reset.log | grep -qx 'RESET FAIL'
+	grep -E '^unknown LANE_CLK_EN ' $(RESET_BUILD)/no_reset.log
+	sed "s/gate_enable_q <= 1'b1;/gate_enable_q <= 1'b0;/" rtl/top/pcc_lane_gate.v > $(RESET_BUILD)/gate_closed/pcc_lane_gate.v
+	! cmp -s rtl/top/pcc_lane_gate.v $(RESET_BUILD)/gate_closed/pcc_lane_gate.v
+	$(call reset_unknown,$(RESET_BUILD)/gate_closed.log,$(filter-out rtl/top/pcc_lane_gate.v,$(RESET_RTL)) \
+		$(RESET_BUILD)/gate_closed/pcc_lane_gate.v,core_first)
+	tail -1 $(RESET_BUILD)/gate_closed.log | grep -qx 'RESET FAIL'
+	grep -E '^unknown lane 0 hist_rd_addr ' $(RESET_BUILD)/gate_closed.log
