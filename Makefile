@@ -209,7 +209,7 @@ ci-flow:
 	echo "ci-flow $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/times.txt
 
 # scan shift through every chain of the routed netlists
-.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-top
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad
 SCAN_BUILD := $(BUILD)/scan
 LANE_FINAL_NETLIST ?= $(LANE_BUILD)/final.v
 TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
@@ -218,7 +218,7 @@ scan-shift-lane:
 	mkdir -p $(SCAN_BUILD)/lane
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST)
 	$(call scan_shift,$(SCAN_BUILD)/lane/shift.log,$(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST),)
-	tail -1 $(SCAN_BUILD)/lane/shift.log | grep -qx 'SCAN PASS 49 chains' || (grep -v 'intact$$' $(SCAN_BUILD)/lane/shift.log; exit 1)
+	grep -qx 'SCAN PASS 49 chains' $(SCAN_BUILD)/lane/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/lane/shift.log; exit 1)
 	python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane/shift.log --lane-stitch $(LANE_BUILD)/place.log
 
 # the same run on a copy with one scan input left open must fail on that chain alone
@@ -227,7 +227,7 @@ scan-shift-lane-bad:
 	python3 scripts/break_scan.py $(LANE_FINAL_NETLIST) $(SCAN_BUILD)/lane_bad/final.v
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v
 	$(call scan_shift,$(SCAN_BUILD)/lane_bad/shift.log,$(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v,)
-	tail -1 $(SCAN_BUILD)/lane_bad/shift.log | grep -qx 'SCAN FAIL 1 of 49 chains'
+	grep -qx 'SCAN FAIL 1 of 49 chains' $(SCAN_BUILD)/lane_bad/shift.log
 	grep -E '^chain [0-9]+ clk_core broken' $(SCAN_BUILD)/lane_bad/shift.log
 
 # the top's chains run through the lanes, whose own lengths come from the lane's run
@@ -237,9 +237,20 @@ scan-shift-top: scan-shift-lane
 		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST)
 	$(call scan_shift,$(SCAN_BUILD)/top/shift.log,$(SCAN_BUILD)/top/cells.v tb/models/fakeram_256x128.v \
 		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST),-DSCAN_TOP)
-	tail -1 $(SCAN_BUILD)/top/shift.log | grep -qx 'SCAN PASS 51 chains' || (grep -v 'intact$$' $(SCAN_BUILD)/top/shift.log; exit 1)
+	grep -qx 'SCAN PASS 51 chains' $(SCAN_BUILD)/top/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/top/shift.log; exit 1)
 	python3 scripts/scan_record.py --log $(SCAN_BUILD)/top/shift.log --lane-stitch $(LANE_BUILD)/place.log \
 		--top-chains $(TOP_BUILD)/scan_chains.txt --lane-log $(SCAN_BUILD)/lane/shift.log
+
+# and on a copy of the top's netlist, where the open input lies in the top's own segment
+scan-shift-top-bad:
+	mkdir -p $(SCAN_BUILD)/top_bad
+	python3 scripts/break_scan.py $(TOP_FINAL_NETLIST) $(SCAN_BUILD)/top_bad/final.v
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/top_bad/cells.v \
+		$(SCAN_BUILD)/top_bad/final.v $(LANE_FINAL_NETLIST)
+	$(call scan_shift,$(SCAN_BUILD)/top_bad/shift.log,$(SCAN_BUILD)/top_bad/cells.v tb/models/fakeram_256x128.v \
+		$(SCAN_BUILD)/top_bad/final.v $(LANE_FINAL_NETLIST),-DSCAN_TOP)
+	grep -qx 'SCAN FAIL 1 of 51 chains' $(SCAN_BUILD)/top_bad/shift.log
+	grep -E '^chain [0-9]+ clk_[a-z]+ broken' $(SCAN_BUILD)/top_bad/shift.log
 
 # no control output unknown after reset, every lane disabled, both release orders
 .PHONY: reset-four-state reset-four-state-bad
@@ -249,11 +260,11 @@ RESET_BUILD := $(BUILD)/reset
 reset-four-state:
 	mkdir -p $(RESET_BUILD)
 	$(call reset_unknown,$(RESET_BUILD)/core_first.log,$(RESET_RTL),core_first)
-	tail -2 $(RESET_BUILD)/core_first.log
-	tail -1 $(RESET_BUILD)/core_first.log | grep -qx 'RESET PASS'
+	grep -E '^reset check' $(RESET_BUILD)/core_first.log
+	grep -qx 'RESET PASS' $(RESET_BUILD)/core_first.log
 	$(call reset_unknown,$(RESET_BUILD)/ring_first.log,$(RESET_RTL),ring_first)
-	tail -2 $(RESET_BUILD)/ring_first.log
-	tail -1 $(RESET_BUILD)/ring_first.log | grep -qx 'RESET PASS'
+	grep -E '^reset check' $(RESET_BUILD)/ring_first.log
+	grep -qx 'RESET PASS' $(RESET_BUILD)/ring_first.log
 
 # Each copy must fail: LANE_CLK_EN without its reset, and the lane gates
 # closed during reset, as in the design review's finding R3.
@@ -263,11 +274,11 @@ reset-four-state-bad:
 	! cmp -s rtl/top/pcc_ring_node.v $(RESET_BUILD)/no_reset/pcc_ring_node.v
 	$(call reset_unknown,$(RESET_BUILD)/no_reset.log,$(filter-out rtl/top/pcc_ring_node.v,$(RESET_RTL)) \
 		$(RESET_BUILD)/no_reset/pcc_ring_node.v,core_first)
-	tail -1 $(RESET_BUILD)/no_reset.log | grep -qx 'RESET FAIL'
+	grep -qx 'RESET FAIL' $(RESET_BUILD)/no_reset.log
 	grep -E '^unknown LANE_CLK_EN ' $(RESET_BUILD)/no_reset.log
 	sed "s/gate_enable_q <= 1'b1;/gate_enable_q <= 1'b0;/" rtl/top/pcc_lane_gate.v > $(RESET_BUILD)/gate_closed/pcc_lane_gate.v
 	! cmp -s rtl/top/pcc_lane_gate.v $(RESET_BUILD)/gate_closed/pcc_lane_gate.v
 	$(call reset_unknown,$(RESET_BUILD)/gate_closed.log,$(filter-out rtl/top/pcc_lane_gate.v,$(RESET_RTL)) \
 		$(RESET_BUILD)/gate_closed/pcc_lane_gate.v,core_first)
-	tail -1 $(RESET_BUILD)/gate_closed.log | grep -qx 'RESET FAIL'
+	grep -qx 'RESET FAIL' $(RESET_BUILD)/gate_closed.log
 	grep -E '^unknown lane 0 hist_rd_addr ' $(RESET_BUILD)/gate_closed.log

@@ -89,6 +89,13 @@ def main():
         elif not low <= length <= high:
             faults.append(f"chain {index} length {length}, recorded {record}")
 
+    domains = [("clk_core", range(CORE_CHAINS)), ("clk_ring", [RING_CHAIN]), ("clk_tx", [49, 50])]
+    for domain, indices in domains:
+        indices = [index for index in indices if index in lengths]
+        found = [lengths[index] for index in indices if lengths[index] is not None]
+        if found:
+            print(f"scan record: {domain} {len(found)} of {len(indices)} chains, {min(found)} to {max(found)} flops, "
+                  f"recorded {min(expected[index][0] for index in indices)} to {max(expected[index][1] for index in indices)}")
     print(f"scan record: {len(lengths)} chains, {len(faults)} faults")
     for fault in faults:
         print(f"FAULT {fault}")
