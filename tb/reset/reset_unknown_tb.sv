@@ -21,10 +21,11 @@ module reset_unknown_tb;
     logic         rst_core_n = 1'b0;
     logic         rst_tx_n = 1'b0;
     logic         rst_ring_n = 1'b0;
-    logic [11:0]  rx_i = '0;
-    logic [11:0]  rx_q = '0;
+    // data inputs are unknown whenever their valid is low
+    logic [11:0]  rx_i = 'x;
+    logic [11:0]  rx_q = 'x;
     logic         rx_valid = 1'b0;
-    logic [191:0] ref_data = '0;
+    logic [191:0] ref_data = 'x;
     logic         ref_valid = 1'b0;
     wire  [50:0]  scan_out;
     wire  [11:0]  cancel_i;
@@ -52,7 +53,7 @@ module reset_unknown_tb;
         .cancel_valid   (cancel_valid),
         .ref_data       (ref_data),
         .ref_valid      (ref_valid),
-        .ring_in_data   (8'd0),
+        .ring_in_data   (8'bx),
         .ring_in_valid  (1'b0),
         .ring_out_data  (ring_out_data),
         .ring_out_valid (ring_out_valid)
@@ -189,7 +190,34 @@ module reset_unknown_tb;
             end
         endcase
         phase = {name, " released"};
+        $display("rst_%s_n released at %0.3f ns", name, $realtime);
         repeat (40) @(posedge clk_core);
+    endtask
+
+    // asserted between edges, held for the minimum length
+    task automatic pulse_reset(string name);
+        phase = {name, " reset alone"};
+        case (name)
+            "core": begin
+                #0.21;
+                rst_core_n = 1'b0;
+            end
+            "tx": begin
+                #0.43;
+                rst_tx_n = 1'b0;
+            end
+            default: begin
+                #0.65;
+                rst_ring_n = 1'b0;
+            end
+        endcase
+        $display("rst_%s_n asserted alone at %0.3f ns", name, $realtime);
+        case (name)
+            "core": repeat (CORE_RESET) @(posedge clk_core);
+            "tx": repeat (TX_RESET) @(posedge clk_tx);
+            default: repeat (RING_RESET) @(posedge clk_ring);
+        endcase
+        release_reset(name);
     endtask
 
     initial begin
@@ -227,6 +255,7 @@ module reset_unknown_tb;
                     @(posedge clk_core);
                     #DRIVE_NS;
                     rx_valid = 1'b0;
+                    {rx_i, rx_q} = 'x;
                 end
             end
             begin
@@ -238,6 +267,17 @@ module reset_unknown_tb;
                         ref_data[32 * word +: 32] = next_random();
                     end
                 end
+            end
+
+            // each domain reset alone in mid-traffic
+            begin
+                repeat (TRAFFIC_CYCLES / 4) @(posedge clk_core);
+                pulse_reset("tx");
+                repeat (TRAFFIC_CYCLES / 8) @(posedge clk_core);
+                pulse_reset("ring");
+                repeat (TRAFFIC_CYCLES / 8) @(posedge clk_core);
+                pulse_reset("core");
+                phase = "traffic, every lane disabled";
             end
         join
 
