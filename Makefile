@@ -37,7 +37,7 @@ bench-ci:
 	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/top
 	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants -j 12 --out $(BUILD)/ci/lane
 
-ci: cases-check bench-ci bench-four-state ci-flow
+ci: cases-check bench-ci bench-four-state reset-four-state reset-four-state-bad ci-flow
 
 # the bench in the four-state simulator, where no output may be unknown
 bench-four-state:

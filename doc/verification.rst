@@ -193,6 +193,138 @@ lane  tag_valid of the wrong entry checked on    both tags are valid whenever a 
       arrival (control)                          right after a relocation, as above
 ===== ========================================== ==========================================================
 
+Scan shift
+----------
+
+Sign-off does not follow the scan chains, so they are traced by
+simulating a shift through the routed netlists in the four-state
+simulator. ``make scan-shift-lane`` runs the lane's final netlist alone,
+and ``make scan-shift-top`` the top's final netlist with the lane's final
+netlist in all eight places. The cells are the kit's own models, renamed
+for the LVT and SLVT cells and stripped of timing by
+``scripts/cell_models.py``, which writes them into the build folder. The
+SRAM, which no chain passes through, is the testbench's model.
+
+The testbench ``tb/scan/scan_shift_tb.sv`` holds ``test_mode`` and
+``scan_en`` at 1 and the reset pins inactive, as in the shift mode's
+constraints, and runs every clock at 10 ns. The flops start unknown. For
+1,456 cycles it drives an independent random bit into every scan input and
+records every scan output. For each chain it then finds the delay and
+polarity with which the output repeats the input bit for bit, and that
+delay is the chain's length. Every chain thus carries at least 256 random
+bits through its whole length.
+
+=========== ======================================================================
+check       rule
+=========== ======================================================================
+intact      one delay of 0 to 1,200 cycles repeats every bit that has had time to
+            arrive, and no output in that window is unknown
+length      at most 1,000 flops, and not 0
+polarity    inverted exactly when the length is odd, because each scan flop
+            (SDFHx1 to SDFHx4) has only an inverting output and nothing else on a
+            chain may invert
+record      the length that the stitching recorded (below)
+=========== ======================================================================
+
+The top's stitching writes the length of each of its own segments to
+``scan_chains.txt``. A clk_core chain and the clk_ring chain of the top
+must hold that segment plus eight times the lane's chain of the same index
+as the lane's own run measured it, and a clk_tx chain its segment alone.
+The lane's stitching records only its totals in the placement log. It cuts
+the clk_core flops into 48 columns of equal count, so each lane chain must
+hold the floor or the ceiling of the mean and the 48 together must hold
+the total. ``scripts/scan_record.py`` makes these comparisons.
+
+``make scan-shift-lane-bad`` and ``make scan-shift-top-bad`` leave the
+scan input of the first scan flop open in a copy of the netlist
+(``scripts/break_scan.py``) and pass only if that one chain fails.
+
+======================== ====== ============ ======== ====== ==============================
+run                      chains flops        inverted time   result
+======================== ====== ============ ======== ====== ==============================
+lane, clk_core           48     106 to 107   19       5 s    pass
+lane, clk_ring           1      89           1               pass
+top, clk_core            48     940 to 949   15       12 s   pass
+top, clk_ring            1      804          0               pass
+top, clk_tx              2      875          2               pass
+lane, one input open     49                           5 s    chain 23 broken, 48 pass
+top, one input open      51                           7 s    chain 29 broken, 50 pass
+======================== ====== ============ ======== ====== ==============================
+
+Every length matches the stitching's record. Times are those of the make
+targets, and the top's includes the lane's run, on which it depends. The
+run record (Scan shift and reset checks) gives the netlists behind these
+figures.
+
+The shift has no delays, so it shows the connections, not the timing of
+the chains, which the sign-off timing of the shift mode covers. It has no
+capture cycle, and ``scan_en`` never switches. All clocks run in phase.
+
+Reset in four states
+--------------------
+
+``make reset-four-state`` simulates the RTL of the top level and its eight
+lanes in the four-state simulator (``tb/reset/reset_unknown_tb.sv``). No
+ring access is made, so every lane stays disabled with LANE_CLK_EN and
+LANE_ACTIVE at their reset value of 0. Every register starts unknown, and
+each data input (``rx_i``, ``rx_q``, ``ref_data``, ``ring_in_data``) is
+unknown whenever its valid is low.
+
+#. All three reset pins are asserted from the start, with the clocks
+   running, for the minimum length of each.
+#. The pins are released one at a time, 40 clk_core cycles apart, in the
+   order core, tx, ring in one run and ring, tx, core in the other.
+#. 2,000 clk_core cycles pass with no input.
+#. For 4,000 clk_core cycles a receive sample arrives every other cycle and
+   the reference every clk_tx cycle. Meanwhile ``rst_tx_n``,
+   ``rst_ring_n`` and ``rst_core_n`` are each asserted alone for the
+   minimum length, between clock edges, and released.
+
+From the end of the minimum reset length to the end of the run, the
+signals below are sampled 50 ps after every edge of every clock, and any X
+or Z fails the run. Ring data counts only while its valid is high, because
+a ring byte means nothing without it.
+
+============================== ===================================================================
+where                          signals
+============================== ===================================================================
+top level ports                ``cancel_valid``, ``ring_out_valid``, ``ring_out_data``,
+                               ``scan_out``
+top level registers            LANE_CLK_EN, LANE_ACTIVE, TOP_STATUS (``rx_phase_error``, FIFO
+                               running, FIFO error)
+each lane gate                 gate enable, gated clock, ``ring_allow``, effective active bit,
+                               history write enable, history refilled
+each lane's inputs             ``rst_core``, ``rst_ring``, ``sample_strobe``, ``block_strobe``,
+                               ``hist_wr_pos``, ``active``, ``ring_allow``, ``err_valid``,
+                               ``step_valid``, ``ring_in_valid``, ``ring_in_data``
+each lane's outputs            ``hist_rd_en``, ``hist_rd_addr``, ``power_valid``,
+                               ``ring_out_valid``, ``ring_out_data``, ``ring_quiet``, ``scan_out``
+inside each lane               adaptation gate enable and its gated clock
+============================== ===================================================================
+
+``make reset-four-state-bad`` runs two copies of the RTL, made in the
+build folder, and passes only if both fail: one without the reset of
+LANE_CLK_EN, and one whose lane gates are closed during reset, the fault of
+design review finding R3.
+
+============================== ========= =============================================================
+run                            result    first unknown signals
+============================== ========= =============================================================
+core, tx, ring                 pass      none in 20,627 samples of 209 signals
+ring, tx, core                 pass      none in 20,627 samples of 209 signals
+LANE_CLK_EN without reset      fail      LANE_CLK_EN at the end of the minimum reset, then every
+                                         lane's gate enable, clock, ``ring_allow``, history write
+                                         enable and ``ring_quiet`` (41 signals)
+lane gates closed in reset     fail      every lane's ``hist_rd_en``, ``hist_rd_addr``,
+                                         ``power_valid``, adaptation gate enable and adaptation
+                                         clock (40 signals)
+============================== ========= =============================================================
+
+Each run takes about a second. The check reads the RTL alone, not a
+netlist, and signals are seen only at the sample points. Data outputs
+(``cancel_i``, ``cancel_q``, replicas, power, error and step) are not
+checked, and neither is any lane register that no port shows.
+
 Known gaps
 ----------
 
@@ -209,3 +341,8 @@ closed. Each stays listed until a run shows it.
   input never builds a replica sum above three times full scale.
 - In the four-state simulator, power_step, full_scale and reenable were
   not run.
+- The lane's stitching records only its totals, so each lane chain is held
+  to the floor or ceiling of the mean length, not to a length of its own,
+  and the top's chains are held to the lane's measured lengths.
+- The reset check in four states reads the RTL. No netlist has been
+  simulated from unknown values through reset.
