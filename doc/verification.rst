@@ -242,13 +242,13 @@ scan input of the first scan flop open in a copy of the netlist
 ======================== ====== ============ ======== ====== ==============================
 run                      chains flops        inverted time   result
 ======================== ====== ============ ======== ====== ==============================
-lane, clk_core           48     106 to 107   19       5 s    pass
+lane, clk_core           48     106 to 107   19       2 s    pass
 lane, clk_ring           1      89           1               pass
-top, clk_core            48     940 to 949   15       12 s   pass
+top, clk_core            48     940 to 949   15       10 s   pass
 top, clk_ring            1      804          0               pass
 top, clk_tx              2      875          2               pass
-lane, one input open     49                           5 s    chain 23 broken, 48 pass
-top, one input open      51                           7 s    chain 29 broken, 50 pass
+lane, one input open     49                           2 s    chain 23 broken, 48 pass
+top, one input open      51                           8 s    chain 29 broken, 50 pass
 ======================== ====== ============ ======== ====== ==============================
 
 Every length matches the stitching's record. Times are those of the make
@@ -320,7 +320,7 @@ lane gates closed in reset     fail      every lane's ``hist_rd_en``, ``hist_rd_
                                          clock (40 signals)
 ============================== ========= =============================================================
 
-Each run takes about a second. The check reads the RTL alone, not a
+Each run takes under a second. The check reads the RTL alone, not a
 netlist, and signals are seen only at the sample points. Data outputs
 (``cancel_i``, ``cancel_q``, replicas, power, error and step) are not
 checked, and neither is any lane register that no port shows.
