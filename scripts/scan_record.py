@@ -4,7 +4,8 @@ The lane's stitching logs only its flop counts: its clk_core flops are cut
 into 48 columns of equal count, so every chain holds the floor or the
 ceiling of the mean, and together they hold them all. The top's stitching
 writes each of its own segments to scan_chains.txt, and a chain through the
-lanes adds the lane's chain of the same index eight times.
+lanes adds the lane's chain of the same index eight times, after the top's
+segment.
 """
 import argparse
 import re
@@ -14,11 +15,12 @@ from pathlib import Path
 LANES = 8
 CORE_CHAINS = 48
 RING_CHAIN = 48
-CHAIN = re.compile(r"^chain (\d+) (\w+) (?:length (\d+) (inverted|true), (\d+) bits intact(.*)|broken: .*)$")
+CHAIN = re.compile(r"^chain (\d+) (\w+) (?:length (\d+) (inverted|true), (\d+) bits intact"
+                   r"(?:, through lanes at((?: \d+| -1)+))?(.*)|broken: .*)$")
 LANE_STITCH = re.compile(r"^scan stitch: (\d+) clk_core flops in 48 chains, (\d+) clk_ring flops in one$", re.M)
 
 
-def measured(path, count):
+def measured(path, count, routes=None):
     lengths = {}
     lines = Path(path).read_text().splitlines()
     for line in lines:
@@ -28,6 +30,8 @@ def measured(path, count):
             if index in lengths:
                 sys.exit(f"scan record: chain {index} reported twice in {path}")
             lengths[index] = int(match.group(3)) if match.group(3) else None
+            if routes is not None and match.group(6):
+                routes[index] = [int(delay) for delay in match.group(6).split()]
         elif line.startswith("chain "):
             sys.exit(f"scan record: unread line in {path}: {line}")
     if sorted(lengths) != list(range(count)):
@@ -57,7 +61,8 @@ def main():
     faults = []
     lane, lane_core = lane_expected(args.lane_stitch)
     if args.top_chains:
-        lengths = measured(args.log, 51)
+        routes = {}
+        lengths = measured(args.log, 51, routes)
         lane_lengths = measured(args.lane_log, 49)
         if any(length is None for length in lane_lengths.values()):
             sys.exit(f"scan record: {args.lane_log} has a broken chain")
@@ -73,6 +78,14 @@ def main():
         for index, segment in segments.items():
             total = segment + (LANES * lane_lengths[index] if index <= RING_CHAIN else 0)
             expected[index] = (total, total)
+
+        # the top's segment comes first, then one lane chain after another
+        for index in range(RING_CHAIN + 1):
+            if lengths[index] is None:
+                continue
+            arrivals = [segments[index] + lane_lengths[index] * step for step in range(1, LANES + 1)]
+            if routes.get(index) != arrivals:
+                faults.append(f"chain {index} reaches the lanes' outputs at {routes.get(index)}, recorded {arrivals}")
     else:
         lengths = measured(args.log, 49)
         expected = lane

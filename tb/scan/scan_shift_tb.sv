@@ -51,6 +51,21 @@ module scan_shift_tb;
         .ring_out_valid ()
     );
 
+    // lane scan outputs, to follow each chain through the lanes in ring order
+    localparam int LANES = 8;
+    localparam int RING_ORDER [LANES] = '{0, 1, 2, 3, 7, 6, 5, 4};
+    wire [48:0] lane_out [LANES];
+    logic [48:0] lane_seen [LANES][CYCLES];
+
+    assign lane_out[0] = dut.u_lane_0.scan_out;
+    assign lane_out[1] = dut.u_lane_1.scan_out;
+    assign lane_out[2] = dut.u_lane_2.scan_out;
+    assign lane_out[3] = dut.u_lane_3.scan_out;
+    assign lane_out[4] = dut.u_lane_4.scan_out;
+    assign lane_out[5] = dut.u_lane_5.scan_out;
+    assign lane_out[6] = dut.u_lane_6.scan_out;
+    assign lane_out[7] = dut.u_lane_7.scan_out;
+
     function automatic string domain(int chain);
         if (chain < 48) return "clk_core";
         if (chain == 48) return "clk_ring";
@@ -106,6 +121,11 @@ module scan_shift_tb;
         for (int cycle = 0; cycle < CYCLES; cycle++) begin
             @(negedge clock);
             seen[cycle] = scan_out;
+`ifdef SCAN_TOP
+            for (int lane = 0; lane < LANES; lane++) begin
+                lane_seen[lane][cycle] = lane_out[lane];
+            end
+`endif
             for (int chain = 0; chain < CHAINS; chain++) begin
                 sent[cycle][chain] = 1'($urandom);
             end
@@ -122,16 +142,33 @@ module scan_shift_tb;
         $finish;
     end
 
+    // a scan output of the level, or with a lane's index that lane's own
+    function automatic logic observed(int chain, int lane, int cycle);
+`ifdef SCAN_TOP
+        if (lane >= 0) return lane_seen[lane][cycle][chain];
+`endif
+        return seen[cycle][chain];
+    endfunction
+
     // errors of one delay and polarity, counted up to the first when stop is set
-    function automatic int errors(int chain, int delay, logic inverted, bit stop);
+    function automatic int errors(int chain, int lane, int delay, logic inverted, bit stop);
         int count = 0;
         for (int cycle = delay; cycle < CYCLES; cycle++) begin
-            if (seen[cycle][chain] !== (sent[cycle - delay][chain] ^ inverted)) begin
+            if (observed(chain, lane, cycle) !== (sent[cycle - delay][chain] ^ inverted)) begin
                 count++;
                 if (stop) return count;
             end
         end
         return count;
+    endfunction
+
+    function automatic int delay_at(int chain, int lane);
+        for (int delay = 0; delay <= SEARCH; delay++) begin
+            if (errors(chain, lane, delay, 1'b0, 1) == 0 || errors(chain, lane, delay, 1'b1, 1) == 0) begin
+                return delay;
+            end
+        end
+        return -1;
     endfunction
 
     task automatic check_chain(int chain);
@@ -141,10 +178,12 @@ module scan_shift_tb;
         int best_errors = CYCLES;
         string faults = "";
         string polarity;
+        string route = "";
+        bit ring_fault = 1'b0;
 
         for (int delay = 0; delay <= SEARCH && length < 0; delay++) begin
             for (int polarity = 0; polarity < 2; polarity++) begin
-                if (errors(chain, delay, 1'(polarity), 1) == 0) begin
+                if (errors(chain, -1, delay, 1'(polarity), 1) == 0) begin
                     length = delay;
                     inverted = 1'(polarity);
                 end
@@ -158,7 +197,7 @@ module scan_shift_tb;
             end
             for (int delay = 0; delay <= SEARCH; delay++) begin
                 for (int polarity = 0; polarity < 2; polarity++) begin
-                    int count = errors(chain, delay, 1'(polarity), 0);
+                    int count = errors(chain, -1, delay, 1'(polarity), 0);
                     if (best < 0 || count * (CYCLES - best) < best_errors * (CYCLES - delay)) begin
                         best = delay;
                         best_errors = count;
@@ -181,12 +220,31 @@ module scan_shift_tb;
         if (length == 0) begin
             faults = {faults, " empty"};
         end
+`ifdef SCAN_TOP
+        // each lane's output must see the bits later than the lane before it
+        // in ring order, and the last lane's at the level's own output
+        if (chain <= 48) begin
+            int previous = 0;
+            route = ", through lanes at";
+            for (int step = 0; step < LANES; step++) begin
+                int delay = delay_at(chain, RING_ORDER[step]);
+                route = $sformatf("%s %0d", route, delay);
+                if (delay <= previous || (step == LANES - 1 && delay != length)) begin
+                    ring_fault = 1'b1;
+                end
+                previous = delay;
+            end
+            if (ring_fault) begin
+                faults = {faults, " ring_order"};
+            end
+        end
+`endif
         if (faults != "") begin
             failed++;
         end
         polarity = inverted ? "inverted" : "true";
-        $display("chain %0d %s length %0d %s, %0d bits intact%s", chain, domain(chain), length,
-                 polarity, CYCLES - length,
+        $display("chain %0d %s length %0d %s, %0d bits intact%s%s", chain, domain(chain), length,
+                 polarity, CYCLES - length, route,
                  faults == "" ? "" : {" FAULT", faults});
     endtask
 
