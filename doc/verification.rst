@@ -223,13 +223,20 @@ length      at most 1,000 flops, and not 0
 polarity    inverted exactly when the length is odd, because each scan flop
             (SDFHx1 to SDFHx4) has only an inverting output and nothing else on a
             chain may invert
-record      the length that the stitching recorded (below)
+ring order  at the top, each lane's own scan output repeats the bits later than
+            the lane before it in ring order, and the last lane's at the top's
+            scan output
+record      the length that the stitching recorded, and at the top the cycle at
+            which each lane's scan output repeats them (below)
 =========== ======================================================================
 
 The top's stitching writes the length of each of its own segments to
 ``scan_chains.txt``. A clk_core chain and the clk_ring chain of the top
 must hold that segment plus eight times the lane's chain of the same index
 as the lane's own run measured it, and a clk_tx chain its segment alone.
+Because the segment lies between the scan input and the first lane, the
+k-th lane in ring order must repeat the bits after the segment and k lane
+chains.
 The lane's stitching records only its totals in the placement log. It cuts
 the clk_core flops into 48 columns of equal count, so each lane chain must
 hold the floor or the ceiling of the mean and the 48 together must hold

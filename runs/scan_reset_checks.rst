@@ -3,7 +3,7 @@ Scan shift and reset checks
 
 The first runs of the scan shift simulation and of the reset check in four
 states (Tusker-PCC verification, Scan shift and Reset in four states), with
-the checks of commit 2e7a147 and the RTL of commit 896d112, which that
+the checks of commit f38d317 and the RTL of commit 896d112, which that
 commit leaves unchanged.
 
 Netlists
@@ -52,9 +52,9 @@ run                              time   result
 
 From the logs::
 
-    chain 0 clk_core length 940 true, 516 bits intact
-    chain 47 clk_core length 949 inverted, 507 bits intact
-    chain 48 clk_ring length 804 true, 652 bits intact
+    chain 0 clk_core length 940 true, 516 bits intact, through lanes at 198 304 410 516 622 728 834 940
+    chain 47 clk_core length 949 inverted, 507 bits intact, through lanes at 200 307 414 521 628 735 842 949
+    chain 48 clk_ring length 804 true, 652 bits intact, through lanes at 181 270 359 448 537 626 715 804
     chain 49 clk_tx length 875 inverted, 581 bits intact
     scan record: clk_core 48 of 48 chains, 940 to 949 flops, recorded 940 to 949
     scan record: 51 chains, 0 faults
@@ -71,7 +71,9 @@ A copy of the lane's netlist in which one flop's scan input was joined to
 that of the flop before it, so that chain 18 skips a flop, passed the shift
 itself, because the chain stays intact and its polarity follows its length,
 and failed the record: chain 18 of 105 flops against 106 or 107, and 5,106
-in all against 5,107. That copy was made by hand and is not a target.
+in all against 5,107. That copy was made by hand and is not a target. A copy of the testbench
+that expects the lanes in the order 0 to 7 failed 49 chains on the ring
+order (lane 4 repeats the bits after 940 cycles, behind lanes 7, 6 and 5).
 
 Method
 ------
