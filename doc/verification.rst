@@ -249,12 +249,12 @@ scan input of the first scan flop open in a copy of the netlist
 ======================== ====== ============ ======== ====== ==============================
 run                      chains flops        inverted time   result
 ======================== ====== ============ ======== ====== ==============================
-lane, clk_core           48     106 to 107   19       2 s    pass
+lane, clk_core           48     106 to 107   19       3 s    pass
 lane, clk_ring           1      89           1               pass
-top, clk_core            48     940 to 949   15       10 s   pass
+top, clk_core            48     940 to 949   15       12 s   pass
 top, clk_ring            1      804          0               pass
 top, clk_tx              2      875          2               pass
-lane, one input open     49                           2 s    chain 23 broken, 48 pass
+lane, one input open     49                           3 s    chain 23 broken, 48 pass
 top, one input open      51                           8 s    chain 29 broken, 50 pass
 ======================== ====== ============ ======== ====== ==============================
 

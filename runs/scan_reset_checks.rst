@@ -39,11 +39,11 @@ Results
 ================================ ====== ============================================================
 run                              time   result
 ================================ ====== ============================================================
-``scan-shift-lane``              2 s    49 chains pass: clk_core 106 to 107 flops, clk_ring 89,
+``scan-shift-lane``              3 s    49 chains pass: clk_core 106 to 107 flops, clk_ring 89,
                                         as recorded
-``scan-shift-top``               10 s   51 chains pass: clk_core 940 to 949, clk_ring 804, clk_tx
+``scan-shift-top``               12 s   51 chains pass: clk_core 940 to 949, clk_ring 804, clk_tx
                                         875 and 875, as recorded
-``scan-shift-lane-bad``          2 s    chain 23 broken, the other 48 pass
+``scan-shift-lane-bad``          3 s    chain 23 broken, the other 48 pass
 ``scan-shift-top-bad``           8 s    chain 29 broken, the other 50 pass
 ``reset-four-state``             1 s    no unknown signal in 20,627 samples of 209 signals, both
                                         release orders
@@ -80,7 +80,7 @@ Method
 
 Verilator was tried first on the lane, with sequential models written for
 it, because it does not read the kit's UDP tables. It needed 116 s to
-build the netlist, against 2 s for the whole run in the four-state
+build the netlist, against 3 s for the whole run in the four-state
 simulator. The four-state simulator runs the kit's own models, with their
 timing taken out, and starts every flop unknown, so that a cut chain shows
 unknown values at its output.
