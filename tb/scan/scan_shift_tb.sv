@@ -110,8 +110,8 @@ module scan_shift_tb;
     endfunction
 `endif
 
-    // Bit n is driven after the falling edge of cycle n and the outputs are
-    // sampled just before it, so a chain of L flops shows bit n at cycle n + L.
+    // At the falling edge of cycle n the outputs are sampled and then bit n
+    // is driven, so a chain of L flops shows bit n at cycle n + L.
     int seed = 1;
     int failed = 0;
 
