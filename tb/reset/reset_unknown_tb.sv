@@ -79,19 +79,19 @@ module reset_unknown_tb;
     int probes = 0;
     bit checking = 1'b0;
     string phase = "reset";
-    realtime first_unknown [string];
+    bit reported [string];
 
     function automatic void probe(string name, logic unknown);
         probes++;
-        if (unknown && !first_unknown.exists(name)) begin
-            first_unknown[name] = $realtime;
+        if (unknown && !reported.exists(name)) begin
+            reported[name] = 1'b1;
             failures++;
             $display("unknown %s at %0.3f ns (%s)", name, $realtime, phase);
         end
     endfunction
 
-    // Ring data means something only while valid is high, as in the ring's
-    // packet format; every other signal is checked in every sample.
+    // Ring data means something only while its valid is high, so it is
+    // checked only then. Every other signal is checked in every sample.
 `define LANE_PROBES(n) \
         probe(`"lane n gate enable`", $isunknown(dut.gate_open[n])); \
         probe(`"lane n clock`", $isunknown(dut.lane_gclk[n])); \
