@@ -63,7 +63,9 @@ Plan review
        loop and every control register is reset or cleared before use.
      - ``test=idle`` (reset with every lane disabled, then registers and
        coefficients read), the four-state runs of ``make bench-four-state``,
-       ``test=reset_core``, ``test=reenable``
+       ``make reset-four-state`` (no control signal unknown after reset,
+       every lane disabled, seen to fail with the lane gates closed during
+       reset), ``test=reset_core``, ``test=reenable``
    * - R4
      - The reference FIFO under a reset of one domain. With ``rst_core``
        alone for 20 cycles the writer advances 10 entries while the read
