@@ -45,7 +45,7 @@ bench-ci-lane:
 	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/lane > $(BUILD)/ci/lane.log 2>&1; \
 		status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
 
-ci: cases-check bench-ci bench-four-state ci-flow
+ci: cases-check bench-ci bench-four-state reset-four-state reset-four-state-bad ci-flow
 
 # the bench in the four-state simulator, where no output may be unknown
 bench-four-state:
@@ -215,3 +215,78 @@ ci-flow:
 		echo "$$step $$(( $$(date +%s) - begin )) s" | tee -a $(BUILD)/ci/times.txt; \
 	done; \
 	echo "ci-flow $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/times.txt
+
+# scan shift through every chain of the routed netlists
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad
+SCAN_BUILD := $(BUILD)/scan
+LANE_FINAL_NETLIST ?= $(LANE_BUILD)/final.v
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+
+scan-shift-lane:
+	mkdir -p $(SCAN_BUILD)/lane
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST)
+	$(call scan_shift,$(SCAN_BUILD)/lane/shift.log,$(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST),)
+	grep -qx 'SCAN PASS 49 chains' $(SCAN_BUILD)/lane/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/lane/shift.log; exit 1)
+	python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane/shift.log --lane-stitch $(LANE_BUILD)/place.log
+
+# the same run on a copy with one scan input left open must fail on that chain alone
+scan-shift-lane-bad:
+	mkdir -p $(SCAN_BUILD)/lane_bad
+	python3 scripts/break_scan.py $(LANE_FINAL_NETLIST) $(SCAN_BUILD)/lane_bad/final.v
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v
+	$(call scan_shift,$(SCAN_BUILD)/lane_bad/shift.log,$(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v,)
+	grep -qx 'SCAN FAIL 1 of 49 chains' $(SCAN_BUILD)/lane_bad/shift.log
+	grep -E '^chain [0-9]+ clk_core broken' $(SCAN_BUILD)/lane_bad/shift.log
+
+# the top's chains run through the lanes, whose own lengths come from the lane's run
+scan-shift-top: scan-shift-lane
+	mkdir -p $(SCAN_BUILD)/top
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/top/cells.v \
+		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST)
+	$(call scan_shift,$(SCAN_BUILD)/top/shift.log,$(SCAN_BUILD)/top/cells.v tb/models/fakeram_256x128.v \
+		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST),-DSCAN_TOP)
+	grep -qx 'SCAN PASS 51 chains' $(SCAN_BUILD)/top/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/top/shift.log; exit 1)
+	python3 scripts/scan_record.py --log $(SCAN_BUILD)/top/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+		--top-chains $(TOP_BUILD)/scan_chains.txt --lane-log $(SCAN_BUILD)/lane/shift.log
+
+# and on a copy of the top's netlist, where the open input lies in the top's own segment
+scan-shift-top-bad:
+	mkdir -p $(SCAN_BUILD)/top_bad
+	python3 scripts/break_scan.py $(TOP_FINAL_NETLIST) $(SCAN_BUILD)/top_bad/final.v
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/top_bad/cells.v \
+		$(SCAN_BUILD)/top_bad/final.v $(LANE_FINAL_NETLIST)
+	$(call scan_shift,$(SCAN_BUILD)/top_bad/shift.log,$(SCAN_BUILD)/top_bad/cells.v tb/models/fakeram_256x128.v \
+		$(SCAN_BUILD)/top_bad/final.v $(LANE_FINAL_NETLIST),-DSCAN_TOP)
+	grep -qx 'SCAN FAIL 1 of 51 chains' $(SCAN_BUILD)/top_bad/shift.log
+	grep -E '^chain [0-9]+ clk_[a-z]+ broken' $(SCAN_BUILD)/top_bad/shift.log
+
+# no control output unknown after reset, every lane disabled, both release orders
+.PHONY: reset-four-state reset-four-state-bad
+RESET_RTL := $(wildcard rtl/common/*.v rtl/lane/*.v rtl/top/*.v)
+RESET_BUILD := $(BUILD)/reset
+
+reset-four-state:
+	mkdir -p $(RESET_BUILD)
+	$(call reset_unknown,$(RESET_BUILD)/core_first.log,$(RESET_RTL),core_first)
+	grep -E '^reset check' $(RESET_BUILD)/core_first.log
+	grep -qx 'RESET PASS' $(RESET_BUILD)/core_first.log
+	$(call reset_unknown,$(RESET_BUILD)/ring_first.log,$(RESET_RTL),ring_first)
+	grep -E '^reset check' $(RESET_BUILD)/ring_first.log
+	grep -qx 'RESET PASS' $(RESET_BUILD)/ring_first.log
+
+# Each copy must fail: LANE_CLK_EN without its reset, and the lane gates
+# closed during reset, as in the design review's finding R3.
+reset-four-state-bad:
+	mkdir -p $(RESET_BUILD)/no_reset $(RESET_BUILD)/gate_closed
+	sed "/lane_clk_en <= 8'h00;/d" rtl/top/pcc_ring_node.v > $(RESET_BUILD)/no_reset/pcc_ring_node.v
+	! cmp -s rtl/top/pcc_ring_node.v $(RESET_BUILD)/no_reset/pcc_ring_node.v
+	$(call reset_unknown,$(RESET_BUILD)/no_reset.log,$(filter-out rtl/top/pcc_ring_node.v,$(RESET_RTL)) \
+		$(RESET_BUILD)/no_reset/pcc_ring_node.v,core_first)
+	grep -qx 'RESET FAIL' $(RESET_BUILD)/no_reset.log
+	grep -E '^unknown LANE_CLK_EN ' $(RESET_BUILD)/no_reset.log
+	sed "s/gate_enable_q <= 1'b1;/gate_enable_q <= 1'b0;/" rtl/top/pcc_lane_gate.v > $(RESET_BUILD)/gate_closed/pcc_lane_gate.v
+	! cmp -s rtl/top/pcc_lane_gate.v $(RESET_BUILD)/gate_closed/pcc_lane_gate.v
+	$(call reset_unknown,$(RESET_BUILD)/gate_closed.log,$(filter-out rtl/top/pcc_lane_gate.v,$(RESET_RTL)) \
+		$(RESET_BUILD)/gate_closed/pcc_lane_gate.v,core_first)
+	grep -qx 'RESET FAIL' $(RESET_BUILD)/gate_closed.log
+	grep -E '^unknown lane 0 hist_rd_addr ' $(RESET_BUILD)/gate_closed.log
