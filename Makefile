@@ -290,3 +290,20 @@ reset-four-state-bad:
 		$(RESET_BUILD)/gate_closed/pcc_lane_gate.v,core_first)
 	grep -qx 'RESET FAIL' $(RESET_BUILD)/gate_closed.log
 	grep -E '^unknown lane 0 hist_rd_addr ' $(RESET_BUILD)/gate_closed.log
+
+# the whole sign-off: each level rebuilt where its inputs changed, the sign-off
+# command at each level, then the project's own checks; every step runs, and
+# the target fails when any step failed
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
+	reset-four-state reset-four-state-bad
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; failed=0; \
+	step() { echo "== $$*"; if "$$@"; then echo "pass  $$*" >> $$summary; else echo "FAIL  $$*" >> $$summary; failed=1; fi; }; \
+	step python3 scripts/stages.py --build $(BUILD) lane-gds lane-views; \
+	step signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES); \
+	step python3 scripts/stages.py --build $(BUILD) top-gds; \
+	step signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES); \
+	for check in $(OWN_CHECKS); do step $(MAKE) --no-print-directory $$check; done; \
+	echo "== summary"; cat $$summary; exit $$failed
