@@ -45,6 +45,20 @@ define top_step_fails
 	! $(3) $(LAYPNR) -threads 4 -exit $(1) > $(2) 2>&1
 endef
 
+# $(call chip_step,script,log,environment,pattern): a session over both
+# levels on four threads, which prints the log's lines that match the pattern
+define chip_step
+	mkdir -p $(CHIP_BUILD)
+	$(3) $(LAYPNR) -threads 4 -exit $(1) > $(2) 2>&1; status=$$?; grep -E '$(4)' $(2); \
+		test $$status -eq 0 || { tail -3 $(2) | grep -v -E '$(4)'; exit 1; }
+endef
+
+# $(call chip_step_fails,script,log,environment): passes only if the session fails
+define chip_step_fails
+	mkdir -p $(CHIP_BUILD)
+	! $(3) $(LAYPNR) -threads 4 -exit $(1) > $(2) 2>&1
+endef
+
 # a constraint that names nothing is only a warning to the tools
 define sdc_names_check
 	! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(1)
