@@ -307,3 +307,71 @@ signoff:
 	step signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES); \
 	for check in $(OWN_CHECKS); do step $(MAKE) --no-print-directory $$check; done; \
 	echo "== summary"; cat $$summary; exit $$failed
+
+# flat timing and the chip's targets, on the finished levels
+.PHONY: chip-checks flat-timing flat-clock chip-vt chip-layout \
+	chip-checks-bad flat-timing-bad flat-clock-bad chip-vt-bad chip-layout-bad
+CHIP_BUILD := $(BUILD)/chip
+CHIP_FILES = CHIP_BUILD=$(CHIP_BUILD) LANE_FINAL_NETLIST=$(LANE_BUILD)/final.v LANE_FINAL_SPEF=$(LANE_BUILD)/final.spef \
+	TOP_FINAL_NETLIST=$(TOP_BUILD)/final.v TOP_FINAL_SPEF=$(TOP_BUILD)/final.spef
+FLAT_RUNS := SS-func SS-shift FF-func FF-shift
+
+chip-checks:
+	$(MAKE) --no-print-directory -k flat-timing flat-clock chip-vt chip-layout
+
+flat-timing:
+	$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_RUNS))
+
+flat-timing-%:
+	$(call chip_step,flow/chip/timing.tcl,$(CHIP_BUILD)/timing_$*.log,$(CHIP_FILES) \
+		FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)),^flat)
+
+flat-clock:
+	$(call chip_step,flow/chip/clock.tcl,$(CHIP_BUILD)/clock.log,$(CHIP_FILES) FLAT_CORNER=SS FLAT_MODE=func,^clock)
+
+chip-vt:
+	$(call chip_step,flow/chip/vt.tcl,$(CHIP_BUILD)/vt.log,$(CHIP_FILES) FLAT_CORNER=SS,^vt)
+
+chip-layout:
+	$(call chip_step,flow/chip/layout.tcl,$(CHIP_BUILD)/layout_lane.log,\
+		CHIP_BUILD=$(CHIP_BUILD) LAYOUT_LEVEL=lane LAYOUT_DEF=$(LANE_BUILD)/final.def,^layout)
+	$(call chip_step,flow/chip/layout.tcl,$(CHIP_BUILD)/layout_top.log,\
+		CHIP_BUILD=$(CHIP_BUILD) LAYOUT_LEVEL=top LAYOUT_DEF=$(TOP_BUILD)/final.def,^layout)
+
+# each of the same checks on a broken copy of one input must fail
+chip-checks-bad:
+	$(MAKE) --no-print-directory flat-timing-bad flat-clock-bad chip-vt-bad chip-layout-bad
+
+# the lane's parasitics cut after 1,000 nets
+flat-timing-bad:
+	mkdir -p $(CHIP_BUILD)
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(LANE_BUILD)/final.spef > $(CHIP_BUILD)/cut.spef
+	$(call chip_step_fails,flow/chip/timing.tcl,$(CHIP_BUILD)/timing_bad.log,$(CHIP_FILES) \
+		LANE_FINAL_SPEF=$(CHIP_BUILD)/cut.spef FLAT_CORNER=SS FLAT_MODE=func)
+	grep -q '^flat: [0-9]* drivers without parasitics, loads on .*: FAIL' $(CHIP_BUILD)/timing_bad.log
+
+# 100 ps of source latency on clk_core
+flat-clock-bad:
+	mkdir -p $(CHIP_BUILD)
+	sed '/^create_clock -name clk_core/a set_clock_latency -source 100 [get_clocks clk_core]' \
+		flow/sdc/tusker_pcc_func.sdc > $(CHIP_BUILD)/late_clock.sdc
+	$(call chip_step_fails,flow/chip/clock.tcl,$(CHIP_BUILD)/clock_bad.log,$(CHIP_FILES) \
+		FLAT_SDC=$(CHIP_BUILD)/late_clock.sdc FLAT_CORNER=SS FLAT_MODE=func)
+	grep -q '^clock: insertion .*: FAIL' $(CHIP_BUILD)/clock_bad.log
+
+# every RVT cell of the lane swapped for its SLVT twin
+chip-vt-bad:
+	mkdir -p $(CHIP_BUILD)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LANE_BUILD)/final.v > $(CHIP_BUILD)/slvt_lane.v
+	$(call chip_step_fails,flow/chip/vt.tcl,$(CHIP_BUILD)/vt_bad.log,$(CHIP_FILES) \
+		LANE_FINAL_NETLIST=$(CHIP_BUILD)/slvt_lane.v FLAT_CORNER=SS)
+	grep -q '^vt: lane .*: FAIL' $(CHIP_BUILD)/vt_bad.log
+
+# u_lane_0 moved 10 um west, which widens its channel to u_lane_1
+chip-layout-bad:
+	mkdir -p $(CHIP_BUILD)
+	awk '$$2 == "u_lane_0" && $$3 == "pcc_lane" { $$7 -= 10000 } { print }' $(TOP_BUILD)/final.def \
+		> $(CHIP_BUILD)/moved_lane.def
+	$(call chip_step_fails,flow/chip/layout.tcl,$(CHIP_BUILD)/layout_bad.log,\
+		CHIP_BUILD=$(CHIP_BUILD) LAYOUT_LEVEL=top LAYOUT_DEF=$(CHIP_BUILD)/moved_lane.def)
+	grep -q '^layout: channel u_lane_0 to u_lane_1 .*: FAIL' $(CHIP_BUILD)/layout_bad.log
