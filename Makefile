@@ -350,14 +350,15 @@ flat-timing-bad:
 		LANE_FINAL_SPEF=$(CHIP_BUILD)/cut.spef FLAT_CORNER=SS FLAT_MODE=func)
 	grep -q '^flat: [0-9]* drivers without parasitics, loads on .*: FAIL' $(CHIP_BUILD)/timing_bad.log
 
-# 100 ps of source latency on clk_core
+# 100 fF on the gated clock of lane 3
 flat-clock-bad:
 	mkdir -p $(CHIP_BUILD)
-	sed '/^create_clock -name clk_core/a set_clock_latency -source 100 [get_clocks clk_core]' \
-		flow/sdc/tusker_pcc_func.sdc > $(CHIP_BUILD)/late_clock.sdc
+	{ cat flow/sdc/tusker_pcc_func.sdc; echo 'set_load 100 [get_nets -of_objects [get_pins u_gate_3.*u_icg/GCLK]]'; } \
+		> $(CHIP_BUILD)/loaded_clock.sdc
 	$(call chip_step_fails,flow/chip/clock.tcl,$(CHIP_BUILD)/clock_bad.log,$(CHIP_FILES) \
-		FLAT_SDC=$(CHIP_BUILD)/late_clock.sdc FLAT_CORNER=SS FLAT_MODE=func)
-	grep -q '^clock: insertion .*: FAIL' $(CHIP_BUILD)/clock_bad.log
+		FLAT_SDC=$(CHIP_BUILD)/loaded_clock.sdc FLAT_CORNER=SS FLAT_MODE=func)
+	grep -q '^clock: insertion .* at u_lane_3/.*: FAIL' $(CHIP_BUILD)/clock_bad.log
+	grep -q '^clock: skew .*: FAIL' $(CHIP_BUILD)/clock_bad.log
 
 # every RVT cell of the lane swapped for its SLVT twin
 chip-vt-bad:
