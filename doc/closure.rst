@@ -1,0 +1,116 @@
+Closure figures
+===============
+
+Sign-off judges each level on its own. The top level is timed against the
+lanes' Liberty views, so its slack leaves out every path inside a lane, and
+its clock figures count only the top's own registers. The scripts in
+``flow/chip`` read the finished layouts of both levels together and measure
+the targets of the specification that sign-off leaves out: timing across
+the hierarchy, the clk_core insertion delay, skew and lane-gate arrivals
+over the whole chip, the SLVT share, the utilization of each level and the
+channels between partitions. Each script prints one line for each figure,
+with its limit and PASS or FAIL, and ends with a nonzero status when a
+figure fails, when an input is missing, or when a report cannot be read.
+
+Inputs
+------
+
+================================= ==========================================================
+input                             source
+================================= ==========================================================
+lane netlist, SPEF and DEF        ``final.v``, ``final.spef``, ``final.def`` of ``make lane-finish``
+top netlist, SPEF and DEF         ``final.v``, ``final.spef``, ``final.def`` of ``make top-finish``
+constraints                       the top's SDC of each mode (``flow/sdc/tusker_pcc_func.sdc``,
+                                  ``tusker_pcc_shift.sdc``)
+cell timing                       the kit's SS or FF Liberty of the LVT, RVT and SLVT cells
+SRAM timing                       the kit's typical view of ``fakeram_256x128``, at both corners
+lane abstract                     ``views/pcc_lane.lef`` of the lane, for the top's DEF
+================================= ==========================================================
+
+The timing sessions link the two netlists with the lanes kept as
+hierarchical instances. Each lane's SPEF is read under its instance name
+(``u_lane_0`` to ``u_lane_7``) and the top's own SPEF after them. Every
+driver that has loads must then carry parasitics, and a driver without
+them, or one whose net is only partly annotated, stops the session. Outputs
+that drive nothing (spare adder outputs, the SRAM bits above the 120 of a
+history word) have no wire and are passed. The SDC of the mode is
+read next, with the clock tree taken as built and all clocks propagated, so
+the derates (5% on cells and nets, 10% on the SRAM) are those of the SDC,
+and the port budgets count from the mean clock arrival over the registers
+of both levels. The top's SPEF is read a second time after the SDC, because
+a load set after the parasitics is otherwise timed wrongly.
+
+Checks
+------
+
+=================== ============================================================ ===================
+target              figure                                                       limit
+=================== ============================================================ ===================
+``flat-timing``     setup and hold WNS and TNS over every path, and the worst    no negative slack
+                    setup and hold paths into the lanes and out of them; one
+                    session for each of SS and FF in each of func and shift
+``flat-clock``      clk_core insertion delay: the latest arrival at SS (func,    595 ps
+                    late, derated) at any rising-edge register of the top and
+                    the lanes and at the clock pin of any SRAM
+``flat-clock``      clk_core skew: the latest less the earliest of the same      100 ps
+                    arrivals
+``flat-clock``      lane-gate spread: the latest less the earliest arrival at    30 ps
+                    the clock pins of the eight lane gates
+``chip-vt``         SLVT share of the cells with a timing view, for the lane,    32%
+                    for the top's own cells and for the chip with eight lanes
+``chip-layout``     utilization of the lane (cells over its core) and of the     not judged
+                    top (its own cells over the area that no placement blockage
+                    covers: spine, west end and west strip)
+``chip-layout``     width of every channel between partitions                    12 um
+=================== ============================================================ ===================
+
+``make chip-checks`` runs all of them and goes on past a failure, so that
+every figure is printed. The reports behind the figures are written to
+``build/chip``: the worst paths of each session, the arrival at every
+clock sink, and the channels.
+
+Skew is taken as the spread of the arrivals over all clk_core sinks of both
+levels, not only over registers that share a path. It is the stricter of
+the two readings, and it does not depend on which paths the constraints
+time. The skew between launching and capturing registers is written beside
+it (``path_skew.txt``) for diagnosis and is not judged. Clock gates are no
+sinks, and the SRAMs are counted because their clock pins are balanced to
+the lanes' flops.
+
+A channel is the gap between a lane and the nearest block facing it, a lane
+or an SRAM, or between a lane and the die edge where no block faces it.
+The west side of column 0 faces the west end and the west strip, which hold
+the top's cells, and is not a channel. The leftovers between the SRAMs of a
+row are blocked space, not channels between partitions.
+
+Utilization is printed for both levels and compared with the starting
+figures of the specification (58% in the lane, 52% at the top), which
+apply to the floorplan and are checked there (``make check-floorplan-top``).
+Buffers of the clock trees and of repair are added after that, so the
+final figure is given for the record and is not judged. Fillers do not
+count, and taps do. The SLVT share counts the cells that have a timing
+view, so fillers and taps are left out, and the SRAMs are macros.
+
+Paths through the SRAMs rest on its typical-only view under the SDC's 10%
+derate, and their slack is an estimate.
+
+Cases that must fail
+--------------------
+
+Each script is run once on a broken copy of one input, and the case
+passes only if the script fails with the expected line.
+
+====================== ======================================================= ===============================
+target                 broken input                                            expected line
+====================== ======================================================= ===============================
+``flat-timing-bad``    the lane's SPEF cut after 1,000 nets                    ``flat: ... loads on ...: FAIL``
+``flat-clock-bad``     the functional SDC with 100 fF on the gated clock of    ``clock: insertion ... at
+                       lane 3                                                  u_lane_3/...: FAIL`` and
+                                                                               ``clock: skew ...: FAIL``
+``chip-vt-bad``        the lane's netlist with every RVT cell swapped for      ``vt: lane ... FAIL``
+                       its SLVT twin
+``chip-layout-bad``    the top's DEF with ``u_lane_0`` moved 10 um west        ``layout: channel u_lane_0 to
+                                                                               u_lane_1 ... FAIL``
+====================== ======================================================= ===============================
+
+``make chip-checks-bad`` runs all four.
