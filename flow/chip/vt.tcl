@@ -1,10 +1,14 @@
 source [file join [file dirname [info script]] netlists.tcl]
 
 # cells by level
-# Only cells with a timing view count: fillers and taps have none and leak
+# Only cells with a timing view count. Fillers and taps have none and leak
 # nothing, and the SRAMs are macros.
 set threshold [dict create]
 set counts [dict create]
+foreach level {top chip u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7} {
+    dict set counts "$level cells" 0
+    dict set counts "$level slvt" 0
+}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -40,11 +44,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set failures 0
 proc share {label level} {
     global counts failures
-    if {![dict exists $counts "$level cells"]} {
+    set cells [dict get $counts "$level cells"]
+    set slvt [dict get $counts "$level slvt"]
+    if {$cells == 0} {
         error "vt: no cells counted for $label"
     }
-    set cells [dict get $counts "$level cells"]
-    set slvt [expr {[dict exists $counts "$level slvt"] ? [dict get $counts "$level slvt"] : 0}]
     set percent [expr {100.0 * $slvt / $cells}]
     set verdict [expr {$percent <= 32.0 ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
