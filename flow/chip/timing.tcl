@@ -20,7 +20,7 @@ report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path
 report_tns -digits 1 > $reports/tns.txt
 
 # lane boundaries
-# Every path through a lane port crosses the boundary; a ring hop from lane
+# Every path through a lane port crosses the boundary. A ring hop from lane
 # to lane is counted on both sides.
 proc crossing {direction pins delay} {
     global name reports
@@ -36,7 +36,6 @@ proc crossing {direction pins delay} {
     set slack [get_property $worst slack]
     puts [format "%s: %s %s %+.1f ps, %s to %s" $name $check $direction $slack \
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-    return $slack
 }
 set lane_inputs [get_pins u_lane_?/* -filter "direction == input"]
 set lane_outputs [get_pins u_lane_?/* -filter "direction == output"]
