@@ -296,7 +296,8 @@ reset-four-state-bad:
 # the target fails when any step failed
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
-	reset-four-state reset-four-state-bad
+	reset-four-state reset-four-state-bad flat-timing flat-timing-bad flat-clock flat-clock-bad \
+	chip-vt chip-vt-bad chip-layout chip-layout-bad
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; failed=0; \

@@ -65,7 +65,8 @@ target              figure                                                      
 =================== ============================================================ ===================
 
 ``make chip-checks`` runs all of them and goes on past a failure, so that
-every figure is printed. The reports behind the figures are written to
+every figure is printed. ``make signoff`` runs each of them, and each of
+the cases that must fail, after the sign-off command at both levels. The reports behind the figures are written to
 ``build/chip``: the worst paths of each session, the arrival at every
 clock sink, and the channels.
 
