@@ -1,7 +1,7 @@
 Flat timing and chip figures on a development top
 =================================================
 
-The scripts of Closure figures (commit ``164f378``) were run with
+The scripts of Closure figures (commit ``1f2b535``) were run with
 ``make chip-checks`` and ``make chip-checks-bad`` on the routed lane and on
 a development top layout. The figures below show what the scripts report.
 They are not the top's figures, because the top layout is not one that the
@@ -29,7 +29,7 @@ Timing
 ------
 
 Each session took about 30 s on 4 threads, and the whole of ``make
-chip-checks`` 2 min 29 s. Every driver with loads had parasitics. The 1,084
+chip-checks`` 2.5 to 3 minutes. Every driver with loads had parasitics. The 1,084
 drivers without them drive nothing (spare FAx1 outputs and SRAM bits 120
 to 127).
 
@@ -106,7 +106,7 @@ its SRAM (2.156 um), eight between a lane and the north or south edge
 Cases that must fail
 --------------------
 
-``make chip-checks-bad`` passed in 47 s: each script failed on its broken
+``make chip-checks-bad`` passed in 50 s: each script failed on its broken
 input with the expected line. The clock case first added source latency
 to clk_core, which only repeated the insertion miss of the layout itself,
 so it now loads lane 3's gated clock and looks for lane 3 in the failing
