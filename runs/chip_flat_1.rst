@@ -50,7 +50,7 @@ lane's active bit into lane 0, at +2.6 ps::
     flat SS func: setup into the lanes +2.6 ps, u_bcast.lane_active[0]$_SDFFE_PP0P_/QN to u_lane_0/active_in$_SDFF_PP0_/D
 
 The hold misses at SS are four scan inputs of the top, in both modes. The
-top's own timing passes them (+34.6 ps at SS), because there the port
+top's own timing in its finish step passes them (+34.6 ps at SS), because there the port
 budgets count from the mean clock arrival over the top's registers
 (559.1 ps). Flat, the mean is taken over the registers of both levels, of
 which the lanes hold nine in ten, and the reference register's early
@@ -63,7 +63,7 @@ arrival falls to 481.3 ps, while the top's capturing registers stay late::
                                  -27.4   slack (VIOLATED)
 
 ============================== ================= ==================
-figure                         top alone (ps)    flat (ps)
+figure                         top's finish (ps) flat (ps)
 ============================== ================= ==================
 setup WNS, SS func             -55.5             -55.5
 hold WNS, SS func              +34.6             -27.4

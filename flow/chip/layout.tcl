@@ -109,6 +109,10 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+set lanes [lsearch -all -inline -regexp [lmap inst $macros {[$inst getMaster] getName}] {^pcc_lane$}]
+if {[llength $lanes] != 8} {
+    error "layout: [llength $lanes] lanes in $def, 8 expected"
+}
 set die [$block getDieArea]
 set report [open $build/channels.txt w]
 set channels {}
