@@ -49,12 +49,11 @@ set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # clk_tx ports
-# clk_tx arrives with the reference bus, so its budget counts from the clock pin
-set_input_delay -clock clk_tx -max 4000 [get_ports ref_*]
-set_input_delay -clock clk_tx -min 0 [get_ports ref_*]
+# The tester drives the reference bus and clk_tx on its own 10 ns cycle, so
+# in this mode the bus counts from the mean arrival like every other port.
 set tx_clock [at_mean_arrival clk_tx]
-set_input_delay {*}$tx_clock -max 4000 $tx_scan_in
-set_input_delay {*}$tx_clock -min 0 $tx_scan_in
+set_input_delay {*}$tx_clock -max 4000 [concat [get_ports ref_*] $tx_scan_in]
+set_input_delay {*}$tx_clock -min 0 [concat [get_ports ref_*] $tx_scan_in]
 set_output_delay {*}$tx_clock -max 4000 $tx_scan_out
 set_output_delay {*}$tx_clock -min 0 $tx_scan_out
 
