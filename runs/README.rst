@@ -43,6 +43,7 @@ figures are in the ``tools/logs`` folder.
 13 top   720ec17  trial plan    global     -115.5     -4,411     -78.0  4         4,327     64.6%    460.1 x 230.0
 13 top   720ec17  trial plan    routed     -100.0     -1,296     -14.2  n/a       4,985     74.4%    460.1 x 230.0
 13 top   720ec17  trial plan    sign-off   -58.8      -433       -5.0   n/a       4,942     73.8%    460.1 x 230.0
+14 top   a109af4  staggered step placed     +22.4      0          -4.4   n/a       3,881     55.3%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -63,7 +64,8 @@ chains, trees and routing to a first sign-off of timing and layout
 (top_route_trial), on a trial floorplan with the SRAM abstract and the east
 channel described there. Its global row is before the repair on global
 routes, with overflow as gcell edges over capacity, and the routed top has
-2 router markers.
+2 router markers. Run 14 is
+the top placed with the staggered step normalizer (top_constraints).
 
 Records
 -------
@@ -88,3 +90,6 @@ Records
   first sign-off of the top, and the floorplan faults that stop routing.
 * ``chip_flat_1.rst``: the first run of the flat timing and chip figures,
   on the routed lane and a development top.
+* ``top_constraints.rst``: the reference bus's capture registers, the shift
+  mode's bus budget, the staggered step normalizer and the review of the
+  exceptions.
