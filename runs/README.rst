@@ -65,7 +65,8 @@ chains, trees and routing to a first sign-off of timing and layout
 channel described there. Its global row is before the repair on global
 routes, with overflow as gcell edges over capacity, and the routed top has
 2 router markers. Run 14 is
-the top placed with the staggered step normalizer (top_constraints).
+the top placed with a staggered step normalizer that was not kept
+(top_constraints).
 
 Records
 -------

@@ -51,7 +51,7 @@ and zero cases: no difference.
 
 =============================== ============ ============== ============
 figure                          before       carry-select   staggered
-                                (run 12)     sections       (committed)
+                                (run 12)     sections       (not kept)
 =============================== ============ ============== ============
 flops, synthesis                6,279        6,347          6,618
 FLOW-040 spare (ps)             133          138            124
@@ -74,7 +74,7 @@ resolve, but this only pays once the flow asks for more than the aim, or
 after routing, where the digits lost about 100 ps. It costs 339 flops and
 the west end grows from 43.7 to 52.9 um in height to keep 52%.
 
-On the committed RTL, ``signoff run signoff/tusker_pcc.toml --only
+On the staggered RTL, ``signoff run signoff/tusker_pcc.toml --only
 lock,design,bench`` passed (17 of 17 items, every run BENCH PASS), the three
 four-state runs of ``make bench-four-state`` passed, and ``--only mutants
 -j 8`` caught 26 of 30 mutants (86.7%, bar 85%) and 15 of 20 in control
@@ -83,6 +83,12 @@ choice and was caught by the workload run. The survivors lie in the ring
 engine and core, the broadcast error register, the lanes' ring reset
 stage, the column-open mask, the lane gate's close count, the lane's
 timing, NLMS and IM3 logic, none in the normalizer.
+
+Neither form is kept. With no gain measured at synthesis or placement, the
+staggered form's 339 flops and 9 um of west-end height buy nothing yet, so
+the RTL keeps the single-cycle digits, and the routed top decides whether
+they need more. The staggered RTL stands on the branch commit named in the
+table of runs (run 14) for that case.
 
 Exceptions
 ----------
