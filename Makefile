@@ -179,6 +179,37 @@ top-gds:
 		--allow-empty 'fakeram_*' --out $(TOP_GDS) > $(TOP_BUILD)/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/gds.log; exit 1)
 	grep -E '^(read|empty|wrote)' $(TOP_BUILD)/gds.log
 
+# views of the routed top, one corner a session
+.PHONY: top-views top-view handoff
+top-views:
+	$(MAKE) --no-print-directory top-view TOP_CORNER=SS
+	$(MAKE) --no-print-directory top-view TOP_CORNER=TT
+	$(MAKE) --no-print-directory top-view TOP_CORNER=FF
+
+top-view:
+	$(call top_step,flow/top/views.tcl,$(TOP_BUILD)/view_$(TOP_CORNER).log)
+	grep -E '^view' $(TOP_BUILD)/view_$(TOP_CORNER).log
+
+# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
+# parasitics and constraints, with a list of their checksums
+HANDOFF := $(BUILD)/handoff
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pcc_lane $(HANDOFF)/tusker_pcc
+	cp $(LANE_GDS) $(HANDOFF)/pcc_lane/pcc_lane.gds
+	cp $(LANE_BUILD)/views/pcc_lane.lef $(LANE_BUILD)/views/pcc_lane_SS.lib $(LANE_BUILD)/views/pcc_lane_TT.lib \
+		$(LANE_BUILD)/views/pcc_lane_FF.lib $(HANDOFF)/pcc_lane/
+	cp $(LANE_BUILD)/final.v $(HANDOFF)/pcc_lane/pcc_lane.v
+	cp $(LANE_BUILD)/final.spef $(HANDOFF)/pcc_lane/pcc_lane.spef
+	cp flow/sdc/pcc_lane_func.sdc flow/sdc/pcc_lane_shift.sdc $(HANDOFF)/pcc_lane/
+	cp $(TOP_GDS) $(HANDOFF)/tusker_pcc/tusker_pcc.gds
+	cp $(TOP_BUILD)/views/tusker_pcc.lef $(TOP_BUILD)/views/tusker_pcc_SS.lib $(TOP_BUILD)/views/tusker_pcc_TT.lib \
+		$(TOP_BUILD)/views/tusker_pcc_FF.lib $(HANDOFF)/tusker_pcc/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/tusker_pcc/tusker_pcc.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/tusker_pcc/tusker_pcc.spef
+	cp flow/sdc/tusker_pcc_func.sdc flow/sdc/tusker_pcc_shift.sdc $(HANDOFF)/tusker_pcc/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
+
 # sign-off of the constraints before routing
 LANE_SIGNOFF ?= signoff/pcc_lane.toml
 TOP_SIGNOFF ?= signoff/tusker_pcc.toml
@@ -304,7 +335,8 @@ signoff:
 	step() { echo "== $$*"; if "$$@"; then echo "pass  $$*" >> $$summary; else echo "FAIL  $$*" >> $$summary; failed=1; fi; }; \
 	step python3 scripts/stages.py --build $(BUILD) lane-gds lane-views; \
 	step signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES); \
-	step python3 scripts/stages.py --build $(BUILD) top-gds; \
+	step python3 scripts/stages.py --build $(BUILD) top-gds top-views; \
+	step $(MAKE) --no-print-directory handoff; \
 	step signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES); \
 	for check in $(OWN_CHECKS); do step $(MAKE) --no-print-directory $$check; done; \
 	echo "== summary"; cat $$summary; exit $$failed

@@ -41,6 +41,9 @@ STAGES = [
     ("top-finish", ["top-route"], TOP_FLOW,
      ["top/final.odb", "top/final.def", "top/final.v", "top/final.spef"]),
     ("top-gds", ["top-finish", "lane-gds"], TOP_FLOW, ["top/final.gds"]),
+    ("top-views", ["top-finish"], TOP_FLOW,
+     ["top/views/tusker_pcc.lef", "top/views/tusker_pcc_SS.lib", "top/views/tusker_pcc_TT.lib",
+      "top/views/tusker_pcc_FF.lib"]),
 ]
 BY_NAME = {stage[0]: stage for stage in STAGES}
 
