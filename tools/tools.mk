@@ -98,3 +98,17 @@ define four_state
 		|| (tail -5 $(BUILD)/four_state/$(1).log; exit 1)
 	tail -1 $(BUILD)/four_state/$(1).log | grep -qx 'BENCH PASS'
 endef
+
+# $(call power_run,run,stem): power of one bench run over both routed levels
+define power_run
+	POWER_RUN=$(1) POWER_ACTIVITY=$(POWER_BUILD)/$(2).activity POWER_REPORT=$(POWER_BUILD)/$(2).power \
+		$(LAYPNR) -threads 4 -exit flow/power/power.tcl > $(POWER_BUILD)/$(2).power.log 2>&1 \
+		|| (tail -5 $(POWER_BUILD)/$(2).power.log; exit 1)
+endef
+
+# $(call power_extract,database,spef): parasitics despite faults of the wiring
+define power_extract
+	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(LAYPNR) -threads 4 -exit flow/power/extract.tcl \
+		> $(basename $(2)).log 2>&1 || (tail -5 $(basename $(2)).log; exit 1)
+	grep -E '^extracted' $(basename $(2)).log
+endef
