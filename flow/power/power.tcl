@@ -193,6 +193,16 @@ foreach instance [get_cells -hierarchical *] {
         set kind register
     }
     add_power $level/$kind $values
+
+    # the top's registers by unit
+    if {$level eq "top" && $kind eq "register"} {
+        set unit other
+        regexp {^(u_[a-z]+(?:_[0-7])?)\.} $name -> unit
+        if {![info exists unit_power($unit)]} {
+            set unit_power($unit) 0.0
+        }
+        set unit_power($unit) [expr {$unit_power($unit) + [lindex $values 3]}]
+    }
 }
 
 # the gated lane clocks, seen at one flop of each lane
@@ -222,6 +232,10 @@ puts $channel "cells $cells"
 puts $channel "# group internal switching leakage total, mW"
 foreach group [lsort -dictionary [array names totals]] {
     puts $channel [format "power %s %s" $group [join [lmap value $totals($group) {format %.4f [expr {$value * 1e3}]}]]]
+}
+puts $channel "# top registers by unit, total mW"
+foreach unit [lsort -dictionary [array names unit_power]] {
+    puts $channel [format "unit %s %.4f" $unit [expr {$unit_power($unit) * 1e3}]]
 }
 close $channel
 report_power -digits 4 >> $report
