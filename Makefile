@@ -207,3 +207,54 @@ ci-flow:
 		echo "$$step $$(( $$(date +%s) - begin )) s" | tee -a $(BUILD)/ci/times.txt; \
 	done; \
 	echo "ci-flow $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/times.txt
+
+# idle-to-full ratio of standard-cell power, from both routed levels and the
+# bench's idle and workload windows
+.PHONY: idle-ratio idle-ratio-bad top-power-spef
+POWER_BUILD := $(BUILD)/power
+POWER_SIM := $(POWER_BUILD)/sim/activity_sim
+POWER_LIMIT_PCT := 15
+export POWER_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+export POWER_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+export POWER_LANE_NETLIST ?= $(LANE_BUILD)/final.v
+export POWER_LANE_SPEF ?= $(LANE_BUILD)/final.spef
+BENCH_SOURCES := $(wildcard rtl/common/*.v rtl/lane/*.v rtl/top/*.v tb/models/*.v) tb/tusker_pcc_tb.sv
+POWER_INPUTS := $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_LANE_NETLIST) $(POWER_LANE_SPEF) $(TOP_SDC)
+
+# the bench under a harness that traces the design over a given window
+$(POWER_SIM): $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/power/activity_window.sv
+	mkdir -p $(POWER_BUILD)/sim
+	verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+		-Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module activity_window \
+		-Itb --Mdir $(POWER_BUILD)/sim -o activity_sim --output-split 20000 --output-split-cfuncs 2000 \
+		--output-split-ctrace 2000 --build-jobs 8 $(BENCH_SOURCES) tests/power/activity_window.sv \
+		> $(POWER_BUILD)/sim.log 2>&1 || (tail -20 $(POWER_BUILD)/sim.log; exit 1)
+
+idle-ratio: $(POWER_SIM)
+	@for input in $(POWER_INPUTS); do test -s $$input || { echo "idle-ratio: FAIL $$input is missing"; exit 1; }; done
+	python3 scripts/bench_activity.py --sim $(POWER_SIM) --run "+test=idle +seed=2" \
+		--start idle_start_ns --end idle_end_ns --out $(POWER_BUILD)/idle
+	python3 scripts/bench_activity.py --sim $(POWER_SIM) --run "+test=workload +seed=1" \
+		--start workload_start_ns --end workload_end_ns --out $(POWER_BUILD)/workload
+	$(call power_run,idle,idle)
+	$(call power_run,workload,workload)
+	python3 scripts/power_ratio.py --idle $(POWER_BUILD)/idle.power --full $(POWER_BUILD)/workload.power \
+		--limit-pct $(POWER_LIMIT_PCT) > $(POWER_BUILD)/ratio.txt; status=$$?; cat $(POWER_BUILD)/ratio.txt; exit $$status
+
+# names taken one level too high in the hierarchy match no gate, so the
+# ratio must refuse the annotation
+idle-ratio-bad: $(POWER_SIM)
+	@for input in $(POWER_INPUTS); do test -s $$input || { echo "idle-ratio: FAIL $$input is missing"; exit 1; }; done
+	python3 scripts/bench_activity.py --sim $(POWER_SIM) --run "+test=idle +seed=2" --scope activity_window.bench \
+		--start idle_start_ns --end idle_end_ns --out $(POWER_BUILD)/misnamed
+	$(call power_run,idle,misnamed)
+	! python3 scripts/power_ratio.py --idle $(POWER_BUILD)/misnamed.power --full $(POWER_BUILD)/workload.power \
+		--limit-pct $(POWER_LIMIT_PCT) > $(POWER_BUILD)/misnamed.txt
+	cat $(POWER_BUILD)/misnamed.txt
+	grep -q '^idle-ratio: FAIL .*% of registers, gates, SRAM outputs and inputs matched' $(POWER_BUILD)/misnamed.txt
+
+# parasitics of a top layout that still holds router faults, for the power
+# figures of a development layout only
+top-power-spef:
+	mkdir -p $(POWER_BUILD)
+	$(call power_extract,$(TOP_BUILD)/final.odb,$(POWER_BUILD)/top_development.spef)
