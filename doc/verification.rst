@@ -193,6 +193,89 @@ lane  tag_valid of the wrong entry checked on    both tags are valid whenever a 
       arrival (control)                          right after a relocation, as above
 ===== ========================================== ==========================================================
 
+Idle power ratio
+----------------
+
+With every lane gate closed, the standard-cell power must be at most 15%
+of full load. ``make idle-ratio`` measures it on the routed and extracted
+netlists of both levels, with the activity of the testbench's ``idle``
+run (seed 2) as the closed state and of its ``workload`` run (seed 1), all
+eight lanes adapting, as full load. Each run's window is the one its
+FIGURE lines mark, 6,976 cycles of clk_core in ``idle`` and 17,920 in
+``workload``.
+
+Activity comes from the RTL, simulated as the bench check does. A harness
+(``tests/power/activity_window.sv``) instantiates the unchanged testbench
+and takes the window from plusargs. Each run is simulated twice. The first
+run must pass, and its FIGURE lines give the window. The second traces
+the design into a SAIF file from the window's start and stops at its end,
+and must print the same start. The simulator counts toggles and high time
+from the start of tracing but writes DURATION and T0 from time 0, so the
+window's length is taken from the FIGURE lines, and the clk_core toggle
+count must equal two per cycle of the window. A bit that is 1 when tracing
+starts gains one toggle, which is at most one toggle per bit over the
+window.
+
+The gate-level netlists keep each register's RTL name, hierarchy and bit,
+so the RTL activity is given to the gate netlist by name:
+
+=================== ================================= ==========================================
+gate pins           RTL signal                        activity given
+=================== ================================= ==========================================
+register ``QN``     the register bit of the           toggle rate of the bit, duty of its
+                    instance's name, less the suffix  complement
+                    that synthesis adds
+clock gate ``GCLK`` ``GCLK`` of the cell model in     toggle rate and duty, so a closed gate
+                    the same instance                 gives a stopped clock
+SRAM ``rd_out``     ``rd_out`` of the SRAM model      toggle rate and duty
+data inputs         the port of the same name         toggle rate and duty
+clock inputs        none                              the clock of the functional constraints
+=================== ================================= ==========================================
+
+Every other net takes its activity from the timer's propagation through
+the cells' functions, from these pins and the constraints' case values.
+The propagation assumes independent inputs and counts no glitches. The
+clock trees below the lane gates and the FIFO's entry gates follow their
+gates' annotated output. Each annotation is read back after the
+propagation and must be unchanged, because the timer only reaches a pin
+along a path from an input or a register.
+
+Power is taken at the typical corner (TT, 0.7 V, 25 C), the corner of
+sign-off's own power check, with the RVT, LVT and SLVT libraries, the
+functional constraints and propagated clocks. The top's netlist and
+parasitics are read with each lane's routed netlist and parasitics under
+its instance. Standard-cell power is that of every cell of both levels
+except the eight SRAMs. The SRAM power is reported apart and not counted.
+It comes from the SRAM's typical-only Liberty view, so it is an estimate,
+while sign-off counts each SRAM at 2 mW.
+
+The check fails on any of the following, and on a missing input file, a
+failed bench run, an unparsed SAIF line or report section, or a tool
+error:
+
+=============================================== ============================
+condition                                       limit
+=============================================== ============================
+registers, clock gates, SRAM outputs and        at least 95% matched by name
+inputs given an RTL activity
+nets given an RTL activity                      at least 10%
+annotations unchanged after propagation         all
+lane clocks at the lane flops, idle             0 toggles
+lane clocks at the lane flops, workload         2 per cycle, within 1%
+levels and SRAMs added, against the timer's     within 0.1%
+total
+idle over full standard-cell power              at most 15%
+=============================================== ============================
+
+``make idle-ratio-bad`` gives the idle run names taken one level too high
+in the simulation's hierarchy, which match no gate, and passes only if the
+check then fails on the matched share. The netlists and parasitics default
+to the finished databases of both levels (``POWER_TOP_NETLIST``,
+``POWER_TOP_SPEF``, ``POWER_LANE_NETLIST``, ``POWER_LANE_SPEF``). A
+development top whose finishing step refused to extract it for a short
+gets parasitics from ``make top-power-spef``, and its figures are marked
+as from a development layout.
+
 Known gaps
 ----------
 
