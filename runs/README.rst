@@ -86,3 +86,5 @@ Records
   synthesis aims at 85% of the period.
 * ``top_route_trial.rst``: scan chains, clock trees, routing, GDS and the
   first sign-off of the top, and the floorplan faults that stop routing.
+* ``idle_power_1.rst``: the first idle-to-full power ratio, on the routed
+  lane and a development top.
