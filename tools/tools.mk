@@ -108,7 +108,7 @@ endef
 
 # $(call power_extract,database,spef): parasitics despite faults of the wiring
 define power_extract
-	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(LAYPNR) -threads 4 -exit flow/power/extract.tcl \
+	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(LAYPNR) -threads 4 -exit tools/extract_faulty.tcl \
 		> $(basename $(2)).log 2>&1 || (tail -5 $(basename $(2)).log; exit 1)
 	grep -E '^extracted' $(basename $(2)).log
 endef
