@@ -10,7 +10,7 @@ in the same tree with ``make top-synth top-floorplan top-place top-scan
 top-cts top-route top-finish`` on the present floorplan, which the
 routing trial found faulty. It holds 4,464 router markers, 41 open or
 dead-ended wires and one short (net ``_07310_``), so its finishing step
-refused to extract it (RCX-0577). Its parasitics come from ``make
+refused to extract it. Its parasitics come from ``make
 top-power-spef``, which extracts with the faults allowed. The figures
 will move once the top is routed clean, and must be taken again on the
 final top.
