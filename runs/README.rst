@@ -94,3 +94,5 @@ Records
 * ``top_constraints.rst``: the reference bus's capture registers, the shift
   mode's bus budget, the staggered step normalizer and the review of the
   exceptions.
+* ``idle_power_1.rst``: the first idle-to-full power ratio, on the routed
+  lane and a development top.
