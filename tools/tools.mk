@@ -140,3 +140,12 @@ define power_extract
 		> $(basename $(2)).log 2>&1 || (tail -5 $(basename $(2)).log; exit 1)
 	grep -E '^extracted' $(basename $(2)).log
 endef
+
+# $(call activity_build,folder,sources): the bench under the activity harness,
+# compiled by the simulator's Verilator interface with SAIF tracing
+define activity_build
+	mkdir -p $(1)
+	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+		-Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module activity_window \
+		-Itb --Mdir $(1) -o activity_sim --build-jobs 4 $(2) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
