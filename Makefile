@@ -424,12 +424,7 @@ POWER_INPUTS := $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_LANE_NETLIST) $(P
 
 # the bench under a harness that traces the design over a given window
 $(POWER_SIM): $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/power/activity_window.sv
-	mkdir -p $(POWER_BUILD)/sim
-	verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-		-Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module activity_window \
-		-Itb --Mdir $(POWER_BUILD)/sim -o activity_sim --output-split 20000 --output-split-cfuncs 2000 \
-		--output-split-ctrace 2000 --build-jobs 8 $(BENCH_SOURCES) tests/power/activity_window.sv \
-		> $(POWER_BUILD)/sim.log 2>&1 || (tail -20 $(POWER_BUILD)/sim.log; exit 1)
+	$(call activity_build,$(POWER_BUILD)/sim,$(BENCH_SOURCES) tests/power/activity_window.sv)
 
 idle-ratio: $(POWER_SIM)
 	@for input in $(POWER_INPUTS); do test -s $$input || { echo "idle-ratio: FAIL $$input is missing"; exit 1; }; done

@@ -87,9 +87,10 @@ with ``idle-ratio: FAIL build/top/final.spef is missing``.
 Run time and what was not done
 ------------------------------
 
-The traced bench took 15 minutes to build (one generated file of 16 MB
-dominates the compile) and is rebuilt only when the RTL or the bench
-changes. The two simulations and the two power runs then take about two
+The traced bench took 15 minutes to build with Verilator (one generated
+file of 16 MB dominates the compile). The make target now builds it with
+the simulator's Verilator interface in a few seconds, which gave the same
+idle activity file, byte for byte. The two simulations and the two power runs then take about two
 minutes on four threads.
 
 Not done: the figures on the final top, the ratio at a hot corner where
