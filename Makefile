@@ -15,6 +15,8 @@ export TOP_NETLIST := $(BUILD)/synth/tusker_pcc.v
 export TOP_SDC := flow/sdc/tusker_pcc_func.sdc
 export LANE_LEF := $(LANE_BUILD)/views/pcc_lane.lef
 export LANE_LIB := $(LANE_BUILD)/views/pcc_lane_SS.lib
+# the top reads the SRAM through its own abstract, written at the floorplan
+export SRAM_LEF := $(TOP_BUILD)/fakeram_256x128.lef
 
 include tools/tools.mk
 
@@ -119,6 +121,7 @@ lane-routed-view:
 
 # top layout, with the placed lane's views
 top-floorplan:
+	python3 scripts/sram_abstract.py --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $(SRAM_LEF)
 	$(call top_step,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 	grep -E '^(outline|placeable|bumps|scan swap|trunk):' $(TOP_BUILD)/floorplan.log
 
@@ -167,7 +170,7 @@ TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
 TOP_GDS ?= $(TOP_BUILD)/final.gds
 top-gds:
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP_FINAL_DEF) --platform $(PLATFORM_DIR) \
-		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(LANE_LEF) --gds $(LANE_GDS) \
+		--lef $(SRAM_LEF) --lef $(LANE_LEF) --gds $(LANE_GDS) \
 		--allow-empty 'fakeram_*' --out $(TOP_GDS) > $(TOP_BUILD)/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/gds.log; exit 1)
 	grep -E '^(read|empty|wrote)' $(TOP_BUILD)/gds.log
 

@@ -6,8 +6,11 @@ synth = "build/synth/tusker_pcc.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# the history SRAM by the abstract that the floorplan writes, with room for
+# the router at its pin edge
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/top/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.v"]
 
 # the hardened lane, by the views of its own flow

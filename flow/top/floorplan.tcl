@@ -49,20 +49,26 @@ foreach inst [$block getInsts] {
     lappend srams $inst
 }
 
-# SRAM pins on M5 tracks
-# place_macro does not snap turned macros, so each SRAM is moved until its
-# pins, 0.288 um apart, lie under M5 tracks.
+# SRAM pins on M4 and M5 tracks
+# place_macro does not snap turned macros. The turned pins, squares of one
+# M4 width 0.288 um apart, are reached only by V4 vias from M5, and the
+# router needs each pin across an M5 and an M4 track, so each SRAM is moved
+# by less than half a track in x and in y.
+proc track_shift {position grid} {
+    lassign $grid origin count step
+    set offset [expr {($position - $origin) % $step}]
+    expr {$offset > $step / 2 ? $step - $offset : -$offset}
+}
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 foreach inst $srams {
     set pin [[$inst findITerm {addr_in[0]}] getBBox]
-    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set offset [expr {($centre - $track_origin) % $track_step}]
-    set shift [expr {$offset > $track_step / 2 ? $track_step - $offset : -$offset}]
+    set shift_x [track_shift [expr {([$pin xMin] + [$pin xMax]) / 2}] [$m5_grid getGridPatternX 0]]
+    set shift_y [track_shift [expr {([$pin yMin] + [$pin yMax]) / 2}] [$m4_grid getGridPatternY 0]]
     set box [$inst getBBox]
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -orientation [$inst getOrient] -exact \
-        -location [list [expr {double([$box xMin] + $shift) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        -location [list [expr {double([$box xMin] + $shift_x) / $dbu}] [expr {double([$box yMin] + $shift_y) / $dbu}]]
 }
 if {[llength $srams] != 8} {
     error "floorplan: [llength $srams] history SRAMs found, 8 expected"

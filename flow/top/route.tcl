@@ -8,29 +8,6 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DFF* ICG* DHL* DLL*}
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# SRAM pins on M4 tracks
-# The floorplan puts the turned SRAMs' pins under M5 tracks, and the router
-# also needs them across an M4 track, or it finds no access point for any of
-# them. Each SRAM moves north or south by less than half an M4 track, along
-# its supply pins.
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
-        continue
-    }
-    set pin [[$inst findITerm clk] getBBox]
-    set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_step}]
-    set shift [expr {$offset > $track_step / 2 ? $track_step - $offset : -$offset}]
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$y + $shift}]
-    $inst setPlacementStatus $status
-    puts "route: [$inst getName] moved by [expr {double($shift) / $dbu}] um"
-}
 
 # layers
 # Signals route on M2 to M7, and over the lanes, whose abstracts block M1 to
