@@ -136,12 +136,14 @@ check-floorplan-top:
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_floorplan.log,CHECK_DEF=$(TOP_BUILD)/floorplan.def CHECK_UTILIZATION="50 54")
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_placed.log,CHECK_DEF=$(TOP_BUILD)/placed.def CHECK_UTILIZATION="50 62")
 
-# the same check with clk_core moved to the middle of the south edge must fail
+# the same check with clk_core moved to the middle of the south edge, its
+# shape half outside the die, must fail on both
 check-floorplan-top-bad:
-	sed '/^ *- clk_core + NET/,/FIXED/ s/FIXED ( [0-9]* 0 ) N/FIXED ( 206280 0 ) N/' \
+	sed '/^ *- clk_core + NET/,/FIXED/ s/FIXED ( [0-9]* [0-9]* ) N/FIXED ( 206280 0 ) N/' \
 		$(TOP_BUILD)/placed.def > $(TOP_BUILD)/broken.def
 	$(call top_step_fails,flow/top/check.tcl,$(TOP_BUILD)/check_broken.log,CHECK_DEF=$(TOP_BUILD)/broken.def)
 	grep -q 'FAIL clk_core .* not on the southwest corner' $(TOP_BUILD)/check_broken.log
+	grep -q 'FAIL clk_core reaches outside the die' $(TOP_BUILD)/check_broken.log
 
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/placed.png \

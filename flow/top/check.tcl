@@ -58,11 +58,20 @@ if {[array size lanes] != 8} {
 }
 
 # channels
+# the east column keeps a channel to the die's edge too, where the ring
+# passes from lane 3 to lane 7
 foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
     set channel [expr {[lindex $lanes($east) 0] - [lindex $lanes($west) 2]}]
     puts [format "check: channel u_lane_%d to u_lane_%d %.3f um" $west $east $channel]
     if {$channel < 0.0 || $channel > 12.0} {
         fail "channel between u_lane_$west and u_lane_$east is $channel um"
+    }
+}
+foreach lane {3 7} {
+    set channel [expr {$width - [lindex $lanes($lane) 2]}]
+    puts [format "check: channel u_lane_%d to the east edge %.3f um" $lane $channel]
+    if {$channel < 4.0 || $channel > 12.0} {
+        fail "channel between u_lane_$lane and the east edge is $channel um"
     }
 }
 
@@ -117,6 +126,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set box [$bterm getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        fail "$name reaches outside the die"
+    }
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[regexp {^(rx_|cancel_|ring_|clk_ring)} $name]} {

@@ -39,7 +39,9 @@ set utilization 0.52
 
 # north-south and east-west
 # the west end takes the width that the 2:1 outline leaves, and the spine
-# grows past 37 rows (10 um) only where that would be under 30 um
+# grows past 37 rows (10 um) only where that would be under 30 um; one
+# channel stays free east of the last column for the ring's hop between its
+# lanes
 set min_west_end 30.0
 set lane_rows [rows_of $lane_height]
 set sram_rows [rows_of $sram_depth]
@@ -50,7 +52,7 @@ while {1} {
     set die_rows [expr {2 * $side_rows + $spine_rows}]
     set die_height [um [expr {$die_rows * $row_height}]]
     set die_width [um [expr {2.0 * $die_height}]]
-    set west_end_right [snap_down [expr {$die_width - 4 * $lane_slot - 3 * $channel - $halo}] $site_width]
+    set west_end_right [snap_down [expr {$die_width - 4 * $lane_slot - 4 * $channel - $halo}] $site_width]
     if {$die_rows % 4 == 0 && $west_end_right >= $min_west_end} {
         break
     }
@@ -64,11 +66,11 @@ set north_lane_y [um [expr {$die_height - $lane_height}]]
 set south_sram_y [um [expr {$spine_bottom - $halo - $sram_depth}]]
 set north_sram_y [um [expr {$spine_top + $halo}]]
 for {set column 0} {$column < 4} {incr column} {
-    set lane_x($column) [um [expr {$die_width - (4 - $column) * $lane_slot - (3 - $column) * $channel}]]
+    set lane_x($column) [um [expr {$die_width - (4 - $column) * $lane_slot - (4 - $column) * $channel}]]
     set column_x($column) [um [expr {$lane_x($column) + $lane_width / 2.0}]]
     set sram_x($column) [snap_down [expr {$column_x($column) - $sram_length / 2.0}] 0.048]
 }
-set array_x [um [expr {($lane_x(0) + $die_width) / 2.0}]]
+set array_x [um [expr {($lane_x(0) + $lane_x(3) + $lane_slot) / 2.0}]]
 
 # west end height
 # the west end grows north and south of the spine until the three regions
