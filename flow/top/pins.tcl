@@ -2,8 +2,19 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] {get_full_name $port}
 }
 
+# M7 pins
+# each stands on an M7 track and inside the die, which a pin centred on the
+# edge would leave by half its length
+set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
+set m7_pin {0.032 0.070}
+set m7_inset [expr {[lindex $m7_pin 1] / 2.0}]
+
 # clock of the core
-place_pin -pin_name clk_core -layer M7 -location [list [expr {$strip_width / 2.0}] 0]
+set clock_x [expr {round($strip_width / 2.0 * $dbu)}]
+set clock_x [expr {$clock_x - ($clock_x - $track_origin + $track_step / 2) % $track_step + $track_step / 2}]
+place_pin -pin_name clk_core -layer M7 -pin_size $m7_pin \
+    -location [list [expr {double($clock_x) / $dbu}] $m7_inset]
 
 # reference bus
 # M7 only, since the pins stand over the north lanes
@@ -15,13 +26,12 @@ lappend reference clk_tx ref_valid
 for {set bit 96} {$bit < 192} {incr bit} {
     lappend reference "ref_data\[$bit\]"
 }
-set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
-lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
 set pin_step [expr {4 * $track_step}]
 set first [expr {round($array_x * $dbu) - [llength $reference] / 2 * $pin_step}]
 set first [expr {$first - ($first - $track_origin) % $track_step}]
 foreach name $reference {
-    place_pin -pin_name $name -layer M7 -location [list [expr {double($first) / $dbu}] $die_height]
+    place_pin -pin_name $name -layer M7 -pin_size $m7_pin \
+        -location [list [expr {double($first) / $dbu}] [expr {$die_height - $m7_inset}]]
     incr first $pin_step
 }
 
