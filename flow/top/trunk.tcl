@@ -67,11 +67,13 @@ foreach iterm [$port_net getITerms] {
 }
 
 # repeaters
+# each output net takes its repeater's name with _net, since a netlist cannot
+# hold a cell and a net of one name
 set nets(clk_core) $port_net
 foreach stage $trunk {
     lassign $stage name cell driver x y
     set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
-    set nets($name) [odb::dbNet_create $block $name]
+    set nets($name) [odb::dbNet_create $block ${name}_net]
     $nets($name) setSigType CLOCK
     [$inst findITerm Y] connect $nets($name)
     [$inst findITerm A] connect $nets([expr {$driver eq "" ? "clk_core" : $driver}])
@@ -129,7 +131,7 @@ foreach stage $trunk {
     set name [lindex $stage 0]
     set_dont_touch [get_cells $name]
     if {$name ne "clk_split" && ![string match clk_local_* $name]} {
-        set_dont_touch [get_nets $name]
+        set_dont_touch [get_nets ${name}_net]
     }
 }
 

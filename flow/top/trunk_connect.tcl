@@ -21,7 +21,7 @@ foreach tap {0 1 2 3 west} {
 }
 
 # registers to their column's chain
-foreach iterm [[$block findNet clk_split] getITerms] {
+foreach iterm [[$block findNet clk_split_net] getITerms] {
     set inst [$iterm getInst]
     if {[string match clk_* [$inst getName]] || [$iterm isOutputSignal]} {
         continue
@@ -39,12 +39,12 @@ foreach iterm [[$block findNet clk_split] getITerms] {
         }
     }
     $iterm disconnect
-    $iterm connect [$block findNet $local_root($tap)]
+    $iterm connect [[[$block findInst $local_root($tap)] findITerm Y] getNet]
     incr joined($tap)
 }
 puts [format "trunk: registers per local root: west %d, columns %d %d %d %d" \
     $joined(west) $joined(0) $joined(1) $joined(2) $joined(3)]
 
 # the nets that clock tree synthesis builds
-set leaf_nets [lmap tap {0 1 2 3 west} {set local_root($tap)}]
+set leaf_nets [lmap tap {0 1 2 3 west} {[[[$block findInst $local_root($tap)] findITerm Y] getNet] getName}]
 puts "trunk: leaf nets $leaf_nets"
