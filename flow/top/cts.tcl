@@ -60,102 +60,65 @@ clock_tree_synthesis -clk_nets $leaf_nets -max_skew 30 \
 # clk_tx and clk_ring trees
 # The reference bus is timed from the clk_tx pin, so its capture registers
 # need hold delay of about the clk_tx insertion, and SLVT buffers keep that
-# tree short.
-clock_tree_synthesis -clk_nets $port_nets -max_skew 30 \
-    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
+# tree short. The trees behind the FIFO's gates are built first, so that the
+# port trees are balanced against them: built together, the capture registers
+# were clocked 210 ps before the FIFO entries they feed, and every entry's
+# input needed that much hold delay.
+set tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [lrange $port_nets 2 end] -max_skew 30 -buf_list $tree_cells \
+    -root_buf BUFx16f_ASAP7_75t_SL
+clock_tree_synthesis -clk_nets [lrange $port_nets 0 1] -max_skew 30 -buf_list $tree_cells \
+    -root_buf BUFx16f_ASAP7_75t_SL
 
-# SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own, driven from the level above the leaf
-# buffer nearest its clock pin, in place of one more level, so that it is
-# clocked about with the registers of its column.
-proc clocks_registers {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc tree_root {net roots} {
-    while {$net ne "NULL" && [lsearch -exact $roots [$net getName]] < 0} {
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [[$iterm getInst] findITerm A]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set net [$driver getNet]
-    }
-    if {$net eq "NULL"} {
-        return ""
-    }
-    return [$net getName]
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-    }
-    if {[[$output getNet] getSigType] eq "CLOCK" && [clocks_registers [$output getNet]]} {
-        lappend leaves $inst
-    }
-}
-set rows [$block getRows]
-foreach sram $srams {
-    set pin [[$sram findITerm clk] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    regexp {u_hist_([0-7])} [$sram getName] -> lane
-    set root [lindex $leaf_nets [expr {$lane % 4}]]
-    set nearest ""
-    set best -1
-    foreach leaf $leaves {
-        if {[tree_root [[$leaf findITerm A] getNet] $leaf_nets] ne $root} {
-            continue
-        }
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best < 0 || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
-    if {$nearest eq ""} {
-        error "cts: no leaf buffer of $root for [$sram getName]"
-    }
-    set source [[$nearest findITerm A] getNet]
-    foreach iterm [$source getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-            set source [[[$iterm getInst] findITerm A] getNet]
-        }
-    }
-    set name clk_sram_[string map {. _} [$sram getName]]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    [$sram findITerm clk] connect $net
-    set row_y ""
-    foreach row $rows {
+# SRAM clocks
+# Each SRAM is clocked from its column's leaf root through two buffers of its
+# own, one beside the root's driver and one at the SRAM's clock pin, which
+# lies about 42 um from the tap at one end of the pin edge. Two stages take
+# about as long as the leaf tree's first level and its wire, so the SRAM is
+# clocked with the lane flops, a little before the spine's registers that
+# feed it.
+proc place_near {inst x y} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
         if {$x < [$box xMin] || $x > [$box xMax]} {
             continue
         }
-        if {$row_y eq "" || abs([$box yMin] - $y) < abs($row_y - $y)} {
-            set row_y [$box yMin]
+        if {$best eq "" || abs([$box yMin] - $y) < abs($best - $y)} {
+            set best [$box yMin]
         }
     }
-    $buffer setLocation $x $row_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on %s, %.1f um from its pin" [$sram getName] [$source getName] \
-        [expr {double($best) / $dbu}]]
+    $inst setLocation $x $best
+    $inst setPlacementStatus PLACED
+}
+
+set sram_cells {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+foreach sram $srams {
+    regexp {u_hist_([0-7])} [$sram getName] -> lane
+    set root [$block findNet [lindex $leaf_nets [expr {$lane % 4}]]]
+    set root_driver ""
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root_driver [$iterm getInst]
+        }
+    }
+    set pin [[$sram findITerm clk] getBBox]
+    set net $root
+    foreach stage {0 1} {
+        set name clk_sram_${lane}_$stage
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_cells $stage]] $name]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        if {$stage == 0} {
+            place_near $buffer {*}[$root_driver getLocation]
+        } else {
+            place_near $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+    }
+    [$sram findITerm clk] connect $net
+    puts [format "cts: %s on %s through two buffers" [$sram getName] [$root getName]]
 }
 detailed_placement
 global_connect
