@@ -14,17 +14,23 @@ clock trunk from the southwest corner and the reset and test logic.
 
 The outline is found by stacking these blocks on the ASAP7 grid, not by
 adding areas. The figures below are those of the floorplan built from the
-placed lane's abstract, 101.952 x 88.560 um, which already falls on that
-grid (runs 10 and 12 of the run table in ``runs/README.rst``). The
+routed lane's abstract, 101.952 x 88.560 um, which already falls on that
+grid (run 14 of the run table in ``runs/README.rst``). The
 floorplan script takes the lane's size from its abstract and applies the
 same rules, so the outline follows the lane whenever its abstract changes.
 
 .. figure:: images/tusker_pcc_placed.png
    :width: 100%
 
-   The top level after placement, with the placed lane's abstract. The
+   The top level after placement, with the routed lane's abstract. The
    spine and the west end hold the top's cells; the west strip runs down
    from the west end to the clock pin at the southwest corner.
+
+.. figure:: images/tusker_pcc_routed.png
+   :width: 100%
+
+   The routed top level of run 14 (``make top-image-routed``), without its
+   supply wires and fill.
 
 Grid
 ----
@@ -41,9 +47,9 @@ North-south
 The die height is the sum of the bands below, in rows. The spine needs at
 least 37 rows (10 um). With 37 the total is 849 rows, so the spine takes 40
 to bring the total to a multiple of four. The west end then takes the width
-that the 2:1 outline leaves, which is 4 (H - W) + 69.1 + 2 S um of
+that the 2:1 outline leaves, which is 4 (H - W) + 64.8 + 2 S um of
 placeable width for a lane of W x H um and a spine of S um, here
-37.152 um. The spine grows further only where that width would be under
+32.832 um. The spine grows further only where that width would be under
 30 um.
 
 ======================= ====== ========= ========= =========
@@ -67,25 +73,29 @@ y = 115.02 um, the middle of the die.
 East-west and outline
 ---------------------
 
-The die is 2 x 230.040 = 460.080 um wide. The lane columns are packed
-against the east edge with 4.32 um channels, and what is left at the west is
-the west end.
+The die is 2 x 230.040 = 460.080 um wide. The lane columns stand at the
+east end with 4.32 um channels between them and one more channel between the
+last column and the east edge, and what is left at the west is the west end.
+The east channel carries the ring's hop from lane 3 to lane 7, whose ring
+pins lie on the lanes' east edges. With the columns against the edge those
+pins stood on the die's edge, and the hop had no legal route.
 
 =================== ========= ========= ===========================
 part                from x    to x      width
 =================== ========= ========= ===========================
-west end and strip  0.000     39.312    39.312 (37.152 placeable)
-lane column 0       39.312    141.264   101.952
-channel             141.264   145.584   4.320
-lane column 1       145.584   247.536   101.952
-channel             247.536   251.856   4.320
-lane column 2       251.856   353.808   101.952
-channel             353.808   358.128   4.320
-lane column 3       358.128   460.080   101.952
+west end and strip  0.000     34.992    34.992 (32.832 placeable)
+lane column 0       34.992    136.944   101.952
+channel             136.944   141.264   4.320
+lane column 1       141.264   243.216   101.952
+channel             243.216   247.536   4.320
+lane column 2       247.536   349.488   101.952
+channel             349.488   353.808   4.320
+lane column 3       353.808   455.760   101.952
+east channel        455.760   460.080   4.320
 =================== ========= ========= ===========================
 
 The outline is 460.080 x 230.040 um, 105,837 um2. The lane array's centre
-is at x = 249.696 um, 19.7 um east of the die's centre, because of the west
+is at x = 245.376 um, 15.3 um east of the die's centre, because of the west
 end. Every channel is 4.32 um, under the 12 um limit.
 
 Macros
@@ -99,23 +109,40 @@ ring's hops through the south row (lanes 7, 6, 5, 4) cross a lane on M6.
 An SRAM's pins all lie on the west edge of its LEF, on M4. Each SRAM is
 turned a quarter, R90 in the north row and R270 in the south row, so that
 this edge faces the spine, and is centred in its lane's column, which leaves
-22.27 um between neighbouring SRAMs. The placer does not snap turned macros,
-so the script shifts each SRAM by less than half a track until its pins,
-0.288 um apart, lie under M5 tracks.
+22.27 um between neighbouring SRAMs. Turned, the pins are squares of one M4
+width on an edge that M4, a horizontal layer, cannot leave, so they are
+reached only by V4 vias from M5, and the router needs each pin across an M5
+and an M4 track. The placer does not snap turned macros, so the script
+moves each SRAM by less than half a track in x and in y until its pins,
+0.288 um apart, lie on both.
 
 ====== ========== ================ ================
 column lane x     north SRAM x     south SRAM x
 ====== ========== ================ ================
-0      39.312     48.264           48.288
-1      145.584    154.536          154.560
-2      251.856    260.808          260.832
-3      358.128    367.080          367.104
+0      34.992     43.944           43.968
+1      141.264    150.216          150.240
+2      247.536    256.488          256.512
+3      353.808    362.760          362.784
 ====== ========== ================ ================
 
 North lanes stand at y = 141.456 and south lanes at y = 0.024, moved by
 0.024 um from the rows' positions by the placer, which puts the lanes' pins
-on the top's tracks. The north SRAMs stand at y = 122.580 and the south
-ones at y = 90.740.
+on the top's tracks. The north SRAMs stand at y = 122.592 and the south
+ones at y = 90.728.
+
+SRAM abstract
+-------------
+
+The top reads the SRAM through its own abstract, not the kit's. The kit's
+abstract covers the whole macro with an M4 obstruction and starts its M4
+supply pins 24 nm behind the signal pins, while the M4 cover of a V4 via on
+a signal pin needs 72 nm to wide metal. No signal pin could then be
+reached. The abstract of the top starts the M4 obstruction and the M4
+supply pins 0.120 um from the pin edge and is otherwise the kit's. The
+floorplan step writes it into the build folder (``scripts/sram_abstract.py``),
+and every later step, the GDS merge and the sign-off configuration read
+that copy. The SRAM has no layout of its own, so the change opens no gap
+in any drawn shape.
 
 Placeable regions and utilization
 ---------------------------------
@@ -127,17 +154,17 @@ to the clock trunk. Every macro also carries a halo of 2.16 um (eight rows).
 ================ ========================================== ==========
 region           extent                                     area, um2
 ================ ========================================== ==========
-spine            x 37.152 to 460.080, y 109.620 to 120.420   4,568
-west end         x 0 to 37.152, y 93.150 to 136.890         1,625
-west strip       x 0 to 5.400, y 0 to 93.150                503
-total                                                       6,696
+spine            x 32.832 to 460.080, y 109.620 to 120.420   4,614
+west end         x 0 to 32.832, y 90.720 to 139.320         1,596
+west strip       x 0 to 5.400, y 0 to 90.720                490
+total                                                       6,700
 ================ ========================================== ==========
 
 The west end's height is not fixed in advance. It grows evenly north and
 south of the spine until the three regions hold the top's cells at 52%,
 where the cells are the synthesized netlist's with every flop counted as its
 scan twin. The netlist of 18,906 cells has 3,479 um2 of such cells, which
-sets the west end at 162 rows (43.74 um) and the utilization at 52.0%, or
+sets the west end at 180 rows (48.60 um) and the utilization at 51.9%, or
 52.7% with the taps, end caps and trunk cells. The west end still ends
 2.16 um short of lane column 0. The rest up to about 60% is kept for the
 clock tree and for hold buffers: each of the SRAMs' 1,100 inputs needs about
@@ -149,16 +176,17 @@ Pins
 =================================================== ======= =========================================
 ports                                               layer   place
 =================================================== ======= =========================================
-``clk_core``                                        M7      south edge at x = 2.70, under the trunk
+``clk_core``                                        M7      south edge at x = 2.704, under the trunk
 ``ref_data``, ``ref_valid``, ``clk_tx``             M7      north edge, 0.256 um apart, centred on
-                                                            the lane array (x = 249.70)
+                                                            the lane array (x = 245.38)
 ``rx_*``, ``cancel_*``, ``ring_*``, ``clk_ring``    M4      west edge, y = 90.74 to 139.30
 ``rst_*_n``, ``test_mode``, ``scan_en``, ``scan_*`` M5      south edge, x = 6.40 to 37.15
 =================================================== ======= =========================================
 
 The reference bus crosses the north lane row on M7 into the FIFO in the
 middle of the spine, so its pins stand over lanes 1 and 2. The other sides
-of the die carry no pins.
+of the die carry no pins. Each M7 pin is 0.032 x 0.070 um, centred on an M7
+track and 0.035 um inside the die, so that no part of it lies outside.
 
 Routing layers
 --------------
@@ -206,7 +234,10 @@ Checks
 
 ``flow/top/check.tcl`` reads a floorplan or placed DEF and fails on any of:
 a die that is not 2:1, a lane in the wrong orientation, an SRAM whose pins
-face away from the spine, a channel over 12 um, a standard cell outside the
-rows, a port off its side, and a utilization outside a given range (50 to
-54% at the floorplan). On the floorplan above it reports 52.7%, and on the
-placed design 56.6%.
+face away from the spine, a channel over 12 um, an east channel outside 4
+to 12 um, a standard cell outside the rows, a port off its side or with a
+shape outside the die, and a utilization outside a given range (50 to 54%
+at the floorplan). On the floorplan above it reports 52.7%, and on the
+placed design 56.8%. ``make check-floorplan-top-bad`` moves ``clk_core`` to
+the middle of the south edge, half outside the die, and passes only if the
+check fails on both counts.
