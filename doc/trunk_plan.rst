@@ -2,52 +2,61 @@ Tusker-PCC clock trunk plan
 ===========================
 
 clk_core enters at the southwest corner of the die, runs north in the west
-strip to the spine and east along the spine's centre line to the centre of
-the lane array, and splits there as an H-tree: to the two quarter points,
-then to the four column taps. At each column tap stand the two lane gates of
-that column, which clock the north and the south lane, and a chain of
-buffers that feeds the column's SRAMs and spine registers. The west end is
-fed by a branch of its own. Below the five chains the tree builder makes
-only the leaf trees.
+strip to the spine and east along the spine to the centre of the lane array,
+and splits there as an H-tree: to the two quarter points, then to the four
+column taps. At each column tap stand the two lane gates of that column,
+which clock the north and the south lane, and a chain of buffers that feeds
+the column's SRAMs and spine registers. The west end is fed by a third
+branch of the split, built like a column's, so that it arrives with the
+columns at every corner. Below the five chains the tree builder makes only
+the leaf trees.
 
 The sites, cells and connections below are data of the flow
 (``flow/top/trunk_plan.tcl``). The floorplan builds the trunk from them before
 placement, so the placer works around fixed repeaters and gates. Positions
-are in um on the floorplan built from the placed lane's abstract (runs 10
-and 12 of the run table in ``runs/README.rst``), and follow the outline when
-the lane's size changes. Delays are estimates at the slow corner, made on
-the placed top before the leaf trees and routing, with the lanes' clock
-pins as their abstracts give them.
+are in um on the floorplan built from the routed lane's abstract, and follow
+the outline when the lane's size changes. Delays are at the slow corner,
+from the routed and extracted top of run 14 in the run table in
+``runs/README.rst``.
 
 Route
 -----
 
-The split is at the centre of the lane array (x = 249.696), not of the die,
+The split is at the centre of the lane array (x = 245.376), not of the die,
 so that the four column taps lie at equal distance from it. The west end's
-logic does not move this centre.
+logic does not move this centre. The spine's centre line (y = 115.02)
+carries a pair of M6 supply straps, so the trunk runs half a strap pitch
+north of it, at y = 117.72, where M6 is free.
 
 ======================== ======================= ======================== ======= ======
 from                     to                      at                       layer   um
 ======================== ======================= ======================== ======= ======
 ``clk_core`` (2.70, 0)   ``clk_port``            (2.700, 1.350)           M7      1.4
-``clk_port``             ``clk_trunk``           (86.670, 115.020)        M7, M6  197.6
-``clk_trunk``            ``clk_split``           (249.696, 115.020)       M6      163.0
-``clk_split``            ``clk_quarter_west``    (143.424, 115.020)       M6      106.3
-``clk_split``            ``clk_quarter_east``    (355.968, 115.020)       M6      106.3
-``clk_quarter_west``     ``clk_tap_0``, ``_1``   x = 90.288, 196.560      M6      53.1
-``clk_quarter_east``     ``clk_tap_2``, ``_3``   x = 302.832, 409.104     M6      53.1
-``clk_trunk``            ``clk_tap_west``        (18.576, 115.020)        M6      68.1
+``clk_port``             ``clk_trunk``           (82.376, 117.720)        M7, M6  196.0
+``clk_trunk``            ``clk_split``           (245.376, 117.720)       M6      163.0
+``clk_split``            ``clk_quarter_west``    (139.104, 117.720)       M6      106.3
+``clk_split``            ``clk_quarter_east``    (351.648, 117.720)       M6      106.3
+``clk_split``            ``clk_branch_west``     (139.104, 117.720)       M6      106.3
+``clk_quarter_west``     ``clk_tap_0``, ``_1``   x = 85.968, 192.240      M6      53.1
+``clk_quarter_east``     ``clk_tap_2``, ``_3``   x = 298.512, 404.784     M6      53.1
+``clk_branch_west``      ``clk_tap_west``        (16.416, 117.720)        M6      122.7
 ======================== ======================= ======================== ======= ======
 
-The section from ``clk_port`` runs north in the west strip on M7 (113.7 um)
-and then east along the spine on M6 (84.0 um).
+The section from ``clk_port`` runs north in the west strip on M7 (116.4 um)
+and then east along the spine on M6 (79.7 um). ``clk_branch_west`` stands
+on the next free sites beside ``clk_quarter_west``.
 
-The trunk runs on M7 and M6 under a non-default rule of 0.160 um width and
-0.064 um spacing. Double width would be 0.064 um, an even multiple of the
-minimum width, which the rule deck forbids on M6 and M7 (M6.W.3, M7.W.3)
-and which the layers' width table does not list, so the rule takes the next
-legal width with double spacing. Clock nets that reach no register route on
-M6 and M7.
+The trunk runs on M7 and M6 under a non-default rule of 0.160 um width.
+Double width would be 0.064 um, an even multiple of the minimum width,
+which the rule deck forbids on M6 and M7 (M6.W.3, M7.W.3) and which the
+layers' width table does not list, so the rule takes the next legal width.
+At that width the layers' spacing table asks 0.072 um to any other wire,
+more than twice the minimum spacing, so the rule keeps the layer's own
+spacing value. Global routing keeps clock nets that reach no register on M6
+and M7, and counts the tracks that a rule takes. With the spacing doubled
+in the rule as well, and the trunk on the straps' line, it found no room on
+M6 and routed 90 to 136 um of each spine section on M4 at minimum width,
+which made the east half of the H-tree late.
 
 The 361 um from the port buffer to the split are cut into two sections of
 198 and 163 um. The plan puts ``clk_trunk`` 163 um west of the split, and
@@ -56,39 +65,64 @@ the first section takes the rest, which is longer than the plan's 120 to
 range, but two cost less, because the 198 um section costs 12.9 ps of wire
 and a repeater about 50 ps.
 
+West branch
+-----------
+
+The west end's registers are held to the columns' by the make-up of their
+branch, not by a delay tuned at one corner. From the split, a column's
+branch is a quarter repeater, about 106 um of wide wire, a tap and a chain
+of five RVT buffers; the west branch is a repeater of the quarters' kind
+beside the west quarter, 123 um of wide wire, a tap and the same chain. Wire
+delay does not change between corners and the cells' delay does, so a
+branch of other make-up, such as the earlier one that left the trunk at
+``clk_trunk`` and made up the missing repeaters and wire with three more
+RVT buffers, matches at one corner only. That branch clocked the west end
+25 ps before the columns at the slow corner and 32 ps before them at the
+fast one after the trees, and in a routed trial 37 ps after them at the
+slow corner and 78 ps before them at the fast one.
+
+========================== ============== ==============
+registers, routed           slow (ps)      fast (ps)
+========================== ============== ==============
+west end, mean             540.7          311.4
+columns 0 to 3, means      544.5 to 554.0 310.2 to 314.3
+all top registers, mean    547.4          312.1
+========================== ============== ==============
+
 Repeaters
 ---------
 
 All repeaters are LVT. On the outline of the planned lane, RVT cells took
 the trunk to the lane gates in 280 ps, above its budget, and BUFx24 was
 slower than BUFx16f at the loads of that outline (60 to 75 ps against 40 to
-50 ps). On the present outline the LVT trunk takes 229.5 ps. RVT cells and
-BUFx24 were not timed on it.
+50 ps). RVT cells and BUFx24 were not timed on the present outline.
 
-=================== ==================== ============ ======== ======= ======= ======
-repeater            cell                 drives       load fF  in ps   out ps  slew
-=================== ==================== ============ ======== ======= ======= ======
-``clk_port``        BUFx16f_ASAP7_75t_L  198 um       45.7     4.9     39.3    48.4
-``clk_trunk``       BUFx16f_ASAP7_75t_L  231 um       55.4     52.2    101.8   56.1
-``clk_split``       BUFx16f_ASAP7_75t_L  213 um       51.3     111.0   160.4   51.9
-``clk_quarter_*``   BUFx12f_ASAP7_75t_L  106 um       27.9     164.7   203.7   36.3
-``clk_tap_0..3``    BUFx12f_ASAP7_75t_L  gates, chain 4.6      205.0   229.5   11.8
-``clk_tap_west``    BUFx12f_ASAP7_75t_L  chain        0.9      103.7   129.1   9.3
-=================== ==================== ============ ======== ======= ======= ======
+==================== ==================== ============ ======== ======= ======= ======
+repeater             cell                 drives       load fF  in ps   out ps  slew
+==================== ==================== ============ ======== ======= ======= ======
+``clk_port``         BUFx16f_ASAP7_75t_L  196 um       40.5     5.7     37.9    43.9
+``clk_trunk``        BUFx16f_ASAP7_75t_L  163 um       52.3     51.8    92.2    54.9
+``clk_split``        BUFx16f_ASAP7_75t_L  319 um       73.0     118.5   175.1   73.3
+``clk_quarter_*``    BUFx12f_ASAP7_75t_L  106 um       32.8,    190.1,  233.5,  43.3,
+                                                       36.0     191.1   236.2   46.7
+``clk_branch_west``  BUFx12f_ASAP7_75t_L  123 um       37.7     190.1   231.8   51.0
+``clk_tap_0..3``     BUFx12f_ASAP7_75t_L  gates, chain 7.3 to   237.7 to 265.1 to 14.3 to
+                                                       8.6      241.4   269.1   15.6
+``clk_tap_west``     BUFx12f_ASAP7_75t_L  chain        1.7      247.2   274.3   10.4
+==================== ==================== ============ ======== ======= ======= ======
 
-``clk_trunk`` drives the section to the split and the west branch (163 and
-68 um). The wire delays of the sections are 12.9 ps (198 um), 9.2 ps
-(163 um), 4.3 ps (106 um) and 1.2 to 1.3 ps (53 um). They are computed for
-the 0.160 um rule from the layers' minimum-width resistance scaled by width
-(2.37 ohm/um on M6, 2.51 on M7) and 0.22 fF/um, a value between the
-minimum-width capacitance and that of the wider plate. At minimum width a
-163 um section would cost about 33 ps. From the port to a lane gate the
-trunk averages 0.44 ps/um over 521 um, splits and tap drivers included.
+The split drives three branches of about 106 um each, and its output slew
+of 73 ps is the highest of the trunk. From the port to a lane gate the
+trunk takes 265.8 to 270.3 ps, 6 to 10 ps over the plan's 260 ps, which
+the lane-gate estimate of 229.5 ps on placement did not foresee; the
+insertion to every flop and SRAM stays inside its limit (see Budget).
 
 Every trunk cell and every trunk net down to the taps is marked
 dont_touch, so placement repair leaves them as built. The split's net and
 the chains' last nets stay free, because registers join them after
-placement and the tree builder works below them.
+placement and the tree builder works below them. Each net is named after
+the repeater that drives it with ``_net`` added, since a netlist cannot hold
+a cell and a net of one name.
 
 Lane gates
 ----------
@@ -104,8 +138,9 @@ north lane of column  tap x - 1.512 119.880   second from the top
 south lane of column  tap x - 1.512 109.890   second from the bottom
 ===================== ============= ========= ==================
 
-The tap drives both gates and nothing else but its chain, over about
-6.5 um. From each gate the gated clock crosses the SRAM row to its lane's
+The tap drives both gates and nothing else but its chain. It stands on the
+trunk's line, 2.2 um below the north gate's row and 7.8 um above the south
+gate's, and the gates' arrivals differ by under 2 ps. From each gate the gated clock crosses the SRAM row to its lane's
 clock pin, 21.6 um to the north lane's edge and 21.3 um to the south
 lane's, and runs along the edge to the pin. The south lanes are mirrored
 about the spine, so the two wires of a column are mirror images wherever
@@ -114,60 +149,59 @@ placed lane's clock pin stands 42.444 um from its west corner, 8.5 um west
 of the middle, so each wire runs about 7 um along the edge.
 
 The enable flop is clocked from the column's chain like the other spine
-registers, about 240 ps after its gate. The path from the flop to the gate's
+registers, about 190 ps after its gate. The path from the flop to the gate's
 enable is a few micrometres long and has the cycle less that difference.
 
 SRAM clocks and local trees
 ---------------------------
 
 Each tap also drives a chain of five BUFx4_ASAP7_75t_R. Its last net is the
-root of the column's leaf tree, which clocks the column's two SRAMs, the two
-enable flops and every spine register of that column (registers are given
-to the column whose lane and half channels they stand over). The chain's
-delay stands in for the lane gate and the lane's own tree, so that the top's
-registers and the SRAMs' clock pins are clocked with the lanes' flops. The
-west tap leaves the trunk two stages before the column taps, and its chain
-has eight buffers.
+root of the column's leaf tree, which clocks the enable flops and every
+spine register of that column (registers are given to the column whose lane
+and half channels they stand over). The chain's delay stands in for the
+lane gate and the lane's own tree, so that the top's registers are clocked
+with the lanes' flops. The west tap's chain is the same.
 
 ================= ========= ================= ===================================
 chain             buffers   last buffer in ps registers on the root after placement
 ================= ========= ================= ===================================
-column 0          5         364.4             911 and 2 SRAMs
-column 1          5         364.4             903 and 2 SRAMs
-column 2          5         364.4             744 and 2 SRAMs
-column 3          5         364.4             608 and 2 SRAMs
-west end          8         364.8             1,259
+column 0          5         402.9             978
+column 1          5         402.3             920
+column 2          5         405.6             745
+column 3          5         403.7             609
+west end          5         407.4             1,173
 ================= ========= ================= ===================================
 
-The arrival is given at the input of each chain's last buffer. Before the
-leaf trees are built, that buffer drives every register of its column
-directly, so the arrival at the chains' outputs was not measured.
-
 An SRAM's clock pin lies at one end of its pin edge once the SRAM is turned,
-about 42 um from its column tap, and its pin load is 25 fF, so the leaf tree
-reaches it through a buffer of its own. The leaf trees are to bring the
-top's registers to the lanes' flops at about 470 ps. The number of buffers
-in the chains is set again from the lane's measured insertion delay and the
-leaf trees as built.
+about 42 um from its column tap, and its pin load is 25 fF. Each SRAM is
+clocked from its column's leaf root through two BUFx12f_ASAP7_75t_R of its
+own (``clk_sram_N_0`` beside the chain's last buffer, ``clk_sram_N_1`` at
+the clock pin), which take about as long as the leaf tree's first level and
+its wire. The SRAMs are then clocked with the lane flops and a little
+before the spine registers that feed them, at 535.6 to 549.5 ps. Hung from
+the level above their nearest leaf buffer, as before, they reached 591 ps.
 
 Budget
 ------
 
 The budget holds at the slow corner against the 595 ps insertion limit.
+The lane flops are the lane's clock pin plus its own mean insertion of
+173 ps from its routed run.
 
-========================================== ========== ===============================
-part                                       budget ps  estimate ps
-========================================== ========== ===============================
-trunk to the lane gates, splits included   260        229.5
-lane gate                                  40         from the lane's clock pin load
-lane tree                                  200        the lane's own
-insertion to a lane flop                   595        469.5 with the two budgets above
-arrival spread at the lane gates           30         0.0
-========================================== ========== ===============================
+========================================== ========== ==================
+part                                       budget ps  routed ps
+========================================== ========== ==================
+trunk to the lane gates, splits included   260        265.8 to 270.3
+lane gate and lane tree                    240        238.3 to 239.4
+insertion to a lane flop                   595        504.1 to 509.7
+insertion to an SRAM clock pin             595        535.6 to 549.5
+top's registers, mean                      595        547.4
+arrival spread at the lane gates           30         4.5
+========================================== ========== ==================
 
-The spread is zero in the estimate because the H-tree is symmetric and the
-gates' loads are equal. On the routed top it is measured from the extracted
-parasitics with the same report.
+The spread was 0.0 ps in the estimate on placement, because the H-tree is
+symmetric and the gates' loads are equal. Routed, it is 4.5 ps, the west
+half of the H-tree carrying the west branch beside its own.
 
 Flow
 ----
@@ -180,7 +214,10 @@ leaves every other register on the split's net. After placement,
 ``flow/top/trunk_connect.tcl`` moves each register to its column's chain. The
 tree builder then builds only below the five chains' last nets::
 
-    clock_tree_synthesis -clk_nets {clk_local_0_4 clk_local_1_4 clk_local_2_4 clk_local_3_4 clk_local_west_7}
+    clock_tree_synthesis -clk_nets {clk_local_0_4_net clk_local_1_4_net clk_local_2_4_net
+        clk_local_3_4_net clk_local_west_4_net}
+
+The clock step then hangs the SRAMs on their own buffers (``flow/top/cts.tcl``).
 
 ``flow/top/trunk_estimate.tcl`` makes the estimates of this document on the
 placed top, and ``flow/top/trunk_report.tcl`` prints the arrivals at every
