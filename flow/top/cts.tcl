@@ -24,6 +24,7 @@ set port_nets {clk_tx clk_ring}
 # gated branches
 # A net behind a clock gate gets a tree only if it is listed. The lane gates
 # drive one pin each and stay as they are.
+set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -32,10 +33,36 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
             lappend port_nets [$net getName]
+            lappend gates $inst
             break
         }
     }
 }
+
+# gates among their registers
+# Each FIFO entry holds every carrier's bits, which the placer spreads along
+# the whole spine beside their histories, while the entry's gate stays by
+# the write pointer in the west end. A gate moved to the median of its
+# registers roots a tree half as long, and the clk_tx tree reaches it from
+# the bus's pins without crossing to the west end.
+proc median {values} {
+    set sorted [lsort -integer $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+foreach gate $gates {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    $gate setLocation [median $xs] [median $ys]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
 
 # SRAM clocks off the tree
 # The tree builder would give the SRAMs a tree of their own, clocked well
