@@ -43,6 +43,15 @@ figures are in the ``tools/logs`` folder.
 13 top   720ec17  trial plan    global     -115.5     -4,411     -78.0  4         4,327     64.6%    460.1 x 230.0
 13 top   720ec17  trial plan    routed     -100.0     -1,296     -14.2  n/a       4,985     74.4%    460.1 x 230.0
 13 top   720ec17  trial plan    sign-off   -58.8      -433       -5.0   n/a       4,942     73.8%    460.1 x 230.0
+14 top   896d112  route 2       placed     -0.7       -0.7       -7.8   n/a       3,795     56.6%    460.1 x 230.0
+14 top   896d112  route 2       trees      +18.7      0          +15.0  n/a       n/a       n/a      460.1 x 230.0
+14 top   896d112  route 2       global     -46.0      -807       -78.8  5         n/a       n/a      460.1 x 230.0
+14 top   896d112  route 2       routed     +7.6       0          +12.4  n/a       4,873     72.7%    460.1 x 230.0
+14 top   896d112  route 2       sign-off   +16.8      0          +10.6  n/a       4,830     72.1%    460.1 x 230.0
+15 top   896d112  FIFO gates    trees      +27.4      0          +15.0  n/a       n/a       n/a      460.1 x 230.0
+15 top   896d112  FIFO gates    global     -64.5      -1,105     -50.1  3         n/a       n/a      460.1 x 230.0
+15 top   896d112  FIFO gates    routed     +26.5      0          +10.8  n/a       4,649     69.4%    460.1 x 230.0
+15 top   896d112  FIFO gates    sign-off   +23.9      0          +9.9   n/a       4,606     68.7%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -63,7 +72,14 @@ chains, trees and routing to a first sign-off of timing and layout
 (top_route_trial), on a trial floorplan with the SRAM abstract and the east
 channel described there. Its global row is before the repair on global
 routes, with overflow as gcell edges over capacity, and the routed top has
-2 router markers.
+2 router markers. Runs 14 and 15 are the committed flow from synthesis to
+the merged GDS on the routed lane's views (top_route_2): the floorplan's
+faults mended, the west end fed from the split and the SRAMs clocked from
+their leaf roots (run 14, flow at 18b8661), and the FIFO's gates moved
+among their registers (run 15, b3cad86). Both routed with 0 router markers
+and passed the fill check with 0 DRC markers; their placed rows are the
+same. Hold at the trees is at the fast corner with a 15 ps margin, and
+sign-off's rows are from ``--only timing,layout``.
 
 Records
 -------
@@ -86,3 +102,6 @@ Records
   synthesis aims at 85% of the period.
 * ``top_route_trial.rst``: scan chains, clock trees, routing, GDS and the
   first sign-off of the top, and the floorplan faults that stop routing.
+* ``top_route_2.rst``: the floorplan's and the clock tree's faults mended
+  in the committed flow, the routed top with no router marker, and its
+  sign-off of timing and layout.
