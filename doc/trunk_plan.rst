@@ -97,19 +97,19 @@ the trunk to the lane gates in 280 ps, above its budget, and BUFx24 was
 slower than BUFx16f at the loads of that outline (60 to 75 ps against 40 to
 50 ps). RVT cells and BUFx24 were not timed on the present outline.
 
-==================== ==================== ============ ======== ======= ======= ======
-repeater             cell                 drives       load fF  in ps   out ps  slew
-==================== ==================== ============ ======== ======= ======= ======
-``clk_port``         BUFx16f_ASAP7_75t_L  196 um       40.5     5.7     37.9    43.9
-``clk_trunk``        BUFx16f_ASAP7_75t_L  163 um       52.3     51.8    92.2    54.9
-``clk_split``        BUFx16f_ASAP7_75t_L  319 um       73.0     118.5   175.1   73.3
-``clk_quarter_*``    BUFx12f_ASAP7_75t_L  106 um       32.8,    190.1,  233.5,  43.3,
-                                                       36.0     191.1   236.2   46.7
-``clk_branch_west``  BUFx12f_ASAP7_75t_L  123 um       37.7     190.1   231.8   51.0
-``clk_tap_0..3``     BUFx12f_ASAP7_75t_L  gates, chain 7.3 to   237.7 to 265.1 to 14.3 to
-                                                       8.6      241.4   269.1   15.6
-``clk_tap_west``     BUFx12f_ASAP7_75t_L  chain        1.7      247.2   274.3   10.4
-==================== ==================== ============ ======== ======= ======= ======
+==================== ==================== ============ ========== ========== ========== ==========
+repeater             cell                 drives       load fF    in ps      out ps     slew ps
+==================== ==================== ============ ========== ========== ========== ==========
+``clk_port``         BUFx16f_ASAP7_75t_L  196 um       40.5       5.7        37.9       43.9
+``clk_trunk``        BUFx16f_ASAP7_75t_L  163 um       52.3       51.8       92.2       54.9
+``clk_split``        BUFx16f_ASAP7_75t_L  319 um       73.0       118.5      175.1      73.3
+``clk_quarter_west`` BUFx12f_ASAP7_75t_L  106 um       32.8       190.1      233.5      43.3
+``clk_quarter_east`` BUFx12f_ASAP7_75t_L  106 um       36.0       191.1      236.2      46.7
+``clk_branch_west``  BUFx12f_ASAP7_75t_L  123 um       37.7       190.1      231.8      51.0
+``clk_tap_0..3``     BUFx12f_ASAP7_75t_L  gates, chain 7.3 to 8.6 237.7 to   265.1 to   14.3 to
+                                                                  241.4      269.1      15.6
+``clk_tap_west``     BUFx12f_ASAP7_75t_L  chain        1.7        247.2      274.3      10.4
+==================== ==================== ============ ========== ========== ========== ==========
 
 The split drives three branches of about 106 um each, and its output slew
 of 73 ps is the highest of the trunk. From the port to a lane gate the
