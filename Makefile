@@ -15,6 +15,8 @@ export TOP_NETLIST := $(BUILD)/synth/tusker_pcc.v
 export TOP_SDC := flow/sdc/tusker_pcc_func.sdc
 export LANE_LEF := $(LANE_BUILD)/views/pcc_lane.lef
 export LANE_LIB := $(LANE_BUILD)/views/pcc_lane_SS.lib
+# the top reads the SRAM through its own abstract, written at the floorplan
+export SRAM_LEF := $(TOP_BUILD)/fakeram_256x128.lef
 
 include tools/tools.mk
 
@@ -127,6 +129,7 @@ lane-routed-view:
 
 # top layout, with the placed lane's views
 top-floorplan:
+	python3 scripts/sram_abstract.py --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $(SRAM_LEF)
 	$(call top_step,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 	grep -E '^(outline|placeable|bumps|scan swap|trunk):' $(TOP_BUILD)/floorplan.log
 
@@ -141,17 +144,24 @@ check-floorplan-top:
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_floorplan.log,CHECK_DEF=$(TOP_BUILD)/floorplan.def CHECK_UTILIZATION="50 54")
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_placed.log,CHECK_DEF=$(TOP_BUILD)/placed.def CHECK_UTILIZATION="50 62")
 
-# the same check with clk_core moved to the middle of the south edge must fail
+# the same check with clk_core moved to the middle of the south edge, its
+# shape half outside the die, must fail on both
 check-floorplan-top-bad:
-	sed '/^ *- clk_core + NET/,/FIXED/ s/FIXED ( [0-9]* 0 ) N/FIXED ( 206280 0 ) N/' \
+	sed '/^ *- clk_core + NET/,/FIXED/ s/FIXED ( [0-9]* [0-9]* ) N/FIXED ( 206280 0 ) N/' \
 		$(TOP_BUILD)/placed.def > $(TOP_BUILD)/broken.def
 	$(call top_step_fails,flow/top/check.tcl,$(TOP_BUILD)/check_broken.log,CHECK_DEF=$(TOP_BUILD)/broken.def)
 	grep -q 'FAIL clk_core .* not on the southwest corner' $(TOP_BUILD)/check_broken.log
+	grep -q 'FAIL clk_core reaches outside the die' $(TOP_BUILD)/check_broken.log
 
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/placed.png \
 		IMAGE_RESOLUTION=0.25 openroad -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
 	convert $(TOP_BUILD)/placed.png -colors 16 PNG8:doc/images/tusker_pcc_placed.png
+
+top-image-routed:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_PNG=$(TOP_BUILD)/routed.png \
+		IMAGE_RESOLUTION=0.4 openroad -exit flow/top/image.tcl > $(TOP_BUILD)/image_routed.log 2>&1
+	convert $(TOP_BUILD)/routed.png -colors 16 PNG8:doc/images/tusker_pcc_routed.png
 
 # scan chains, clock trees, routing and the finished top
 .PHONY: top-scan top-cts top-route top-finish top-gds
@@ -175,7 +185,7 @@ TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
 TOP_GDS ?= $(TOP_BUILD)/final.gds
 top-gds:
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP_FINAL_DEF) --platform $(PLATFORM_DIR) \
-		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(LANE_LEF) --gds $(LANE_GDS) \
+		--lef $(SRAM_LEF) --lef $(LANE_LEF) --gds $(LANE_GDS) \
 		--allow-empty 'fakeram_*' --out $(TOP_GDS) > $(TOP_BUILD)/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/gds.log; exit 1)
 	grep -E '^(read|empty|wrote)' $(TOP_BUILD)/gds.log
 
