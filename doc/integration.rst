@@ -90,9 +90,8 @@ The clk_core port budgets count from the mean clock arrival at the port
 registers, because the converter's flops and this block's run in step. The
 block keeps its clk_core insertion delay within 595 ps to hold them so. The
 reference bus is timed from the clk_tx pin, because clk_tx arrives with the
-bus. Its capture registers are clocked ahead of the block's other clk_tx
-registers, on a short branch of their own, so that little hold delay is
-needed at the fast corner (specification, Clocks, resets and modes). In the
+bus, and the block holds the bus's hold budget with delay cells on its
+inputs (specification, Clocks, resets and modes). In the
 ``shift`` mode every port, the reference bus included, is timed from the
 mean arrival of its clock, with 4 ns of the 10 ns cycle on each side.
 

@@ -34,16 +34,11 @@ Port budgets count from the mean clock arrival at the port registers, with
 one exception. The converter's flops run in step with this block's, so the
 clk_core budgets leave out the insertion delay, and the 595 ps insertion
 limit keeps the two in step. clk_tx arrives with the reference bus, so in
-the ``func`` mode the bus budget counts from the clk_tx pin. Every
-picosecond of insertion at the bus's capture registers (``ref_data_q`` and
-``ref_valid_q`` of the FIFO) then has to be matched by hold delay on all 193
-inputs at the fast corner. These registers therefore get a short clk_tx
-branch of their own and are clocked ahead of the mean arrival of clk_tx,
-which the FIFO storage behind its entry gates sets (221 ps ahead at the slow
-corner in the top level's routing trial). Their distance from the mean is
-by design, so the sign-off configuration lists them as registers clocked
-apart for pin timing, and their setup and hold are timed against the pin
-with the full budget. In the ``shift``
+the ``func`` mode the bus budget counts from the clk_tx pin. The bus's
+capture registers (``ref_data_q`` and ``ref_valid_q`` of the FIFO) are
+clocked with the rest of clk_tx, near its mean arrival, so their insertion
+delay is matched by hold delay on the bus's 193 inputs at the fast corner
+(about 2,200 delay cells in the routed top). In the ``shift``
 mode the tester drives every port on its own 10 ns cycle, and every budget,
 that of the reference bus included, counts from the mean arrival.
 

@@ -24,6 +24,13 @@ therefore listed under ``[[timing.offset]]``, which is meant for registers
 clocked apart for pin timing, with the reason in the configuration and in
 the specification (Clocks, resets and modes). No limit changes.
 
+The entry was withdrawn again once the routed top of run 16
+(top_route_2) built the FIFO's gated trees before the port trees: the
+capture registers then sat 13.7 ps from the mean, within the clocks
+check's window, and the bus's hold at the fast corner is met by delay cells
+on its inputs. Clocking them early would save most of those cells and stays
+open as an option.
+
 The shift mode's budgets have no pin entry, so every port, the reference
 bus included, counts from the mean arrival. The shift constraints timed
 ``ref_*`` from the clk_tx pin, which the sdc check read as -0.442 to

@@ -33,15 +33,6 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# The reference bus is timed from the clk_tx pin, so its capture registers
-# are fed by a short branch of their own and clocked well ahead of the mean
-# arrival of clk_tx: each picosecond of their insertion would need the same
-# hold delay on all 193 inputs at the fast corner. Their setup and hold are
-# timed against the pin, which is what the bus budget counts from.
-[[timing.offset]]
-name = ["u_fifo.ref_data_q*", "u_fifo.ref_valid_q*"]
-reason = "capture registers of the reference bus, whose budget counts from the clk_tx pin; clocked early on a short branch to keep their hold delay small"
-
 # ports that the specification's limits leave to the implementation
 [[timing.port]]
 name = "rst_*"
