@@ -26,6 +26,18 @@ puts [format "clock: lane gates %s (spread %.1f ps), lane clock pins %s, lane fl
     [span $arrivals] $spread [span $lane_arrivals] [span $flat]]
 puts [format "clock: SRAM clock pins %s, top registers mean %.1f ps slow, %.1f ps fast" \
     [span $sram_arrivals] [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+
+# latest top register
+set latest 0.0
+set latest_pin ""
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time > $latest} {
+        set latest $time
+        set latest_pin [get_full_name $pin]
+    }
+}
+puts [format "clock: top registers latest %.1f ps slow, at %s" $latest $latest_pin]
 sta::redirect_file_begin $build/clock_skew.txt
 foreach corner {slow fast} {
     report_clock_skew -corner $corner -digits 1
