@@ -9,6 +9,11 @@ set trunk_row_y [expr {$row_height * 5}]
 set trunk_y [um [expr {$spine_y + 2.7}]]
 set trunk_section 163.0
 
+# The section into the split runs half a strap pitch south of the centre
+# line. On the north line it overlapped the west quarter's and the west
+# branch's wires, and the router pushed those onto M7 and the SRAM row.
+set feed_y [um [expr {$spine_y - 2.7}]]
+
 # trunk of clk_core: name, cell, driver, x, y
 # The split is at the centre of the lane array, not of the die, and the
 # repeaters are LVT, since RVT ones take 280 ps to the lane gates. The west
@@ -17,7 +22,7 @@ set trunk_section 163.0
 # as a column's branch, and follows the columns at every corner.
 set trunk [list \
     [list clk_port BUFx16f_ASAP7_75t_L {} $strip_x $trunk_row_y] \
-    [list clk_trunk BUFx16f_ASAP7_75t_L clk_port [um [expr {$array_x - $trunk_section}]] $trunk_y] \
+    [list clk_trunk BUFx16f_ASAP7_75t_L clk_port [um [expr {$array_x - $trunk_section}]] $feed_y] \
     [list clk_split BUFx16f_ASAP7_75t_L clk_trunk $array_x $trunk_y] \
     [list clk_quarter_west BUFx12f_ASAP7_75t_L clk_split $quarter_x(west) $trunk_y] \
     [list clk_quarter_east BUFx12f_ASAP7_75t_L clk_split $quarter_x(east) $trunk_y] \
