@@ -34,14 +34,17 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # local roots
-# each chain's delay stands in for a lane gate and the lane's own tree
-set local_stages 5
+# The chain and the leaf tree below it stand in for a lane gate, its wire and
+# the lane's own tree, and the chain's cells set the mean arrival at the top's
+# registers on that of the lane flops, which the port budgets assume. Five
+# BUFx4 put it 57 ps after the lane flops and three put it 11 ps before.
+set local_cells {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 foreach tap {0 1 2 3 west} {
     set x [expr {$tap eq "west" ? $west_end_x : $column_x($tap)}]
     set driver clk_tap_$tap
-    for {set stage 0} {$stage < $local_stages} {incr stage} {
+    for {set stage 0} {$stage < [llength $local_cells]} {incr stage} {
         set name clk_local_${tap}_$stage
-        lappend trunk [list $name BUFx4_ASAP7_75t_R $driver [um [expr {$x + 2.0 + 1.2 * $stage}]] \
+        lappend trunk [list $name [lindex $local_cells $stage] $driver [um [expr {$x + 2.0 + 1.2 * $stage}]] \
             [um [expr {$spine_y - $row_height}]]]
         set driver $name
     }
