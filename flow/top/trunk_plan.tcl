@@ -9,9 +9,9 @@ set trunk_row_y [expr {$row_height * 5}]
 set trunk_y [um [expr {$spine_y + 2.7}]]
 set trunk_section 163.0
 
-# The section into the split runs half a strap pitch south of the centre
-# line. On the north line it overlapped the west quarter's and the west
-# branch's wires, and the router pushed those onto M7 and the SRAM row.
+# The section into the split and the west branch run half a strap pitch
+# south of the centre line. On the north line they overlapped the west
+# quarter's wire, and the router pushed that onto M4, M7 and the SRAM row.
 set feed_y [um [expr {$spine_y - 2.7}]]
 
 # trunk of clk_core: name, cell, driver, x, y
@@ -26,8 +26,8 @@ set trunk [list \
     [list clk_split BUFx16f_ASAP7_75t_L clk_trunk $array_x $trunk_y] \
     [list clk_quarter_west BUFx12f_ASAP7_75t_L clk_split $quarter_x(west) $trunk_y] \
     [list clk_quarter_east BUFx12f_ASAP7_75t_L clk_split $quarter_x(east) $trunk_y] \
-    [list clk_branch_west BUFx12f_ASAP7_75t_L clk_split $quarter_x(west) $trunk_y] \
-    [list clk_tap_west BUFx12f_ASAP7_75t_L clk_branch_west $west_end_x $trunk_y]]
+    [list clk_branch_west BUFx12f_ASAP7_75t_L clk_split $quarter_x(west) $feed_y] \
+    [list clk_tap_west BUFx12f_ASAP7_75t_L clk_branch_west $west_end_x $feed_y]]
 for {set column 0} {$column < 4} {incr column} {
     set quarter [expr {$column < 2 ? "clk_quarter_west" : "clk_quarter_east"}]
     lappend trunk [list clk_tap_$column BUFx12f_ASAP7_75t_L $quarter $column_x($column) $trunk_y]
