@@ -53,6 +53,16 @@ figures are in the ``tools/logs`` folder.
 16 top   896d112  FIFO gates    global     -64.5      -1,105     -50.1  3         n/a       n/a      460.1 x 230.0
 16 top   896d112  FIFO gates    routed     +26.5      0          +10.8  n/a       4,649     69.4%    460.1 x 230.0
 16 top   896d112  FIFO gates    sign-off   +23.9      0          +9.9   n/a       4,606     68.7%    460.1 x 230.0
+17 top   37202bc  chains of 3   trees      -12.4      -31.4      +15.0  n/a       n/a       n/a      460.1 x 230.0
+17 top   37202bc  chains of 3   global     -116.5     -1,164     -53.6  3         n/a       n/a      460.1 x 230.0
+17 top   37202bc  chains of 3   routed     +16.0      0          +11.3  n/a       4,584     68.4%    460.1 x 230.0
+18 top   37202bc  chains of 4   trees      -9.6       -22.5      +14.9  n/a       n/a       n/a      460.1 x 230.0
+18 top   37202bc  chains of 4   global     -48.9      -654       -31.1  3         n/a       n/a      460.1 x 230.0
+18 top   37202bc  chains of 4   routed     +9.1       0          +10.7  n/a       4,556     68.0%    460.1 x 230.0
+19 top   37202bc  south branch  trees      -2.7       -2.7       +15.0  n/a       n/a       n/a      460.1 x 230.0
+19 top   37202bc  south branch  global     -73.5      -1,266     -36.7  4         n/a       n/a      460.1 x 230.0
+19 top   37202bc  south branch  routed     +29.4      0          +12.1  n/a       4,570     68.2%    460.1 x 230.0
+19 top   37202bc  south branch  sign-off   +28.4      0          +1.6   n/a       4,527     67.6%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -82,7 +92,14 @@ their leaf roots (run 15, flow at 18b8661), and the FIFO's gates moved
 among their registers (run 16, b3cad86). Both routed with 0 router markers
 and passed the fill check with 0 DRC markers; their placed rows are the
 same. Hold at the trees is at the fast corner with a 15 ps margin, and
-sign-off's rows are from ``--only timing,layout``.
+sign-off's rows are from ``--only timing,layout``. Runs 17 to 19 are the
+same flow from the floorplan on, with the top's local chains shortened and
+parts of the trunk moved south of the strap pair (top_clock_3): three
+BUFx4 a chain and the section into the split on the south line (run 17),
+a BUFx4 and three BUFx3 (run 18), and the west branch on the south line as
+well (run 19). Their routed rows are from the route step. In the finished
+layout run 17 missed setup by 0.3 ps at a scan output of lane 4, run 18
+met it by 9.1 ps and run 19 by 18.1 ps.
 
 Records
 -------
@@ -115,3 +132,6 @@ Records
 * ``top_route_2.rst``: the floorplan's and the clock tree's faults mended
   in the committed flow, the routed top with no router marker, and its
   sign-off of timing and layout.
+* ``top_clock_3.rst``: the top's registers clocked with the lane flops,
+  which brings the flat insertion delay inside its limit, and the trunk's
+  lines that hold the lane-gate spread under 10 ps.
