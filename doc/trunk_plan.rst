@@ -16,8 +16,7 @@ The sites, cells and connections below are data of the flow
 placement, so the placer works around fixed repeaters and gates. Positions
 are in um on the floorplan built from the routed lane's abstract, and follow
 the outline when the lane's size changes. Delays are at the slow corner,
-from the routed and extracted top of run 15 in the run table in
-``runs/README.rst``.
+from the routed and extracted top of run 19 (Runs, run table).
 
 Route
 -----
@@ -26,25 +25,32 @@ The split is at the centre of the lane array (x = 245.376), not of the die,
 so that the four column taps lie at equal distance from it. The west end's
 logic does not move this centre. The spine's centre line (y = 115.02)
 carries a pair of M6 supply straps, so the trunk runs half a strap pitch
-north of it, at y = 117.72, where M6 is free.
+north or south of it, where M6 is free. The split and the quarters use the
+north line (y = 117.72). The section into the split and the west branch
+use the south line (y = 112.32), so that each quarter shares the north line
+only with the split's wire on its own side. With all of them on the north
+line, four wide nets overlapped between x = 82 and 192 um, and the router
+moved the west quarter's net onto M4, M7 and the SRAM row, which made lanes
+0, 1, 4 and 5 up to 11 ps late.
 
 ======================== ======================= ======================== ======= ======
 from                     to                      at                       layer   um
 ======================== ======================= ======================== ======= ======
 ``clk_core`` (2.70, 0)   ``clk_port``            (2.700, 1.350)           M7      1.4
-``clk_port``             ``clk_trunk``           (82.376, 117.720)        M7, M6  196.0
+``clk_port``             ``clk_trunk``           (82.350, 112.320)        M7, M6  196.0
 ``clk_trunk``            ``clk_split``           (245.376, 117.720)       M6      163.0
 ``clk_split``            ``clk_quarter_west``    (139.104, 117.720)       M6      106.3
 ``clk_split``            ``clk_quarter_east``    (351.648, 117.720)       M6      106.3
-``clk_split``            ``clk_branch_west``     (139.104, 117.720)       M6      106.3
+``clk_split``            ``clk_branch_west``     (139.104, 112.320)       M6      106.3
 ``clk_quarter_west``     ``clk_tap_0``, ``_1``   x = 85.968, 192.240      M6      53.1
 ``clk_quarter_east``     ``clk_tap_2``, ``_3``   x = 298.512, 404.784     M6      53.1
-``clk_branch_west``      ``clk_tap_west``        (16.416, 117.720)        M6      122.7
+``clk_branch_west``      ``clk_tap_west``        (16.416, 112.320)        M6      122.7
 ======================== ======================= ======================== ======= ======
 
-The section from ``clk_port`` runs north in the west strip on M7 (116.4 um)
-and then east along the spine on M6 (79.7 um). ``clk_branch_west`` stands
-on the next free sites beside ``clk_quarter_west``.
+The section from ``clk_port`` runs north in the west strip on M7 (110 um)
+and then east along the spine's south line on M6 (78 um). The net from
+``clk_trunk`` rises to the split's row beside the split. ``clk_branch_west``
+stands below ``clk_quarter_west``, on the south line.
 
 The trunk runs on M7 and M6 under a non-default rule of 0.160 um width.
 Double width would be 0.064 um, an even multiple of the minimum width,
@@ -71,8 +77,8 @@ West branch
 The west end's registers are held to the columns' by the make-up of their
 branch, not by a delay tuned at one corner. From the split, a column's
 branch is a quarter repeater, about 106 um of wide wire, a tap and a chain
-of five RVT buffers; the west branch is a repeater of the quarters' kind
-beside the west quarter, 123 um of wide wire, a tap and the same chain. Wire
+of four RVT buffers; the west branch is a repeater of the quarters' kind
+below the west quarter, 123 um of wide wire, a tap and the same chain. Wire
 delay does not change between corners and the cells' delay does, so a
 branch of other make-up, such as the earlier one that left the trunk at
 ``clk_trunk`` and made up the missing repeaters and wire with three more
@@ -81,12 +87,20 @@ RVT buffers, matches at one corner only. That branch clocked the west end
 fast one after the trees, and in a routed trial 37 ps after them at the
 slow corner and 78 ps before them at the fast one.
 
+The west tap is clocked with the column taps (255.7 ps against 252.6 to
+258.5 ps), but the west end's registers stand 18 ps before the mean of the
+top's registers at the slow corner and 7 ps before it at the fast one. A
+column spreads its registers along 100 um of spine, while the west end is
+compact, so the west end's leaf tree has less wire. The figures below are
+flat arrivals of run 19.
+
 ========================== ============== ==============
 registers, routed           slow (ps)      fast (ps)
 ========================== ============== ==============
-west end, mean             540.7          311.4
-columns 0 to 3, means      544.5 to 554.0 310.2 to 314.3
-all top registers, mean    547.4          312.1
+west end, mean             491.4          280.2
+columns 0 to 3, means      503.3 to 528.5 282.5 to 296.0
+all top registers, mean    509.9          287.1
+lane flops, mean           515.7          308.4
 ========================== ============== ==============
 
 Repeaters
@@ -100,22 +114,23 @@ slower than BUFx16f at the loads of that outline (60 to 75 ps against 40 to
 ==================== ==================== ============ ========== ========== ========== ==========
 repeater             cell                 drives       load fF    in ps      out ps     slew ps
 ==================== ==================== ============ ========== ========== ========== ==========
-``clk_port``         BUFx16f_ASAP7_75t_L  196 um       40.5       5.7        37.9       43.9
-``clk_trunk``        BUFx16f_ASAP7_75t_L  163 um       52.3       51.8       92.2       54.9
-``clk_split``        BUFx16f_ASAP7_75t_L  319 um       73.0       118.5      175.1      73.3
-``clk_quarter_west`` BUFx12f_ASAP7_75t_L  106 um       32.8       190.1      233.5      43.3
-``clk_quarter_east`` BUFx12f_ASAP7_75t_L  106 um       36.0       191.1      236.2      46.7
-``clk_branch_west``  BUFx12f_ASAP7_75t_L  123 um       37.7       190.1      231.8      51.0
-``clk_tap_0..3``     BUFx12f_ASAP7_75t_L  gates, chain 7.3 to 8.6 237.7 to   265.1 to   14.3 to
-                                                                  241.4      269.1      15.6
-``clk_tap_west``     BUFx12f_ASAP7_75t_L  chain        1.7        247.2      274.3      10.4
+``clk_port``         BUFx16f_ASAP7_75t_L  196 um       40.7       5.5        37.7       44.1
+``clk_trunk``        BUFx16f_ASAP7_75t_L  163 um       47.4       51.4       93.4       50.7
+``clk_split``        BUFx16f_ASAP7_75t_L  319 um       68.9       109.8      160.3      69.8
+``clk_quarter_west`` BUFx12f_ASAP7_75t_L  106 um       41.2       176.2      223.0      52.7
+``clk_quarter_east`` BUFx12f_ASAP7_75t_L  106 um       36.0       175.3      219.7      46.9
+``clk_branch_west``  BUFx12f_ASAP7_75t_L  123 um       35.5       176.4      218.4      48.5
+``clk_tap_0..3``     BUFx12f_ASAP7_75t_L  gates, chain 7.6 to 8.1 225.0 to   252.6 to   14.6 to
+                                                                  229.8      258.5      15.4
+``clk_tap_west``     BUFx12f_ASAP7_75t_L  chain        1.7        229.7      255.7      10.0
 ==================== ==================== ============ ========== ========== ========== ==========
 
 The split drives three branches of about 106 um each, and its output slew
-of 73 ps is the highest of the trunk. From the port to a lane gate the
-trunk takes 265.8 to 270.3 ps, 6 to 10 ps over the plan's 260 ps, which
-the lane-gate estimate of 229.5 ps on placement did not foresee; the
-insertion to every flop and SRAM stays inside its limit (see Budget).
+of 70 ps is the highest of the trunk. From the port to a lane gate the
+trunk takes 253.1 to 259.8 ps, inside the plan's 260 ps. It is not the
+same in every run: the wire of the section into the split took 34 ps in
+run 17 and 18 ps in run 19, so the gates stood at 274.7 to 282.0 ps in run
+17.
 
 Every trunk cell and every trunk net down to the taps is marked
 dont_touch, so placement repair leaves them as built. The split's net and
@@ -149,59 +164,75 @@ placed lane's clock pin stands 42.444 um from its west corner, 8.5 um west
 of the middle, so each wire runs about 7 um along the edge.
 
 The enable flop is clocked from the column's chain like the other spine
-registers, about 190 ps after its gate. The path from the flop to the gate's
+registers, about 250 to 270 ps after its gate. The path from the flop to the gate's
 enable is a few micrometres long and has the cycle less that difference.
 
 SRAM clocks and local trees
 ---------------------------
 
-Each tap also drives a chain of five BUFx4_ASAP7_75t_R. Its last net is the
-root of the column's leaf tree, which clocks the enable flops and every
-spine register of that column (registers are given to the column whose lane
-and half channels they stand over). The chain's delay stands in for the
-lane gate and the lane's own tree, so that the top's registers are clocked
-with the lanes' flops. The west tap's chain is the same.
+Each tap also drives a chain of a BUFx4_ASAP7_75t_R and three
+BUFx3_ASAP7_75t_R. Its last net is the root of the column's leaf tree,
+which clocks the enable flops and every spine register of that column
+(registers are given to the column whose lane and half channels they stand
+over). The chain and the leaf tree below it stand in for the lane gate, its
+wire and the lane's own tree, so that the mean arrival at the top's
+registers is that of the lane flops, from which the port budgets count.
+The leaf trees have three buffer levels and take 125 to 152 ps. A chain
+of five BUFx4, sized for the gate and the lane's tree alone, clocked the
+top's registers 57 ps after the lane flops (run 16), and one of three
+BUFx4 11 ps before them (run 17). The west tap's chain is the same.
 
 ================= ========= ================= ===================================
 chain             buffers   last buffer in ps registers on the root after placement
 ================= ========= ================= ===================================
-column 0          5         402.9             978
-column 1          5         402.3             920
-column 2          5         405.6             745
-column 3          5         403.7             609
-west end          5         407.4             1,173
+column 0          4         339.3             983
+column 1          4         341.5             920
+column 2          4         335.7             740
+column 3          4         334.2             613
+west end          4         335.2             1,169
 ================= ========= ================= ===================================
+
+The top's chains and leaf trees are RVT and the lanes' trees SLVT, so the
+two do not scale alike between corners. In run 19 the top's registers are
+6 ps before the lane flops at the slow corner and 21 ps before them at the
+fast one, on average.
 
 An SRAM's clock pin lies at one end of its pin edge once the SRAM is turned,
 about 42 um from its column tap, and its pin load is 25 fF. Each SRAM is
 clocked from its column's leaf root through two BUFx12f_ASAP7_75t_R of its
 own (``clk_sram_N_0`` beside the chain's last buffer, ``clk_sram_N_1`` at
 the clock pin), which take about as long as the leaf tree's first level and
-its wire. The SRAMs are then clocked with the lane flops and a little
-before the spine registers that feed them, at 535.6 to 549.5 ps. Hung from
-the level above their nearest leaf buffer, as before, they reached 591 ps.
+its wire. The SRAMs are then clocked about 45 ps before the spine
+registers that feed them, at 458.3 to 473.7 ps. Most of their inputs have
+only 10 to 30 ps of hold slack at the fast corner, so a later SRAM clock
+would need hold buffers on most of their 1,040 inputs. The SRAM pins are
+the earliest sinks of clk_core and set its skew. Hung from the level above
+their nearest leaf buffer, as in the routing trial, they reached 591 ps.
 
 Budget
 ------
 
 The budget holds at the slow corner against the 595 ps insertion limit.
-The lane flops are the lane's clock pin plus its own mean insertion of
-173 ps from its routed run.
+The routed figures are flat arrivals over both levels (``make
+flat-clock``), derated, on the routed top of run 19 and the routed lane.
 
 ========================================== ========== ==================
 part                                       budget ps  routed ps
 ========================================== ========== ==================
-trunk to the lane gates, splits included   260        265.8 to 270.3
-lane gate and lane tree                    240        238.3 to 239.4
-insertion to a lane flop                   595        504.1 to 509.7
-insertion to an SRAM clock pin             595        535.6 to 549.5
-top's registers, mean                      595        547.4
-arrival spread at the lane gates           30         4.5
+trunk to the lane gates, splits included   260        253.1 to 259.8
+lane gate and lane tree, mean              240        255.1 to 261.8
+insertion to a lane flop                   595        504.0 to 525.5
+insertion to an SRAM clock pin             595        458.3 to 473.7
+insertion to a top register                595        488.8 to 532.7
+skew over all sinks                        100        74.4
+arrival spread at the lane gates           30         6.7
 ========================================== ========== ==================
 
-The spread was 0.0 ps in the estimate on placement, because the H-tree is
-symmetric and the gates' loads are equal. Routed, it is 4.5 ps, the west
-half of the H-tree carrying the west branch beside its own.
+The lane gate and the lane's tree take 15 to 22 ps more than planned,
+which the margin to the insertion limit absorbs. The spread was 0.0 ps in
+the estimate on placement, because the H-tree is symmetric and the gates'
+loads are equal. Routed, it is 6.7 ps, the west quarter's net still taking
+37 um of M7 on its way to tap 0.
 
 Flow
 ----
@@ -214,8 +245,8 @@ leaves every other register on the split's net. After placement,
 ``flow/top/trunk_connect.tcl`` moves each register to its column's chain. The
 tree builder then builds only below the five chains' last nets::
 
-    clock_tree_synthesis -clk_nets {clk_local_0_4_net clk_local_1_4_net clk_local_2_4_net
-        clk_local_3_4_net clk_local_west_4_net}
+    clock_tree_synthesis -clk_nets {clk_local_0_3_net clk_local_1_3_net clk_local_2_3_net
+        clk_local_3_3_net clk_local_west_3_net}
 
 The clock step then hangs the SRAMs on their own buffers (``flow/top/cts.tcl``).
 
