@@ -90,3 +90,85 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# scan, added after synthesis
+# The top's own chain segments sit between the scan inputs and the first
+# lane, so the first lane's scan inputs are rewired; with scan_en at 0 the
+# lanes ignore them.
+[[inserted]]
+hold = { scan_en = 0, "u_lane_0/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, through the lanes' own chains; the RTL ties scan_out[50:49] low and connects the first lane's scan inputs to the ports"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_sync_core.stage0", "u_reset.u_sync_core.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two clk_core flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n"]
+to = ["u_reset.u_sync_tx.stage0", "u_reset.u_sync_tx.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two clk_tx flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset.u_sync_ring.stage0", "u_reset.u_sync_ring.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two clk_ring flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n"]
+to = ["u_fifo.tx_reset_delay", "u_fifo.u_sync_core_reset.stage0", "u_fifo.u_sync_core_reset.stage1", "u_fifo.u_sync_tx_reset.stage0"]
+modes = ["func"]
+reason = "the clk_tx reset's assertion through its synchronizer's clear reaches only the write pointer's reset delay and the FIFO's reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset.ring_lane_q", "u_ring.ring_reset_q"]
+modes = ["func"]
+reason = "the ring reset's assertion through its synchronizer's clear reaches only the lane and node reset stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_sync_core.stage1", "u_reset.u_sync_tx.stage1"]
+modes = ["func"]
+reason = "each domain's synchronized reset enters the FIFO's other side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_lane_*.ring_quiet", "u_ring.u_core.ack", "u_ring.u_core.allow_q", "u_ring.u_engine.req"]
+reason = "Gray write pointer of the reference FIFO, each lane node's quiet flag, and the ring handshake's request, acknowledge and allowance, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_engine.req_write", "u_ring.u_engine.req_address", "u_ring.u_engine.req_wdata"]
+reason = "held while the request is high and taken in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core.ack_rdata", "u_ring.u_core.ack_status"]
+reason = "held while the acknowledge is high and taken in clk_ring only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word_q"]
+reason = "FIFO words, read in clk_core only once the synchronized Gray write pointer shows them written"
+
+# The core reset synchronizer clears asynchronously, and its output is the
+# synchronous reset of every clk_core register, so the pin's assertion
+# reaches their reset logic unclocked. Each register then stays in reset for
+# at least two more cycles, which overwrites any value taken in the
+# assertion cycle.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous assertion of the core reset into the synchronous reset of the clk_core registers, which stays asserted for at least two cycles after release of the pin"
