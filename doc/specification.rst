@@ -45,7 +45,10 @@ that of the reference bus included, counts from the mean arrival.
 The resets ``rst_core_n``, ``rst_tx_n`` and ``rst_ring_n`` are asynchronous
 and active low. Each is synchronized at the top level (asynchronous
 assertion, synchronous release). Every other register uses the synchronous,
-active-high reset of its own domain. The core and ring resets reach the lanes
+active-high reset of its own domain. The assertion therefore reaches those
+registers' reset logic unclocked, and a register may take any value in the
+cycle in which the pin falls. It is held in reset from the next edge on, so
+the minimum lengths below leave every register at its reset value. The core and ring resets reach the lanes
 as registered synchronous resets (``rst_core``, ``rst_ring``) through the
 same number of stages, so all lanes leave reset in the same cycle.
 
