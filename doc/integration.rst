@@ -146,10 +146,11 @@ before its first packet. The top level's node and the lanes leave reset
 together, five cycles after the pin, and a packet that starts within about
 5 cycles of the release is lost without a status.
 
-A handled packet returns within about 36 clk_ring cycles of its first
-byte, so one that has not returned within 64 is lost. Apart from the first
-cycles after a ring reset, a packet is lost only when a ring reset aborts
-it. A write in it may or may not have taken effect, so the host reads the
+The last byte of a handled packet is at ``ring_out`` by cycle 36, counting
+its first byte at ``ring_in`` as cycle 0, and on silicon a clock crossing
+may add a cycle (Tusker-PCC interface, Ring, Timing). A packet that has not
+returned within 64 cycles is lost. Apart from the first cycles after a ring
+reset, a packet is lost only when a ring reset aborts it. A write in it may or may not have taken effect, so the host reads the
 register back before it writes again. A ring reset never changes a register, so a read-modify-write
 of LANE_CLK_EN or LANE_ACTIVE stays safe across it.
 

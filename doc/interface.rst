@@ -183,26 +183,69 @@ never reaches a second node with a count of 0.
 Timing
 ~~~~~~
 
-A node that passes a packet on sends each byte one clk_ring cycle after it
-reached the node's logic, and the top level adds one register on the way
-out to ``ring_out``. A lane registers ``ring_in_data`` and ``ring_in_valid``
-at its edge, so a lane passes each byte on two cycles after it arrived at
-the lane's port, and the top level's node one cycle after. The node that handles a packet holds all seven bytes, makes
-the access in clk_core through a request and acknowledge handshake with
-two-flop synchronizers, and then sends the seven bytes on in consecutive
-cycles. The handshake takes about five clk_ring cycles for every register.
+Ring timing is counted in clk_ring cycles from the start of a packet. Byte k
+of a packet is at ``ring_in`` in cycle k, and edge n is the clk_ring rising
+edge that ends cycle n. The node at position p is the one that a hop count
+of p reaches: 0 for the top level's node, 1 to 8 for the lanes in ring
+order.
 
-Counted from the cycle in which byte 0 enters ``ring_in``, the last byte
-leaves ``ring_out`` about the number of clk_ring cycles below later, in the
-RTL as it stands. The spread comes from the phase of clk_core.
+A node takes a byte at an edge and, if it passes the byte on, drives it in
+the next cycle. A lane registers ``ring_in_data`` and ``ring_in_valid`` at
+its edge, and the top level registers ``ring_out_data`` and
+``ring_out_valid`` once more on the way out. Node p therefore takes byte k
+at edge k + 2p, and a packet that reaches no node has its last byte at
+``ring_out`` in cycle 24.
 
-============================ =========
-packet                       cycles
-============================ =========
-accepted or no such register 34 to 36
-refused                      31
-reaching no node             25
-============================ =========
+The node that handles a packet takes its status byte at edge 6 + 2p and
+settles the returned status at an edge D, no earlier than that one. It sends
+the seven bytes on from cycle D + 2, so the last byte is at ``ring_out`` in
+cycle D + 25 - 2p. D follows from the node's allowance (below) and its
+handshake:
+
+- If the node's clk_ring half sees its allowance at 0 at edge 6 + 2p, the
+  packet is refused there, D = 6 + 2p, and its last byte is at ``ring_out``
+  in cycle 31 whatever the node.
+- Otherwise the node raises its request at edge 6 + 2p. The clk_core half
+  takes the request at the second clk_core edge after it, starts the access
+  at the third, and raises its acknowledge with the status and read data at
+  the fourth (top level) or the sixth (lane, whose coefficient reads take
+  two more cycles). The clk_ring half takes the acknowledge at the second
+  clk_ring edge after it, and D is the third.
+- A request is given up at the second consecutive clk_ring edge at which
+  the node's clk_ring half sees its allowance at 0, which is the fourth
+  clk_ring edge after the allowance fell, unless the acknowledge has been
+  taken by then. D is that edge, and the packet is refused without access.
+
+Each signal between clk_core and clk_ring passes two flops of the receiving
+clock. A change is taken by the first receiving edge strictly after it and
+presented after the second, which is what the rules above count. These are
+the figures of a zero-delay simulation. On silicon an edge that falls inside
+a flop's setup and hold window may take the change one edge later, so each
+crossing can add a cycle.
+
+A lane's allowance is ``ring_allow`` after the lane's port register and the
+register of its clk_core half, so it follows ``ring_allow`` two clk_core
+cycles later. The top level's node has no gate. Its allowance is 0 while
+its clk_core half is in reset, and after the reset until a request left
+over from before it has been withdrawn. A core reset takes every allowance
+to 0, at the first clk_core edge after ``rst_core_n`` falls in the top
+level's node and at the third in the lanes, which take the reset through
+the top level's reset stages and their own input register. The same edge
+clears an acknowledge. An acknowledge raised before that edge is taken only
+if a clk_ring edge comes after it and no later than that edge.
+
+With clk_core at 909 ps and clk_ring at 5 ns, these rules give the
+following cycles for the last byte at ``ring_out``.
+
+===================================== ====================================
+packet                                cycle of the last byte at ``ring_out``
+===================================== ====================================
+reaching no node                      24
+refused at its status byte            31
+accepted or no such register, top     34
+accepted or no such register, lane    34 or 35, by the phase of clk_core
+given up after its request            33 to 36
+===================================== ====================================
 
 Only one packet may be on the ring. The host sends the next packet only
 after every byte of the previous one has returned on ``ring_out``. A packet
@@ -285,7 +328,10 @@ A LOOP_CFG hold of 0 is taken as 1 and reads back as 0.
 
 LANE_STATUS bits 0 and 1 are live. Each is 1 while the loop is held at that
 limit. POWER has no reset and is valid from the end of the first block
-after the gate opens.
+after the gate opens. The window refills while the first samples of the
+block that starts at a DELAY write's boundary enter the lane, so the power
+of that one block is not defined. It meets only the gradient of the same
+block, which is discarded.
 
 COEF_I, COEF_Q and the IM3 registers read the set in use. The two halves of
 a tap are read by two packets and can therefore come from the sets of two
@@ -360,16 +406,21 @@ in the same cycle or the same window, and gives the outcome.
        reset
      - Refused in clk_ring with status 0x02, data bytes as sent, no access.
    * - lane registers
-     - ring access while the lane's gate is closing
-     - An access that the lane's clk_core half completed before
-       ``ring_allow`` fell returns accepted, and the gate waits for its
-       handshake to end through ``ring_quiet``. An access not yet completed
-       is abandoned without effect and refused (0x02), and one that arrives
-       later is refused in clk_ring.
+     - ring access while the lane's allowance falls (gate closing or core
+       reset)
+     - An access whose acknowledge the lane's clk_ring half takes by the
+       second clk_ring edge at which it sees the allowance at 0 returns
+       accepted, and the gate waits for its handshake to end through
+       ``ring_quiet``. An access without one is given up at that edge and
+       refused (0x02), and a packet whose status byte arrives after the
+       allowance is seen at 0 is refused at once (Ring, Timing).
    * - any node
      - ring access and ``rst_core_n``
-     - Refused (0x02) at every node while the core reset is active. A write
-       acknowledged before the reset is then cleared by it.
+     - Refused (0x02) at every node while the core reset is active. An
+       access in flight returns accepted only if its acknowledge is taken
+       before the reset clears it, and a write in it is then cleared by the
+       reset. Otherwise it is given up and refused, with the edges of Ring,
+       Timing.
    * - any node
      - packet in flight and ``rst_ring_n``
      - The packet is aborted and no status returns. Whether a write in

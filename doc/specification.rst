@@ -192,7 +192,10 @@ A value written to the lane's delay register over the ring is clamped to
 [D_MIN, D_MAX] and applied at the first block boundary k that follows its
 arrival in clk_core by at least two cycles. At that boundary
 the coefficient set is cleared, and the gradients of blocks k-1 and k are
-discarded. A ring write wins over a loop step at the same boundary.
+discarded. A ring write wins over a loop step at the same boundary. The
+lane's window refills at the new delay while the first samples of block k
+enter the lane, so the power P of block k is not defined. Only the step of
+block k uses it, and that step meets a discarded gradient.
 
 Lane activation
 ~~~~~~~~~~~~~~~
@@ -276,7 +279,10 @@ node passes each byte on with the hop count decremented, the top level's
 node after one clk_ring cycle and a lane after two, because a lane registers
 its ring input at its edge. The node that handles a packet holds it,
 completes the access in clk_core, and then sends all seven bytes on with
-the status and, for a read, the read data. A refused or unknown access leaves the data bytes as
+the status and, for a read, the read data. Every one of these steps takes a
+fixed number of cycles of its clock, so the cycle in which a packet returns
+follows from the edges of clk_ring and clk_core (Tusker-PCC interface, Ring,
+Timing). A refused or unknown access leaves the data bytes as
 they arrived. A write to a read-only register is accepted (0x01) and
 changes nothing. A valid gap inside a packet makes the node that would have
 handled it discard it, and the other nodes pass the pieces on.
