@@ -41,6 +41,9 @@
     endtask
 
     function automatic void core_assert();
+        if (ring_waiting && ring_reset_ps < 0) begin
+            ring_reset_ps = now_ps();
+        end
         rst_core_n = 1'b0;
         core_loose = 1'b1;
         loosen_outputs();
@@ -749,6 +752,8 @@
     endtask
 
     function automatic void finish_bench();
+        note($sformatf("%0d packets timed exactly, %0d of them with a crossing inside the margin", ring_timed,
+                       ring_ambiguous));
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin

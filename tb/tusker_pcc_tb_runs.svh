@@ -362,7 +362,9 @@
         realtime last_byte_ns;
         realtime back_ns;
         realtime assert_ns;
+        int cycle;
         int accepted = 0;
+        int given_up = 0;
         for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
             offset_ns = trial * SWEEP_STEP_NS;
             reg_write(0, TOP_LANE_CLK_EN, 32'h01);
@@ -382,6 +384,8 @@
                     core_release_at(current_period() + 1);
                 end
             join
+            cycle = ring_cycle;
+
             // a reset before the last byte finds the access unacknowledged,
             // and whatever the status, a write after the reset would be stale
             if (status < 0) begin
@@ -399,9 +403,15 @@
                        $sformatf("reset sweep %0d: LOOP_CFG after status %0d", trial, status));
             if (status == STATUS_ACCEPTED) begin
                 accepted++;
+            end else if (status == STATUS_REFUSED && cycle > CYCLE_REFUSED) begin
+                given_up++;
             end
         end
-        note($sformatf("reset sweep: %0d of %0d writes accepted", accepted, SWEEP_TRIALS));
+        note($sformatf("reset sweep: %0d of %0d writes accepted, %0d given up after their request", accepted,
+                       SWEEP_TRIALS, given_up));
+        if (given_up == 0) begin
+            fail("reset sweep: no write was given up after its request, so the allowance's fall was never timed");
+        end
         reg_write(0, TOP_LANE_CLK_EN, 32'h00);
     endtask
 

@@ -454,6 +454,9 @@
     endtask
 
     always @(posedge clk_core) begin
+        if (core_reference_ps < 0) begin
+            core_reference_ps = now_ps();
+        end
         cycle = cycle + 1;
         check_outputs();
         drive_receive();
