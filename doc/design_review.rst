@@ -192,7 +192,9 @@ specification.
        ``ring_allow``, waits for the lane's ``ring_quiet``, and only then
        stops the clock. Accesses that arrive later are refused in clk_ring.
      - ``test=column`` (an access right behind a gate close and right
-       behind its re-open)
+       behind its re-open), ``test=reset_core`` (the reset across a write,
+       with each write's status and return cycle checked against the
+       allowance's fall)
    * - R15
      - ``sample_strobe`` was never aligned to ``rx_valid``, so the receive
        samples could fall in the wrong cycle of every period.

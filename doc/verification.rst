@@ -36,7 +36,11 @@ cancellation                     each window's ERLE within the model's bounds, w
                                  a 3 dB margin, because the block at which a lane starts adapting
                                  depends on asynchronous ring timing
 ring                             status codes, returned hop count (sent minus 9, modulo 16),
-                                 data left unchanged on refused packets, register values
+                                 data left unchanged on refused packets, register values, and
+                                 the cycle in which every packet returns, from the bench's own
+                                 clock edges by the rules of Tusker-PCC interface (Ring,
+                                 Timing), where a crossing whose two edges lie within 5 ps may
+                                 go either way
 lane state                       DELAY range, LANE_STATUS limit bits and a bound on every
                                  coefficient, per lane, at the end of a scenario
 unknown values                   no output unknown after reset (four-state simulator)
@@ -58,18 +62,20 @@ inactive set                     with adaptation off, clearing LANE_ACTIVE leave
                                  it was
 reset across a write             rst_core_n asserted for its minimum length at 120 offsets,
                                  0.65 ns apart, across a write to lane 0's LOOP_CFG: every
-                                 write returns, refused if the reset came before its last byte,
-                                 and LOOP_CFG reads its reset value afterwards
+                                 write returns with the status and in the cycle that the
+                                 timing rules give for the lane's falling allowance, refused if
+                                 the reset came before its last byte, and LOOP_CFG reads its
+                                 reset value afterwards
 ================================ ===============================================================
 
 The exact checks take the FIFO latency as F or F + 1 for the whole run.
 Both are tried, and every output and every POWER read must agree with the
 same one.
 
-The specification leaves two things open in the reset across a write, and
-neither is checked. A write acknowledged before the reset may or may not
-have taken effect before the reset cleared it, and the time a node takes to
-handle a packet is not given.
+The specification leaves open whether a write acknowledged just before a
+core reset took effect before the reset cleared it, and the bench does not
+check it. It also leaves the power of the block in which a written delay is
+applied undefined, and no check reads it.
 
 Runs
 ----
@@ -121,24 +127,30 @@ form.
 
 Most survivors of the first count changed the datapath by less than the
 ERLE bounds can see. The checks on frozen sets, one update and the stepping
-loop compare outputs, POWER and coefficients bit for bit, and they brought
-the counts to the following, with the default draw and 8 threads.
+loop compare outputs, POWER and coefficients bit for bit. The lane's last
+ring survivors changed only the cycle in which a packet returns, which the
+specification did not fix then. The interface now gives that cycle for
+every packet (Tusker-PCC interface, Ring, Timing), and the bench checks it.
+A lane that takes its allowance as 1 at the status byte refuses a gated
+access one cycle late and fails in column. A lane that gives up an access
+at the first low sample of its allowance fails in the reset across a write,
+where 25 of the 120 writes are given up after their request with seed 10
+(44 accepted, 51 refused at the status byte). The counts, with the default
+draw and 8 threads, are the following.
 
 ===== ============ ============= ========= ======================
 level all modules  control logic bars      mutant check time
 ===== ============ ============= ========= ======================
-top   26 of 30     14 of 20      26 and 14 573 s
-lane  25 of 30     19 of 20      26 and 14 210 s
+top   26 of 30     14 of 20      26 and 14 760 s
+lane  27 of 30     19 of 20      26 and 14 394 s
 ===== ============ ============= ========= ======================
 
 The lane's mutants are simulated in all eight lanes of the top level. The
-lane level falls one short of its bar over all modules. The reset across a
-write was added for the lane's three ring-timing survivors, which need
-ring_allow to fall while a lane access is outstanding. With each of them
-the 120 trials return the same status and leave LOOP_CFG as without the
-mutant (44 accepted, 76 refused with seed 10), and only the time at which
-the packet returns moves by one clk_ring cycle, which the specification
-does not fix. The survivors below are left, with the reason no run reaches
+lane's figures come from its mutant check alone, run on the bench before
+two later edits that change only a note of the reset sweep and the wording
+of a failure. The top's figures, the bench times and the sweep's counts come
+from the final bench. The bench's twelve runs take 19 s together in
+Verilator. The survivors below are left, with the reason no run reaches
 them.
 
 ===== ========================================== ==========================================================
@@ -170,27 +182,19 @@ top   strobe_last reset to 1 (lane 0)            the lane's strobes are off afte
                                                  phase locks, so the extra cycle reads nothing that is used
 top   gate 3's close count reset to 8            the gate closes 8 cycles earlier after a core reset, after
                                                  the lane's own reset has already acted
-lane  !allow_q stuck at 0 in the ring core's     the access stays in BUSY instead of IDLE while allow is
-      exit from BUSY                             low, and the ring half gives it up in the same way. A
-                                                 core reset clears BUSY in the same cycle in which
-                                                 allow_q falls, and a closing gate keeps allow low until
-                                                 the request has gone
-lane  allow_sync stuck at 1 where the ring       the access is refused one clk_ring cycle later from
-      engine refuses a captured packet           ACCESS, with the same status and data, as the reset
-                                                 across a write shows
+lane  !allow_q stuck at 0 in the ring core's     the clk_core half stays busy instead of idle while its
+      exit from BUSY                             allowance is 0. The allowance falls under a busy access
+                                                 only in a core reset, which clears the state at the same
+                                                 edge, because a write to LANE_CLK_EN is itself a packet
+                                                 and can never overlap a lane access
 lane  real_part reset to 1 in the FIR            the wrong select lasts only through the reset, while the
                                                  replica is muted
 lane  data_valid[1] stuck at 1 in the window     a word is only ever read after it has arrived, except
-                                                 right after a relocation, whose first samples never
-                                                 reach an unmuted replica or an exact check
-lane  allow_last stuck at 0 in the ring engine   an access is given up on the first low sample of allow
-                                                 instead of the second, which matters only when an
-                                                 acknowledge and the fall of allow resolve in different
-                                                 clk_ring cycles. In simulation both synchronizers take
-                                                 the same edge, so the reset across a write sees only a
-                                                 refusal one clk_ring cycle earlier
-lane  tag_valid of the wrong entry checked on    both tags are valid whenever a word arrives, except
-      arrival (control)                          right after a relocation, as above
+                                                 while the window refills after a DELAY write. Those
+                                                 samples reach only the power of that block, which the
+                                                 specification leaves undefined, and a discarded gradient
+lane  tag_valid of the wrong entry checked on    both tags are valid whenever a word arrives, except while
+      arrival (control)                          the window refills after a DELAY write, as above
 ===== ========================================== ==========================================================
 
 Known gaps
