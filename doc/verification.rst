@@ -142,16 +142,13 @@ draw and 8 threads, are the following.
 level all modules  control logic bars      mutant check time
 ===== ============ ============= ========= ======================
 top   26 of 30     14 of 20      26 and 14 760 s
-lane  27 of 30     19 of 20      26 and 14 394 s
+lane  27 of 30     19 of 20      26 and 14 341 s
 ===== ============ ============= ========= ======================
 
-The lane's mutants are simulated in all eight lanes of the top level. The
-lane's figures come from its mutant check alone, run on the bench before
-two later edits that change only a note of the reset sweep and the wording
-of a failure. The top's figures, the bench times and the sweep's counts come
-from the final bench. The bench's twelve runs take 19 s together in
-Verilator. The survivors below are left, with the reason no run reaches
-them.
+The lane's mutants are simulated in all eight lanes of the top level. Both
+counts come from each level's mutant check alone, on the final bench, whose
+twelve runs take 19 s together in Verilator. The survivors below are left,
+with the reason no run reaches them.
 
 ===== ========================================== ==========================================================
 level mutant                                     reason
@@ -196,6 +193,20 @@ lane  data_valid[1] stuck at 1 in the window     a word is only ever read after 
 lane  tag_valid of the wrong entry checked on    both tags are valid whenever a word arrives, except while
       arrival (control)                          the window refills after a DELAY write, as above
 ===== ========================================== ==========================================================
+
+Coverage
+--------
+
+The sign-off coverage check runs every bench run on the RTL and counts lines
+and branches, each module's instances as one. With the final bench it gives
+the following, against a bar of 90% for each.
+
+===== ================== ==================
+level lines              branches
+===== ================== ==================
+top   1,091 of 1,109     529 of 546
+lane  707 of 721         368 of 381
+===== ================== ==================
 
 Known gaps
 ----------
