@@ -401,25 +401,25 @@ the lane are tied low. Flops are stitched after placement.
 Sizes and margins
 -----------------
 
-The plan's first estimates are kept beside the figures of the trial
-synthesis and placement (runs 8 and 10 of the run table, RTL of commit
-720ec17), which replace them. The outline is frozen with the RTL.
+The plan's first estimates are kept beside the figures of the frozen RTL
+(commit 5df060d), from its synthesis and the floorplans of both levels,
+which replace them. The outline below is frozen with the RTL.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
 =========================== ================ ================= ================================
-quantity                    first estimate   trial             derivation
+quantity                    first estimate   frozen RTL        derivation
 =========================== ================ ================= ================================
-lane instances              28,000           33,653 placed     ``TAPS`` = 4, the least accepted
+lane instances              28,000           34,598 placed     ``TAPS`` = 4, the least accepted
 lane cell area              3,970 um2        4,974 um2         after the scan swap
 lane core                   6,840 um2        8,622 um2         cell area at 57.7% utilization
 lane outline                89 x 77 um       101.95 x 88.56 um core plus a 1.08 um margin, on
                                                                the top's 0.432 um and 4-row grid
 history SRAM                84 x 16.72 um    84 x 16.72 um     turned so its pins face the spine
-top's own instances         16,000           18,906            synthesis
+top's own instances         16,000           18,890            synthesis
 top cell area               2,900 um2        3,479 um2         after the scan swap
-top placeable area          5,580 um2        6,696 um2         cell area at 52.0% utilization
+top placeable area          5,580 um2        6,700 um2         cell area at 51.9% utilization
 outline                     411 x 205 um     460.08 x 230.04   105,837 um2, ratio 2.0
                                              um
 =========================== ================ ================= ================================
@@ -427,14 +427,16 @@ outline                     411 x 205 um     460.08 x 230.04   105,837 um2, rati
 The outline is found by placing the blocks, not by adding areas. North to
 south it holds two lane rows, two SRAM rows with their halos and the gaps
 beside them, and the spine of 40 rows (10.8 um), in 852 rows of 0.27 um.
-East to west it holds the west end and four lane columns with 4.32 um
-channels, well inside the 12 um limit, and it is twice the height. The
+East to west it holds the west end, four lane columns with 4.32 um
+channels, well inside the 12 um limit, and one more 4.32 um channel at the
+east edge for the ring's hop from lane 3 to lane 7. It is twice the
+height. The
 SRAMs sit along the 102 um side of their own lanes.
 
 The top places cells only in the spine, the west end and the west strip,
 and its utilization is its own cells over those regions. The spine gives
-about 4,000 um2, so the west end (37.15 um wide) and the west strip make up
-the rest of the 6,696 um2 that holds the top at 52%. The rest of the top's
+about 4,000 um2, so the west end (32.83 um wide) and the west strip make up
+the rest of the 6,700 um2 that holds the top at 52%. The rest of the top's
 area carries placement blockages and is left to routing and trunk
 repeaters. Floorplan gives the derivation step by step.
 
