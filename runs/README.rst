@@ -53,6 +53,7 @@ figures are in the ``tools/logs`` folder.
 16 top   896d112  FIFO gates    global     -64.5      -1,105     -50.1  3         n/a       n/a      460.1 x 230.0
 16 top   896d112  FIFO gates    routed     +26.5      0          +10.8  n/a       4,649     69.4%    460.1 x 230.0
 16 top   896d112  FIFO gates    sign-off   +23.9      0          +9.9   n/a       4,606     68.7%    460.1 x 230.0
+16 top   eb85c69  FIFO gates    whole      +23.9      0          +9.9   n/a       4,606     68.7%    460.1 x 230.0
 17 top   37202bc  chains of 3   trees      -12.4      -31.4      +15.0  n/a       n/a       n/a      460.1 x 230.0
 17 top   37202bc  chains of 3   global     -116.5     -1,164     -53.6  3         n/a       n/a      460.1 x 230.0
 17 top   37202bc  chains of 3   routed     +16.0      0          +11.3  n/a       4,584     68.4%    460.1 x 230.0
@@ -135,3 +136,5 @@ Records
 * ``top_clock_3.rst``: the top's registers clocked with the lane flops,
   which brings the flat insertion delay inside its limit, and the trunk's
   lines that hold the lane-gate spread under 10 ps.
+* ``top_signoff_1.rst``: the top's first whole sign-off run, on run 16, and
+  the scan and crossing entries that it called for.
