@@ -104,13 +104,14 @@ define lane_equivalence
 endef
 
 # $(call four_state,test,seed): one bench run in the four-state simulator
+# The simulator may print its warning summary after the verdict line.
 POPPY ?= poppy
 define four_state
 	mkdir -p $(BUILD)/four_state
 	$(POPPY) sim --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
 		tb/models/*.v tb/tusker_pcc_tb.sv +test=$(1) +seed=$(2) > $(BUILD)/four_state/$(1).log 2>&1 \
 		|| (tail -5 $(BUILD)/four_state/$(1).log; exit 1)
-	tail -1 $(BUILD)/four_state/$(1).log | grep -qx 'BENCH PASS'
+	grep -qx 'BENCH PASS' $(BUILD)/four_state/$(1).log && ! grep -q '^BENCH FAIL' $(BUILD)/four_state/$(1).log
 endef
 
 # $(call scan_shift,log,netlists and cell models,defines): the scan shift bench
