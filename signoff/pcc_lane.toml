@@ -99,3 +99,9 @@ reason = "held while the request is high and taken in clk_core only after the sy
 scheme = "qualified"
 from = ["u_ring.u_core.ack_rdata", "u_ring.u_core.ack_status"]
 reason = "held while the acknowledge is high and taken in clk_ring only after the synchronized acknowledge"
+
+# power over the bench's sustained-traffic window, as at the top
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
