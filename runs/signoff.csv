@@ -13,7 +13,7 @@ pcc_lane,exceptions,12
 pcc_lane,hold_slack_ns,0.010026
 pcc_lane,max_delays_ns,15.909
 pcc_lane,period_ns,0.909
-pcc_lane,power_mw,17.8406
+pcc_lane,power_mw,21.0054
 pcc_lane,setup_slack_ns,0.0262
 pcc_lane,synth_cells,31946
 pcc_lane,timed_endpoints,21016
