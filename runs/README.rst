@@ -38,12 +38,13 @@ figures are in the ``tools/logs`` folder.
 11 lane  720ec17  chains fixed  trees      +25.9      0          15.0   n/a       n/a       n/a      102.0 x 88.6
 11 lane  720ec17  chains fixed  routed     +19.6      0          13.0   0         5,225     61.0%    102.0 x 88.6
 11 lane  720ec17  chains fixed  sign-off   +26.2      0          10.0   0         5,225     61.0%    102.0 x 88.6
+11 lane  aea2bc1  chains fixed  whole      +26.2      0          10.0   0         5,225     61.0%    102.0 x 88.6
 12 top   720ec17  routed lanes  placed     +15.3      0          -6.5   n/a       n/a       n/a      460.1 x 230.0
 13 top   720ec17  trial plan    trees      +10.6      0          15.0   n/a       4,327     64.6%    460.1 x 230.0
 13 top   720ec17  trial plan    global     -115.5     -4,411     -78.0  4         4,327     64.6%    460.1 x 230.0
 13 top   720ec17  trial plan    routed     -100.0     -1,296     -14.2  n/a       4,985     74.4%    460.1 x 230.0
 13 top   720ec17  trial plan    sign-off   -58.8      -433       -5.0   n/a       4,942     73.8%    460.1 x 230.0
-14 top   a109af4  staggered step placed     +22.4      0          -4.4   n/a       3,881     55.3%    460.1 x 230.0
+14 top   a109af4  staggered     placed     +22.4      0          -4.4   n/a       3,881     55.3%    460.1 x 230.0
 15 top   896d112  route 2       placed     -0.7       -0.7       -7.8   n/a       3,795     56.6%    460.1 x 230.0
 15 top   896d112  route 2       trees      +18.7      0          +15.0  n/a       n/a       n/a      460.1 x 230.0
 15 top   896d112  route 2       global     -46.0      -807       -78.8  5         n/a       n/a      460.1 x 230.0
@@ -93,7 +94,10 @@ their leaf roots (run 15, flow at 18b8661), and the FIFO's gates moved
 among their registers (run 16, b3cad86). Both routed with 0 router markers
 and passed the fill check with 0 DRC markers; their placed rows are the
 same. Hold at the trees is at the fast corner with a 15 ps margin, and
-sign-off's rows are from ``--only timing,layout``. Runs 17 to 19 are the
+sign-off's rows are from ``--only timing,layout``. Rows marked whole are a whole
+``signoff run`` of that layout, rebuilt on the commit named: the lane's
+fifth and the top's second (signoff_2) and the top's first
+(top_signoff_1). Runs 17 to 19 are the
 same flow from the floorplan on, with the top's local chains shortened and
 parts of the trunk moved south of the strap pair (top_clock_3): three
 BUFx4 a chain and the section into the split on the south line (run 17),
@@ -138,3 +142,6 @@ Records
   lines that hold the lane-gate spread under 10 ps.
 * ``top_signoff_1.rst``: the top's first whole sign-off run, on run 16, and
   the scan and crossing entries that it called for.
+* ``signoff_2.rst``: the whole sign-off runs of both levels on the frozen
+  RTL, the lane's power window, and the project's own checks on the same
+  layouts.
