@@ -388,6 +388,35 @@ except the eight SRAMs. The SRAM power is reported apart and not counted.
 It comes from the SRAM's typical-only Liberty view, so it is an estimate,
 while sign-off counts each SRAM at 2 mW.
 
+The propagation overstates the lanes at full load. Sign-off's power check
+simulates the final lane netlist over the same workload window, without
+cell delays, and reads a lower figure for one lane:
+
+=================== ================== ===================
+one lane, workload  this check, mW     sign-off, mW
+=================== ================== ===================
+clock tree          3.09               3.03
+registers           11.97              9.46
+other cells         31.05              8.51
+total               46.11              21.0
+=================== ================== ===================
+
+The clock trees agree, but the lane's logic is given 3.6 times the power
+that the simulation finds, because the timer takes the inputs of every
+gate as independent, which the bits of the datapath's words are not. The
+registers' data inputs are propagated too, which can explain their excess
+of about a quarter. The full load is therefore about twice too high and
+the ratio about half its true value. With each lane at sign-off's 21.0 mW
+and the top's own cells as measured here, the full load is about 186 mW
+and the ratio about 7.8%. That figure is an estimate, not this check's
+result.
+
+Activity from the bench run on both routed netlists with the kit's cell
+models would remove the bias. It annotated 99.5% of all cell pins in the
+idle run, but the simulator covers the workload run up to its window's
+end far too slowly for this check (4 of the 18 output windows before the
+end in half an hour, on four to eight threads), so the propagation stays.
+
 The check fails on any of the following, and on a missing input file, a
 failed bench run, an unparsed SAIF line or report section, or a tool
 error:
