@@ -138,3 +138,5 @@ Records
   lines that hold the lane-gate spread under 10 ps.
 * ``top_signoff_1.rst``: the top's first whole sign-off run, on run 16, and
   the scan and crossing entries that it called for.
+* ``idle_power_2.rst``: the ratio on the final layouts, its bias against
+  sign-off's lane power, and the gate-level activity that was too slow.
