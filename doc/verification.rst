@@ -406,9 +406,11 @@ that the simulation finds, because the timer takes the inputs of every
 gate as independent, which the bits of the datapath's words are not. The
 registers' data inputs are propagated too, which can explain their excess
 of about a quarter. The full load is therefore about twice too high and
-the ratio about half its true value. With each lane at sign-off's 21.0 mW
-and the top's own cells as measured here, the full load is about 186 mW
-and the ratio about 7.8%. That figure is an estimate, not this check's
+the ratio about half its true value. One lane simulated on its own netlist
+in the workload run, with the rest of the design as RTL, gives 21.06 mW
+with these tools, within 0.3% of sign-off. With each lane at that figure
+and the top's own cells as measured here, the full load is about 187 mW
+and the ratio about 7.7%. That figure is an estimate, not this check's
 result.
 
 Activity from the bench run on both routed netlists with the kit's cell

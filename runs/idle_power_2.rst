@@ -37,10 +37,33 @@ are propagated too, which can explain their excess of about a quarter.
 The full load is therefore about twice too high and the ratio about half
 its true value.
 
-With each lane at sign-off's 21.0 mW and the top's own cells at 18.4 mW,
-the full load is 186.4 mW and the ratio 7.8%, or 7.3% with the gate-level
-idle figure below. Both are estimates, not results of the check, and both
-are well inside the limit.
+One lane on its netlist
+-----------------------
+
+To check that comparison with this check's own tools, the ``workload`` run
+was simulated once more with ``u_lane_0`` alone on its final netlist and the
+rest of the design as RTL, in four states and without cell timing, and the
+activity of the lane over the window was read into a power run of the lane
+alone (its final netlist and parasitics, TT). The run reached both window
+marks at the RTL's times, 18,716.3 and 35,005.6 ns, with no bench failure.
+The activity reached 97.7% of the lane's cell pins (137,347 of 140,640);
+the rest lie on its clock networks, which keep the clock's activity. The
+lane then agrees with sign-off within 0.3%:
+
+=================== ====================== ===================
+one lane, workload  netlist activity, mW   sign-off, mW
+=================== ====================== ===================
+clock               3.088                  3.03
+sequential          9.431                  9.46
+combinational       8.544                  8.51
+total               21.063                 21.0
+=================== ====================== ===================
+
+With each lane at this 21.06 mW and the top's own cells at their
+propagated 18.4 mW, the full load is 186.9 mW and the ratio 7.7%, or 7.3%
+with the gate-level idle figure below. Both are estimates, because seven
+lanes are taken from the first and the top's own cells are still
+propagated, but both are well inside the limit.
 
 Gate-level activity, tried
 --------------------------
@@ -82,16 +105,18 @@ The workload run was too slow for the check. After half an hour on four to
 eight threads (the simulator used between 1.4 and 4 cores) it had passed
 4 of the 18 output windows that come before the window's end, which
 points to more than two hours for one run, against about 20 minutes for
-the whole target. A build of the same netlists through the simulator's
+the whole target. The run with one lane on its netlist took 21 minutes on
+four threads. A build of the same netlists through the simulator's
 Verilator interface compiled in 1 minute 17 seconds but took 18 minutes on
 one thread for the 7.4 us of the idle run, so it was no faster.
 
 Not done
 --------
 
-The ratio was not measured with gate-level activity at full load, so the
-check keeps the propagated activity, and its 3.74% stands as an optimistic
-bound. The bias of the top's own 18.4 mW at full load is not known. The
+The ratio was not measured with gate-level activity at full load over
+both levels, so the check keeps the propagated activity, and its 3.74%
+stands as an optimistic bound. The bias of the top's own 18.4 mW at full
+load is not known, and only ``u_lane_0`` was simulated on its netlist. The
 scripts of the gate-level attempt were not committed. No ratio was taken
 at a hot corner. The SRAM figures rest on the typical-only view and are
 estimates.
