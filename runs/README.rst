@@ -145,3 +145,5 @@ Records
 * ``signoff_2.rst``: the whole sign-off runs of both levels on the frozen
   RTL, the lane's power window, and the project's own checks on the same
   layouts.
+* ``idle_power_2.rst``: the ratio on the final layouts, its bias against
+  sign-off's lane power, and the gate-level activity that was too slow.
