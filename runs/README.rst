@@ -65,6 +65,7 @@ figures are in the ``tools/logs`` folder.
 19 top   37202bc  south branch  global     -73.5      -1,266     -36.7  4         n/a       n/a      460.1 x 230.0
 19 top   37202bc  south branch  routed     +29.4      0          +12.1  n/a       4,570     68.2%    460.1 x 230.0
 19 top   37202bc  south branch  sign-off   +28.4      0          +1.6   n/a       4,527     67.6%    460.1 x 230.0
+19 top   7892005  south branch  whole      +28.4      0          +1.6   n/a       4,527     67.6%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
