@@ -94,8 +94,10 @@ timing, NLMS and IM3 logic, none in the normalizer.
 Neither form is kept. With no gain measured at synthesis or placement, the
 staggered form's 339 flops and 9 um of west-end height buy nothing yet, so
 the RTL keeps the single-cycle digits, and the routed top decides whether
-they need more. The staggered RTL stands on the branch commit named in the
-table of runs (run 14) for that case.
+they need more. The routed tops of runs 15 to 19 met setup on these digits
+(+28.4 ps at sign-off in run 19), so the staggered RTL was not kept in the
+repository; the table of runs names the trial commit (run 14) only as a
+label.
 
 Exceptions
 ----------
