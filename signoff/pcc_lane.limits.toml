@@ -27,3 +27,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.055]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9029                         # outline 101.952 x 88.560 um at the starting utilization of 58%

@@ -75,3 +75,7 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 105837                       # outline 460.080 x 230.040 um at the starting utilization of 52%
