@@ -449,6 +449,16 @@ the top level and the lane's input register. The top level's ring node
 waits the same three cycles, so it leaves reset with the lanes. No port accepts a
 transfer while the logic behind it is in reset.
 
+After a ring reset the lane nodes are ready before any byte can reach
+them. The first byte that the top level's node takes, in its first cycle
+out of reset, leaves it one cycle later and passes the lane's input
+register one cycle after that. Lane 0's node therefore sees it two clk_ring
+cycles after leaving reset, and each later lane at least two cycles later
+still. The lane's access decision reads its synchronized ``ring_allow``
+only at byte 6, six cycles after byte 0, by which time the two-flop
+synchronizer has long settled. The margin of two cycles holds at every lane,
+whatever the order of the pin's release against the edges.
+
 ================= ================================================================
 reset released    outcome of a transfer in the first cycle after the pin rises
 ================= ================================================================
@@ -463,5 +473,7 @@ reset released    outcome of a transfer in the first cycle after the pin rises
                   fill of 4, and every history then refills.
 ``rst_ring_n``    Bytes that reach a node still in reset are dropped. A packet
                   whose byte 0 enters within about 5 clk_ring cycles of the
-                  release is lost, makes no access and returns no status.
+                  release is lost, makes no access and returns no status. A packet
+                  whose byte 0 enters in the node's first cycle out of reset is
+                  handled as at any other time.
 ================= ================================================================
