@@ -128,6 +128,18 @@ define reset_unknown
 		+order=$(3) > $(1) 2>&1 || (tail -5 $(1); exit 1)
 endef
 
+# $(call reset_unknown_netlist,log,cell models and netlists,probe folder,release order):
+# the reset bench on routed netlists, without cell timing
+define reset_unknown_netlist
+	$(POPPY) sim --timescale 1ns/1ps --top reset_unknown_tb -nospecify -DNETLIST -I$(3) $(2) \
+		tb/reset/reset_unknown_tb.sv +order=$(4) > $(1) 2>&1 || (tail -5 $(1); exit 1)
+endef
+
+# $(call cell_check,log,cell models,bench): every cell model driven with 0, 1 and x
+define cell_check
+	$(POPPY) sim --timescale 1ns/1ps --top cell_x_tb -nospecify $(2) $(3) > $(1) 2>&1 || (tail -5 $(1); exit 1)
+endef
+
 # $(call power_run,run,stem): power of one bench run over both routed levels
 define power_run
 	POWER_RUN=$(1) POWER_ACTIVITY=$(POWER_BUILD)/$(2).activity POWER_REPORT=$(POWER_BUILD)/$(2).power \
