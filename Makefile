@@ -332,12 +332,66 @@ reset-four-state-bad:
 	grep -qx 'RESET FAIL' $(RESET_BUILD)/gate_closed.log
 	grep -E '^unknown lane 0 hist_rd_addr ' $(RESET_BUILD)/gate_closed.log
 
+# The same check on the routed netlists of both levels, the top's with the
+# lane's in all eight places, in the cell models of the scan shift check.
+# Those models are first held to the Liberty functions in three values.
+.PHONY: reset-four-state-netlist reset-four-state-netlist-bad
+RESET_NETLIST_BUILD := $(BUILD)/reset_netlist
+RESET_NETLISTS = $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST)
+
+reset-four-state-netlist:
+	mkdir -p $(RESET_NETLIST_BUILD)
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(RESET_NETLIST_BUILD)/cells.v $(RESET_NETLISTS)
+	python3 scripts/cell_x_check.py generate --models $(RESET_NETLIST_BUILD)/cells.v --platform $(PLATFORM_DIR) \
+		--out $(RESET_NETLIST_BUILD)/cell_check
+	$(call cell_check,$(RESET_NETLIST_BUILD)/cell_check/sim.log,$(RESET_NETLIST_BUILD)/cells.v,\
+		$(RESET_NETLIST_BUILD)/cell_check/cell_x_tb.sv)
+	python3 scripts/cell_x_check.py compare --out $(RESET_NETLIST_BUILD)/cell_check \
+		--log $(RESET_NETLIST_BUILD)/cell_check/sim.log
+	python3 scripts/reset_probes.py --top $(TOP_FINAL_NETLIST) --lane $(LANE_FINAL_NETLIST) \
+		--out $(RESET_NETLIST_BUILD)/reset_probes.svh
+	$(call reset_unknown_netlist,$(RESET_NETLIST_BUILD)/core_first.log,$(RESET_NETLIST_BUILD)/cells.v \
+		tb/models/fakeram_256x128.v $(RESET_NETLISTS),$(RESET_NETLIST_BUILD),core_first)
+	$(call reset_unknown_netlist,$(RESET_NETLIST_BUILD)/ring_first.log,$(RESET_NETLIST_BUILD)/cells.v \
+		tb/models/fakeram_256x128.v $(RESET_NETLISTS),$(RESET_NETLIST_BUILD),ring_first)
+	grep -E '^(reset check|unknown)' $(RESET_NETLIST_BUILD)/core_first.log $(RESET_NETLIST_BUILD)/ring_first.log
+	grep -qx 'RESET PASS' $(RESET_NETLIST_BUILD)/core_first.log
+	grep -qx 'RESET PASS' $(RESET_NETLIST_BUILD)/ring_first.log
+
+# Each must fail: the cell check on models whose flop takes an unknown D as
+# 0, and the reset check on a top netlist whose LANE_CLK_EN bit 0 no longer
+# sees the core reset.
+reset-four-state-netlist-bad:
+	mkdir -p $(RESET_NETLIST_BUILD)/optimistic $(RESET_NETLIST_BUILD)/no_reset
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(RESET_NETLIST_BUILD)/cells.v $(RESET_NETLISTS)
+	sed '/^\s*? (01) 1 ? : ? : 1;$$/a ? (01) x ? : ? : 0;' $(RESET_NETLIST_BUILD)/cells.v \
+		> $(RESET_NETLIST_BUILD)/optimistic/cells.v
+	! cmp -s $(RESET_NETLIST_BUILD)/cells.v $(RESET_NETLIST_BUILD)/optimistic/cells.v
+	python3 scripts/cell_x_check.py generate --models $(RESET_NETLIST_BUILD)/optimistic/cells.v \
+		--platform $(PLATFORM_DIR) --out $(RESET_NETLIST_BUILD)/optimistic
+	$(call cell_check,$(RESET_NETLIST_BUILD)/optimistic/sim.log,$(RESET_NETLIST_BUILD)/optimistic/cells.v,\
+		$(RESET_NETLIST_BUILD)/optimistic/cell_x_tb.sv)
+	! python3 scripts/cell_x_check.py compare --out $(RESET_NETLIST_BUILD)/optimistic \
+		--log $(RESET_NETLIST_BUILD)/optimistic/sim.log > $(RESET_NETLIST_BUILD)/optimistic/compare.log
+	head -3 $(RESET_NETLIST_BUILD)/optimistic/compare.log
+	grep -q '^FAULT SDFHx[0-9]_ASAP7_75t_[A-Z]* prior .* model 0, Liberty x$$' $(RESET_NETLIST_BUILD)/optimistic/compare.log
+	python3 scripts/break_reset.py --platform $(PLATFORM_DIR) --register 'u_ring.lane_clk_en[0]' \
+		--reset-flop u_reset.u_sync_core.stage1 $(TOP_FINAL_NETLIST) $(RESET_NETLIST_BUILD)/no_reset/final.v
+	python3 scripts/reset_probes.py --top $(RESET_NETLIST_BUILD)/no_reset/final.v --lane $(LANE_FINAL_NETLIST) \
+		--out $(RESET_NETLIST_BUILD)/no_reset/reset_probes.svh
+	$(call reset_unknown_netlist,$(RESET_NETLIST_BUILD)/no_reset.log,$(RESET_NETLIST_BUILD)/cells.v \
+		tb/models/fakeram_256x128.v $(RESET_NETLIST_BUILD)/no_reset/final.v $(LANE_FINAL_NETLIST),\
+		$(RESET_NETLIST_BUILD)/no_reset,core_first)
+	grep -qx 'RESET FAIL' $(RESET_NETLIST_BUILD)/no_reset.log
+	grep -E '^unknown LANE_CLK_EN ' $(RESET_NETLIST_BUILD)/no_reset.log
+
 # the whole sign-off: each level rebuilt where its inputs changed, the sign-off
 # command at each level, then the project's own checks; every step runs, and
 # the target fails when any step failed
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
-	reset-four-state reset-four-state-bad flat-timing flat-timing-bad flat-clock flat-clock-bad \
+	reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
+	flat-timing flat-timing-bad flat-clock flat-clock-bad \
 	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad
 .PHONY: signoff
 signoff:

@@ -93,12 +93,6 @@ module reset_unknown_tb;
     // Ring data means something only while its valid is high, so it is
     // checked only then. Every other signal is checked in every sample.
 `define LANE_PROBES(n) \
-        probe(`"lane n gate enable`", $isunknown(dut.gate_open[n])); \
-        probe(`"lane n clock`", $isunknown(dut.lane_gclk[n])); \
-        probe(`"lane n ring_allow`", $isunknown(dut.ring_allow[n])); \
-        probe(`"lane n effective active`", $isunknown(dut.active[n])); \
-        probe(`"lane n history write enable`", $isunknown(dut.hist_en[n])); \
-        probe(`"lane n history refilled`", $isunknown(dut.refilled[n])); \
         probe(`"lane n rst_core`", $isunknown(dut.u_lane_``n.rst_core)); \
         probe(`"lane n rst_ring`", $isunknown(dut.u_lane_``n.rst_ring)); \
         probe(`"lane n sample_strobe`", $isunknown(dut.u_lane_``n.sample_strobe)); \
@@ -115,7 +109,17 @@ module reset_unknown_tb;
         probe(`"lane n ring_out_valid`", $isunknown(dut.u_lane_``n.ring_out_valid)); \
         probe(`"lane n ring_out_data`", dut.u_lane_``n.ring_out_valid !== 1'b0 && $isunknown(dut.u_lane_``n.ring_out_data)); \
         probe(`"lane n ring_quiet`", $isunknown(dut.u_lane_``n.ring_quiet)); \
-        probe(`"lane n scan_out`", $isunknown(dut.u_lane_``n.scan_out)); \
+        probe(`"lane n scan_out`", $isunknown(dut.u_lane_``n.scan_out));
+
+    // In a netlist, registers and clock gates are probed at their cells,
+    // whose names the generated list takes from the netlist.
+`define LANE_INNER_PROBES(n) \
+        probe(`"lane n gate enable`", $isunknown(dut.gate_open[n])); \
+        probe(`"lane n clock`", $isunknown(dut.lane_gclk[n])); \
+        probe(`"lane n ring_allow`", $isunknown(dut.ring_allow[n])); \
+        probe(`"lane n effective active`", $isunknown(dut.active[n])); \
+        probe(`"lane n history write enable`", $isunknown(dut.hist_en[n])); \
+        probe(`"lane n history refilled`", $isunknown(dut.refilled[n])); \
         probe(`"lane n adaptation gate enable`", $isunknown(dut.u_lane_``n.u_nlms.gate_enable)); \
         probe(`"lane n adaptation clock`", $isunknown(dut.u_lane_``n.u_nlms.gclk));
 
@@ -128,11 +132,23 @@ module reset_unknown_tb;
         probe("ring_out_valid", $isunknown(ring_out_valid));
         probe("ring_out_data", ring_out_valid !== 1'b0 && $isunknown(ring_out_data));
         probe("scan_out", $isunknown(scan_out));
+`ifdef NETLIST
+        `include "reset_probes.svh"
+`else
         probe("rx_phase_error", $isunknown(dut.rx_phase_error));
         probe("FIFO running", $isunknown(dut.fifo_running));
         probe("FIFO error", $isunknown(dut.fifo_error));
         probe("LANE_CLK_EN", $isunknown(dut.lane_clk_en));
         probe("LANE_ACTIVE", $isunknown(dut.lane_active_req));
+        `LANE_INNER_PROBES(0)
+        `LANE_INNER_PROBES(1)
+        `LANE_INNER_PROBES(2)
+        `LANE_INNER_PROBES(3)
+        `LANE_INNER_PROBES(4)
+        `LANE_INNER_PROBES(5)
+        `LANE_INNER_PROBES(6)
+        `LANE_INNER_PROBES(7)
+`endif
         `LANE_PROBES(0)
         `LANE_PROBES(1)
         `LANE_PROBES(2)
