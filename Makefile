@@ -262,37 +262,61 @@ ci-flow:
 SCAN_BUILD := $(BUILD)/scan
 LANE_FINAL_NETLIST ?= $(LANE_BUILD)/final.v
 TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+# written by the lane's placement right after the stitching, so it holds the stitched chains
+LANE_STITCHED_NETLIST ?= $(LANE_BUILD)/placed.v
 
+# each chain is held to its own length, traced in the netlists apart from the simulation
 scan-shift-lane:
 	mkdir -p $(SCAN_BUILD)/lane
+	python3 scripts/scan_trace.py --platform $(PLATFORM_DIR) --chains 49 $(LANE_STITCHED_NETLIST) > $(SCAN_BUILD)/lane/record.txt
+	python3 scripts/scan_trace.py --platform $(PLATFORM_DIR) --chains 49 $(LANE_FINAL_NETLIST) > $(SCAN_BUILD)/lane/routed.txt
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST)
 	$(call scan_shift,$(SCAN_BUILD)/lane/shift.log,$(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST),)
 	grep -qx 'SCAN PASS 49 chains' $(SCAN_BUILD)/lane/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/lane/shift.log; exit 1)
-	python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane/shift.log --lane-stitch $(LANE_BUILD)/place.log
+	python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+		--lane-record $(SCAN_BUILD)/lane/record.txt --routed $(SCAN_BUILD)/lane/routed.txt
 
-# the same run on a copy with one scan input left open must fail on that chain alone
+# The same run must fail on a copy with one scan input left open, on that
+# chain alone, and on a copy whose first scan flop is bypassed, where the
+# chain stays intact but one flop shorter than its record.
 scan-shift-lane-bad:
-	mkdir -p $(SCAN_BUILD)/lane_bad
+	mkdir -p $(SCAN_BUILD)/lane_bad $(SCAN_BUILD)/lane_short
 	python3 scripts/break_scan.py $(LANE_FINAL_NETLIST) $(SCAN_BUILD)/lane_bad/final.v
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v
 	$(call scan_shift,$(SCAN_BUILD)/lane_bad/shift.log,$(SCAN_BUILD)/lane_bad/cells.v $(SCAN_BUILD)/lane_bad/final.v,)
 	grep -qx 'SCAN FAIL 1 of 49 chains' $(SCAN_BUILD)/lane_bad/shift.log
 	grep -E '^chain [0-9]+ clk_core broken' $(SCAN_BUILD)/lane_bad/shift.log
+	python3 scripts/break_scan.py --bypass $(LANE_FINAL_NETLIST) $(SCAN_BUILD)/lane_short/final.v
+	python3 scripts/scan_trace.py --platform $(PLATFORM_DIR) --chains 49 $(LANE_STITCHED_NETLIST) > $(SCAN_BUILD)/lane_short/record.txt
+	python3 scripts/scan_trace.py --platform $(PLATFORM_DIR) --chains 49 $(SCAN_BUILD)/lane_short/final.v \
+		> $(SCAN_BUILD)/lane_short/routed.txt
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane_short/cells.v $(SCAN_BUILD)/lane_short/final.v
+	$(call scan_shift,$(SCAN_BUILD)/lane_short/shift.log,$(SCAN_BUILD)/lane_short/cells.v $(SCAN_BUILD)/lane_short/final.v,)
+	grep -qx 'SCAN PASS 49 chains' $(SCAN_BUILD)/lane_short/shift.log
+	! python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane_short/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+		--lane-record $(SCAN_BUILD)/lane_short/record.txt --routed $(SCAN_BUILD)/lane_short/routed.txt \
+		> $(SCAN_BUILD)/lane_short/record.log
+	grep '^FAULT' $(SCAN_BUILD)/lane_short/record.log
+	awk '$$1 == "FAULT" && $$4 == "length" && $$5 + 1 == $$7 { found++ } END { exit found != 1 }' \
+		$(SCAN_BUILD)/lane_short/record.log
 
-# the top's chains run through the lanes, whose own lengths come from the lane's run
+# the top's chains run through the lanes, whose own lengths come from the lane's record
 scan-shift-top: scan-shift-lane
 	mkdir -p $(SCAN_BUILD)/top
+	python3 scripts/scan_trace.py --platform $(PLATFORM_DIR) --chains 51 $(TOP_FINAL_NETLIST) > $(SCAN_BUILD)/top/routed.txt
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/top/cells.v \
 		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST)
 	$(call scan_shift,$(SCAN_BUILD)/top/shift.log,$(SCAN_BUILD)/top/cells.v tb/models/fakeram_256x128.v \
 		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST),-DSCAN_TOP)
 	grep -qx 'SCAN PASS 51 chains' $(SCAN_BUILD)/top/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/top/shift.log; exit 1)
 	python3 scripts/scan_record.py --log $(SCAN_BUILD)/top/shift.log --lane-stitch $(LANE_BUILD)/place.log \
-		--top-chains $(TOP_BUILD)/scan_chains.txt --lane-log $(SCAN_BUILD)/lane/shift.log
+		--lane-record $(SCAN_BUILD)/lane/record.txt --routed $(SCAN_BUILD)/top/routed.txt \
+		--top-chains $(TOP_BUILD)/scan_chains.txt
 
-# and on a copy of the top's netlist, where the open input lies in the top's own segment
+# and on copies of the top's netlist, where the open input and the bypassed
+# flop lie in the top's own segment
 scan-shift-top-bad:
-	mkdir -p $(SCAN_BUILD)/top_bad
+	mkdir -p $(SCAN_BUILD)/top_bad $(SCAN_BUILD)/top_short
 	python3 scripts/break_scan.py $(TOP_FINAL_NETLIST) $(SCAN_BUILD)/top_bad/final.v
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/top_bad/cells.v \
 		$(SCAN_BUILD)/top_bad/final.v $(LANE_FINAL_NETLIST)
@@ -300,6 +324,21 @@ scan-shift-top-bad:
 		$(SCAN_BUILD)/top_bad/final.v $(LANE_FINAL_NETLIST),-DSCAN_TOP)
 	grep -qx 'SCAN FAIL 1 of 51 chains' $(SCAN_BUILD)/top_bad/shift.log
 	grep -E '^chain [0-9]+ clk_[a-z]+ broken' $(SCAN_BUILD)/top_bad/shift.log
+	python3 scripts/break_scan.py --bypass $(TOP_FINAL_NETLIST) $(SCAN_BUILD)/top_short/final.v
+	python3 scripts/scan_trace.py --platform $(PLATFORM_DIR) --chains 49 $(LANE_STITCHED_NETLIST) > $(SCAN_BUILD)/top_short/record.txt
+	python3 scripts/scan_trace.py --platform $(PLATFORM_DIR) --chains 51 $(SCAN_BUILD)/top_short/final.v \
+		> $(SCAN_BUILD)/top_short/routed.txt
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/top_short/cells.v \
+		$(SCAN_BUILD)/top_short/final.v $(LANE_FINAL_NETLIST)
+	$(call scan_shift,$(SCAN_BUILD)/top_short/shift.log,$(SCAN_BUILD)/top_short/cells.v tb/models/fakeram_256x128.v \
+		$(SCAN_BUILD)/top_short/final.v $(LANE_FINAL_NETLIST),-DSCAN_TOP)
+	grep -qx 'SCAN PASS 51 chains' $(SCAN_BUILD)/top_short/shift.log
+	! python3 scripts/scan_record.py --log $(SCAN_BUILD)/top_short/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+		--lane-record $(SCAN_BUILD)/top_short/record.txt --routed $(SCAN_BUILD)/top_short/routed.txt \
+		--top-chains $(TOP_BUILD)/scan_chains.txt > $(SCAN_BUILD)/top_short/record.log
+	grep '^FAULT' $(SCAN_BUILD)/top_short/record.log
+	awk '$$1 == "FAULT" && $$4 == "length" && $$5 + 1 == $$7 { found++ } END { exit found != 1 }' \
+		$(SCAN_BUILD)/top_short/record.log
 
 # no control output unknown after reset, every lane disabled, both release orders
 .PHONY: reset-four-state reset-four-state-bad
