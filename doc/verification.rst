@@ -227,42 +227,52 @@ polarity    inverted exactly when the length is odd, because each scan flop
 ring order  at the top, each lane's own scan output repeats the bits later than
             the lane before it in ring order, and the last lane's at the top's
             scan output
-record      the length that the stitching recorded, and at the top the cycle at
-            which each lane's scan output repeats them (below)
+record      exactly the chain's own recorded length, and at the top the cycle at
+            which each lane's scan output repeats the bits (below)
 =========== ======================================================================
 
-The top's stitching writes the length of each of its own segments to
-``scan_chains.txt``. A clk_core chain and the clk_ring chain of the top
-must hold that segment plus eight times the lane's chain of the same index
-as the lane's own run measured it, and a clk_tx chain its segment alone.
-Because the segment lies between the scan input and the first lane, the
-k-th lane in ring order must repeat the bits after the segment and k lane
-chains.
-The lane's stitching records only its totals in the placement log. It cuts
-the clk_core flops into 48 columns of equal count, so each lane chain must
-hold the floor or the ceiling of the mean and the 48 together must hold
-the total. ``scripts/scan_record.py`` makes these comparisons.
+Each chain's own length is found in the netlists, apart from the
+simulation. ``scripts/scan_trace.py`` follows every chain from its scan
+input to its scan output, through buffers and inverters and at the top over
+each lane, and counts its scan flops and inversions. The lane's record is
+its placed netlist, which the placement step writes right after the
+stitching. Its chains must hold the totals of the placement log, and the
+lane's routed netlist must hold the same chains. The top's stitching writes
+the length of each of its own segments to ``scan_chains.txt``, which the
+routed top must match. A clk_core chain and the clk_ring chain of the top
+must hold that segment plus eight times the lane's recorded chain of the
+same index, and a clk_tx chain its segment alone. Because the segment lies
+between the scan input and the first lane, the k-th lane in ring order must
+repeat the bits after the segment and k lane chains.
+``scripts/scan_record.py`` makes these comparisons, and every measured
+length must equal its record exactly.
 
-``make scan-shift-lane-bad`` and ``make scan-shift-top-bad`` leave the
-scan input of the first scan flop open in a copy of the netlist
-(``scripts/break_scan.py``) and pass only if that one chain fails.
+``make scan-shift-lane-bad`` and ``make scan-shift-top-bad`` each make two
+copies of the netlist (``scripts/break_scan.py``). In the first the scan
+input of the first scan flop is left open, and the target passes only if
+that one chain fails. In the second that flop is taken out and a buffer
+joins its scan input and output nets, so the chain stays intact with one
+flop fewer. The shift itself passes, and the target passes only if the
+record then fails that chain as one flop shorter.
 
-======================== ====== ============ ======== ====== ==============================
+======================== ====== ============ ======== ====== ==================================
 run                      chains flops        inverted time   result
-======================== ====== ============ ======== ====== ==============================
-lane, clk_core           48     106 to 107   19       3 s    pass
+======================== ====== ============ ======== ====== ==================================
+lane, clk_core           48     106 to 107   19       15 s   pass, each equal to its record
 lane, clk_ring           1      89           1               pass
-top, clk_core            48     940 to 949   15       12 s   pass
+top, clk_core            48     940 to 949   15       32 s   pass, each equal to its record
 top, clk_ring            1      804          0               pass
 top, clk_tx              2      875          2               pass
-lane, one input open     49                           3 s    chain 23 broken, 48 pass
-top, one input open      51                           8 s    chain 29 broken, 50 pass
-======================== ====== ============ ======== ====== ==============================
+lane, one input open     49                           19 s   chain 23 broken, 48 pass
+lane, one flop bypassed  49                                  chain 23 of 105 flops, recorded 106
+top, one input open      51                           34 s   chain 29 broken, 50 pass
+top, one flop bypassed   51                                  chain 29 of 948 flops, recorded 949
+======================== ====== ============ ======== ====== ==================================
 
-Every length matches the stitching's record. Times are those of the make
-targets, and the top's includes the lane's run, on which it depends. The
-run record (Scan shift and reset checks) gives the netlists behind these
-figures.
+Times are those of the make targets on two cores, the tracing included,
+and the top's includes the lane's run, on which it depends. The figures
+come from the signed-off netlists of both levels, as the run record
+(Reset and scan checks on the signed-off netlists) gives them.
 
 The shift has no delays, so it shows the connections, not the timing of
 the chains, which the sign-off timing of the shift mode covers. It has no
@@ -328,10 +338,83 @@ lane gates closed in reset     fail      every lane's ``hist_rd_en``, ``hist_rd_
                                          clock (40 signals)
 ============================== ========= =============================================================
 
-Each run takes under a second. The check reads the RTL alone, not a
-netlist, and signals are seen only at the sample points. Data outputs
-(``cancel_i``, ``cancel_q``, replicas, power, error and step) are not
-checked, and neither is any lane register that no port shows.
+Each run takes under a second. Signals are seen only at the sample
+points. Data outputs (``cancel_i``, ``cancel_q``, replicas, power, error
+and step) are not checked, and neither is any lane register that no port
+shows.
+
+Routed netlists
+~~~~~~~~~~~~~~~
+
+``make reset-four-state-netlist`` runs the same bench, in both release
+orders, on the top's routed netlist with the lane's routed netlist in all
+eight places and the testbench's SRAM model. The cells are the models of
+the scan shift check, without timing. A netlist keeps no register or gate
+signal by name, so each is probed at its cell: a register at its flop's
+``QN``, a clock gate at its ``ENA`` and ``GCLK`` pins.
+``scripts/reset_probes.py`` finds these cells by the RTL names that
+synthesis leaves in them, and the run probes the same 209 signals as the
+RTL run.
+
+The cell models are held to the kit's Liberty functions in three values
+first (``scripts/cell_x_check.py``), because a model that turns an unknown
+mux select or flop input into a known value would hide the very fault the
+bench looks for. Every model is driven with each combination of 0, 1 and x
+on its inputs. The scan flops, the reset synchronizer's set-reset flops and
+the clock gate also go through sequences of prior state, inputs and clock
+levels, with x on the clock too. Each output is compared with the Liberty
+function over every completion of the unknown inputs. A known output where
+the completions differ is optimistic and fails the check. An x where they
+all agree is pessimistic and is only counted.
+
+``make reset-four-state-netlist-bad`` passes only if both of its copies
+fail. In a copy of the cell models, the flop primitive takes an unknown D
+as 0 at a rising clock. In a copy of the top's netlist,
+``scripts/break_reset.py`` ties off the core reset inputs of the D logic of
+LANE_CLK_EN bit 0 (an AO32 input, and a NOR2 input in a copy of that NOR2,
+so that bits 1 to 7 keep their reset).
+
+============================== ====== ============================================================
+run                            result figures
+============================== ====== ============================================================
+cell models                    pass   113,792 vectors on 222 models, none optimistic. 320
+                                      pessimistic outputs, all in the scan flops, for a clock
+                                      that goes from 1 through x to 0
+core, tx, ring                 fail   9 of 209 signals unknown from the end of the minimum
+                                      reset: the top's ``scan_out`` and each lane's
+ring, tx, core                 fail   the same 9 signals
+models taking an unknown D     fail   752 optimistic outputs of the scan flops
+as 0
+LANE_CLK_EN bit 0 without its  fail   28 signals: LANE_CLK_EN, lane 0's gate enable, clock,
+reset                                 ``ring_allow``, history write enable and refilled bit,
+                                      adaptation gate enable and clock, and 8 of its port
+                                      signals, lane 4's ``hist_wr_pos`` and strobes (the other
+                                      lane of its column), and the 9 scan outputs
+============================== ====== ============================================================
+
+The good run takes 62 s on two cores, of which the cell model check takes
+about 35 s, and the bad run 135 s. The figures come from the signed-off
+netlists of both levels (run record: Reset and scan checks on the
+signed-off netlists).
+
+The netlists differ from the RTL in the scan outputs alone. The RTL ties
+them low, while the routed netlists drive each from the ``QN`` of its
+chain's last flop. At 5,000 ns in the core-first run, 28 of the lane's 49
+scan outputs were unknown: 26 chains end on a flop without reset, and two
+on bits 10 and 5 of the IM3 block's ``power_sum``, which are reset but take
+unknown data while the lane runs through its gate's close count after the
+release. The top's ``scan_out[48:0]`` repeat lane 4's. Its
+``scan_out[50:49]`` end on FIFO entries, which have no reset and are
+unknown until the reference writes them. Every other signal, each gate
+enable and gated clock included, stays known in both orders, and no clock
+gate model adds an unknown. The miss stands in ``signoff/pending``. The
+specification does not say what ``scan_out`` carries outside the shift
+mode.
+
+A copy of the top's netlist whose core reset synchronizer has its last
+flop's set pin tied high gives the same 9 signals and no other. That flop
+takes the set value from the first one at its next clock edge, so the
+check cannot see the fault. That copy was made by hand and is not a target.
 Idle power ratio
 ----------------
 
@@ -476,8 +559,10 @@ closed. Each stays listed until a run shows it.
   input never builds a replica sum above three times full scale.
 - In the four-state simulator, power_step, full_scale and reenable were
   not run.
-- The lane's stitching records only its totals, so each lane chain is held
-  to the floor or ceiling of the mean length, not to a length of its own,
-  and the top's chains are held to the lane's measured lengths.
-- The reset check in four states reads the RTL. No netlist has been
-  simulated from unknown values through reset.
+- The reset check on the routed netlists fails on the scan outputs of the
+  top and of every lane, which the RTL ties low (Reset in four states).
+- A lane chain's record is traced in the lane's placed netlist, since the
+  lane's stitching writes only its totals. The top's chains pass through
+  the lanes and are held to the lanes' records.
+- The reset check in four states and the scan shift run without cell
+  delays. No scan capture cycle has been simulated.
