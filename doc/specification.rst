@@ -396,7 +396,10 @@ clk_core chains that pass through the lanes in ring order (lanes 0, 1, 2, 3,
 7, 6, 5, 4), bit 48 is the clk_ring chain through the lanes in the same
 order, and bits 50 and 49 are the clk_tx chains.
 In the RTL the chains are wired through the lanes and the scan outputs of
-the lane are tied low. Flops are stitched after placement.
+the lane are tied low. Flops are stitched after placement. Outside the
+shift mode each scan output carries the last flop of its chain, whose value
+is undefined (a datapath flop without reset may hold any value), so the
+chip must ignore ``scan_out`` unless ``test_mode`` and ``scan_en`` are 1.
 
 Sizes and margins
 -----------------

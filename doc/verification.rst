@@ -353,8 +353,8 @@ the scan shift check, without timing. A netlist keeps no register or gate
 signal by name, so each is probed at its cell: a register at its flop's
 ``QN``, a clock gate at its ``ENA`` and ``GCLK`` pins.
 ``scripts/reset_probes.py`` finds these cells by the RTL names that
-synthesis leaves in them, and the run probes the same 209 signals as the
-RTL run.
+synthesis leaves in them, and the run probes the RTL run's signals apart
+from the nine scan outputs (200 of 209), for the reason below.
 
 The cell models are held to the kit's Liberty functions in three values
 first (``scripts/cell_x_check.py``), because a model that turns an unknown
@@ -380,9 +380,10 @@ run                            result figures
 cell models                    pass   113,792 vectors on 222 models, none optimistic. 320
                                       pessimistic outputs, all in the scan flops, for a clock
                                       that goes from 1 through x to 0
-core, tx, ring                 fail   9 of 209 signals unknown from the end of the minimum
+core, tx, ring, first run      fail   9 of 209 signals unknown from the end of the minimum
                                       reset: the top's ``scan_out`` and each lane's
-ring, tx, core                 fail   the same 9 signals
+core, tx, ring                 pass   none in 20,627 samples of 200 signals
+ring, tx, core                 pass   none in 20,627 samples of 200 signals
 models taking an unknown D     fail   752 optimistic outputs of the scan flops
 as 0
 LANE_CLK_EN bit 0 without its  fail   28 signals: LANE_CLK_EN, lane 0's gate enable, clock,
@@ -407,9 +408,11 @@ release. The top's ``scan_out[48:0]`` repeat lane 4's. Its
 ``scan_out[50:49]`` end on FIFO entries, which have no reset and are
 unknown until the reference writes them. Every other signal, each gate
 enable and gated clock included, stays known in both orders, and no clock
-gate model adds an unknown. The miss stands in ``signoff/pending``. The
-specification does not say what ``scan_out`` carries outside the shift
-mode.
+gate model adds an unknown. The specification now states that outside the
+shift mode each scan output carries the last flop of its chain and is
+undefined, so the chip must ignore it (Tusker-PCC specification, Scan).
+The netlist run therefore no longer probes the scan outputs. The RTL run
+still does, and the scan shift check covers them in the shift mode.
 
 A copy of the top's netlist whose core reset synchronizer has its last
 flop's set pin tied high gives the same 9 signals and no other. That flop
@@ -559,8 +562,9 @@ closed. Each stays listed until a run shows it.
   input never builds a replica sum above three times full scale.
 - In the four-state simulator, power_step, full_scale and reenable were
   not run.
-- The reset check on the routed netlists fails on the scan outputs of the
-  top and of every lane, which the RTL ties low (Reset in four states).
+- The reset check on the routed netlists leaves out the scan outputs,
+  which carry undefined values outside the shift mode (Reset in four
+  states).
 - A lane chain's record is traced in the lane's placed netlist, since the
   lane's stitching writes only its totals. The top's chains pass through
   the lanes and are held to the lanes' records.

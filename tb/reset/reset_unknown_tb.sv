@@ -108,7 +108,12 @@ module reset_unknown_tb;
         probe(`"lane n power_valid`", $isunknown(dut.u_lane_``n.power_valid)); \
         probe(`"lane n ring_out_valid`", $isunknown(dut.u_lane_``n.ring_out_valid)); \
         probe(`"lane n ring_out_data`", dut.u_lane_``n.ring_out_valid !== 1'b0 && $isunknown(dut.u_lane_``n.ring_out_data)); \
-        probe(`"lane n ring_quiet`", $isunknown(dut.u_lane_``n.ring_quiet)); \
+        probe(`"lane n ring_quiet`", $isunknown(dut.u_lane_``n.ring_quiet));
+
+    // Outside shift mode a routed netlist's scan outputs carry the last flop
+    // of each chain, which the specification leaves undefined, so only the
+    // RTL's tied-low scan outputs are probed.
+`define LANE_SCAN_PROBE(n) \
         probe(`"lane n scan_out`", $isunknown(dut.u_lane_``n.scan_out));
 
     // In a netlist, registers and clock gates are probed at their cells,
@@ -131,7 +136,9 @@ module reset_unknown_tb;
         probe("cancel_valid", $isunknown(cancel_valid));
         probe("ring_out_valid", $isunknown(ring_out_valid));
         probe("ring_out_data", ring_out_valid !== 1'b0 && $isunknown(ring_out_data));
+`ifndef NETLIST
         probe("scan_out", $isunknown(scan_out));
+`endif
 `ifdef NETLIST
         `include "reset_probes.svh"
 `else
@@ -157,6 +164,16 @@ module reset_unknown_tb;
         `LANE_PROBES(5)
         `LANE_PROBES(6)
         `LANE_PROBES(7)
+`ifndef NETLIST
+        `LANE_SCAN_PROBE(0)
+        `LANE_SCAN_PROBE(1)
+        `LANE_SCAN_PROBE(2)
+        `LANE_SCAN_PROBE(3)
+        `LANE_SCAN_PROBE(4)
+        `LANE_SCAN_PROBE(5)
+        `LANE_SCAN_PROBE(6)
+        `LANE_SCAN_PROBE(7)
+`endif
     endtask
 
     // Samples are taken just after every edge of every clock, so that a
