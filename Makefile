@@ -426,23 +426,30 @@ reset-four-state-netlist-bad:
 
 # the whole sign-off: each level rebuilt where its inputs changed, the sign-off
 # command at each level, then the project's own checks; every step runs, and
-# the target fails when any step failed
+# the target fails when any step failed. The top is built while the lane's
+# sign-off runs, and the own checks run beside the top's sign-off, since
+# neither reads what the other writes.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
 	reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
 	flat-timing flat-timing-bad flat-clock flat-clock-bad \
 	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad
 .PHONY: signoff
 signoff:
-	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; failed=0; \
-	step() { echo "== $$*"; if "$$@"; then echo "pass  $$*" >> $$summary; else echo "FAIL  $$*" >> $$summary; failed=1; fi; }; \
+	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; \
+	step() { echo "== $$*"; begin=$$(date +%s); if "$$@"; then result=pass; else result=FAIL; fi; \
+		printf '%-4s %6d s  %s\n' $$result $$(( $$(date +%s) - begin )) "$$*" >> $$summary; }; \
 	step python3 scripts/stages.py --build $(BUILD) lane-gds lane-views; \
-	step signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES); \
+	step signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pcc_lane.log 2>&1 & \
 	step python3 scripts/stages.py --build $(BUILD) top-gds top-views; \
 	step $(MAKE) --no-print-directory handoff; \
-	step signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES); \
+	wait; \
+	step signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_tusker_pcc.log 2>&1 & \
 	for check in $(OWN_CHECKS); do step $(MAKE) --no-print-directory $$check; done; \
-	echo "== summary"; cat $$summary; exit $$failed
+	wait; \
+	echo "== sign-off verdicts"; tail -n 1 $(BUILD)/logs/signoff_pcc_lane.log $(BUILD)/logs/signoff_tusker_pcc.log; \
+	echo "== summary"; cat $$summary; ! grep -q '^FAIL' $$summary
 
 # flat timing and the chip's targets, on the finished levels
 .PHONY: chip-checks flat-timing flat-clock chip-vt chip-layout \
