@@ -240,5 +240,6 @@ module tusker_pcc_tb;
     `include "tusker_pcc_tb_ring.svh"
     `include "tusker_pcc_tb_checks.svh"
     `include "tusker_pcc_tb_runs.svh"
+    `include "tusker_pcc_tb_discard.svh"
 
 endmodule

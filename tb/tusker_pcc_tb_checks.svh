@@ -525,6 +525,7 @@
         // a set grown from zero by one block of the pattern, then stepped
         check_one_update();
         check_stepping_loop();
+        check_discard();
         stream_periods = current_period() + 1;
         wait_samples(8);
     endtask
