@@ -54,6 +54,9 @@ bench-four-state:
 	$(call four_state,idle,2)
 	$(call four_state,reset_core,10)
 	$(call four_state,workload,1)
+	$(call four_state,power_step,5)
+	$(call four_state,full_scale,7)
+	$(call four_state,reenable,8)
 
 # synthesis
 lane-synth: RTL_DIRS = $(LANE_RTL)
