@@ -105,3 +105,20 @@ reason = "held while the acknowledge is high and taken in clk_ring only after th
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# faults of the design review inside the lane, each put back alone
+[[fault]]
+patch = "tests/faults/delay_clamp.patch"
+fails = "bench:run/test=delay_limits,seed=3"
+
+[[fault]]
+patch = "tests/faults/step_pending.patch"
+fails = "bench:run/test=drift,seed=4"
+
+[[fault]]
+patch = "tests/faults/gated_access.patch"
+fails = "bench:run/test=idle,seed=2"
+
+[[fault]]
+patch = "tests/faults/gradient_discard.patch"
+fails = "bench:run/test=workload,seed=1"

@@ -33,6 +33,40 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# faults of the design review, each put back alone in a copy of the RTL
+[[fault]]
+patch = "tests/faults/delay_clamp.patch"
+fails = "bench:run/test=delay_limits,seed=3"
+
+[[fault]]
+patch = "tests/faults/step_pending.patch"
+fails = "bench:run/test=drift,seed=4"
+
+[[fault]]
+patch = "tests/faults/gate_closed_reset.patch"
+fails = "bench:run/test=reset_core,seed=10"
+
+[[fault]]
+patch = "tests/faults/fifo_unit_reset.patch"
+fails = "bench:run/test=reset_core,seed=10"
+
+[[fault]]
+patch = "tests/faults/gated_access.patch"
+fails = "bench:run/test=idle,seed=2"
+
+# the bench reaches no case of this finding (Tusker-PCC verification, Known gaps)
+[[fault]]
+patch = "tests/faults/gate_close_quiet.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sample_phase.patch"
+fails = "bench:run/test=reset_core,seed=10"
+
+[[fault]]
+patch = "tests/faults/gradient_discard.patch"
+fails = "bench:run/test=workload,seed=1"
+
 # ports that the specification's limits leave to the implementation
 [[timing.port]]
 name = "rst_*"
