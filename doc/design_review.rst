@@ -196,7 +196,8 @@ specification.
      - ``test=column`` (an access right behind a gate close and right
        behind its re-open), ``test=reset_core`` (the reset across a write,
        with each write's status and return cycle checked against the
-       allowance's fall)
+       allowance's fall); a gate that does not wait for ``ring_quiet``
+       passes both, and is listed as a gap in Tusker-PCC verification
    * - R15
      - ``sample_strobe`` was never aligned to ``rx_valid``, so the receive
        samples could fall in the wrong cycle of every period.
@@ -213,8 +214,8 @@ specification.
      - serious
      - Settled in the specification (Arithmetic, delay loop). The gradient
        of block k-1 is discarded when a step is taken at boundary k.
-     - ``test=drift``; a lane without the discard passed every run, so
-       the test is listed as a gap in Tusker-PCC verification
+     - ``test=workload`` (the discard across a step, which fails on a
+       lane without the discard), ``test=drift``
    * - R17
      - A lane gate closed during a coefficient update froze the pending
        gradient, the pending set and the step wait, and the step was lost

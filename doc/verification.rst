@@ -43,7 +43,7 @@ ring                             status codes, returned hop count (sent minus 9,
                                  go either way
 lane state                       DELAY range, LANE_STATUS limit bits and a bound on every
                                  coefficient, per lane, at the end of a scenario
-unknown values                   no output unknown after reset (four-state simulator)
+unknown values                   no output unknown after reset (four-state simulator, Runs)
 frozen sets                      with adaptation and the loop off and the reference running on
                                  past the scenario, every cancelled output of a fixed receive
                                  pattern equal to the pattern less the replicas that the sets
@@ -58,6 +58,9 @@ delay write                      a DELAY write two samples away clears the set a
 stepping loop                    with a threshold of 0 and a hold of 1 the loop steps at every
                                  boundary, and every output follows the two states the set then
                                  swings between
+discard across a step            the same loop with adaptation on: every gradient meets a step
+                                 at the boundary after its block and is discarded (R16), so
+                                 every output still follows the same two states, bit for bit
 inactive set                     with adaptation off, clearing LANE_ACTIVE leaves every set as
                                  it was
 reset across a write             rst_core_n asserted for its minimum length at 120 offsets,
@@ -85,8 +88,8 @@ run             scenario                          covers
 =============== ================================= =========================================================
 workload        all eight lanes adapting          throughput and latency figures, the power window,
                                                   LANE_STATE, TOP_STATUS, POWER against the carrier,
-                                                  then the frozen sets, one update, the delay write
-                                                  and the stepping loop
+                                                  then the frozen sets, one update, the delay write,
+                                                  the stepping loop and the discard across a step
 idle            no lane enabled, then the loop    the idle power window, register map and reset values,
                 driven into both limits           refused access to a gated lane (R5), R1 limits, R3
 delay_limits    every lane at D_MIN, then D_MAX   R1 cancellation at both limits, delay clamps
@@ -112,6 +115,12 @@ reset_ring      rst_ring_n alone in mid-traffic   R5, a packet cut by the reset 
 The first receive sample comes an even number of cycles after the core
 reset in workload, delay_min, power_step, column, reenable and reset_tx,
 and an odd number in the others, so both sample phases are covered.
+
+``make bench-four-state`` runs idle, reset_core, workload, power_step,
+full_scale and reenable in the four-state simulator, where the bench's own
+checks also fail on an unknown ``cancel_valid``, or on unknown
+``cancel_i`` and ``cancel_q`` while it is high. All six pass, in 35 s
+together at commit 627277a.
 
 Mutants
 -------
@@ -193,6 +202,68 @@ lane  data_valid[1] stuck at 1 in the window     a word is only ever read after 
 lane  tag_valid of the wrong entry checked on    both tags are valid whenever a word arrives, except while
       arrival (control)                          the window refills after a DELAY write, as above
 ===== ========================================== ==========================================================
+
+Faults
+------
+
+Each serious finding of the design review that a change to the RTL can put
+back is kept as a patch in ``tests/faults``, which the sign-off fault check
+applies alone to a copy of the project before it runs the bench there. The
+patch must turn the run named in its entry from a pass into a fail. R6, the
+outline, lies outside the RTL, and the moderate findings have no patch. The
+lane's configuration lists the four patches that change the lane's own
+files.
+
+================= ======= ======================================= ============== ====================================
+patch             finding fault put back                          runs failing   first failure in the named run
+================= ======= ======================================= ============== ====================================
+delay_clamp       R1      a written delay is not clamped to       delay_limits   ERLE 4.48 dB in window 6, bound
+                          [D_MIN, D_MAX]                                         23.41 dB
+step_pending      R2      a step that meets a pending set loads   10 of 12       drift: ERLE 5.13 dB in window 7,
+                          it unshifted                                           bound 15.58 dB
+gate_closed_reset R3      the lane gates closed, not forced       reset_core     a write across the core reset
+                          open, during the core reset                            refused in ring cycle 34, where the
+                                                                                 timing rules give 31
+fifo_unit_reset   R4      a core reset alone leaves the FIFO's    reset_core     TOP_STATUS reads 0x6 after the
+                          write side running                                     reset (FIFO error), expected 0x2
+gated_access      R5      the lane's ring half ignores its        idle, column,  idle: a read of a gated lane never
+                          allowance                               reenable,      comes back
+                                                                  reset_core
+gate_close_quiet  R14     a lane gate closes 8 cycles after its   none           (a listed miss, Known gaps)
+                          enable falls, without ``ring_quiet``
+sample_phase      R15     the sample phase runs from the core     8 of 12        reset_core: the sample of period
+                          reset, not from the first ``rx_valid``                 8,225 has no output
+gradient_discard  R16     a step does not discard the gradient    workload       period 85,152 while the loop steps
+                          of the block before it                                 with adaptation on: cancel (279,
+                                                                                 -313), the two states give (269,
+                                                                                 -324)
+================= ======= ======================================= ============== ====================================
+
+These are the results of ``signoff run signoff/tusker_pcc.toml --only
+faults -j 3`` at commit 627277a. The same bench runs in the four-state
+simulator fail in the same runs with the same first failures.
+
+The check first runs the bench on a clean copy and then on one copy a
+fault, so each entry costs a build of the bench in Verilator and all twelve
+runs. Naming one run in ``fails`` narrows only what is judged. Every run is
+still simulated, and the build takes most of the time. On a machine shared
+with other work, each copy took 150 to 194 s on one core, and the lane's
+copies failed in the same runs as the top's.
+
+The fault list was timed on its own, not inside a whole run, where it
+shares the cores with the other checks. At three cores it takes about a
+third of the top's last whole run (32 minutes) and a fifth of the lane's
+(39 to 57 minutes), as recorded in Whole sign-off of both levels, second
+pass.
+
+===== ======= ============================================== ========
+level entries command                                        time
+===== ======= ============================================== ========
+top   8       ``signoff run signoff/tusker_pcc.toml --only   703 s
+              faults -j 3``
+lane  4       ``signoff run signoff/pcc_lane.toml --only     530 s
+              faults -j 3``
+===== ======= ============================================== ========
 
 Scan shift
 ----------
@@ -466,16 +537,20 @@ Known gaps
 These are weaknesses of the testbench that were found and are not yet
 closed. Each stays listed until a run shows it.
 
-- A lane that adds the gradient of the block before a delay step to the
-  shifted set (the fault the specification's discard rule removes) was
-  planted in a copy of the RTL and passed every run. At the step size the
-  scenarios use, the wrong update is smaller than the ERLE bounds allow.
+- A lane gate that closes without waiting for the lane's ``ring_quiet``
+  (review finding R14, ``tests/faults/gate_close_quiet.patch``) passes
+  every run, so its sign-off fault entry fails and is on the pending list.
+  A write to LANE_CLK_EN is itself a packet, and only one packet may be on
+  the ring, so no lane access can be in a lane's clk_core half when its
+  gate closes. After a core reset the lane's clk_core half is idle, and the
+  clk_ring half gives up the access on the allowance alone, whether the
+  gate waits or not.
 - The 14-bit saturation of the error (review finding R9) cannot be reached
   through the ports. The largest error in full_scale is 4,361 against a
   limit of 8,191, because a converged canceller fed by a 12-bit receive
   input never builds a replica sum above three times full scale.
-- In the four-state simulator, power_step, full_scale and reenable were
-  not run.
+- Six runs (delay_limits, drift, column, adapt_toggle, reset_tx and
+  reset_ring) are not in ``make bench-four-state``.
 - The lane's stitching records only its totals, so each lane chain is held
   to the floor or ceiling of the mean length, not to a length of its own,
   and the top's chains are held to the lane's measured lengths.
