@@ -247,23 +247,26 @@ The check first runs the bench on a clean copy and then on one copy a
 fault, so each entry costs a build of the bench in Verilator and all twelve
 runs. Naming one run in ``fails`` narrows only what is judged. Every run is
 still simulated, and the build takes most of the time. On a machine shared
-with other work, each copy took 150 to 194 s on one core, and the lane's
+with other work, each copy took 150 to 222 s on one core, and the lane's
 copies failed in the same runs as the top's.
 
 The fault list was timed on its own, not inside a whole run, where it
-shares the cores with the other checks. At three cores it takes about a
-third of the top's last whole run (32 minutes) and a fifth of the lane's
-(39 to 57 minutes), as recorded in Whole sign-off of both levels, second
-pass.
+shares the cores with the other checks. At three cores it takes a third
+to almost half of the top's last whole run (32 minutes), and a fifth of
+the lane's (39 to 57 minutes), as recorded in Whole sign-off of both
+levels, second pass.
 
-===== ======= ============================================== ========
-level entries command                                        time
-===== ======= ============================================== ========
-top   8       ``signoff run signoff/tusker_pcc.toml --only   703 s
+===== ======= ============================================== ========== ========
+level entries command                                        commit     time
+===== ======= ============================================== ========== ========
+top   8       ``signoff run signoff/tusker_pcc.toml --only   627277a    703 s
+              faults -j 3``                                  594fd7c    865 s
+lane  4       ``signoff run signoff/pcc_lane.toml --only     627277a    530 s
               faults -j 3``
-lane  4       ``signoff run signoff/pcc_lane.toml --only     530 s
-              faults -j 3``
-===== ======= ============================================== ========
+===== ======= ============================================== ========== ========
+
+The second run of the top gave the same results, with the entry of R14 open
+on the pending list.
 
 Scan shift
 ----------
