@@ -114,6 +114,11 @@ define four_state
 	grep -qx 'BENCH PASS' $(BUILD)/four_state/$(1).log && ! grep -q '^BENCH FAIL' $(BUILD)/four_state/$(1).log
 endef
 
+# $(call unit_bench,top,files,log): a unit bench in the simulator
+define unit_bench
+	$(POPPY) sim --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1 || (tail -5 $(3); exit 1)
+endef
+
 # $(call scan_shift,log,netlists and cell models,defines): the scan shift bench
 # on netlists in the four-state simulator, without cell timing
 define scan_shift
