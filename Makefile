@@ -47,7 +47,7 @@ bench-ci-lane:
 	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/lane > $(BUILD)/ci/lane.log 2>&1; \
 		status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
 
-ci: cases-check bench-ci bench-four-state reset-four-state reset-four-state-bad ci-flow
+ci: cases-check bench-ci bench-four-state reset-four-state reset-four-state-bad lane-gate-check ci-flow
 
 # the bench in the four-state simulator, where no output may be unknown
 bench-four-state:
@@ -342,6 +342,18 @@ scan-shift-top-bad:
 	grep '^FAULT' $(SCAN_BUILD)/top_short/record.log
 	awk '$$1 == "FAULT" && $$4 == "length" && $$5 + 1 == $$7 { found++ } END { exit found != 1 }' \
 		$(SCAN_BUILD)/top_short/record.log
+
+# the lane gate alone: its clock stops only once the lane's ring half is
+# quiet (design review finding R14), with the ring half busy for 0, 3 and
+# 40 clk_ring cycles after the allowance falls
+.PHONY: lane-gate-check
+LANE_GATE_FILES := rtl/top/pcc_lane_gate.v rtl/common/pcc_sync.v rtl/common/pcc_clock_gate.v \
+	tb/models/ICGx1_ASAP7_75t_R.v tb/gate/lane_gate_tb.sv
+lane-gate-check:
+	mkdir -p $(BUILD)/gate
+	$(call unit_bench,lane_gate_tb,$(LANE_GATE_FILES),$(BUILD)/gate/lane_gate.log)
+	grep -E '^(closed|GATE)' $(BUILD)/gate/lane_gate.log
+	grep -qx 'GATE PASS 4 closes' $(BUILD)/gate/lane_gate.log
 
 # no control output unknown after reset, every lane disabled, both release orders
 .PHONY: reset-four-state reset-four-state-bad

@@ -197,7 +197,8 @@ specification.
        behind its re-open), ``test=reset_core`` (the reset across a write,
        with each write's status and return cycle checked against the
        allowance's fall); a gate that does not wait for ``ring_quiet``
-       passes both, and is listed as a gap in Tusker-PCC verification
+       passes both, and fails the lane gate's own bench
+       (``make lane-gate-check``)
    * - R15
      - ``sample_strobe`` was never aligned to ``rx_valid``, so the receive
        samples could fall in the wrong cycle of every period.

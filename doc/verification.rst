@@ -229,8 +229,9 @@ fifo_unit_reset   R4      a core reset alone leaves the FIFO's    reset_core    
 gated_access      R5      the lane's ring half ignores its        idle, column,  idle: a read of a gated lane never
                           allowance                               reenable,      comes back
                                                                   reset_core
-gate_close_quiet  R14     a lane gate closes 8 cycles after its   none           (a listed miss, Known gaps)
-                          enable falls, without ``ring_quiet``
+gate_close_quiet  R14     a lane gate closes 8 cycles after its   none; the      the gate closed 0 clk_core cycles
+                          enable falls, without ``ring_quiet``    lane gate's    after ring_quiet rose, in each of
+                                                                  bench fails    three closes
 sample_phase      R15     the sample phase runs from the core     8 of 12        reset_core: the sample of period
                           reset, not from the first ``rx_valid``                 8,225 has no output
 gradient_discard  R16     a step does not discard the gradient    workload       period 85,152 while the loop steps
@@ -265,8 +266,20 @@ lane  4       ``signoff run signoff/pcc_lane.toml --only     627277a    530 s
               faults -j 3``
 ===== ======= ============================================== ========== ========
 
-The second run of the top gave the same results, with the entry of R14 open
-on the pending list.
+The second run of the top gave the same results, with the entry of R14
+then open on the pending list. No legal port traffic reaches R14: a write
+to LANE_CLK_EN is itself a packet, and only one packet may be on the ring,
+so no lane access is in a lane's clk_core half when its gate closes. Its
+entry therefore runs the lane gate's own bench (``make lane-gate-check``,
+``tb/gate/lane_gate_tb.sv``). The bench models the lane's clk_ring half,
+which holds ``ring_quiet`` low while its synchronized allowance is high and
+for 0, 3 or 40 clk_ring cycles after it falls, as an access in flight
+would. It fails the run if the gated clock stops before ``ring_quiet`` has
+been 1 for the two clk_core cycles of the gate's synchronizer, or if the
+gate does not close within 2,000 cycles. On the RTL the gate closes 18, 33
+and 237 clk_core cycles after its enable falls. With the patch it closes
+after 11 cycles in each case, 0 cycles after ``ring_quiet`` rises, and
+the bench fails three times.
 
 Scan shift
 ----------
@@ -626,14 +639,6 @@ Known gaps
 These are weaknesses of the testbench that were found and are not yet
 closed. Each stays listed until a run shows it.
 
-- A lane gate that closes without waiting for the lane's ``ring_quiet``
-  (review finding R14, ``tests/faults/gate_close_quiet.patch``) passes
-  every run, so its sign-off fault entry fails and is on the pending list.
-  A write to LANE_CLK_EN is itself a packet, and only one packet may be on
-  the ring, so no lane access can be in a lane's clk_core half when its
-  gate closes. After a core reset the lane's clk_core half is idle, and the
-  clk_ring half gives up the access on the allowance alone, whether the
-  gate waits or not.
 - The 14-bit saturation of the error (review finding R9) cannot be reached
   through the ports. The largest error in full_scale is 4,361 against a
   limit of 8,191, because a converged canceller fed by a 12-bit receive

@@ -54,10 +54,12 @@ fails = "bench:run/test=reset_core,seed=10"
 patch = "tests/faults/gated_access.patch"
 fails = "bench:run/test=idle,seed=2"
 
-# the bench reaches no case of this finding (Tusker-PCC verification, Known gaps)
+# No legal port traffic reaches this finding, since only one packet may be
+# on the ring, so the lane gate's own bench catches it.
 [[fault]]
 patch = "tests/faults/gate_close_quiet.patch"
-fails = "bench"
+command = "make lane-gate-check"
+says = "GATE FAIL"
 
 [[fault]]
 patch = "tests/faults/sample_phase.patch"
