@@ -19,6 +19,7 @@ export LANE_LIB := $(LANE_BUILD)/views/pcc_lane_SS.lib
 export SRAM_LEF := $(TOP_BUILD)/fakeram_256x128.lef
 
 include tools/tools.mk
+include flow/handoff/handoff.mk
 
 .PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
@@ -190,7 +191,7 @@ top-gds:
 	grep -E '^(read|empty|wrote)' $(TOP_BUILD)/gds.log
 
 # views of the routed top, one corner a session
-.PHONY: top-views top-view handoff
+.PHONY: top-views top-view
 top-views:
 	$(MAKE) --no-print-directory top-view TOP_CORNER=SS
 	$(MAKE) --no-print-directory top-view TOP_CORNER=TT
@@ -199,26 +200,6 @@ top-views:
 top-view:
 	$(call top_step,flow/top/views.tcl,$(TOP_BUILD)/view_$(TOP_CORNER).log)
 	grep -E '^view' $(TOP_BUILD)/view_$(TOP_CORNER).log
-
-# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
-# parasitics and constraints, with a list of their checksums
-HANDOFF := $(BUILD)/handoff
-handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pcc_lane $(HANDOFF)/tusker_pcc
-	cp $(LANE_GDS) $(HANDOFF)/pcc_lane/pcc_lane.gds
-	cp $(LANE_BUILD)/views/pcc_lane.lef $(LANE_BUILD)/views/pcc_lane_SS.lib $(LANE_BUILD)/views/pcc_lane_TT.lib \
-		$(LANE_BUILD)/views/pcc_lane_FF.lib $(HANDOFF)/pcc_lane/
-	cp $(LANE_BUILD)/final.v $(HANDOFF)/pcc_lane/pcc_lane.v
-	cp $(LANE_BUILD)/final.spef $(HANDOFF)/pcc_lane/pcc_lane.spef
-	cp flow/sdc/pcc_lane_func.sdc flow/sdc/pcc_lane_shift.sdc $(HANDOFF)/pcc_lane/
-	cp $(TOP_GDS) $(HANDOFF)/tusker_pcc/tusker_pcc.gds
-	cp $(TOP_BUILD)/views/tusker_pcc.lef $(TOP_BUILD)/views/tusker_pcc_SS.lib $(TOP_BUILD)/views/tusker_pcc_TT.lib \
-		$(TOP_BUILD)/views/tusker_pcc_FF.lib $(HANDOFF)/tusker_pcc/
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/tusker_pcc/tusker_pcc.v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF)/tusker_pcc/tusker_pcc.spef
-	cp flow/sdc/tusker_pcc_func.sdc flow/sdc/tusker_pcc_shift.sdc $(HANDOFF)/tusker_pcc/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
 
 # sign-off of the constraints before routing
 LANE_SIGNOFF ?= signoff/pcc_lane.toml

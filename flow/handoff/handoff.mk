@@ -1,0 +1,103 @@
+# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
+# parasitics and the constraints of each mode and corner, with a README and
+# a list of their checksums
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LEVELS := pcc_lane tusker_pcc
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_CHECK_CORNERS := SS FF
+STA ?= sta
+
+HANDOFF_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(level)-$(mode)-$(corner))))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(level)-$(mode)-$(corner))))
+case_level = $(word 1,$(subst -, ,$(1)))
+case_mode = $(word 2,$(subst -, ,$(1)))
+case_corner = $(word 3,$(subst -, ,$(1)))
+
+.PHONY: handoff handoff-views handoff-sdc handoff-readme handoff-sums handoff-check handoff-check-bad
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory -j 2 handoff-sdc
+	$(MAKE) --no-print-directory handoff-readme handoff-sums
+
+handoff-views:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/pcc_lane $(HANDOFF)/tusker_pcc $(HANDOFF_WORK)
+	cp $(LANE_GDS) $(HANDOFF)/pcc_lane/pcc_lane.gds
+	cp $(LANE_BUILD)/views/pcc_lane.lef $(LANE_BUILD)/views/pcc_lane_SS.lib $(LANE_BUILD)/views/pcc_lane_TT.lib \
+		$(LANE_BUILD)/views/pcc_lane_FF.lib $(HANDOFF)/pcc_lane/
+	cp $(LANE_BUILD)/final.v $(HANDOFF)/pcc_lane/pcc_lane.v
+	$(call handoff_extract,$(LANE_BUILD)/final.def,,$(HANDOFF)/pcc_lane/pcc_lane.spef)
+	cp $(TOP_GDS) $(HANDOFF)/tusker_pcc/tusker_pcc.gds
+	cp $(TOP_BUILD)/views/tusker_pcc.lef $(TOP_BUILD)/views/tusker_pcc_SS.lib $(TOP_BUILD)/views/tusker_pcc_TT.lib \
+		$(TOP_BUILD)/views/tusker_pcc_FF.lib $(HANDOFF)/tusker_pcc/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/tusker_pcc/tusker_pcc.v
+	$(call handoff_extract,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_LEF),$(HANDOFF)/tusker_pcc/tusker_pcc.spef)
+
+# $(call handoff_extract,def,macro LEFs,spef): parasitics of a routed level
+# with the kit's via resistances, which the flow's own extraction leaves out
+define handoff_extract
+	mkdir -p $(HANDOFF_WORK)/extract
+	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) \
+		openroad -no_splash -threads 2 -exit flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract/$(notdir $(3)).log 2>&1 \
+		|| (tail -5 $(HANDOFF_WORK)/extract/$(notdir $(3)).log; exit 1)
+	grep '^extract:' $(HANDOFF_WORK)/extract/$(notdir $(3)).log
+endef
+
+handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_CASES))
+
+# The arrival at the port registers is read in a session on the hand-off
+# netlist and parasitics with the committed constraints, then written as
+# numbers into a copy of them.
+handoff-sdc-%:
+	mkdir -p $(HANDOFF_WORK)/$*
+	HANDOFF=$(HANDOFF) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) \
+		HANDOFF_SDC=flow/sdc/$(call case_level,$*)_$(call case_mode,$*).sdc HANDOFF_WORK=$(HANDOFF_WORK)/$* \
+		HANDOFF_ARRIVAL=$(HANDOFF_WORK)/$*/arrival.txt \
+		$(STA) -no_splash -threads 1 -exit flow/handoff/arrival.tcl > $(HANDOFF_WORK)/$*/arrival.log 2>&1 \
+		|| (tail -5 $(HANDOFF_WORK)/$*/arrival.log; exit 1)
+	python3 flow/handoff/write_sdc.py --sdc flow/sdc/$(call case_level,$*)_$(call case_mode,$*).sdc \
+		--arrival $(HANDOFF_WORK)/$*/arrival.txt --level $(call case_level,$*) --corner $(call case_corner,$*) \
+		--out $(HANDOFF)/$(call case_level,$*)/$(call case_level,$*)_$(call case_mode,$*)_$(call case_corner,$*).sdc
+	cat $(HANDOFF_WORK)/$*/arrival.txt
+
+handoff-readme:
+	python3 flow/handoff/readme.py --handoff $(HANDOFF) > $(HANDOFF)/README.rst
+
+handoff-sums:
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
+
+# port slacks of the hand-off views against sign-off's, which
+# signoff run signoff/LEVEL.toml --only timing --out $(BUILD)/so-LEVEL leaves
+HANDOFF_SIGNOFF = $(BUILD)/so-$(1)/timing/$(2)/$(3)/sta.tsv
+HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
+
+handoff-check:
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix handoff-check-,$(HANDOFF_CHECKS)); status=$$?; \
+		grep -h 'PASS\|FAIL' $(foreach case,$(HANDOFF_CHECKS),$(HANDOFF_CHECK_DIR)/$(case).txt); exit $$status
+
+handoff-check-%:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	HANDOFF=$(HANDOFF) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) \
+		HANDOFF_SDC=$(or $(HANDOFF_CHECK_SDC),$(HANDOFF)/$(call case_level,$*)/$(call case_level,$*)_$(call case_mode,$*)_$(call case_corner,$*).sdc) \
+		HANDOFF_SLACKS=$(HANDOFF_CHECK_DIR)/$*.slacks \
+		$(STA) -no_splash -threads 1 -exit flow/handoff/slacks.tcl > $(HANDOFF_CHECK_DIR)/$*.log 2>&1 \
+		|| (tail -5 $(HANDOFF_CHECK_DIR)/$*.log; exit 1)
+	python3 flow/handoff/compare.py --name $* \
+		--signoff $(call HANDOFF_SIGNOFF,$(call case_level,$*),$(call case_mode,$*),$(call case_corner,$*)) \
+		--handoff $(HANDOFF_CHECK_DIR)/$*.slacks > $(HANDOFF_CHECK_DIR)/$*.txt; \
+		status=$$?; cat $(HANDOFF_CHECK_DIR)/$*.txt; exit $$status
+
+# the lane's functional SDC at SS with the clk_core arrival 5 ps late must fail
+handoff-check-bad:
+	mkdir -p $(HANDOFF_WORK)/bad
+	sed 's/^set core_clock_late \([0-9.]*\)$$/set core_clock_late [expr {\1 + 5}]/' \
+		$(HANDOFF)/pcc_lane/pcc_lane_func_SS.sdc > $(HANDOFF_WORK)/bad/pcc_lane_func_SS.sdc
+	! cmp -s $(HANDOFF)/pcc_lane/pcc_lane_func_SS.sdc $(HANDOFF_WORK)/bad/pcc_lane_func_SS.sdc
+	! $(MAKE) --no-print-directory handoff-check-pcc_lane-func-SS HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/bad \
+		HANDOFF_CHECK_SDC=$(HANDOFF_WORK)/bad/pcc_lane_func_SS.sdc
+	grep -q '^handoff-check pcc_lane-func-SS: FAIL' $(HANDOFF_WORK)/bad/pcc_lane-func-SS.txt
