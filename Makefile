@@ -164,6 +164,13 @@ top-image-routed:
 		IMAGE_RESOLUTION=0.4 openroad -exit flow/top/image.tcl > $(TOP_BUILD)/image_routed.log 2>&1
 	convert $(TOP_BUILD)/routed.png -colors 16 PNG8:doc/images/tusker_pcc_routed.png
 
+# the routed lane's picture for the documents
+LANE_IMAGE_PNG ?= $(LANE_BUILD)/routed.png
+lane-image-routed:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE_FINAL_DEF) IMAGE_PNG=$(LANE_IMAGE_PNG) \
+		IMAGE_RESOLUTION=0.1 openroad -threads 2 -exit flow/lane/image.tcl > $(LANE_IMAGE_PNG:.png=.log) 2>&1
+	convert $(LANE_IMAGE_PNG) -colors 16 PNG8:doc/images/pcc_lane_routed.png
+
 # scan chains, clock trees, routing and the finished top
 .PHONY: top-scan top-cts top-route top-finish top-gds
 top-scan:

@@ -32,6 +32,14 @@ same rules, so the outline follows the lane whenever its abstract changes.
    The routed top level of run 15 (``make top-image-routed``), without its
    supply wires and fill.
 
+.. figure:: images/pcc_lane_routed.png
+   :width: 60%
+
+   The routed lane of run 11 (``make lane-image-routed``), without its
+   supply wires, in R0 as it stands in the north row. Its pins face the
+   spine along the south edge, and the ring ports stand on the west and
+   east edges.
+
 Grid
 ----
 
