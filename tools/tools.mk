@@ -150,3 +150,9 @@ define activity_build
 		-Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module activity_window \
 		-Itb --Mdir $(1) -o activity_sim --build-jobs 4 $(2) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
 endef
+
+# $(call handoff_step,script,log,environment): a session of the hand-off on
+# two threads
+define handoff_step
+	$(3) $(LAYPNR) -threads 2 -exit $(1) > $(2) 2>&1 || (tail -5 $(2); exit 1)
+endef
