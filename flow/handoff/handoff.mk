@@ -17,7 +17,7 @@ case_level = $(word 1,$(subst -, ,$(1)))
 case_mode = $(word 2,$(subst -, ,$(1)))
 case_corner = $(word 3,$(subst -, ,$(1)))
 
-.PHONY: handoff handoff-views handoff-sdc handoff-readme handoff-sums handoff-check handoff-check-bad
+.PHONY: handoff handoff-views handoff-liberty handoff-sdc handoff-readme handoff-sums handoff-check handoff-check-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
@@ -41,9 +41,8 @@ handoff-views:
 # with the kit's via resistances, which the flow's own extraction leaves out
 define handoff_extract
 	mkdir -p $(HANDOFF_WORK)/extract
-	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) \
-		openroad -no_splash -threads 2 -exit flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract/$(notdir $(3)).log 2>&1 \
-		|| (tail -5 $(HANDOFF_WORK)/extract/$(notdir $(3)).log; exit 1)
+	$(call handoff_step,flow/handoff/extract.tcl,$(HANDOFF_WORK)/extract/$(notdir $(3)).log,\
+		EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3))
 	grep '^extract:' $(HANDOFF_WORK)/extract/$(notdir $(3)).log
 endef
 
@@ -65,7 +64,7 @@ handoff-sdc-%:
 	cat $(HANDOFF_WORK)/$*/arrival.txt
 
 handoff-readme:
-	python3 flow/handoff/readme.py --handoff $(HANDOFF) > $(HANDOFF)/README.rst
+	python3 flow/handoff/readme.py --handoff $(HANDOFF) --arrivals $(HANDOFF_WORK) > $(HANDOFF)/README.rst
 
 handoff-sums:
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
@@ -101,3 +100,15 @@ handoff-check-bad:
 	! $(MAKE) --no-print-directory handoff-check-pcc_lane-func-SS HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/bad \
 		HANDOFF_CHECK_SDC=$(HANDOFF_WORK)/bad/pcc_lane_func_SS.sdc
 	grep -q '^handoff-check pcc_lane-func-SS: FAIL' $(HANDOFF_WORK)/bad/pcc_lane-func-SS.txt
+
+# a few port arcs and the clock insertion of the top's Liberty against flat
+# timing of the routed levels, in the functional mode
+handoff-liberty: $(addprefix handoff-liberty-,$(HANDOFF_CHECK_CORNERS))
+
+handoff-liberty-%:
+	mkdir -p $(HANDOFF_WORK)/liberty
+	$(call handoff_step,flow/handoff/liberty_flat.tcl,$(HANDOFF_WORK)/liberty/flat_$*.log,\
+		$(CHIP_FILES) CHIP_BUILD=$(HANDOFF_WORK)/liberty FLAT_CORNER=$* FLAT_MODE=func \
+		LIBERTY_FLAT=$(HANDOFF_WORK)/liberty/flat_$*.txt)
+	python3 flow/handoff/liberty_flat.py --liberty $(HANDOFF)/tusker_pcc/tusker_pcc_$*.lib \
+		--flat $(HANDOFF_WORK)/liberty/flat_$*.txt --name $* | tee $(HANDOFF_WORK)/liberty/compare_$*.txt
