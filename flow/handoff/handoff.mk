@@ -112,3 +112,11 @@ handoff-liberty-%:
 		LIBERTY_FLAT=$(HANDOFF_WORK)/liberty/flat_$*.txt)
 	python3 flow/handoff/liberty_flat.py --liberty $(HANDOFF)/tusker_pcc/tusker_pcc_$*.lib \
 		--flat $(HANDOFF_WORK)/liberty/flat_$*.txt --name $* | tee $(HANDOFF_WORK)/liberty/compare_$*.txt
+
+# pin table of both levels for the integration notes
+.PHONY: doc-pins
+doc-pins:
+	mkdir -p $(HANDOFF_WORK)
+	$(call handoff_step,flow/handoff/pin_table.tcl,$(HANDOFF_WORK)/pins.log,\
+		PIN_LEFS="$(HANDOFF)/pcc_lane/pcc_lane.lef $(HANDOFF)/tusker_pcc/tusker_pcc.lef" PIN_TABLE=doc/integration_pins.inc)
+	grep '^pins:' $(HANDOFF_WORK)/pins.log
