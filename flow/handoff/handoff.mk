@@ -38,11 +38,14 @@ handoff-views:
 	$(call handoff_extract,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_LEF),$(HANDOFF)/tusker_pcc/tusker_pcc.spef)
 
 # $(call handoff_extract,def,macro LEFs,spef): parasitics of a routed level
-# with the kit's via resistances, which the flow's own extraction leaves out
+# with the kit's via resistances, which the flow's own extraction leaves out.
+# The layout tool guesses the resistance of every metal layer here, so this
+# step runs in OpenROAD.
 define handoff_extract
 	mkdir -p $(HANDOFF_WORK)/extract
-	$(call handoff_step,flow/handoff/extract.tcl,$(HANDOFF_WORK)/extract/$(notdir $(3)).log,\
-		EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3))
+	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) \
+		openroad -no_splash -threads 2 -exit flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract/$(notdir $(3)).log 2>&1 \
+		|| (tail -5 $(HANDOFF_WORK)/extract/$(notdir $(3)).log; exit 1)
 	grep '^extract:' $(HANDOFF_WORK)/extract/$(notdir $(3)).log
 endef
 
