@@ -1,4 +1,16 @@
-source [file join [file dirname [info script]] read.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+
+# The mean leaves the lanes and SRAMs out only where the session holds the
+# layout and can tell a macro, so the arrivals are read on the routed DEF.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [split $::env(HANDOFF_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
+read_spef $views/$level/$level.spef
 
 # the committed constraints, with the mean arrival that sign-off's helper finds
 set ::clock_tree_built 1

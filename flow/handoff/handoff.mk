@@ -51,15 +51,20 @@ endef
 
 handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_CASES))
 
-# The arrival at the port registers is read in a session on the hand-off
-# netlist and parasitics with the committed constraints, then written as
-# numbers into a copy of them.
+# The arrival at the port registers is read in a session on the routed
+# layout and the hand-off parasitics with the committed constraints, then
+# written as numbers into a copy of them.
+HANDOFF_DEF_pcc_lane = $(LANE_BUILD)/final.def
+HANDOFF_DEF_tusker_pcc = $(TOP_BUILD)/final.def
+HANDOFF_LEFS_tusker_pcc = $(SRAM_LEF) $(LANE_LEF)
+
 handoff-sdc-%:
 	mkdir -p $(HANDOFF_WORK)/$*
 	HANDOFF=$(HANDOFF) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) \
+		HANDOFF_DEF=$(HANDOFF_DEF_$(call case_level,$*)) HANDOFF_LEFS="$(HANDOFF_LEFS_$(call case_level,$*))" \
 		HANDOFF_SDC=flow/sdc/$(call case_level,$*)_$(call case_mode,$*).sdc HANDOFF_WORK=$(HANDOFF_WORK)/$* \
 		HANDOFF_ARRIVAL=$(HANDOFF_WORK)/$*/arrival.txt \
-		$(STA) -no_splash -threads 1 -exit flow/handoff/arrival.tcl > $(HANDOFF_WORK)/$*/arrival.log 2>&1 \
+		openroad -no_splash -threads 1 -exit flow/handoff/arrival.tcl > $(HANDOFF_WORK)/$*/arrival.log 2>&1 \
 		|| (tail -5 $(HANDOFF_WORK)/$*/arrival.log; exit 1)
 	python3 flow/handoff/write_sdc.py --sdc flow/sdc/$(call case_level,$*)_$(call case_mode,$*).sdc \
 		--arrival $(HANDOFF_WORK)/$*/arrival.txt --level $(call case_level,$*) --corner $(call case_corner,$*) \
@@ -107,6 +112,14 @@ handoff-check-bad:
 # a few port arcs and the clock insertion of the top's Liberty against flat
 # timing of the routed levels, in the functional mode
 handoff-liberty: $(addprefix handoff-liberty-,$(HANDOFF_CHECK_CORNERS))
+
+# flat clock figures of the integration notes at each corner: insertion,
+# skew and the lane-gate arrivals
+handoff-clock-%:
+	mkdir -p $(HANDOFF_WORK)/clock
+	$(call handoff_step,flow/chip/clock.tcl,$(HANDOFF_WORK)/clock/clock_$*.log,\
+		$(CHIP_FILES) CHIP_BUILD=$(HANDOFF_WORK)/clock FLAT_CORNER=$* FLAT_MODE=func)
+	grep '^clock' $(HANDOFF_WORK)/clock/clock_$*.log
 
 handoff-liberty-%:
 	mkdir -p $(HANDOFF_WORK)/liberty

@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] read.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+
+# design
+read_verilog $views/$level/$level.v
+link_design $level
+read_spef $views/$level/$level.spef
 
 # the hand-off constraints, with the checks that sign-off turns on
 read_sdc $::env(HANDOFF_SDC)

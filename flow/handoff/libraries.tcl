@@ -15,8 +15,3 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 if {$level eq "tusker_pcc"} {
     read_liberty $views/pcc_lane/pcc_lane_$corner.lib
 }
-
-# design
-read_verilog $views/$level/$level.v
-link_design $level
-read_spef $views/$level/$level.spef
