@@ -17,10 +17,11 @@ case_level = $(word 1,$(subst -, ,$(1)))
 case_mode = $(word 2,$(subst -, ,$(1)))
 case_corner = $(word 3,$(subst -, ,$(1)))
 
-.PHONY: handoff handoff-views handoff-liberty handoff-sdc handoff-readme handoff-sums handoff-check handoff-check-bad
+.PHONY: handoff handoff-views handoff-libs handoff-liberty handoff-sdc handoff-readme handoff-sums handoff-check handoff-check-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-libs
 	$(MAKE) --no-print-directory -j 2 handoff-sdc
 	$(MAKE) --no-print-directory handoff-readme handoff-sums
 
@@ -49,6 +50,13 @@ define handoff_extract
 	grep '^extract:' $(HANDOFF_WORK)/extract/$(notdir $(3)).log
 endef
 
+# the kit's sequential libraries as sign-off times them, outside the
+# hand-off folder
+HANDOFF_SEQ := $(HANDOFF_WORK)/libs
+handoff-libs:
+	python3 flow/handoff/clock_gate_libs.py --out $(HANDOFF_SEQ) \
+		$(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
 handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_CASES))
 
 # The arrival at the port registers is read in a session on the routed
@@ -60,7 +68,7 @@ HANDOFF_LEFS_tusker_pcc = $(SRAM_LEF) $(LANE_LEF)
 
 handoff-sdc-%:
 	mkdir -p $(HANDOFF_WORK)/$*
-	HANDOFF=$(HANDOFF) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) \
+	HANDOFF=$(HANDOFF) HANDOFF_SEQ=$(HANDOFF_SEQ) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) \
 		HANDOFF_DEF=$(HANDOFF_DEF_$(call case_level,$*)) HANDOFF_LEFS="$(HANDOFF_LEFS_$(call case_level,$*))" \
 		HANDOFF_SDC=flow/sdc/$(call case_level,$*)_$(call case_mode,$*).sdc HANDOFF_WORK=$(HANDOFF_WORK)/$* \
 		HANDOFF_ARRIVAL=$(HANDOFF_WORK)/$*/arrival.txt \
@@ -89,7 +97,7 @@ handoff-check:
 
 handoff-check-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	HANDOFF=$(HANDOFF) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) \
+	HANDOFF=$(HANDOFF) HANDOFF_SEQ=$(HANDOFF_SEQ) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) \
 		HANDOFF_SDC=$(or $(HANDOFF_CHECK_SDC),$(HANDOFF)/$(call case_level,$*)/$(call case_level,$*)_$(call case_mode,$*)_$(call case_corner,$*).sdc) \
 		HANDOFF_SLACKS=$(HANDOFF_CHECK_DIR)/$*.slacks \
 		$(STA) -no_splash -threads 1 -exit flow/handoff/slacks.tcl > $(HANDOFF_CHECK_DIR)/$*.log 2>&1 \
