@@ -8,6 +8,32 @@ from the modulator as its reference. It is delivered as one hardened block,
 ``pcc_lane`` and eight history SRAMs. Its ports and registers are described
 in Tusker-PCC interface, and its behaviour in Tusker-PCC specification.
 
+Pins
+----
+
+Both levels are hard blocks with pins on M4 and M5 at the edges and, at
+the top, on M7 for the clocks and the reference bus. The tables below
+are generated from the hand-off LEF views by ``make doc-pins``. A location
+is the centre of the pin shape, from the block's lower left corner, along
+the pin's edge. The lane is shown in R0, as the north row stands, and the
+south row is mirrored about the spine (MX).
+
+.. include:: integration_pins.inc
+
+Keep-outs and blockages
+-----------------------
+
+Each abstract blocks every layer that its level uses over its whole
+outline. The lane's LEF obstructs M1 to M5, so the top routes over a lane
+on M6 and M7 only, and joins the lane's M5 supply pins from M6 straps. The
+top's LEF obstructs M1 to M9 over its whole outline, so the chip routes
+nothing across the block and reaches it only at its pins and bumps. At the
+top, each SRAM keeps a halo of 2.16 um (eight rows) free of cells, and
+placement blockages cover all of the die but the spine, the west end and
+the west strip (Tusker-PCC top-level floorplan, Placeable regions and
+utilization). Pins stand on the sides given in the tables above, and no
+other side carries a pin.
+
 Receive path
 ------------
 
@@ -105,6 +131,57 @@ ports                        clock      direction  budget outside block
 ``ring_out_*``               clk_ring   out        2.25 ns
 ============================ ========== ========== ======================
 
+Clock entry and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_core enters the top at the southwest corner (M7, x = 2.704 um on the
+south edge) and runs up the west strip and along the spine as a planned
+trunk to the eight lane gates (Tusker-PCC clock trunk plan). Each gated
+clock enters its lane at the lane's clk_core pin on the spine edge (M5,
+x = 42.444 um), from which the lane's own tree reaches its flops. clk_tx
+enters on the north edge beside the reference bus, and clk_ring on the
+west edge beside the ring.
+
+The figures below are of the routed levels, flat, in the functional mode,
+with the late, derated arrivals at every rising-edge register of both
+levels and the eight SRAM clock pins (run handoff_1, ``make
+handoff-clock-SS handoff-clock-FF``). The mean arrivals at the port
+registers are those of the hand-off SDC, each level on its own.
+
+=================================== ========================= ========================= =======
+figure                              SS                        FF                        limit
+=================================== ========================= ========================= =======
+clk_core latest arrival, both       532.7 ps, a step          319.0 ps, a lane 5 flop   595 ps
+levels (insertion)                  normalizer flop
+clk_core skew, latest less earliest 74.4 ps                   61.1 ps                   100 ps
+lane-gate spread                    6.7 ps                    4.9 ps                    30 ps
+clk_core mean at the top's port     491.1 ps                  304.6 ps
+registers
+clk_core mean at the lane's port    172.0 ps                  111.1 ps
+registers, lane alone
+clk_tx mean at the top's port       276.4 ps                  178.8 ps
+registers
+clk_ring mean at the port           184.8 ps (top),           127.6 ps (top),
+registers                           55.5 ps (lane)            34.9 ps (lane)
+=================================== ========================= ========================= =======
+
+The lane gates are the regional clock gates ``u_gate_0`` to ``u_gate_7`` in
+the spine. The extracted arrival at each gate's clock pin, late and
+derated, from the same runs:
+
+====== ========= =========
+gate   SS (ps)   FF (ps)
+====== ========= =========
+0      257.4     155.4
+1      259.2     157.1
+2      253.8     153.4
+3      253.1     152.8
+4      258.4     156.4
+5      259.8     157.7
+6      254.6     154.2
+7      253.9     153.7
+====== ========= =========
+
 Resets
 ------
 
@@ -129,14 +206,21 @@ pin            minimum length     outcome when asserted alone
 ============== ================== =====================================================
 
 At power-up all three resets are held together, with every clock running,
-for at least the longest of these lengths. In shift mode (``test_mode`` at
+for at least the longest of these lengths, and then released in any order.
+The four-state reset check (``make reset-four-state``) releases the core
+reset first in one run and the ring reset first in the other, and finds no
+control output unknown in either. Software starts with the ring, once
+``rst_ring_n`` and ``rst_core_n`` have both been released for the waits
+given under Ring host. In shift mode (``test_mode`` at
 1) each reset pin drives its reset directly, so the tester controls it.
 
 Ring host
 ---------
 
 The ring is the only control path. It is driven by a host on clk_ring,
-one byte per cycle, in seven-byte packets.
+one byte per cycle, in seven-byte packets. The packet format, the hops, the
+timing and the outcome of every access are given in Tusker-PCC interface,
+Ring and Where requests meet. The host keeps to the rules below.
 
 Only one packet may be on the ring. The host waits until all seven bytes of
 a packet have returned on ``ring_out`` before it sends the next. Every
@@ -181,51 +265,167 @@ A spare line card with no carriers keeps every LANE_CLK_EN bit at 0. The
 standard-cell power is then that of the receive path, the ring, the clock
 trunk and leakage, which is held to at most 15% of full load.
 
+Power
+-----
+
+Each level has one supply, VDD, with its ground VSS. The lane's supply
+pins are 18 straps of each net on M5 across the lane, which the top joins
+from its M6 straps. The top's supply pins are the bumps on M9: 25 VDD and
+25 VSS in a chessboard of 10 columns 44 um apart and 5 rows 40 um apart,
+centred on the die (Tusker-PCC top-level floorplan, Power grid). The
+package feeds every bump.
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+because the lane's grid hangs from the top's and the two drops add. The
+drop is computed with each SRAM at 2 mW, the figure assumed for the
+typical-only SRAM, which has no power model of its own.
+
+================ ======== ======================== ==============================
+level            share    static drop              run
+================ ======== ======================== ==============================
+``tusker_pcc``   2.2%     2.08%, 225.0 mW          run 19, whole sign-off
+                                                   (signoff_2)
+``pcc_lane``     0.8%     0.41%, 21.0 mW           lane's fifth whole sign-off
+                                                   (signoff_2)
+================ ======== ======================== ==============================
+
 Scan
 ----
 
 Scan runs in the ``shift`` mode, with ``test_mode`` and ``scan_en`` at 1
 and every clock at 10 ns (100 MHz). ``test_mode`` holds every clock gate
 open and hands the resets to their pins. Each chain stays in one clock
-domain and holds at most 1,000 flops.
+domain and holds at most 1,000 flops. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]`` (Tusker-PCC interface, Scan).
 
-=================== ================== ==========================================
-chain               shift clock        contents
-=================== ================== ==========================================
-0 to 31             ``clk_core``       top level's own flops, and lanes 0, 1, 2,
-                                       3, 7, 6, 5, 4 in ring order
-32                  ``clk_ring``       top level's ring node, and the lanes'
-                                       ring halves in ring order
-33, 34              ``clk_tx``         reference input registers and FIFO
-=================== ================== ==========================================
+=========== ============ ============================================ ============
+chains      shift clock  contents                                     flops
+=========== ============ ============================================ ============
+0 to 47     ``clk_core`` the top's own flops, then the same chain of   940 to 949
+                         lanes 0, 1, 2, 3, 7, 6, 5, 4
+48          ``clk_ring`` the top's ring node, then the lanes' ring    804
+                         halves in the same order
+49, 50      ``clk_tx``   reference input registers, FIFO and pointers 875 each
+=========== ============ ============================================ ============
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched by placement, and their order and lengths are written with the
-netlist.
+The lengths are those that placement stitched in the routed lane of run 11
+(106 or 107 clk_core flops a chain, 89 clk_ring) and the top of run 19 (92
+or 93 clk_core flops a segment, 92 clk_ring), and the scan shift simulation
+through every chain of both netlists (``make scan-shift-lane
+scan-shift-top``) found each of them intact. A lane handed over alone has
+48 clk_core chains and one clk_ring chain (``scan_in[48]``) of its own.
 
 Hand-off views
 --------------
 
-Both hardened levels, ``pcc_lane`` and ``tusker_pcc``, are handed over
-with the views below. Both are timed at the slow corner (SS, 0.63 V, 100 C)
-and the fast corner (FF), in the ``func`` and ``shift`` modes.
+Both hardened levels, ``pcc_lane`` and ``tusker_pcc``, are handed over in
+``build/handoff/``, which ``make handoff`` builds from the routed
+databases that ``make signoff`` leaves. Its README lists every file and the
+clock arrivals of its constraints, and ``SHA256SUMS`` their checksums.
 
 =========== ====================================================================
 view        contents, for each level
 =========== ====================================================================
-GDS         layout, with the lanes and SRAMs merged into the top level's
-LEF         abstract with pins and blockages
-Liberty     timing model, one file per corner
-netlist     signed Verilog netlist with the scan chains stitched
-SPEF        extracted parasitics, one file per corner
-SDC         constraints, one file per mode
+GDS         layout. The top's has the lanes merged in and holds each SRAM as
+            an empty cell, because the SRAM has no layout of its own.
+LEF         abstract with pins, supply pins and blockages
+Liberty     timing model at SS, TT and FF, one file per corner
+netlist     routed Verilog netlist with the scan chains stitched
+SPEF        parasitics extracted from the routed layout with the kit's via
+            resistances. ASAP7 has one set of rules, so one file serves
+            every corner.
+SDC         constraints of each mode (``func``, ``shift``) and corner, one
+            file each
 =========== ====================================================================
 
-The hand-off views come from the routed databases of both levels, which
-are not built yet. The Makefile will build them all from a clean checkout
-under ``build/handoff/``.
+The committed constraints count the clk_core, clk_ring and shift-mode
+port budgets from the mean clock arrival at the port registers, through a
+helper of the sign-off tools that an integrator does not have. Each
+hand-off SDC gives that arrival as numbers for its corner, and keeps every
+clock, uncertainty, derate, case analysis and exception of the committed
+constraints with its comment. It reads in a plain OpenSTA session from the
+hand-off folder alone. With the hand-off netlist, SPEF and Liberty it gives
+sign-off's port slacks within 1 ps at SS and FF in both modes (run
+handoff_1, ``make handoff-check``).
 
-Each Liberty view is written for its corner alone, from constraints
-without a driving cell on the clock ports. The history SRAM has a
-typical-only timing model, derated by 10% in the constraints, so every
-figure that passes through it is an estimate.
+Estimates
+~~~~~~~~~
+
+The history SRAM has a typical-only timing model, which the constraints
+derate by 10% at both corners, and no power model. Every figure that rests
+on it is an estimate: the top's Liberty views at every corner, every path
+of the top to or from an SRAM pin, and the top's power and static drop,
+which count each SRAM at 2 mW. The lane holds no SRAM, and its views are
+not estimates.
+
+What the timing leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===========================================================
+view            left out
+=============== ===========================================================
+Liberty         Paths inside the level, which the model reduces to its port
+                arcs, clock tree paths and the clock's minimum period and
+                pulse width. Each file is written for its corner alone,
+                without driving cells on the clock ports, so the driver's
+                delay is counted at the level above. Crosstalk is not in
+                it.
+SDC and SPEF    Crosstalk, which no sign-off check asks for. The shift
+                mode's constraints time the scan shift only, not capture.
+netlist         Timing of its own. The SRAM's timing is its typical view
+                under the SDC's derates.
+=============== ===========================================================
+
+The top's Liberty was compared with flat timing of both routed levels
+(run handoff_1, ``make handoff-liberty``):
+
+====================================== ================= =================
+figure of ``tusker_pcc``               SS: Liberty,      FF: Liberty,
+                                       flat (ps)         flat (ps)
+====================================== ================= =================
+setup ``rx_i[0]`` rise, clk_core       -243.4, -241.7    -152.7, -152.2
+hold ``rx_valid`` fall, clk_core       337.8, 341.6      211.4, 213.4
+setup ``ref_data[0]`` rise, clk_tx     513.1, 545.3      197.3, 209.8
+hold ``ref_data[0]`` rise, clk_tx      -384.7, -407.2    -128.6, -137.6
+setup ``ring_in_data[0]`` rise         425.6, 424.2      170.8, 169.7
+hold ``ring_in_data[0]`` fall          74.1, 78.2        76.5, 78.6
+clock to ``cancel_i[0]`` rise          625.9, 698.8      340.8, 377.0
+clock to ``ring_out_data[0]`` rise     315.8, 367.4      186.4, 213.3
+clk_core insertion, earliest of the    418.0, 400.0      237.0, 226.8
+top's registers
+clk_core insertion, latest of the      502.4, 532.7      301.3, 300.4
+top's registers
+====================================== ================= =================
+
+The input arcs of clk_core and clk_ring agree within 4 ps. The Liberty
+narrows the spread of the clock tree (18 ps later at its earliest register
+and 30 ps earlier at its latest, at SS), and its clock-to-output arcs are
+26 to 73 ps earlier than flat timing, so it is optimistic at the outputs.
+The reference bus's arcs differ by 9 to 32 ps, on the paths through its
+hold delay cells. The cause of the output difference was not found, so
+output timing at the level above is taken from the hand-off netlist,
+SPEF and SDC, which agree with sign-off.
+
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+=========================== ==============================================
+target                      builds
+=========================== ==============================================
+``make signoff``            both levels from a clean checkout, each
+                            through GDS and its views, then ``make
+                            handoff`` and sign-off of both levels
+``make lane-gds``,          the lane's GDS, and its LEF and Liberty at SS,
+``make lane-views``         TT and FF (``flow/lane/views.tcl``)
+``make top-gds``,           the top's GDS, and its LEF and Liberty
+``make top-views``          (``flow/top/views.tcl``)
+``make handoff``            the hand-off folder: the views above, the
+                            netlists, both SPEF files, the SDC of each
+                            level, mode and corner, the README and the
+                            checksums
+``make handoff-check``      the hand-off port slacks against sign-off's,
+                            after ``signoff run signoff/LEVEL.toml --only
+                            timing --out build/so-LEVEL`` at each level
+``make handoff-liberty``    the top's Liberty against flat timing
+``make doc-pins``           the pin tables above, from the hand-off LEF
+=========================== ==============================================
