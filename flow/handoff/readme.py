@@ -45,10 +45,16 @@ and each SDC states these arrivals as numbers for its corner:
 
 {arrivals}
 
-The budgets themselves are those of the committed constraints. OpenSTA's
-recovery and removal checks and its gated-clock checks should be turned
-on (``sta::set_recovery_removal_checks_enabled 1`` and
-``sta::set_gated_clk_checks_enabled 1``), as sign-off does.
+The budgets themselves are those of the committed constraints. Sign-off
+times the kit's sequential Liberty files with the clock gates' delay arcs
+from CLK to GCLK made unconditional: their condition ``(ENA) + (!ENA *
+SE)`` is left out, because with ``scan_en`` held at 1 it makes the timer
+drop the gates' other clock arcs. ``flow/handoff/clock_gate_libs.py``
+writes such copies, and the port slacks of these views agree with
+sign-off's only on them. OpenSTA's recovery and removal checks and its
+gated-clock checks are turned on in sign-off
+(``sta::set_recovery_removal_checks_enabled 1`` and
+``sta::set_gated_clk_checks_enabled 1``).
 
 Estimates
 ---------
