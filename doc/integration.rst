@@ -344,9 +344,13 @@ helper of the sign-off tools that an integrator does not have. Each
 hand-off SDC gives that arrival as numbers for its corner, and keeps every
 clock, uncertainty, derate, case analysis and exception of the committed
 constraints with its comment. It reads in a plain OpenSTA session from the
-hand-off folder alone. With the hand-off netlist, SPEF and Liberty it gives
-sign-off's port slacks within 1 ps at SS and FF in both modes (run
-handoff_1, ``make handoff-check``).
+hand-off folder alone. The kit's sequential Liberty files are read as
+sign-off times them, with the clock gates' delay arcs from CLK to GCLK
+made unconditional, because their condition ``(ENA) + (!ENA * SE)`` makes
+the timer drop the gates' other clock arcs once ``scan_en`` is held at 1.
+``flow/handoff/clock_gate_libs.py`` writes such copies. With the hand-off
+netlist, SPEF and Liberty the SDC gives sign-off's port slacks within 1 ps
+at SS and FF in both modes (run handoff_1, ``make handoff-check``).
 
 Estimates
 ~~~~~~~~~
