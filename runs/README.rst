@@ -148,3 +148,6 @@ Records
   layouts.
 * ``idle_power_2.rst``: the ratio on the final layouts, its bias against
   sign-off's lane power, and the gate-level activity that was too slow.
+* ``handoff_1.rst``: the hand-off SDC with the clock arrivals as numbers,
+  its port slacks against sign-off's, and the top's Liberty against flat
+  timing.
