@@ -39,9 +39,9 @@ handoff-views:
 	$(call handoff_extract,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_LEF),$(HANDOFF)/tusker_pcc/tusker_pcc.spef)
 
 # $(call handoff_extract,def,macro LEFs,spef): parasitics of a routed level
-# with the kit's via resistances, which the flow's own extraction leaves out.
-# The layout tool guesses the resistance of every metal layer here, so this
-# step runs in OpenROAD.
+# with the kit's rules and via resistances, as sign-off extracts them. The
+# layout tool guesses the resistance of every metal layer, so this step
+# runs in OpenROAD.
 define handoff_extract
 	mkdir -p $(HANDOFF_WORK)/extract
 	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) \
