@@ -144,9 +144,10 @@ west edge beside the ring.
 
 The figures below are of the routed levels, flat, in the functional mode,
 with the flow's own parasitics and the late, derated arrivals at every
-rising-edge register of both levels and the eight SRAM clock pins (run handoff_1, ``make
-handoff-clock-SS handoff-clock-FF``). The mean arrivals at the port
-registers are those of the hand-off SDC, each level on its own.
+rising-edge register of both levels and the eight SRAM clock pins (run
+handoff_1, ``make handoff-clock-SS handoff-clock-FF``). The mean arrivals
+at the port registers are those of the hand-off SDC, each level on its
+own, and equal sign-off's.
 
 =================================== ========================= ========================= =======
 figure                              SS                        FF                        limit
