@@ -19,6 +19,7 @@ export LANE_LIB := $(LANE_BUILD)/views/pcc_lane_SS.lib
 export SRAM_LEF := $(TOP_BUILD)/fakeram_256x128.lef
 
 include tools/tools.mk
+include flow/handoff/handoff.mk
 
 .PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
@@ -166,6 +167,13 @@ top-image-routed:
 		IMAGE_RESOLUTION=0.4 openroad -exit flow/top/image.tcl > $(TOP_BUILD)/image_routed.log 2>&1
 	convert $(TOP_BUILD)/routed.png -colors 16 PNG8:doc/images/tusker_pcc_routed.png
 
+# the routed lane's picture for the documents
+LANE_IMAGE_PNG ?= $(LANE_BUILD)/routed.png
+lane-image-routed:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE_FINAL_DEF) IMAGE_PNG=$(LANE_IMAGE_PNG) \
+		IMAGE_RESOLUTION=0.1 openroad -threads 2 -exit flow/lane/image.tcl > $(LANE_IMAGE_PNG:.png=.log) 2>&1
+	convert $(LANE_IMAGE_PNG) -colors 16 PNG8:doc/images/pcc_lane_routed.png
+
 # scan chains, clock trees, routing and the finished top
 .PHONY: top-scan top-cts top-route top-finish top-gds
 top-scan:
@@ -193,7 +201,7 @@ top-gds:
 	grep -E '^(read|empty|wrote)' $(TOP_BUILD)/gds.log
 
 # views of the routed top, one corner a session
-.PHONY: top-views top-view handoff
+.PHONY: top-views top-view
 top-views:
 	$(MAKE) --no-print-directory top-view TOP_CORNER=SS
 	$(MAKE) --no-print-directory top-view TOP_CORNER=TT
@@ -202,26 +210,6 @@ top-views:
 top-view:
 	$(call top_step,flow/top/views.tcl,$(TOP_BUILD)/view_$(TOP_CORNER).log)
 	grep -E '^view' $(TOP_BUILD)/view_$(TOP_CORNER).log
-
-# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
-# parasitics and constraints, with a list of their checksums
-HANDOFF := $(BUILD)/handoff
-handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pcc_lane $(HANDOFF)/tusker_pcc
-	cp $(LANE_GDS) $(HANDOFF)/pcc_lane/pcc_lane.gds
-	cp $(LANE_BUILD)/views/pcc_lane.lef $(LANE_BUILD)/views/pcc_lane_SS.lib $(LANE_BUILD)/views/pcc_lane_TT.lib \
-		$(LANE_BUILD)/views/pcc_lane_FF.lib $(HANDOFF)/pcc_lane/
-	cp $(LANE_BUILD)/final.v $(HANDOFF)/pcc_lane/pcc_lane.v
-	cp $(LANE_BUILD)/final.spef $(HANDOFF)/pcc_lane/pcc_lane.spef
-	cp flow/sdc/pcc_lane_func.sdc flow/sdc/pcc_lane_shift.sdc $(HANDOFF)/pcc_lane/
-	cp $(TOP_GDS) $(HANDOFF)/tusker_pcc/tusker_pcc.gds
-	cp $(TOP_BUILD)/views/tusker_pcc.lef $(TOP_BUILD)/views/tusker_pcc_SS.lib $(TOP_BUILD)/views/tusker_pcc_TT.lib \
-		$(TOP_BUILD)/views/tusker_pcc_FF.lib $(HANDOFF)/tusker_pcc/
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/tusker_pcc/tusker_pcc.v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF)/tusker_pcc/tusker_pcc.spef
-	cp flow/sdc/tusker_pcc_func.sdc flow/sdc/tusker_pcc_shift.sdc $(HANDOFF)/tusker_pcc/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
 
 # sign-off of the constraints before routing
 LANE_SIGNOFF ?= signoff/pcc_lane.toml
