@@ -431,7 +431,8 @@ reset-four-state-netlist-bad:
 # command at each level, then the project's own checks; every step runs, and
 # the target fails when any step failed. The top is built while the lane's
 # sign-off runs, and the own checks run beside the top's sign-off, since
-# neither reads what the other writes.
+# neither reads what the other writes. The hand-off views' port slacks are
+# then compared with both sign-off runs.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
@@ -451,6 +452,7 @@ signoff:
 	step signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_tusker_pcc.log 2>&1 & \
 	for check in $(OWN_CHECKS); do step $(MAKE) --no-print-directory $$check; done; \
 	wait; \
+	for check in handoff-check handoff-check-bad; do step $(MAKE) --no-print-directory $$check; done; \
 	echo "== sign-off verdicts"; tail -n 1 $(BUILD)/logs/signoff_pcc_lane.log $(BUILD)/logs/signoff_tusker_pcc.log; \
 	echo "== summary"; cat $$summary; ! grep -q '^FAIL' $$summary
 

@@ -429,8 +429,8 @@ target                      builds
                             level, mode and corner, the README and the
                             checksums
 ``make handoff-check``      the hand-off port slacks against sign-off's,
-                            after ``signoff run signoff/LEVEL.toml --only
-                            timing --out build/so-LEVEL`` at each level
+                            after a whole sign-off run of each level
+                            (``make signoff`` runs it last)
 ``make handoff-liberty``    the top's Liberty against flat timing
 ``make doc-pins``           the pin tables above, from the hand-off LEF
 =========================== ==============================================

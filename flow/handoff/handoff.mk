@@ -86,9 +86,11 @@ handoff-sums:
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
-# port slacks of the hand-off views against sign-off's, which
-# signoff run signoff/LEVEL.toml --only timing --out $(BUILD)/so-LEVEL leaves
-HANDOFF_SIGNOFF = $(BUILD)/so-$(1)/timing/$(2)/$(3)/sta.tsv
+# port slacks of the hand-off views against sign-off's, which a whole
+# sign-off run leaves in build/signoff/LEVEL, or a run with --only timing in
+# the folder given as HANDOFF_SIGNOFF_ROOT/LEVEL
+HANDOFF_SIGNOFF_ROOT ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF = $(HANDOFF_SIGNOFF_ROOT)/$(1)/timing/$(2)/$(3)/sta.tsv
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
 
 handoff-check:
