@@ -419,45 +419,104 @@ chip-layout-bad:
 	$(call chip_step_fails,flow/chip/layout.tcl,$(CHIP_BUILD)/layout_bad.log,\
 		CHIP_BUILD=$(CHIP_BUILD) LAYOUT_LEVEL=top LAYOUT_DEF=$(CHIP_BUILD)/moved_lane.def)
 	grep -q '^layout: channel u_lane_0 to u_lane_1 .*: FAIL' $(CHIP_BUILD)/layout_bad.log
-# idle-to-full ratio of standard-cell power, from both routed levels and the
-# bench's idle and workload windows
+# idle-to-full ratio of standard-cell power, from both routed levels, each
+# simulated on its own netlist over the bench's idle and workload windows
 .PHONY: idle-ratio idle-ratio-bad top-power-spef
 POWER_BUILD := $(BUILD)/power
 POWER_SIM := $(POWER_BUILD)/sim/activity_sim
+POWER_TOP_SIM := $(POWER_BUILD)/top_sim/top_sim
+POWER_REPLAY := $(POWER_BUILD)/replay/lane_replay
 POWER_LIMIT_PCT := 15
+POWER_JOBS := 3
+POWER_LANES := 0 1 2 3 4 5 6 7
 export POWER_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 export POWER_TOP_SPEF ?= $(TOP_BUILD)/final.spef
 export POWER_LANE_NETLIST ?= $(LANE_BUILD)/final.v
 export POWER_LANE_SPEF ?= $(LANE_BUILD)/final.spef
 BENCH_SOURCES := $(wildcard rtl/common/*.v rtl/lane/*.v rtl/top/*.v tb/models/*.v) tb/tusker_pcc_tb.sv
 POWER_INPUTS := $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_LANE_NETLIST) $(POWER_LANE_SPEF) $(TOP_SDC)
+POWER_REPORTS := $(foreach run,idle workload,$(POWER_BUILD)/$(run).power $(POWER_BUILD)/$(run).propagated)
+.SECONDARY: $(foreach run,idle workload,$(POWER_BUILD)/$(run).window $(POWER_BUILD)/$(run)_top.saif \
+	$(foreach lane,$(POWER_LANES),$(POWER_BUILD)/$(run)_lane_$(lane).saif))
 
-# the bench under a harness that traces the design over a given window
-$(POWER_SIM): $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/power/activity_window.sv
-	$(call activity_build,$(POWER_BUILD)/sim,$(BENCH_SOURCES) tests/power/activity_window.sv)
+# the RTL bench under a harness that traces the design over a given window
+# and records each lane's port traffic
+$(POWER_SIM): $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/power/activity_window.sv tests/power/lane_traffic.sv
+	$(call activity_build,$(POWER_BUILD)/sim,$(BENCH_SOURCES) tests/power/activity_window.sv tests/power/lane_traffic.sv)
 
-idle-ratio: $(POWER_SIM)
+# each level's netlist with two-state models of its cells: the top in the
+# bench with the lanes as RTL, and one lane under the replay of its traffic
+$(POWER_BUILD)/top_cells.v: $(POWER_TOP_NETLIST) scripts/cell_functions.py
+	mkdir -p $(POWER_BUILD)
+	python3 scripts/cell_functions.py --platform $(PLATFORM_DIR) --out $@ $(POWER_TOP_NETLIST)
+
+$(POWER_BUILD)/lane_cells.v: $(POWER_LANE_NETLIST) scripts/cell_functions.py
+	mkdir -p $(POWER_BUILD)
+	python3 scripts/cell_functions.py --platform $(PLATFORM_DIR) --out $@ $(POWER_LANE_NETLIST)
+
+POWER_TOP_FILES := $(POWER_BUILD)/top_cells.v tb/models/fakeram_256x128.v $(POWER_TOP_NETLIST) \
+	$(wildcard rtl/common/*.v rtl/lane/*.v) tb/tusker_pcc_tb.sv tests/power/activity_window.sv
+$(POWER_TOP_SIM): $(POWER_TOP_FILES) $(wildcard tb/*.svh)
+	$(call netlist_build,$(POWER_BUILD)/top_sim,activity_window,top_sim,$(POWER_TOP_FILES))
+
+POWER_LANE_FILES := $(POWER_BUILD)/lane_cells.v $(POWER_LANE_NETLIST) tests/power/lane_replay.sv
+$(POWER_REPLAY): $(POWER_LANE_FILES)
+	$(call netlist_build,$(POWER_BUILD)/replay,lane_replay,lane_replay,$(POWER_LANE_FILES))
+
+# each run's window and the lanes' traffic, from the RTL
+$(POWER_BUILD)/idle.window $(POWER_BUILD)/idle_top.saif: POWER_RUN_ARGS := +test=idle +seed=2
+$(POWER_BUILD)/workload.window $(POWER_BUILD)/workload_top.saif: POWER_RUN_ARGS := +test=workload +seed=1
+$(POWER_BUILD)/%.window: $(POWER_SIM)
+	python3 scripts/bench_activity.py --sim $(POWER_SIM) --run "$(POWER_RUN_ARGS)" --start $*_start_ns \
+		--end $*_end_ns --traffic $(POWER_BUILD)/$* --out $(POWER_BUILD)/$*
+
+# activity of each level over the window
+$(POWER_BUILD)/%_top.saif: $(POWER_BUILD)/%.window $(POWER_TOP_SIM)
+	python3 scripts/netlist_activity.py top --sim $(POWER_TOP_SIM) --run "$(POWER_RUN_ARGS)" --start $*_start_ns \
+		--window $< --out $(POWER_BUILD)/$*_top
+
+define power_lane
+$(POWER_BUILD)/%_lane_$(1).saif: $(POWER_BUILD)/%.window $(POWER_REPLAY)
+	python3 scripts/netlist_activity.py lane --sim $(POWER_REPLAY) --lane $(1) --traffic $(POWER_BUILD)/$$*_$(1).traffic \
+		--window $$< --out $(POWER_BUILD)/$$*_lane_$(1)
+endef
+$(foreach lane,$(POWER_LANES),$(eval $(call power_lane,$(lane))))
+
+# power of both levels, and the propagated activity's figures beside it
+$(POWER_BUILD)/%.power: $(POWER_BUILD)/%_top.saif $(foreach lane,$(POWER_LANES),$(POWER_BUILD)/%_lane_$(lane).saif) \
+		$(POWER_INPUTS) flow/power/power.tcl
+	$(call power_run,$*,$*,$(filter %.saif,$^))
+
+$(POWER_BUILD)/%.propagated: $(POWER_BUILD)/%.window $(POWER_INPUTS) flow/power/propagated.tcl
+	$(call power_propagated,$*,$*)
+
+idle-ratio:
 	@for input in $(POWER_INPUTS); do test -s $$input || { echo "idle-ratio: FAIL $$input is missing"; exit 1; }; done
-	python3 scripts/bench_activity.py --sim $(POWER_SIM) --run "+test=idle +seed=2" \
-		--start idle_start_ns --end idle_end_ns --out $(POWER_BUILD)/idle
-	python3 scripts/bench_activity.py --sim $(POWER_SIM) --run "+test=workload +seed=1" \
-		--start workload_start_ns --end workload_end_ns --out $(POWER_BUILD)/workload
-	$(call power_run,idle,idle)
-	$(call power_run,workload,workload)
+	rm -f $(POWER_BUILD)/*.window
+	$(MAKE) --no-print-directory -j$(POWER_JOBS) $(POWER_REPORTS)
 	python3 scripts/power_ratio.py --idle $(POWER_BUILD)/idle.power --full $(POWER_BUILD)/workload.power \
+		--cross-idle $(POWER_BUILD)/idle.propagated --cross-full $(POWER_BUILD)/workload.propagated \
 		--limit-pct $(POWER_LIMIT_PCT) > $(POWER_BUILD)/ratio.txt; status=$$?; cat $(POWER_BUILD)/ratio.txt; exit $$status
 
-# names taken one level too high in the hierarchy match no gate, so the
-# ratio must refuse the annotation
-idle-ratio-bad: $(POWER_SIM)
+# Two bad inputs, each of which must fail: the top's idle activity under
+# another instance name, which matches no pin, and lane 0's traffic with one
+# output change of the workload window inverted, which the replay must find.
+idle-ratio-bad:
 	@for input in $(POWER_INPUTS); do test -s $$input || { echo "idle-ratio: FAIL $$input is missing"; exit 1; }; done
-	python3 scripts/bench_activity.py --sim $(POWER_SIM) --run "+test=idle +seed=2" --scope activity_window.bench \
-		--start idle_start_ns --end idle_end_ns --out $(POWER_BUILD)/misnamed
-	$(call power_run,idle,misnamed)
+	$(MAKE) --no-print-directory -j$(POWER_JOBS) $(POWER_REPORTS)
+	sed 's/^\( *\)(INSTANCE dut$$/\1(INSTANCE design/' $(POWER_BUILD)/idle_top.saif > $(POWER_BUILD)/misnamed_top.saif
+	$(call power_run,idle,misnamed,$(POWER_BUILD)/misnamed_top.saif $(foreach lane,$(POWER_LANES),$(POWER_BUILD)/idle_lane_$(lane).saif))
 	! python3 scripts/power_ratio.py --idle $(POWER_BUILD)/misnamed.power --full $(POWER_BUILD)/workload.power \
+		--cross-idle $(POWER_BUILD)/idle.propagated --cross-full $(POWER_BUILD)/workload.propagated \
 		--limit-pct $(POWER_LIMIT_PCT) > $(POWER_BUILD)/misnamed.txt
 	cat $(POWER_BUILD)/misnamed.txt
-	grep -q '^idle-ratio: FAIL .*% of registers, gates, SRAM outputs and inputs matched' $(POWER_BUILD)/misnamed.txt
+	grep -q '^idle-ratio: FAIL .*% of the cell pins of top carry simulated activity' $(POWER_BUILD)/misnamed.txt
+	python3 scripts/corrupt_traffic.py --traffic $(POWER_BUILD)/workload_0.traffic --window $(POWER_BUILD)/workload.window \
+		--out $(POWER_BUILD)/corrupt
+	! python3 scripts/netlist_activity.py lane --sim $(POWER_REPLAY) --lane 0 --traffic $(POWER_BUILD)/corrupt_0.traffic \
+		--window $(POWER_BUILD)/corrupt.window --out $(POWER_BUILD)/corrupt_lane_0 > $(POWER_BUILD)/corrupt.txt
+	cat $(POWER_BUILD)/corrupt.txt
+	grep -q '^activity: FAIL .* output changes differ from the RTL run' $(POWER_BUILD)/corrupt.txt
 
 # parasitics of a top layout that still holds router faults, for the power
 # figures of a development layout only

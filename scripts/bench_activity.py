@@ -95,6 +95,7 @@ def main():
     parser.add_argument('--scope', default='activity_window.bench.dut')
     parser.add_argument('--clock', default='clk_core')
     parser.add_argument('--period-ns', type=float, default=0.909)
+    parser.add_argument('--traffic', help='prefix of the lanes\' port traffic, recorded in the traced run')
     parser.add_argument('--out', required=True, help='prefix of the logs, the SAIF and the activity table')
     args = parser.parse_args()
     plusargs = args.run.split() + [f'+period_ns={args.period_ns}']
@@ -113,8 +114,9 @@ def main():
     # end; it must reach the same window.
     log = f'{args.out}.trace.log'
     saif = f'{args.out}.saif'
-    status, text = simulate([args.sim] + plusargs + [f'+activity_from_ns={start}', f'+activity_to_ns={end}',
-                                                     f'+activity_saif={saif}'], log)
+    traffic = [f'+traffic={args.traffic}'] if args.traffic else []
+    status, text = simulate([args.sim] + plusargs + traffic + [f'+activity_from_ns={start}', f'+activity_to_ns={end}',
+                                                               f'+activity_saif={saif}'], log)
     if status != 0 or 'ACTIVITY FAIL' in text:
         fail(f'{log}: the traced run failed')
     if figure(text, args.start, log) != start:
@@ -122,6 +124,11 @@ def main():
     traced = re.findall(r'^ACTIVITY (from|to)_ns (\S+)$', text, re.M)
     if [(key, float(value)) for key, value in traced] != [('from', start), ('to', end)]:
         fail(f'{log}: tracing did not run from {start} to {end} ns')
+
+    if args.traffic:
+        recorded = sorted(int(lane) for lane in re.findall(r'^TRAFFIC lane (\d) to ', text, re.M))
+        if recorded != list(range(8)) or 'TRAFFIC FAIL' in text:
+            fail(f'{log}: the traffic of lanes {recorded} was recorded, of all eight expected')
 
     bits, end_ns = read(saif)
     window_ns = end - start
@@ -145,6 +152,8 @@ def main():
     if late:
         fail(f'{len(late)} bits are high longer than the window, such as {late[0]}')
 
+    with open(f'{args.out}.window', 'w') as out:
+        out.write(f'{start} {end}\n')
     with open(f'{args.out}.activity', 'w') as out:
         for name, (toggle_count, high) in sorted(design.items()):
             out.write(f'{name} {toggle_count / cycles:.6g} {high / window_ns:.6g}\n')

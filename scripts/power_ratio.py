@@ -9,6 +9,7 @@ GROUPS = ['sram', 'top', 'top/clock', 'top/register', 'top/logic'] + [
     f'{lane}{part}' for lane in LANES for part in ('', '/clock', '/register', '/logic')]
 SOURCES_MIN_PCT = 95.0
 NETS_MIN_PCT = 10.0
+PINS_MIN_PCT = 90.0
 
 
 def fail(message):
@@ -23,7 +24,7 @@ def one(text, pattern, path, what):
     return found[0]
 
 
-def read(path, run):
+def read_propagated(path, run):
     try:
         text = open(path).read()
     except OSError as error:
@@ -67,10 +68,59 @@ def read(path, run):
     return report
 
 
+def read(path, run):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f'cannot read {path}: {error.strerror}')
+    if one(text, r'^run (\S+)$', path, 'run name') != run:
+        fail(f'{path} is not of the {run} run')
+    report = {'path': path}
+
+    # Every cell pin must carry simulated activity, but for the clock
+    # networks, which keep the activity of the constraints' clocks.
+    report['pins'] = {}
+    for level in ['top'] + LANES:
+        annotated, pins, clock_pins = (int(value) for value in one(
+            text, rf'^pins {level} (\d+) of (\d+) annotated, (\d+) clock pins not$', path, f'pins line of {level}'))
+        share = 100.0 * annotated / pins if pins else 0.0
+        if share < PINS_MIN_PCT:
+            fail(f'{path}: only {share:.1f}% of the cell pins of {level} carry simulated activity '
+                 f'(at least {PINS_MIN_PCT}%)')
+        if annotated + clock_pins != pins:
+            pattern = r'^unannotated ((?!u_lane_)\S+)$' if level == 'top' else rf'^unannotated ({level}/\S+)$'
+            first = re.search(pattern, text, re.M)
+            fail(f'{path}: {pins - annotated - clock_pins} pins of {level} off the clock networks carry no '
+                 f'simulated activity, such as {first.group(1) if first else "?"}')
+        report['pins'][level] = share
+    report['clocks'] = [float(value) for value in
+                        one(text, r'^lane_clock_density_per_ns((?: \S+){8})$', path, 'lane clocks').split()]
+
+    # power by group, in mW
+    power = {}
+    for group, values in re.findall(r'^power (\S+) (\S+ \S+ \S+ \S+)$', text, re.M):
+        power[group] = [float(value) for value in values.split()]
+    for group in GROUPS:
+        if group not in power:
+            fail(f'{path}: no power line for {group}')
+    report['power'] = power
+
+    # the timer's own total must agree with the sum by level
+    total = float(one(text, r'^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s+100\.0%$', path, 'report_power total')) * 1e3
+    summed = sum(power[group][3] for group in ['sram', 'top'] + LANES)
+    if abs(total - summed) > 1e-3 * total:
+        fail(f'{path}: the levels add up to {summed:.3f} mW, the timer reports {total:.3f} mW')
+    report['cells'] = sum(power[group][3] for group in ['top'] + LANES)
+    report['lanes'] = sum(power[group][3] for group in LANES)
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--idle', required=True)
     parser.add_argument('--full', required=True)
+    parser.add_argument('--cross-idle', required=True, help='the idle run with propagated activity')
+    parser.add_argument('--cross-full', required=True, help='the workload run with propagated activity')
     parser.add_argument('--limit-pct', type=float, required=True)
     parser.add_argument('--period-ns', type=float, default=0.909)
     args = parser.parse_args()
@@ -93,9 +143,17 @@ def main():
         print(f'idle-ratio: {name:4s} standard cells {report["cells"]:8.3f} mW (top {power["top"][3]:.3f}, '
               f'lanes {report["lanes"]:.3f}); a lane\'s clock tree {lane_clock:.3f} mW, its registers '
               f'{lane_register:.3f} mW; SRAMs {power["sram"][3]:.3f} mW, not counted')
-        matched, total = report['sources']
-        print(f'idle-ratio: {name:4s} {matched} of {total} registers, clock gates, SRAM outputs and inputs '
-              f'matched, {report["nets"][2]:.1f}% of {report["nets"][1]} nets annotated, the rest propagated')
+        print(f'idle-ratio: {name:4s} cell pins with simulated activity: ' +
+              ', '.join(f'{level} {share:.2f}%' for level, share in report['pins'].items()))
+    lanes = [full['power'][lane][3] for lane in LANES]
+    print(f'idle-ratio: full load of one lane {sum(lanes) / len(lanes):.3f} mW (lanes from {min(lanes):.3f} to '
+          f'{max(lanes):.3f} mW)')
+
+    # the former method, printed for comparison only
+    cross_idle = read_propagated(args.cross_idle, 'idle')
+    cross_full = read_propagated(args.cross_full, 'workload')
+    print(f'idle-ratio: cross-check with propagated activity, not judged: idle {cross_idle["cells"]:.3f} mW over '
+          f'full {cross_full["cells"]:.3f} mW = {100.0 * cross_idle["cells"] / cross_full["cells"]:.2f}%')
     ratio = 100.0 * idle['cells'] / full['cells']
     verdict = 'PASS' if ratio <= args.limit_pct else 'FAIL'
     print(f'idle-ratio: idle {idle["cells"]:.3f} mW over full {full["cells"]:.3f} mW = {ratio:.2f}% '

@@ -29,112 +29,34 @@ foreach lane $lanes {
     read_spef -path $lane $::env(POWER_LANE_SPEF)
 }
 
-# activity of the RTL run, per clk_core period
-set channel [open $::env(POWER_ACTIVITY)]
-while {[gets $channel line] >= 0} {
-    lassign $line name activity duty
-    set rtl($name) [list $activity $duty]
-}
-close $channel
-puts "power: $run, [array size rtl] RTL bits read"
-
-# A gate name keeps the RTL register's hierarchy and bit, joined by dots
-# inside a level and by a slash at the lane. The suffix that synthesis adds
-# to a register's name is dropped.
-proc rtl_name {instance} {
-    regsub {\$_[A-Za-z0-9_]+$} $instance {} name
-    return [string map {/ .} $name]
-}
-
-set period [expr {[get_property [get_clocks clk_core] period] * 1e-12}]
-set annotated {}
-proc annotate {pin key invert} {
-    upvar #0 rtl rtl annotated annotated period period
-    if {![info exists rtl($key)]} {
-        return 0
+# simulated activity: the top's own file and one file a lane, each written
+# under the path of the design in the bench
+foreach file $::env(POWER_ACTIVITY) {
+    if {![file readable $file]} {
+        error "power: cannot read $file"
     }
-    lassign $rtl($key) activity duty
-    if {$invert} {
-        set duty [expr {1.0 - $duty}]
-    }
-    set_power_activity -pins $pin -activity $activity -duty $duty -clock clk_core
-    lappend annotated $pin [expr {$activity / $period}]
-    return 1
+    read_saif -scope $::env(POWER_SCOPE) $file
 }
 
-# registers: QN holds the complement of the RTL register
-set registers 0
-set matched_registers 0
-set missing {}
-foreach pin [get_pins -hierarchical */QN] {
-    incr registers
-    set instance [get_full_name [get_property $pin instance]]
-    if {[annotate $pin [rtl_name $instance] 1]} {
-        incr matched_registers
-    } elseif {[llength $missing] < 10} {
-        lappend missing $instance
+# annotated share of each level's cell pins
+set scene [sta::cmd_scene]
+foreach instance [get_cells -hierarchical *] {
+    if {[get_property $instance is_hierarchical]} {
+        continue
     }
-}
-
-# clock gates, by their gated clock
-set gates 0
-set matched_gates 0
-foreach pin [get_pins -hierarchical */GCLK] {
-    incr gates
-    set instance [get_full_name [get_property $pin instance]]
-    if {[annotate $pin "[rtl_name $instance].GCLK" 0]} {
-        incr matched_gates
-    } else {
-        lappend missing $instance
+    set name [get_full_name $instance]
+    if {![regexp {^(u_lane_[0-7])/} $name -> level]} {
+        set level top
     }
-}
-
-# SRAM read data
-set memory_pins 0
-set matched_memory_pins 0
-set memories [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
-foreach memory $memories {
-    set instance [get_full_name $memory]
-    foreach pin [get_pins -of_objects $memory -filter "direction == output"] {
-        incr memory_pins
-        if {[annotate $pin "[rtl_name $instance].[get_property $pin lib_pin_name]" 0]} {
-            incr matched_memory_pins
+    foreach pin [get_pins -of_objects $instance] {
+        incr pins($level)
+        if {[lindex [get_property $pin activity] 2] eq "saif"} {
+            incr annotated($level)
+        } elseif {[sta::is_clock $pin]} {
+            incr clock_pins($level)
+        } elseif {![info exists missing($level)] || [llength $missing($level)] < 5} {
+            lappend missing($level) [get_full_name $pin]
         }
-    }
-}
-
-# data inputs; the clocks take their activity from the constraints
-set inputs 0
-set matched_inputs 0
-foreach port [all_inputs -no_clocks] {
-    incr inputs
-    set key [get_full_name $port]
-    if {[info exists rtl($key)]} {
-        lassign $rtl($key) activity duty
-        set_power_activity -input_ports $port -activity $activity -duty $duty -clock clk_core
-        lappend annotated [sta::get_port_pin $port] [expr {$activity / $period}]
-        incr matched_inputs
-    }
-}
-
-# every net's driver, to give the annotated share of all nets
-set drivers 0
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    incr drivers
-}
-set sources [expr {$registers + $gates + $memory_pins + $inputs}]
-set matched [expr {$matched_registers + $matched_gates + $matched_memory_pins + $matched_inputs}]
-
-# Each annotation must have reached the timer's activity propagation, which
-# sees a pin only from a path that starts at an input or a register.
-set kept 0
-set lost {}
-foreach {pin density} $annotated {
-    set seen [lindex [get_property $pin activity] 0]
-    if {abs($seen - $density) <= 1e-3 * $density + 1e3} {
-        incr kept
-    } elseif {[llength $lost] < 10} {
-        lappend lost "[get_full_name $pin] [format %.4g $seen] per s, [format %.4g $density] annotated"
     }
 }
 
@@ -150,7 +72,6 @@ proc add_power {group values} {
         [expr {$sum_leakage + $leakage}] [expr {$sum_total + $total}]]
 }
 
-set scene [sta::cmd_scene]
 set cells 0
 foreach instance [get_cells -hierarchical *] {
     if {[get_property $instance is_hierarchical]} {
@@ -193,16 +114,6 @@ foreach instance [get_cells -hierarchical *] {
         set kind register
     }
     add_power $level/$kind $values
-
-    # the top's registers by unit
-    if {$level eq "top" && $kind eq "register"} {
-        set unit other
-        regexp {^(u_[a-z]+(?:_[0-7])?)\.} $name -> unit
-        if {![info exists unit_power($unit)]} {
-            set unit_power($unit) 0.0
-        }
-        set unit_power($unit) [expr {$unit_power($unit) + [lindex $values 3]}]
-    }
 }
 
 # the gated lane clocks, seen at one flop of each lane
@@ -214,18 +125,19 @@ foreach lane $lanes {
 
 set channel [open $report w]
 puts $channel "run $run"
-puts $channel [format "sources %d of %d annotated (%.1f%%)" $matched $sources [expr {100.0 * $matched / $sources}]]
-puts $channel [format "registers %d of %d" $matched_registers $registers]
-puts $channel [format "clock_gates %d of %d" $matched_gates $gates]
-puts $channel [format "sram_outputs %d of %d" $matched_memory_pins $memory_pins]
-puts $channel [format "inputs %d of %d" $matched_inputs $inputs]
-puts $channel [format "nets %d of %d annotated (%.1f%%)" $matched $drivers [expr {100.0 * $matched / $drivers}]]
-puts $channel [format "kept %d of %d" $kept [expr {[llength $annotated] / 2}]]
-foreach instance $missing {
-    puts $channel "unmatched $instance"
-}
-foreach line $lost {
-    puts $channel "lost $line"
+foreach level [concat top $lanes] {
+    foreach count {pins annotated clock_pins} {
+        if {![info exists ${count}($level)]} {
+            set ${count}($level) 0
+        }
+    }
+    puts $channel [format "pins %s %d of %d annotated, %d clock pins not" $level $annotated($level) \
+        $pins($level) $clock_pins($level)]
+    if {[info exists missing($level)]} {
+        foreach pin $missing($level) {
+            puts $channel "unannotated $pin"
+        }
+    }
 }
 puts $channel [format "lane_clock_density_per_ns %s" [join [lmap density $lane_clocks {format %.4f [expr {$density * 1e-9}]}]]]
 puts $channel "cells $cells"
@@ -233,11 +145,6 @@ puts $channel "# group internal switching leakage total, mW"
 foreach group [lsort -dictionary [array names totals]] {
     puts $channel [format "power %s %s" $group [join [lmap value $totals($group) {format %.4f [expr {$value * 1e3}]}]]]
 }
-puts $channel "# top registers by unit, total mW"
-foreach unit [lsort -dictionary [array names unit_power]] {
-    puts $channel [format "unit %s %.4f" $unit [expr {$unit_power($unit) * 1e3}]]
-}
 close $channel
 report_power -digits 4 >> $report
-report_activity_annotation
 puts "power: $run written to $report"
