@@ -128,11 +128,21 @@ define reset_unknown
 		+order=$(3) > $(1) 2>&1 || (tail -5 $(1); exit 1)
 endef
 
-# $(call power_run,run,stem): power of one bench run over both routed levels
+# $(call power_run,run,stem,activity files): power of one bench run over both
+# routed levels, with the simulated activity of each level, on one thread
+# because three run side by side
 define power_run
-	POWER_RUN=$(1) POWER_ACTIVITY=$(POWER_BUILD)/$(2).activity POWER_REPORT=$(POWER_BUILD)/$(2).power \
-		$(LAYPNR) -threads 4 -exit flow/power/power.tcl > $(POWER_BUILD)/$(2).power.log 2>&1 \
+	POWER_RUN=$(1) POWER_ACTIVITY="$(3)" POWER_SCOPE=activity_window/bench/dut POWER_REPORT=$(POWER_BUILD)/$(2).power \
+		$(LAYPNR) -threads 1 -exit flow/power/power.tcl > $(POWER_BUILD)/$(2).power.log 2>&1 \
 		|| (tail -5 $(POWER_BUILD)/$(2).power.log; exit 1)
+endef
+
+# $(call power_propagated,run,stem): the same with RTL activity on registers
+# and inputs, propagated through the logic
+define power_propagated
+	POWER_RUN=$(1) POWER_ACTIVITY=$(POWER_BUILD)/$(2).activity POWER_REPORT=$(POWER_BUILD)/$(2).propagated \
+		$(LAYPNR) -threads 1 -exit flow/power/propagated.tcl > $(POWER_BUILD)/$(2).propagated.log 2>&1 \
+		|| (tail -5 $(POWER_BUILD)/$(2).propagated.log; exit 1)
 endef
 
 # $(call power_extract,database,spef): parasitics despite faults of the wiring
@@ -148,5 +158,15 @@ define activity_build
 	mkdir -p $(1)
 	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
 		-Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module activity_window \
-		-Itb --Mdir $(1) -o activity_sim --build-jobs 4 $(2) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+		-Itb --Mdir $(1) -o activity_sim --build-jobs 3 $(2) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
+
+# $(call netlist_build,folder,top module,binary,sources): netlists with
+# two-state cell models under a harness, with SAIF tracing, built on one
+# thread because the builds run beside the bench runs
+define netlist_build
+	mkdir -p $(1)
+	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+		-Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module $(2) \
+		-Itb --Mdir $(1) -o $(3) --build-jobs 1 $(4) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
 endef
