@@ -498,13 +498,16 @@ idle-ratio:
 		--cross-idle $(POWER_BUILD)/idle.propagated --cross-full $(POWER_BUILD)/workload.propagated \
 		--limit-pct $(POWER_LIMIT_PCT) > $(POWER_BUILD)/ratio.txt; status=$$?; cat $(POWER_BUILD)/ratio.txt; exit $$status
 
-# Two bad inputs, each of which must fail: the top's idle activity under
-# another instance name, which matches no pin, and lane 0's traffic with one
-# output change of the workload window inverted, which the replay must find.
+# Two bad inputs, each of which must fail: the top's idle activity one level
+# too deep in the hierarchy, which matches no pin, and lane 0's traffic with
+# one output change of the workload window inverted, which the replay must
+# find.
 idle-ratio-bad:
 	@for input in $(POWER_INPUTS); do test -s $$input || { echo "idle-ratio: FAIL $$input is missing"; exit 1; }; done
 	$(MAKE) --no-print-directory -j$(POWER_JOBS) $(POWER_REPORTS)
-	sed 's/^\( *\)(INSTANCE dut$$/\1(INSTANCE design/' $(POWER_BUILD)/idle_top.saif > $(POWER_BUILD)/misnamed_top.saif
+	python3 scripts/saif_window.py --saif $(POWER_BUILD)/idle_top.saif --out $(POWER_BUILD)/misnamed_top.saif --from-ns 0 \
+		--to-ns $$(awk '{ print $$2 - $$1 }' $(POWER_BUILD)/idle.window) --scope activity_window/bench/dut \
+		--path activity_window/bench/dut/dut
 	$(call power_run,idle,misnamed,$(POWER_BUILD)/misnamed_top.saif $(foreach lane,$(POWER_LANES),$(POWER_BUILD)/idle_lane_$(lane).saif))
 	! python3 scripts/power_ratio.py --idle $(POWER_BUILD)/misnamed.power --full $(POWER_BUILD)/workload.power \
 		--cross-idle $(POWER_BUILD)/idle.propagated --cross-full $(POWER_BUILD)/workload.propagated \
