@@ -492,7 +492,7 @@ $(POWER_BUILD)/%.propagated: $(POWER_BUILD)/%.window $(POWER_INPUTS) flow/power/
 
 idle-ratio:
 	@for input in $(POWER_INPUTS); do test -s $$input || { echo "idle-ratio: FAIL $$input is missing"; exit 1; }; done
-	rm -f $(POWER_BUILD)/*.window
+	rm -f $(POWER_BUILD)/*.window $(POWER_BUILD)/*.saif $(POWER_BUILD)/*.power $(POWER_BUILD)/*.propagated
 	$(MAKE) --no-print-directory -j$(POWER_JOBS) $(POWER_REPORTS)
 	python3 scripts/power_ratio.py --idle $(POWER_BUILD)/idle.power --full $(POWER_BUILD)/workload.power \
 		--cross-idle $(POWER_BUILD)/idle.propagated --cross-full $(POWER_BUILD)/workload.propagated \
