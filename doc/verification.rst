@@ -337,99 +337,89 @@ Idle power ratio
 
 With every lane gate closed, the standard-cell power must be at most 15%
 of full load. ``make idle-ratio`` measures it on the routed and extracted
-netlists of both levels, with the activity of the testbench's ``idle``
-run (seed 2) as the closed state and of its ``workload`` run (seed 1), all
-eight lanes adapting, as full load. Each run's window is the one its
-FIGURE lines mark, 6,976 cycles of clk_core in ``idle`` and 17,920 in
-``workload``.
+netlists of both levels, with the testbench's ``idle`` run (seed 2) as the
+closed state and its ``workload`` run (seed 1), all eight lanes adapting,
+as full load. Each run's window is the one its FIGURE lines mark, 6,976
+cycles of clk_core in ``idle`` and 17,920 in ``workload``.
 
-Activity comes from the RTL, simulated as the bench check does. A harness
-(``tests/power/activity_window.sv``) instantiates the unchanged testbench
-and takes the window from plusargs. Each run is simulated twice. The first
-run must pass, and its FIGURE lines give the window. The second traces
-the design into a SAIF file from the window's start and stops at its end,
-and must print the same start. The simulator counts toggles and high time
-from the start of tracing but writes DURATION and T0 from time 0, so the
-window's length is taken from the FIGURE lines, and the clk_core toggle
-count must equal two per cycle of the window. A bit that is 1 when tracing
-starts gains one toggle, which is at most one toggle per bit over the
+Activity is simulated on each level's own routed netlist. The bench is
+first run on the RTL under a harness (``tests/power/activity_window.sv``)
+that takes the window from plusargs. The first run must pass, and its
+FIGURE lines give the window. A second run, which must reach the same
+start, records the port traffic of every lane (``lane_traffic``, bound
+into ``pcc_lane``) from time 0 to the window's end. The two levels are
+then simulated apart:
+
+=========== =========================================== ==========================================
+level       simulation                                  check of the simulation
+=========== =========================================== ==========================================
+lane        its netlist alone, under a harness          every output change that the RTL run
+            (``tests/power/lane_replay.sv``) that       recorded inside the window equals the
+            replays one lane's recorded traffic from    netlist's output (scan outputs excepted)
+            time 0, eight runs a window
+top         its netlist in the unchanged bench, with    no bench failure up to the window's end,
+            the eight lanes as RTL                      and the window's start reached at the
+                                                        RTL's time
+=========== =========================================== ==========================================
+
+In the replay, the clocks change at their recorded times and the other
+inputs 1 fs later, because the RTL's lane registers sampled the values
+from before the edge that launched them. The netlists run in two states,
+without cell delays, with cell models written from the Liberty functions
+(``scripts/cell_functions.py``). These hold the logic alone, which made a
+lane simulate seven times faster than with the kit's models. The idle
+window has no lane output change to compare, because the lanes' clocks
+stop at the end of reset.
+
+Each simulation traces its level from the window's start to its end. The
+simulator counts toggles and high time from the start of tracing but
+writes DURATION and T0 from time 0, so ``scripts/saif_window.py`` writes
+each level's part of the file with the window's duration, under the
+design's path in the bench, and the top's file without the RTL lanes. The
+top's clk_core must toggle twice a cycle of the window. A bit that is 1
+when tracing starts gains one toggle, at most one toggle a net over the
 window.
-
-The gate-level netlists keep each register's RTL name, hierarchy and bit,
-so the RTL activity is given to the gate netlist by name:
-
-=================== ================================= ==========================================
-gate pins           RTL signal                        activity given
-=================== ================================= ==========================================
-register ``QN``     the register bit of the           toggle rate of the bit, duty of its
-                    instance's name, less the suffix  complement
-                    that synthesis adds
-clock gate ``GCLK`` ``GCLK`` of the cell model in     toggle rate and duty, so a closed gate
-                    the same instance                 gives a stopped clock
-SRAM ``rd_out``     ``rd_out`` of the SRAM model      toggle rate and duty
-data inputs         the port of the same name         toggle rate and duty
-clock inputs        none                              the clock of the functional constraints
-=================== ================================= ==========================================
-
-Every other net takes its activity from the timer's propagation through
-the cells' functions, from these pins and the constraints' case values.
-The propagation assumes independent inputs and counts no glitches. The
-clock trees below the lane gates and the FIFO's entry gates follow their
-gates' annotated output. Each annotation is read back after the
-propagation and must be unchanged, because the timer only reaches a pin
-along a path from an input or a register.
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C), the corner of
 sign-off's own power check, with the RVT, LVT and SLVT libraries, the
 functional constraints and propagated clocks. The top's netlist and
 parasitics are read with each lane's routed netlist and parasitics under
-its instance. Standard-cell power is that of every cell of both levels
-except the eight SRAMs. The SRAM power is reported apart and not counted.
-It comes from the SRAM's typical-only Liberty view, so it is an estimate,
-while sign-off counts each SRAM at 2 mW.
+its instance, and the nine activity files of a run are read onto them.
+Standard-cell power is that of every cell of both levels except the eight
+SRAMs. The SRAM power is reported apart and not counted. It comes from the
+SRAM's typical-only Liberty view, so it is an estimate, while sign-off
+counts each SRAM at 2 mW.
 
-The propagation overstates the lanes at full load. Sign-off's power check
-simulates the final lane netlist over the same workload window, without
-cell delays, and reads a lower figure for one lane:
+The timer takes the activity of a clock network's pins from the clocks of
+the constraints wherever a free-running clock reaches them, and the
+simulated activity everywhere else, so the gated lane clocks follow the
+simulation. The clock networks are 5.0% of the top's cell pins and 0.07% of
+a lane's. Every other pin must carry simulated activity, and each level
+must have at least 90% of its pins annotated. The floor leaves room for
+the top's clock pins and a larger clock tree, while a file read under the
+wrong path annotates no pin at all.
 
-=================== ================== ===================
-one lane, workload  this check, mW     sign-off, mW
-=================== ================== ===================
-clock tree          3.09               3.03
-registers           11.97              9.46
-other cells         31.05              8.51
-total               46.11              21.0
-=================== ================== ===================
-
-The clock trees agree, but the lane's logic is given 3.6 times the power
-that the simulation finds, because the timer takes the inputs of every
-gate as independent, which the bits of the datapath's words are not. The
-registers' data inputs are propagated too, which can explain their excess
-of about a quarter. The full load is therefore about twice too high and
-the ratio about half its true value. One lane simulated on its own netlist
-in the workload run, with the rest of the design as RTL, gives 21.06 mW
-with these tools, within 0.3% of sign-off. With each lane at that figure
-and the top's own cells as measured here, the full load is about 187 mW
-and the ratio about 7.7%. That figure is an estimate, not this check's
-result.
-
-Activity from the bench run on both routed netlists with the kit's cell
-models would remove the bias. It annotated 99.5% of all cell pins in the
-idle run, but the simulator covers the workload run up to its window's
-end far too slowly for this check (4 of the 18 output windows before the
-end in half an hour, on four to eight threads), so the propagation stays.
+The former method, RTL activity on the registers, clock gates, SRAM
+outputs and inputs with the rest propagated by the timer
+(``flow/power/propagated.tcl``), is still run and printed beside the
+result, but not judged. It overstates the lanes at full load 2.2 times,
+because the timer takes the inputs of every gate as independent, which the
+bits of the datapath's words are not.
 
 The check fails on any of the following, and on a missing input file, a
-failed bench run, an unparsed SAIF line or report section, or a tool
-error:
+failed bench run, an unparsed SAIF or traffic line, a report section that
+is missing, or a tool error:
 
 =============================================== ============================
 condition                                       limit
 =============================================== ============================
-registers, clock gates, SRAM outputs and        at least 95% matched by name
-inputs given an RTL activity
-nets given an RTL activity                      at least 10%
-annotations unchanged after propagation         all
+lane netlist outputs against the RTL run, at    all equal, and as many
+each recorded change in the workload window     compared as recorded
+top netlist in the bench up to the window's     no failure, same start
+end
+cell pins with simulated activity, each level   at least 90%, and every
+                                                other pin on a clock network
+top clk_core in the window                      2 toggles a cycle, within 2
 lane clocks at the lane flops, idle             0 toggles
 lane clocks at the lane flops, workload         2 per cycle, within 1%
 levels and SRAMs added, against the timer's     within 0.1%
@@ -437,14 +427,32 @@ total
 idle over full standard-cell power              at most 15%
 =============================================== ============================
 
-``make idle-ratio-bad`` gives the idle run names taken one level too high
-in the simulation's hierarchy, which match no gate, and passes only if the
-check then fails on the matched share. The netlists and parasitics default
-to the finished databases of both levels (``POWER_TOP_NETLIST``,
-``POWER_TOP_SPEF``, ``POWER_LANE_NETLIST``, ``POWER_LANE_SPEF``). A
-development top whose finishing step refused to extract it for a short
-gets parasitics from ``make top-power-spef``, and its figures are marked
-as from a development layout.
+``make idle-ratio-bad`` passes only if two bad inputs both fail: the top's
+idle activity written one level too deep in the hierarchy, which annotates
+no pin of the top, and lane 0's workload traffic with one output change in
+the window inverted, which the replay must report. The netlists and
+parasitics default to the finished databases of both levels
+(``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``, ``POWER_LANE_NETLIST``,
+``POWER_LANE_SPEF``). A development top whose finishing step refused to
+extract it for a short gets parasitics from ``make top-power-spef``, and
+its figures are marked as from a development layout.
+
+On the final layouts (run record Idle power ratio from simulated activity)
+the ratio is 14.37 mW over 185.71 mW, 7.74%. One lane draws 21.02 to
+21.42 mW at full load, against sign-off's 21.0 mW for the lane over the
+same workload window:
+
+=================== ====================== ===================
+one lane, workload  ``u_lane_0``, mW       sign-off, mW
+=================== ====================== ===================
+clock tree          3.09                   3.03
+registers           9.49                   9.46
+other cells         8.62                   8.51
+total               21.20                  21.0
+=================== ====================== ===================
+
+The whole target takes about 12 minutes on three cores, most of it in the
+eight lanes' workload replays of 2.5 to 3.5 minutes each.
 
 Coverage
 --------

@@ -148,3 +148,5 @@ Records
   layouts.
 * ``idle_power_2.rst``: the ratio on the final layouts, its bias against
   sign-off's lane power, and the gate-level activity that was too slow.
+* ``idle_power_3.rst``: the ratio from activity simulated on both routed
+  netlists, each lane replaying its own recorded traffic, and its run time.
