@@ -151,3 +151,5 @@ Records
 * ``handoff_1.rst``: the hand-off SDC with the clock arrivals as numbers,
   its port slacks against sign-off's, and the top's Liberty against flat
   timing.
+* ``idle_power_3.rst``: the ratio from activity simulated on both routed
+  netlists, each lane replaying its own recorded traffic, and its run time.
