@@ -17,7 +17,7 @@ case_level = $(word 1,$(subst -, ,$(1)))
 case_mode = $(word 2,$(subst -, ,$(1)))
 case_corner = $(word 3,$(subst -, ,$(1)))
 
-.PHONY: handoff handoff-views handoff-libs handoff-liberty handoff-sdc handoff-readme handoff-sums handoff-check handoff-check-bad
+.PHONY: handoff handoff-views handoff-libs handoff-liberty handoff-liberty-bad handoff-sdc handoff-readme handoff-sums handoff-check handoff-check-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
@@ -131,13 +131,24 @@ handoff-clock-%:
 		$(CHIP_FILES) CHIP_BUILD=$(HANDOFF_WORK)/clock FLAT_CORNER=$* FLAT_MODE=func)
 	grep '^clock' $(HANDOFF_WORK)/clock/clock_$*.log
 
+# The flat session leaves out the driving cells, as the views do, because
+# the level above counts the drivers' delay itself.
 handoff-liberty-%:
 	mkdir -p $(HANDOFF_WORK)/liberty
+	grep -v '^set_driving_cell' flow/sdc/tusker_pcc_func.sdc > $(HANDOFF_WORK)/liberty/flat_$*.sdc
 	$(call handoff_step,flow/handoff/liberty_flat.tcl,$(HANDOFF_WORK)/liberty/flat_$*.log,\
 		$(CHIP_FILES) CHIP_BUILD=$(HANDOFF_WORK)/liberty FLAT_CORNER=$* FLAT_MODE=func \
-		LIBERTY_FLAT=$(HANDOFF_WORK)/liberty/flat_$*.txt)
+		FLAT_SDC=$(HANDOFF_WORK)/liberty/flat_$*.sdc LIBERTY_FLAT=$(HANDOFF_WORK)/liberty/flat_$*.txt)
 	python3 flow/handoff/liberty_flat.py --liberty $(HANDOFF)/tusker_pcc/tusker_pcc_$*.lib \
-		--flat $(HANDOFF_WORK)/liberty/flat_$*.txt --name $* | tee $(HANDOFF_WORK)/liberty/compare_$*.txt
+		--flat $(HANDOFF_WORK)/liberty/flat_$*.txt --sdc flow/sdc/tusker_pcc_func.sdc --name $* \
+		> $(HANDOFF_WORK)/liberty/compare_$*.txt; status=$$?; cat $(HANDOFF_WORK)/liberty/compare_$*.txt; exit $$status
+
+# the SS view against the flat figures of FF must fail
+handoff-liberty-bad:
+	! python3 flow/handoff/liberty_flat.py --liberty $(HANDOFF)/tusker_pcc/tusker_pcc_SS.lib \
+		--flat $(HANDOFF_WORK)/liberty/flat_FF.txt --sdc flow/sdc/tusker_pcc_func.sdc --name bad \
+		> $(HANDOFF_WORK)/liberty/compare_bad.txt
+	grep '^liberty-flat bad: FAIL' $(HANDOFF_WORK)/liberty/compare_bad.txt
 
 # pin table of both levels for the integration notes
 .PHONY: doc-pins

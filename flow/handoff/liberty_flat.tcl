@@ -25,26 +25,23 @@ foreach {port clock} {rx_i[0] clk_core rx_valid clk_core ref_data[0] clk_tx ring
         # the load of the top's constraints
         set load 4.0
         foreach edge {rise fall} {
-            puts $out [format "output %s %s %s %.3f %.3f %.3f" $port $clock $edge $clock_slew $load \
-                [get_property $pin arrival_max_$edge]]
+            puts $out [format "output %s %s %s %.3f %.3f %.3f %.3f" $port $clock $edge $clock_slew $load \
+                [get_property $pin arrival_max_$edge] [get_property $pin arrival_min_$edge]]
         }
     }
 }
 
-# insertion of clk_core to the top's own registers and to every register
+# insertion of clk_core to every register of both levels
+# The model's clock tree paths reach into the lanes through the lane's own
+# view, so the top's registers alone are not their measure.
 set clock_slew [get_property [get_ports clk_core] slew_max_rise]
-foreach group {top all} {
-    set early {}
-    set late {}
-    foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-        if {$group eq "top" && [string match u_lane_* [get_full_name $pin]]} {
-            continue
-        }
-        lappend early [get_property $pin arrival_min_rise]
-        lappend late [get_property $pin arrival_max_rise]
-    }
-    puts $out [format "insertion %s %d %.3f %.3f %.3f" $group [llength $late] $clock_slew \
-        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+set early {}
+set late {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
 }
+puts $out [format "insertion all %d %.3f %.3f %.3f" [llength $late] $clock_slew \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 close $out
 puts "liberty-flat: [file tail $::env(LIBERTY_FLAT)] written"
