@@ -381,35 +381,36 @@ netlist         Timing of its own. The SRAM's timing is its typical view
                 under the SDC's derates.
 =============== ===========================================================
 
-The top's Liberty was compared with flat timing of both routed levels
-(run handoff_1, ``make handoff-liberty``):
+The Liberty views hold the delays of their clock-to-output arcs and clock
+tree paths without the 5% derates, and their setup and hold checks with
+them. A timer at the level above applies its own derates to the model's
+delay arcs as cell delays, adds the pin capacitance of each output to its
+load, and takes the earlier of the two clock-to-output arcs of a pin for
+early paths and the later for late ones. Read that way, the top's Liberty
+was compared with flat timing of both routed levels, without driving cells
+on either side (run top_views_1, ``make handoff-liberty``):
 
-====================================== ================= =================
-figure of ``tusker_pcc``               SS: Liberty,      FF: Liberty,
-                                       flat (ps)         flat (ps)
-====================================== ================= =================
-setup ``rx_i[0]`` rise, clk_core       -243.4, -241.7    -152.7, -152.2
-hold ``rx_valid`` fall, clk_core       337.8, 341.6      211.4, 213.4
-setup ``ref_data[0]`` rise, clk_tx     513.1, 545.3      197.3, 209.8
-hold ``ref_data[0]`` rise, clk_tx      -384.7, -407.2    -128.6, -137.6
-setup ``ring_in_data[0]`` rise         425.6, 424.2      170.8, 169.7
-hold ``ring_in_data[0]`` fall          74.1, 78.2        76.5, 78.6
-clock to ``cancel_i[0]`` rise          625.9, 698.8      340.8, 377.0
-clock to ``ring_out_data[0]`` rise     315.8, 367.4      186.4, 213.3
-clk_core insertion, earliest of the    418.0, 400.0      237.0, 226.8
-top's registers
-clk_core insertion, latest of the      502.4, 532.7      301.3, 300.4
-top's registers
-====================================== ================= =================
+========================================= ================= =================
+figure of ``tusker_pcc``                  SS: Liberty,      FF: Liberty,
+                                          flat (ps)         flat (ps)
+========================================= ================= =================
+setup ``rx_i[0]`` rise, clk_core          -244.0, -244.0    -152.7, -152.7
+hold ``rx_valid`` fall, clk_core          335.4, 335.3      210.6, 210.6
+setup ``ref_data[0]`` rise, clk_tx        478.7, 478.7      187.6, 187.6
+hold ``ref_data[0]`` rise, clk_tx         -354.9, -354.9    -120.2, -120.2
+setup ``ring_in_data[0]`` rise            425.7, 425.1      170.8, 170.5
+hold ``ring_in_data[0]`` fall             72.8, 72.8        76.1, 76.1
+clock to ``cancel_i[0]`` rise, late       688.2, 687.8      372.1, 371.9
+clock to ``cancel_i[0]`` rise, early      599.2, 599.3      326.0, 326.1
+clock to ``ring_out_data[0]`` rise, late  357.6, 357.6      208.9, 208.7
+clk_core insertion, earliest register     391.8, 391.8      222.9, 222.9
+clk_core insertion, latest register       521.7, 521.7      313.9, 313.9
+========================================= ================= =================
 
-The input arcs of clk_core and clk_ring agree within 4 ps. The Liberty
-narrows the spread of the clock tree (18 ps later at its earliest register
-and 30 ps earlier at its latest, at SS), and its clock-to-output arcs are
-26 to 73 ps earlier than flat timing, so it is optimistic at the outputs.
-The reference bus's arcs differ by 9 to 32 ps, on the paths through its
-hold delay cells. The cause of the output difference was not found, so
-output timing at the level above is taken from the hand-off netlist,
-SPEF and SDC, which agree with sign-off.
+Every figure agrees within 0.5 ps. The clock tree paths reach the lanes'
+registers through the lane's view, so the latest register at FF is in a
+lane. The lane's views agree as closely with timing of the routed lane
+alone.
 
 Rebuilding the views
 ~~~~~~~~~~~~~~~~~~~~
