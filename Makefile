@@ -438,7 +438,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
 	reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
 	flat-timing flat-timing-bad flat-clock flat-clock-bad \
-	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad
+	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad \
+	lane-gate-check handoff-liberty handoff-liberty-bad
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; \
