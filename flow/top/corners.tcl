@@ -43,3 +43,24 @@ proc report_entries {file} {
     close $channel
     return $count
 }
+
+# hold margin of the clk_core ports
+# Sign-off extracts the trunk's wide wires with up to 3.7 times the flow's
+# resistance, so its clk_core arrivals at FF come about 36 ps later. A path
+# from a clk_core port has no common clock path to credit against the early
+# arrival at its budget's reference register, and such paths lost 13 to 20
+# ps of hold under sign-off's parasitics, where register paths lost at most
+# 5. Hold repair on global routes asks 20 ps more of them, and their minimum
+# input delay is set back to the constraints' value after it.
+set port_hold_margin 20
+proc set_port_hold_margin {margin} {
+    global port_hold_reference
+    if {$margin != 0 || ![info exists port_hold_reference]} {
+        set port_hold_reference [at_mean_arrival clk_core]
+    }
+    set ports [get_ports {rx_* test_mode scan_en}]
+    for {set chain 0} {$chain < 48} {incr chain} {
+        lappend ports [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}$port_hold_reference -min [expr {-$margin}] $ports
+}

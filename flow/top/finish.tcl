@@ -53,6 +53,15 @@ write_verilog [stage_file TOP_FINAL_NETLIST final.v]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [stage_file TOP_FINAL_SPEF final.spef]
 read_spef [stage_file TOP_FINAL_SPEF final.spef]
+
+# constraints on the extracted layout
+# The port budgets' reference registers are chosen as the SDC is read, which
+# above happened with no wire parasitics and put the final setup figure 11
+# ps below a reading on the extracted layout. The SDC is read again, and the
+# SPEF after it, because the output loads that it sets are timed wrongly
+# until then.
+read_sdc $::env(TOP_SDC)
+read_spef [stage_file TOP_FINAL_SPEF final.spef]
 set stage final
 source [file join [file dirname [info script]] .. lane report.tcl]
 foreach corner {slow fast} {

@@ -59,8 +59,14 @@ foreach bterm [$block getBTerms] {
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 repair_design
-repair_timing -setup
+
+# Global routes read the step normalizer's divider about 10 ps under its
+# extracted slack, and sign-off reads it 1 to 4 ps under the flow's, so setup
+# repair here works to 25 ps of slack.
+repair_timing -setup -setup_margin 25
+set_port_hold_margin $port_hold_margin
 repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+set_port_hold_margin 0
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -83,6 +89,8 @@ write_db [stage_file TOP_ROUTED_DB routed.odb]
 # routed timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $route_reports/routed.spef
+read_spef $route_reports/routed.spef
+read_sdc $::env(TOP_SDC)
 read_spef $route_reports/routed.spef
 set stage routed
 source [file join [file dirname [info script]] .. lane report.tcl]
