@@ -66,6 +66,10 @@ figures are in the ``tools/logs`` folder.
 19 top   37202bc  south branch  routed     +29.4      0          +12.1  n/a       4,570     68.2%    460.1 x 230.0
 19 top   37202bc  south branch  sign-off   +28.4      0          +1.6   n/a       4,527     67.6%    460.1 x 230.0
 19 top   7892005  south branch  whole      +28.4      0          +1.6   n/a       4,527     67.6%    460.1 x 230.0
+20 top   37202bc  port margin   trees      -2.7       -2.7       +15.0  n/a       n/a       n/a      460.1 x 230.0
+20 top   37202bc  port margin   global     -73.5      -1,266     -36.7  4         n/a       n/a      460.1 x 230.0
+20 top   37202bc  port margin   routed     +29.4      0          +13.6  n/a       4,582     68.4%    460.1 x 230.0
+20 top   37202bc  port margin   sign-off   +37.5      0          +11.5  n/a       n/a       n/a      460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -105,7 +109,11 @@ BUFx4 a chain and the section into the split on the south line (run 17),
 a BUFx4 and three BUFx3 (run 18), and the west branch on the south line as
 well (run 19). Their routed rows are from the route step. In the finished
 layout run 17 missed setup by 0.3 ps at a scan output of lane 4, run 18
-met it by 9.1 ps and run 19 by 18.1 ps.
+met it by 9.1 ps and run 19 by 18.1 ps. Run 20 is the same flow with 20 ps
+more hold margin on the clk_core input ports and a setup margin of 25 ps in
+the repair on global routes (top_hold_1). Its floorplan, placement and
+clock tree are those of run 19, and its routed row reads the SDC after the
+extracted parasitics.
 
 Records
 -------
@@ -148,3 +156,6 @@ Records
   layouts.
 * ``idle_power_2.rst``: the ratio on the final layouts, its bias against
   sign-off's lane power, and the gate-level activity that was too slow.
+* ``top_hold_1.rst``: sign-off's later clock arrivals at the fast corner,
+  which take up to 20 ps of hold from the clk_core ports, and the hold
+  margin on those ports in the flow's repair.
