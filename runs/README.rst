@@ -69,7 +69,7 @@ figures are in the ``tools/logs`` folder.
 20 top   37202bc  port margin   trees      -2.7       -2.7       +15.0  n/a       n/a       n/a      460.1 x 230.0
 20 top   37202bc  port margin   global     -73.5      -1,266     -36.7  4         n/a       n/a      460.1 x 230.0
 20 top   37202bc  port margin   routed     +29.4      0          +13.6  n/a       4,582     68.4%    460.1 x 230.0
-20 top   37202bc  port margin   sign-off   +37.5      0          +11.5  n/a       n/a       n/a      460.1 x 230.0
+20 top   37202bc  port margin   sign-off   +37.5      0          +11.5  n/a       4,539     67.7%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its

@@ -8,7 +8,8 @@ Run 20 traces the difference and changes the top's hold repair so that it
 covers what sign-off sees (commit c4d1292). Each attempt is the committed top flow from the
 floorplan to the merged GDS (``python3 scripts/stages.py top-gds``) on the
 synthesized netlist and the routed lane of run 19, followed by ``signoff
-run signoff/tusker_pcc.toml --only timing -j 4``. Floorplan, placement and
+run signoff/tusker_pcc.toml --only timing -j 4``, and attempt C also by
+``--only layout``. Floorplan, placement and
 scan stitching came out identical to run 19, and the clock tree step too
 in attempts B and C.
 
@@ -148,7 +149,9 @@ flat insertion, skew, lane-gate    532.7, 74.4, 6.7         537.8, 75.8, 5.6
 spread (ps)
 hold buffers                       3,745                    3,902
 top's cell area, routed (um2)      4,570 (68.2%)            4,582 (68.4%)
-router violations, DRC markers     0, 0                     0, 0
+router violations, finish DRC      0, 0                     0, 0
+wire, sign-off (mm)                474                      471.5
+power, static drop, sign-off       57.0 mW, 0.88%           57.0 mW, 0.85%
 die (um)                           460.1 x 230.0            460.1 x 230.0
 ================================== ======================== ========================
 
@@ -165,8 +168,12 @@ C           B and a setup margin of 25  +11.5                   +37.5, divider
             ps on global routes
 =========== =========================== ======================= =======================
 
-The top's rebuild took 3.5 to 4.7 minutes a run, and each ``--only
-timing`` run 12.5 to 13.5 minutes on the shared machine.
+The top's rebuild took 3.5 to 4.7 minutes a run, each ``--only timing``
+run 12.5 to 13.5 minutes on the shared machine, and ``--only layout`` 11
+minutes. Every check of both groups passed on attempt C, routing with 0
+violations, and the antenna check is not applicable. As in run 19's ``--only`` run
+(top_clock_3), power and drop leave out the lanes' own power, which a
+whole run takes from the lane's sign-off.
 
 The SDC handed off is unchanged. The top's views are written by the same
 script from the new layout: the LEF and the views' SDC are identical to
@@ -183,8 +190,10 @@ Not run or not checked
 ----------------------
 
 * No whole sign-off run was made on run 20, so equivalence, the benches,
-  mutants, power and static drop were not judged, and neither were the
-  scan shift simulation and the four-state check of the project.
+  mutants and the lanes' share of power and drop were not judged, and
+  neither were the scan shift simulation and the four-state check of the
+  project. ``--only drc,lvs`` passed LVS, and its DRC deck had not finished
+  when this record was written.
 * The reading that sign-off extracts the trunk's rule at the default width
   rests on the resistance of its wires alone. No other extraction was
   compared, and it is not listed as a fault of the command.
