@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "tusker_pcc_tb_probes.svh"
+
 module tusker_pcc_tb;
 
     localparam int LANES = 8;
@@ -181,6 +183,7 @@ module tusker_pcc_tb;
             period_ns = 0.909;
         end
         core_ps = $rtoi(period_ns * 1000.0 + 0.5);
+        tusker_pcc_tb_probes::test_name = test_name;
         sequence_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
         if (sequence_state == 0) begin
             sequence_state = 1;
@@ -238,6 +241,7 @@ module tusker_pcc_tb;
 
     `include "tusker_pcc_tb_stimulus.svh"
     `include "tusker_pcc_tb_ring.svh"
+    `include "tusker_pcc_tb_ring_reset.svh"
     `include "tusker_pcc_tb_checks.svh"
     `include "tusker_pcc_tb_runs.svh"
 

@@ -751,7 +751,26 @@
         end
     endtask
 
+    // error broadcast, worst over the lanes, from the probes
+    function automatic void broadcast_report();
+        if (tusker_pcc_tb_probes::formed_probes != 1 || tusker_pcc_tb_probes::engine_probes != LANES) begin
+            note($sformatf("error broadcast not measured, %0d of 1 error and %0d of %0d engine probes bound",
+                           tusker_pcc_tb_probes::formed_probes, tusker_pcc_tb_probes::engine_probes, LANES));
+            return;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            note($sformatf("error broadcast to lane %0d: %0d errors, worst %0d cycles, %0d values matched no error",
+                           lane, tusker_pcc_tb_probes::broadcast_seen[lane], tusker_pcc_tb_probes::broadcast_worst[lane],
+                           tusker_pcc_tb_probes::broadcast_unmatched[lane]));
+            if (tusker_pcc_tb_probes::broadcast_seen[lane] == 0) begin
+                fail($sformatf("no formed error was seen at lane %0d's update engine", lane));
+            end
+        end
+        $display("FIGURE error_broadcast_cycles %0d", tusker_pcc_tb_probes::broadcast_figure());
+    endfunction
+
     function automatic void finish_bench();
+        failures += tusker_pcc_tb_probes::failures;
         note($sformatf("%0d packets timed exactly, %0d of them with a crossing inside the margin", ring_timed,
                        ring_ambiguous));
         if (failures == 0) begin

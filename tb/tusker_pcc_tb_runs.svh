@@ -40,6 +40,7 @@
         cycles_per_sample = real'(measure_last - measure_first) / real'(measure_count - 1);
         $display("FIGURE cycles_per_sample %0.3f", cycles_per_sample);
         $display("FIGURE latency_cycles %0d", latency);
+        broadcast_report();
         if (measure_last - measure_first != 2 * (measure_count - 1)) begin
             fail($sformatf("%0d outputs over %0d cycles, expected one every two cycles", measure_count,
                            measure_last - measure_first + 1));
@@ -485,6 +486,8 @@
         for (int lane = 0; lane < LANES; lane++) begin
             reg_expect(lane_hop(lane), LANE_CTRL, CTRL_ADAPT_LOOP, 32'hFFFF_FFFF, "CTRL kept");
         end
+        ring_first_cycle();
+        ring_margin_report();
         play_to_end();
     endtask
 
