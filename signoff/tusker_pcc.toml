@@ -172,3 +172,12 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous assertion of the core reset into the synchronous reset of the clk_core registers, which stays asserted for at least two cycles after release of the pin"
+
+# faults that the bench's own measurements must catch
+[[fault]]
+patch = "tests/faults/broadcast_extra_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_node_early.patch"
+fails = "bench"
