@@ -68,6 +68,44 @@ reset across a write             rst_core_n asserted for its minimum length at 1
                                  reset value afterwards
 ================================ ===============================================================
 
+Two figures are measured by probes bound to modules of the design
+(``tb/tusker_pcc_tb_probes.svh``), because no top-level port shows them.
+A probe samples on the falling edge of its clock.
+
+================================ ===============================================================
+probe                            rule
+================================ ===============================================================
+error broadcast                  every error at a lane's update engine (``lane_nlms``) matched
+                                 with the latest equal error formed at the subtractor
+                                 (``pcc_rx``) with ``error_load``, at most 3 cycles later, in
+                                 every run and every open lane. An error formed more than two
+                                 cycles before a lane's clock restarts is not counted.
+ring reset margin                at each lane's ports, from the first clk_ring cycle with
+                                 ``rst_ring`` low to the first with ``ring_in_valid`` high, at
+                                 least 1 after every ring reset, and for the write of
+                                 reset_ring exactly 2 at lane 0 and at least twice the hop count
+                                 at the others
+column ports                     ``sample_strobe``, ``block_strobe`` and ``hist_wr_pos`` at 0 at
+                                 a lane's ports while both gates of its column are closed
+================================ ===============================================================
+
+The probes are bound by module name, so they are absent from the flattened
+copy of the mutant check, and the broadcast probes also from the netlists
+of gate simulation. A run without them notes that the figure was not
+measured and prints no FIGURE line.
+
+================================ ========= ====================================================
+figure                           value     run
+================================ ========= ====================================================
+``error_broadcast_cycles``       3         workload, seed 1, 19,124 errors at each lane, worst
+                                           over the eight lanes (limit 3)
+``ring_reset_margin_cycles``     2         reset_ring, seed 12, least over the eight lanes
+                                           (at least 1)
+================================ ========= ====================================================
+
+Both figures come from the bench of commit 58870d0, built in Verilator with
+the command of the sign-off bench check and run alone.
+
 The exact checks take the FIFO latency as F or F + 1 for the whole run.
 Both are tried, and every output and every POWER read must agree with the
 same one.
@@ -106,7 +144,12 @@ reset_tx        rst_tx_n alone in mid-traffic     R4, replicas masked during the
                                                   a reference word in the first cycle after release
 reset_ring      rst_ring_n alone in mid-traffic   R5, a packet cut by the reset never returns, a packet
                                                   in the first ring cycle after release is lost, every
-                                                  lane keeps running
+                                                  lane keeps running, then nine more ring resets: a
+                                                  top-level packet taken at edge 1 to 8 after the
+                                                  release is lost before edge 6 and handled from it,
+                                                  and a write to lane 4 from the node's first cycle is
+                                                  accepted in the cycle of Ring, Timing, with the ring
+                                                  reset margin
 =============== ================================= =========================================================
 
 The first receive sample comes an even number of cycles after the core
@@ -460,6 +503,24 @@ top   1,091 of 1,109     529 of 546
 lane  707 of 721         368 of 381
 ===== ================== ==================
 
+Planted faults
+--------------
+
+Each fault is a patch under ``tests/faults`` with a ``[[fault]]`` entry in
+the top's sign-off configuration, which must fail the bench check. Each was
+applied to a copy of the RTL and its bench run built as above.
+
+================================ ==================================================================
+fault                            first failing line
+================================ ==================================================================
+broadcast_extra_stage            ``BENCH FAIL workload: error (7, 13) reached lane 0's update engine
+                                 4 cycles after it was formed (limit 3)``
+ring_node_early                  ``BENCH FAIL reset_ring: the first ring byte after a ring reset
+                                 reached lane 0's node 0 cycles after it left reset (at least 1)``
+================================ ==================================================================
+
+The sign-off fault check itself (``--only faults``) was not run for these two.
+
 Known gaps
 ----------
 
@@ -481,3 +542,10 @@ closed. Each stays listed until a run shows it.
   and the top's chains are held to the lane's measured lengths.
 - The reset check in four states reads the RTL. No netlist has been
   simulated from unknown values through reset.
+- The probes catch by hand three survivors of the top's mutant check (bit 8
+  of the west-end error register, which leaves the right error at the
+  engine one cycle late, the column-open mask, and the lanes' first ring
+  reset stage, which gives lane 0 a margin of 3), but the mutant check's
+  flattened copy has none of the modules they bind to, so the counts above
+  do not change. None of these has been planted and run yet, and the
+  mutant check has not been run on this bench.
