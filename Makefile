@@ -527,7 +527,7 @@ chip-layout-bad:
 	grep -q '^layout: channel u_lane_0 to u_lane_1 .*: FAIL' $(CHIP_BUILD)/layout_bad.log
 # idle-to-full ratio of standard-cell power, from both routed levels, each
 # simulated on its own netlist over the bench's idle and workload windows
-.PHONY: idle-ratio idle-ratio-bad top-power-spef
+.PHONY: idle-ratio idle-ratio-bad
 POWER_BUILD := $(BUILD)/power
 POWER_SIM := $(POWER_BUILD)/sim/activity_sim
 POWER_TOP_SIM := $(POWER_BUILD)/top_sim/top_sim
@@ -626,9 +626,3 @@ idle-ratio-bad:
 		--window $(POWER_BUILD)/corrupt.window --out $(POWER_BUILD)/corrupt_lane_0 > $(POWER_BUILD)/corrupt.txt
 	cat $(POWER_BUILD)/corrupt.txt
 	grep -q '^activity: FAIL .* output changes differ from the RTL run' $(POWER_BUILD)/corrupt.txt
-
-# parasitics of a top layout that still holds router faults, for the power
-# figures of a development layout only
-top-power-spef:
-	mkdir -p $(POWER_BUILD)
-	$(call power_extract,$(TOP_BUILD)/final.odb,$(POWER_BUILD)/top_development.spef)

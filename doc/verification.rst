@@ -649,9 +649,7 @@ no pin of the top, and lane 0's workload traffic with one output change in
 the window inverted, which the replay must report. The netlists and
 parasitics default to the finished databases of both levels
 (``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``, ``POWER_LANE_NETLIST``,
-``POWER_LANE_SPEF``). A development top whose finishing step refused to
-extract it for a short gets parasitics from ``make top-power-spef``, and
-its figures are marked as from a development layout.
+``POWER_LANE_SPEF``).
 
 On the final layouts (run record Idle power ratio from simulated activity)
 the ratio is 14.37 mW over 185.71 mW, 7.74%. One lane draws 21.02 to
