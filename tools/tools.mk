@@ -162,13 +162,6 @@ define power_propagated
 		|| (tail -5 $(POWER_BUILD)/$(2).propagated.log; exit 1)
 endef
 
-# $(call power_extract,database,spef): parasitics despite faults of the wiring
-define power_extract
-	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(LAYPNR) -threads 4 -exit tools/extract_faulty.tcl \
-		> $(basename $(2)).log 2>&1 || (tail -5 $(basename $(2)).log; exit 1)
-	grep -E '^extracted' $(basename $(2)).log
-endef
-
 # $(call activity_build,folder,sources): the bench under the activity harness,
 # compiled by the simulator's Verilator interface with SAIF tracing
 define activity_build
