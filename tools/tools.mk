@@ -114,6 +114,15 @@ define four_state
 	grep -qx 'BENCH PASS' $(BUILD)/four_state/$(1).log && ! grep -q '^BENCH FAIL' $(BUILD)/four_state/$(1).log
 endef
 
+# $(call probe_run,test,seed): one bench run in the four-state simulator with
+# the probes bound into the design
+define probe_run
+	mkdir -p $(BUILD)/probes
+	$(POPPY) sim --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
+		tb/models/*.v tb/tusker_pcc_tb.sv tests/probes/bench_probes.sv +test=$(1) +seed=$(2) \
+		> $(BUILD)/probes/$(1).log 2>&1 || (tail -5 $(BUILD)/probes/$(1).log; exit 1)
+endef
+
 # $(call unit_bench,top,files,log): a unit bench in the simulator
 define unit_bench
 	$(POPPY) sim --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1 || (tail -5 $(3); exit 1)
