@@ -48,7 +48,7 @@ bench-ci-lane:
 	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/lane > $(BUILD)/ci/lane.log 2>&1; \
 		status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
 
-ci: cases-check bench-ci bench-four-state reset-four-state reset-four-state-bad lane-gate-check ci-flow
+ci: cases-check bench-ci bench-four-state bench-probes reset-four-state reset-four-state-bad lane-gate-check ci-flow
 
 # the bench in the four-state simulator, where no output may be unknown
 bench-four-state:
@@ -331,6 +331,27 @@ scan-shift-top-bad:
 	awk '$$1 == "FAULT" && $$4 == "length" && $$5 + 1 == $$7 { found++ } END { exit found != 1 }' \
 		$(SCAN_BUILD)/top_short/record.log
 
+# Every bench run with probes bound into the design, which the sign-off
+# bench may not do: the error broadcast at every lane's update engine, the
+# lane nodes' margin after a ring reset, and the column ports while both
+# gates of a column are closed. Both figures must be printed.
+PROBE_RUNS := workload-1 idle-2 delay_limits-3 drift-4 power_step-5 column-6 full_scale-7 reenable-8 \
+	adapt_toggle-9 reset_core-10 reset_tx-11 reset_ring-12
+.PHONY: bench-probes
+bench-probes: $(addprefix probe-run-,$(PROBE_RUNS))
+	@status=0; for run in $(foreach run,$(PROBE_RUNS),$(word 1,$(subst -, ,$(run)))); do \
+		log=$(BUILD)/probes/$$run.log; \
+		if grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then echo "bench-probes $$run: PASS"; \
+		else grep '^BENCH FAIL' $$log | head -3; echo "bench-probes $$run: FAIL"; status=1; fi; \
+	done; \
+	grep -h '^FIGURE \(error_broadcast_cycles\|ring_reset_margin_cycles\)' $(BUILD)/probes/workload.log $(BUILD)/probes/reset_ring.log; \
+	grep -q '^FIGURE error_broadcast_cycles [0-9]' $(BUILD)/probes/workload.log || { echo "bench-probes: FAIL error broadcast not measured"; status=1; }; \
+	grep -q '^FIGURE ring_reset_margin_cycles [0-9]' $(BUILD)/probes/reset_ring.log || { echo "bench-probes: FAIL ring reset margin not measured"; status=1; }; \
+	exit $$status
+
+probe-run-%:
+	$(call probe_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
 # the lane gate alone: its clock stops only once the lane's ring half is
 # quiet (design review finding R14), with the ring half busy for 0, 3 and
 # 40 clk_ring cycles after the allowance falls
@@ -439,7 +460,7 @@ OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-
 	reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
 	flat-timing flat-timing-bad flat-clock flat-clock-bad \
 	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad \
-	lane-gate-check handoff-liberty handoff-liberty-bad
+	lane-gate-check bench-probes handoff-liberty handoff-liberty-bad
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; \

@@ -92,10 +92,14 @@ column ports                     ``sample_strobe``, ``block_strobe`` and ``hist_
                                  a lane's ports while both gates of its column are closed
 ================================ ===============================================================
 
-The probes are bound by module name, so they are absent from the flattened
-copy of the mutant check, and the broadcast probes also from the netlists
-of gate simulation. A run without them notes that the figure was not
-measured and prints no FIGURE line.
+Sign-off's bench check refuses a bench that reaches inside the design, so
+the binds stand apart in ``tests/probes/bench_probes.sv``. ``make
+bench-probes`` builds the unchanged bench with that file in the four-state
+simulator and runs all twelve runs, in CI and in ``make signoff``. It fails
+on any BENCH FAIL and when either figure is missing. Sign-off's own bench
+runs, the flattened copy of the mutant check and the netlists of gate
+simulation have no probes, and those runs note that the figures were not
+measured.
 
 ================================ ========= ====================================================
 figure                           value     run
@@ -107,7 +111,9 @@ figure                           value     run
 ================================ ========= ====================================================
 
 Both figures come from the bench of commit 58870d0, built in Verilator with
-the command of the sign-off bench check and run alone.
+the command of the sign-off bench check and run alone, and ``make
+bench-probes`` at the commit that split the binds out gave the same two.
+The twelve runs take 34 s there.
 
 The exact checks take the FIFO latency as F or F + 1 for the whole run.
 Both are tried, and every output and every POWER read must agree with the
@@ -686,19 +692,19 @@ Planted faults
 --------------
 
 Each fault is a patch under ``tests/faults`` with a ``[[fault]]`` entry in
-the top's sign-off configuration, which must fail the bench check. Each was
-applied to a copy of the RTL and its bench run built as above.
+the top's sign-off configuration, which must make ``make bench-probes``
+print BENCH FAIL. Each was applied to a copy of the project and run there.
 
 ================================ ==================================================================
 fault                            first failing line
 ================================ ==================================================================
-broadcast_extra_stage            ``BENCH FAIL workload: error (7, 13) reached lane 0's update engine
-                                 4 cycles after it was formed (limit 3)``
+broadcast_extra_stage            ``BENCH FAIL workload: error (63, 117) reached lane 0's update
+                                 engine 4 cycles after it was formed (limit 3)``
 ring_node_early                  ``BENCH FAIL reset_ring: the first ring byte after a ring reset
                                  reached lane 0's node 0 cycles after it left reset (at least 1)``
 ================================ ==================================================================
 
-The sign-off fault check itself (``--only faults``) was not run for these two.
+The sign-off fault check runs both in every whole run of the top.
 
 Known gaps
 ----------
