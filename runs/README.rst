@@ -70,6 +70,8 @@ figures are in the ``tools/logs`` folder.
 20 top   37202bc  port margin   global     -73.5      -1,266     -36.7  4         n/a       n/a      460.1 x 230.0
 20 top   37202bc  port margin   routed     +29.4      0          +13.6  n/a       4,582     68.4%    460.1 x 230.0
 20 top   37202bc  port margin   sign-off   +37.5      0          +11.5  n/a       4,539     67.7%    460.1 x 230.0
+21 lane  79f16b6  release 1.0   whole      +26.2      0          +10.0  0         5,225     61.0%    102.0 x 88.6
+21 top   79f16b6  release 1.0   whole      +37.5      0          +11.5  n/a       4,539     67.7%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -113,7 +115,10 @@ met it by 9.1 ps and run 19 by 18.1 ps. Run 20 is the same flow with 20 ps
 more hold margin on the clk_core input ports and a setup margin of 25 ps in
 the repair on global routes (top_hold_1). Its floorplan, placement and
 clock tree are those of run 19, and its routed row reads the SDC after the
-extracted parasitics.
+extracted parasitics. Run 21 is release 1.0: one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 79f16b6, which
+rebuilt both levels (the lane's DEF identical to run 11's and the top's to
+run 20's) and passed both whole runs with the release bars (signoff_3).
 
 Records
 -------
@@ -164,3 +169,8 @@ Records
 * ``top_hold_1.rst``: sign-off's later clock arrivals at the fast corner,
   which take up to 20 ps of hold from the clk_core ports, and the hold
   margin on those ports in the flow's repair.
+* ``netlist_checks_1.rst``: the reset check in four states on the routed
+  netlists, and each scan chain held to its own recorded length.
+* ``top_views_1.rst``: the top's Liberty views against flat timing.
+* ``signoff_3.rst``: release 1.0, the one-piece ``make signoff`` from a
+  clean clone, with the time of each step.
