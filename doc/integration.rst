@@ -144,25 +144,26 @@ west edge beside the ring.
 
 The figures below are of the routed levels, flat, in the functional mode,
 with the flow's own parasitics and the late, derated arrivals at every
-rising-edge register of both levels and the eight SRAM clock pins (run
-handoff_1, ``make handoff-clock-SS handoff-clock-FF``). The mean arrivals
+rising-edge register of both levels and the eight SRAM clock pins (``make
+handoff-clock-SS handoff-clock-FF`` on the build of release 1.0, commit
+``79f16b6``). The mean arrivals
 at the port registers are those of the hand-off SDC, each level on its
 own, and equal sign-off's.
 
 =================================== ========================= ========================= =======
 figure                              SS                        FF                        limit
 =================================== ========================= ========================= =======
-clk_core latest arrival, both       532.7 ps, a step          319.0 ps, a lane 5 flop   595 ps
+clk_core latest arrival, both       537.8 ps, a step          319.8 ps, a lane 4 flop   595 ps
 levels (insertion)                  normalizer flop
-clk_core skew, latest less earliest 74.4 ps                   61.1 ps                   100 ps
-lane-gate spread                    6.7 ps                    4.9 ps                    30 ps
-clk_core mean at the top's port     491.1 ps                  304.6 ps
+clk_core skew, latest less earliest 75.8 ps                   60.2 ps                   100 ps
+lane-gate spread                    5.6 ps                    4.3 ps                    30 ps
+clk_core mean at the top's port     494.4 ps                  307.3 ps
 registers
 clk_core mean at the lane's port    172.0 ps                  111.1 ps
 registers, lane alone
-clk_tx mean at the top's port       276.4 ps                  178.8 ps
+clk_tx mean at the top's port       278.4 ps                  180.5 ps
 registers
-clk_ring mean at the port           184.8 ps (top),           127.6 ps (top),
+clk_ring mean at the port           185.5 ps (top),           128.2 ps (top),
 registers                           55.5 ps (lane)            34.9 ps (lane)
 =================================== ========================= ========================= =======
 
@@ -173,14 +174,14 @@ derated, from the same runs:
 ====== ========= =========
 gate   SS (ps)   FF (ps)
 ====== ========= =========
-0      257.4     155.4
-1      259.2     157.1
-2      253.8     153.4
-3      253.1     152.8
-4      258.4     156.4
-5      259.8     157.7
-6      254.6     154.2
-7      253.9     153.7
+0      260.3     157.2
+1      260.9     157.9
+2      256.3     154.5
+3      255.9     154.2
+4      261.3     158.3
+5      261.5     158.5
+6      257.1     155.3
+7      256.7     155.1
 ====== ========= =========
 
 Resets
@@ -284,10 +285,10 @@ typical-only SRAM, which has no power model of its own.
 ================ ======== ======================== ==============================
 level            share    static drop              run
 ================ ======== ======================== ==============================
-``tusker_pcc``   2.2%     2.08%, 225.0 mW          run 19, whole sign-off
-                                                   (signoff_2)
-``pcc_lane``     0.8%     0.41%, 21.0 mW           lane's fifth whole sign-off
-                                                   (signoff_2)
+``tusker_pcc``   2.2%     2.08%, 225.0 mW          release 1.0, whole sign-off
+                                                   (signoff_3)
+``pcc_lane``     0.8%     0.41%, 21.0 mW           release 1.0, whole sign-off
+                                                   (signoff_3)
 ================ ======== ======================== ==============================
 
 Scan
@@ -309,11 +310,12 @@ chains      shift clock  contents                                     flops
 49, 50      ``clk_tx``   reference input registers, FIFO and pointers 875 each
 =========== ============ ============================================ ============
 
-The lengths are those that placement stitched in the routed lane of run 11
-(106 or 107 clk_core flops a chain, 89 clk_ring) and the top of run 19 (92
-or 93 clk_core flops a segment, 92 clk_ring), and the scan shift simulation
-through every chain of both netlists (``make scan-shift-lane
-scan-shift-top``) found each of them intact. A lane handed over alone has
+The lengths are those that placement stitched in the build of release
+1.0 (commit ``79f16b6``): 106 or 107 clk_core flops a lane chain and 89
+clk_ring, 92 or 93 clk_core flops a top segment and 92 clk_ring. The scan
+shift simulation through every chain of both routed netlists (``make
+scan-shift-lane scan-shift-top``) found each of them intact and equal to
+its own recorded length. A lane handed over alone has
 48 clk_core chains and one clk_ring chain (``scan_in[48]``) of its own.
 
 Hand-off views
@@ -351,7 +353,9 @@ made unconditional, because their condition ``(ENA) + (!ENA * SE)`` makes
 the timer drop the gates' other clock arcs once ``scan_en`` is held at 1.
 ``flow/handoff/clock_gate_libs.py`` writes such copies. With the hand-off
 netlist, SPEF and Liberty the SDC gives sign-off's port slacks within 1 ps
-at SS and FF in both modes (run handoff_1, ``make handoff-check``).
+at SS and FF in both modes (run handoff_1, ``make handoff-check``, and
+again in the release run at commit ``79f16b6``: no port end of either
+level over 1 ps).
 
 Estimates
 ~~~~~~~~~

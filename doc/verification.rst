@@ -220,9 +220,10 @@ top   bit 8 of the west-end error register       the register reloads every peri
                                                  error
 top   first stage of the lanes' ring reset       the lanes leave the ring reset one clk_ring cycle earlier,
       stuck at 0                                 and no packet from the top node can reach them in that
-                                                 cycle
+                                                 cycle; the probes' margin check fails on it (Known gaps)
 top   lane 1 taken as open in the column-open    column 1 keeps its strobes running while both its lanes
-      mask                                       are gated, which only costs power
+      mask                                       are gated; the probes' column check fails on it (Known
+                                                 gaps)
 top   next value of step_ready inverted (lane 6) after the step arrives the flag toggles every cycle, so
                                                  the update starts at most one cycle later and still
                                                  reaches the set before the boundary
@@ -657,8 +658,10 @@ parasitics default to the finished databases of both levels
 (``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``, ``POWER_LANE_NETLIST``,
 ``POWER_LANE_SPEF``).
 
-On the final layouts (run record Idle power ratio from simulated activity)
-the ratio is 14.37 mW over 185.71 mW, 7.74%. One lane draws 21.02 to
+On the layouts of run 19 (run record Idle power ratio from simulated
+activity) the ratio was 14.37 mW over 185.71 mW, 7.74%, and on those of
+release 1.0 (run record Whole sign-off from a clean clone, release 1.0) it
+is 14.39 mW over 185.72 mW, 7.75%. One lane draws 21.02 to
 21.42 mW at full load, against sign-off's 21.0 mW for the lane over the
 same workload window:
 
@@ -726,10 +729,15 @@ closed. Each stays listed until a run shows it.
   the lanes and are held to the lanes' records.
 - The reset check in four states and the scan shift run without cell
   delays. No scan capture cycle has been simulated.
-- The probes catch by hand three survivors of the top's mutant check (bit 8
-  of the west-end error register, which leaves the right error at the
-  engine one cycle late, the column-open mask, and the lanes' first ring
-  reset stage, which gives lane 0 a margin of 3), but the mutant check's
-  flattened copy has none of the modules they bind to, so the counts above
-  do not change. None of these has been planted and run yet, and the
-  mutant check has not been run on this bench.
+- The mutant check's flattened copy has none of the modules that the
+  probes bind to, so the probes cannot raise its counts. Two of the top's
+  survivors were planted by hand in a copy of the RTL and ``make
+  bench-probes`` failed on each: the lanes' first ring reset stage stuck at
+  0 (``reset_ring``: the write reached lane 0's node 3 cycles after it left
+  reset, the interface gives 2), and lane 1 taken as open in the
+  column-open mask (``workload``: lane 1's column is gated, yet its port
+  has ``hist_wr_pos`` 2). A hand copy of the third candidate, bit 8 of the
+  west-end error register, inverted the bit at its use rather than in the
+  register, failed on ERLE, and so says nothing about the mutant itself.
+  The counts above are those of the mutant check in CI at the release
+  commit, the same as before the probes.
