@@ -119,6 +119,14 @@ whole runs (signoff_2), the top's setup slack rose from +28.4 to
 and the setup margin on global routes of run 20. The lane's figures are
 unchanged.
 
+The release run compared its figures with ``runs/signoff.csv`` without
+writing it, and every figure lay within the record's tolerance. The top's
+setup and hold slack and cell area were then renewed there by ``signoff run
+signoff/tusker_pcc.toml --only timing,placement,size --record`` on the
+release build, which gave the same figures (+37.5 and +11.5 ps, 4,538.6
+um2). The top's power and wire length keep run 19's figures, within 0.4%
+of the release run's (225.05 mW, 471.5 mm).
+
 A trial of the same command on commit ``7353c89``, before the flow and
 checks of this release were merged, passed the lane's sign-off with the
 same figures in 5,669 s on a machine loaded by other work, and was stopped
