@@ -7,6 +7,12 @@ HANDOFF_LEVELS := pcc_lane tusker_pcc
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECK_CORNERS := SS FF
+# the top's views are those of release 1.1, after the ECO; for 1.0 give
+# HANDOFF_TOP=build/top, HANDOFF_REPORT_tusker_pcc=tusker_pcc and HANDOFF_RELEASE=1.0
+HANDOFF_TOP ?= $(ECO_TOP)
+HANDOFF_REPORT_pcc_lane ?= pcc_lane
+HANDOFF_REPORT_tusker_pcc ?= tusker_pcc_eco1
+HANDOFF_RELEASE ?= 1.1
 STA ?= sta
 
 HANDOFF_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
@@ -32,11 +38,11 @@ handoff-views:
 		$(LANE_BUILD)/views/pcc_lane_FF.lib $(HANDOFF)/pcc_lane/
 	cp $(LANE_BUILD)/final.v $(HANDOFF)/pcc_lane/pcc_lane.v
 	$(call handoff_extract,$(LANE_BUILD)/final.def,,$(HANDOFF)/pcc_lane/pcc_lane.spef)
-	cp $(TOP_GDS) $(HANDOFF)/tusker_pcc/tusker_pcc.gds
-	cp $(TOP_BUILD)/views/tusker_pcc.lef $(TOP_BUILD)/views/tusker_pcc_SS.lib $(TOP_BUILD)/views/tusker_pcc_TT.lib \
-		$(TOP_BUILD)/views/tusker_pcc_FF.lib $(HANDOFF)/tusker_pcc/
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/tusker_pcc/tusker_pcc.v
-	$(call handoff_extract,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_LEF),$(HANDOFF)/tusker_pcc/tusker_pcc.spef)
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/tusker_pcc/tusker_pcc.gds
+	cp $(HANDOFF_TOP)/views/tusker_pcc.lef $(HANDOFF_TOP)/views/tusker_pcc_SS.lib $(HANDOFF_TOP)/views/tusker_pcc_TT.lib \
+		$(HANDOFF_TOP)/views/tusker_pcc_FF.lib $(HANDOFF)/tusker_pcc/
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/tusker_pcc/tusker_pcc.v
+	$(call handoff_extract,$(HANDOFF_TOP)/final.def,$(SRAM_LEF) $(LANE_LEF),$(HANDOFF)/tusker_pcc/tusker_pcc.spef)
 
 # $(call handoff_extract,def,macro LEFs,spef): parasitics of a routed level
 # with the kit's rules and via resistances, as sign-off extracts them. The
@@ -63,7 +69,7 @@ handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_CASES))
 # layout and the hand-off parasitics with the committed constraints, then
 # written as numbers into a copy of them.
 HANDOFF_DEF_pcc_lane = $(LANE_BUILD)/final.def
-HANDOFF_DEF_tusker_pcc = $(TOP_BUILD)/final.def
+HANDOFF_DEF_tusker_pcc = $(HANDOFF_TOP)/final.def
 HANDOFF_LEFS_tusker_pcc = $(SRAM_LEF) $(LANE_LEF)
 
 handoff-sdc-%:
@@ -80,7 +86,8 @@ handoff-sdc-%:
 	cat $(HANDOFF_WORK)/$*/arrival.txt
 
 handoff-readme:
-	python3 flow/handoff/readme.py --handoff $(HANDOFF) --arrivals $(HANDOFF_WORK) > $(HANDOFF)/README.rst
+	python3 flow/handoff/readme.py --handoff $(HANDOFF) --arrivals $(HANDOFF_WORK) --release $(HANDOFF_RELEASE) \
+		> $(HANDOFF)/README.rst
 
 handoff-sums:
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
@@ -90,7 +97,7 @@ handoff-sums:
 # sign-off run leaves in build/signoff/LEVEL, or a run with --only timing in
 # the folder given as HANDOFF_SIGNOFF_ROOT/LEVEL
 HANDOFF_SIGNOFF_ROOT ?= $(BUILD)/signoff
-HANDOFF_SIGNOFF = $(HANDOFF_SIGNOFF_ROOT)/$(1)/timing/$(2)/$(3)/sta.tsv
+HANDOFF_SIGNOFF = $(HANDOFF_SIGNOFF_ROOT)/$(HANDOFF_REPORT_$(1))/timing/$(2)/$(3)/sta.tsv
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
 
 handoff-check:

@@ -20,7 +20,7 @@ Tusker-PCC is the eight-lane paired-carrier echo canceller of the hub
 modem, in ASAP7 at 1.10 GHz. ``tusker_pcc`` is the hardened top level. It
 holds eight placed copies of the hardened lane ``pcc_lane`` and eight
 history SRAMs (``fakeram_256x128``). Every view below was taken from the
-routed databases of both levels. The lane's views serve only to time and
+routed databases of both levels. {release} The lane's views serve only to time and
 merge the top, because the top instantiates the lane as a macro.
 
 {files}
@@ -95,6 +95,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--arrivals", required=True, help="folder of arrival.tcl's outputs")
+    parser.add_argument("--release", choices=("1.0", "1.1"), required=True)
     args = parser.parse_args()
 
     files = []
@@ -133,7 +134,13 @@ def main():
         "",
         "The lane holds no SRAM, so its views are not estimates.",
     ])
+    if args.release == "1.1":
+        release = ("They are the views of release 1.1, whose top is the ECO on the 1.0 routed top "
+                   "that adds the receive-overload flag; the lane's views are those of 1.0.")
+    else:
+        release = "They are the views of release 1.0."
     print(TEXT.format(
+        release=release,
         files=table(("file", "view", "contents"), files),
         arrivals=table(("level", "mode", "corner", "clock", "mean (ps)", "early (ps)", "late (ps)"), arrivals),
         estimates=estimates).rstrip())
