@@ -565,6 +565,13 @@ chip-layout-bad:
 	$(call chip_step_fails,flow/chip/layout.tcl,$(CHIP_BUILD)/layout_bad.log,\
 		CHIP_BUILD=$(CHIP_BUILD) LAYOUT_LEVEL=top LAYOUT_DEF=$(CHIP_BUILD)/moved_lane.def)
 	grep -q '^layout: channel u_lane_0 to u_lane_1 .*: FAIL' $(CHIP_BUILD)/layout_bad.log
+# cost of the reference bus's hold padding, on the routed top and the
+# activity that idle-ratio leaves
+.PHONY: hold-padding
+hold-padding:
+	$(call top_step,flow/power/hold_padding.tcl,$(POWER_BUILD)/hold_padding.log,POWER_BUILD=$(POWER_BUILD))
+	grep '^hold-padding:' $(POWER_BUILD)/hold_padding.log
+
 # idle-to-full ratio of standard-cell power, from both routed levels, each
 # simulated on its own netlist over the bench's idle and workload windows
 .PHONY: idle-ratio idle-ratio-bad

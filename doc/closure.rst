@@ -95,6 +95,59 @@ view, so fillers and taps are left out, and the SRAMs are macros.
 Paths through the SRAMs rest on its typical-only view under the SDC's 10%
 derate, and their slack is an estimate.
 
+Hold padding of the reference bus
+---------------------------------
+
+The reference bus is timed from the clk_tx pin, while its capture
+registers (``u_fifo.ref_data_q`` and ``u_fifo.ref_valid_q``) are clocked
+with the rest of clk_tx near its mean arrival (Tusker-PCC specification,
+Clocks, resets and modes). Hold at the fast corner is therefore met by
+buffers that the hold repair inserts on each of the 193 inputs. They are a
+known cost of that choice, left for a later recovery that would clock the
+capture registers early on a branch of their own.
+
+The padding is found by tracing each ``ref_data`` and ``ref_valid`` port
+forward to the registers it reaches. Every one of the 193 ports reaches
+exactly one capture register, through buffers alone. On these chains the
+buffers of the hold repair carry its instance prefix (``hold``), and they
+are the padding. The other buffers on the chains come from the repairs for
+slew and setup, and carry the bus from the north edge to registers spread
+along the spine. ``make hold-padding`` prints the figures below from the
+routed top and lanes, their parasitics and the simulated activity of the
+idle and workload windows that ``make idle-ratio`` leaves, with the
+typical-corner libraries of the ratio. It fails when a port reaches
+anything but buffers and one capture register, and it was seen to fail on
+a copy of the top's netlist with one buffer of a chain turned into an
+inverter.
+
+The figures are those of the release 1.0 build (run 21, commit
+``79f16b6``). The script's totals equal that run's, with 13.540 mW for the
+top's own cells and 14.386 mW for all standard cells in the idle window,
+and 16.157 and 185.724 mW in the workload window.
+
+=================================== ======================= ======================
+figure                              hold buffers            other buffers on the
+                                                            chains
+=================================== ======================= ======================
+cells                               2,227 (1,116 BUFx4,     758 (mostly BUFx2)
+                                    1,111 BUFx2, all RVT)
+cells a chain                       0 to 19, 11.5 on
+                                    average
+area                                194.9 um2               57.5 um2
+share of the top's own cell area    4.3%                    1.3%
+(4,538.6 um2)
+power, idle window                  0.580 mW                0.455 mW
+power, workload window              0.580 mW                0.455 mW
+share of the top's own idle power   4.3%                    3.4%
+share of all idle standard-cell     4.0%                    3.2%
+power
+=================================== ======================= ======================
+
+The bus carries the reference carriers in both windows, so the padding
+draws the same power in each. Without it the idle-to-full ratio of the
+release run would be 7.46% instead of 7.75%. The chains reach no SRAM, so
+these figures do not rest on its typical-only model.
+
 Cases that must fail
 --------------------
 

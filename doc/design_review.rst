@@ -227,3 +227,77 @@ specification.
        history refill of 1,280 samples. While it is 0 the lane clears its
        update state, and the coefficients restart from zero when it rises.
      - ``test=reenable``
+
+Review of release 1.1
+---------------------
+
+The change after release 1.0 (Tusker-PCC specification, Releases) was
+reviewed in the same way, against the requirements, the plan's account of
+the change and the released specification, interface and RTL. The common
+cases, the resets, the empty and wrong-phase samples, the gated lanes, the
+delay loop, the error broadcast bound, timing and the frozen layout were
+worked through it. No serious fault was found. R18 changed the plan. The
+other rows hold no fault, and each names the test that covers its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - case
+     - case worked
+     - severity
+     - outcome
+     - covered by
+   * - R18
+     - ``rx_overload`` cleared only by a core reset stopped reporting after
+       the first clip. A few clipped samples while the converter's gain
+       settles set it at start-up, and a later sustained overload that
+       stops adaptation went unseen. Re-arming the bit by a core reset
+       clears every lane's coefficients and history, which leaves the echo
+       uncancelled for at least about 13 us while the lanes converge again.
+     - moderate
+     - TOP_STATUS bit 3 is write one to clear. A set in the same cycle as
+       the clearing write wins, and a core reset also clears it.
+     - ``test=overload_clear`` (a clip, a clear by a ring write, a clip in
+       the cycle of a clearing write, the bit read after each)
+   * -
+     - An accepted sample with I or Q at -2048 or +2047, each of the four
+       codes alone and in bursts, in mid-traffic with every lane adapting.
+     - none
+     - The error reaches every lane with ``err_valid`` at 0, and no lane
+       adapts on it. The cancelled output and ``cancel_valid`` are those of
+       release 1.0, and ``rx_overload`` is set.
+     - ``test=overload``
+   * -
+     - A full-scale code in a period without ``rx_valid``, and in an
+       ``rx_valid`` dropped in the other phase.
+     - none
+     - Neither sample is accepted, so neither is overloaded or sets the
+       bit.
+     - ``test=overload``
+   * -
+     - An overloaded sample in the first period after a core reset, and
+       after a tx reset alone.
+     - none
+     - After a core reset the bit reads 0 and the first accepted sample
+       sets it. A tx reset alone keeps the bit, and the sample sets it
+       while the histories refill.
+     - ``test=overload_reset``
+   * -
+     - The overload term on the error's way to the lanes.
+     - none
+     - The term is decoded from the receive input registers in the cycle
+       in which the sample is accepted and gates the valid bit in that
+       cycle. The error keeps its 3 cycles, and no stage is added.
+     - the error broadcast probe of ``make bench-probes``
+   * -
+     - Software must tell release 1.1 from release 1.0.
+     - none
+     - ID reads 0x5043_4302.
+     - ``test=overload_clear``
+   * -
+     - The change is made on the routed top of release 1.0.
+     - none
+     - An ECO on that database, with its own sign-off configuration, the
+       same limits, a ``[frozen]`` table and its own targets.
+     - sign-off of the ECO's configuration

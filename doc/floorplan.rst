@@ -178,6 +178,61 @@ sets the west end at 180 rows (48.60 um) and the utilization at 51.9%, or
 clock tree and for hold buffers: each of the SRAMs' 1,100 inputs needs about
 50 ps of hold delay, some 450 um2 of buffers in the spine.
 
+Lane placement density
+----------------------
+
+The lane's core is sized for 58% utilization, and after the scan swap its
+cells fill 57.9% of the free core (4,974 of 8,589 um2). A target density of
+0.58 is therefore the lowest that global placement accepts, and it spreads
+the cells evenly over the whole core. A higher target lets a region fill up
+to it, so the placer pulls cells toward the pins on the spine edge and
+toward each other and leaves other regions empty. The lane is placed at
+0.70. The empty north corners, southwest corner and lower east edge of the
+routed lane above are that spread: at 0.70, 6.6% of the core lies in
+5.4 um bins that hold less than 10% of cells.
+
+The figures below come from the lane's floorplan database of the release
+1.0 build (run 21), placed again with the commands of the placement step
+and only the density changed, then taken through the committed clock tree
+and route steps. At 0.70 this repeated the release layout exactly (placed
+setup +15.6 ps, routed +19.6 ps, 155.3 mm of routed wire). The global
+route after placement, on ideal clocks with the route step's layer
+settings, was added for the comparison and is not a step of the flow. The
+fullest gcell is the router's report of its most crowded area, as a share
+of what detailed routing can fill there. Neither fill nor sign-off was run
+on the layouts at 0.58 and 0.85.
+
+=========================================== ============ ============ ============
+figure                                      0.58         0.70         0.85
+=========================================== ============ ============ ============
+core in bins under 10% cells                0%           6.6%         18.4%
+setup WNS after global placement (ps)       -119.3       -173.3       -121.6
+setup WNS placed, after repair (ps)         +18.9        +15.6        +34.5
+half-perimeter wire, placed (mm)            140.5        129.8        118.2
+global route after placement (mm)           234.5        220.7        205.7
+fullest gcell, after placement              97%          95%          99%
+global route after the trees (mm)           234.6        222.3        208.2
+fullest gcell, after the trees              97%          94%          100%
+gcell edges over capacity, after the trees  1            0            0
+violations, first pass of detailed routing  2,911        2,828        3,236
+violations left after detailed routing      0            0            0
+routed wire (mm)                            166.5        155.3        142.8
+setup WNS, routed (ps)                      +20.4        +19.6        +18.4
+hold WNS, routed (ps)                       +14.1        +13.0        +11.4
+=========================================== ============ ============ ============
+
+Timing does not choose the density. The placement repair closes each one,
+and routed setup lies within 2 ps at all three. The density of 0.70 buys
+shorter wire while leaving the router room. Against the even spread of
+0.58 it shortens the placed wire by 7.6% and the routed wire by 6.7%, and
+its fullest gcell after the trees stands at 94% against 97%, which the even
+spread reaches at the pins of the spine edge. At 0.85 the routed wire is
+8.0% shorter still, but the fullest gcell reaches 100% of what detailed
+routing can fill, and detailed routing starts from 14% more violations. The
+lane still routes clean there, with no margin left in that spot for a later
+change to its logic. At 0.70 it keeps most of the wire that clustering
+saves and about 6% of margin at the fullest gcell.
+
 Pins
 ----
 

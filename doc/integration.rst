@@ -439,3 +439,40 @@ target                      builds
 ``make handoff-liberty``    the top's Liberty against flat timing
 ``make doc-pins``           the pin tables above, from the hand-off LEF
 =========================== ==============================================
+
+Release 1.1
+-----------
+
+Release 1.1 changes the function of the top level and nothing at its pins
+(Tusker-PCC specification, Releases). An accepted receive sample whose I or
+Q is -2048 or +2047 no longer adapts the lanes, and it sets
+``rx_overload``, bit 3 of TOP_STATUS, which software clears by writing 1 to
+that bit. ID reads 0x5043_4302. The other bits of TOP_STATUS stay
+read-only, so a write of TOP_STATUS changes only bit 3, and software that
+writes back a value it has read clears a set bit 3 with it. Software of
+release 1.0 that writes TOP_STATUS should be checked for this.
+
+Each clipped sample is left out of the adaptation, so a converter that
+clips often slows it, and one held at full scale stops it, while the
+cancelled output goes on as before. ``rx_overload`` shows such a period
+without a core reset, which would clear every lane's coefficients. Software
+reads the bit, clears it and reads it again later to see whether clipping
+goes on.
+
+No port, pin or constraint changes. The top's layout is the routed top of
+release 1.0 with the ECO's cells added, and the lanes are those of release
+1.0.
+
+================================ ============================================
+view                             in release 1.1
+================================ ============================================
+top GDS, netlist and SPEF        written again from the top's 1.1 layout
+top LEF                          the same pins, outline and blockages
+top Liberty, SS, TT and FF       written again from the top's 1.1 layout
+SDC of both levels               the same constraints, modes and corners
+lane GDS, LEF, Liberty, netlist  those of release 1.0, unchanged
+and SPEF
+================================ ============================================
+
+Figures in these notes that name release 1.0 (clock arrivals, lane-gate
+arrivals, static drop, chain lengths) are those of its build.

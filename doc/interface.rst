@@ -54,6 +54,13 @@ pulse for each accepted sample, and ``cancel_i`` and ``cancel_q`` hold their
 value for the whole period. They carry no meaning while ``cancel_valid`` is
 0.
 
+An accepted sample whose ``rx_i`` or ``rx_q`` is 0x800 (-2048) or 0x7FF
+(+2047) is overloaded (release 1.1). Its cancelled output and
+``cancel_valid`` leave as for any other accepted sample. Its error reaches
+every lane with ``err_valid`` at 0, and it sets ``rx_overload`` (TOP_STATUS
+bit 3). An empty sample, or an ``rx_valid`` dropped in the other phase,
+sets nothing whatever its codes.
+
 Reference input
 ~~~~~~~~~~~~~~~
 
@@ -99,7 +106,8 @@ port                         dir width clock     function
 ``hist_rd_data``             in  120   clk_core  word read, in the first cycle of the next period
 ``replica_i``, ``replica_q`` out 18    clk_core  replica y[m + A_REPLICA] in lane period m, Q2.15
 ``err_i``, ``err_q``         in  14    clk_core  error e[m - B_ERROR] in lane period m, Q2.11
-``err_valid``                in  1     clk_core  the error is valid for adaptation
+``err_valid``                in  1     clk_core  the error is valid for adaptation, 0 for an empty
+                                                 or overloaded sample and for an inactive lane
 ``step``                     in  16    clk_core  step of one block, held until the next
 ``step_valid``               in  1     clk_core  one-cycle pulse with a new ``step``
 ``power``                    out 24    clk_core  block power P
@@ -122,7 +130,10 @@ so ``replica_i`` and ``replica_q`` hold y[m + A_REPLICA] in the second cycle
 of lane period m, which is where the top level samples them.
 
 ``err_valid`` is 0 unless the lane's effective active bit is 1 and the
-receive sample was valid. ``active`` and ``err_valid`` change together at
+receive sample was valid and, from release 1.1, not overloaded (Receive and
+cancelled output). The lane cannot tell an overloaded sample's error from
+an empty sample's, and treats both alike. ``active`` and ``err_valid``
+change together at
 the start of a lane period, and the summer masks the replica with the same
 bit. While a lane's gate is open and its ``active`` bit is 0, its replica is
 taken as zero.
@@ -257,9 +268,9 @@ Registers
 ---------
 
 The authoritative copy of every register is in clk_core. Bits not listed
-read 0 and ignore writes. A write to a read-only register is accepted
-(status 0x01) and changes nothing. An address not listed returns status
-0x03.
+read 0 and ignore writes. A write to a read-only register or bit is
+accepted (status 0x01) and changes nothing. An address not listed returns
+status 0x03.
 
 Top level, hop 0
 ~~~~~~~~~~~~~~~~
@@ -267,14 +278,15 @@ Top level, hop 0
 ======= ============ ==== =========== ==========================================================
 address name         type reset       contents
 ======= ============ ==== =========== ==========================================================
-0x00    ID           RO   0x5043_4301 identification
+0x00    ID           RO   0x5043_4302 identification, release 1.1 (0x5043_4301 in release 1.0)
 0x01    LANE_CLK_EN  RW   0x00        [7:0] clock enable of lanes 7 to 0
 0x02    LANE_ACTIVE  RW   0x00        [7:0] active bit of lanes 7 to 0
 0x03    LANE_STATE   RO               [7:0] gate open, [15:8] history refilled, [23:16]
                                       effective active, each for lanes 7 to 0
 0x04    MU           RW   0x0800      [15:0] NLMS step numerator, Q0.16
 0x05    DELTA        RW   0x000400    [23:0] regularization, Q1.22
-0x06    TOP_STATUS   RO   0           [0] ``rx_phase_error``, [1] FIFO running, [2] FIFO error
+0x06    TOP_STATUS   RO,  0           [0] ``rx_phase_error``, [1] FIFO running, [2] FIFO error,
+                     W1C              [3] ``rx_overload`` (release 1.1)
 0x07    SCRATCH      RW   0           [31:0] no effect on the design
 ======= ============ ==== =========== ==========================================================
 
@@ -296,7 +308,17 @@ already in the normalizer keeps the values it started with.
 TOP_STATUS bit 0 and bit 2 are sticky and only a core reset clears them.
 Bit 1 rises once the FIFO has reached its starting fill of 4 entries after
 a restart, and stays 1 until the next FIFO reset. Bit 2 is set by an
-overflow or an underflow of the FIFO.
+overflow or an underflow of the FIFO. Bits 0 to 2 are read-only.
+
+Bit 3, ``rx_overload``, is sticky. It is set at the end of the clk_core
+cycle in which an overloaded sample is accepted. A write to TOP_STATUS with
+bit 3 at 1 clears it at the end of the clk_core cycle in which the top
+level's node makes the access (Ring, Timing), and a core reset clears it. A
+write with bit 3 at 0 changes nothing, so software that writes back a value
+it has read clears the bit if it was set. The clear takes every overload
+accepted before its cycle, those after a read that found the bit at 1
+included. An overload accepted in the cycle of the clear wins, and the bit
+stays 1 (Where requests meet).
 
 Lane, hops 1 to 8
 ~~~~~~~~~~~~~~~~~
@@ -439,6 +461,19 @@ in the same cycle or the same window, and gives the outcome.
      - ``rx_valid`` in both cycles of a period
      - The sample in the locked phase is taken, the other is dropped, and
        ``rx_phase_error`` is set.
+   * - TOP_STATUS ``rx_overload``
+     - write with bit 3 at 1 and an accepted overloaded sample in the same
+       clk_core cycle
+     - The set wins. The bit is 1 after that cycle, and the write returns
+       accepted (0x01).
+   * - TOP_STATUS ``rx_overload``
+     - read and an accepted overloaded sample in the same clk_core cycle
+     - Order free. The read returns the bit before or after the set.
+   * - TOP_STATUS ``rx_overload``
+     - ``rst_core_n`` and an overloaded sample
+     - The reset wins. No sample is accepted while the core reset is
+       active, and the bit reads 0 until the first overloaded sample after
+       it.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,14 +498,18 @@ whatever the order of the pin's release against the edges.
 reset released    outcome of a transfer in the first cycle after the pin rises
 ================= ================================================================
 ``rst_core_n``    ``rx_valid`` is ignored until the synchronized reset falls, and
-                  the first one captured after that fixes the phase. A ring access
+                  the first one captured after that fixes the phase. That first
+                  sample sets ``rx_overload`` if it is overloaded. A ring access
                   to the top level is refused until its clk_core half is out of
                   reset and accepted after. Every lane access is refused, because
                   every LANE_CLK_EN bit is 0.
 ``rst_tx_n``      Reference entries are written from the cycle in which the write
                   pointer is released, three clk_tx cycles after the synchronized
                   reset falls. Earlier cycles are not written. Reading starts at a
-                  fill of 4, and every history then refills.
+                  fill of 4, and every history then refills. ``rx_overload``
+                  keeps its value, and an overloaded sample in the first period
+                  after the release, or during the refill, sets it as at any
+                  other time.
 ``rst_ring_n``    Bytes that reach a node still in reset are dropped. A packet
                   whose byte 0 enters within about 5 clk_ring cycles of the
                   release is lost, makes no access and returns no status. A packet

@@ -13,7 +13,8 @@ ASAP7 at 1.10 GHz.
 
 This document is the reference for the RTL, the reference model and the
 testbench. What each port and register shows, and the outcome where two
-requests meet, is given in Tusker-PCC interface.
+requests meet, is given in Tusker-PCC interface. It describes release 1.1,
+and Releases gives what differs from release 1.0.
 
 Clocks, resets and modes
 ------------------------
@@ -38,7 +39,8 @@ the ``func`` mode the bus budget counts from the clk_tx pin. The bus's
 capture registers (``ref_data_q`` and ``ref_valid_q`` of the FIFO) are
 clocked with the rest of clk_tx, near its mean arrival, so their insertion
 delay is matched by hold delay on the bus's 193 inputs at the fast corner
-(about 2,200 delay cells in the routed top). In the ``shift``
+(2,227 hold buffers in the routed top of release 1.0, Closure figures, Hold
+padding of the reference bus). In the ``shift``
 mode the tester drives every port on its own 10 ns cycle, and every budget,
 that of the reference bus included, counts from the mean arrival.
 
@@ -76,10 +78,23 @@ the sample strobe then runs freely at that phase. A later ``rx_valid`` in
 the other phase is dropped and sets the sticky status bit
 ``rx_phase_error``, which only a core reset clears. A sample period without
 ``rx_valid`` is carried through as an empty sample. Its cancelled output has
-``cancel_valid`` low and its error is not used for adaptation. The FIFO is
-read from a free-running phase as soon as its start fill is reached, so that
-it never overflows, and the read phase follows the sample strobe once the
-phase is locked. Lane activity starts only once the phase is locked.
+``cancel_valid`` low and its error is not used for adaptation.
+
+An accepted receive sample is overloaded when its I or its Q is -2048 or
++2047, the codes at which the converter clips. Part of its error is the
+clipping, which no replica can model, so the error of an overloaded sample
+is not used for adaptation either, in the same way as an empty sample's. Its
+cancelled output and ``cancel_valid`` are formed as for any other accepted
+sample. Each overloaded sample sets the sticky status bit ``rx_overload``,
+which a ring write of 1 or a core reset clears. An empty sample and a
+sample dropped in the other phase are never overloaded, whatever their
+codes. Overloaded samples are a change of release 1.1, and release 1.0
+adapts on them.
+
+The FIFO is read from a free-running phase as soon as its start fill is
+reached, so that it never overflows, and the read phase follows the sample
+strobe once the phase is locked. Lane activity starts only once the phase
+is locked.
 
 Sample indices
 --------------
@@ -145,9 +160,10 @@ Block update
 Blocks are 32 samples. Block boundaries are the sample indices ``n`` with
 ``n = n0 (mod 32)``, where ``n0`` is fixed when the sample phase locks.
 
-Gradient and power of block b are taken over the samples n of the block for
-which the error is valid, that is, the lane is active and the receive sample
-was valid::
+The gradient of block b is taken over the samples n of the block for which
+the error is valid, that is, the lane is active and the receive sample was
+valid and not overloaded. The power is taken over every sample of the
+block::
 
     g[t]     = sum e[n] * conj(x[n-d-t])                         t = 0..T-1
     g_im[m]  = sum e[n] * conj(u[n-d-1-m])                       m = 0, 1
@@ -323,13 +339,14 @@ The authoritative copy of every register is in clk_core. Top level, hop 0:
 ======= ============ ==== ====================================================
 address name         type contents
 ======= ============ ==== ====================================================
-0x00    ID           RO   0x5043_4301
+0x00    ID           RO   0x5043_4302 (0x5043_4301 in release 1.0)
 0x01    LANE_CLK_EN  RW   [7:0] clock enable of each lane, reset 0
 0x02    LANE_ACTIVE  RW   [7:0] active bit of each lane, reset 0
 0x03    LANE_STATE   RO   [7:0] gate open, [15:8] history refilled, [23:16] effective active
 0x04    MU           RW   [15:0] NLMS step numerator, reset 0x0800
 0x05    DELTA        RW   [23:0] regularization, reset 0x000400
-0x06    TOP_STATUS   RO   [0] rx_phase_error (sticky), [1] FIFO running, [2] FIFO error (sticky)
+0x06    TOP_STATUS   RO,  [0] rx_phase_error (sticky), [1] FIFO running, [2] FIFO error (sticky),
+                     W1C  [3] rx_overload (sticky, write 1 to clear, release 1.1)
 0x07    SCRATCH      RW   [31:0], reset 0
 ======= ============ ==== ====================================================
 
@@ -406,7 +423,9 @@ Sizes and margins
 
 The plan's first estimates are kept beside the figures of the frozen RTL
 (commit 5df060d), from its synthesis and the floorplans of both levels,
-which replace them. The outline below is frozen with the RTL.
+which replace them. The outline below is frozen with the RTL. These are
+the figures of release 1.0. Release 1.1 adds its logic to the routed top
+by an ECO and changes no outline, lane, budget or margin below.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -480,6 +499,9 @@ the output register, inside the 5-cycle bound. The error reaches a lane's
 update engine in exactly the 3 cycles allowed: the west-end error register,
 the column stage in the spine and the lane's input register. No stage can
 be added, so each column stage is fed straight from the west-end register.
+The overload term of release 1.1 is decoded from the receive input
+registers in the cycle in which the sample is accepted and clears the
+error's valid bit in that cycle, so the error keeps its 3 cycles.
 
 The history holds 256 words of five 24-bit samples, 1,280 samples, in 120 of
 the 128 bits. Each SRAM port takes one packed write and one lane read every
@@ -511,3 +533,35 @@ its 48 chains, and the top's own logic about 4,400, about 92 a chain. A
 clk_core chain therefore holds about 8 x 107 + 92 = 948 flops, under the
 bound of 1,000. The margin of about 50 flops a chain leaves room for little
 more pipelining in the lane before the chain count has to grow again.
+
+Releases
+--------
+
+Release 1.0 was signed off on commit 79f16b6. Release 1.1 changes the
+function of the top level only. The lane partition is unchanged.
+
+======= ============= ==========================================================
+release ID            change
+======= ============= ==========================================================
+1.0     0x5043_4301   first release
+1.1     0x5043_4302   overloaded receive samples are kept out of adaptation and
+                      set ``rx_overload`` (TOP_STATUS bit 3)
+======= ============= ==========================================================
+
+A change after a release leaves the released RTL, testbench, reference
+model and scripts as they are, so that make still rebuilds the released
+databases. The change's edits to the RTL, the model and the testbench are
+patches in ``eco/``, which make applies to a copy of the sources under the
+build folder, and the test cases of that copy are generated again by the
+patched model. The changed level's layout is made by a scripted ECO stage
+that starts from the released routed database of that level. The ECO has
+its own sign-off configuration with the same limits as the released level,
+a ``[frozen]`` table that names what must stay as it was in that database,
+and its own targets (cells added, removed and moved, nets rerouted), which
+are set before the ECO is run.
+
+Release 1.1 is made this way on the routed top of release 1.0. Its logic is
+the overload decode on the receive input registers, the gating of the
+error's valid bit, one flop for ``rx_overload`` and its clear, and one more
+bit of read data in the ring node. The lanes keep their release 1.0 layout
+and views.

@@ -1,78 +1,94 @@
 Runs
 ====
 
-Both levels are built by ``make ci-flow`` up to a placed and repaired
-layout: the lane partition ``pcc_lane`` first, then the top level
-``tusker_pcc`` with the lanes as hard macros described by the placed lane's
-views.
+The table holds the runs of both levels: the lane partition ``pcc_lane``,
+and the top level ``tusker_pcc`` with the lanes as hard macros described by
+their views. The early runs end at a placed and repaired layout, as ``make
+ci-flow`` does. From run 11 on, runs continue through the clock trees,
+global and detailed routing and sign-off, and a row marked whole is a whole
+``signoff run`` of that layout.
 
-Each row is one run of the flow. Global placement is the state before
-timing repair, placed is after repair and legalization, both at the slow
-corner with 5% derates, 27 ps of setup uncertainty on clk_core, scan flops
-and clock gates in place, and ideal clocks. Routing is not yet part of
-these runs, so no DRC count exists; overflow is the placer's final density
-overflow. Hold is with ideal clocks and only for orientation. Area is the
-standard-cell area of the level's own cells. The log excerpts behind the
-figures are in the ``tools/logs`` folder.
+Each row is one stage of a run. Placed is the state after timing repair and
+legalization, and global the state before that repair, after global
+placement in a run that ends at placement and after global routing in a run
+that routes. Trees is after clock tree synthesis and its repair, routed is
+the extracted route, and the sign-off and whole rows give sign-off's own
+figures. Setup is at the slow corner with 5% derates and 27 ps of setup
+uncertainty on clk_core, with scan flops and clock gates in place. Hold is
+with ideal clocks at placement, where it serves only for orientation, and
+at the fast corner from the trees on. Overflow is the placer's final
+density overflow in the lane's placement rows, and the gcell edges over
+their adjusted capacity at global routing in the rows of a route. Area is
+the standard-cell area of the level's own cells.
 
-== ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
-#  level RTL      setting       stage      setup WNS  setup TNS  hold   overflow  cell area util     die (um)
-                                           (ps)       (ps)       (ps)             (um2)
-== ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
-1  lane  05:19    TAPS 6        placed     -104.2     -44,988    n/a    n/a       6,079     62.1%    108.9 x 94.5
-2  lane  05:41    TAPS 6        global     -252.3     -60,693    4.6    0.10      6,081     59%      111.0 x 96.7
-2  lane  05:41    TAPS 6        placed     +25.9      0          17.6   0.10      6,157     60%      111.0 x 96.7
-3  lane  05:41    TAPS 6, grid  placed     +18.7      0          17.5   0.10      6,157     59.5%    111.0 x 97.2
-4  lane  05:41    leak 0.06     placed     +13.2      0          18.4   0.10      6,149     60.1%    111.0 x 96.1
-5  lane  05:41    effort high   placed     +11.8      0          20.7   0.10      5,957     59.9%    109.3 x 95.0
-6  lane  06:13    effort high   global     -251.2     -82,188    4.4    0.10      5,892     59.0%    109.7 x 95.0
-6  lane  06:13    effort high   placed     +29.8      0          16.3   0.10      5,994     60.0%    109.7 x 95.0
-7  top   05:45    stand-in lane placed     -6.1       -17.2      -6.2   n/a       3,696     55.4%    412.6 x 206.3
-8  lane  720ec17  TAPS 4        global     -173.3     -20,697    6.5    0.10      4,974     57.7%    102.0 x 88.6
-8  lane  720ec17  TAPS 4        placed     +44.5      0          19.3   0.10      n/a       n/a      102.0 x 88.6
-9  top   720ec17  aim 1.0       global     -1,806.0   -1,521,250 -5.5   n/a       n/a       n/a      460.1 x 230.0
-9  top   720ec17  aim 1.0       placed     -151.8     -9,505     -5.6   n/a       n/a       n/a      460.1 x 230.0
-10 top   720ec17  aim 0.85      global     -2,127.5   -1,222,756 -8.6   n/a       3,479     52.0%    460.1 x 230.0
-10 top   720ec17  aim 0.85      placed     +30.7      0          -8.7   n/a       3,791     56.6%    460.1 x 230.0
-11 lane  720ec17  chains fixed  placed     +15.6      0          19.4   0.10      4,974     57.7%    102.0 x 88.6
-11 lane  720ec17  chains fixed  trees      +25.9      0          15.0   n/a       n/a       n/a      102.0 x 88.6
-11 lane  720ec17  chains fixed  routed     +19.6      0          13.0   0         5,225     61.0%    102.0 x 88.6
-11 lane  720ec17  chains fixed  sign-off   +26.2      0          10.0   0         5,225     61.0%    102.0 x 88.6
-11 lane  aea2bc1  chains fixed  whole      +26.2      0          10.0   0         5,225     61.0%    102.0 x 88.6
-12 top   720ec17  routed lanes  placed     +15.3      0          -6.5   n/a       n/a       n/a      460.1 x 230.0
-13 top   720ec17  trial plan    trees      +10.6      0          15.0   n/a       4,327     64.6%    460.1 x 230.0
-13 top   720ec17  trial plan    global     -115.5     -4,411     -78.0  4         4,327     64.6%    460.1 x 230.0
-13 top   720ec17  trial plan    routed     -100.0     -1,296     -14.2  n/a       4,985     74.4%    460.1 x 230.0
-13 top   720ec17  trial plan    sign-off   -58.8      -433       -5.0   n/a       4,942     73.8%    460.1 x 230.0
-14 top   a109af4  staggered     placed     +22.4      0          -4.4   n/a       3,881     55.3%    460.1 x 230.0
-15 top   896d112  route 2       placed     -0.7       -0.7       -7.8   n/a       3,795     56.6%    460.1 x 230.0
-15 top   896d112  route 2       trees      +18.7      0          +15.0  n/a       n/a       n/a      460.1 x 230.0
-15 top   896d112  route 2       global     -46.0      -807       -78.8  5         n/a       n/a      460.1 x 230.0
-15 top   896d112  route 2       routed     +7.6       0          +12.4  n/a       4,873     72.7%    460.1 x 230.0
-15 top   896d112  route 2       sign-off   +16.8      0          +10.6  n/a       4,830     72.1%    460.1 x 230.0
-16 top   896d112  FIFO gates    trees      +27.4      0          +15.0  n/a       n/a       n/a      460.1 x 230.0
-16 top   896d112  FIFO gates    global     -64.5      -1,105     -50.1  3         n/a       n/a      460.1 x 230.0
-16 top   896d112  FIFO gates    routed     +26.5      0          +10.8  n/a       4,649     69.4%    460.1 x 230.0
-16 top   896d112  FIFO gates    sign-off   +23.9      0          +9.9   n/a       4,606     68.7%    460.1 x 230.0
-16 top   eb85c69  FIFO gates    whole      +23.9      0          +9.9   n/a       4,606     68.7%    460.1 x 230.0
-17 top   37202bc  chains of 3   trees      -12.4      -31.4      +15.0  n/a       n/a       n/a      460.1 x 230.0
-17 top   37202bc  chains of 3   global     -116.5     -1,164     -53.6  3         n/a       n/a      460.1 x 230.0
-17 top   37202bc  chains of 3   routed     +16.0      0          +11.3  n/a       4,584     68.4%    460.1 x 230.0
-18 top   37202bc  chains of 4   trees      -9.6       -22.5      +14.9  n/a       n/a       n/a      460.1 x 230.0
-18 top   37202bc  chains of 4   global     -48.9      -654       -31.1  3         n/a       n/a      460.1 x 230.0
-18 top   37202bc  chains of 4   routed     +9.1       0          +10.7  n/a       4,556     68.0%    460.1 x 230.0
-19 top   37202bc  south branch  trees      -2.7       -2.7       +15.0  n/a       n/a       n/a      460.1 x 230.0
-19 top   37202bc  south branch  global     -73.5      -1,266     -36.7  4         n/a       n/a      460.1 x 230.0
-19 top   37202bc  south branch  routed     +29.4      0          +12.1  n/a       4,570     68.2%    460.1 x 230.0
-19 top   37202bc  south branch  sign-off   +28.4      0          +1.6   n/a       4,527     67.6%    460.1 x 230.0
-19 top   7892005  south branch  whole      +28.4      0          +1.6   n/a       4,527     67.6%    460.1 x 230.0
-20 top   37202bc  port margin   trees      -2.7       -2.7       +15.0  n/a       n/a       n/a      460.1 x 230.0
-20 top   37202bc  port margin   global     -73.5      -1,266     -36.7  4         n/a       n/a      460.1 x 230.0
-20 top   37202bc  port margin   routed     +29.4      0          +13.6  n/a       4,582     68.4%    460.1 x 230.0
-20 top   37202bc  port margin   sign-off   +37.5      0          +11.5  n/a       4,539     67.7%    460.1 x 230.0
-21 lane  79f16b6  release 1.0   whole      +26.2      0          +10.0  0         5,225     61.0%    102.0 x 88.6
-21 top   79f16b6  release 1.0   whole      +37.5      0          +11.5  n/a       4,539     67.7%    460.1 x 230.0
-== ===== ======== ============= ========== ========== ========== ====== ========= ========= ======== ===============
+The DRC column counts the router's violations left after detailed routing
+in a routed row, and the violations of sign-off's routing check in a
+sign-off row. In a whole row it counts the markers of sign-off's DRC deck,
+which runs on a sample of windows (36 of the lane's 99, 226 of the top's
+1,128) and sets aside the rule classes that stock blocks break too (11,771
+markers in the lane, about 175,000 at the top). A dash marks a stage before
+detailed routing, which has no DRC count. The log excerpts behind the
+figures are in the ``tools/logs`` folder, and sign-off's summaries in
+``runs/excerpts``.
+
+== ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
+#  level RTL      setting       stage      setup WNS  setup TNS  hold   overflow  DRC    cell area util     die (um)
+                                           (ps)       (ps)       (ps)                    (um2)
+== ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
+1  lane  05:19    TAPS 6        placed     -104.2     -44,988    n/a    n/a       —      6,079     62.1%    108.9 x 94.5
+2  lane  05:41    TAPS 6        global     -252.3     -60,693    4.6    0.10      —      6,081     59%      111.0 x 96.7
+2  lane  05:41    TAPS 6        placed     +25.9      0          17.6   0.10      —      6,157     60%      111.0 x 96.7
+3  lane  05:41    TAPS 6, grid  placed     +18.7      0          17.5   0.10      —      6,157     59.5%    111.0 x 97.2
+4  lane  05:41    leak 0.06     placed     +13.2      0          18.4   0.10      —      6,149     60.1%    111.0 x 96.1
+5  lane  05:41    effort high   placed     +11.8      0          20.7   0.10      —      5,957     59.9%    109.3 x 95.0
+6  lane  06:13    effort high   global     -251.2     -82,188    4.4    0.10      —      5,892     59.0%    109.7 x 95.0
+6  lane  06:13    effort high   placed     +29.8      0          16.3   0.10      —      5,994     60.0%    109.7 x 95.0
+7  top   05:45    stand-in lane placed     -6.1       -17.2      -6.2   n/a       —      3,696     55.4%    412.6 x 206.3
+8  lane  720ec17  TAPS 4        global     -173.3     -20,697    6.5    0.10      —      4,974     57.7%    102.0 x 88.6
+8  lane  720ec17  TAPS 4        placed     +44.5      0          19.3   0.10      —      n/a       n/a      102.0 x 88.6
+9  top   720ec17  aim 1.0       global     -1,806.0   -1,521,250 -5.5   n/a       —      n/a       n/a      460.1 x 230.0
+9  top   720ec17  aim 1.0       placed     -151.8     -9,505     -5.6   n/a       —      n/a       n/a      460.1 x 230.0
+10 top   720ec17  aim 0.85      global     -2,127.5   -1,222,756 -8.6   n/a       —      3,479     52.0%    460.1 x 230.0
+10 top   720ec17  aim 0.85      placed     +30.7      0          -8.7   n/a       —      3,791     56.6%    460.1 x 230.0
+11 lane  720ec17  chains fixed  placed     +15.6      0          19.4   0.10      —      4,974     57.7%    102.0 x 88.6
+11 lane  720ec17  chains fixed  trees      +25.9      0          15.0   n/a       —      n/a       n/a      102.0 x 88.6
+11 lane  720ec17  chains fixed  routed     +19.6      0          13.0   0         0      5,225     61.0%    102.0 x 88.6
+11 lane  720ec17  chains fixed  sign-off   +26.2      0          10.0   0         0      5,225     61.0%    102.0 x 88.6
+11 lane  aea2bc1  chains fixed  whole      +26.2      0          10.0   0         0      5,225     61.0%    102.0 x 88.6
+12 top   720ec17  routed lanes  placed     +15.3      0          -6.5   n/a       —      n/a       n/a      460.1 x 230.0
+13 top   720ec17  trial plan    trees      +10.6      0          15.0   n/a       —      4,327     64.6%    460.1 x 230.0
+13 top   720ec17  trial plan    global     -115.5     -4,411     -78.0  4         —      4,327     64.6%    460.1 x 230.0
+13 top   720ec17  trial plan    routed     -100.0     -1,296     -14.2  n/a       2      4,985     74.4%    460.1 x 230.0
+13 top   720ec17  trial plan    sign-off   -58.8      -433       -5.0   n/a       0      4,942     73.8%    460.1 x 230.0
+14 top   a109af4  staggered     placed     +22.4      0          -4.4   n/a       —      3,881     55.3%    460.1 x 230.0
+15 top   896d112  route 2       placed     -0.7       -0.7       -7.8   n/a       —      3,795     56.6%    460.1 x 230.0
+15 top   896d112  route 2       trees      +18.7      0          +15.0  n/a       —      n/a       n/a      460.1 x 230.0
+15 top   896d112  route 2       global     -46.0      -807       -78.8  5         —      n/a       n/a      460.1 x 230.0
+15 top   896d112  route 2       routed     +7.6       0          +12.4  n/a       0      4,873     72.7%    460.1 x 230.0
+15 top   896d112  route 2       sign-off   +16.8      0          +10.6  n/a       0      4,830     72.1%    460.1 x 230.0
+16 top   896d112  FIFO gates    trees      +27.4      0          +15.0  n/a       —      n/a       n/a      460.1 x 230.0
+16 top   896d112  FIFO gates    global     -64.5      -1,105     -50.1  3         —      n/a       n/a      460.1 x 230.0
+16 top   896d112  FIFO gates    routed     +26.5      0          +10.8  n/a       0      4,649     69.4%    460.1 x 230.0
+16 top   896d112  FIFO gates    sign-off   +23.9      0          +9.9   n/a       0      4,606     68.7%    460.1 x 230.0
+16 top   eb85c69  FIFO gates    whole      +23.9      0          +9.9   n/a       0      4,606     68.7%    460.1 x 230.0
+17 top   37202bc  chains of 3   trees      -12.4      -31.4      +15.0  n/a       —      n/a       n/a      460.1 x 230.0
+17 top   37202bc  chains of 3   global     -116.5     -1,164     -53.6  3         —      n/a       n/a      460.1 x 230.0
+17 top   37202bc  chains of 3   routed     +16.0      0          +11.3  n/a       0      4,584     68.4%    460.1 x 230.0
+18 top   37202bc  chains of 4   trees      -9.6       -22.5      +14.9  n/a       —      n/a       n/a      460.1 x 230.0
+18 top   37202bc  chains of 4   global     -48.9      -654       -31.1  3         —      n/a       n/a      460.1 x 230.0
+18 top   37202bc  chains of 4   routed     +9.1       0          +10.7  n/a       0      4,556     68.0%    460.1 x 230.0
+19 top   37202bc  south branch  trees      -2.7       -2.7       +15.0  n/a       —      n/a       n/a      460.1 x 230.0
+19 top   37202bc  south branch  global     -73.5      -1,266     -36.7  4         —      n/a       n/a      460.1 x 230.0
+19 top   37202bc  south branch  routed     +29.4      0          +12.1  n/a       0      4,570     68.2%    460.1 x 230.0
+19 top   37202bc  south branch  sign-off   +28.4      0          +1.6   n/a       0      4,527     67.6%    460.1 x 230.0
+19 top   7892005  south branch  whole      +28.4      0          +1.6   n/a       0      4,527     67.6%    460.1 x 230.0
+20 top   37202bc  port margin   trees      -2.7       -2.7       +15.0  n/a       —      n/a       n/a      460.1 x 230.0
+20 top   37202bc  port margin   global     -73.5      -1,266     -36.7  4         —      n/a       n/a      460.1 x 230.0
+20 top   37202bc  port margin   routed     +29.4      0          +13.6  n/a       0      4,582     68.4%    460.1 x 230.0
+20 top   37202bc  port margin   sign-off   +37.5      0          +11.5  n/a       0      4,539     67.7%    460.1 x 230.0
+21 lane  79f16b6  release 1.0   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
+21 top   79f16b6  release 1.0   whole      +37.5      0          +11.5  n/a       0      4,539     67.7%    460.1 x 230.0
+== ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
 commit. Runs 1 to 6 are at ``TAPS`` = 6: run 2 splits the NLMS update stage,
@@ -92,7 +108,8 @@ chains, trees and routing to a first sign-off of timing and layout
 (top_route_trial), on a trial floorplan with the SRAM abstract and the east
 channel described there. Its global row is before the repair on global
 routes, with overflow as gcell edges over capacity, and the routed top has
-2 router markers. Run 14 is
+2 router markers at the ``clk_core`` pin, which sign-off's routing check
+passes. Run 14 is
 the top placed with a staggered step normalizer that was not kept
 (top_constraints). Runs 15 and 16 are the committed flow from synthesis to
 the merged GDS on the routed lane's views (top_route_2): the floorplan's
@@ -111,11 +128,15 @@ BUFx4 a chain and the section into the split on the south line (run 17),
 a BUFx4 and three BUFx3 (run 18), and the west branch on the south line as
 well (run 19). Their routed rows are from the route step. In the finished
 layout run 17 missed setup by 0.3 ps at a scan output of lane 4, run 18
-met it by 9.1 ps and run 19 by 18.1 ps. Run 20 is the same flow with 20 ps
+met it by 9.1 ps and run 19 by 18.1 ps. The record of runs 17 and 18 gives
+no DRC count, but both layouts passed the finish step, which stops on any
+marker of its DRC check, so their routed rows show 0. Run 20 is the same flow with 20 ps
 more hold margin on the clk_core input ports and a setup margin of 25 ps in
 the repair on global routes (top_hold_1). Its floorplan, placement and
 clock tree are those of run 19, and its routed row reads the SDC after the
-extracted parasitics. Run 21 is release 1.0: one ``make signoff
+extracted parasitics. Its sign-off row is from ``--only timing`` and
+``--only layout``, and the DRC deck of its ``--only drc,lvs`` run had not
+finished when the record was written. Run 21 is release 1.0: one ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone of commit 79f16b6, which
 rebuilt both levels (the lane's DEF identical to run 11's and the top's to
 run 20's) and passed both whole runs with the release bars (signoff_3).
