@@ -45,3 +45,38 @@ eco_make = $(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_CHEC
 .PHONY: eco-check-%
 eco-check-%:
 	$(eco_make) $*
+
+# the scripted ECO on the released top's routed database
+# ECO_FROM holds the released top (final.odb, final.v, the SRAM abstract and
+# the scan record) and ECO_RELEASED its synthesized netlist, so that a copy
+# of the release can stand in for build/top.
+ECO_FROM ?= $(TOP_BUILD)
+ECO_RELEASED ?= $(TOP_NETLIST)
+ECO_FILES = TOP_BUILD=$(ECO_TOP) ECO_START=$(ECO_FROM) ECO_PATCH=$(ECO_TOP)/eco_patch.tcl \
+	SRAM_LEF=$(ECO_FROM)/fakeram_256x128.lef
+.PHONY: eco-top eco-gds eco-views eco-view
+eco-top:
+	mkdir -p $(ECO_TOP)
+	python3 flow/eco/cones.py --released $(ECO_RELEASED) --changed $(ECO_NETLIST) --layout $(ECO_FROM)/final.v \
+		--platform $(PLATFORM_DIR) --lef $(ECO_FROM)/fakeram_256x128.lef --lef $(LANE_LEF) \
+		--out $(ECO_TOP)/eco_patch.tcl > $(ECO_TOP)/cones.log 2>&1 || (tail -5 $(ECO_TOP)/cones.log; exit 1)
+	grep -E '^(endpoint|expected|cones)' $(ECO_TOP)/cones.log
+	$(call top_step,flow/eco/eco.tcl,$(ECO_TOP)/eco.log,$(ECO_FILES))
+	cp $(ECO_FROM)/fakeram_256x128.lef $(ECO_FROM)/scan_chains.txt $(ECO_TOP)/
+	grep -E '^eco (endpoint|dead|fill removed|clock|nets|detailed|finish|cells|figures|final|path)' $(ECO_TOP)/eco.log
+
+eco-gds:
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_TOP)/final.def --platform $(PLATFORM_DIR) \
+		--lef $(ECO_TOP)/fakeram_256x128.lef --lef $(LANE_LEF) --gds $(LANE_GDS) \
+		--allow-empty 'fakeram_*' --out $(ECO_TOP)/final.gds > $(ECO_TOP)/gds.log 2>&1 || (tail -5 $(ECO_TOP)/gds.log; exit 1)
+	grep -E '^(read|empty|wrote)' $(ECO_TOP)/gds.log
+
+# views of the changed top, one corner a session
+eco-views:
+	$(MAKE) --no-print-directory eco-view TOP_CORNER=SS
+	$(MAKE) --no-print-directory eco-view TOP_CORNER=TT
+	$(MAKE) --no-print-directory eco-view TOP_CORNER=FF
+
+eco-view:
+	$(call top_step,flow/top/views.tcl,$(ECO_TOP)/view_$(TOP_CORNER).log,TOP_BUILD=$(ECO_TOP) SRAM_LEF=$(ECO_TOP)/fakeram_256x128.lef)
+	grep -E '^view' $(ECO_TOP)/view_$(TOP_CORNER).log

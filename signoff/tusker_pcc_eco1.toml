@@ -6,6 +6,40 @@ synth = "build/eco1/synth/tusker_pcc.v"
 def = "build/eco1/top/final.def"
 gds = "build/eco1/top/final.gds"
 
+# The ECO starts from the routed top of release 1.0 and may change only its
+# logic. The gates listed are the released cones of u_bcast.west_error_valid
+# and u_ring.u_core.ack_rdata[0], [1] and [3], left without loads once those
+# registers take their new cones and swept by the ECO. The new flop
+# u_ring.rx_overload joins a clk_core leaf of the released tree.
+[frozen]
+start = "build/top/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_33796_", "_31388_", "_31393_", "_31401_", "_31387_", "_31391_", "_31400_", "_31386_", "_31389_", "_31390_", "_31399_", "_31398_", "_31364_", "_31372_", "u_ring.rx_overload$_SDFFE_PP0P_"]
+reason = "the fourteen gates are the released cones' gates that the ECO leaves without loads and removes, and the flop is the new sticky overload flag, a new sink of one clk_core leaf"
+
+# targets of the ECO, from the expected figures of its run record: 34 gates
+# and a flop added, 14 to 21 released gates removed, about 120 to 140 nets
+# rerouted, no released cell moved or resized
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 21
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
 # the history SRAM by the abstract that the floorplan writes, with room for
 # the router at its pin edge
 [[macro]]
