@@ -141,6 +141,20 @@ def generate(args):
                 body.append(f"        $display(\"cell {module} {label} %b\", {shown});")
                 levels = [X if level == "x" else int(level) for level in clock]
                 expected[f"{module} {label}"] = [scan_flop(functions, base, prior, inputs_now, levels)]
+        elif base.startswith("DFFHQN"):
+            for prior, data, clock in itertools.product((0, 1, X), (0, 1, X), CLOCK_SEQUENCES):
+                inputs_now = {"D": data}
+                label = f"prior {prior} {data} clock {clock}"
+                body.append(f"        {tag}_CLK = 1'b0; {tag}_D = {literal(1 - prior if prior != X else X)};")
+                body.append(f"        #1 {tag}_CLK = 1'b1; #1;")
+                body.append(f"        {tag}_CLK = {literal(int(clock[0]))}; #1;")
+                body.append(f"        {tag}_D = {literal(data)};")
+                body.append("        #1;")
+                for level in clock[1:]:
+                    body.append(f"        {tag}_CLK = {literal(X if level == 'x' else int(level))}; #1;")
+                body.append(f"        $display(\"cell {module} {label} %b\", {shown});")
+                levels = [X if level == "x" else int(level) for level in clock]
+                expected[f"{module} {label}"] = [scan_flop(functions, base, prior, inputs_now, levels)]
         elif base.startswith("DFFASRHQN"):
             for prior, vector, clock in itertools.product((0, 1, X), itertools.product((0, 1, X), repeat=3),
                                                           ["00", "01", "0x"]):
