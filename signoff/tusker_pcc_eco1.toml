@@ -67,6 +67,15 @@ workload = "test=workload,seed=1,cases="
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# faults of release 1.1: its change undone, and finding R18 undone
+[[fault]]
+patch = "eco/faults/overload_adapts.patch"
+fails = "bench:run/test=overload,seed=13,cases="
+
+[[fault]]
+patch = "eco/faults/overload_clear_wins.patch"
+fails = "bench:run/test=overload_clear,seed=15,cases="
+
 # faults of the design review, each put back alone in the 1.1 copy of the
 # RTL; make eco-src writes these patches from the 1.0 ones
 [[fault]]
