@@ -65,10 +65,7 @@
       "+test=adapt_toggle +seed=9 +cases=build/eco1/src/tests/cases/",
       "+test=reset_core +seed=10 +cases=build/eco1/src/tests/cases/",
       "+test=reset_tx +seed=11 +cases=build/eco1/src/tests/cases/",
-      "+test=reset_ring +seed=12 +cases=build/eco1/src/tests/cases/",
-      "+test=overload +seed=13 +cases=build/eco1/src/tests/cases/",
-      "+test=overload_reset +seed=14 +cases=build/eco1/src/tests/cases/",
-      "+test=overload_clear +seed=15 +cases=build/eco1/src/tests/cases/"
+      "+test=reset_ring +seed=12 +cases=build/eco1/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,7 +40,9 @@ ECO_SIGNOFF ?= signoff/tusker_pcc_eco1.toml
 ECO_CHECK_BUILD := $(ECO)/checks
 eco_make = $(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_CHECK_BUILD)) \
 	LANE_BUILD=$(abspath $(LANE_BUILD)) TOP_BUILD=$(abspath $(ECO_TOP)) HANDOFF_TOP=$(abspath $(ECO_TOP)) \
-	HANDOFF=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK))
+	HANDOFF=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	POWER_TOP_NETLIST=$(abspath $(ECO_TOP))/final.v POWER_TOP_SPEF=$(abspath $(ECO_TOP))/final.spef \
+	POWER_LANE_NETLIST=$(abspath $(LANE_BUILD))/final.v POWER_LANE_SPEF=$(abspath $(LANE_BUILD))/final.spef
 
 .PHONY: eco-check-%
 eco-check-%:

@@ -67,14 +67,16 @@ workload = "test=workload,seed=1,cases="
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# faults of release 1.1: its change undone, and finding R18 undone
+# faults of release 1.1: its change undone, and finding R18 undone. The
+# bench's twelve runs carry the overload cases: full_scale ends with the
+# overload case, idle with the clearing case and reset_tx with the reset case.
 [[fault]]
 patch = "eco/faults/overload_adapts.patch"
-fails = "bench:run/test=overload,seed=13,cases="
+fails = "bench:run/test=full_scale,seed=7,cases="
 
 [[fault]]
 patch = "eco/faults/overload_clear_wins.patch"
-fails = "bench:run/test=overload_clear,seed=15,cases="
+fails = "bench:run/test=idle,seed=2,cases="
 
 # faults of the design review, each put back alone in the 1.1 copy of the
 # RTL; make eco-src writes these patches from the 1.0 ones
