@@ -258,8 +258,9 @@ other rows hold no fault, and each names the test that covers its case.
      - moderate
      - TOP_STATUS bit 3 is write one to clear. A set in the same cycle as
        the clearing write wins, and a core reset also clears it.
-     - ``test=overload_clear`` (a clip, a clear by a ring write, a clip in
-       the cycle of a clearing write, the bit read after each)
+     - the overload_clear case at the end of ``test=idle`` (a clip, a
+       clear by a ring write, a clip in the cycle of a clearing write, the
+       bit read after each), and the fault ``overload_clear_wins``
    * -
      - An accepted sample with I or Q at -2048 or +2047, each of the four
        codes alone and in bursts, in mid-traffic with every lane adapting.
@@ -267,14 +268,15 @@ other rows hold no fault, and each names the test that covers its case.
      - The error reaches every lane with ``err_valid`` at 0, and no lane
        adapts on it. The cancelled output and ``cancel_valid`` are those of
        release 1.0, and ``rx_overload`` is set.
-     - ``test=overload``
+     - the overload case at the end of ``test=full_scale``, and the fault
+       ``overload_adapts``
    * -
      - A full-scale code in a period without ``rx_valid``, and in an
        ``rx_valid`` dropped in the other phase.
      - none
      - Neither sample is accepted, so neither is overloaded or sets the
        bit.
-     - ``test=overload``
+     - the overload case at the end of ``test=full_scale``
    * -
      - An overloaded sample in the first period after a core reset, and
        after a tx reset alone.
@@ -282,7 +284,7 @@ other rows hold no fault, and each names the test that covers its case.
      - After a core reset the bit reads 0 and the first accepted sample
        sets it. A tx reset alone keeps the bit, and the sample sets it
        while the histories refill.
-     - ``test=overload_reset``
+     - the overload_reset case at the end of ``test=reset_tx``
    * -
      - The overload term on the error's way to the lanes.
      - none
@@ -294,7 +296,7 @@ other rows hold no fault, and each names the test that covers its case.
      - Software must tell release 1.1 from release 1.0.
      - none
      - ID reads 0x5043_4302.
-     - ``test=overload_clear``
+     - the overload_clear and overload_reset cases
    * -
      - The change is made on the routed top of release 1.0.
      - none

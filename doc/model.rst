@@ -179,6 +179,10 @@ reset_ring      20,480  rst_ring_n for 16 periods from period 8,192
 =============== ======= ==============================================================================
 
 The model of release 1.1 adds three scenarios to the cases of its copy.
+The bench plays each at the end of one of its runs, after that run's own
+scenario: overload in ``full_scale``, overload_reset in ``reset_tx`` and
+overload_clear in ``idle``. The sign-off command allows the bench twelve
+runs, which release 1.0 already used.
 
 =============== ======= ==============================================================================
 scenario        periods content
