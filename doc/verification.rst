@@ -709,6 +709,67 @@ ring_node_early                  ``BENCH FAIL reset_ring: the first ring byte af
 
 The sign-off fault check runs both in every whole run of the top.
 
+Release 1.1
+-----------
+
+Release 1.1 is verified in the patched copy of the project that ``make
+eco-src`` writes (Tusker-PCC specification, Releases). The copy's bench is
+the 1.0 bench with the patch of release 1.1, and its cases are written
+again by the patched reference model. Of the 1.0 scenarios only full_scale
+holds overloaded samples, so only its cases change. The sign-off command
+allows the bench twelve runs, all of which release 1.0 uses, so each of
+the three new cases is played at the end of a run, after that run's own
+scenario:
+
+=============== ============== ===============================================================
+case            run            covers
+=============== ============== ===============================================================
+overload        full_scale     each of the four codes alone and in bursts while every lane
+                               adapts, coefficients and replica against the model bit for bit
+                               after each, ``rx_overload`` read, cleared and read again, and a
+                               full-scale code in an empty period and in a sample dropped in
+                               the other phase, neither of which sets the bit
+overload_reset  reset_tx       a clip in the first period after a core reset and after a tx
+                               reset alone, a core reset that clears the bit, ID after each
+                               core reset
+overload_clear  idle           R18: a clip, a clear by a ring write, a clip in the cycle of a
+                               clearing write (the bit stays 1), a write with bit 3 at 0, ID
+=============== ============== ===============================================================
+
+Two faults of release 1.1 are planted by the sign-off fault check of the
+1.1 configuration, beside the ten faults of release 1.0, which ``make
+eco-src`` writes again for the copy's paths:
+
+=================== =============================================== =========================================
+patch               fault put back                                  first failure in the named run
+=================== =============================================== =========================================
+overload_adapts     the overloaded sample's error counted for       full_scale: ERLE 20.58 dB in window 11,
+                    adaptation, as in release 1.0                   bound 25.13 dB, then lane 0 tap 0
+                                                                    (402, 2399) after one block, model
+                                                                    (1227, 3868)
+overload_clear_wins a clearing write wins over a set in the same    idle: a clip in the cycle of a clearing
+                    cycle (R18)                                     write reads TOP_STATUS 0x2, expected 0xa
+=================== =============================================== =========================================
+
+The first failing lines above are those of the four-state simulator with
+each patch applied to a copy of the 1.1 sources. The three runs that carry
+the new cases, and the cases alone, pass in the four-state simulator.
+
+The project's own checks run on the 1.1 top in the patched copy, with the
+lane of release 1.0: scan shift through every chain, reset in four states
+on the RTL and on the routed netlists, flat timing, the flat clock figures,
+the threshold-voltage share, the layout figures, the idle-to-full power
+ratio, the bench with its probes (the error broadcast is still 3 cycles),
+the lane gate's bench and the top's Liberty against flat timing, each with
+its bad-input case. The routed netlist's cell models now include the plain
+flop of the new flag, which the four-state cell check drives like the scan
+flops.
+
+The new flop ``u_ring.rx_overload`` is a plain flop outside the scan
+chains, so every chain and its recorded length stay as in release 1.0.
+Its state is observed through TOP_STATUS, and a scan test does not reach
+it.
+
 Known gaps
 ----------
 
@@ -721,6 +782,8 @@ closed. Each stays listed until a run shows it.
   input never builds a replica sum above three times full scale.
 - Six runs (delay_limits, drift, column, adapt_toggle, reset_tx and
   reset_ring) are not in ``make bench-four-state``.
+- The 1.1 flag flop is outside the scan chains, so a scan test does not
+  reach it or its input cone.
 - The reset check on the routed netlists leaves out the scan outputs,
   which carry undefined values outside the shift mode (Reset in four
   states).
