@@ -26,8 +26,8 @@
  ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
  REFCHECK_STEP = 64
 -TOP_REGISTERS = {0x00: "ID", 0x01: "LANE_CLK_EN", 0x02: "LANE_ACTIVE", 0x04: "MU", 0x05: "DELTA"}
-+TOP_REGISTERS = {0x00: "ID", 0x01: "LANE_CLK_EN", 0x02: "LANE_ACTIVE", 0x04: "MU", 0x05: "DELTA",
-+                 0x06: "TOP_STATUS"}
++TOP_REGISTERS = {0x00: "ID", 0x01: "LANE_CLK_EN", 0x02: "LANE_ACTIVE", 0x03: "LANE_STATE", 0x04: "MU",
++                 0x05: "DELTA", 0x06: "TOP_STATUS", 0x07: "SCRATCH"}
  LANE_REGISTERS = {0x00: "CTRL", 0x01: "DELAY", 0x02: "LOOP_CFG", 0x03: "LANE_STATUS"}
  
  
@@ -169,12 +169,12 @@
      def read_lane(self, period, lane, address):
          self.events.append((period, EVENT_READ_LANE, lane + 1, address, 0))
  
-@@ -278,6 +295,78 @@
+@@ -278,6 +295,83 @@
          s.check({"core": 13, "tx": 11, "ring": 8}[domain], 19)
          scenarios.append(s)
  
 +    # clipped samples of each code, alone and in bursts, every lane adapting
-+    s = Scenario("overload", 15, 20480, "clipped receive samples of each code, alone and in bursts of 24 and 320")
++    s = Scenario("overload", 15, 16384, "clipped receive samples of each code, alone and in bursts of 24 and 320")
 +    delays = default_delays(s, spread, offsets)
 +    s.configure(64, all_lanes, delays)
 +    s.read_status(5120)
@@ -189,7 +189,7 @@
 +    s.clip(period + 100, (0, 3, 1, 2), 10 * pcc.BLOCK)
 +    s.read_status(period + 4 * SPACING)
 +    s.final_reads(all_lanes)
-+    s.check(6, 19)
++    s.check(6, 15)
 +    scenarios.append(s)
 +
 +    # clips in the first period after a core reset and after a tx reset
@@ -220,7 +220,8 @@
 +    s.check(19, 19)
 +    scenarios.append(s)
 +
-+    # write one to clear, with no lane enabled
++    # write one to clear, with no lane enabled; every code sets the flag
++    # from clear, and writes of bit 3 to other registers leave it set
 +    s = Scenario("overload_clear", 17, 6144, "rx_overload set by clips and cleared by writes of bit 3")
 +    default_delays(s, spread, offsets)
 +    s.read_value(128, 0, 0x00, ID_VALUE)
@@ -235,20 +236,24 @@
 +    s.read_status(1280 + SPACING)
 +    s.clip(1600, (3,))
 +    s.read_status(1600 + SPACING)
-+    s.clip(1900, (1,))
-+    s.read_status(1900 + SPACING)
-+    s.write(2176, 0, pcc.TOP_STATUS, 0xFFFFFFFF)
-+    s.read_status(2176 + SPACING)
-+    s.clip(2500, (2, 0), 40)
-+    s.read_status(2500 + 2 * SPACING)
-+    s.write(2900, 0, pcc.TOP_STATUS, pcc.STATUS_OVERLOAD)
-+    s.read_status(2900 + SPACING)
++    period = 1856
++    for address, value in ((0x07, 0xFFFFFFFF), (0x00, 0x8), (0x03, 0x8), (pcc.TOP_LANE_ACTIVE, 0x8)):
++        s.write(period, 0, address, value)
++        period += SPACING
++    s.read_status(period)
++    s.write(2496, 0, pcc.TOP_STATUS, 0xFFFFFFFF)
++    s.read_status(2496 + SPACING)
++    for first, codes, count in ((2800, (1,), 1), (3400, (2, 0), 40), (4200, (2,), 1)):
++        s.clip(first, codes, count)
++        s.read_status(first + count + SPACING)
++        s.write(first + count + 2 * SPACING, 0, pcc.TOP_STATUS, pcc.STATUS_OVERLOAD)
++        s.read_status(first + count + 3 * SPACING)
 +    scenarios.append(s)
 +
      for s in scenarios:
          s.events.sort(key=lambda event: event[0])
      return scenarios
-@@ -313,7 +402,11 @@
+@@ -313,7 +407,11 @@
      total += stimulus.shaped_noise(rng, length, reference_power * 10 ** (scenario.remote_db / 10))
      noise = rng.standard_normal(length) + 1j * rng.standard_normal(length)
      total += noise * np.sqrt(reference_power * 10 ** (scenario.noise_db / 10) / 2)
@@ -261,7 +266,7 @@
  
  
  def timeline(scenario, latency):
-@@ -330,29 +423,26 @@
+@@ -330,29 +428,26 @@
  
  
  def variants(scenario, fifo_latency):
@@ -303,7 +308,7 @@
      index = np.arange(length) - f
      keep = index >= 0
      x_i = np.where(keep, port_i[:, np.maximum(index, 0)], 0)
-@@ -381,8 +471,8 @@
+@@ -381,8 +476,8 @@
      rx_i, rx_q = receive(scenario, port_i, port_q, fifo_latency)
      windows = scenario.length // WINDOW
      outcome = dict(port_i=port_i, port_q=port_q, rx_i=rx_i, rx_q=rx_q, runs=[])
@@ -314,7 +319,7 @@
          result = pcc.run(params, x_i, x_q, rx_i, rx_q, np.ones(scenario.length, bool),
                           timeline(scenario, latency))
          rx_energy, cancel_energy = window_energy(result, rx_i, rx_q, windows)
-@@ -454,10 +544,30 @@
+@@ -454,10 +549,30 @@
      return rows, lanes
  
  

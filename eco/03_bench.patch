@@ -81,7 +81,7 @@
                  for (int t = 0; t < TAPS + 2; t++) begin
 --- a/tb/tusker_pcc_tb_overload.svh
 +++ b/tb/tusker_pcc_tb_overload.svh
-@@ -0,0 +1,158 @@
+@@ -0,0 +1,160 @@
 +    localparam int STATUS_OVERLOAD = 8;
 +
 +    function automatic void plan_clip(input int offset, input int code);
@@ -193,6 +193,8 @@
 +            start = ring_edge_after(now_ps() - RING_PS);
 +        end while (!clear_edge(start, capture));
 +        tail_period = (capture - stream_edge - 1) / 2 + shift;
++        note($sformatf("%s: write lands in the accept cycle of period %0d, clip in period %0d", what,
++                       (capture - stream_edge - 1) / 2, tail_period));
 +        tail_i = 300;
 +        tail_q = -300;
 +        clip_value(code, tail_i, tail_q);

@@ -67,9 +67,14 @@ workload = "test=workload,seed=1,cases="
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# faults of release 1.1: its change undone, and finding R18 undone. The
-# bench's twelve runs carry the overload cases: full_scale ends with the
-# overload case, idle with the clearing case and reset_tx with the reset case.
+# faults of release 1.1: its change undone, the overload mask alone undone,
+# and finding R18 undone. The bench's twelve runs carry the overload cases:
+# full_scale ends with the overload case, idle with the clearing case and
+# reset_tx with the reset case.
+[[fault]]
+patch = "eco/faults/overload_ignored.patch"
+fails = "bench:run/test=full_scale,seed=7,cases="
+
 [[fault]]
 patch = "eco/faults/overload_adapts.patch"
 fails = "bench:run/test=full_scale,seed=7,cases="
