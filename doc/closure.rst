@@ -20,6 +20,7 @@ input                             source
 ================================= ==========================================================
 lane netlist, SPEF and DEF        ``final.v``, ``final.spef``, ``final.def`` of ``make lane-finish``
 top netlist, SPEF and DEF         ``final.v``, ``final.spef``, ``final.def`` of ``make top-finish``
+                                  (release 1.0) or of ``make eco-top`` (release 1.1)
 constraints                       the top's SDC of each mode (``flow/sdc/tusker_pcc_func.sdc``,
                                   ``tusker_pcc_shift.sdc``)
 cell timing                       the kit's SS or FF Liberty of the LVT, RVT and SLVT cells
@@ -66,7 +67,10 @@ target              figure                                                      
 
 ``make chip-checks`` runs all of them and goes on past a failure, so that
 every figure is printed. ``make signoff`` runs each of them, and each of
-the cases that must fail, after the sign-off command at both levels. The reports behind the figures are written to
+the cases that must fail, beside the sign-off command on the top, on the
+lane and the top of release 1.1 (``make eco-check-NAME`` in the patched
+copy). The ECO of release 1.1 left every figure of these checks as it was
+in release 1.0, to the 0.1 ps. The reports behind the figures are written to
 ``build/chip``: the worst paths of each session, the arrival at every
 clock sink, and the channels.
 

@@ -736,13 +736,15 @@ overload_clear  idle           R18: a clip, a clear by a ring write, a clip in t
                                clearing write (the bit stays 1), a write with bit 3 at 0, ID
 =============== ============== ===============================================================
 
-Two faults of release 1.1 are planted by the sign-off fault check of the
+Three faults of release 1.1 are planted by the sign-off fault check of the
 1.1 configuration, beside the ten faults of release 1.0, which ``make
 eco-src`` writes again for the copy's paths:
 
 =================== =============================================== =========================================
 patch               fault put back                                  first failure in the named run
 =================== =============================================== =========================================
+overload_ignored    the behaviour of release 1.0: no mask and no    full_scale, and also idle and reset_tx
+                    flag
 overload_adapts     the overloaded sample's error counted for       full_scale: ERLE 20.58 dB in window 11,
                     adaptation, as in release 1.0                   bound 25.13 dB, then lane 0 tap 0
                                                                     (402, 2399) after one block, model
@@ -752,7 +754,14 @@ overload_clear_wins a clearing write wins over a set in the same    idle: a clip
 =================== =============================================== =========================================
 
 The first failing lines above are those of the four-state simulator with
-each patch applied to a copy of the 1.1 sources. The three runs that carry
+each patch applied to a copy of the 1.1 sources, before the clearing case
+gained its writes to other registers. Eleven mutants of the new logic were
+also planted by hand in the four-state simulator (each compare constant, a
+set on a sample that is not accepted, the clear's bit and address, a clear
+on any write, a lost reset, the read bit at 0, the mask on I alone). Two,
+a clear by address alone and a clear on any write, survived until the
+clearing case wrote bit 3 to other registers, and all eleven fail the
+bench now. The three runs that carry
 the new cases, and the cases alone, pass in the four-state simulator.
 
 The project's own checks run on the 1.1 top in the patched copy, with the

@@ -88,6 +88,10 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 20 top   37202bc  port margin   sign-off   +37.5      0          +11.5  n/a       0      4,539     67.7%    460.1 x 230.0
 21 lane  79f16b6  release 1.0   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
 21 top   79f16b6  release 1.0   whole      +37.5      0          +11.5  n/a       0      4,539     67.7%    460.1 x 230.0
+22 top   67d2f24  ECO 1.1       routed     +30.3      0          +13.6  n/a       0      4,584     68.4%    460.1 x 230.0
+22 top   67d2f24  ECO 1.1       sign-off   +37.6      0          +11.5  n/a       0      4,541     67.7%    460.1 x 230.0
+23 top   cd27d2e  release 1.0   whole      +37.5      0          +11.5  n/a       0      4,539     67.7%    460.1 x 230.0
+24 top   fa5f99a  ECO 1.1       whole      +37.6      0          +11.5  n/a       0      4,541     67.7%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -140,10 +144,22 @@ finished when the record was written. Run 21 is release 1.0: one ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone of commit 79f16b6, which
 rebuilt both levels (the lane's DEF identical to run 11's and the top's to
 run 20's) and passed both whole runs with the release bars (signoff_3).
+Run 22 is the ECO of release 1.1 on the routed top of run 21, rebuilt
+byte-identical (eco_1): its routed row is the ECO script's own final
+report, with the cell area of the top's own cells in the layout, and its
+sign-off row is from ``--only frozen,equiv,structure,placement,routing``
+and ``--only timing``. Run 23 is a whole run of the 1.0 top's own
+configuration on the 1.0 top rebuilt by the 1.1 flow, with the lane's
+release 1.0 pass; it passed. Run 24 is a whole run of the 1.1
+configuration on run 22's layout, with ``--record``; every check passed
+but the mutant check, which stopped before its first mutant because a case
+file was missing while the patched copy's cases were being written again.
 
 Records
 -------
 
+* ``eco_1.rst``: the ECO of release 1.1, its expected and measured
+  figures.
 * ``lane_synthesis.rst``: threshold mix, synthesis effort, cell counts and
   the choice of ``TAPS``.
 * ``lane_placement.rst``: the outline, placed timing and the worst paths by
