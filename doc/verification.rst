@@ -196,12 +196,19 @@ where 25 of the 120 writes are given up after their request with seed 10
 (44 accepted, 51 refused at the status byte). The counts, with the default
 draw and 8 threads, are the following.
 
-===== ============ ============= ========= ======================
-level all modules  control logic bars      mutant check time
-===== ============ ============= ========= ======================
-top   26 of 30     14 of 20      26 and 14 760 s
-lane  27 of 30     19 of 20      26 and 14 341 s
-===== ============ ============= ========= ======================
+========= ============ ============= ========= ======================
+level     all modules  control logic bars      mutant check time
+========= ============ ============= ========= ======================
+top       26 of 30     14 of 20      26 and 14 760 s
+lane      27 of 30     19 of 20      26 and 14 341 s
+top, 1.1  26 of 30     14 of 20      26 and 14 2,970 s, whole run
+========= ============ ============= ========= ======================
+
+The last row is the mutant check of the 1.1 configuration in the release
+run of 1.1, on the patched copy's RTL and bench. Its ten survivors are the
+ten of the top above, all in logic of release 1.0. The one mutant drawn in
+the new logic in a development run, the error valid stuck at 1 in
+``pcc_rx``, was caught by workload.
 
 The lane's mutants are simulated in all eight lanes of the top level. Both
 counts come from each level's mutant check alone, on the final bench, whose
@@ -684,12 +691,16 @@ The sign-off coverage check runs every bench run on the RTL and counts lines
 and branches, each module's instances as one. With the final bench it gives
 the following, against a bar of 90% for each.
 
-===== ================== ==================
-level lines              branches
-===== ================== ==================
-top   1,091 of 1,109     529 of 546
-lane  707 of 721         368 of 381
-===== ================== ==================
+========= ================== ==================
+level     lines              branches
+========= ================== ==================
+top       1,091 of 1,109     529 of 546
+lane      707 of 721         368 of 381
+top, 1.1  1,098 of 1,116     533 of 550
+========= ================== ==================
+
+The last row is the coverage check of the 1.1 configuration in the release
+run of 1.1, on the patched copy's RTL and bench.
 
 Planted faults
 --------------

@@ -92,6 +92,8 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 22 top   67d2f24  ECO 1.1       sign-off   +37.6      0          +11.5  n/a       0      4,541     67.7%    460.1 x 230.0
 23 top   cd27d2e  release 1.0   whole      +37.5      0          +11.5  n/a       0      4,539     67.7%    460.1 x 230.0
 24 top   fa5f99a  ECO 1.1       whole      +37.6      0          +11.5  n/a       0      4,541     67.7%    460.1 x 230.0
+25 lane  bea4d13  release 1.1   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
+25 top   bea4d13  release 1.1   whole      +37.6      0          +11.5  n/a       0      4,541     67.7%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -154,12 +156,18 @@ release 1.0 pass; it passed. Run 24 is a whole run of the 1.1
 configuration on run 22's layout, with ``--record``; every check passed
 but the mutant check, which stopped before its first mutant because a case
 file was missing while the patched copy's cases were being written again.
+Run 25 is release 1.1: one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit bea4d13, which rebuilt the lane and the 1.0 top
+(both DEFs identical to run 21's), applied the ECO (its DEF identical to
+run 22's) and passed both whole runs with the release bars (signoff_4).
 
 Records
 -------
 
 * ``eco_1.rst``: the ECO of release 1.1, its expected and measured
   figures.
+* ``signoff_4.rst``: release 1.1, one ``make signoff`` from a clean clone,
+  with each step's time.
 * ``lane_synthesis.rst``: threshold mix, synthesis effort, cell counts and
   the choice of ``TAPS``.
 * ``lane_placement.rst``: the outline, placed timing and the worst paths by
