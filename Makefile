@@ -22,7 +22,7 @@ include tools/tools.mk
 include flow/handoff/handoff.mk
 include eco/eco.mk
 
-.PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane bench-ci-eco ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
+.PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
 
 # reference model and the bench's cases
@@ -39,7 +39,7 @@ cases-check:
 # testbench, coverage and mutants at both levels, as in CI, the two levels side by side
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench-ci:
-	$(MAKE) --no-print-directory -j 3 bench-ci-top bench-ci-lane bench-ci-eco
+	$(MAKE) --no-print-directory -j 3 bench-ci-top bench-ci-lane
 
 bench-ci-top:
 	mkdir -p $(BUILD)/ci && signoff run $(TOP_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/top > $(BUILD)/ci/top.log 2>&1; \
@@ -48,12 +48,6 @@ bench-ci-top:
 bench-ci-lane:
 	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/lane > $(BUILD)/ci/lane.log 2>&1; \
 		status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
-
-# the 1.1 top's bench on its patched sources
-bench-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	mkdir -p $(BUILD)/ci && signoff run $(ECO_SIGNOFF) --only lock,design,bench -j 4 --out $(BUILD)/ci/eco > $(BUILD)/ci/eco.log 2>&1; \
-		status=$$?; cat $(BUILD)/ci/eco.log; test $$status -eq 0
 
 ci: cases-check bench-ci bench-four-state bench-probes reset-four-state reset-four-state-bad lane-gate-check ci-flow
 
@@ -455,15 +449,12 @@ reset-four-state-netlist-bad:
 	grep -qx 'RESET FAIL' $(RESET_NETLIST_BUILD)/no_reset.log
 	grep -E '^unknown LANE_CLK_EN ' $(RESET_NETLIST_BUILD)/no_reset.log
 
-# The whole sign-off of release 1.1: each level rebuilt where its inputs
-# changed, the 1.0 top rebuilt and the ECO applied to it, the sign-off
-# command on the lane and on the 1.1 top, then the project's own checks on
-# the lane and the 1.1 top; every step runs, and the target fails when any
-# step failed. The top and its ECO are built while the lane's sign-off runs,
-# and the own checks run beside the top's sign-off, since neither reads what
-# the other writes. The hand-off views' port slacks are then compared with
-# both sign-off runs. The own checks of 1.1 run in the patched copy of the
-# project, so that they read its RTL, bench and cases.
+# The whole sign-off: each level rebuilt where its inputs changed, the
+# sign-off command on the lane and on the top, then the project's own checks
+# on both; every step runs, and the target fails when any step failed. The
+# top is built while the lane's sign-off runs, and the own checks run beside
+# the top's sign-off, since neither reads what the other writes. The
+# hand-off views' port slacks are then compared with both sign-off runs.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
@@ -471,7 +462,7 @@ OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-
 	flat-timing flat-timing-bad flat-clock flat-clock-bad \
 	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad \
 	lane-gate-check bench-probes handoff-liberty handoff-liberty-bad
-.PHONY: signoff signoff-top-1.0
+.PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; \
 	step() { echo "== $$*"; begin=$$(date +%s); if "$$@"; then result=pass; else result=FAIL; fi; \
@@ -479,23 +470,14 @@ signoff:
 	step python3 scripts/stages.py --build $(BUILD) lane-gds lane-views; \
 	step signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_pcc_lane.log 2>&1 & \
 	step python3 scripts/stages.py --build $(BUILD) top-gds top-views; \
-	step python3 scripts/stages.py --build $(BUILD) eco-src eco-synth eco-top eco-gds eco-views; \
 	step $(MAKE) --no-print-directory handoff; \
 	wait; \
-	step signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_tusker_pcc_eco1.log 2>&1 & \
-	for check in $(OWN_CHECKS); do step $(eco_make) $$check; done; \
+	step signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_tusker_pcc.log 2>&1 & \
+	for check in $(OWN_CHECKS); do step $(MAKE) --no-print-directory $$check; done; \
 	wait; \
 	for check in handoff-check handoff-check-bad; do step $(MAKE) --no-print-directory $$check; done; \
-	echo "== sign-off verdicts"; tail -n 1 $(BUILD)/logs/signoff_pcc_lane.log $(BUILD)/logs/signoff_tusker_pcc_eco1.log; \
+	echo "== sign-off verdicts"; tail -n 1 $(BUILD)/logs/signoff_pcc_lane.log $(BUILD)/logs/signoff_tusker_pcc.log; \
 	echo "== summary"; cat $$summary; ! grep -q '^FAIL' $$summary
-
-# the 1.0 top's own sign-off, on the 1.0 database that the target above
-# rebuilds on the way to the ECO
-signoff-top-1.0:
-	mkdir -p $(BUILD)/logs
-	python3 scripts/stages.py --build $(BUILD) lane-gds lane-views top-gds top-views
-	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_tusker_pcc.log 2>&1; \
-		status=$$?; tail -n 1 $(BUILD)/logs/signoff_tusker_pcc.log; exit $$status
 
 # flat timing and the chip's targets, on the finished levels
 .PHONY: chip-checks flat-timing flat-clock chip-vt chip-layout \

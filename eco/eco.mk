@@ -1,6 +1,9 @@
-# Release 1.1: the receive-overload change, as patches to a copy of the 1.0
-# sources and an ECO on the 1.0 routed top
-ECO := $(BUILD)/eco1
+# The procedure for a change after release: the change's RTL, model and
+# bench patches in eco/ are applied to a copy of the project, and a scripted
+# ECO stage carries it onto the routed top that make builds from main. Release
+# 1.1 was made this way (its patches are folded into the sources since 1.2);
+# with no patch in eco/, eco-src says so and stops.
+ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO)/top
 ECO_NETLIST := $(ECO)/synth/tusker_pcc.v
@@ -9,13 +12,14 @@ ECO_RTL := $(ECO_SRC)/rtl/common $(ECO_SRC)/rtl/lane $(ECO_SRC)/rtl/top
 
 .PHONY: eco-src eco-synth
 
-# The sources of 1.1 are a copy of the project with the patches, and the
+# The changed sources are a copy of the project with the patches, and the
 # bench's cases written again by the patched model. The project's own checks
-# of 1.1 run in that copy, so that they read its RTL, bench and cases. The
-# design review's faults of 1.0 are planted in the copy's RTL for the 1.1
+# of the changed top run in that copy, so that they read its RTL, bench and
+# cases. The project's faults are planted in the copy's RTL for the change's
 # sign-off.
 ECO_COPY := Makefile tools flow scripts designs eco rtl tb model tests
 eco-src:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no patch in eco/, so there is no change after release to apply"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPY) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
@@ -34,9 +38,10 @@ eco-synth:
 	$(call synthesize,tusker_pcc,$(ECO_NETLIST),flow/sdc/tusker_pcc_func.sdc,)
 	python3 scripts/netlist_stats.py $(ECO_NETLIST)
 
-# sign-off of the 1.1 top, and a make call in the patched copy that runs one
-# of the project's own checks on the lane and the 1.1 top
-ECO_SIGNOFF ?= signoff/tusker_pcc_eco1.toml
+# sign-off of the changed top (a configuration of its own, written with the
+# change), and a make call in the patched copy that runs one of the
+# project's own checks on the lane and the changed top
+ECO_SIGNOFF ?= signoff/tusker_pcc_eco.toml
 ECO_CHECK_BUILD := $(ECO)/checks
 eco_make = $(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_CHECK_BUILD)) \
 	LANE_BUILD=$(abspath $(LANE_BUILD)) TOP_BUILD=$(abspath $(ECO_TOP)) HANDOFF_TOP=$(abspath $(ECO_TOP)) \

@@ -103,14 +103,16 @@ def scalar_run(params, ref_i, ref_q, rx_i, rx_q, writes, resets):
         cancel.append((clamp(full_i, 12), clamp(full_q, 12)) if not in_reset else None)
         e_i = clamp(full_i, 14)
         e_q = clamp(full_q, 14)
+        overloaded = int(rx_i[n]) in (-2048, 2047) or int(rx_q[n]) in (-2048, 2047)
 
         for lane in lanes:
             if lane["adapting"] and lane["active"] and not in_reset:
                 regressor = lane["regressor"]
                 gradient, power = lane["acc"]
                 for t, (r_i, r_q) in enumerate(regressor):
-                    g_i, g_q = gradient[t]
-                    gradient[t] = (g_i + e_i * r_i + e_q * r_q, g_q + e_q * r_i - e_i * r_q)
+                    if not overloaded:
+                        g_i, g_q = gradient[t]
+                        gradient[t] = (g_i + e_i * r_i + e_q * r_q, g_q + e_q * r_i - e_i * r_q)
                 lane["acc"] = (gradient, power + regressor[0][0] ** 2 + regressor[0][1] ** 2)
 
     return cancel, lanes

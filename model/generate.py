@@ -8,7 +8,8 @@ import stimulus
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 REFCHECK_STEP = 64
-TOP_REGISTERS = {0x00: "ID", 0x01: "LANE_CLK_EN", 0x02: "LANE_ACTIVE", 0x04: "MU", 0x05: "DELTA"}
+TOP_REGISTERS = {0x00: "ID", 0x01: "LANE_CLK_EN", 0x02: "LANE_ACTIVE", 0x03: "LANE_STATE", 0x04: "MU",
+                 0x05: "DELTA", 0x06: "TOP_STATUS", 0x07: "SCRATCH"}
 LANE_REGISTERS = {0x00: "CTRL", 0x01: "DELAY", 0x02: "LOOP_CFG", 0x03: "LANE_STATUS"}
 
 

@@ -16,6 +16,11 @@ TOP_LANE_CLK_EN = 0x01
 TOP_LANE_ACTIVE = 0x02
 TOP_MU = 0x04
 TOP_DELTA = 0x05
+TOP_STATUS = 0x06
+ID_VALUE = 0x50434302
+
+# TOP_STATUS rx_overload, sticky, write one to clear
+STATUS_OVERLOAD = 0x8
 
 # lane registers, hops 1 to 8
 LANE_CTRL = 0x00
@@ -32,6 +37,12 @@ def im3_basis(xi, xq):
     ui = sat((xi * p) >> 11, 12)
     uq = sat((xq * p) >> 11, 12)
     return ui, uq
+
+
+def overloaded(rx_i, rx_q):
+    """Receive samples with I or Q at either end of the 12-bit range."""
+    limits = (-2048, 2047)
+    return np.isin(rx_i, limits) | np.isin(rx_q, limits)
 
 
 def step_size(power, mu, delta):
@@ -121,6 +132,30 @@ def activity(timeline):
     return gate & request & refilled & ~in_reset, in_reset
 
 
+def overload_flag(timeline, setting):
+    """TOP_STATUS rx_overload after each sample. setting marks the accepted,
+    overloaded samples. A write of bit 3 clears the flag and a core reset
+    holds it clear, but a set in the sample of a clearing write wins."""
+    length = setting.shape[0]
+    clearing = np.zeros(length, bool)
+    for sample, kind, hop, address, value in timeline.sorted_events():
+        if sample >= length:
+            continue
+        if kind == "core_reset":
+            clearing[sample:sample + value] = True
+        elif kind == "write" and hop == 0 and address == TOP_STATUS and value & STATUS_OVERLOAD:
+            clearing[sample] = True
+    flag = np.zeros(length, bool)
+    state = False
+    last = 0
+    for n in np.flatnonzero(setting | clearing):
+        flag[last:n] = state
+        state = bool(setting[n]) or (state and not clearing[n])
+        last = n
+    flag[last:] = state
+    return flag
+
+
 class Result:
     pass
 
@@ -149,6 +184,9 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
     rx_i = np.asarray(rx_i[:length], np.int64)
     rx_q = np.asarray(rx_q[:length], np.int64)
     valid = np.asarray(rx_valid[:length], bool) & ~in_reset
+
+    # an overloaded sample's error reaches the lanes as an empty sample's
+    adapt_valid = valid & ~overloaded(rx_i, rx_q)
 
     # lane state
     coef_i = np.zeros((LANES, width), np.int64)
@@ -371,7 +409,7 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
             coef_q[risen] = 0
         before_valid &= whole
         if block_adapts.any():
-            used = lane_active & valid[None, start:stop]
+            used = lane_active & adapt_valid[None, start:stop]
             ei = np.where(used, error_i[None, :], 0)
             eq = np.where(used, error_q[None, :], 0)
             gradient_i = (np.einsum("ln,lnt->lt", ei, regressor_i)
@@ -394,6 +432,7 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
     result.cancel_i = cancel_i
     result.cancel_q = cancel_q
     result.valid = valid
+    result.rx_overload = overload_flag(timeline, valid & ~adapt_valid)
     result.active = active[:, :length]
     result.history = history
     result.delay = delay.copy()

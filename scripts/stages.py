@@ -17,11 +17,6 @@ import sys
 TOOLS = ["tools/tools.mk", "tools/synth.tcl", "Makefile"]
 LANE_FLOW = ["flow/lane/*.tcl", "flow/sdc/pcc_lane_*.sdc", "scripts/*.py"] + TOOLS
 TOP_FLOW = ["flow/top/*.tcl", "flow/lane/report.tcl", "flow/sdc/tusker_pcc_*.sdc", "scripts/*.py"] + TOOLS
-# the 1.1 sources are a patched copy of all of these
-ECO_SOURCES = ["eco/*", "rtl/*/*.v", "tb/*.sv*", "tb/*/*", "model/*.py", "tests/*/*", "designs/*.json",
-               "flow/*/*", "scripts/*.py", "tools/*"] + TOOLS
-ECO_FLOW = ["flow/eco/*", "flow/top/*.tcl", "flow/lane/report.tcl", "flow/sdc/tusker_pcc_*.sdc", "scripts/*.py"] + TOOLS
-
 # name, stages read, own inputs, outputs (below the build folder)
 STAGES = [
     ("lane-synth", [], ["rtl/lane/*.v", "rtl/common/*.v", "flow/sdc/pcc_lane_func.sdc"] + TOOLS,
@@ -48,14 +43,6 @@ STAGES = [
     ("top-views", ["top-finish"], TOP_FLOW,
      ["top/views/tusker_pcc.lef", "top/views/tusker_pcc_SS.lib", "top/views/tusker_pcc_TT.lib",
       "top/views/tusker_pcc_FF.lib"]),
-    ("eco-src", [], ECO_SOURCES, ["eco1/src/Makefile", "eco1/src/tests/cases/workload.rx.hex"]),
-    ("eco-synth", ["eco-src"], ["flow/sdc/tusker_pcc_func.sdc"] + TOOLS, ["eco1/synth/tusker_pcc.v"]),
-    ("eco-top", ["eco-synth", "top-finish"], ECO_FLOW,
-     ["eco1/top/final.odb", "eco1/top/final.def", "eco1/top/final.v", "eco1/top/final.spef"]),
-    ("eco-gds", ["eco-top", "lane-gds"], ECO_FLOW, ["eco1/top/final.gds"]),
-    ("eco-views", ["eco-top"], ECO_FLOW,
-     ["eco1/top/views/tusker_pcc.lef", "eco1/top/views/tusker_pcc_SS.lib", "eco1/top/views/tusker_pcc_TT.lib",
-      "eco1/top/views/tusker_pcc_FF.lib"]),
 ]
 BY_NAME = {stage[0]: stage for stage in STAGES}
 

@@ -33,6 +33,22 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# faults of release 1.1's change: the change undone, the overload mask
+# alone undone, and review finding R18 undone. The bench's twelve runs carry
+# the overload cases: full_scale ends with the overload case, idle with the
+# clearing case and reset_tx with the reset case.
+[[fault]]
+patch = "tests/faults/overload_ignored.patch"
+fails = "bench:run/test=full_scale,seed=7"
+
+[[fault]]
+patch = "tests/faults/overload_adapts.patch"
+fails = "bench:run/test=full_scale,seed=7"
+
+[[fault]]
+patch = "tests/faults/overload_clear_wins.patch"
+fails = "bench:run/test=idle,seed=2"
+
 # faults of the design review, each put back alone in a copy of the RTL
 [[fault]]
 patch = "tests/faults/delay_clamp.patch"

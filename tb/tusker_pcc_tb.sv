@@ -34,7 +34,7 @@ module tusker_pcc_tb;
     localparam int LANE_COEF = 8'h10;
     localparam int LANE_IM3 = 8'h20;
 
-    localparam logic [31:0] ID_VALUE = 32'h5043_4301;
+    localparam logic [31:0] ID_VALUE = 32'h5043_4302;
     localparam int MU_RESET = 16'h0800;
     localparam int DELTA_RESET = 24'h000400;
     localparam int LOOP_CFG_RESET = 20'h4_0200;
@@ -245,5 +245,6 @@ module tusker_pcc_tb;
     `include "tusker_pcc_tb_checks.svh"
     `include "tusker_pcc_tb_runs.svh"
     `include "tusker_pcc_tb_discard.svh"
+    `include "tusker_pcc_tb_overload.svh"
 
 endmodule

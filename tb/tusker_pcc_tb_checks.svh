@@ -236,7 +236,7 @@
     endtask
 
     task automatic expect_top_status(input int expected, input string what);
-        reg_expect(0, TOP_STATUS, expected, 32'h0000_0007, what);
+        reg_expect(0, TOP_STATUS, expected, 32'h0000_000F, what);
     endtask
 
     int coef_i [LANES][TAPS + 2];
@@ -375,6 +375,8 @@
         int sum_q;
         int y_i;
         int y_q;
+        int v_i;
+        int v_q;
         sum_i = 0;
         sum_q = 0;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -382,8 +384,9 @@
             sum_i += y_i;
             sum_q += y_q;
         end
-        full_i = ((pattern_i(n) <<< 4) - sum_i + 8) >>> 4;
-        full_q = ((pattern_q(n) <<< 4) - sum_q + 8) >>> 4;
+        pattern_sample(n, v_i, v_q);
+        full_i = ((v_i <<< 4) - sum_i + 8) >>> 4;
+        full_q = ((v_q <<< 4) - sum_q + 8) >>> 4;
     endfunction
 
     // cancelled output of a pattern sample
@@ -559,6 +562,8 @@
         int x_q;
         int p;
         int block;
+        int v_i;
+        int v_q;
         fifo = FIFO_LATENCY + (latency_match[0] ? 0 : 1);
         reg_read(0, TOP_MU, value);
         mu = value[15:0];
@@ -569,6 +574,7 @@
             read_coefficients(lane);
         end
         block = current_period() / BLOCK + 2;
+        clip_base = BLOCK * block;
         replica_from = BLOCK * block;
         replica_to = BLOCK * block + BLOCK - 1;
         wait_period(BLOCK * block + 6 * BLOCK);
@@ -585,6 +591,13 @@
             receive_full(n, fifo, full_i, full_q);
             e_i = sat(full_i, 14);
             e_q = sat(full_q, 14);
+
+            // an overloaded sample's error counts as an empty sample's
+            pattern_sample(n, v_i, v_q);
+            if (overloaded(v_i, v_q)) begin
+                e_i = 0;
+                e_q = 0;
+            end
             for (int lane = 0; lane < LANES; lane++) begin
                 first = n - lane_delay[lane] - fifo;
                 for (int t = 0; t < TAPS + 2; t++) begin

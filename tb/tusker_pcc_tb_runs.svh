@@ -495,17 +495,29 @@
         #0;
         case (test_name)
             "workload": run_workload();
-            "idle": run_idle();
+            "idle": begin
+                run_idle();
+                run_overload_clear();
+            end
             "delay_limits": run_delay_limits();
             "drift": run_drift();
             "power_step": run_power_step();
             "column": run_column();
-            "full_scale": run_full_scale();
+            "full_scale": begin
+                run_full_scale();
+                run_overload();
+            end
             "reenable": run_reenable();
             "adapt_toggle": run_adapt_toggle();
             "reset_core": run_reset_core();
-            "reset_tx": run_reset_tx();
+            "reset_tx": begin
+                run_reset_tx();
+                run_overload_reset();
+            end
             "reset_ring": run_reset_ring();
+            "overload": run_overload();
+            "overload_reset": run_overload_reset();
+            "overload_clear": run_overload_clear();
             default: fail($sformatf("unknown test '%s'", test_name));
         endcase
         finish_bench();

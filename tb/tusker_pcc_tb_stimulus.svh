@@ -212,6 +212,45 @@
         return ((period * 91) & 1023) - 512;
     endfunction
 
+    // overloaded codes, numbered as in the reference model
+    function automatic void clip_value(input int code, inout int v_i, inout int v_q);
+        case (code)
+            0: v_i = -2048;
+            1: v_i = 2047;
+            2: v_q = -2048;
+            default: v_q = 2047;
+        endcase
+    endfunction
+
+    function automatic bit overloaded(input int v_i, input int v_q);
+        return v_i == -2048 || v_i == 2047 || v_q == -2048 || v_q == 2047;
+    endfunction
+
+    // pattern samples replaced by overloaded codes, at offsets from clip_base
+    localparam int MAX_CLIPS = 32;
+    int clip_base = 0;
+    int clip_count = 0;
+    int clip_offset [MAX_CLIPS];
+    int clip_code [MAX_CLIPS];
+
+    function automatic void pattern_sample(input int period, output int v_i, output int v_q);
+        v_i = pattern_i(period);
+        v_q = pattern_q(period);
+        for (int k = 0; k < clip_count; k++) begin
+            if (period == clip_base + clip_offset[k]) begin
+                clip_value(clip_code[k], v_i, v_q);
+            end
+        end
+    endfunction
+
+    // single samples past the scenario: one accepted sample, a clipped one
+    // in the rejected cycle of a period, and clipped values in empty periods
+    int tail_period = -1;
+    int tail_i = 0;
+    int tail_q = 0;
+    int rejected_code = -1;
+    int empty_code = -1;
+
     task automatic drive_receive();
         int entry;
         int period;
@@ -228,8 +267,7 @@
             // receive pattern past the scenario, checked against the frozen sets
             period = (cycle - stream_edge) / 2;
             mode = REPLICA;
-            v_i = pattern_i(period);
-            v_q = pattern_q(period);
+            pattern_sample(period, v_i, v_q);
             rx_i <= 12'(v_i);
             rx_q <= 12'(v_q);
             rx_valid <= 1'b1;
@@ -247,6 +285,24 @@
             rx_i <= rx_words[period][23:12];
             rx_q <= rx_words[period][11:0];
             rx_valid <= 1'b1;
+        end else if (stream_on && cycle >= stream_edge && ((cycle - stream_edge) % 2) == 0
+            && (cycle - stream_edge) / 2 == tail_period) begin
+            period = tail_period;
+            mode = EXACT;
+            v_i = tail_i;
+            v_q = tail_q;
+            rx_i <= 12'(v_i);
+            rx_q <= 12'(v_q);
+            rx_valid <= 1'b1;
+        end else if (stream_on && rejected_code >= 0 && cycle >= stream_edge && ((cycle - stream_edge) % 2) == 1) begin
+            mode = DROP;
+            v_i = 700;
+            v_q = -700;
+            clip_value(rejected_code, v_i, v_q);
+            rejected_code = -1;
+            rx_i <= 12'(v_i);
+            rx_q <= 12'(v_q);
+            rx_valid <= 1'b1;
         end else if (stream_on && wrong_phase_request) begin
             wrong_phase_request = 1'b0;
             mode = DROP;
@@ -255,6 +311,13 @@
             rx_i <= 12'd1000;
             rx_q <= -12'sd1000;
             rx_valid <= 1'b1;
+        end else if (empty_code >= 0) begin
+            v_i = 0;
+            v_q = 0;
+            clip_value(empty_code, v_i, v_q);
+            rx_i <= 12'(v_i);
+            rx_q <= 12'(v_q);
+            rx_valid <= 1'b0;
         end else begin
             v_i = 0;
             v_q = 0;

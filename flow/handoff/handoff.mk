@@ -7,12 +7,12 @@ HANDOFF_LEVELS := pcc_lane tusker_pcc
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECK_CORNERS := SS FF
-# the top's views are those of release 1.1, after the ECO; for 1.0 give
-# HANDOFF_TOP=build/top, HANDOFF_REPORT_tusker_pcc=tusker_pcc and HANDOFF_RELEASE=1.0
-HANDOFF_TOP ?= $(ECO_TOP)
+# the top's views are those that main builds; a top changed after release
+# gives HANDOFF_TOP, HANDOFF_REPORT_tusker_pcc and HANDOFF_RELEASE
+HANDOFF_TOP ?= $(TOP_BUILD)
 HANDOFF_REPORT_pcc_lane ?= pcc_lane
-HANDOFF_REPORT_tusker_pcc ?= tusker_pcc_eco1
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_REPORT_tusker_pcc ?= tusker_pcc
+HANDOFF_RELEASE ?= 1.2
 STA ?= sta
 
 HANDOFF_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\

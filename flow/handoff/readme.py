@@ -95,7 +95,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--arrivals", required=True, help="folder of arrival.tcl's outputs")
-    parser.add_argument("--release", choices=("1.0", "1.1"), required=True)
+    parser.add_argument("--release", choices=("1.0", "1.1", "1.2"), required=True)
     args = parser.parse_args()
 
     files = []
@@ -134,7 +134,11 @@ def main():
         "",
         "The lane holds no SRAM, so its views are not estimates.",
     ])
-    if args.release == "1.1":
+    if args.release == "1.2":
+        release = ("They are the views of release 1.2, whose top is laid out again with the clock gates "
+                   "of the idle-power change and a compact clk_tx domain; its ports and registers are "
+                   "those of 1.1, and the lane's views are those of 1.0.")
+    elif args.release == "1.1":
         release = ("They are the views of release 1.1, whose top is the ECO on the 1.0 routed top "
                    "that adds the receive-overload flag; the lane's views are those of 1.0.")
     else:

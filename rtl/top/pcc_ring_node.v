@@ -18,10 +18,11 @@ module pcc_ring_node #(
     output reg [15:0] mu,
     output reg [23:0] delta,
     input [23:0] lane_state,
-    input [2:0] top_status
+    input [2:0] top_status,
+    input overload_set
 );
 
-    localparam [31:0] ID_VALUE = 32'h5043_4301;
+    localparam [31:0] ID_VALUE = 32'h5043_4302;
 
     wire req;
     wire req_write;
@@ -37,6 +38,7 @@ module pcc_ring_node #(
     wire write_strobe;
     reg [31:0] read_data;
     reg [31:0] scratch;
+    reg rx_overload;
     wire address_ok;
     wire unused_engine_quiet;
     reg [RING_RESET_DELAY-1:0] ring_reset_q;
@@ -128,6 +130,18 @@ module pcc_ring_node #(
         end
     end
 
+    // sticky overload flag, write one to clear
+    // A set in the cycle of a clearing write wins, so no clip is lost.
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            rx_overload <= 1'b0;
+        end else if (overload_set) begin
+            rx_overload <= 1'b1;
+        end else if (write_strobe && access_address == 8'h06 && access_wdata[3]) begin
+            rx_overload <= 1'b0;
+        end
+    end
+
     always @(*) begin
         case (access_address)
             8'h00: read_data = ID_VALUE;
@@ -136,7 +150,7 @@ module pcc_ring_node #(
             8'h03: read_data = {8'd0, lane_state};
             8'h04: read_data = {16'd0, mu};
             8'h05: read_data = {8'd0, delta};
-            8'h06: read_data = {29'd0, top_status};
+            8'h06: read_data = {28'd0, rx_overload, top_status};
             8'h07: read_data = scratch;
             default: read_data = 32'd0;
         endcase

@@ -14,7 +14,8 @@ module pcc_rx (
     output wire [13:0] error_i,
     output wire [13:0] error_q,
     output wire        error_valid,
-    output wire        error_load
+    output wire        error_load,
+    output wire        overload_set
 );
 
     function [11:0] saturate_12;
@@ -66,6 +67,11 @@ module pcc_rx (
 
     wire accept = rx_valid_q & rx_window;
 
+    // a clipped sample's error goes out as an empty sample's
+    wire overload_i = (rx_i_q == 12'h800) | (rx_i_q == 12'h7ff);
+    wire overload_q = (rx_q_q == 12'h800) | (rx_q_q == 12'h7ff);
+    wire overload = overload_i | overload_q;
+
     // output registers
     always @(posedge clk) begin
         if (rx_window) begin
@@ -84,7 +90,8 @@ module pcc_rx (
 
     assign error_i = saturate_14(full_i);
     assign error_q = saturate_14(full_q);
-    assign error_valid = accept;
+    assign error_valid = accept & ~overload;
+    assign overload_set = accept & overload;
     assign error_load = rx_window;
 
 endmodule

@@ -98,6 +98,7 @@ module tusker_pcc (
     wire [13:0] error_q;
     wire        error_valid;
     wire        error_load;
+    wire        overload_set;
 
     // step
     wire [191:0] power_data;
@@ -156,7 +157,8 @@ module tusker_pcc (
         .mu              (mu),
         .delta           (delta),
         .lane_state      ({active, refilled, gate_open}),
-        .top_status      ({fifo_error, fifo_running, rx_phase_error})
+        .top_status      ({fifo_error, fifo_running, rx_phase_error}),
+        .overload_set    (overload_set)
     );
 
     pcc_timing u_timing (
@@ -193,7 +195,8 @@ module tusker_pcc (
         .error_i      (error_i),
         .error_q      (error_q),
         .error_valid  (error_valid),
-        .error_load   (error_load)
+        .error_load   (error_load),
+        .overload_set (overload_set)
     );
 
     pcc_summer u_summer (

@@ -1,273 +1,0 @@
-include = "signoff/tusker_pcc.limits.toml"
-design = "designs/tusker_pcc_eco1.json"
-
-[files]
-synth = "build/eco1/synth/tusker_pcc.v"
-def = "build/eco1/top/final.def"
-gds = "build/eco1/top/final.gds"
-
-# The ECO starts from the routed top of release 1.0 and may change only its
-# logic. The gates listed are the released cones of u_bcast.west_error_valid
-# and u_ring.u_core.ack_rdata[0], [1] and [3], left without loads once those
-# registers take their new cones and swept by the ECO. The new flop
-# u_ring.rx_overload joins a clk_core leaf of the released tree.
-[frozen]
-start = "build/top/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_33796_", "_31388_", "_31393_", "_31401_", "_31387_", "_31391_", "_31400_", "_31386_", "_31389_", "_31390_", "_31399_", "_31398_", "_31364_", "_31372_", "u_ring.rx_overload$_SDFFE_PP0P_"]
-reason = "the fourteen gates are the released cones' gates that the ECO leaves without loads and removes, and the flop is the new sticky overload flag, a new sink of one clk_core leaf"
-
-# targets of the ECO, from the expected figures of its run record: 34 gates
-# and a flop added, 14 to 21 released gates removed, about 120 to 140 nets
-# rerouted, no released cell moved or resized
-[[goal]]
-figure = "cells_added"
-max = 40
-
-[[goal]]
-figure = "cells_removed"
-max = 21
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 150
-
-# the history SRAM by the abstract that the floorplan writes, with room for
-# the router at its pin edge
-[[macro]]
-name = "fakeram_256x128"
-lef = "build/top/fakeram_256x128.lef"
-model = ["tb/models/fakeram_256x128.v"]
-
-# the hardened lane, by the views of its own flow
-[[macro]]
-name = "pcc_lane"
-lef = "build/lane/views/pcc_lane.lef"
-gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/pcc_lane_SS.lib", typical = "build/lane/views/pcc_lane_TT.lib", fast = "build/lane/views/pcc_lane_FF.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/tusker_pcc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/tusker_pcc_shift.sdc"]
-
-[power]
-workload = "test=workload,seed=1,cases="
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
-# faults of release 1.1: its change undone, the overload mask alone undone,
-# and finding R18 undone. The bench's twelve runs carry the overload cases:
-# full_scale ends with the overload case, idle with the clearing case and
-# reset_tx with the reset case.
-[[fault]]
-patch = "eco/faults/overload_ignored.patch"
-fails = "bench:run/test=full_scale,seed=7,cases="
-
-[[fault]]
-patch = "eco/faults/overload_adapts.patch"
-fails = "bench:run/test=full_scale,seed=7,cases="
-
-[[fault]]
-patch = "eco/faults/overload_clear_wins.patch"
-fails = "bench:run/test=idle,seed=2,cases="
-
-# faults of the design review, each put back alone in the 1.1 copy of the
-# RTL; make eco-src writes these patches from the 1.0 ones
-[[fault]]
-patch = "build/eco1/faults/delay_clamp.patch"
-fails = "bench:run/test=delay_limits,seed=3,cases="
-
-[[fault]]
-patch = "build/eco1/faults/step_pending.patch"
-fails = "bench:run/test=drift,seed=4,cases="
-
-[[fault]]
-patch = "build/eco1/faults/gate_closed_reset.patch"
-fails = "bench:run/test=reset_core,seed=10,cases="
-
-[[fault]]
-patch = "build/eco1/faults/fifo_unit_reset.patch"
-fails = "bench:run/test=reset_core,seed=10,cases="
-
-[[fault]]
-patch = "build/eco1/faults/gated_access.patch"
-fails = "bench:run/test=idle,seed=2,cases="
-
-# No legal port traffic reaches this finding, since only one packet may be
-# on the ring, so the lane gate's own bench catches it.
-[[fault]]
-patch = "build/eco1/faults/gate_close_quiet.patch"
-command = "make eco-check-lane-gate-check"
-says = "GATE FAIL"
-
-[[fault]]
-patch = "build/eco1/faults/sample_phase.patch"
-fails = "bench:run/test=reset_core,seed=10,cases="
-
-[[fault]]
-patch = "build/eco1/faults/gradient_discard.patch"
-fails = "bench:run/test=workload,seed=1,cases="
-
-# Faults that only the bench's probes see. Sign-off's bench may not reach
-# inside the design, so the bench runs with the probes bound catch them.
-[[fault]]
-patch = "build/eco1/faults/broadcast_extra_stage.patch"
-command = "make eco-check-bench-probes"
-says = "BENCH FAIL"
-
-[[fault]]
-patch = "build/eco1/faults/ring_node_early.patch"
-command = "make eco-check-bench-probes"
-says = "BENCH FAIL"
-
-# ports that the specification's limits leave to the implementation
-[[timing.port]]
-name = "rst_*"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_in[48]"
-modes = ["func"]
-input_ns = [0.0, 2.25]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_out[48]"
-modes = ["func"]
-output_ns = [0.0, 2.25]
-load_ff = 4.0
-
-[[timing.port]]
-name = "scan_in[49]"
-modes = ["func"]
-input_ns = [0.0, 0.91]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_in[50]"
-modes = ["func"]
-input_ns = [0.0, 0.91]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_out[49]"
-modes = ["func"]
-output_ns = [0.0, 0.91]
-load_ff = 4.0
-
-[[timing.port]]
-name = "scan_out[50]"
-modes = ["func"]
-output_ns = [0.0, 0.91]
-load_ff = 4.0
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.364]
-output_ns = [0.0, 0.409]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-# scan, added after synthesis
-# The top's own chain segments sit between the scan inputs and the first
-# lane, so the first lane's scan inputs are rewired; with scan_en at 0 the
-# lanes ignore them.
-[[inserted]]
-hold = { scan_en = 0, "u_lane_0/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement, through the lanes' own chains; the RTL ties scan_out[50:49] low and connects the first lane's scan inputs to the ports"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_reset.u_sync_core.stage0", "u_reset.u_sync_core.stage1"]
-modes = ["func"]
-reason = "asynchronous assertion, release through two clk_core flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_tx_n"]
-to = ["u_reset.u_sync_tx.stage0", "u_reset.u_sync_tx.stage1"]
-modes = ["func"]
-reason = "asynchronous assertion, release through two clk_tx flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_ring_n"]
-to = ["u_reset.u_sync_ring.stage0", "u_reset.u_sync_ring.stage1"]
-modes = ["func"]
-reason = "asynchronous assertion, release through two clk_ring flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_tx_n"]
-to = ["u_fifo.tx_reset_delay", "u_fifo.u_sync_core_reset.stage0", "u_fifo.u_sync_core_reset.stage1", "u_fifo.u_sync_tx_reset.stage0"]
-modes = ["func"]
-reason = "the clk_tx reset's assertion through its synchronizer's clear reaches only the write pointer's reset delay and the FIFO's reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_ring_n"]
-to = ["u_reset.ring_lane_q", "u_ring.ring_reset_q"]
-modes = ["func"]
-reason = "the ring reset's assertion through its synchronizer's clear reaches only the lane and node reset stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset.u_sync_core.stage1", "u_reset.u_sync_tx.stage1"]
-modes = ["func"]
-reason = "each domain's synchronized reset enters the FIFO's other side through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_lane_*.ring_quiet", "u_ring.u_core.ack", "u_ring.u_core.allow_q", "u_ring.u_engine.req"]
-reason = "Gray write pointer of the reference FIFO, each lane node's quiet flag, and the ring handshake's request, acknowledge and allowance, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_engine.req_write", "u_ring.u_engine.req_address", "u_ring.u_engine.req_wdata"]
-reason = "held while the request is high and taken in clk_core only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_core.ack_rdata", "u_ring.u_core.ack_status"]
-reason = "held while the acknowledge is high and taken in clk_ring only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo.g_entry[*].word_q"]
-reason = "FIFO words, read in clk_core only once the synchronized Gray write pointer shows them written"
-
-# The core reset synchronizer clears asynchronously, and its output is the
-# synchronous reset of every clk_core register, so the pin's assertion
-# reaches their reset logic unclocked. Each register then stays in reset for
-# at least two more cycles, which overwrites any value taken in the
-# assertion cycle.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["func"]
-reason = "asynchronous assertion of the core reset into the synchronous reset of the clk_core registers, which stays asserted for at least two cycles after release of the pin"
