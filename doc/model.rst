@@ -317,3 +317,65 @@ A lanes line is checked against the reads of kind 0x03: DELAY within
 ``delay_lo`` to ``delay_hi`` (flag bit 0), LANE_STATUS bits 1 and 0 equal to
 ``status`` (flag bit 1), and every COEF and IM3 read at most ``coef_bound``
 in magnitude (flag bit 2).
+
+Clock-gating scenarios
+----------------------
+
+The clock-gating bench compares every cancelled output and some register
+reads bit for bit, so its scenarios are built so that the asynchronous ring
+timing cannot change them. Each event whose sample the bench does not fix
+(a ring write, the end of a refill, a FIFO restart) lies in a stretch
+without valid receive samples that starts two blocks before the event can
+act and ends one block after it can have acted, so that no gradient meets
+it and every update before it has been applied. The generator runs the
+model for both FIFO latencies, for writes that reach clk_core 12, 24 and
+72 periods after their packet starts and, with a tx reset, for FIFO
+restarts 2, 10 and 20 periods after its release. It fails unless every run
+of one latency gives the same compared outputs and reads, and unless each
+stretch between FIFO restarts depends only on its own latency. The lanes
+adapt with the loop off, so a delay never depends on the latency.
+
+================= ======= =========================================================================
+scenario          periods content
+================= ======= =========================================================================
+gate_flush        12,288  seven lanes adapting; lane 1 (the last of its column), then lanes 2 and 6
+                          (a whole column), then the last four lanes cleared from LANE_CLK_EN by one
+                          write each with their active bits left set; lanes 1, 2 and 6 reopened
+gate_enable_alone 12,288  lane 2's clock enable cleared alone while lane 6 adapts; LANE_STATE and
+                          lane 6's set read exactly; lane 2 reopened and its kept set read
+                          during its refill
+gate_history_gap  12,288  lane 3 stopped in order and lane 0 by its clock enable alone, restarted
+                          after 1,931 and 700 samples
+gate_reset_core   10,240  rst_core_n for 32 periods from 6,144 with lanes 2, 5 and 6 closed, then
+                          LANE_CLK_EN written in the first ring cycle after the release
+gate_reset_tx     10,240  rst_tx_n for 16 periods with lanes 1, 5 and 6 closed, lane 6 reopened in
+                          the first ring cycle after the release
+gate_reset_ring   10,240  rst_ring_n for 16 periods with lanes 3, 5 and 7 closed, lane 5 reopened
+                          in the ring node's first cycle out of reset
+gate_sweep        16,384  LANE_ACTIVE set and no lane opened; the bench opens lanes itself
+================= ======= =========================================================================
+
+Their files differ from the other scenarios' in three ways. The receive
+samples and the expected outputs are in one file, a read of kind 0x02 takes
+its expected value from a file of its own, and the events file adds two
+kinds.
+
+===================== ==========================================================================================
+file                  one line
+===================== ==========================================================================================
+``NAME.stream.hex``   ``{flags[3:0], rx_i, rx_q, cancel_i and cancel_q at F, cancel_i and cancel_q at F + 1}``,
+                      12 bits each, for one period; flag bit 0 is ``rx_valid``, and bit 1 marks an output that
+                      must come and is compared, so a sample with bit 0 alone must be dropped
+``NAME.reads.hex``    ``{value at F[31:0], value at F + 1[31:0]}`` for each read of kind 0x02, in event order
+``NAME.events.hex``   as above, with kinds 0x04 and 0x06
+``NAME.refcheck.hex`` as above
+===================== ==========================================================================================
+
+====== ================================================================================
+kind   meaning
+====== ================================================================================
+0x04   ring write of data to register b at hop a, started in the first clk_ring cycle
+       after the reset event before it, or for a ring reset in the top level's node's
+       first cycle out of reset, status 0x01
+0x06   ring read of register b at hop a, expecting status 0x02 (refused)
+====== ================================================================================

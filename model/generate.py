@@ -11,6 +11,8 @@ REFCHECK_STEP = 64
 TOP_REGISTERS = {0x00: "ID", 0x01: "LANE_CLK_EN", 0x02: "LANE_ACTIVE", 0x03: "LANE_STATE", 0x04: "MU",
                  0x05: "DELTA", 0x06: "TOP_STATUS", 0x07: "SCRATCH"}
 LANE_REGISTERS = {0x00: "CTRL", 0x01: "DELAY", 0x02: "LOOP_CFG", 0x03: "LANE_STATUS"}
+LANE_KINDS = (scenarios.EVENT_WRITE, scenarios.EVENT_READ_VALUE, scenarios.EVENT_READ_LANE,
+              scenarios.EVENT_WRITE_FIRST, scenarios.EVENT_READ_REFUSED)
 
 
 def options(argv=None):
@@ -31,7 +33,7 @@ def header(name, what, args):
             " scenario %s, %s\n" % (args.taps, args.d_min, args.d_max, args.fifo_latency, name, what))
 
 
-def event_lines(scenario):
+def event_lines(scenario, exact=False):
     events = []
     for lane in range(pcc.LANES):
         events.append((0, scenarios.EVENT_SEED, lane, scenario.modes[lane], scenario.seeds[lane]))
@@ -43,12 +45,14 @@ def event_lines(scenario):
     events.sort(key=lambda event: (event[0], order.get(event[1], 2)))
     lines = []
     for period, kind, a, b, data in events:
-        if kind in (scenarios.EVENT_WRITE, scenarios.EVENT_READ_VALUE, scenarios.EVENT_READ_LANE) and a >= 1:
+        if kind in LANE_KINDS and a >= 1:
             lane_index = a - 1
             hop = lane_index + 1 if lane_index < 4 else 12 - lane_index
         else:
             hop = a
-        text = "%06x%02x%02x%02x%08x // %s" % (period, kind, hop, b, data, describe(kind, a, b, data))
+        if data is None:
+            data = 0
+        text = "%06x%02x%02x%02x%08x // %s" % (period, kind, hop, b, data, describe(kind, a, b, data, exact))
         lines.append(text + "\n")
     return lines
 
@@ -63,9 +67,15 @@ def register_name(hop, address):
     return "lane %d %s" % (hop - 1, LANE_REGISTERS.get(address, "0x%02x" % address))
 
 
-def describe(kind, a, b, data):
+def describe(kind, a, b, data, exact=False):
     if kind == scenarios.EVENT_WRITE:
         return "write %s = 0x%x" % (register_name(a, b), data)
+    if kind == scenarios.EVENT_WRITE_FIRST:
+        return "write %s = 0x%x in the first ring cycle after the reset" % (register_name(a, b), data)
+    if kind == scenarios.EVENT_READ_REFUSED:
+        return "read %s, expect refused" % register_name(a, b)
+    if kind == scenarios.EVENT_READ_VALUE and exact:
+        return "read %s, expect the value of the reads file" % register_name(a, b)
     if kind == scenarios.EVENT_READ_VALUE:
         return "read %s, expect 0x%08x" % (register_name(a, b), data)
     if kind == scenarios.EVENT_READ_LANE:
@@ -136,7 +146,55 @@ def main(argv=None):
         final = rows[-1]["erle"]
         print("%-13s final window ERLE F=%d %.1f dB, F=%d %.1f dB, %d windows checked"
               % (name, f_low, final[:3].min(), f_low + 1, final[3:6].min(), len(converged)))
+
+    for scenario, outcome in scenarios.evaluate_gating(params, args.fifo_latency, args.only, args.workers):
+        write_gating(scenario, outcome, args)
     return 0
+
+
+def write_gating(scenario, outcome, args):
+    """Files of the clock-gating bench: the events, every period's receive
+    sample and exact cancelled output for both FIFO latencies, the exact
+    value of every read, and the reference check."""
+    name = scenario.name
+    base = os.path.join(args.out, name)
+    f_low = args.fifo_latency
+    write(base + ".events.hex",
+          header(name, "events {period[23:0], kind[7:0], a[7:0], b[7:0], data[31:0]}", args),
+          event_lines(scenario, exact=True))
+
+    low, high = outcome["expected"][f_low][0], outcome["expected"][f_low + 1][0]
+    lines = []
+    compared = 0
+    for n in range(scenario.length):
+        shown = bool(low[0][n])
+        if shown != bool(high[0][n]):
+            raise ValueError("%s: period %d has an output for one FIFO latency only" % (name, n))
+        flags = int(scenario.valid[n]) | (int(shown) << 1)
+        compared += shown
+        lines.append("%01x%03x%03x%03x%03x%03x%03x\n" % (
+            flags, int(outcome["rx_i"][n]) & 0xFFF, int(outcome["rx_q"][n]) & 0xFFF,
+            int(low[1][n]) & 0xFFF, int(low[2][n]) & 0xFFF, int(high[1][n]) & 0xFFF, int(high[2][n]) & 0xFFF))
+    write(base + ".stream.hex",
+          header(name, "per period {flags[3:0], rx_i, rx_q, cancel_i and cancel_q at F, the same at F + 1};"
+                 " flags bit 0 rx_valid, bit 1 output compared", args), lines)
+
+    values = []
+    for index, event in enumerate(outcome["reads"]):
+        period, kind, hop, address, value = scenario.events[event]
+        values.append("%08x%08x // period %d, %s\n" % (
+            outcome["expected"][f_low][1][index], outcome["expected"][f_low + 1][1][index], period,
+            register_name(hop, address)))
+    write(base + ".reads.hex", header(name, "exact value of each read {at F, at F + 1}, in event order", args),
+          values)
+
+    check = []
+    for k in range(0, scenario.length, REFCHECK_STEP):
+        check.append("%048x\n" % stimulus.reference_word(outcome["port_i"], outcome["port_q"], k))
+    write(base + ".refcheck.hex", header(name, "reference bus word of every 64th sample period", args), check)
+
+    print("%-17s %d periods, %d outputs and %d reads exact over %d model runs"
+          % (name, scenario.length, compared, len(values), outcome["runs"]))
 
 
 if __name__ == "__main__":

@@ -89,6 +89,13 @@ class Timeline:
 
 def activity(timeline):
     """Per-sample effective active bit of each lane and the core reset mask."""
+    gate, request, refilled, in_reset = lane_state(timeline)
+    return gate & request & refilled & ~in_reset, in_reset
+
+
+def lane_state(timeline):
+    """Per-sample gate, active request and refilled bits of each lane, as
+    LANE_STATE and LANE_ACTIVE show them, and the core reset mask."""
     length = timeline.length
     gate = np.zeros((LANES, length), bool)
     request = np.zeros((LANES, length), bool)
@@ -129,7 +136,7 @@ def activity(timeline):
         elif kind == "write" and hop == 0 and address == TOP_LANE_ACTIVE:
             for lane in range(LANES):
                 request[lane, sample:] = bool((value >> lane) & 1)
-    return gate & request & refilled & ~in_reset, in_reset
+    return gate, request, refilled, in_reset
 
 
 def overload_flag(timeline, setting):
@@ -244,6 +251,8 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
         history["replica_q"] = np.zeros((LANES, length), np.int64)
         history["error_i"] = np.zeros(length, np.int64)
         history["error_q"] = np.zeros(length, np.int64)
+        history["set_i"] = np.zeros((blocks, LANES, width), np.int64)
+        history["set_q"] = np.zeros((blocks, LANES, width), np.int64)
 
     tap_offset = np.concatenate([np.arange(taps), np.arange(1, 3)])
     is_im3 = np.arange(width) >= taps
@@ -426,6 +435,9 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
 
         history["delay"][block] = delay
         history["adapting"][block] = block_adapts
+        if trace:
+            history["set_i"][block] = coef_i
+            history["set_q"][block] = coef_q
         history["coef_peak"][block] = np.maximum(np.abs(coef_i).max(1), np.abs(coef_q).max(1))
 
     result = Result()

@@ -1,3 +1,4 @@
+import bisect
 import itertools
 
 import numpy as np
@@ -585,3 +586,307 @@ def evaluate(params, fifo_latency, names=None, workers=4):
         with multiprocessing.Pool(workers) as pool:
             return pool.map(_evaluate, tasks)
     return [_evaluate(task) for task in tasks]
+
+
+# Scenarios of the clock-gating bench. Its cancelled outputs and register
+# reads are compared bit for bit, so every event whose sample is not fixed
+# by the bench (a ring write, a refill that ends, a FIFO restart) lies in a
+# stretch without valid receive samples, and every model run below, over
+# the whole range of those samples, must give the same compared values.
+GATING_LATENCIES = (12, 24, 72)
+GATING_RESTARTS = (2, 10, 20)
+GATING_SLACK = 32
+EVENT_WRITE_FIRST = 0x04
+EVENT_READ_REFUSED = 0x06
+COEF_ADDRESSES = (0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x20, 0x21, 0x22, 0x23)
+
+
+class GatingScenario(Scenario):
+    def __init__(self, name, number, length, summary):
+        super().__init__(name, number, length, summary)
+        self.valid = np.ones(length, bool)
+
+    # no valid receive sample from two blocks before the earliest sample at
+    # which an event can act to one block after the latest, so that no
+    # gradient meets it and every update before it has been applied
+    def gap(self, period, lo=GATING_LATENCIES[0], hi=GATING_LATENCIES[-1] + GATING_SLACK):
+        first = (period + lo) // pcc.BLOCK * pcc.BLOCK - 2 * pcc.BLOCK
+        last = -(-(period + hi) // pcc.BLOCK) * pcc.BLOCK + pcc.BLOCK
+        self.valid[max(0, first):last] = False
+
+    def write_first(self, period, hop, address, value):
+        self.events.append((period, EVENT_WRITE_FIRST, hop, address, value))
+
+    # the expected value comes from the model
+    def read_exact(self, period, hop, address):
+        self.events.append((period, EVENT_READ_VALUE, hop, address, None))
+
+    def read_refused(self, period, hop, address):
+        self.events.append((period, EVENT_READ_REFUSED, hop, address, 0))
+
+    def read_set(self, period, lane, addresses=COEF_ADDRESSES):
+        for address in addresses:
+            self.read_exact(period, lane + 1, address)
+            period += SPACING
+        return period
+
+    def activate(self, period, mask):
+        self.write(period, 0, pcc.TOP_LANE_ACTIVE, mask)
+        self.gap(period)
+        return period + SPACING
+
+
+def gating_configure(scenario, start, lanes, delays, ctrl=CTRL_ADAPT):
+    """LANE_CLK_EN, MU, CTRL and DELAY of each lane, then LANE_ACTIVE once the
+    histories are refilled; returns the period after the last write."""
+    mask = sum(1 << lane for lane in lanes)
+    period = start
+    scenario.write(period, 0, pcc.TOP_LANE_CLK_EN, mask)
+    period += SPACING
+    scenario.write(period, 0, pcc.TOP_MU, MU)
+    period += SPACING
+    for lane in lanes:
+        scenario.write(period, lane + 1, pcc.LANE_CTRL, ctrl)
+        period += SPACING
+        scenario.write(period, lane + 1, pcc.LANE_DELAY, delays[lane])
+        period += SPACING
+    period = max(period, start + pcc.HISTORY + SPACING)
+    return scenario.activate(period, mask)
+
+
+def build_gating(params):
+    scenarios = []
+    spread = (40, 97, 233, 377, 512, 655, 901, 1187)
+    offsets = (0, 1, -1, 0, 1, 0, -1, 1)
+
+    # R19: the last lane of a column, both lanes of a column and the last
+    # lanes of all cleared by one write each, with their active bits left set
+    s = GatingScenario("gate_flush", 18, 12288, "column and spine stages closed by single LANE_CLK_EN writes")
+    delays = default_delays(s, spread, offsets)
+    s.paths[5] = None
+    enabled = [0, 1, 2, 3, 4, 6, 7]
+    mask = sum(1 << lane for lane in enabled)
+    gating_configure(s, 64, enabled, delays)
+    mask &= ~0x02
+    s.write(4608, 0, pcc.TOP_LANE_CLK_EN, mask)
+    s.gap(4608)
+    mask &= ~0x44
+    s.write(6144, 0, pcc.TOP_LANE_CLK_EN, mask)
+    s.gap(6144)
+    s.write(7680, 0, pcc.TOP_LANE_CLK_EN, 0)
+    s.gap(7680)
+    s.read_exact(7680 + 2 * SPACING, 0, 0x03)
+    s.read_refused(7680 + 3 * SPACING, 4, pcc.LANE_CTRL)
+    s.write(8704, 0, pcc.TOP_LANE_CLK_EN, 0x46)
+    s.gap(8704 + pcc.HISTORY)
+    s.read_exact(8704 + 2 * SPACING, 0, 0x03)
+    scenarios.append(s)
+
+    # R20: lane 2's clock enable cleared alone while lane 6 adapts; every set
+    # read back, lane 2's while its gate is open again and it refills
+    s = GatingScenario("gate_enable_alone", 19, 12288, "lane 2's clock enable cleared alone, active bit left set")
+    delays = default_delays(s, spread, offsets)
+    gating_configure(s, 64, list(range(pcc.LANES)), delays)
+    s.write(4096, 0, pcc.TOP_LANE_CLK_EN, 0xFB)
+    s.gap(4096)
+    period = 6144
+    s.gap(period, hi=14 * SPACING + GATING_LATENCIES[-1] + GATING_SLACK)
+    s.read_exact(period, 0, 0x03)
+    s.read_exact(period + SPACING, 0, pcc.TOP_LANE_ACTIVE)
+    s.read_refused(period + 2 * SPACING, 3, pcc.LANE_CTRL)
+    s.read_set(period + 3 * SPACING, 6)
+    s.write(8448, 0, pcc.TOP_LANE_CLK_EN, 0xFF)
+    s.read_exact(8448 + SPACING, 0, 0x03)
+    s.read_set(8448 + 2 * SPACING, 2, COEF_ADDRESSES[:8])
+    s.gap(8448 + pcc.HISTORY)
+    scenarios.append(s)
+
+    # R21: lane 3 stopped in order and lane 0 by its clock enable alone,
+    # each restarted after a gap that is not a multiple of the history
+    s = GatingScenario("gate_history_gap", 20, 12288, "lanes 3 and 0 restarted after gaps of 1,931 and 700 samples")
+    delays = default_delays(s, spread, offsets)
+    gating_configure(s, 64, list(range(pcc.LANES)), delays)
+    s.write(4096, 0, pcc.TOP_LANE_ACTIVE, 0xF7)
+    s.gap(4096)
+    s.write(4224, 0, pcc.TOP_LANE_CLK_EN, 0xF7)
+    s.write(4480, 0, pcc.TOP_LANE_CLK_EN, 0xF6)
+    s.gap(4480)
+    s.write(4480 + 700, 0, pcc.TOP_LANE_CLK_EN, 0xF7)
+    s.gap(4480 + 700 + pcc.HISTORY)
+    s.write(4224 + 1931, 0, pcc.TOP_LANE_CLK_EN, 0xFF)
+    s.read_exact(4224 + 1931 + SPACING, 0, 0x03)
+    s.activate(4224 + 1931 + pcc.HISTORY + SPACING, 0xFF)
+    scenarios.append(s)
+
+    # one domain reset with lanes closed, and a ring write in the first
+    # cycle after it
+    for number, domain, closed in ((21, "core", (2, 5, 6)), (22, "tx", (1, 5, 6)), (23, "ring", (3, 5, 7))):
+        s = GatingScenario("gate_reset_" + domain, number, 10240, "%s reset at period 6144 with lanes %s closed"
+                           % (domain, ", ".join("%d" % lane for lane in closed)))
+        delays = default_delays(s, spread, offsets)
+        gating_configure(s, 64, list(range(pcc.LANES)), delays)
+        running = 0xFF & ~sum(1 << lane for lane in closed)
+        s.write(3968, 0, pcc.TOP_LANE_CLK_EN, running)
+        s.gap(3968)
+        length = {"core": 32, "tx": 16, "ring": 16}[domain]
+        s.reset(6144, domain, length)
+        after = 6144 + length
+        if domain == "core":
+            # every register returns to reset: the lanes start again
+            s.gap(6144 - GATING_LATENCIES[0], hi=length + GATING_LATENCIES[0])
+            s.write_first(after, 0, pcc.TOP_LANE_CLK_EN, running)
+            s.read_refused(after + SPACING, 3, pcc.LANE_CTRL)
+            gating_configure(s, after + 2 * SPACING, [lane for lane in range(pcc.LANES) if running >> lane & 1],
+                             delays)
+        elif domain == "tx":
+            # the histories refill, then the coefficients restart from zero
+            s.gap(6144 - GATING_LATENCIES[0], hi=GATING_LATENCIES[0])
+            s.write_first(after, 0, pcc.TOP_LANE_CLK_EN, running | 0x40)
+            s.read_exact(after + SPACING, 0, pcc.TOP_LANE_CLK_EN)
+            s.gap(after + pcc.HISTORY, lo=0, hi=GATING_RESTARTS[-1] + GATING_LATENCIES[-1] + GATING_SLACK)
+        else:
+            # lane 5 opens in the ring node's first cycle out of reset
+            s.write_first(after, 0, pcc.TOP_LANE_CLK_EN, running | 0x20)
+            s.gap(after + pcc.HISTORY)
+            s.read_exact(after + 2 * SPACING, 0, 0x03)
+        scenarios.append(s)
+
+    # R22: the bench opens and closes single lanes on its own; no lane is
+    # ever refilled, so every output equals its receive sample
+    s = GatingScenario("gate_sweep", 24, 16384, "single lanes opened and closed by the bench, never refilled")
+    default_delays(s, spread, offsets)
+    s.write(64, 0, pcc.TOP_LANE_ACTIVE, 0xFF)
+    s.write(64 + SPACING, 0, pcc.TOP_MU, MU)
+    scenarios.append(s)
+
+    for s in scenarios:
+        s.events.sort(key=lambda event: event[0])
+    return scenarios
+
+
+def gating_timeline(scenario, latency, restart):
+    line = pcc.Timeline(scenario.length)
+    for period, kind, hop, address, value in scenario.events:
+        if kind in (EVENT_WRITE, EVENT_WRITE_FIRST):
+            line.write(period + latency, hop, address, value)
+        elif kind == EVENT_RESET and hop == DOMAINS["core"]:
+            line.core_reset(period, value)
+        elif kind == EVENT_RESET and hop == DOMAINS["tx"]:
+            line.tx_reset(period, value, restart)
+    return line
+
+
+def register_value(scenario, result, state, timeline, hop, address, sample):
+    """What a read of a register gives when it reaches clk_core at sample."""
+    block = min(sample // pcc.BLOCK, result.history["delay"].shape[0] - 1)
+    if hop == 0:
+        if address == 0x00:
+            return ID_VALUE
+        if address in (pcc.TOP_LANE_CLK_EN, pcc.TOP_LANE_ACTIVE):
+            value = 0
+            for when, kind, event_hop, event_address, data in timeline.sorted_events():
+                if when > sample:
+                    break
+                if kind == "core_reset":
+                    value = 0
+                elif kind == "write" and event_hop == 0 and event_address == address:
+                    value = data & 0xFF
+            return value
+        if address == 0x03:
+            gate, request, refilled, in_reset = state
+            value = 0
+            for lane in range(pcc.LANES):
+                value |= int(gate[lane, sample]) << lane
+                value |= int(refilled[lane, sample]) << (8 + lane)
+                value |= int(result.active[lane, sample]) << (16 + lane)
+            return value
+    else:
+        lane = hop - 1
+        if address == pcc.LANE_DELAY:
+            return int(result.history["delay"][block, lane])
+        if 0x10 <= address < 0x24:
+            tap = (address - 0x10) // 2 if address < 0x20 else scenario.taps + (address - 0x20) // 2
+            part = result.history["set_i" if address % 2 == 0 else "set_q"]
+            return int(part[block, lane, tap]) & 0xFFFFFFFF
+    raise ValueError("%s: no model value for hop %d address 0x%02x" % (scenario.name, hop, address))
+
+
+def segments(scenario):
+    """Periods at which a core or tx reset restarts the FIFO, where its
+    latency may change."""
+    return [period for period, kind, hop, address, value in scenario.events
+            if kind == EVENT_RESET and hop in (DOMAINS["core"], DOMAINS["tx"])]
+
+
+def simulate_gating(task):
+    scenario, params, fifo_latency = task
+    scenario.taps = params.taps
+    port_i, port_q = reference(scenario)
+    rx_i, rx_q = receive(scenario, port_i, port_q, fifo_latency)
+    switches = segments(scenario)
+    has_tx = any(kind == EVENT_RESET and hop == DOMAINS["tx"] for _, kind, hop, _, _ in scenario.events)
+    restarts = GATING_RESTARTS if has_tx else GATING_RESTARTS[:1]
+    reads = [index for index, event in enumerate(scenario.events) if event[1] == EVENT_READ_VALUE]
+    choices = list(itertools.product((fifo_latency, fifo_latency + 1), repeat=len(switches) + 1))
+
+    outputs = {}
+    read_values = {}
+    for fs in choices:
+        x_i, x_q = aligned(port_i, port_q, fs, switches)
+        for latency in GATING_LATENCIES:
+            for restart in restarts:
+                label = "F=%s latency %d restart %d" % (">".join("%d" % f for f in fs), latency, restart)
+                line = gating_timeline(scenario, latency, restart)
+                result = pcc.run(params, x_i, x_q, rx_i, rx_q, scenario.valid, line, trace=True)
+                state = pcc.lane_state(line)
+                shown = result.valid
+                values = []
+                for index in reads:
+                    period, kind, hop, address, value = scenario.events[index]
+                    seen = {register_value(scenario, result, state, line, hop, address, sample)
+                            for sample in range(period + GATING_LATENCIES[0],
+                                                min(scenario.length, period + GATING_LATENCIES[-1] + GATING_SLACK))}
+                    if len(seen) != 1:
+                        raise ValueError("%s, %s: read of hop %d address 0x%02x in period %d meets a change"
+                                         % (scenario.name, label, hop, address, period))
+                    values.append(seen.pop())
+                outputs[(fs, latency, restart)] = (shown, result.cancel_i, result.cancel_q, label)
+                read_values[(fs, latency, restart)] = values
+
+    # every run of one FIFO latency per stretch agrees with the first, and a
+    # stretch depends only on its own latency
+    bounds = [0] + switches + [scenario.length]
+    expected = {}
+    for f in (fifo_latency, fifo_latency + 1):
+        base = outputs[((f,) * len(choices[0]), GATING_LATENCIES[0], restarts[0])]
+        expected[f] = (base, read_values[((f,) * len(choices[0]), GATING_LATENCIES[0], restarts[0])])
+    for key, (shown, cancel_i, cancel_q, label) in outputs.items():
+        fs = key[0]
+        for stretch, f in enumerate(fs):
+            part = slice(bounds[stretch], bounds[stretch + 1])
+            base_shown, base_i, base_q, base_label = expected[f][0]
+            same = (np.array_equal(shown[part], base_shown[part])
+                    and np.array_equal(np.where(shown[part], cancel_i[part], 0), np.where(shown[part], base_i[part], 0))
+                    and np.array_equal(np.where(shown[part], cancel_q[part], 0), np.where(shown[part], base_q[part], 0)))
+            if not same:
+                differ = np.flatnonzero((shown[part] != base_shown[part]) | (shown[part] & (
+                    (cancel_i[part] != base_i[part]) | (cancel_q[part] != base_q[part]))))
+                raise ValueError("%s: %s differs from %s in period %d" % (
+                    scenario.name, label, base_label, bounds[stretch] + differ[0]))
+        for index, value in enumerate(read_values[key]):
+            period = scenario.events[reads[index]][0]
+            stretch = bisect.bisect_right(switches, period)
+            if value != expected[fs[stretch]][1][index]:
+                raise ValueError("%s: %s reads 0x%x in period %d, another run 0x%x" % (
+                    scenario.name, label, value, period, expected[fs[stretch]][1][index]))
+    return scenario, dict(port_i=port_i, port_q=port_q, rx_i=rx_i, rx_q=rx_q, expected=expected,
+                          reads=reads, runs=len(outputs))
+
+
+def evaluate_gating(params, fifo_latency, names=None, workers=4):
+    tasks = [(s, params, fifo_latency) for s in build_gating(params) if not names or s.name in names]
+    if workers > 1:
+        import multiprocessing
+        with multiprocessing.Pool(workers) as pool:
+            return pool.map(simulate_gating, tasks)
+    return [simulate_gating(task) for task in tasks]
