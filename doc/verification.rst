@@ -171,6 +171,74 @@ checks also fail on an unknown ``cancel_valid``, or on unknown
 ``cancel_i`` and ``cancel_q`` while it is high. All six pass, in 35 s
 together at commit 627277a.
 
+Clock-gating bench
+------------------
+
+A second bench, ``gating_tb`` in ``tb/gating``, covers the top's clock
+gates of release 1.2 (design review R19 to R22) and the resets with lanes
+closed. It replays the clock-gating scenarios of the reference model
+(Reference model, Clock-gating scenarios) and compares every cancelled
+output with the model's, bit for bit, for the FIFO latency F or F + 1 that
+each stretch between FIFO restarts shows from its first distinguishing
+output on. Every sample that the model drops must give no output, and
+every read of kind 0x02 must return the model's value exactly. ``make
+bench-gating`` runs it in the four-state simulator with the binds of
+``tests/probes/gating_probes.sv``, which it needs, and passes only if every
+run ends with its ``GATING PASS`` line.
+
+=============== ================= ===========================================================
+run             scenario          covers
+=============== ================= ===========================================================
+flush           gate_flush        R19: outputs after the last lane of a column, a whole
+                                  column and the last lanes are cleared by one write each
+enable_alone    gate_enable_alone R20: outputs, LANE_STATE and the partner lane's set after
+                                  a clock enable is cleared alone, and the kept set read back
+                                  while the lane refills
+history_gap     gate_history_gap  R21: outputs after restarts 1,931 and 700 samples later
+reset_core      gate_reset_core   rst_core_n alone with lanes closed, the sample in the first
+                                  cycle after the release dropped, a write in the first ring
+                                  cycle accepted
+reset_tx        gate_reset_tx     rst_tx_n alone with lanes closed, outputs during and after
+                                  the refill, a write in the first ring cycle accepted
+reset_ring      gate_reset_ring   rst_ring_n alone, every output through it, a write in the
+                                  node's first cycle accepted and acting
+sweep           gate_sweep        R22: 24 closes, each aimed at the cycle of a read or of a block
+                                  power, each gate's enable against its deadline
+=============== ================= ===========================================================
+
+In the sweep the bench opens one lane, waits for two reads and two block
+powers on the lane's grid, and starts the closing write at the clk_ring
+edge that makes the lane's last clock edge the one that raises
+``hist_rd_en`` or ``power_valid``. The latency from that edge to the last
+clock edge is learnt for each eighth of the clk_core period in which the
+edge falls, and a trial in a phase not yet seen is taken as it comes. The
+run reports how many trials closed a lane with each output at 1, and fails
+if either count is 0. After every trial, and after a final idle window of
+4,000 cycles, each lane's SRAM chip enable must be 0 from two cycles after
+its ``hist_en`` fell and its block power at the step normalizer from one
+cycle after its ``gate_open`` fell. Each of the top's gates must hold its
+enable at 0 from its stated cycle on:
+
+========================== ===================================================
+gate                       enable 0 after
+========================== ===================================================
+history packer             ``hist_en`` of its lane falls, plus 1
+history SRAM               ``hist_en`` of its lane falls, plus 2, and equal to
+                           the SRAM's chip enable in every cycle outside a core
+                           reset, in every run
+summer lane stage          ``gate_open`` of its lane falls, plus 2
+summer column stage        the later ``gate_open`` of its column falls, plus 3
+summer spine               the last ``gate_open`` falls, plus 8
+broadcast column stage     the later ``gate_open`` of its column falls, plus 1
+step normalizer            the last ``gate_open`` fall or step in flight, plus 17
+========================== ===================================================
+
+The probes find the gates by their instance paths, and a gate of no known
+kind fails the run. ``GATING_TOP_GATES`` (make) gives the number of the
+top's gates that the design must have. ``make bench-gating-bad`` runs flush
+against a copy of its case with one output of the last stretch one step
+off, and must fail on that period alone.
+
 Mutants
 -------
 
