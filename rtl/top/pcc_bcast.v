@@ -1,6 +1,7 @@
 module pcc_bcast (
     input  wire         clk,
     input  wire         rst,
+    input  wire         test_mode,
     input  wire [13:0]  error_i,
     input  wire [13:0]  error_q,
     input  wire         error_valid,
@@ -8,6 +9,7 @@ module pcc_bcast (
     input  wire         lane_strobe_early,
     input  wire [7:0]   active,
     input  wire [7:0]   gate_open,
+    input  wire [7:0]   gate_next,
     input  wire [127:0] step_data,
     input  wire [7:0]   step_valid,
     output reg  [7:0]   lane_active,
@@ -21,8 +23,8 @@ module pcc_bcast (
     reg [13:0] west_error_i;
     reg [13:0] west_error_q;
     reg        west_error_valid;
-    reg [13:0] column_error_i [0:3];
-    reg [13:0] column_error_q [0:3];
+    wire [13:0] column_error_i [0:3];
+    wire [13:0] column_error_q [0:3];
 
     // west-end error register
     always @(posedge clk) begin
@@ -41,15 +43,33 @@ module pcc_bcast (
     end
 
     // column taps, following the west register by one cycle
+    // Each column's gate is open exactly while either of its lanes' gates is.
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : gen_column
+            reg column_open;
+            reg [13:0] stage_i;
+            reg [13:0] stage_q;
+            wire column_clk;
+
             always @(posedge clk) begin
-                if (gate_open[c] | gate_open[c+4]) begin
-                    column_error_i[c] <= west_error_i;
-                    column_error_q[c] <= west_error_q;
-                end
+                column_open <= rst | gate_next[c] | gate_next[c+4];
             end
+
+            pcc_clock_gate u_column_gate (
+                .clk         (clk),
+                .enable      (column_open),
+                .test_enable (test_mode),
+                .gclk        (column_clk)
+            );
+
+            always @(posedge column_clk) begin
+                stage_i <= west_error_i;
+                stage_q <= west_error_q;
+            end
+
+            assign column_error_i[c] = stage_i;
+            assign column_error_q[c] = stage_q;
         end
     endgenerate
 

@@ -8,6 +8,8 @@ module pcc_lane_gate (
     input ring_quiet,
     output gclk,
     output gate_open,
+    output gate_next,
+    output hist_next,
     output reg ring_allow,
     output reg active,
     output reg hist_en
@@ -84,7 +86,9 @@ module pcc_lane_gate (
     );
 
     assign gate_open = gate_enable_q;
+    assign gate_next = gate_request_q;
     assign running = state == OPEN && clk_en && gate_enable_q;
+    assign hist_next = running;
 
     always @(posedge clk_core) begin
         if (rst_core) begin

@@ -1,6 +1,8 @@
 module pcc_step (
     input clk,
     input rst,
+    input test_mode,
+    input [7:0] gate_next,
     input [15:0] mu,
     input [23:0] delta,
     input [191:0] power_data,
@@ -10,6 +12,9 @@ module pcc_step (
 );
 
     localparam DIGITS = 8;
+    localparam [4:0] STEP_HOLD = 5'd16;
+
+    wire step_clk;
 
     // queue of block powers
     reg [191:0] queued_power;
@@ -33,7 +38,7 @@ module pcc_step (
         issue_power = queued_power[issue_lane*24 +: 24];
     end
 
-    always @(posedge clk) begin
+    always @(posedge step_clk) begin
         if (rst) begin
             pending <= 8'd0;
         end else begin
@@ -41,7 +46,7 @@ module pcc_step (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge step_clk) begin
         for (store = 0; store < 8; store = store + 1) begin
             if (power_valid[store]) begin
                 queued_power[store*24 +: 24] <= power_data[store*24 +: 24];
@@ -55,7 +60,7 @@ module pcc_step (
     reg [24:0] divisor;
     reg [15:0] divisor_mu;
 
-    always @(posedge clk) begin
+    always @(posedge step_clk) begin
         if (rst) begin
             divisor_valid <= 1'b0;
         end else begin
@@ -63,7 +68,7 @@ module pcc_step (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge step_clk) begin
         divisor_lane <= issue_lane;
         divisor <= {1'b0, issue_power} + {1'b0, delta};
         divisor_mu <= mu;
@@ -86,7 +91,7 @@ module pcc_step (
     reg [24:0] setup_remainder;
 
     // mu >= P + delta covers a zero divisor and every quotient of 2^16 or more
-    always @(posedge clk) begin
+    always @(posedge step_clk) begin
         if (rst) begin
             setup_valid <= 1'b0;
         end else begin
@@ -94,7 +99,7 @@ module pcc_step (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge step_clk) begin
         setup_lane <= divisor_lane;
         setup_saturate <= {9'd0, divisor_mu} >= divisor;
         setup_divisor <= divisor;
@@ -152,7 +157,7 @@ module pcc_step (
             assign minus_three = shifted - {1'b0, triple_in};
             assign unused_bits = {quotient_in[15:14], minus_one[26:25], minus_two[26:25], minus_three[26:25]};
 
-            always @(posedge clk) begin
+            always @(posedge step_clk) begin
                 if (rst) begin
                     valid_q <= 1'b0;
                 end else begin
@@ -160,7 +165,7 @@ module pcc_step (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge step_clk) begin
                 lane_q <= lane_in;
                 saturate_q <= saturate_in;
                 divisor_q <= divisor_in;
@@ -190,6 +195,35 @@ module pcc_step (
         end
     endgenerate
 
+    // clock gate
+    // The normalizer runs while any lane's gate is open or a step is in
+    // flight, and for a fixed hold after, so no step is cut short and every
+    // valid bit is back at 0 when the clock stops.
+    wire in_flight;
+    reg [4:0] step_hold;
+    reg step_open;
+
+    assign in_flight = (|power_valid) | (|pending) | divisor_valid | setup_valid | (|stage_valid) | (|step_valid);
+
+    always @(posedge clk) begin
+        if (rst | (|gate_next) | in_flight) begin
+            step_hold <= STEP_HOLD;
+        end else if (step_hold != 5'd0) begin
+            step_hold <= step_hold - 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        step_open <= rst | (|gate_next) | in_flight | (step_hold != 5'd0);
+    end
+
+    pcc_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_open),
+        .test_enable (test_mode),
+        .gclk        (step_clk)
+    );
+
     // outputs held per lane
     wire last_valid;
     wire [2:0] last_lane;
@@ -208,7 +242,7 @@ module pcc_step (
     // clips to lane 0, so the flattened copy would lose lanes 1 to 7.
     integer lane;
 
-    always @(posedge clk) begin
+    always @(posedge step_clk) begin
         if (rst) begin
             step_valid <= 8'd0;
             step_data <= 128'd0;

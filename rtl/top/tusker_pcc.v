@@ -33,6 +33,8 @@ module tusker_pcc (
     // lane gates and history
     wire [7:0] lane_gclk;
     wire [7:0] gate_open;
+    wire [7:0] gate_next;
+    wire [7:0] hist_next;
     wire [7:0] ring_allow;
     wire [7:0] active;
     wire [7:0] hist_en;
@@ -202,10 +204,11 @@ module tusker_pcc (
     pcc_summer u_summer (
         .clk         (clk_core),
         .rst         (rst_core),
+        .test_mode   (test_mode),
         .replica_i   (replica_i),
         .replica_q   (replica_q),
         .lane_active (lane_active),
-        .gate_open   (gate_open),
+        .gate_next   (gate_next),
         .sum_i       (sum_i),
         .sum_q       (sum_q)
     );
@@ -213,6 +216,7 @@ module tusker_pcc (
     pcc_bcast u_bcast (
         .clk               (clk_core),
         .rst               (rst_core),
+        .test_mode         (test_mode),
         .error_i           (error_i),
         .error_q           (error_q),
         .error_valid       (error_valid),
@@ -220,6 +224,7 @@ module tusker_pcc (
         .lane_strobe_early (lane_strobe_early),
         .active            (active),
         .gate_open         (gate_open),
+        .gate_next         (gate_next),
         .step_data         (step_data),
         .step_valid        (step_valid),
         .lane_active       (lane_active),
@@ -243,6 +248,8 @@ module tusker_pcc (
     pcc_step u_step (
         .clk         (clk_core),
         .rst         (rst_core),
+        .test_mode   (test_mode),
+        .gate_next   (gate_next),
         .mu          (mu),
         .delta       (delta),
         .power_data  (power_data),
@@ -295,6 +302,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[0]),
         .gclk       (lane_gclk[0]),
         .gate_open  (gate_open[0]),
+        .gate_next  (gate_next[0]),
+        .hist_next  (hist_next[0]),
         .ring_allow (ring_allow[0]),
         .active     (active[0]),
         .hist_en    (hist_en[0])
@@ -303,6 +312,8 @@ module tusker_pcc (
     pcc_history u_hist_0 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[0]),
         .hist_en         (hist_en[0]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
@@ -361,6 +372,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[1]),
         .gclk       (lane_gclk[1]),
         .gate_open  (gate_open[1]),
+        .gate_next  (gate_next[1]),
+        .hist_next  (hist_next[1]),
         .ring_allow (ring_allow[1]),
         .active     (active[1]),
         .hist_en    (hist_en[1])
@@ -369,6 +382,8 @@ module tusker_pcc (
     pcc_history u_hist_1 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[1]),
         .hist_en         (hist_en[1]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
@@ -427,6 +442,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[2]),
         .gclk       (lane_gclk[2]),
         .gate_open  (gate_open[2]),
+        .gate_next  (gate_next[2]),
+        .hist_next  (hist_next[2]),
         .ring_allow (ring_allow[2]),
         .active     (active[2]),
         .hist_en    (hist_en[2])
@@ -435,6 +452,8 @@ module tusker_pcc (
     pcc_history u_hist_2 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[2]),
         .hist_en         (hist_en[2]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
@@ -493,6 +512,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[3]),
         .gclk       (lane_gclk[3]),
         .gate_open  (gate_open[3]),
+        .gate_next  (gate_next[3]),
+        .hist_next  (hist_next[3]),
         .ring_allow (ring_allow[3]),
         .active     (active[3]),
         .hist_en    (hist_en[3])
@@ -501,6 +522,8 @@ module tusker_pcc (
     pcc_history u_hist_3 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[3]),
         .hist_en         (hist_en[3]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
@@ -559,6 +582,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[4]),
         .gclk       (lane_gclk[4]),
         .gate_open  (gate_open[4]),
+        .gate_next  (gate_next[4]),
+        .hist_next  (hist_next[4]),
         .ring_allow (ring_allow[4]),
         .active     (active[4]),
         .hist_en    (hist_en[4])
@@ -567,6 +592,8 @@ module tusker_pcc (
     pcc_history u_hist_4 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[4]),
         .hist_en         (hist_en[4]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
@@ -625,6 +652,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[5]),
         .gclk       (lane_gclk[5]),
         .gate_open  (gate_open[5]),
+        .gate_next  (gate_next[5]),
+        .hist_next  (hist_next[5]),
         .ring_allow (ring_allow[5]),
         .active     (active[5]),
         .hist_en    (hist_en[5])
@@ -633,6 +662,8 @@ module tusker_pcc (
     pcc_history u_hist_5 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[5]),
         .hist_en         (hist_en[5]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
@@ -691,6 +722,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[6]),
         .gclk       (lane_gclk[6]),
         .gate_open  (gate_open[6]),
+        .gate_next  (gate_next[6]),
+        .hist_next  (hist_next[6]),
         .ring_allow (ring_allow[6]),
         .active     (active[6]),
         .hist_en    (hist_en[6])
@@ -699,6 +732,8 @@ module tusker_pcc (
     pcc_history u_hist_6 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[6]),
         .hist_en         (hist_en[6]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
@@ -757,6 +792,8 @@ module tusker_pcc (
         .ring_quiet (ring_quiet[7]),
         .gclk       (lane_gclk[7]),
         .gate_open  (gate_open[7]),
+        .gate_next  (gate_next[7]),
+        .hist_next  (hist_next[7]),
         .ring_allow (ring_allow[7]),
         .active     (active[7]),
         .hist_en    (hist_en[7])
@@ -765,6 +802,8 @@ module tusker_pcc (
     pcc_history u_hist_7 (
         .clk             (clk_core),
         .rst             (rst_core),
+        .test_mode       (test_mode),
+        .hist_next       (hist_next[7]),
         .hist_en         (hist_en[7]),
         .fifo_running    (fifo_running),
         .sample_load     (sample_load),
