@@ -33,6 +33,12 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# target of release 1.2, from its run record's expected figures: the top's
+# own cell area not above release 1.1's (4,540.97 um2 in 1.1's sign-off)
+[[goal]]
+figure = "cell_area_um2"
+max = 4540.97
+
 # faults of release 1.1's change: the change undone, the overload mask
 # alone undone, and review finding R18 undone. The bench's twelve runs carry
 # the overload cases: full_scale ends with the overload case, idle with the
