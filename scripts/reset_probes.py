@@ -29,7 +29,19 @@ def lane_probes(lane):
         (f"lane {lane} effective active", f"u_gate_{lane}.active", None, "QN"),
         (f"lane {lane} history write enable", f"u_gate_{lane}.hist_en", None, "QN"),
         (f"lane {lane} history refilled", f"u_hist_{lane}.refilled", None, "QN"),
+        (f"lane {lane} history gate enable", None, f"u_hist_{lane}.u_packer_gate.u_icg", "ENA"),
+        (f"lane {lane} history clock", None, f"u_hist_{lane}.u_packer_gate.u_icg", "GCLK"),
+        (f"lane {lane} SRAM gate enable", None, f"u_hist_{lane}.u_ram_gate.u_icg", "ENA"),
+        (f"lane {lane} SRAM clock", None, f"u_hist_{lane}.u_ram_gate.u_icg", "GCLK"),
+        (f"lane {lane} summer gate enable", None, f"u_summer.gen_lane[{lane}].u_capture_gate.u_icg", "ENA"),
+        (f"lane {lane} summer clock", None, f"u_summer.gen_lane[{lane}].u_capture_gate.u_icg", "GCLK"),
     ]
+
+
+TOP_GATES = [("summer spine", "u_summer.u_spine_gate.u_icg"), ("step", "u_step.u_step_gate.u_icg")] + [
+    (f"column {column} {unit}", f"u_{short}.gen_column[{column}].u_column_gate.u_icg")
+    for column in range(4) for unit, short in (("summer", "summer"), ("broadcast", "bcast"))
+]
 
 
 LANE_INSIDE = [
@@ -73,6 +85,10 @@ def main():
     for label, registers in TOP_REGISTERS:
         pins = ", ".join(f"dut.\\{find(top, register, args.top)} .QN" for register in registers)
         lines.append(f"probe(\"{label}\", $isunknown({{{pins}}}));")
+    for label, name in TOP_GATES:
+        name = cell(top, name, args.top)
+        lines.append(f"probe(\"{label} gate enable\", $isunknown(dut.\\{name} .ENA));")
+        lines.append(f"probe(\"{label} clock\", $isunknown(dut.\\{name} .GCLK));")
     for number in range(LANES):
         for label, register, name, pin in lane_probes(number):
             name = find(top, register, args.top) if register else cell(top, name, args.top)

@@ -126,7 +126,19 @@ module reset_unknown_tb;
         probe(`"lane n history write enable`", $isunknown(dut.hist_en[n])); \
         probe(`"lane n history refilled`", $isunknown(dut.refilled[n])); \
         probe(`"lane n adaptation gate enable`", $isunknown(dut.u_lane_``n.u_nlms.gate_enable)); \
-        probe(`"lane n adaptation clock`", $isunknown(dut.u_lane_``n.u_nlms.gclk));
+        probe(`"lane n adaptation clock`", $isunknown(dut.u_lane_``n.u_nlms.gclk)); \
+        probe(`"lane n history gate enable`", $isunknown(dut.u_hist_``n.packer_open)); \
+        probe(`"lane n history clock`", $isunknown(dut.u_hist_``n.packer_clk)); \
+        probe(`"lane n SRAM gate enable`", $isunknown(dut.u_hist_``n.u_ram_gate.enable)); \
+        probe(`"lane n SRAM clock`", $isunknown(dut.u_hist_``n.ram_clk)); \
+        probe(`"lane n summer gate enable`", $isunknown(dut.u_summer.gen_lane[n].capture_open)); \
+        probe(`"lane n summer clock`", $isunknown(dut.u_summer.capture_clk[n]));
+
+`define COLUMN_GATE_PROBES(c) \
+        probe(`"column c summer gate enable`", $isunknown(dut.u_summer.gen_column[c].column_open)); \
+        probe(`"column c summer clock`", $isunknown(dut.u_summer.column_clk[c])); \
+        probe(`"column c broadcast gate enable`", $isunknown(dut.u_bcast.gen_column[c].column_open)); \
+        probe(`"column c broadcast clock`", $isunknown(dut.u_bcast.gen_column[c].column_clk));
 
     task automatic sample();
         if (!checking) begin
@@ -147,6 +159,14 @@ module reset_unknown_tb;
         probe("FIFO error", $isunknown(dut.fifo_error));
         probe("LANE_CLK_EN", $isunknown(dut.lane_clk_en));
         probe("LANE_ACTIVE", $isunknown(dut.lane_active_req));
+        probe("summer spine gate enable", $isunknown(dut.u_summer.spine_open));
+        probe("summer spine clock", $isunknown(dut.u_summer.spine_clk));
+        probe("step gate enable", $isunknown(dut.u_step.step_open));
+        probe("step clock", $isunknown(dut.u_step.step_clk));
+        `COLUMN_GATE_PROBES(0)
+        `COLUMN_GATE_PROBES(1)
+        `COLUMN_GATE_PROBES(2)
+        `COLUMN_GATE_PROBES(3)
         `LANE_INNER_PROBES(0)
         `LANE_INNER_PROBES(1)
         `LANE_INNER_PROBES(2)
