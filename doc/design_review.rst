@@ -303,3 +303,189 @@ other rows hold no fault, and each names the test that covers its case.
      - An ECO on that database, with its own sign-off configuration, the
        same limits, a ``[frozen]`` table and its own targets.
      - sign-off of the ECO's configuration
+
+Review of release 1.2
+---------------------
+
+The second change after release 1.0 (Tusker-PCC specification, Releases and
+Clock gates at the top) was reviewed in the same way, against the
+requirements and the plan's account of the change. The new clock gates, the
+compact clk_tx domain and their budgets were worked through it. Three
+findings were reported as serious and two as moderate. R19, R22 and R23
+changed the plan. R20 and R21 rest on behaviour that the plan did not state
+and that release 1.1 already has. The plan now states it, and each keeps a
+test. The rows without a number were then worked through the RTL of
+release 1.2 and hold no fault.
+
+The runs named ``r19_column`` to ``r22_power`` below, and the reset runs,
+belong to the clock-gating bench (``make bench-gating``), which stands
+beside the testbench of release 1.1 and leaves it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - case
+     - case worked
+     - severity
+     - outcome
+     - covered by
+   * - R19
+     - Gated summer stages kept a stale partial sum. With the last two
+       lanes of column 2 cleared by one ring write at edge N, the gates of
+       the column adder, the pair stage and the total closed from N+2,
+       before the masked zeros reached them at N+2 to N+4, so every later
+       cancelled sample was the receive sample less a constant. With one
+       column cleared in mid-traffic, its adder's stale sum of the two
+       lanes' last replicas was added to the error of the six running
+       carriers.
+     - serious
+     - A stage's gate closes only after the masked zeros have reached it,
+       its depth below the mask plus one cycle after the last of its
+       lanes' gates closes. The minimum length of the core reset covers the
+       same flush.
+     - ``r19_column`` (the last open lane of a column cleared in
+       mid-traffic) and ``r19_last`` (the last open lanes cleared by one
+       ring write), each checking the cancelled output bit for bit against
+       the model afterwards, the reset runs of ``make bench-gating``, and
+       the fault ``summer_flush``
+   * - R20
+     - A lane whose clock enable is cleared while its active bit stays 1
+       would keep releasing its frozen replica if its refill state were
+       cleared only when the gate reopens.
+     - serious as reported, no fault of the design
+     - The effective active bit is formed from the open gate, the active
+       bit and the refilled history, and falls in the cycle after the
+       clock enable. The refill clears take effect on the packer's last
+       clock edge, before its gate closes. The plan now says so.
+     - ``r20_enable_alone`` (a lane's clock enable cleared alone, its
+       active bit left at 1, the other lane of its column adapting)
+   * - R21
+     - A stopped history's own write pointer would resume 643 samples off
+       the shared write position after a gap that is not a multiple of
+       1,280 samples.
+     - serious as reported, no fault of the design
+     - The history has no pointer of its own. The write position comes
+       with each sample from the timing unit, and a gated history keeps it
+       that way. The plan now says so.
+     - ``r21_gap`` (a lane re-enabled after a gap that is not a multiple of
+       1,280 samples, its replica checked bit for bit)
+   * - R22
+     - A lane gate that closed while ``hist_rd_en`` (about one disable in
+       ten) or ``power_valid`` (about one in 64) was 1 froze it there. The
+       SRAM's gate then opened at every read slot, and the step normalizer
+       saw a new block power in every cycle, so its gate never closed and
+       the idle power goal was lost.
+     - moderate
+     - Every lane output that feeds an enable at the top is qualified with
+       a registered enable of the lane: ``hist_rd_en`` with the history
+       enable in the SRAM's chip enable, ``power_valid`` with the gate
+       enable in the power capture.
+     - ``r22_read`` and ``r22_power`` (a lane closed in the cycle of a read
+       and of a ``power_valid``, with the enables of the SRAM and
+       normalizer gates read at the end of the idle window), and the fault
+       ``enable_unqualified``
+   * - R23
+     - The clk_tx reset synchronizer stood in the west strip, about 250 um
+       from the compact region. Clock tree synthesis balanced the capture
+       registers to it, so the clk_tx insertion and the bus's hold padding
+       stayed near those of release 1.1.
+     - moderate
+     - Every clk_tx register, both reset synchronizers included, is placed
+       in the region, and the floorplan check fails on a clk_tx sink
+       outside it.
+     - the floorplan and scan check in CI (``make check-floorplan-top``,
+       whose bad case moves a clk_tx register out of the region), and the
+       hold padding count on the routed top (``make hold-padding``)
+       against the bound of Tusker-PCC specification, Clocks, resets and
+       modes
+   * -
+     - A core reset asserted while a gate of the top is closed, or while
+       its hold is counting down.
+     - none
+     - Every enable register is loaded with 1 at the reset's first edge,
+       so the registers behind a closed gate are clocked, and held in
+       reset, from the second edge on. The sum is zero within 8 cycles,
+       and the step normalizer's valid bits are 0, well inside the
+       reset's minimum length.
+     - the reset runs of ``make bench-gating``, ``make reset-four-state``
+       (no control output unknown after a reset with every lane disabled)
+   * -
+     - A core reset released with every lane disabled, then the idle
+       window.
+     - none
+     - Every lane gate closes after the reset as if its enable had just
+       fallen, and every gate of the top closes after it by its own count,
+       the step normalizer's last. The idle window finds them closed.
+     - the idle window of ``test=idle`` in ``make idle-ratio``
+   * -
+     - The last open lanes closed together in the cycle of their block
+       powers, so that eight powers wait in the step normalizer's queue
+       when the last gate enable falls.
+     - none
+     - The normalizer's gate stays open while a power waits or a step is
+       in flight, and until 17 cycles after the last valid bit falls. Every
+       step completes, the steps of closed lanes are dropped at the
+       broadcast, and the normalizer stops empty.
+     - not covered
+   * -
+     - A lane's gate reopened after it closed with ``power_valid`` at 1.
+     - none
+     - The gate enable rises one cycle before the lane's first clock edge,
+       so the frozen pulse reaches the normalizer once, with the lane's
+       last block power. Its step arrives while the lane's history refills
+       and is discarded with the lane's cleared update state, as in
+       release 1.1. No gate is held open by it.
+     - not covered
+   * -
+     - ``hist_rd_data`` in the cycles after an SRAM access, now that the
+       SRAM is clocked only at its accesses.
+     - none
+     - A read's data appears in the same cycle as in release 1.1, the one
+       cycle in which the lane takes it. Between accesses the SRAM holds
+       the output of its last access, where release 1.1 left it undefined.
+       The four-state runs therefore no longer show a read taken in the
+       wrong cycle as an unknown value, and only a wrong replica reveals
+       it.
+     - the frozen sets of ``test=workload`` (every output bit for bit)
+   * -
+     - The SRAM gate's enable is the chip enable, decoded from the history
+       enable, the column's sample strobe, the pending write (on the
+       packer's gated clock) and the lane's ``hist_rd_en`` (on the lane's
+       gated clock), and not a register of the gate's own clock.
+     - none
+     - The gate's latch takes its enable only while the clock is low, so a
+       decoded enable is safe. Its path is timed to the gate's clock pin,
+       as the chip enable's is to the SRAM's.
+     - sign-off timing of both modes at both corners
+   * -
+     - Scan shift through the registers behind the top's gates.
+     - none
+     - In the ``shift`` mode ``test_mode`` holds every gate open through
+       its test-enable pin, so the gated registers shift on every edge, and
+       the enable registers and hold counts are ordinary clk_core scan
+       flops. The chains stay within clk_core.
+     - ``make scan-shift-top`` on the netlist of release 1.2, with its bad
+       case
+   * -
+     - One lane of a column closed while the other adapts.
+     - none
+     - The column adder's and the broadcast column's gates follow either
+       lane's request, so the open lane's sum and error keep running (R8),
+       and the column stage is clocked on exactly the edges at which
+       release 1.1 loaded it. The error keeps its 3 cycles.
+     - ``test=column``, the error broadcast probe of ``make bench-probes``
+   * -
+     - A lane's clock enable cleared and set again before its gate has
+       closed.
+     - none
+     - The lane gate's request stays 1, so no gate of the top closes. The
+       history enable falls and rises again, and the refill starts over, as
+       in release 1.1.
+     - not covered
+   * -
+     - Software reads ID on release 1.2.
+     - none
+     - ID stays 0x5043_4302. The function is that of release 1.1, so
+       software has no need to tell the two apart.
+     - ``test=idle`` (register map and reset values)

@@ -122,8 +122,9 @@ port                         dir width clock     function
 A history word holds the sample of slot s in bits ``[24s+23:24s]``, with I
 in the upper 12 bits. ``hist_rd_data`` is defined only in the first cycle
 of the period after a read, and only for a word that is complete by the
-rule of R_READ. The SRAM drives unknown values after a cycle without a
-read.
+rule of R_READ. At other times the lane must not use it: in release 1.2
+the SRAM keeps the output of its last access, since its clock stops between
+accesses, and its view leaves that output undefined.
 
 The replica registers load at the end of the first cycle of a lane period,
 so ``replica_i`` and ``replica_q`` hold y[m + A_REPLICA] in the second cycle

@@ -13,8 +13,9 @@ ASAP7 at 1.10 GHz.
 
 This document is the reference for the RTL, the reference model and the
 testbench. What each port and register shows, and the outcome where two
-requests meet, is given in Tusker-PCC interface. It describes release 1.1,
-and Releases gives what differs from release 1.0.
+requests meet, is given in Tusker-PCC interface. It describes release 1.2,
+whose function is that of release 1.1, and Releases gives what differs
+between the releases.
 
 Clocks, resets and modes
 ------------------------
@@ -35,14 +36,27 @@ Port budgets count from the mean clock arrival at the port registers, with
 one exception. The converter's flops run in step with this block's, so the
 clk_core budgets leave out the insertion delay, and the 595 ps insertion
 limit keeps the two in step. clk_tx arrives with the reference bus, so in
-the ``func`` mode the bus budget counts from the clk_tx pin. The bus's
-capture registers (``ref_data_q`` and ``ref_valid_q`` of the FIFO) are
-clocked with the rest of clk_tx, near its mean arrival, so their insertion
-delay is matched by hold delay on the bus's 193 inputs at the fast corner
-(2,227 hold buffers in the routed top of release 1.0, Closure figures, Hold
-padding of the reference bus). In the ``shift``
-mode the tester drives every port on its own 10 ns cycle, and every budget,
-that of the reference bus included, counts from the mean arrival.
+the ``func`` mode the bus budget counts from the clk_tx pin, and the bus's
+193 inputs need hold delay of about the insertion delay of its capture
+registers (``ref_data_q`` and ``ref_valid_q`` of the FIFO) at the fast
+corner. In the ``shift`` mode the tester drives every port on its own 10 ns
+cycle, and every budget, that of the reference bus included, counts from
+the mean arrival.
+
+The clk_tx domain is kept compact to keep that insertion short. Every
+clk_tx register is placed in one region where the bus enters the spine,
+below the north-edge pins: the capture registers, the FIFO's eight entries,
+its binary and Gray write pointers, the reset delay of its write side, the
+synchronizer of the core reset into clk_tx, and the synchronizer of
+``rst_tx_n``, whose input is an asynchronous net from its pin. clk_tx has
+its own short tree from its pin, which is not balanced against clk_core,
+because the two clocks meet only in the FIFO. The FIFO's read side, in
+clk_core, carries each entry along the spine to the history input
+registers. The hold delay then covers the short tree and the capture
+registers' hold time, and is held to at most 557 cells. Releases 1.0 and
+1.1 clocked the capture registers at the end of a clk_tx tree that spanned
+the spine, and needed 2,227 (Closure figures, Hold padding of the reference
+bus).
 
 The resets ``rst_core_n``, ``rst_tx_n`` and ``rst_ring_n`` are asynchronous
 and active low. Each is synchronized at the top level (asynchronous
@@ -378,6 +392,136 @@ then does the active bit take effect. To stop a lane, software clears its
 LANE_ACTIVE bit and then its LANE_CLK_EN bit. Clearing LANE_CLK_EN alone
 also drops the effective active bit at once.
 
+Clock gates at the top
+----------------------
+
+The top level also gates the clocks of its own registers that serve only
+open lanes, and those of the history SRAMs, so that with every lane gate
+closed these receive no clock edge. Each of these gates is a
+``pcc_clock_gate`` like the lane gates. Its enable is a register on the
+ungated clk_core, loaded with 1 in every cycle of a core reset, so every
+gate is open during the reset, and ``test_mode`` holds every gate open in
+the ``shift`` mode through its test-enable pin. The SRAM gates are the
+exception: their enable is the SRAM's chip enable itself, or the core
+reset.
+
+The enables of the summer, the broadcast and the normalizer follow the
+request register of each lane gate, which loads the gate's enable register
+(the gate-open bit of LANE_STATE) one cycle later. An enable register
+loaded from a request therefore changes in the same cycle as the lane
+gate's own enable. When a lane's LANE_CLK_EN bit is cleared, its history
+enable and its effective active bit fall in the next cycle, the active bit
+at the lane's port one or two cycles later, and its gate enable no earlier
+than 11 cycles after the bit, once the lane's ``ring_quiet`` is seen
+(Ring). Cycles in the table count from the fall of the named enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 28 20
+
+   * - gate
+     - registers behind it
+     - enable register loaded from
+     - enable falls
+   * - ``u_hist_N.u_packer_gate``, one a history
+     - every register of history N: input, slots, word, pending write,
+       refill count
+     - the lane's history enable or its next value
+     - 1 cycle after the history enable
+   * - ``u_hist_N.u_ram_gate``, one a history
+     - the clock pin of SRAM N
+     - none: the enable is the chip enable, or the core reset
+     - in the cycle in which the chip enable falls
+   * - ``u_summer.gen_lane[l].u_capture_gate``, one a lane
+     - lane l's input stage
+     - lane l's request, with a hold of 1 cycle
+     - 1 cycle after lane l's gate enable
+   * - ``u_summer.gen_column[c].u_column_gate``, one a column
+     - the adder of lanes c and c + 4
+     - either lane's request, with a hold of 2 cycles
+     - 2 cycles after the later of the two gate enables
+   * - ``u_summer.u_spine_gate``
+     - the pair, near and west stages, the total and the sum
+     - any lane's request, with a hold of 7 cycles
+     - 7 cycles after the last gate enable
+   * - ``u_bcast.gen_column[c].u_column_gate``, one a column
+     - the column's error stage
+     - either lane's request
+     - in the cycle of the later of the two gate enables
+   * - ``u_step.u_step_gate``
+     - every register of the step normalizer
+     - any lane's request, or any valid bit of the power capture and the
+       normalizer, with a hold of 16 cycles
+     - 16 cycles after the last gate enable, and 17 cycles after the last
+       valid bit, whichever is later
+
+The receive path, the west-end error register, the timing unit, the ring
+node, the reset stages, the lane gates, the power capture and the active,
+error-valid and step registers at the lane ports stay on the ungated clock.
+The west-end error register stays with the receive path, which keeps
+running in idle for the cancelled output. The gates of the FIFO's entries, in clk_tx, are
+those of release 1.0.
+
+A stage of the summer keeps its clock for its depth below the mask plus one
+cycle after the last of its lanes' gates has closed: 1 cycle for a lane's
+input stage, 2 for a column adder and 7 for the spine stages, whose last
+stage, the sum, lies six stages below the mask. The masked zeros of a
+closing lane therefore reach every stage before its clock stops, and a
+closed column, or the whole summer with every lane closed, holds a sum of
+zero as in release 1.1. The mask, the lane's active bit at its port, falls
+at least 8 cycles before the lane's gate enable. During a core reset the
+mask is 0 and every gate is open, so the sum is zero within 8 cycles of the
+reset's first edge, well inside its minimum length.
+
+The broadcast's column stages take the west-end error register directly,
+so their gates follow the OR of their two lanes' gate enables exactly, as
+the data enables of release 1.1 did, and the error keeps its 3 cycles.
+
+The packer's gate opens in the cycle in which the history enable rises, so
+the first sample after the lane opens is taken. It closes one cycle after
+the history enable falls, so its last edge clears the pending write and
+the refill count. A closed lane's history therefore reads as not refilled,
+and the refill rule (Arithmetic, Lane activation) holds as in release 1.1.
+A lane whose LANE_CLK_EN bit is cleared while its LANE_ACTIVE bit stays set
+releases no replica, because its effective active bit falls with the
+history enable. The history keeps no write pointer of its own. Every sample
+brings its position from the timing unit (``hist_wr_pos``), so a history
+stopped for any number of samples resumes at the shared position.
+
+Each SRAM is clocked only in the cycles in which its chip enable is
+asserted, which are the cycle of a packed write and the cycle of the lane's
+read, and while a core reset is asserted. Its pins see the same edge at
+every access as in release 1.1, so the read data and its timing do not
+change. Between accesses the SRAM keeps the output of its last access on
+``hist_rd_data``, where the free-running clock of release 1.1 left it
+undefined. The lane takes read data only in the first cycle after a read
+(Lane port timing).
+
+The step normalizer's hold lets every queued power and every step in
+flight complete, so no step is cut short, and every valid bit is 0 when
+its clock stops, so the normalizer restarts empty. A step completed for a
+lane whose gate has closed is dropped at the broadcast, as in release 1.1.
+
+A closed lane gate freezes the lane's output registers at whatever they
+held, so every lane output that feeds an enable at the top is qualified
+with a registered enable of that lane. ``hist_rd_en`` enters the SRAM's
+chip enable only together with the history enable, which falls at least 10
+cycles before the lane's gate enable and rises with the lane's first clock
+edge after the gate opens. ``power_valid`` enters the power capture only
+together with the lane's gate enable, so a frozen ``power_valid`` never
+reaches the normalizer while the gate is closed. Note that the gate enable
+rises one cycle before the lane's first clock edge, so a ``power_valid``
+frozen at 1 passes once, with the lane's last block power, when the gate
+reopens. Its step reaches the lane while the lane's history refills and is
+discarded with the lane's cleared update state (Arithmetic, Lane
+activation), as in release 1.1.
+
+A gate that is closed when a core reset is asserted opens for the reset's
+second edge, so the registers behind it are held in reset from that edge
+on, one edge after the ungated registers. When the reset ends, every lane
+gate closes as if its enable had just fallen, and the top's gates close
+after it by the counts of the table.
+
 Resets of one domain
 --------------------
 
@@ -425,7 +569,8 @@ The plan's first estimates are kept beside the figures of the frozen RTL
 (commit 5df060d), from its synthesis and the floorplans of both levels,
 which replace them. The outline below is frozen with the RTL. These are
 the figures of release 1.0. Release 1.1 adds its logic to the routed top
-by an ECO and changes no outline, lane, budget or margin below.
+by an ECO, and release 1.2 adds the top's clock gates and places and routes
+the top again. Neither changes an outline, lane, budget or margin below.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -537,8 +682,11 @@ more pipelining in the lane before the chain count has to grow again.
 Releases
 --------
 
-Release 1.0 was signed off on commit 79f16b6. Release 1.1 changes the
-function of the top level only. The lane partition is unchanged.
+Release 1.0 was signed off on commit 79f16b6 and release 1.1 on commit
+bea4d13. Release 1.1 changes the function of the top level only. Release
+1.2 changes no function: its function, ports, register map and ID are those
+of release 1.1, so the testbench of release 1.1 passes on it unchanged. The
+lane partition is that of release 1.0 in every release.
 
 ======= ============= ==========================================================
 release ID            change
@@ -546,6 +694,9 @@ release ID            change
 1.0     0x5043_4301   first release
 1.1     0x5043_4302   overloaded receive samples are kept out of adaptation and
                       set ``rx_overload`` (TOP_STATUS bit 3)
+1.2     0x5043_4302   clock gates at the top and a compact clk_tx domain, for
+                      idle power and the reference bus's hold delay, with the
+                      function, ports and register map of release 1.1
 ======= ============= ==========================================================
 
 A change after a release leaves the released RTL, testbench, reference
@@ -565,3 +716,22 @@ the overload decode on the receive input registers, the gating of the
 error's valid bit, one flop for ``rx_overload`` and its clear, and one more
 bit of read data in the ring node. The lanes keep their release 1.0 layout
 and views.
+
+Release 1.2 is not an ECO. Its top level is implemented again from the
+function of release 1.1. The patches of release 1.1 to the RTL, the
+reference model and the testbench are folded into the sources, which then
+build release 1.1's function without a patch, and the clock gates and the
+clk_tx region are added to them. The top is placed, scanned, clocked and
+routed anew within the outline, pins, macro places, trunk and lane-gate
+sites of release 1.0, and the lanes keep their layout and views. The
+``rx_overload`` flop, which the ECO of release 1.1 left outside the scan
+chains, is an ordinary flop of the top and joins a chain. Releases 1.0 and
+1.1 are rebuilt from their own commits. The rule above for a change after a
+release still governs the next such change.
+
+Beside the limits of this specification, which do not change, release 1.2
+has goals of its own. The top's own standard-cell power in the idle window
+is at most 8.0 mW, the standard-cell power at full load is no higher than
+release 1.1's 185.7 mW, the top's own cell area is no larger than release
+1.1's, and the bus's hold delay is within the bound of Clocks, resets and
+modes.

@@ -209,6 +209,46 @@ would need hold buffers on most of their 1,040 inputs. The SRAM pins are
 the earliest sinks of clk_core and set its skew. Hung from the level above
 their nearest leaf buffer, as in the routing trial, they reached 591 ps.
 
+Gates at the top
+----------------
+
+Release 1.2 adds 34 clock gates of the top's own (Tusker-PCC specification,
+Clock gates at the top), all sinks of clk_core below the taps. Each stands
+at its column's tap or beside the registers it clocks, with its enable
+register on the next sites, so that the enable path runs from register to
+gate over a few micrometres, as for the lane gates.
+
+======================================== ====== ================== =========================================
+gates                                    number column or region   registers behind them
+======================================== ====== ================== =========================================
+``u_hist_N.u_packer_gate``               8      N mod 4            history N, in the spine
+``u_summer.gen_lane[l].u_capture_gate``  8      l mod 4            lane l's summer input stage
+``u_summer.gen_column[c].u_column_gate`` 4      c                  column c's adder
+``u_bcast.gen_column[c].u_column_gate``  4      c                  column c's error stage
+``u_summer.u_spine_gate``                1      spine and west end pair, near and west stages, total and sum
+``u_step.u_step_gate``                   1      west end           the step normalizer
+``u_hist_N.u_ram_gate``                  8      N mod 4            the clock pin of SRAM N
+======================================== ====== ================== =========================================
+
+The summer's spine gate is the one gate whose registers do not stand
+together. They run from the pair adders in the spine to the total and the
+sum in the west end, so the tree behind it spans most of the spine.
+
+Each SRAM's clock pin is behind its own gate, which stands beside the pin
+at the end of the SRAM's own path from its column's leaf root. The gate's
+enable is the SRAM's chip enable, decoded from the history's registers and
+the lane's ``hist_rd_en``, so it is timed like the chip enable, but to the
+gate's clock pin instead of the SRAM's. The gate's delay adds to the
+SRAM's arrival, which the two buffers of that path set about 45 ps before
+the spine registers that feed the SRAM, where most of its inputs have 10 to
+30 ps of hold slack at the fast corner.
+
+Insertion, skew and the spread at the lane gates are measured as before,
+with the registers behind the new gates and the SRAM clock pins behind
+theirs among the sinks. The routed top of release 1.2 has not been measured
+yet, so every figure of this document is still that of run 19, without the
+new gates.
+
 Budget
 ------
 
