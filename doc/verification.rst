@@ -217,21 +217,37 @@ if either count is 0. After every trial, and after a final idle window of
 4,000 cycles, each lane's SRAM chip enable must be 0 from two cycles after
 its ``hist_en`` fell and its block power at the step normalizer from one
 cycle after its ``gate_open`` fell. Each of the top's gates must hold its
-enable at 0 from its stated cycle on:
+enable at 0 from the cycle that the specification states (Clock gates at the
+top), counted from the edge at which the named enable or valid bit fell:
 
 ========================== ===================================================
 gate                       enable 0 after
 ========================== ===================================================
-history packer             ``hist_en`` of its lane falls, plus 1
-history SRAM               ``hist_en`` of its lane falls, plus 2, and equal to
-                           the SRAM's chip enable in every cycle outside a core
+history packer             ``hist_en`` of its lane, plus 1
+history SRAM               ``hist_en`` of its lane, plus 2, and equal to the
+                           SRAM's chip enable in every cycle outside a core
                            reset, in every run
-summer lane stage          ``gate_open`` of its lane falls, plus 2
-summer column stage        the later ``gate_open`` of its column falls, plus 3
-summer spine               the last ``gate_open`` falls, plus 8
-broadcast column stage     the later ``gate_open`` of its column falls, plus 1
-step normalizer            the last ``gate_open`` fall or step in flight, plus 17
+summer lane stage          ``gate_open`` of its lane, plus 1
+summer column stage        the later ``gate_open`` of its column, plus 2
+summer spine               the last ``gate_open``, plus 7
+broadcast column stage     the later ``gate_open`` of its column
+step normalizer            the last ``gate_open``, plus 16, or the last valid
+                           bit of the power capture and the normalizer, plus
+                           17, whichever is later
 ========================== ===================================================
+
+The run prints the least margin of each kind over all checks. On the RTL
+of commit a99ffb9 every kind closes exactly at its stated cycle, and the
+SRAM gates two cycles ahead of their bound, which the specification does
+not state and the bench takes from the packer's last edge.
+
+Two faults of the sign-off fault check are caught by ``make
+bench-gating`` alone: ``summer_no_flush`` (the summer's gates take their
+enables from LANE_CLK_EN with no hold, R19), which flush first shows at
+period 4,768, the first compared output after lane 1 closes, and
+``step_gate_raw_power`` (the step gate also takes the lanes' raw
+``power_valid``, R22), which only the sweep shows, from its first trial
+that closes a lane with ``power_valid`` at 1.
 
 The probes find the gates by their instance paths, and a gate of no known
 kind fails the run. ``GATING_TOP_GATES`` (make) gives the number of the
@@ -870,6 +886,16 @@ closed. Each stays listed until a run shows it.
   input never builds a replica sum above three times full scale.
 - Six runs (delay_limits, drift, column, adapt_toggle, reset_tx and
   reset_ring) are not in ``make bench-four-state``.
+- The clock-gating bench compares no output in the 150 to 250 periods
+  around each event whose sample the ring timing leaves open, so a wrong
+  output confined to those periods is not seen.
+- In the simulator the FIFO latency came out as F + 1 at each of 16 clk_tx
+  phases, so the clock-gating cases' outputs for F are never the ones
+  matched. A design one reference sample off for a whole stretch would pass
+  both benches, since the specification allows either latency.
+- The clock-gating bench checks the gates' deadlines in the sweep only,
+  with one lane open at a time. Its other runs check only that every gate's
+  enable is known and that each SRAM gate follows its chip enable.
 - The 1.1 flag flop is outside the scan chains, so a scan test does not
   reach it or its input cone.
 - The reset check on the routed netlists leaves out the scan outputs,

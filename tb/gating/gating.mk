@@ -9,7 +9,7 @@ GATING_SOURCES = $(wildcard rtl/common/*.v rtl/lane/*.v rtl/top/*.v) tb/models/*
 	tests/probes/gating_probes.sv
 
 # the number of the top's own clock gates that the design must have
-GATING_TOP_GATES ?= 0
+GATING_TOP_GATES ?= 34
 
 # $(call gating_runs,folder,runs,case folder)
 define gating_runs

@@ -24,6 +24,10 @@
     int hits [2];
     int calibrations = 0;
 
+    // cycles between each kind's last high enable and its deadline, least
+    // over every check; 0 when a gate closes exactly at its stated cycle
+    int margin [gating_probes::NEW_KINDS];
+
     always @(posedge clk_core) begin
         if (core_first_ps < 0) begin
             core_first_ps = now_ps();
@@ -49,17 +53,21 @@
         return (a > b) ? a : b;
     endfunction
 
-    // Deadlines of Release 1.2 clock gates, from the edge at which each
-    // lane's gate_open and hist_en last fell: a gate stated to close k
-    // cycles after its reference must hold its enable at 0 after that edge
-    // plus k, and so must the SRAM chip enable and the qualified block power
-    // of every closed lane.
+    // Deadlines of the top's clock gates (Tusker-PCC specification, Clock
+    // gates at the top), from the edge at which each lane's gate_open and
+    // hist_en, or the last valid bit of the step, fell: a gate stated to
+    // close k cycles after its reference must hold its enable at 0 after
+    // that edge plus k. The packer's last
+    // edge, one after hist_en fell, clears the pending write, so the SRAM's
+    // chip enable must be 0 after the edge after it; and a closed lane's
+    // block power never reaches the normalizer.
     task automatic check_closed(input string when);
         int fall [LANES];
         int hist [LANES];
         int last_fall;
         int deadline;
         int index;
+        string reference;
         last_fall = -1;
         for (int lane = 0; lane < LANES; lane++) begin
             fall[lane] = later(gating_probes::open_fall[lane], reset_edge + RESET_STAGES);
@@ -79,19 +87,40 @@
         end
         for (int g = 0; g < gating_probes::gates; g++) begin
             index = gating_probes::gate_index[g];
+            reference = "";
             case (gating_probes::gate_kind[g])
-                gating_probes::PACKER: deadline = hist[index] + 1;
-                gating_probes::RAM: deadline = hist[index] + 2;
-                gating_probes::CAPTURE: deadline = fall[index] + 2;
-                gating_probes::SUMMER_COLUMN: deadline = later(fall[index], fall[index + 4]) + 3;
-                gating_probes::SPINE: deadline = last_fall + 8;
-                gating_probes::BCAST_COLUMN: deadline = later(fall[index], fall[index + 4]) + 1;
-                gating_probes::STEP: deadline = later(last_fall, gating_probes::step_busy) + 17;
+                gating_probes::PACKER, gating_probes::RAM: begin
+                    deadline = hist[index] + ((gating_probes::gate_kind[g] == gating_probes::PACKER) ? 1 : 2);
+                    reference = $sformatf("lane %0d's hist_en fell at edge %0d", index, hist[index]);
+                end
+                gating_probes::CAPTURE: begin
+                    deadline = fall[index] + 1;
+                    reference = $sformatf("lane %0d's gate_open fell at edge %0d", index, fall[index]);
+                end
+                gating_probes::SUMMER_COLUMN, gating_probes::BCAST_COLUMN: begin
+                    deadline = later(fall[index], fall[index + 4])
+                               + ((gating_probes::gate_kind[g] == gating_probes::SUMMER_COLUMN) ? 2 : 0);
+                    reference = $sformatf("the column's last gate_open fell at edge %0d",
+                                          later(fall[index], fall[index + 4]));
+                end
+                gating_probes::SPINE: begin
+                    deadline = last_fall + 7;
+                    reference = $sformatf("the last gate_open fell at edge %0d", last_fall);
+                end
+                gating_probes::STEP: begin
+                    deadline = later(last_fall + 16, gating_probes::step_busy + 1 + 17);
+                    reference = $sformatf("the last gate_open fell at edge %0d, the last valid bit at edge %0d",
+                                          last_fall, gating_probes::step_busy + 1);
+                end
                 default: deadline = -1;
             endcase
+            if (deadline >= 0 && (margin[gating_probes::gate_kind[g]] < 0
+                                  || deadline - 1 - gating_probes::gate_high[g] < margin[gating_probes::gate_kind[g]])) begin
+                margin[gating_probes::gate_kind[g]] = deadline - 1 - gating_probes::gate_high[g];
+            end
             if (deadline >= 0 && gating_probes::gate_high[g] >= deadline) begin
-                fail($sformatf("%s: enable of %s 1 after edge %0d, stated to be 0 from edge %0d", when,
-                               gating_probes::gate_path[g], gating_probes::gate_high[g], deadline));
+                fail($sformatf("%s: enable of %s 1 after edge %0d, stated to be 0 from edge %0d, as %s", when,
+                               gating_probes::gate_path[g], gating_probes::gate_high[g], deadline, reference));
             end
         end
     endtask
@@ -102,7 +131,7 @@
         for (int lane = 0; lane < LANES; lane++) begin
             last = later(last, gating_probes::open_fall[lane]);
         end
-        return last + 17;
+        return last + 18;
     endfunction
 
     task automatic sweep_trial(input int trial, input int lane, input int aim);
@@ -223,6 +252,9 @@
         end
         aimed = '{0, 0};
         hits = '{0, 0};
+        foreach (margin[kind]) begin
+            margin[kind] = -1;
+        end
         wait_period(512);
         check_closed("before the trials");
         for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
@@ -236,6 +268,10 @@
         check_closed("after the idle window");
         note($sformatf("R22: %0d trials, %0d aimed at a read and %0d at a block power, %0d taken as they came; %0d closed with hist_rd_en at 1, %0d with power_valid at 1",
                        SWEEP_TRIALS, aimed[0], aimed[1], calibrations, hits[0], hits[1]));
+        if (margin[gating_probes::STEP] >= 0) begin
+            note($sformatf("least margin to the stated cycle: packer %0d, SRAM %0d, capture %0d, summer column %0d, spine %0d, broadcast column %0d, step %0d",
+                           margin[0], margin[1], margin[2], margin[3], margin[4], margin[5], margin[6]));
+        end
         if (hits[0] == 0) begin
             fail("no trial closed a lane in the cycle of a history read");
         end
