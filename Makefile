@@ -50,7 +50,7 @@ bench-ci-lane:
 	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/lane > $(BUILD)/ci/lane.log 2>&1; \
 		status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
 
-ci: cases-check bench-ci bench-four-state bench-probes reset-four-state reset-four-state-bad lane-gate-check ci-flow
+ci: cases-check bench-ci bench-four-state bench-probes bench-gating bench-gating-bad reset-four-state reset-four-state-bad lane-gate-check ci-flow
 
 # the bench in the four-state simulator, where no output may be unknown
 bench-four-state:
@@ -462,7 +462,7 @@ OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-
 	reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
 	flat-timing flat-timing-bad flat-clock flat-clock-bad \
 	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad \
-	lane-gate-check bench-probes handoff-liberty handoff-liberty-bad
+	lane-gate-check bench-probes bench-gating bench-gating-bad handoff-liberty handoff-liberty-bad
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; \

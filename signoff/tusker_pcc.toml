@@ -55,6 +55,19 @@ fails = "bench:run/test=full_scale,seed=7"
 patch = "tests/faults/overload_clear_wins.patch"
 fails = "bench:run/test=idle,seed=2"
 
+# faults of release 1.2, which only the clock-gating bench reaches: the
+# summer's gates without their flush hold (review R19), and the step gate
+# on the lanes' unqualified power_valid (review R22)
+[[fault]]
+patch = "tests/faults/summer_no_flush.patch"
+command = "make bench-gating"
+says = "GATING FAIL"
+
+[[fault]]
+patch = "tests/faults/step_gate_raw_power.patch"
+command = "make bench-gating"
+says = "GATING FAIL"
+
 # faults of the design review, each put back alone in a copy of the RTL
 [[fault]]
 patch = "tests/faults/delay_clamp.patch"
