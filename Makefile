@@ -460,7 +460,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad \
 	reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
 	flat-timing flat-timing-bad flat-clock flat-clock-bad \
-	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad \
+	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad hold-padding hold-padding-bad \
 	lane-gate-check bench-probes handoff-liberty handoff-liberty-bad
 .PHONY: signoff
 signoff:
@@ -548,11 +548,26 @@ chip-layout-bad:
 		CHIP_BUILD=$(CHIP_BUILD) LAYOUT_LEVEL=top LAYOUT_DEF=$(CHIP_BUILD)/moved_lane.def)
 	grep -q '^layout: channel u_lane_0 to u_lane_1 .*: FAIL' $(CHIP_BUILD)/layout_bad.log
 # cost of the reference bus's hold padding, on the routed top and the
-# activity that idle-ratio leaves
-.PHONY: hold-padding
+# activity that idle-ratio leaves, and the count of its hold buffers against
+# the goal of release 1.2, a quarter of release 1.1's 2,227
+.PHONY: hold-padding hold-padding-bad
+HOLD_PADDING_LIMIT := 557
 hold-padding:
-	$(call top_step,flow/power/hold_padding.tcl,$(POWER_BUILD)/hold_padding.log,POWER_BUILD=$(POWER_BUILD))
-	grep '^hold-padding:' $(POWER_BUILD)/hold_padding.log
+	$(MAKE) --no-print-directory -j$(POWER_JOBS) power-activity
+	$(call chip_step,flow/power/hold_padding.tcl,$(POWER_BUILD)/hold_padding.log,\
+		POWER_BUILD=$(POWER_BUILD) HOLD_PADDING_LIMIT=$(HOLD_PADDING_LIMIT),^hold-padding:)
+
+# The routed top with three more hold buffers in front of each of the 193
+# capture registers must fail: the 579 buffers added are over the limit by
+# themselves, whatever the clean count.
+hold-padding-bad:
+	$(MAKE) --no-print-directory -j$(POWER_JOBS) power-activity
+	python3 scripts/pad_bus.py --per-chain 3 $(POWER_TOP_NETLIST) $(POWER_BUILD)/padded_top.v
+	$(call chip_step_fails,flow/power/hold_padding.tcl,$(POWER_BUILD)/hold_padding_bad.log,\
+		POWER_BUILD=$(POWER_BUILD) HOLD_PADDING_LIMIT=$(HOLD_PADDING_LIMIT) POWER_TOP_NETLIST=$(POWER_BUILD)/padded_top.v)
+	grep '^hold-padding:' $(POWER_BUILD)/hold_padding_bad.log
+	grep -q '^hold-padding: [0-9]* hold buffers on the reference bus (limit $(HOLD_PADDING_LIMIT)): FAIL$$' \
+		$(POWER_BUILD)/hold_padding_bad.log
 
 # idle-to-full ratio of standard-cell power, from both routed levels, each
 # simulated on its own netlist over the bench's idle and workload windows
@@ -562,6 +577,13 @@ POWER_SIM := $(POWER_BUILD)/sim/activity_sim
 POWER_TOP_SIM := $(POWER_BUILD)/top_sim/top_sim
 POWER_REPLAY := $(POWER_BUILD)/replay/lane_replay
 POWER_LIMIT_PCT := 15
+# goals of release 1.2 on the figures of release 1.1, whose SRAMs are shown
+# beside the new ones
+POWER_TOP_IDLE_MW := 8.0
+POWER_FULL_MW := 185.712
+POWER_SRAM_BEFORE_MW := 24.706 25.163
+POWER_GOALS = --limit-pct $(POWER_LIMIT_PCT) --top-idle-limit-mw $(POWER_TOP_IDLE_MW) --full-limit-mw $(POWER_FULL_MW) \
+	--sram-before-mw $(POWER_SRAM_BEFORE_MW)
 POWER_JOBS := 3
 POWER_LANES := 0 1 2 3 4 5 6 7
 export POWER_TOP_NETLIST ?= $(TOP_BUILD)/final.v
@@ -571,8 +593,11 @@ export POWER_LANE_SPEF ?= $(LANE_BUILD)/final.spef
 BENCH_SOURCES := $(wildcard rtl/common/*.v rtl/lane/*.v rtl/top/*.v tb/models/*.v) tb/tusker_pcc_tb.sv
 POWER_INPUTS := $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_LANE_NETLIST) $(POWER_LANE_SPEF) $(TOP_SDC)
 POWER_REPORTS := $(foreach run,idle workload,$(POWER_BUILD)/$(run).power $(POWER_BUILD)/$(run).propagated)
-.SECONDARY: $(foreach run,idle workload,$(POWER_BUILD)/$(run).window $(POWER_BUILD)/$(run)_top.saif \
+POWER_ACTIVITY_FILES := $(foreach run,idle workload,$(POWER_BUILD)/$(run)_top.saif \
 	$(foreach lane,$(POWER_LANES),$(POWER_BUILD)/$(run)_lane_$(lane).saif))
+.SECONDARY: $(foreach run,idle workload,$(POWER_BUILD)/$(run).window) $(POWER_ACTIVITY_FILES)
+.PHONY: power-activity
+power-activity: $(POWER_ACTIVITY_FILES)
 
 # the RTL bench under a harness that traces the design over a given window
 # and records each lane's port traffic
@@ -631,7 +656,7 @@ idle-ratio:
 	$(MAKE) --no-print-directory -j$(POWER_JOBS) $(POWER_REPORTS)
 	python3 scripts/power_ratio.py --idle $(POWER_BUILD)/idle.power --full $(POWER_BUILD)/workload.power \
 		--cross-idle $(POWER_BUILD)/idle.propagated --cross-full $(POWER_BUILD)/workload.propagated \
-		--limit-pct $(POWER_LIMIT_PCT) > $(POWER_BUILD)/ratio.txt; status=$$?; cat $(POWER_BUILD)/ratio.txt; exit $$status
+		$(POWER_GOALS) > $(POWER_BUILD)/ratio.txt; status=$$?; cat $(POWER_BUILD)/ratio.txt; exit $$status
 
 # Two bad inputs, each of which must fail: the top's idle activity one level
 # too deep in the hierarchy, which matches no pin, and lane 0's traffic with
@@ -646,7 +671,7 @@ idle-ratio-bad:
 	$(call power_run,idle,misnamed,$(POWER_BUILD)/misnamed_top.saif $(foreach lane,$(POWER_LANES),$(POWER_BUILD)/idle_lane_$(lane).saif))
 	! python3 scripts/power_ratio.py --idle $(POWER_BUILD)/misnamed.power --full $(POWER_BUILD)/workload.power \
 		--cross-idle $(POWER_BUILD)/idle.propagated --cross-full $(POWER_BUILD)/workload.propagated \
-		--limit-pct $(POWER_LIMIT_PCT) > $(POWER_BUILD)/misnamed.txt
+		$(POWER_GOALS) > $(POWER_BUILD)/misnamed.txt
 	cat $(POWER_BUILD)/misnamed.txt
 	grep -q '^idle-ratio: FAIL .*% of the cell pins of top carry simulated activity' $(POWER_BUILD)/misnamed.txt
 	python3 scripts/corrupt_traffic.py --traffic $(POWER_BUILD)/workload_0.traffic --window $(POWER_BUILD)/workload.window \

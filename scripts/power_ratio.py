@@ -7,6 +7,21 @@ import sys
 LANES = [f'u_lane_{lane}' for lane in range(8)]
 GROUPS = ['sram', 'top', 'top/clock', 'top/register', 'top/logic'] + [
     f'{lane}{part}' for lane in LANES for part in ('', '/clock', '/register', '/logic')]
+UNITS = [
+    ('u_hist', 'history packers (u_hist_*)'),
+    ('u_hist_ram', 'history SRAM clocks (u_ram_gate, clk_sram)'),
+    ('u_step', 'step normalizer (u_step)'),
+    ('u_fifo', 'reference FIFO (u_fifo)'),
+    ('u_summer', 'summer (u_summer)'),
+    ('u_bcast', 'broadcast (u_bcast)'),
+    ('u_power', 'power capture (u_power)'),
+    ('u_ring', 'ring node (u_ring)'),
+    ('u_rx', 'receive (u_rx)'),
+    ('u_timing', 'timing (u_timing)'),
+    ('u_reset', 'reset (u_reset)'),
+    ('u_gate', 'lane gates (u_gate_*)'),
+]
+KINDS = ('register', 'clock', 'logic')
 SOURCES_MIN_PCT = 95.0
 NETS_MIN_PCT = 10.0
 PINS_MIN_PCT = 90.0
@@ -112,7 +127,51 @@ def read(path, run):
         fail(f'{path}: the levels add up to {summed:.3f} mW, the timer reports {total:.3f} mW')
     report['cells'] = sum(power[group][3] for group in ['top'] + LANES)
     report['lanes'] = sum(power[group][3] for group in LANES)
+
+    # the top's own cells by unit, which must add up to the top
+    units = {}
+    for group, values in power.items():
+        parts = group.split('/')
+        if parts[:2] == ['top', 'unit'] and len(parts) == 4 and parts[3] in KINDS:
+            units.setdefault(parts[2], dict.fromkeys(KINDS, 0.0))[parts[3]] = values[3]
+    for unit, _ in UNITS:
+        if unit not in units:
+            fail(f'{path}: no cell of the top is named under {unit}, so its power cannot be told apart')
+    if not any(unit.startswith('tree_') for unit in units):
+        fail(f'{path}: no clock tree cell of the top traced to a clock port')
+    summed = sum(sum(kinds.values()) for kinds in units.values())
+    if abs(summed - power['top'][3]) > 1e-3 * power['top'][3]:
+        fail(f'{path}: the units add up to {summed:.3f} mW, the top\'s own cells draw {power["top"][3]:.3f} mW')
+    report['units'] = units
     return report
+
+
+def unit_table(idle, full):
+    """The top's idle power by unit and kind of cell, with each unit's full load beside it."""
+    known = [unit for unit, _ in UNITS]
+    labels = dict(UNITS)
+    trees = sorted(unit for unit in idle['units'] if unit.startswith('tree_'))
+    for tree in trees:
+        labels[tree] = f'clock tree and trunk, {tree[5:]}'
+    labels['shared'] = 'shared, lane and port logic'
+    others = sorted(set(idle['units']) - set(known) - set(trees) - {'shared'})
+    rows = known + trees + others + (['shared'] if 'shared' in idle['units'] else [])
+
+    print("idle-ratio: top's own cells by unit, mW      idle: registers    clock    other    total   full load")
+    sums = dict.fromkeys(KINDS + ('total', 'full'), 0.0)
+    for unit in rows:
+        kinds = idle['units'].get(unit, dict.fromkeys(KINDS, 0.0))
+        total = sum(kinds.values())
+        full_total = sum(full['units'].get(unit, {}).values())
+        for kind in KINDS:
+            sums[kind] += kinds[kind]
+        sums['total'] += total
+        sums['full'] += full_total
+        print(f'idle-ratio:   {labels.get(unit, unit):44s} {kinds["register"]:8.3f} {kinds["clock"]:8.3f} '
+              f'{kinds["logic"]:8.3f} {total:8.3f}    {full_total:8.3f}')
+    label = "all of the top's own cells"
+    print(f'idle-ratio:   {label:44s} {sums["register"]:8.3f} {sums["clock"]:8.3f} '
+          f'{sums["logic"]:8.3f} {sums["total"]:8.3f}    {sums["full"]:8.3f}')
 
 
 def main():
@@ -122,6 +181,11 @@ def main():
     parser.add_argument('--cross-idle', required=True, help='the idle run with propagated activity')
     parser.add_argument('--cross-full', required=True, help='the workload run with propagated activity')
     parser.add_argument('--limit-pct', type=float, required=True)
+    parser.add_argument('--top-idle-limit-mw', type=float, required=True,
+                        help="most idle power of the top's own cells")
+    parser.add_argument('--full-limit-mw', type=float, required=True, help='most full-load standard-cell power')
+    parser.add_argument('--sram-before-mw', type=float, nargs=2, required=True, metavar=('IDLE', 'FULL'),
+                        help='SRAM power of the earlier release, for comparison')
     parser.add_argument('--period-ns', type=float, default=0.909)
     args = parser.parse_args()
     idle = read(args.idle, 'idle')
@@ -154,11 +218,23 @@ def main():
     cross_full = read_propagated(args.cross_full, 'workload')
     print(f'idle-ratio: cross-check with propagated activity, not judged: idle {cross_idle["cells"]:.3f} mW over '
           f'full {cross_full["cells"]:.3f} mW = {100.0 * cross_idle["cells"] / cross_full["cells"]:.2f}%')
+    unit_table(idle, full)
+    for name, report, before in (('idle', idle, args.sram_before_mw[0]), ('full', full, args.sram_before_mw[1])):
+        print(f'idle-ratio: {name:4s} SRAMs {report["power"]["sram"][3]:.3f} mW, an estimate from the typical-only '
+              f'view (before: {before:.3f} mW), not counted')
+
+    # goals, each judged apart
+    verdicts = []
+    top_idle = idle['power']['top'][3]
+    verdicts.append('PASS' if top_idle <= args.top_idle_limit_mw else 'FAIL')
+    print(f'idle-ratio: idle top\'s own cells {top_idle:.3f} mW (limit {args.top_idle_limit_mw} mW): {verdicts[-1]}')
+    verdicts.append('PASS' if full['cells'] <= args.full_limit_mw else 'FAIL')
+    print(f'idle-ratio: full standard cells {full["cells"]:.3f} mW (limit {args.full_limit_mw} mW): {verdicts[-1]}')
     ratio = 100.0 * idle['cells'] / full['cells']
-    verdict = 'PASS' if ratio <= args.limit_pct else 'FAIL'
+    verdicts.append('PASS' if ratio <= args.limit_pct else 'FAIL')
     print(f'idle-ratio: idle {idle["cells"]:.3f} mW over full {full["cells"]:.3f} mW = {ratio:.2f}% '
-          f'(limit {args.limit_pct:g}%): {verdict}')
-    if verdict != 'PASS':
+          f'(limit {args.limit_pct:g}%): {verdicts[-1]}')
+    if 'FAIL' in verdicts:
         sys.exit(1)
 
 

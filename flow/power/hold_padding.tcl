@@ -1,5 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set activity $::env(POWER_BUILD)
+set limit $::env(HOLD_PADDING_LIMIT)
 
 # libraries at the typical corner, as for the idle-to-full ratio
 foreach vt {RVT LVT SLVT} {
@@ -141,4 +142,12 @@ foreach run {idle workload} {
         $run $hold $wire $top $all]
     puts [format "hold-padding: %s: hold buffers %.1f%% of the top's own cells, %.1f%% of all standard cells" \
         $run [expr {100.0 * $hold / $top}] [expr {100.0 * $hold / $all}]]
+}
+
+# goal
+set count [llength $hold_cells]
+set verdict [expr {$count <= $limit ? "PASS" : "FAIL"}]
+puts "hold-padding: $count hold buffers on the reference bus (limit $limit): $verdict"
+if {$verdict ne "PASS"} {
+    exit 1
 }

@@ -72,6 +72,86 @@ proc add_power {group values} {
         [expr {$sum_leakage + $leakage}] [expr {$sum_total + $total}]]
 }
 
+# units of the top
+# A cell whose name carries an RTL instance of the top (u_fifo, u_hist_3)
+# belongs to that unit, and the SRAM clock buffers and gates to the SRAM
+# clocks. A clock cell without such a name belongs to the unit of the gate
+# above it, or to the tree of the clock port that drives it. Any other cell
+# without one, as synthesis and the repairs name them, belongs to the unit of
+# all the cells it feeds, or is shared when they lie in several units, in a
+# lane or at a port.
+proc name_unit {name} {
+    if {[regexp {^u_hist_[0-7]\.u_ram_gate} $name] || [string match clk_sram_* $name]} {
+        return u_hist_ram
+    }
+    if {[regexp {^(u_[A-Za-z]+)(_[0-9]+)?\.} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+proc clock_unit {instance} {
+    upvar #0 clock_units known
+    set name [get_full_name $instance]
+    if {[info exists known($name)]} {
+        return $known($name)
+    }
+    set unit [name_unit $name]
+    if {$unit eq ""} {
+        set unit shared
+        foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+            if {![sta::is_clock $pin]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            foreach port [get_ports -quiet -of_objects $net] {
+                set unit tree_[get_full_name $port]
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                if {![get_property $cell is_hierarchical]} {
+                    set unit [clock_unit $cell]
+                }
+            }
+        }
+    }
+    set known($name) $unit
+    return $unit
+}
+
+proc load_units {instance} {
+    upvar #0 load_units known
+    set name [get_full_name $instance]
+    if {[info exists known($name)]} {
+        return $known($name)
+    }
+    set units {}
+    foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+            lappend units port
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $cell is_hierarchical]} {
+                lappend units lane
+                continue
+            }
+            set unit [name_unit [get_full_name $cell]]
+            if {$unit ne ""} {
+                lappend units $unit
+            } else {
+                lappend units {*}[load_units $cell]
+            }
+        }
+    }
+    set known($name) [lsort -unique $units]
+    return $known($name)
+}
+
 set cells 0
 foreach instance [get_cells -hierarchical *] {
     if {[get_property $instance is_hierarchical]} {
@@ -114,6 +194,17 @@ foreach instance [get_cells -hierarchical *] {
         set kind register
     }
     add_power $level/$kind $values
+
+    if {$level eq "top"} {
+        set unit [name_unit $name]
+        if {$unit eq "" && $kind eq "clock"} {
+            set unit [clock_unit $instance]
+        } elseif {$unit eq ""} {
+            set units [load_units $instance]
+            set unit [expr {[llength $units] == 1 && $units ni {port lane} ? [lindex $units 0] : "shared"}]
+        }
+        add_power top/unit/$unit/$kind $values
+    }
 }
 
 # the gated lane clocks, seen at one flop of each lane
