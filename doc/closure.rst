@@ -124,6 +124,16 @@ anything but buffers and one capture register, and it was seen to fail on
 a copy of the top's netlist with one buffer of a chain turned into an
 inverter.
 
+Release 1.2 holds the padding to at most 557 hold buffers, a quarter of
+release 1.1's 2,227. The script's last line gives the count against that
+limit, and ``make hold-padding`` fails above it. Where ``make idle-ratio``
+has left no activity, the target simulates it first. The bad case is a
+real netlist rather than a lower limit: ``scripts/pad_bus.py`` puts three
+more hold buffers in front of each capture register of the routed top,
+579 in all, so the copy fails whatever the clean count. A lower limit on
+the clean top would test the comparison alone, while the copy also tests
+that the tracing finds buffers added to the chains.
+
 The figures are those of the release 1.0 build (run 21, commit
 ``79f16b6``). The script's totals equal that run's, with 13.540 mW for the
 top's own cells and 14.386 mW for all standard cells in the idle window,
@@ -169,6 +179,9 @@ target                 broken input                                            e
                        its SLVT twin
 ``chip-layout-bad``    the top's DEF with ``u_lane_0`` moved 10 um west        ``layout: channel u_lane_0 to
                                                                                u_lane_1 ... FAIL``
+``hold-padding-bad``   the top's netlist with three more hold buffers (BUFx2)  ``hold-padding: ... hold
+                       in front of each of the 193 capture registers           buffers on the reference bus
+                                                                               (limit 557): FAIL``
 ====================== ======================================================= ===============================
 
-``make chip-checks-bad`` runs all four.
+``make chip-checks-bad`` runs the first four.

@@ -618,7 +618,24 @@ its instance, and the nine activity files of a run are read onto them.
 Standard-cell power is that of every cell of both levels except the eight
 SRAMs. The SRAM power is reported apart and not counted. It comes from the
 SRAM's typical-only Liberty view, so it is an estimate, while sign-off
-counts each SRAM at 2 mW.
+counts each SRAM at 2 mW. Each run's SRAM line is marked as an estimate and
+gives release 1.1's figure beside it (24.706 mW idle, 25.163 mW at full
+load).
+
+The top's own power is also summed by unit of the RTL and by kind of cell,
+the kinds being those of a lane's figures: clock cells, whose every output
+is a clock net, registers and other logic. The routed netlist keeps the
+RTL instance at the front of each register's and gate's name
+(``u_fifo.ref_data_q[0]``, ``u_gate_3.u_gate.u_icg``), and those cells go
+to their unit by name. The SRAMs' clock buffers (``clk_sram``) and gates
+(``u_ram_gate`` of each history) form a unit of their own. A clock buffer
+without such a name belongs to the unit of the gate above it, or else to
+the tree of the clock port that drives it. The cells that synthesis and
+the repairs name by number belong to the unit of every cell they feed, and
+count as shared where these lie in several units, in a lane or at a port,
+so the reference bus's buffers count in the FIFO. ``make idle-ratio``
+prints the idle figure of each unit in the three kinds, with the unit's
+full load beside it.
 
 The timer takes the activity of a clock network's pins from the clocks of
 the constraints wherever a free-running clock reaches them, and the
@@ -654,8 +671,15 @@ lane clocks at the lane flops, idle             0 toggles
 lane clocks at the lane flops, workload         2 per cycle, within 1%
 levels and SRAMs added, against the timer's     within 0.1%
 total
+units of the top added, against the top's own   within 0.1%, and cells in
+power                                           every unit
 idle over full standard-cell power              at most 15%
+top's own cells in the idle window              at most 8.0 mW
+standard cells at full load                     at most 185.712 mW
 =============================================== ============================
+
+The last two limits are goals of release 1.2, each judged on a line of its
+own.
 
 ``make idle-ratio-bad`` passes only if two bad inputs both fail: the top's
 idle activity written one level too deep in the hierarchy, which annotates

@@ -164,6 +164,8 @@ run 22's) and passed both whole runs with the release bars (signoff_4).
 Records
 -------
 
+* ``idle_power_4.rst``: the top's idle power by unit on release 1.1, and
+  the power and hold-padding goals of release 1.2 failing on it.
 * ``eco_1.rst``: the ECO of release 1.1, its expected and measured
   figures.
 * ``signoff_4.rst``: release 1.1, one ``make signoff`` from a clean clone,
