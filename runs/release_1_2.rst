@@ -23,7 +23,7 @@ top's own cells, idle (TT)            13.526 mW    at most 8.0 mW   6 to 7 mW: t
                                                                     normalizer, summer and broadcast
                                                                     registers (4.8 mW) and the clock
                                                                     wires behind the new gates stop
-standard cells, full load (TT)        185.712 mW   at most 185.7 mW 183 to 186 mW: the enable muxes
+standard cells, full load (TT)        185.733 mW   at most 185.733  183 to 186 mW: the enable muxes
                                                                     go, 34 gates and 70 enable flops
                                                                     come
 reference bus hold padding            2,227 cells  at most 557      150 to 400 cells: a clk_tx tree
@@ -39,6 +39,9 @@ SRAMs, idle (estimate)                24.706 mW    reported         under 1 mW: 
 SRAMs, full load (estimate)           25.165 mW    reported         12 to 20 mW
 idle-to-full ratio                    7.74%        at most 15%      4 to 5%
 ===================================== ============ ================ =================================
+
+The 1.1 full-load figure was first written as 185.712 mW, which is run
+19's, and was corrected to release 1.1's own figure before any 1.2 run.
 
 The SRAM figures rest on the SRAM's typical-only Liberty view and are
 estimates.
