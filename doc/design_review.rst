@@ -317,8 +317,9 @@ and that release 1.1 already has. The plan now states it, and each keeps a
 test. The rows without a number were then worked through the RTL of
 release 1.2 and hold no fault.
 
-The runs named ``r19_column`` to ``r22_power`` below, and the reset runs,
-belong to the clock-gating bench (``make bench-gating``), which stands
+The runs named ``flush``, ``enable_alone``, ``history_gap``, ``sweep``,
+``reset_core``, ``reset_tx`` and ``reset_ring`` below belong to the
+clock-gating bench (``make bench-gating``), which stands
 beside the testbench of release 1.1 and leaves it unchanged.
 
 .. list-table::
@@ -344,11 +345,11 @@ beside the testbench of release 1.1 and leaves it unchanged.
        its depth below the mask plus one cycle after the last of its
        lanes' gates closes. The minimum length of the core reset covers the
        same flush.
-     - ``r19_column`` (the last open lane of a column cleared in
-       mid-traffic) and ``r19_last`` (the last open lanes cleared by one
-       ring write), each checking the cancelled output bit for bit against
-       the model afterwards, the reset runs of ``make bench-gating``, and
-       the fault ``summer_flush``
+     - ``flush`` (the last open lane of a column, then a whole column,
+       then the last four open lanes cleared, each by one ring write, with
+       the cancelled output checked bit for bit against the model
+       afterwards), the reset runs of ``make bench-gating``, and the fault
+       ``summer_no_flush``
    * - R20
      - A lane whose clock enable is cleared while its active bit stays 1
        would keep releasing its frozen replica if its refill state were
@@ -358,7 +359,7 @@ beside the testbench of release 1.1 and leaves it unchanged.
        bit and the refilled history, and falls in the cycle after the
        clock enable. The refill clears take effect on the packer's last
        clock edge, before its gate closes. The plan now says so.
-     - ``r20_enable_alone`` (a lane's clock enable cleared alone, its
+     - ``enable_alone`` (a lane's clock enable cleared alone, its
        active bit left at 1, the other lane of its column adapting)
    * - R21
      - A stopped history's own write pointer would resume 643 samples off
@@ -368,8 +369,8 @@ beside the testbench of release 1.1 and leaves it unchanged.
      - The history has no pointer of its own. The write position comes
        with each sample from the timing unit, and a gated history keeps it
        that way. The plan now says so.
-     - ``r21_gap`` (a lane re-enabled after a gap that is not a multiple of
-       1,280 samples, its replica checked bit for bit)
+     - ``history_gap`` (lanes re-enabled after gaps of 1,931 and 700
+       samples, with their replicas checked bit for bit)
    * - R22
      - A lane gate that closed while ``hist_rd_en`` (about one disable in
        ten) or ``power_valid`` (about one in 64) was 1 froze it there. The
@@ -381,10 +382,10 @@ beside the testbench of release 1.1 and leaves it unchanged.
        a registered enable of the lane: ``hist_rd_en`` with the history
        enable in the SRAM's chip enable, ``power_valid`` with the gate
        enable in the power capture.
-     - ``r22_read`` and ``r22_power`` (a lane closed in the cycle of a read
-       and of a ``power_valid``, with the enables of the SRAM and
-       normalizer gates read at the end of the idle window), and the fault
-       ``enable_unqualified``
+     - ``sweep`` (24 closing trials aimed at the cycle of a read and of a
+       ``power_valid``, each gate's enable required at 0 by its stated
+       cycle and through a final idle window), and the fault
+       ``step_gate_raw_power``
    * - R23
      - The clk_tx reset synchronizer stood in the west strip, about 250 um
        from the compact region. Clock tree synthesis balanced the capture
