@@ -191,8 +191,9 @@ overload        20,480  every lane adapting, a clip of each of the four codes al
                         each read, cleared and read again, then a burst of 320 with all four codes
 overload_reset  20,480  clips in the first period after a core reset and after a tx reset alone, a
                         second core reset that clears the bit, ID read after each core reset
-overload_clear  6,144   no lane enabled, clips cleared by writes of bit 3, writes that leave bit 3 at 0
-                        or set every bit, ID read
+overload_clear  17,408  no lane enabled, clips cleared by writes of bit 3, writes that leave bit 3 at 0
+                        or set every bit, ID read; then lane 1 alone adapting from period 6,144, with
+                        the other carriers silent, and stopped again in period 15,488
 =============== ======= ==============================================================================
 
 Settings

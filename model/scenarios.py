@@ -345,7 +345,8 @@ def build(params):
 
     # write one to clear, with no lane enabled; every code sets the flag
     # from clear, and writes of bit 3 to other registers leave it set
-    s = Scenario("overload_clear", 17, 6144, "rx_overload set by clips and cleared by writes of bit 3")
+    s = Scenario("overload_clear", 17, 17408, "rx_overload set by clips and cleared by writes of bit 3,"
+                 " then lane 1 adapting alone")
     default_delays(s, spread, offsets)
     s.read_value(128, 0, 0x00, ID_VALUE)
     s.read_status(256)
@@ -371,6 +372,19 @@ def build(params):
         s.read_status(first + count + SPACING)
         s.write(first + count + 2 * SPACING, 0, pcc.TOP_STATUS, pcc.STATUS_OVERLOAD)
         s.read_status(first + count + 3 * SPACING)
+
+    # lane 1 adapting alone, whose block power is then the only one in the
+    # step normalizer's queue. The other carriers fall silent as it opens,
+    # and it stops again before the last window, which is exact. With the
+    # loop off, a delay one below the echo's keeps the first channel tap in
+    # the window at either FIFO latency.
+    for lane in all_lanes:
+        if lane != 1:
+            s.gains[lane].append((6144, 0))
+    s.configure(6144, [1], [spread[lane] - 1 for lane in all_lanes], ctrl=CTRL_ADAPT)
+    s.write(15360 + SPACING, 0, pcc.TOP_LANE_ACTIVE, 0)
+    s.write(15360 + 2 * SPACING, 0, pcc.TOP_LANE_CLK_EN, 0)
+    s.check(10, 14)
     scenarios.append(s)
 
     for s in scenarios:
