@@ -286,13 +286,28 @@ level     all modules  control logic bars      mutant check time
 top       26 of 30     14 of 20      26 and 14 760 s
 lane      27 of 30     19 of 20      26 and 14 341 s
 top, 1.1  26 of 30     14 of 20      26 and 14 2,970 s, whole run
+top, 1.2  26 of 30     14 of 20      26 and 14 828 s, 6 threads
 ========= ============ ============= ========= ======================
 
-The last row is the mutant check of the 1.1 configuration in the release
+The third row is the mutant check of the 1.1 configuration in the release
 run of 1.1, on the patched copy's RTL and bench. Its ten survivors are the
 ten of the top above, all in logic of release 1.0. The one mutant drawn in
 the new logic in a development run, the error valid stuck at 1 in
 ``pcc_rx``, was caught by workload.
+
+The clock gates of release 1.2 change the top's draw, and its first count
+in CI on the 1.2 RTL caught 13 of the 20 control mutants. Lane 1's packer
+gate enabled from the history enable alone was new among the survivors.
+Lane 1's pending bit inverted in the step normalizer's search, a survivor
+of every earlier count, makes the normalizer issue lane 0 whenever nothing
+is pending and never issue lane 1 while it is the only lane pending. Every
+earlier case opens lane 1 only together with a lane above it, which lane 1
+is served ahead of, so no run saw it. The overload_clear case now ends with lane 1 adapting alone
+(Reference model, Scenarios), where the mutant leaves the lane without a
+step, and idle fails on each checked window of that stretch with an ERLE
+of 0.0 dB against bounds of 22.85 dB and more. The last row is the count
+with that case, from ``signoff run signoff/tusker_pcc.toml --only mutants
+-j 6``.
 
 The lane's mutants are simulated in all eight lanes of the top level. Both
 counts come from each level's mutant check alone, on the final bench, whose
@@ -322,9 +337,14 @@ top   ring core leaves DONE through BUSY         one extra clk_core cycle before
       (lane 2)                                   time before the next request can arrive
 top   pending set flagged by every write of an   an update never runs across a boundary, so every write
       update, not only the first (lane 7)        follows the first within the same block
-top   lane 1's pending bit inverted in the       lane 0 is served again while nothing is pending, with the
-      step normalizer's search                   step it already has, because its new step always arrives
-                                                 before its gradient is held
+top   lane 1's packer gate enabled from the      the history loses the first sample after the gate opens
+      history enable alone (release 1.2)         when the history enable rises in a sample-load cycle, and
+                                                 its refill ends one sample later. That place is written
+                                                 again before the lane can turn active, and what the lost
+                                                 sample still moves (one block power, the activation by
+                                                 one sample and, above a delay of 1,280, the first
+                                                 gradient) lies at a sample that the ring timing sets,
+                                                 where the bench checks only ERLE
 top   strobe_last reset to 1 (lane 0)            the lane's strobes are off after a core reset until the
                                                  phase locks, so the extra cycle reads nothing that is used
 top   gate 3's close count reset to 8            the gate closes 8 cycles earlier after a core reset, after
@@ -852,7 +872,8 @@ overload_reset  reset_tx       a clip in the first period after a core reset and
                                reset alone, a core reset that clears the bit, ID after each
                                core reset
 overload_clear  idle           R18: a clip, a clear by a ring write, a clip in the cycle of a
-                               clearing write (the bit stays 1), a write with bit 3 at 0, ID
+                               clearing write (the bit stays 1), a write with bit 3 at 0, ID,
+                               then lane 1 adapting alone (Mutants)
 =============== ============== ===============================================================
 
 Three faults of release 1.1 are planted by the sign-off fault check of the
