@@ -178,7 +178,7 @@ reset_tx        20,480  rst_tx_n for 16 periods from period 8,192
 reset_ring      20,480  rst_ring_n for 16 periods from period 8,192
 =============== ======= ==============================================================================
 
-The model of release 1.1 adds three scenarios to the cases of its copy.
+The model of release 1.1 added three scenarios to the cases.
 The bench plays each at the end of one of its runs, after that run's own
 scenario: overload in ``full_scale``, overload_reset in ``reset_tx`` and
 overload_clear in ``idle``. The sign-off command allows the bench twelve
@@ -187,7 +187,7 @@ runs, which release 1.0 already used.
 =============== ======= ==============================================================================
 scenario        periods content
 =============== ======= ==============================================================================
-overload        20,480  every lane adapting, a clip of each of the four codes alone and in bursts of 24,
+overload        16,384  every lane adapting, a clip of each of the four codes alone and in bursts of 24,
                         each read, cleared and read again, then a burst of 320 with all four codes
 overload_reset  20,480  clips in the first period after a core reset and after a tx reset alone, a
                         second core reset that clears the bit, ID read after each core reset
