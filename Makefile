@@ -136,7 +136,7 @@ lane-routed-view:
 top-floorplan:
 	python3 scripts/sram_abstract.py --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $(SRAM_LEF)
 	$(call top_step,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
-	grep -E '^(outline|placeable|bumps|scan swap|trunk):' $(TOP_BUILD)/floorplan.log
+	grep -E '^(outline|placeable|bumps|scan swap|region|trunk):' $(TOP_BUILD)/floorplan.log
 
 top-place:
 	$(call top_step,flow/top/place.tcl,$(TOP_BUILD)/place.log)
@@ -149,14 +149,23 @@ check-floorplan-top:
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_floorplan.log,CHECK_DEF=$(TOP_BUILD)/floorplan.def CHECK_UTILIZATION="50 54")
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_placed.log,CHECK_DEF=$(TOP_BUILD)/placed.def CHECK_UTILIZATION="50 62")
 
-# the same check with clk_core moved to the middle of the south edge, its
-# shape half outside the die, must fail on both
+# The same check must fail with clk_core moved to the middle of the south
+# edge, its shape half outside the die, on both counts, and with the second
+# stage of the clk_tx reset synchronizer moved back to the west strip, where
+# it stood in release 1.1, on that register alone.
 check-floorplan-top-bad:
 	sed '/^ *- clk_core + NET/,/FIXED/ s/FIXED ( [0-9]* [0-9]* ) N/FIXED ( 206280 0 ) N/' \
 		$(TOP_BUILD)/placed.def > $(TOP_BUILD)/broken.def
 	$(call top_step_fails,flow/top/check.tcl,$(TOP_BUILD)/check_broken.log,CHECK_DEF=$(TOP_BUILD)/broken.def)
 	grep -q 'FAIL clk_core .* not on the southwest corner' $(TOP_BUILD)/check_broken.log
 	grep -q 'FAIL clk_core reaches outside the die' $(TOP_BUILD)/check_broken.log
+	awk '$$2 ~ /^u_reset[.]u_sync_tx[.]stage1/ && $$5 == "PLACED" { $$7 = 3888; $$8 = 40230; moved++ } { print } \
+		END { exit moved != 1 }' $(TOP_BUILD)/placed.def > $(TOP_BUILD)/broken_tx.def
+	$(call top_step_fails,flow/top/check.tcl,$(TOP_BUILD)/check_broken_tx.log,CHECK_DEF=$(TOP_BUILD)/broken_tx.def)
+	grep 'FAIL' $(TOP_BUILD)/check_broken_tx.log
+	test $$(grep -c 'FAIL' $(TOP_BUILD)/check_broken_tx.log) -eq 1
+	grep -q 'FAIL clk_tx sink u_reset[.]u_sync_tx[.]stage1.*/CLK at 3.888 40.230 is outside the clk_tx region' \
+		$(TOP_BUILD)/check_broken_tx.log
 
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/placed.png \

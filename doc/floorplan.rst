@@ -178,6 +178,50 @@ sets the west end at 180 rows (48.60 um) and the utilization at 51.9%, or
 clock tree and for hold buffers: each of the SRAMs' 1,100 inputs needs about
 50 ps of hold delay, some 450 um2 of buffers in the spine.
 
+clk_tx region
+-------------
+
+Every register of clk_tx stands in one region of the spine where the
+reference bus enters it, below the north-edge pins of ``ref_data``,
+``ref_valid`` and ``clk_tx``. The region holds the reference capture
+registers, the FIFO's eight entries with their entry gates, the write
+pointer and its Gray copy, the write side's reset delay and core reset
+synchronizer, and the clk_tx reset synchronizer ``u_reset.u_sync_tx``,
+whose ``rst_tx_n`` input comes from the pin on the south edge. The
+floorplan script (``flow/top/tx_region.tcl``) finds these cells by tracing
+the clock net from the clk_tx pin through the entry gates, not from a list,
+and adds the logic between them and the next registers: the write side's
+logic and the read multiplexer over the entries, so that of the entries'
+1,544 outputs only the 193 read bits leave the region. The registers of
+the FIFO's read side (``rd_data``, ``rd_valid`` and the read pointer) are
+on clk_core and stay outside.
+
+The region is a fence. It takes the spine's middle 28 rows and leaves six
+rows free along each SRAM edge, where the logic of SRAMs 1, 2, 5 and 6
+stands by their pins and the nets that cross the region find room for
+their buffers. A region of the spine's full height held the same cells in
+117 um, but left 764 nets of over 100 um across it unbuffered, and the
+repairs on global routes overfilled the rows around it. The width holds
+the region's cells at the placement's density of 62%, which leaves the
+rest to the clk_tx tree, the bus's hold buffers and the repairs, and the
+region is centred on the lane array's centre, under the bus's pins.
+
+=================================== ==========================================
+figure                              value
+=================================== ==========================================
+clk_tx sinks                        1,760 (1,750 scan flops, 2 asynchronous
+                                    reset synchronizer flops, 8 entry gates)
+logic behind them                   1,198 cells
+cell area A (flops as scan twins)   782 um2
+height h                            28 rows, 7.560 um (y = 111.240 to 118.800)
+width A / (0.62 h)                  166.914 um (x = 161.892 to 328.806)
+=================================== ==========================================
+
+``make check-floorplan-top`` traces the clk_tx sinks in the same way on the
+floorplan and placed DEFs and fails on any register clock pin or gate clock
+pin of clk_tx outside the region, and on a region that is missing or does
+not lie below the clk_tx pin.
+
 Lane placement density
 ----------------------
 
@@ -299,8 +343,11 @@ Checks
 a die that is not 2:1, a lane in the wrong orientation, an SRAM whose pins
 face away from the spine, a channel over 12 um, an east channel outside 4
 to 12 um, a standard cell outside the rows, a port off its side or with a
-shape outside the die, and a utilization outside a given range (50 to 54%
-at the floorplan). On the floorplan above it reports 52.7%, and on the
-placed design 56.8%. ``make check-floorplan-top-bad`` moves ``clk_core`` to
-the middle of the south edge, half outside the die, and passes only if the
-check fails on both counts.
+shape outside the die, a utilization outside a given range (50 to 54%
+at the floorplan), and a clk_tx sink outside the clk_tx region. On the
+floorplan above it reports 52.7%, and on the placed design 56.8%. ``make
+check-floorplan-top-bad`` moves ``clk_core`` to the middle of the south
+edge, half outside the die, and passes only if the check fails on both
+counts. It then moves the second stage of the clk_tx reset synchronizer
+back to the west strip, where it stood in release 1.1, and passes only if
+the check fails on that register alone.

@@ -149,6 +149,55 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# clk_tx region
+# The sinks are traced from the clk_tx pin through buffers and the FIFO's
+# entry gates, so a register that the region misses is found as well.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set region ""
+foreach candidate [$block getRegions] {
+    if {[$candidate getName] eq "clk_tx"} {
+        set region $candidate
+    }
+}
+set tx_pin [$block findBTerm clk_tx]
+if {$region eq "" || [llength [$region getBoundaries]] != 1} {
+    fail "the clk_tx region is missing or not one box"
+} elseif {$tx_pin eq "NULL" || [$tx_pin getNet] eq "NULL"} {
+    fail "the clk_tx pin or its net is missing"
+} else {
+    set box [lindex [$region getBoundaries] 0]
+    set pin_box [$tx_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {$pin_x < [$box xMin] || $pin_x > [$box xMax] || [$box yMax] > [$pin_box yMin]} {
+        fail "the clk_tx region does not lie below the clk_tx pin"
+    }
+    set sinks [clock_sinks [$tx_pin getNet]]
+    set gates 0
+    set unplaced 0
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            incr gates
+        }
+        if {![$inst isPlaced]} {
+            incr unplaced
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || \
+            [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+            fail [format "clk_tx sink %s/%s at %.3f %.3f is outside the clk_tx region" [$inst getName] \
+                [[$iterm getMTerm] getName] [microns [$cell xMin]] [microns [$cell yMin]]]
+        }
+    }
+    puts [format "check: clk_tx region %.3f %.3f %.3f %.3f, %d sinks traced from the pin, %d of them gates, %d not placed yet" \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
+        [llength $sinks] $gates $unplaced]
+    if {[llength $sinks] == 0} {
+        fail "no sink of clk_tx found"
+    }
+}
+
 if {[llength $failures] > 0} {
     error "check: [llength $failures] failures"
 }

@@ -157,6 +157,9 @@ source [file join [file dirname [info script]] pdn.tcl]
 # scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# clk_tx region
+source [file join [file dirname [info script]] tx_region.tcl]
+
 # clock trunk
 source [file join [file dirname [info script]] trunk.tcl]
 
