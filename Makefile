@@ -200,7 +200,7 @@ top-route:
 
 top-finish:
 	$(call top_step,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
-	grep -E '^(finish|final|clock)' $(TOP_BUILD)/finish.log
+	grep -E '^(finish|final|clock|gates)' $(TOP_BUILD)/finish.log
 
 TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
 TOP_GDS ?= $(TOP_BUILD)/final.gds

@@ -214,9 +214,9 @@ Gates at the top
 
 Release 1.2 adds 34 clock gates of the top's own (Tusker-PCC specification,
 Clock gates at the top), all sinks of clk_core below the taps. Each stands
-at its column's tap or beside the registers it clocks, with its enable
-register on the next sites, so that the enable path runs from register to
-gate over a few micrometres, as for the lane gates.
+beside the registers it clocks, at the centre of their bounding box, with
+its enable register on the next sites, so that the enable path runs from
+register to gate over a few micrometres, as for the lane gates.
 
 ======================================== ====== ================== =========================================
 gates                                    number column or region   registers behind them
@@ -234,20 +234,43 @@ The summer's spine gate is the one gate whose registers do not stand
 together. They run from the pair adders in the spine to the total and the
 sum in the west end, so the tree behind it spans most of the spine.
 
-Each SRAM's clock pin is behind its own gate, which stands beside the pin
-at the end of the SRAM's own path from its column's leaf root. The gate's
+The trees behind the gates are built first, SLVT like the port trees, while
+the gates are off the clock. Built in one call with the leaf trees, a
+gate's registers were balanced to the leaf tree through the gate alone, not
+through its tree, and came up to 470 ps after the others. Each gate is
+then clocked from its column's tap, as the lane gates are, through a chain
+of BUFx4_ASAP7_75t_R of its own beside the tap, whose length clocks its
+registers nearest the mean of the column's other registers: a stage is
+first counted at the delay of a local chain's stage and the gate at 35 ps,
+and each chain is corrected once by the stages that its registers still
+miss. Neither a leaf root nor a leaf tree takes a gate, because its
+buffers, the chain's last a BUFx3, slowed every register of the column by
+up to 50 ps. In the first routed top of release 1.2 the step normalizer's
+gate, whose tree takes about 190 ps, hangs on the west tap itself, the
+summer's spine gate on tap 1 through one buffer, and the other 24 gates
+through two to four, 74 buffers in all. ``flow/top/gate_report.tcl``
+prints each gate's place, its clock's arrival and its enable's setup and
+hold slack at the end of the finish step (``build/top/gates.rpt``).
+
+Each SRAM's clock pin is behind its own gate, which takes the place of the
+second buffer of the SRAM's path and stands beside the pin. The gate's
 enable is the SRAM's chip enable, decoded from the history's registers and
 the lane's ``hist_rd_en``, so it is timed like the chip enable, but to the
-gate's clock pin instead of the SRAM's. The gate's delay adds to the
-SRAM's arrival, which the two buffers of that path set about 45 ps before
-the spine registers that feed the SRAM, where most of its inputs have 10 to
-30 ps of hold slack at the fast corner.
+gate's clock pin instead of the SRAM's. The RTL's ICGx1 drives the pin's
+25 fF in 193 ps with a 389 ps edge, so the clock step sizes the eight SRAM
+gates to ICGx5_ASAP7_75t_SL, which clocks the pins within 10 ps of the
+BUFx12f that it replaces. Where an SRAM's clock pin lies over the clk_tx
+region (SRAMs 2 and 5), its gate and the buffer beside the chain join the
+region's group and keep their places.
 
 Insertion, skew and the spread at the lane gates are measured as before,
 with the registers behind the new gates and the SRAM clock pins behind
-theirs among the sinks. The routed top of release 1.2 has not been measured
-yet, so every figure of this document is still that of run 19, without the
-new gates.
+theirs among the sinks. ``make flat-clock`` on the first routed top of
+release 1.2 read an insertion of 544.5 ps (at ``u_bcast.lane_step[28]``),
+a skew of 88.2 ps (the earliest sink a register of the summer's column 3
+stage at 456.3 ps) and a spread of 7.5 ps at the lane gates, within 595,
+100 and 30 ps. The other figures of this document are still those of run
+19, without the new gates.
 
 Budget
 ------
@@ -288,7 +311,9 @@ tree builder then builds only below the five chains' last nets::
     clock_tree_synthesis -clk_nets {clk_local_0_3_net clk_local_1_3_net clk_local_2_3_net
         clk_local_3_3_net clk_local_west_3_net}
 
-The clock step then hangs the SRAMs on their own buffers (``flow/top/cts.tcl``).
+The clock step then builds the trees behind the gates of release 1.2, hangs
+each gate on its tap's chain and each SRAM on its own buffer and gate
+(``flow/top/cts.tcl``).
 
 ``flow/top/trunk_estimate.tcl`` makes the estimates of this document on the
 placed top, and ``flow/top/trunk_report.tcl`` prints the arrivals at every

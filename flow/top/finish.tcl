@@ -71,6 +71,7 @@ foreach corner {slow fast} {
         $setup $hold [mean_clock_arrival clk_core $corner]]
 }
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] gate_report.tcl]
 
 if {$markers + $antennas + $floating + $grids > 0} {
     exit 1

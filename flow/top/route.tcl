@@ -6,6 +6,9 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DFF* ICG* DHL* DLL*}
+# The kit's hold buffer HB4xp67 gives hold repair 34 ps at the fast corner
+# on the area of a BUFx4, which gives 17.
+unset_dont_use {HB4xp67_ASAP7_75t_*}
 
 set block [ord::get_db_block]
 
@@ -33,7 +36,12 @@ set stage global_route
 source [file join [file dirname [info script]] .. lane report.tcl]
 
 # repair on global routes
+# The layout tool's own settings for this step, if it has any, come from
+# the file that TOP_ROUTE_HOOK names.
 global_route -start_incremental
+if {[info exists ::env(TOP_ROUTE_HOOK)]} {
+    source $::env(TOP_ROUTE_HOOK)
+}
 
 # scan enable and test mode
 # held constant by the functional constraints, so repaired with both free
@@ -49,7 +57,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R
             puts "route: buffer on [$bterm getName]"
             break
@@ -58,12 +66,21 @@ foreach bterm [$block getBTerms] {
 }
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# The reference bus meets setup by far and is held through the repairs for
+# slew and setup, which put an inverter pair into one of its chains; its
+# chains are buffers from the pin to the capture register, and only hold
+# repair pads them.
+source [file join [file dirname [info script]] bus_nets.tcl]
+set bus_nets [reference_bus_nets]
+set_dont_touch $bus_nets
 repair_design
 
 # Global routes read the step normalizer's divider about 10 ps under its
 # extracted slack, and sign-off reads it 1 to 4 ps under the flow's, so setup
 # repair here works to 25 ps of slack.
 repair_timing -setup -setup_margin 25
+unset_dont_touch $bus_nets
 set_port_hold_margin $port_hold_margin
 repair_timing -hold -hold_margin 15 -max_buffer_percent 50
 set_port_hold_margin 0

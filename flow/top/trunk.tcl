@@ -109,11 +109,28 @@ if {$placed_gates != 8 || $placed_enables != 8} {
 }
 
 # SRAM clocks
+# each SRAM's clock pin is behind its own gate, which joins the column's
+# local root in the pin's place
+set placed_srams 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        regexp {u_hist_([0-7])} [$inst getName] -> lane
-        [$inst findITerm clk] connect $nets($local_root([expr {$lane % 4}]))
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
     }
+    regexp {u_hist_([0-7])} [$inst getName] -> lane
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        error "trunk: the clock pin of [$inst getName] has no clock gate"
+    }
+    [clock_pin $gate] connect $nets($local_root([expr {$lane % 4}]))
+    incr placed_srams
+}
+if {$placed_srams != 8} {
+    error "trunk: $placed_srams SRAM clock gates found, 8 expected"
 }
 
 # other registers

@@ -1,14 +1,6 @@
 set block [ord::get_db_block]
 
-# column bounds
-# a register west of lane column 0 joins the west tap, any other the column
-# it stands in, with each channel split at its middle
-set lane_box [lmap lane {0 1 2 3} {[$block findInst u_lane_$lane] getBBox}]
-set west_bound [[lindex $lane_box 0] xMin]
-set bounds {}
-for {set column 0} {$column < 3} {incr column} {
-    lappend bounds [expr {([[lindex $lane_box $column] xMax] + [[lindex $lane_box [expr {$column + 1}]] xMin]) / 2}]
-}
+source [file join [file dirname [info script]] taps.tcl]
 
 # chains
 foreach tap {0 1 2 3 west} {
@@ -26,18 +18,7 @@ foreach iterm [[$block findNet clk_split_net] getITerms] {
     if {[string match clk_* [$inst getName]] || [$iterm isOutputSignal]} {
         continue
     }
-    set x [lindex [$inst getLocation] 0]
-    if {$x < $west_bound} {
-        set tap west
-    } else {
-        set tap 3
-        for {set column 0} {$column < 3} {incr column} {
-            if {$x < [lindex $bounds $column]} {
-                set tap $column
-                break
-            }
-        }
-    }
+    set tap [tap_at [lindex [$inst getLocation] 0]]
     $iterm disconnect
     $iterm connect [[[$block findInst $local_root($tap)] findITerm Y] getNet]
     incr joined($tap)
