@@ -185,7 +185,7 @@ lane-image-routed:
 	convert $(LANE_IMAGE_PNG) -colors 16 PNG8:doc/images/pcc_lane_routed.png
 
 # scan chains, clock trees, routing and the finished top
-.PHONY: top-scan top-cts top-route top-finish top-gds
+.PHONY: top-scan top-cts top-route top-eco top-finish top-gds
 top-scan:
 	$(call top_step,flow/top/scan_stitch.tcl,$(TOP_BUILD)/scan.log)
 	grep -E '^scan stitch' $(TOP_BUILD)/scan.log
@@ -197,6 +197,11 @@ top-cts:
 top-route:
 	$(call top_step,flow/top/route.tcl,$(TOP_BUILD)/route.log)
 	grep -E '^(global route|global_route|antennas|detailed route|routed|clock)' $(TOP_BUILD)/route.log
+
+# repair on the extracted routes, as an ECO of the routed database
+top-eco:
+	$(call top_step,flow/top/eco.tcl,$(TOP_BUILD)/eco.log)
+	grep -E '^(eco)' $(TOP_BUILD)/eco.log
 
 top-finish:
 	$(call top_step,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)

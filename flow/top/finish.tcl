@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db [stage_file TOP_ROUTED_DB routed.odb]
+read_db [stage_file TOP_ECO_DB eco.odb]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db [stage_file TOP_ROUTED_DB routed.odb]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DFF* ICG* DHL* DLL*}
+unset_dont_use {HB4xp67_ASAP7_75t_*}
+set block [ord::get_db_block]
+set eco_reports $build/reports/eco
+file mkdir $eco_reports
+
+# parasitics
+# Sign-off's own extraction, one file a corner, where TOP_ECO_PARASITICS
+# names its folder, else the flow's. Each corner reads its file on its own,
+# because one read for both left the fast corner's hold a few ps off.
+if {[info exists ::env(TOP_ECO_PARASITICS)] && $::env(TOP_ECO_PARASITICS) ne ""} {
+    set spef(slow) [file join $::env(TOP_ECO_PARASITICS) slow.spef]
+    set spef(fast) [file join $::env(TOP_ECO_PARASITICS) fast.spef]
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco_reports/routed.spef
+    set spef(slow) $eco_reports/routed.spef
+    set spef(fast) $eco_reports/routed.spef
+}
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        if {![file readable $::spef($corner)]} {
+            error "eco: $::spef($corner) is missing"
+        }
+        read_spef -corner $corner $::spef($corner)
+    }
+}
+read_parasitics
+set stage eco_before
+source [file join [file dirname [info script]] .. lane report.tcl]
+
+# routed layout as it stands
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair on the extracted layout
+# The margins are those of the route step. Cells that stand keep their
+# places while the new and resized ones are legalized.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+global_route -start_incremental
+source [file join [file dirname [info script]] bus_nets.tcl]
+set bus_nets [reference_bus_nets]
+set_dont_touch $bus_nets
+repair_timing -setup -setup_margin 10 -skip_cell_moves
+unset_dont_touch $bus_nets
+set_port_hold_margin $port_hold_margin
+repair_timing -hold -hold_margin 15
+set_port_hold_margin 0
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        dict set held [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus $status
+}
+check_placement
+
+# routes of the touched nets
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+dict for {name flag} $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new,\
+    resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $eco_reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+puts "eco detailed route: [report_entries $eco_reports/drc.rpt] violations left"
+write_db [stage_file TOP_ECO_DB eco.odb]
+
+# timing after
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_reports/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_reports/eco.spef
+}
+read_sdc $::env(TOP_SDC)
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_reports/eco.spef
+}
+set stage eco
+source [file join [file dirname [info script]] .. lane report.tcl]
