@@ -33,6 +33,9 @@ define lane_step
 	$(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -5 $(2); exit 1)
 endef
 
+# settings of the layout tool's own for the top's route step
+export TOP_ROUTE_HOOK := tools/top_route_hook.tcl
+
 # $(call top_step,script,log,environment): the top level runs on four threads
 define top_step
 	mkdir -p $(TOP_BUILD)
