@@ -137,7 +137,7 @@ lane-routed-view:
 top-floorplan:
 	python3 scripts/sram_abstract.py --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $(SRAM_LEF)
 	$(call top_step,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
-	grep -E '^(outline|placeable|bumps|scan swap|trunk):' $(TOP_BUILD)/floorplan.log
+	grep -E '^(outline|placeable|bumps|scan swap|region|trunk):' $(TOP_BUILD)/floorplan.log
 
 top-place:
 	$(call top_step,flow/top/place.tcl,$(TOP_BUILD)/place.log)
@@ -150,14 +150,23 @@ check-floorplan-top:
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_floorplan.log,CHECK_DEF=$(TOP_BUILD)/floorplan.def CHECK_UTILIZATION="50 54")
 	$(call top_step,flow/top/check.tcl,$(TOP_BUILD)/check_placed.log,CHECK_DEF=$(TOP_BUILD)/placed.def CHECK_UTILIZATION="50 62")
 
-# the same check with clk_core moved to the middle of the south edge, its
-# shape half outside the die, must fail on both
+# The same check must fail with clk_core moved to the middle of the south
+# edge, its shape half outside the die, on both counts, and with the second
+# stage of the clk_tx reset synchronizer moved back to the west strip, where
+# it stood in release 1.1, on that register alone.
 check-floorplan-top-bad:
 	sed '/^ *- clk_core + NET/,/FIXED/ s/FIXED ( [0-9]* [0-9]* ) N/FIXED ( 206280 0 ) N/' \
 		$(TOP_BUILD)/placed.def > $(TOP_BUILD)/broken.def
 	$(call top_step_fails,flow/top/check.tcl,$(TOP_BUILD)/check_broken.log,CHECK_DEF=$(TOP_BUILD)/broken.def)
 	grep -q 'FAIL clk_core .* not on the southwest corner' $(TOP_BUILD)/check_broken.log
 	grep -q 'FAIL clk_core reaches outside the die' $(TOP_BUILD)/check_broken.log
+	awk '$$2 ~ /^u_reset[.]u_sync_tx[.]stage1/ && $$5 == "PLACED" { $$7 = 3888; $$8 = 40230; moved++ } { print } \
+		END { exit moved != 1 }' $(TOP_BUILD)/placed.def > $(TOP_BUILD)/broken_tx.def
+	$(call top_step_fails,flow/top/check.tcl,$(TOP_BUILD)/check_broken_tx.log,CHECK_DEF=$(TOP_BUILD)/broken_tx.def)
+	grep 'FAIL' $(TOP_BUILD)/check_broken_tx.log
+	test $$(grep -c 'FAIL' $(TOP_BUILD)/check_broken_tx.log) -eq 1
+	grep -q 'FAIL clk_tx sink u_reset[.]u_sync_tx[.]stage1.*/CLK at 3.888 40.230 is outside the clk_tx region' \
+		$(TOP_BUILD)/check_broken_tx.log
 
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/placed.png \
@@ -177,7 +186,7 @@ lane-image-routed:
 	convert $(LANE_IMAGE_PNG) -colors 16 PNG8:doc/images/pcc_lane_routed.png
 
 # scan chains, clock trees, routing and the finished top
-.PHONY: top-scan top-cts top-route top-finish top-gds
+.PHONY: top-scan top-cts top-route top-eco top-finish top-gds
 top-scan:
 	$(call top_step,flow/top/scan_stitch.tcl,$(TOP_BUILD)/scan.log)
 	grep -E '^scan stitch' $(TOP_BUILD)/scan.log
@@ -190,9 +199,14 @@ top-route:
 	$(call top_step,flow/top/route.tcl,$(TOP_BUILD)/route.log)
 	grep -E '^(global route|global_route|antennas|detailed route|routed|clock)' $(TOP_BUILD)/route.log
 
+# repair on the extracted routes, as an ECO of the routed database
+top-eco:
+	$(call top_step,flow/top/eco.tcl,$(TOP_BUILD)/eco.log)
+	grep -E '^(eco)' $(TOP_BUILD)/eco.log
+
 top-finish:
 	$(call top_step,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
-	grep -E '^(finish|final|clock)' $(TOP_BUILD)/finish.log
+	grep -E '^(finish|final|clock|gates)' $(TOP_BUILD)/finish.log
 
 TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
 TOP_GDS ?= $(TOP_BUILD)/final.gds
