@@ -157,6 +157,16 @@ share of all idle standard-cell     4.0%                    3.2%
 power
 =================================== ======================= ======================
 
+Release 1.2 puts every clk_tx register in one region below the bus's pins,
+with a short tree of its own (Tusker-PCC top-level floorplan, clk_tx
+region), and lets the hold repair use the kit's hold buffer (HB4xp67). The
+release run of 1.2 (run 26, commit ``65adb60``) counts 453 hold buffers on
+the bus (367 HB4xp67, 76 BUFx2 and 10 BUFx4), 1 to 3 a chain and 2.3 on
+average, 44.0 um2 and 0.064 mW in either window, against the goal of 557.
+The other buffers on the chains are 206 (15.2 um2, 0.095 mW), since the
+chains now end in the region instead of along the spine. The figures in
+the table are those of release 1.0.
+
 The bus carries the reference carriers in both windows, so the padding
 draws the same power in each. Without it the idle-to-full ratio of the
 release run would be 7.46% instead of 7.75%. The chains reach no SRAM, so

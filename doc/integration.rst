@@ -476,3 +476,65 @@ and SPEF
 
 Figures in these notes that name release 1.0 (clock arrivals, lane-gate
 arrivals, static drop, chain lengths) are those of its build.
+
+Release 1.2
+-----------
+
+Release 1.2 changes nothing at the pins, in the registers or in the
+function of release 1.1 (Tusker-PCC specification, Releases). ID still
+reads 0x5043_4302, and software of release 1.1 runs unchanged. The top is
+laid out again within the same outline, pins, macro places, trunk and
+lane-gate sites, and the lanes are those of release 1.0.
+
+The top now stops the clocks of its own registers that serve only open
+lanes, and each history SRAM is clocked only in the cycles of its accesses
+(Tusker-PCC specification, Clock gates at the top). With every lane gate
+closed, the standard cells draw less than half of release 1.1's idle
+power. Every clk_tx register stands in one region of the spine below the
+reference bus's pins, with a short clk_tx tree of its own, so the bus's
+capture registers are clocked earlier and the bus needs far less hold
+delay.
+
+The figures below are of the release run of 1.2 and, for release 1.1, of
+its own release run (power at TT from ``make idle-ratio``, the clock means
+from the hand-off SDC). SRAM power rests on the SRAM's typical-only view
+and is an estimate.
+
+=================================== =============== ===============
+figure                              release 1.1     release 1.2
+=================================== =============== ===============
+standard cells, idle                14.395 mW       6.905 mW
+top's own cells, idle               13.549 mW       6.058 mW
+standard cells, full load           185.733 mW      185.385 mW
+SRAMs, idle (estimate)              24.706 mW       1.031 mW
+SRAMs, full load (estimate)         25.163 mW       6.051 mW
+clk_tx mean at the port registers,  278.4 ps,       180.5 ps,
+SS and FF                           180.5 ps        112.3 ps
+clk_core mean at the top's port     494.4 ps,       467.4 ps,
+registers, SS and FF                307.3 ps        299.0 ps
+hold buffers on the reference bus   2,227           453
+=================================== =============== ===============
+
+The clk_tx budgets of the reference bus still count from the clk_tx pin,
+and the hand-off SDC gives the new means as numbers, so a design above
+the top reads them from there. The scan chains keep their ports, modes and
+clocks. The flag flop of release 1.1 (``rx_overload``) is now a scan flop,
+and placement stitched the top's clk_core segments at 93 or 94 flops.
+
+================================ ============================================
+view                             in release 1.2
+================================ ============================================
+top GDS, netlist and SPEF        written from the new layout of the top
+top LEF                          the same pins, outline and blockages
+top Liberty, SS, TT and FF       written from the new layout; the clock
+                                 arrivals inside it and the reference bus's
+                                 arcs change
+SDC of the top                   the same constraints, modes and corners;
+                                 the mean clock arrivals stated in them
+                                 change
+lane GDS, LEF, Liberty, netlist, those of release 1.0, unchanged
+SPEF and SDC
+================================ ============================================
+
+Figures in the sections above that name release 1.0 (clock arrivals,
+lane-gate arrivals, static drop, chain lengths) are those of its build.

@@ -287,7 +287,10 @@ top       26 of 30     14 of 20      26 and 14 760 s
 lane      27 of 30     19 of 20      26 and 14 341 s
 top, 1.1  26 of 30     14 of 20      26 and 14 2,970 s, whole run
 top, 1.2  26 of 30     14 of 20      26 and 14 828 s, 6 threads
+top, 1.2  26 of 30     14 of 20      26 and 14 2,820 s, whole run
 ========= ============ ============= ========= ======================
+
+The last row is the mutant check of the release run of 1.2 (run 26).
 
 The third row is the mutant check of the 1.1 configuration in the release
 run of 1.1, on the patched copy's RTL and bench. Its ten survivors are the
@@ -825,10 +828,13 @@ level     lines              branches
 top       1,091 of 1,109     529 of 546
 lane      707 of 721         368 of 381
 top, 1.1  1,098 of 1,116     533 of 550
+top, 1.2  1,126 of 1,144     539 of 556
 ========= ================== ==================
 
-The last row is the coverage check of the 1.1 configuration in the release
-run of 1.1, on the patched copy's RTL and bench.
+The third row is the coverage check of the 1.1 configuration in the
+release run of 1.1, on the patched copy's RTL and bench, and the last the
+top's in the release run of 1.2 (run 26), on the gated RTL with the 1.1
+bench and the renewed overload_clear case.
 
 Planted faults
 --------------
@@ -941,8 +947,14 @@ closed. Each stays listed until a run shows it.
 - The clock-gating bench checks the gates' deadlines in the sweep only,
   with one lane open at a time. Its other runs check only that every gate's
   enable is known and that each SRAM gate follows its chip enable.
-- The 1.1 flag flop is outside the scan chains, so a scan test does not
-  reach it or its input cone.
+- The review of release 1.2 leaves three cases without a test (Tusker-PCC
+  design review, Review of release 1.2): the last open lanes closing with
+  eight block powers queued in the step normalizer, a lane reopened after
+  it closed with ``power_valid`` at 1, and a clock enable cleared and set
+  again before the lane's gate has closed.
+- The locked bench of release 1.1 cannot see the SRAM's output between
+  accesses, which release 1.2 holds where 1.1 left it unknown, so a read
+  taken in the wrong cycle shows only as a wrong replica.
 - The reset check on the routed netlists leaves out the scan outputs,
   which carry undefined values outside the shift mode (Reset in four
   states).
