@@ -94,6 +94,10 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 24 top   fa5f99a  ECO 1.1       whole      +37.6      0          +11.5  n/a       0      4,541     67.7%    460.1 x 230.0
 25 lane  bea4d13  release 1.1   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
 25 top   bea4d13  release 1.1   whole      +37.6      0          +11.5  n/a       0      4,541     67.7%    460.1 x 230.0
+26 top   65adb60  release 1.2   global     -87.1      -785       -123.5 6         —      n/a       n/a      460.1 x 230.0
+26 top   65adb60  release 1.2   routed     +22.2      0          +15.1  n/a       0      4,359     64.9%    460.1 x 230.0
+26 top   65adb60  release 1.2   whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
+26 lane  65adb60  release 1.2   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -160,10 +164,23 @@ Run 25 is release 1.1: one ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of commit bea4d13, which rebuilt the lane and the 1.0 top
 (both DEFs identical to run 21's), applied the ECO (its DEF identical to
 run 22's) and passed both whole runs with the release bars (signoff_4).
+Run 26 is release 1.2: one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit 65adb60, which rebuilt the lane (its DEF identical
+to run 21's) and laid out the gated top again, with every clk_tx register
+in its region. Its routed row is after the new ECO stage, which repairs
+the routed top on its extracted parasitics (routing alone left hold at
++7.5 ps). The development build of the same scripts at commit 4ce7665 gave
+byte-identical DEFs. Every check of both whole runs passed but the top's
+record check, whose recorded figures were still those of the 1.1 layout
+(release_1_2).
 
 Records
 -------
 
+* ``release_1_2.rst``: release 1.2, its expected and measured figures, the
+  idle power by unit before and after, the clk_tx tree and the hold
+  padding, the new gates, and the one-piece ``make signoff`` with each
+  step's time.
 * ``idle_power_4.rst``: the top's idle power by unit on release 1.1, and
   the power and hold-padding goals of release 1.2 failing on it.
 * ``eco_1.rst``: the ECO of release 1.1, its expected and measured
