@@ -98,6 +98,7 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 26 top   65adb60  release 1.2   routed     +22.2      0          +15.1  n/a       0      4,359     64.9%    460.1 x 230.0
 26 top   65adb60  release 1.2   whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
 26 lane  65adb60  release 1.2   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
+27 top   712c0f1  record 1.2    whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -172,7 +173,8 @@ the routed top on its extracted parasitics (routing alone left hold at
 +7.5 ps). The development build of the same scripts at commit 4ce7665 gave
 byte-identical DEFs. Every check of both whole runs passed but the top's
 record check, whose recorded figures were still those of the 1.1 layout
-(release_1_2).
+(release_1_2). Run 27 is the top's whole sign-off with the release bars
+again, on run 26's build after its record was renewed; it passed.
 
 Records
 -------

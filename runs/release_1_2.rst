@@ -248,4 +248,8 @@ setup +45.0 ps at SS, hold +13.1 ps at FF, static drop 2.06% (an
 estimate, with each SRAM at 2 mW), coverage 1,126 of 1,144 lines and 539
 of 556 branches, mutants 26 of 30 and 14 of 20, all 15 planted faults
 caught, and the four goals met (the top's cell area, and the three of the
-specification's limits file). A run that passes in one piece is still to be made.
+specification's limits file). After the renewal, ``signoff run signoff/tusker_pcc.toml --release`` ran
+again on the same build (from 08:33:46 UTC, 3990 s) and ended with SIGNOFF
+PASS, 31 checks, the record check among them
+(``runs/excerpts/tusker_pcc_signoff_6.txt``). A run that passes in one
+piece from a clean clone is still to be made.
