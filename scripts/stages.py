@@ -14,7 +14,10 @@ import os
 import subprocess
 import sys
 
-TOOLS = ["tools/tools.mk", "tools/synth.tcl", "Makefile"]
+# make reads its includes for every stage, and the tools' hooks are sourced by
+# the layout scripts, so each of them is an input of every stage
+TOOLS = ["tools/*.mk", "tools/*.tcl", "Makefile", "flow/handoff/handoff.mk", "eco/eco.mk",
+         "tb/gating/gating.mk"]
 LANE_FLOW = ["flow/lane/*.tcl", "flow/sdc/pcc_lane_*.sdc", "scripts/*.py"] + TOOLS
 TOP_FLOW = ["flow/top/*.tcl", "flow/lane/report.tcl", "flow/sdc/tusker_pcc_*.sdc", "scripts/*.py"] + TOOLS
 # name, stages read, own inputs, outputs (below the build folder)
