@@ -12,7 +12,7 @@ TOP_REGISTERS = {0x00: "ID", 0x01: "LANE_CLK_EN", 0x02: "LANE_ACTIVE", 0x03: "LA
                  0x05: "DELTA", 0x06: "TOP_STATUS", 0x07: "SCRATCH"}
 LANE_REGISTERS = {0x00: "CTRL", 0x01: "DELAY", 0x02: "LOOP_CFG", 0x03: "LANE_STATUS"}
 LANE_KINDS = (scenarios.EVENT_WRITE, scenarios.EVENT_READ_VALUE, scenarios.EVENT_READ_LANE,
-              scenarios.EVENT_WRITE_FIRST, scenarios.EVENT_READ_REFUSED)
+              scenarios.EVENT_WRITE_FIRST, scenarios.EVENT_WRITE_LATE, scenarios.EVENT_READ_REFUSED)
 
 
 def options(argv=None):
@@ -70,6 +70,8 @@ def register_name(hop, address):
 def describe(kind, a, b, data, exact=False):
     if kind == scenarios.EVENT_WRITE:
         return "write %s = 0x%x" % (register_name(a, b), data)
+    if kind == scenarios.EVENT_WRITE_LATE:
+        return "write %s = 0x%x, access one cycle late" % (register_name(a, b), data)
     if kind == scenarios.EVENT_WRITE_FIRST:
         return "write %s = 0x%x in the first ring cycle after the reset" % (register_name(a, b), data)
     if kind == scenarios.EVENT_READ_REFUSED:

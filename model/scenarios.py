@@ -603,14 +603,36 @@ def evaluate(params, fifo_latency, names=None, workers=4):
 
 
 # Scenarios of the clock-gating bench. Its cancelled outputs and register
-# reads are compared bit for bit, so every event whose sample is not fixed
-# by the bench (a ring write, a refill that ends, a FIFO restart) lies in a
-# stretch without valid receive samples, and every model run below, over
-# the whole range of those samples, must give the same compared values.
+# reads are compared bit for bit. The bench starts each packet of the events
+# so that its node completes the access in the cycle after the clk_core edge
+# that takes receive sample P + RING_AIM + 4p, for a packet of period P at
+# ring hop p, and the model takes the access at that sample plus
+# ACCESS_SAMPLE. Events whose sample the bench does not fix (a FIFO restart,
+# the end of the refill that follows it, a write in the first ring cycle
+# after a reset) lie in a stretch without valid receive samples, and every
+# model run below, over the whole range of those samples, must give the same
+# compared values.
+RING_AIM = 48
+ACCESS_SAMPLE = 6
 GATING_LATENCIES = (12, 24, 72)
 GATING_RESTARTS = (2, 10, 20)
 GATING_SLACK = 32
+
+# a read must find its register unchanged this many samples either side
+READ_MARGIN = 2
+
+# Periods of the aimed closes. Every lane sends its block power 53 cycles
+# after the first edge of a block, and a lane gate closes 28 cycles after
+# the access that clears its enable, so a write of period 28 (mod 32) closes
+# a lane with its power_valid at 1, and one cycle later with its power just
+# taken.
+QUEUE_CLOSE = 4124
+FROZEN_CLOSE = 4124
+FROZEN_REOPEN = 4624
+REENABLE_CLEAR = 4080
+LATE_SAMPLE = 0
 EVENT_WRITE_FIRST = 0x04
+EVENT_WRITE_LATE = 0x05
 EVENT_READ_REFUSED = 0x06
 COEF_ADDRESSES = (0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x20, 0x21, 0x22, 0x23)
 
@@ -627,6 +649,10 @@ class GatingScenario(Scenario):
         first = (period + lo) // pcc.BLOCK * pcc.BLOCK - 2 * pcc.BLOCK
         last = -(-(period + hi) // pcc.BLOCK) * pcc.BLOCK + pcc.BLOCK
         self.valid[max(0, first):last] = False
+
+    # a write whose access completes one clk_core cycle after an ordinary one's
+    def write_late(self, period, hop, address, value):
+        self.events.append((period, EVENT_WRITE_LATE, hop, address, value))
 
     def write_first(self, period, hop, address, value):
         self.events.append((period, EVENT_WRITE_FIRST, hop, address, value))
@@ -646,7 +672,6 @@ class GatingScenario(Scenario):
 
     def activate(self, period, mask):
         self.write(period, 0, pcc.TOP_LANE_ACTIVE, mask)
-        self.gap(period)
         return period + SPACING
 
 
@@ -683,16 +708,12 @@ def build_gating(params):
     gating_configure(s, 64, enabled, delays)
     mask &= ~0x02
     s.write(4608, 0, pcc.TOP_LANE_CLK_EN, mask)
-    s.gap(4608)
     mask &= ~0x44
     s.write(6144, 0, pcc.TOP_LANE_CLK_EN, mask)
-    s.gap(6144)
     s.write(7680, 0, pcc.TOP_LANE_CLK_EN, 0)
-    s.gap(7680)
     s.read_exact(7680 + 2 * SPACING, 0, 0x03)
     s.read_refused(7680 + 3 * SPACING, 4, pcc.LANE_CTRL)
     s.write(8704, 0, pcc.TOP_LANE_CLK_EN, 0x46)
-    s.gap(8704 + pcc.HISTORY)
     s.read_exact(8704 + 2 * SPACING, 0, 0x03)
     scenarios.append(s)
 
@@ -702,9 +723,7 @@ def build_gating(params):
     delays = default_delays(s, spread, offsets)
     gating_configure(s, 64, list(range(pcc.LANES)), delays)
     s.write(4096, 0, pcc.TOP_LANE_CLK_EN, 0xFB)
-    s.gap(4096)
     period = 6144
-    s.gap(period, hi=14 * SPACING + GATING_LATENCIES[-1] + GATING_SLACK)
     s.read_exact(period, 0, 0x03)
     s.read_exact(period + SPACING, 0, pcc.TOP_LANE_ACTIVE)
     s.read_refused(period + 2 * SPACING, 3, pcc.LANE_CTRL)
@@ -712,7 +731,6 @@ def build_gating(params):
     s.write(8448, 0, pcc.TOP_LANE_CLK_EN, 0xFF)
     s.read_exact(8448 + SPACING, 0, 0x03)
     s.read_set(8448 + 2 * SPACING, 2, COEF_ADDRESSES[:8])
-    s.gap(8448 + pcc.HISTORY)
     scenarios.append(s)
 
     # R21: lane 3 stopped in order and lane 0 by its clock enable alone,
@@ -721,15 +739,15 @@ def build_gating(params):
     delays = default_delays(s, spread, offsets)
     gating_configure(s, 64, list(range(pcc.LANES)), delays)
     s.write(4096, 0, pcc.TOP_LANE_ACTIVE, 0xF7)
-    s.gap(4096)
     s.write(4224, 0, pcc.TOP_LANE_CLK_EN, 0xF7)
     s.write(4480, 0, pcc.TOP_LANE_CLK_EN, 0xF6)
-    s.gap(4480)
     s.write(4480 + 700, 0, pcc.TOP_LANE_CLK_EN, 0xF7)
-    s.gap(4480 + 700 + pcc.HISTORY)
     s.write(4224 + 1931, 0, pcc.TOP_LANE_CLK_EN, 0xFF)
     s.read_exact(4224 + 1931 + SPACING, 0, 0x03)
-    s.activate(4224 + 1931 + pcc.HISTORY + SPACING, 0xFF)
+
+    # activated on the 128-period grid, clear of a block boundary, because
+    # the model takes activation at block level
+    s.activate(-(-(4224 + 1931 + pcc.HISTORY + SPACING) // SPACING) * SPACING, 0xFF)
     scenarios.append(s)
 
     # one domain reset with lanes closed, and a ring write in the first
@@ -741,13 +759,11 @@ def build_gating(params):
         gating_configure(s, 64, list(range(pcc.LANES)), delays)
         running = 0xFF & ~sum(1 << lane for lane in closed)
         s.write(3968, 0, pcc.TOP_LANE_CLK_EN, running)
-        s.gap(3968)
         length = {"core": 32, "tx": 16, "ring": 16}[domain]
         s.reset(6144, domain, length)
         after = 6144 + length
         if domain == "core":
             # every register returns to reset: the lanes start again
-            s.gap(6144 - GATING_LATENCIES[0], hi=length + GATING_LATENCIES[0])
             s.write_first(after, 0, pcc.TOP_LANE_CLK_EN, running)
             s.read_refused(after + SPACING, 3, pcc.LANE_CTRL)
             gating_configure(s, after + 2 * SPACING, [lane for lane in range(pcc.LANES) if running >> lane & 1],
@@ -773,15 +789,63 @@ def build_gating(params):
     s.write(64 + SPACING, 0, pcc.TOP_MU, MU)
     scenarios.append(s)
 
+    # The last open lanes closed by one write whose access is aimed so that
+    # every gate enable falls at the edge that captures the eight block
+    # powers (the lanes' power_valid is 1 in the cycle before it), then an
+    # idle window
+    s = GatingScenario("gate_queue", 25, 6144, "every lane closed in the cycle of the block powers")
+    delays = default_delays(s, spread, offsets)
+    gating_configure(s, 64, list(range(pcc.LANES)), delays)
+    s.write_late(QUEUE_CLOSE, 0, pcc.TOP_LANE_CLK_EN, 0)
+    s.read_exact(QUEUE_CLOSE + 2 * SPACING, 0, 0x03)
+    scenarios.append(s)
+
+    # lane 5, the last open lane, closed so that its last clock edge raises
+    # its power_valid, then reopened with its active bit still set
+    s = GatingScenario("gate_frozen_power", 26, 8192, "lane 5 closed with power_valid at 1 and reopened")
+    delays = default_delays(s, spread, offsets)
+    gating_configure(s, 64, [1, 5], delays)
+    s.write(3968, 0, pcc.TOP_LANE_CLK_EN, 0x20)
+    s.write(FROZEN_CLOSE, 0, pcc.TOP_LANE_CLK_EN, 0)
+    s.read_exact(FROZEN_CLOSE + 2 * SPACING, 0, 0x03)
+    s.write(FROZEN_REOPEN, 0, pcc.TOP_LANE_CLK_EN, 0x20)
+    s.read_exact(FROZEN_REOPEN + 2 * SPACING, 0, 0x03)
+    s.write(7424, 0, pcc.TOP_LANE_CLK_EN, 0)
+    scenarios.append(s)
+
+    # lane 2, the only open lane, has its clock enable cleared and set again
+    # by the next packet, while the bench keeps its gate from closing
+    s = GatingScenario("gate_reenable", 27, 8192, "lane 2's clock enable cleared and set before its gate closed")
+    delays = default_delays(s, spread, offsets)
+    gating_configure(s, 64, [2], delays)
+    s.write(REENABLE_CLEAR, 0, pcc.TOP_LANE_CLK_EN, 0)
+    s.write(REENABLE_CLEAR + SPACING, 0, pcc.TOP_LANE_CLK_EN, 0x04)
+    s.read_exact(REENABLE_CLEAR + 3 * SPACING, 0, 0x03)
+    s.write(7424, 0, pcc.TOP_LANE_CLK_EN, 0)
+    scenarios.append(s)
+
     for s in scenarios:
         s.events.sort(key=lambda event: event[0])
     return scenarios
 
 
+def ring_hop(hop):
+    """Place on the ring of an event's hop 0 (top level) or lane + 1."""
+    return 0 if hop == 0 else (hop if hop <= 4 else 13 - hop)
+
+
+def access_sample(period, hop):
+    return period + RING_AIM + 4 * ring_hop(hop) + ACCESS_SAMPLE
+
+
 def gating_timeline(scenario, latency, restart):
     line = pcc.Timeline(scenario.length)
     for period, kind, hop, address, value in scenario.events:
-        if kind in (EVENT_WRITE, EVENT_WRITE_FIRST):
+        if kind == EVENT_WRITE:
+            line.write(access_sample(period, hop), hop, address, value)
+        elif kind == EVENT_WRITE_LATE:
+            line.write(access_sample(period, hop) + LATE_SAMPLE, hop, address, value)
+        elif kind == EVENT_WRITE_FIRST:
             line.write(period + latency, hop, address, value)
         elif kind == EVENT_RESET and hop == DOMAINS["core"]:
             line.core_reset(period, value)
@@ -841,13 +905,15 @@ def simulate_gating(task):
     has_tx = any(kind == EVENT_RESET and hop == DOMAINS["tx"] for _, kind, hop, _, _ in scenario.events)
     restarts = GATING_RESTARTS if has_tx else GATING_RESTARTS[:1]
     reads = [index for index, event in enumerate(scenario.events) if event[1] == EVENT_READ_VALUE]
+    first_writes = any(kind == EVENT_WRITE_FIRST for _, kind, _, _, _ in scenario.events)
+    latencies = GATING_LATENCIES if first_writes else GATING_LATENCIES[:1]
     choices = list(itertools.product((fifo_latency, fifo_latency + 1), repeat=len(switches) + 1))
 
     outputs = {}
     read_values = {}
     for fs in choices:
         x_i, x_q = aligned(port_i, port_q, fs, switches)
-        for latency in GATING_LATENCIES:
+        for latency in latencies:
             for restart in restarts:
                 label = "F=%s latency %d restart %d" % (">".join("%d" % f for f in fs), latency, restart)
                 line = gating_timeline(scenario, latency, restart)
@@ -857,9 +923,9 @@ def simulate_gating(task):
                 values = []
                 for index in reads:
                     period, kind, hop, address, value = scenario.events[index]
-                    seen = {register_value(scenario, result, state, line, hop, address, sample)
-                            for sample in range(period + GATING_LATENCIES[0],
-                                                min(scenario.length, period + GATING_LATENCIES[-1] + GATING_SLACK))}
+                    sample = access_sample(period, hop)
+                    seen = {register_value(scenario, result, state, line, hop, address, near)
+                            for near in range(sample - READ_MARGIN, min(scenario.length, sample + READ_MARGIN + 1))}
                     if len(seen) != 1:
                         raise ValueError("%s, %s: read of hop %d address 0x%02x in period %d meets a change"
                                          % (scenario.name, label, hop, address, period))

@@ -4,7 +4,7 @@
 # without one has crashed or hung.
 .PHONY: bench-gating bench-gating-bad
 GATING_BUILD := $(BUILD)/gating
-GATING_RUNS := flush-1 enable_alone-2 history_gap-3 reset_core-4 reset_tx-5 reset_ring-6 sweep-7
+GATING_RUNS := flush-1 enable_alone-2 history_gap-3 reset_core-4 reset_tx-5 reset_ring-6 sweep-7 queue-8 frozen_power-9 reenable-10
 GATING_SOURCES = $(wildcard rtl/common/*.v rtl/lane/*.v rtl/top/*.v) tb/models/*.v tb/gating/gating_tb.sv \
 	tests/probes/gating_probes.sv
 

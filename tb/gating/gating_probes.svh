@@ -56,8 +56,22 @@ package gating_probes;
     // qualified block power into the step normalizer, and its steps out
     int power_probes = 0;
     int power_high [LANES] = '{default: -1};
+    int power_count [LANES] = '{default: 0};
+    int power_queued [LANES] = '{default: -1};
     int step_probes = 0;
     int step_busy = -1;
+    int step_count [LANES] = '{default: 0};
+    int queue_depth [256] = '{default: -1};
+
+    // steps at the lanes' ports, after the broadcast's mask
+    int broadcast_probes = 0;
+    int broadcast_count [LANES] = '{default: 0};
+
+    // ring accesses in clk_core: the edge after which each node's access
+    // completes, by hop
+    int access_probes = 0;
+    int access_edge [LANES + 1] = '{default: -1};
+    int access_count [LANES + 1] = '{default: 0};
 
     // clock gates
     int gates = 0;
@@ -66,6 +80,7 @@ package gating_probes;
     int gate_index [MAX_GATES];
     bit gate_enable [MAX_GATES];
     int gate_high [MAX_GATES];
+    int gate_low [MAX_GATES];
     int gate_unknown [MAX_GATES];
     int ram_mismatch = 0;
     int ram_mismatch_edge = -1;
@@ -109,6 +124,7 @@ package gating_probes;
         gates++;
         gate_path[g] = path;
         gate_high[g] = -1;
+        gate_low[g] = -1;
         gate_unknown[g] = 0;
         gate_index[g] = -1;
         if (has(path, ".u_fifo.")) begin
@@ -278,14 +294,21 @@ module gating_probe_power (
         for (int lane = 0; lane < LANES; lane++) begin
             if (power_valid[lane] !== 1'b0) begin
                 power_high[lane] = core_edge;
+                power_count[lane]++;
             end
         end
     end
 endmodule
 
+// the normalizer's clock is ungated clk_core here; the depth of its queue
+// (powers captured or waiting) is kept for the last 256 edges
 module gating_probe_step (
     input wire       clk,
     input wire [7:0] power_valid,
+    input wire [7:0] pending,
+    input wire       divisor_valid,
+    input wire       setup_valid,
+    input wire [7:0] stage_valid,
     input wire [7:0] step_valid
 );
     import gating_probes::*;
@@ -295,8 +318,62 @@ module gating_probe_step (
     end
 
     always @(negedge clk) begin
-        if ({power_valid, step_valid} !== '0) begin
+        int depth;
+        if ({power_valid, pending, divisor_valid, setup_valid, stage_valid, step_valid} !== '0) begin
             step_busy = core_edge;
+        end
+        depth = $countones(power_valid | pending);
+        queue_depth[core_edge % 256] = depth;
+    end
+
+    always @(negedge clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (step_valid[lane] === 1'b1) begin
+                step_count[lane]++;
+            end
+        end
+    end
+endmodule
+
+module gating_probe_broadcast (
+    input wire       clk,
+    input wire [7:0] lane_step_valid
+);
+    import gating_probes::*;
+
+    initial begin
+        broadcast_probes++;
+    end
+
+    always @(negedge clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_step_valid[lane] === 1'b1) begin
+                broadcast_count[lane]++;
+            end
+        end
+    end
+endmodule
+
+// the top level's node at hop 0, a lane's at its place in ring order
+module gating_probe_access (
+    input wire clk,
+    input wire complete
+);
+    import gating_probes::*;
+
+    int hop;
+
+    initial begin
+        int lane;
+        lane = number_after($sformatf("%m"), ".u_lane_");
+        hop = (lane < 0) ? 0 : (lane < 4) ? lane + 1 : 12 - lane;
+        access_probes++;
+    end
+
+    always @(negedge clk) begin
+        if (complete === 1'b1) begin
+            access_edge[hop] = core_edge;
+            access_count[hop]++;
         end
     end
 endmodule
@@ -318,7 +395,9 @@ module gating_probe_gate (
             gate_enable[g] = enable === 1'b1;
             if (enable === 1'b1) begin
                 gate_high[g] = core_edge;
-            end else if (armed && enable !== 1'b0) begin
+            end else if (enable === 1'b0) begin
+                gate_low[g] = core_edge;
+            end else if (armed) begin
                 gate_unknown[g]++;
             end
         end

@@ -1,3 +1,21 @@
+    // clk_core edges, as gating_probes counts them
+    longint core_first_ps = -1;
+
+    always @(posedge clk_core) begin
+        if (core_first_ps < 0) begin
+            core_first_ps = now_ps();
+        end
+    end
+
+    // clk_core edges up to time t, and the time of edge n
+    function automatic int edges_by(input longint t);
+        return int'((t - core_first_ps) / CORE_PS) + 1;
+    endfunction
+
+    function automatic longint edge_time(input int n);
+        return core_first_ps + longint'(n - 1) * CORE_PS;
+    endfunction
+
     // ring host
     logic [7:0] ring_return [7];
     int ring_return_count = 0;
@@ -89,4 +107,35 @@
         if (status != STATUS_ACCEPTED) begin
             fail($sformatf("write of hop %0d address 0x%02x: status %0d, expected accepted", hop, address, status));
         end
+    endtask
+
+    // A node raises its request at clk_ring edge 6 + 2p of a packet, and its
+    // clk_core half completes the access in the cycle after the third
+    // clk_core edge after it, or the fifth in a lane (Ring, Timing).
+    function automatic int access_delay(input int hop);
+        return (hop == 0) ? 3 : 5;
+    endfunction
+
+    // One packet, started so that its node completes the access after
+    // clk_core edge target. The last idle clk_ring cycle before the packet
+    // is stretched to put the request aim_offset_ps after a clk_core edge.
+    task automatic aimed_access(input bit write, input int hop, input int address, input logic [31:0] data,
+                                input int target, output int status, output logic [31:0] value, output bit aimed);
+        longint request;
+        longint start;
+        longint stretch;
+        request = edge_time(target - access_delay(hop)) + aim_offset_ps;
+        start = request - (7 + 2 * hop) * RING_PS;
+        @(posedge clk_ring);
+        stretch = start - now_ps() - RING_PS;
+        while (stretch >= RING_PS) begin
+            @(posedge clk_ring);
+            stretch = start - now_ps() - RING_PS;
+        end
+        aimed = stretch >= 0;
+        if (aimed) begin
+            #(DRIVE_NS) ring_stretch_ps = int'(stretch);
+            @(posedge clk_ring);
+        end
+        ring_access(write, hop, address, data, status, value, 1'b1);
     endtask

@@ -426,20 +426,41 @@
     int read_index = 0;
     bit ring_reset_first = 1'b0;
 
+    // A packet of period P at hop p completes its access after the edge that
+    // takes receive sample P + RING_AIM + 4p, and the model takes the access
+    // six samples later, where a closing lane's replica first leaves the sum.
+    localparam int RING_AIM = 48;
+
+    function automatic int aimed_edge(input int period, input int hop);
+        return stream_edge + 2 * (period + RING_AIM + 4 * hop) + 1;
+    endfunction
+
     task automatic timed_access(input int period, input bit write, input int hop, input int address,
                                 input logic [31:0] data, input int expected, output logic [31:0] value,
-                                input bit first = 1'b0);
+                                input bit first = 1'b0, input bit late = 1'b0);
         int status;
-        int start;
-        if (first && ring_reset_first) begin
-            repeat (RING_FIRST_EDGE - 1) @(posedge clk_ring);
+        int count;
+        int target;
+        bit aimed;
+        count = gating_probes::access_count[hop];
+        if (first) begin
+            if (ring_reset_first) begin
+                repeat (RING_FIRST_EDGE - 1) @(posedge clk_ring);
+            end
+            ring_access(write, hop, address, data, status, value, ring_reset_first);
+        end else begin
+            target = aimed_edge(period, hop) + late;
+            aimed_access(write, hop, address, data, target, status, value, aimed);
+            if (!aimed) begin
+                fail($sformatf("packet of period %0d at hop %0d started too late for edge %0d", period, hop, target));
+            end else if (expected == STATUS_ACCEPTED && (gating_probes::access_count[hop] != count + 1
+                                                         || gating_probes::access_edge[hop] != target)) begin
+                fail($sformatf("packet of period %0d at hop %0d completed %0d accesses, the last after edge %0d, aimed at edge %0d",
+                               period, hop, gating_probes::access_count[hop] - count,
+                               gating_probes::access_edge[hop], target));
+            end
         end
-        start = current_period();
-        ring_access(write, hop, address, data, status, value, first && ring_reset_first);
         ring_reset_first = 1'b0;
-        if (!first && start > period + LATE_PERIODS) begin
-            fail($sformatf("packet of period %0d started in period %0d", period, start));
-        end
         if (status < 0) begin
             fail($sformatf("%s of hop %0d address 0x%02x in period %0d never came back", write ? "write" : "read",
                            hop, address, period));
@@ -486,6 +507,10 @@
                 EVENT_WRITE: begin
                     wait_period(period);
                     timed_access(period, 1'b1, hop, address, data, STATUS_ACCEPTED, value);
+                end
+                EVENT_WRITE_LATE: begin
+                    wait_period(period);
+                    timed_access(period, 1'b1, hop, address, data, STATUS_ACCEPTED, value, 1'b0, 1'b1);
                 end
                 EVENT_READ_VALUE: begin
                     wait_period(period);

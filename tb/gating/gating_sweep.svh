@@ -17,8 +17,7 @@
     // a lane open this long would refill its history and become active
     localparam int OPEN_LIMIT = 2400;
 
-    longint core_first_ps = -1;
-    longint ring_first_ps = -1;
+    longint ring_last_ps = -1;
     int sweep_latency [SWEEP_BINS];
     int aimed [2];
     int hits [2];
@@ -28,22 +27,9 @@
     // over every check; 0 when a gate closes exactly at its stated cycle
     int margin [gating_probes::NEW_KINDS];
 
-    always @(posedge clk_core) begin
-        if (core_first_ps < 0) begin
-            core_first_ps = now_ps();
-        end
-    end
-
     always @(posedge clk_ring) begin
-        if (ring_first_ps < 0) begin
-            ring_first_ps = now_ps();
-        end
+        ring_last_ps = now_ps();
     end
-
-    // clk_core edges up to time t, which is how gating_probes counts them
-    function automatic int edges_by(input longint t);
-        return int'((t - core_first_ps) / CORE_PS) + 1;
-    endfunction
 
     function automatic int phase_bin(input longint t);
         return int'(((t - core_first_ps) % CORE_PS) * SWEEP_BINS / CORE_PS);
@@ -182,7 +168,7 @@
         // the first clk_ring edge whose learnt latency meets the target
         target = (aim == 0) ? gating_probes::lane_read_edge[lane] : gating_probes::lane_power_edge[lane];
         interval = (aim == 0) ? 10 : 64;
-        first = ring_first_ps + ((now_ps() - ring_first_ps) / RING_PS + 2) * RING_PS;
+        first = ring_last_ps + 2 * RING_PS;
         chosen = -1;
         for (int candidate = 0; candidate < SWEEP_CANDIDATES && chosen < 0; candidate++) begin
             base = edges_by(first + candidate * RING_PS);

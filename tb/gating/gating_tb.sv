@@ -13,7 +13,6 @@ module gating_tb;
     localparam int MAX_SEGMENTS = 4;
     localparam int MAX_FAILURES = 10;
     localparam int MIN_COMPARED = 256;
-    localparam int LATE_PERIODS = 6;
     localparam int CORE_PS = 909;
     localparam longint RING_PS = 5000;
     localparam int RING_TIMEOUT = 100;
@@ -31,6 +30,7 @@ module gating_tb;
     localparam int EVENT_WRITE = 8'h01;
     localparam int EVENT_READ_VALUE = 8'h02;
     localparam int EVENT_WRITE_FIRST = 8'h04;
+    localparam int EVENT_WRITE_LATE = 8'h05;
     localparam int EVENT_READ_REFUSED = 8'h06;
     localparam int EVENT_SEED = 8'h10;
     localparam int EVENT_GAIN = 8'h11;
@@ -100,6 +100,13 @@ module gating_tb;
     int failures = 0;
     int tx_phase_ps;
     int ring_phase_ps;
+
+    // A low phase of clk_ring is stretched by this much once, so that a
+    // packet's request meets clk_core at a chosen phase. The ring is idle
+    // then, and a longer clk_ring period is what an unrelated clock's
+    // drift gives.
+    int ring_stretch_ps = 0;
+    int aim_offset_ps;
     real watchdog_ns = 80000.0;
 
     function automatic void finish_run();
@@ -174,7 +181,9 @@ module gating_tb;
         end
         tx_phase_ps = 20 + int'(random_below(CORE_PS - 40)) + CORE_PS * int'(random_below(2));
         ring_phase_ps = int'(random_below(5000));
-        note($sformatf("seed %0d, clk_tx phase %0d ps, clk_ring phase %0d ps", seed, tx_phase_ps, ring_phase_ps));
+        aim_offset_ps = 150 + int'(random_below(151));
+        note($sformatf("seed %0d, clk_tx phase %0d ps, clk_ring phase %0d ps, requests %0d ps after a clk_core edge",
+                       seed, tx_phase_ps, ring_phase_ps, aim_offset_ps));
         fork
             forever begin
                 #((CORE_PS - CORE_PS / 2) / 1000.0);
@@ -198,6 +207,10 @@ module gating_tb;
                     #2.5;
                     clk_ring = 1'b0;
                     #2.5;
+                    if (ring_stretch_ps > 0) begin
+                        #(ring_stretch_ps / 1000.0);
+                        ring_stretch_ps = 0;
+                    end
                 end
             end
         join_none
@@ -225,6 +238,7 @@ module gating_tb;
     `include "gating_ring.svh"
     `include "gating_stimulus.svh"
     `include "gating_sweep.svh"
+    `include "gating_closing.svh"
 
     // runs, each a scenario of the model with the sample phase it starts in
     task automatic run_case(input string scenario, input int offset);
@@ -243,10 +257,12 @@ module gating_tb;
         int kinds [gating_probes::UNKNOWN + 1];
         if (gating_probes::clock_probes != 1 || gating_probes::lane_probes != LANES
             || gating_probes::lane_gate_probes != LANES || gating_probes::history_probes != LANES
-            || gating_probes::power_probes != 1 || gating_probes::step_probes != 1) begin
-            fail($sformatf("probes not bound: %0d clock, %0d lane, %0d lane gate, %0d history, %0d power, %0d step",
+            || gating_probes::power_probes != 1 || gating_probes::step_probes != 1
+            || gating_probes::broadcast_probes != 1 || gating_probes::access_probes != LANES + 1) begin
+            fail($sformatf("probes not bound: %0d clock, %0d lane, %0d lane gate, %0d history, %0d power, %0d step, %0d broadcast, %0d ring access",
                            gating_probes::clock_probes, gating_probes::lane_probes, gating_probes::lane_gate_probes,
-                           gating_probes::history_probes, gating_probes::power_probes, gating_probes::step_probes));
+                           gating_probes::history_probes, gating_probes::power_probes, gating_probes::step_probes,
+                           gating_probes::broadcast_probes, gating_probes::access_probes));
         end
         foreach (kinds[k]) begin
             kinds[k] = 0;
@@ -306,6 +322,27 @@ module gating_tb;
             "reset_core": run_case("gate_reset_core", 1);
             "reset_tx": run_case("gate_reset_tx", 0);
             "reset_ring": run_case("gate_reset_ring", 1);
+            "queue": begin
+                fork
+                    queue_check();
+                join_none
+                run_case("gate_queue", 0);
+                check_closed("at the end of the stream");
+            end
+            "frozen_power": begin
+                fork
+                    frozen_check();
+                join_none
+                run_case("gate_frozen_power", 1);
+                check_closed("at the end of the stream");
+            end
+            "reenable": begin
+                fork
+                    reenable_check();
+                join_none
+                run_case("gate_reenable", 0);
+                check_closed("at the end of the stream");
+            end
             "sweep": begin
                 load_case("gate_sweep");
                 bring_up(0);

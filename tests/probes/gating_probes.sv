@@ -27,7 +27,21 @@ bind pcc_power gating_probe_power probe_power (
 bind pcc_step gating_probe_step probe_step (
     .clk(clk),
     .power_valid(power_valid),
+    .pending(pending),
+    .divisor_valid(divisor_valid),
+    .setup_valid(setup_valid),
+    .stage_valid(stage_valid),
     .step_valid(step_valid)
+);
+
+bind pcc_bcast gating_probe_broadcast probe_broadcast (
+    .clk(clk),
+    .lane_step_valid(lane_step_valid)
+);
+
+bind pcc_ring_core gating_probe_access probe_access (
+    .clk(clk_core),
+    .complete(complete)
 );
 
 bind pcc_clock_gate gating_probe_gate probe_gate (
