@@ -318,9 +318,11 @@ test. The rows without a number were then worked through the RTL of
 release 1.2 and hold no fault.
 
 The runs named ``flush``, ``enable_alone``, ``history_gap``, ``sweep``,
-``reset_core``, ``reset_tx`` and ``reset_ring`` below belong to the
-clock-gating bench (``make bench-gating``), which stands
-beside the testbench of release 1.1 and leaves it unchanged.
+``queue``, ``frozen_power``, ``reenable``, ``reset_core``, ``reset_tx`` and
+``reset_ring`` below belong to the clock-gating bench (``make
+bench-gating``), which stands beside the testbench of release 1.1 and leaves
+it unchanged. The faults named with them are patches in ``tests/faults``
+that the bench was seen to fail on.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +430,11 @@ beside the testbench of release 1.1 and leaves it unchanged.
        in flight, and until 17 cycles after the last valid bit falls. Every
        step completes, the steps of closed lanes are dropped at the
        broadcast, and the normalizer stops empty.
-     - not covered
+     - ``queue`` (all eight lanes closed by one write aimed so that their
+       block powers are taken at the edge at which the gate enables fall;
+       one step a lane out of the normalizer, none at the lanes' ports, no
+       valid bit left when its clock stops, every gate closed by its stated
+       cycle), and the fault ``step_hold_lanes_only``
    * -
      - A lane's gate reopened after it closed with ``power_valid`` at 1.
      - none
@@ -437,7 +443,11 @@ beside the testbench of release 1.1 and leaves it unchanged.
        last block power. Its step arrives while the lane's history refills
        and is discarded with the lane's cleared update state, as in
        release 1.1. No gate is held open by it.
-     - not covered
+     - ``frozen_power`` (the last open lane closed at the edge that raises
+       its ``power_valid``, every gate closed by its stated cycle, then
+       reopened: its block power taken once and one step sent to it, with
+       every output exact), and the faults ``power_capture_request`` and
+       ``step_gate_raw_power``
    * -
      - ``hist_rd_data`` in the cycles after an SRAM access, now that the
        SRAM is clocked only at its accesses.
@@ -483,7 +493,12 @@ beside the testbench of release 1.1 and leaves it unchanged.
      - The lane gate's request stays 1, so no gate of the top closes. The
        history enable falls and rises again, and the refill starts over, as
        in release 1.1.
-     - not covered
+     - ``reenable`` (the only open lane cleared and set again by the next
+       packet, with its ``ring_quiet`` held at 0 by the bench in between,
+       since the ring cannot deliver the second write before the gate
+       closes; the gates that follow the request stay open, ``hist_en``
+       falls and rises, every output exact), and the fault
+       ``lane_gate_reopen_closes``
    * -
      - Software reads ID on release 1.2.
      - none

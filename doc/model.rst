@@ -323,18 +323,28 @@ Clock-gating scenarios
 ----------------------
 
 The clock-gating bench compares every cancelled output and some register
-reads bit for bit, so its scenarios are built so that the asynchronous ring
-timing cannot change them. Each event whose sample the bench does not fix
-(a ring write, the end of a refill, a FIFO restart) lies in a stretch
-without valid receive samples that starts two blocks before the event can
-act and ends one block after it can have acted, so that no gradient meets
-it and every update before it has been applied. The generator runs the
-model for both FIFO latencies, for writes that reach clk_core 12, 24 and
-72 periods after their packet starts and, with a tx reset, for FIFO
-restarts 2, 10 and 20 periods after its release. It fails unless every run
-of one latency gives the same compared outputs and reads, and unless each
-stretch between FIFO restarts depends only on its own latency. The lanes
-adapt with the loop off, so a delay never depends on the latency.
+reads bit for bit. It starts each packet of the events so that the node
+completes its access in the cycle after the clk_core edge that takes receive
+sample P + 48 + 4p, for a packet of period P at ring hop p, and one cycle
+later for kind 0x05. The model takes the write or read at that sample plus
+6, the offset at which the design's mask first removes a closing lane's
+replica. Reads must find their register unchanged two samples either side.
+Writes that reach clk_core near a block boundary are avoided, because the
+model's activation rules hold at block level: an event of period P lands at
+sample 22 of its block when P is a multiple of 32.
+
+Events whose sample the bench does not set (a FIFO restart, the end of the
+refill that follows it, a write in the first ring cycle after a reset) lie
+in a stretch without valid receive samples that starts two blocks before
+the event can act and ends one block after it can have acted, so that no
+gradient meets it and every update before it has been applied. The
+generator runs the model for both FIFO latencies, for those first writes
+reaching clk_core 12, 24 and 72 periods after their packet starts and, with
+a tx reset, for FIFO restarts 2, 10 and 20 periods after its release. It
+fails unless every run of one latency gives the same compared outputs and
+reads, and unless each stretch between FIFO restarts depends only on its
+own latency. The lanes adapt with the loop off, so a delay never depends on
+the latency.
 
 ================= ======= =========================================================================
 scenario          periods content
@@ -354,6 +364,13 @@ gate_reset_tx     10,240  rst_tx_n for 16 periods with lanes 1, 5 and 6 closed, 
 gate_reset_ring   10,240  rst_ring_n for 16 periods with lanes 3, 5 and 7 closed, lane 5 reopened
                           in the ring node's first cycle out of reset
 gate_sweep        16,384  LANE_ACTIVE set and no lane opened; the bench opens lanes itself
+gate_queue        6,144   every lane adapting, then all closed in period 4,124 by one write of kind
+                          0x05, so that their block powers are taken as the gates close
+gate_frozen_power 8,192   lanes 1 and 5 adapting; lane 1 closed, then lane 5 in period 4,124, so
+                          that its last clock edge raises ``power_valid``; lane 5 reopened in period
+                          4,624 and closed again
+gate_reenable     8,192   lane 2 adapting alone; its clock enable cleared in period 4,080 and set
+                          again in period 4,208, LANE_STATE read, and the lane closed again
 ================= ======= =========================================================================
 
 Their files differ from the other scenarios' in three ways. The receive
@@ -378,5 +395,7 @@ kind   meaning
 0x04   ring write of data to register b at hop a, started in the first clk_ring cycle
        after the reset event before it, or for a ring reset in the top level's node's
        first cycle out of reset, status 0x01
+0x05   ring write of data to register b at hop a, as 0x01 with its access one clk_core
+       cycle later
 0x06   ring read of register b at hop a, expecting status 0x02 (refused)
 ====== ================================================================================

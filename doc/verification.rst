@@ -175,36 +175,82 @@ Clock-gating bench
 ------------------
 
 A second bench, ``gating_tb`` in ``tb/gating``, covers the top's clock
-gates of release 1.2 (design review R19 to R22) and the resets with lanes
-closed. It replays the clock-gating scenarios of the reference model
-(Reference model, Clock-gating scenarios) and compares every cancelled
-output with the model's, bit for bit, for the FIFO latency F or F + 1 that
-each stretch between FIFO restarts shows from its first distinguishing
-output on. Every sample that the model drops must give no output, and
-every read of kind 0x02 must return the model's value exactly. ``make
-bench-gating`` runs it in the four-state simulator with the binds of
+gates of release 1.2 (design review R19 to R22 and the cases of its table
+without a number) and the resets with lanes closed. It replays the
+clock-gating scenarios of the reference model (Reference model,
+Clock-gating scenarios) and compares every cancelled output with the
+model's, bit for bit, for the FIFO latency F or F + 1 that each stretch
+between FIFO restarts shows from its first distinguishing output on. Every
+sample that the model drops must give no output, and every read of kind
+0x02 must return the model's value exactly. ``make bench-gating`` runs it
+in the four-state simulator with the binds of
 ``tests/probes/gating_probes.sv``, which it needs, and passes only if every
-run ends with its ``GATING PASS`` line.
+run ends with its ``GATING PASS`` line. The ten runs take 13 s together.
 
-=============== ================= ===========================================================
-run             scenario          covers
-=============== ================= ===========================================================
-flush           gate_flush        R19: outputs after the last lane of a column, a whole
-                                  column and the last lanes are cleared by one write each
-enable_alone    gate_enable_alone R20: outputs, LANE_STATE and the partner lane's set after
-                                  a clock enable is cleared alone, and the kept set read back
-                                  while the lane refills
-history_gap     gate_history_gap  R21: outputs after restarts 1,931 and 700 samples later
-reset_core      gate_reset_core   rst_core_n alone with lanes closed, the sample in the first
-                                  cycle after the release dropped, a write in the first ring
-                                  cycle accepted
-reset_tx        gate_reset_tx     rst_tx_n alone with lanes closed, outputs during and after
-                                  the refill, a write in the first ring cycle accepted
-reset_ring      gate_reset_ring   rst_ring_n alone, every output through it, a write in the
-                                  node's first cycle accepted and acting
-sweep           gate_sweep        R22: 24 closes, each aimed at the cycle of a read or of a block
-                                  power, each gate's enable against its deadline
-=============== ================= ===========================================================
+The bench sets the cycle of every ring access of the events. A packet of
+period P for the node at hop p is started so that the node's clk_core half
+completes its access in the cycle after the clk_core edge that takes
+receive sample P + 48 + 4p, and the model takes the write at that sample
+plus 6. By Ring, Timing that edge is the third clk_core edge after the
+packet's clk_ring edge 6 + 2p (the fifth in a lane), so the bench stretches
+the low phase of the last idle clk_ring cycle before the packet by up to
+one clk_ring period, to put that ring edge 150 to 300 ps (a seed's choice)
+after a clk_core edge. A probe on each node's clk_core half records the
+edge after which each access completes, and a packet that completes
+elsewhere, or that the ring reaches too late to aim, fails the run. The
+offset of 6 samples is that of the design: with 5 or 7 the first output
+after a lane closes differs from the model's. A run of kind 0x05 is aimed
+one cycle later. Aimed packets leave the random clk_ring phase of the seed
+to the packets of the sweep and to those in the first ring cycle after a
+reset.
+
+=============== ================== ==========================================================
+run             scenario           covers
+=============== ================== ==========================================================
+flush           gate_flush         R19: outputs after the last lane of a column, a whole
+                                   column and the last lanes are cleared by one write each
+enable_alone    gate_enable_alone  R20: outputs, LANE_STATE and the partner lane's set after
+                                   a clock enable is cleared alone, and the kept set read back
+                                   while the lane refills
+history_gap     gate_history_gap   R21: outputs after restarts 1,931 and 700 samples later
+reset_core      gate_reset_core    rst_core_n alone with lanes closed, the samples of the reset
+                                   and the one in the first cycle after the release dropped, a
+                                   write in the first ring cycle accepted
+reset_tx        gate_reset_tx      rst_tx_n alone with lanes closed, outputs during and after
+                                   the refill, a write in the first ring cycle accepted
+reset_ring      gate_reset_ring    rst_ring_n alone, every output through it, a write in the
+                                   node's first cycle accepted and acting
+sweep           gate_sweep         R22: 24 closes, each aimed at the cycle of a read or of a block
+                                   power, each gate's enable against its deadline
+queue           gate_queue         every lane closed by one write with its block power taken at
+                                   the edge at which the gate enables fall
+frozen_power    gate_frozen_power  the last open lane closed with ``power_valid`` at 1, then
+                                   reopened
+reenable        gate_reenable      the only open lane's clock enable cleared and set again before
+                                   its gate has closed
+=============== ================== ==========================================================
+
+Every output of the ten runs is compared except in three stretches without
+valid receive samples, 576 periods in all. Each holds an event whose sample
+the bench does not set:
+
+=========== ============= ================================================================
+run         periods       event
+=========== ============= ================================================================
+reset_tx    6,080-6,175   the FIFO stop at the tx reset of period 6,144, whose sample
+                          depends on the clk_tx phase through the FIFO's reset synchronizers
+reset_tx    7,360-7,615   the end of the refill after the FIFO restart, 2 to 20 periods after
+                          the release in the model, and lane 6 opened in the first ring cycle
+                          after it
+reset_ring  7,360-7,583   the end of lane 5's refill, opened in the ring node's first cycle out
+                          of reset, whose packet the bench starts at a fixed clk_ring edge and
+                          does not aim
+=========== ============= ================================================================
+
+Each stretch begins two blocks before the earliest sample at which the
+event can act and ends one block after the latest, so that no gradient
+meets it. Before this aiming the bench left out 150 to 250 periods around
+every ring write and read, 7,200 periods over the seven runs of that time.
 
 In the sweep the bench opens one lane, waits for two reads and two block
 powers on the lane's grid, and starts the closing write at the clk_ring
@@ -236,18 +282,76 @@ step normalizer            the last ``gate_open``, plus 16, or the last valid
                            17, whichever is later
 ========================== ===================================================
 
-The run prints the least margin of each kind over all checks. On the RTL
-of commit a99ffb9 every kind closes exactly at its stated cycle, and the
-SRAM gates two cycles ahead of their bound, which the specification does
-not state and the bench takes from the packer's last edge.
+The valid bits of the normalizer are its queue of block powers, the
+divisor, the set-up stage, the eight quotient stages and the steps out. The
+run prints the least margin of each kind over all checks. On the RTL of
+commit a99ffb9 every kind closes exactly at its stated cycle, and the SRAM
+gates two cycles ahead of their bound, which the specification does not
+state and the bench takes from the packer's last edge. The same deadlines
+are checked at the end of queue, frozen_power and reenable, and in
+frozen_power also after lane 5 has closed.
 
-Two faults of the sign-off fault check are caught by ``make
-bench-gating`` alone: ``summer_no_flush`` (the summer's gates take their
-enables from LANE_CLK_EN with no hold, R19), which flush first shows at
-period 4,768, the first compared output after lane 1 closes, and
-``step_gate_raw_power`` (the step gate also takes the lanes' raw
-``power_valid``, R22), which only the sweep shows, from its first trial
-that closes a lane with ``power_valid`` at 1.
+The three runs of the review's cases without a number aim their closes from
+the lanes' grid. Every lane sends its block power 53 cycles after the first
+edge of a block, and a lane gate closes 28 cycles after the access that
+clears its enable, so a write of period 28 (mod 32) closes a lane at the
+edge that its ``power_valid`` rises at, and the same write aimed one cycle
+later closes it just after its block power has been taken. Each run fails
+if its aim was missed.
+
+- queue: all eight lanes adapt and are closed by one write of kind 0x05.
+  Every ``gate_open`` must fall at one edge, at which the step normalizer
+  has taken all eight block powers. Then exactly one step a lane must leave
+  the normalizer, none may reach a lane's port through the broadcast, no
+  valid bit of the normalizer may be 1 after its last clocked edge, and
+  every gate must close by its stated cycle.
+- frozen_power: lanes 1 and 5 adapt, lane 1 is closed, and then lane 5 at
+  the edge that raises its ``power_valid``, which must be 1 at its last
+  edge. Every gate must then close by its stated cycle. Lane 5 is reopened
+  with its active bit still set: the normalizer must take exactly one block
+  power of it, at the edge after its ``gate_open`` rises, and exactly one
+  step must reach its port in the next 40 cycles. It refills, adapts again
+  and is closed, and every output and LANE_STATE read is exact.
+- reenable: lane 2 adapts alone. Its clock enable is cleared and set again
+  by the next packet, 128 periods later. A packet may start only once the
+  one before it has returned, so the ring cannot set the bit again before
+  the gate closes, 28 cycles after the clearing access. The bench therefore
+  holds lane 2's ``ring_quiet`` at 0 at the input of its lane gate from
+  before the clearing access until four cycles after the setting one, as a
+  ring half that is still busy would. The lane gate must stay open, the
+  gates of the summer, the broadcast and the normalizer that follow its
+  request must never hold a 0 enable, ``hist_en`` must fall after the
+  clearing access and be 1 again after the setting one, and LANE_STATE
+  must show the refill started over. Every output is exact.
+
+Faults of the design that ``make bench-gating`` catches, each a patch in
+``tests/faults`` applied to a scratch copy of the tree and run against the
+whole bench, with the first failing line:
+
+=========================== ============== ======================================================
+fault                       caught by      first failing line
+=========================== ============== ======================================================
+``summer_no_flush``         every run but  flush: period 4,660, the output right after lane 1's
+                            sweep          replica leaves the sum
+``step_gate_raw_power``     sweep,         sweep: trial 7, the normalizer's enable 1 after edge
+                            frozen_power   6,438, stated to be 0 from edge 6,323
+``step_hold_lanes_only``    queue          lane 4's step held at the normalizer's output, none
+                                           out for lanes 5 to 7, and a valid bit still 1 when
+                                           its clock stopped
+``power_capture_request``   queue,         frozen_power: two block powers of lane 5 at the
+                            frozen_power   normalizer when it reopens, and two steps sent to it
+``lane_gate_reopen_closes`` reenable       lane 2's gate closed after edge 8,631, after the
+                                           setting access at edge 8,623
+``active_after_refill``     every run but  flush: period 4,662, the first sample after lane 1
+                            sweep          closes, one sample before the model masks it
+=========================== ============== ======================================================
+
+``summer_no_flush`` and ``step_gate_raw_power`` stand in the sign-off fault
+check. ``active_after_refill`` (the effective active bit falls with the
+refill state instead of the clock enable, one sample late) passes the bench
+as it was before the aiming, and fails now on the first output after each
+close. ``power_capture_request`` (the power capture qualified with the lane
+gate's request) is the only one of the new faults that two runs catch.
 
 The probes find the gates by their instance paths, and a gate of no known
 kind fails the run. ``GATING_TOP_GATES`` (make) gives the number of the
@@ -937,21 +1041,26 @@ closed. Each stays listed until a run shows it.
   input never builds a replica sum above three times full scale.
 - Six runs (delay_limits, drift, column, adapt_toggle, reset_tx and
   reset_ring) are not in ``make bench-four-state``.
-- The clock-gating bench compares no output in the 150 to 250 periods
-  around each event whose sample the ring timing leaves open, so a wrong
-  output confined to those periods is not seen.
+- The clock-gating bench compares no output in 576 periods of reset_tx and
+  reset_ring, around the FIFO stop and restart of the tx reset and the
+  refill that follows a write in the first ring cycle after a reset
+  (Clock-gating bench). A wrong output confined to them is not seen.
+- The clock-gating bench takes every aimed ring access at one phase of
+  clk_core, 150 to 300 ps after its edge, and each run aims its packets at
+  one cycle of the sample period (the second for kind 0x05). The model's
+  offset of 6 samples is taken from the design and rests on these aims.
 - In the simulator the FIFO latency came out as F + 1 at each of 16 clk_tx
   phases, so the clock-gating cases' outputs for F are never the ones
   matched. A design one reference sample off for a whole stretch would pass
   both benches, since the specification allows either latency.
-- The clock-gating bench checks the gates' deadlines in the sweep only,
-  with one lane open at a time. Its other runs check only that every gate's
+- The clock-gating bench checks the gates' deadlines in the sweep, with one
+  lane open at a time, and at the closes of queue and frozen_power and the
+  ends of the three new runs. Its other runs check only that every gate's
   enable is known and that each SRAM gate follows its chip enable.
-- The review of release 1.2 leaves three cases without a test (Tusker-PCC
-  design review, Review of release 1.2): the last open lanes closing with
-  eight block powers queued in the step normalizer, a lane reopened after
-  it closed with ``power_valid`` at 1, and a clock enable cleared and set
-  again before the lane's gate has closed.
+- The clock enable set again before its gate has closed (reenable) is
+  reached only with ``ring_quiet`` held at 0 by the bench, because the ring
+  cannot deliver a second write within the 28 cycles. The run covers the
+  lane gate's path back from closing to open, not a cause of that state.
 - The locked bench of release 1.1 cannot see the SRAM's output between
   accesses, which release 1.2 holds where 1.1 left it unknown, so a read
   taken in the wrong cycle shows only as a wrong replica.
