@@ -68,6 +68,31 @@ patch = "tests/faults/step_gate_raw_power.patch"
 command = "make bench-gating"
 says = "GATING FAIL"
 
+# faults that the clock-gating runs of the review's closing cases catch:
+# the step gate's hold reloaded by the lanes' requests alone (queue), the
+# power capture qualified by the request (queue, frozen_power), a lane gate
+# that closes when its enable returns while it is closing (reenable), and
+# the active bit masked a sample late behind the refill (every run but sweep)
+[[fault]]
+patch = "tests/faults/step_hold_lanes_only.patch"
+command = "make bench-gating"
+says = "GATING FAIL"
+
+[[fault]]
+patch = "tests/faults/power_capture_request.patch"
+command = "make bench-gating"
+says = "GATING FAIL"
+
+[[fault]]
+patch = "tests/faults/lane_gate_reopen_closes.patch"
+command = "make bench-gating"
+says = "GATING FAIL"
+
+[[fault]]
+patch = "tests/faults/active_after_refill.patch"
+command = "make bench-gating"
+says = "GATING FAIL"
+
 # faults of the design review, each put back alone in a copy of the RTL
 [[fault]]
 patch = "tests/faults/delay_clamp.patch"
