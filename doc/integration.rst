@@ -357,6 +357,37 @@ at SS and FF in both modes (run handoff_1, ``make handoff-check``, and
 again in the release run at commit ``79f16b6``: no port end of either
 level over 1 ps).
 
+The scan outputs are defined in the ``shift`` mode alone. They were also
+timed as an integrator reads the top: its Liberty view as one instance in a
+chip netlist whose ports carry the same names, with the hand-off SDC of the
+mode and corner, its BUFx4 drivers on the clocks, BUFx2 drivers on the other
+inputs and its 4 fF load on the outputs. Every scan output has positive
+slack in both modes at both corners (run handoff_scan_1, build of the
+release 1.2 sources):
+
+====== ======== ========================== ==========================
+mode   corner   worst setup slack (ps)     worst hold slack (ps)
+====== ======== ========================== ==========================
+func   SS       +64.8 (``scan_out[6]``)    +252.6 (``scan_out[41]``)
+func   FF       +281.1 (``scan_out[35]``)  +112.4 (``scan_out[12]``)
+shift  SS       +5,352.4 (``scan_out[50]``) +252.6 (``scan_out[41]``)
+shift  FF       +5,616.9 (``scan_out[50]``) +112.4 (``scan_out[12]``)
+====== ======== ========================== ==========================
+
+The session that writes the top's Liberty view at SS reports a setup slack
+of -16.5 ps at ``scan_out[6]``, ``[7]`` and ``[35]`` in the functional mode
+(paths from the chain ends in lane 4 through its ``scan_out`` pins). That
+session reads the constraints before the parasitics, so the mean arrival
+that sets the port budgets is taken from the clock tree without its wires.
+It then counts the budgets from ``u_rx.cancel_i[1]``, one of the earliest
+clk_core registers once the parasitics are in, so the required time comes
+38.7 ps early. With the parasitics read first, the same session counts from
+a register of the top's history unit of lane 1 and gives +22.2 ps. The
+view's arcs do not depend on the port budgets, so the Liberty files are
+not affected. ``make handoff-check`` times the scan outputs of both levels
+in the ``shift`` mode at SS and FF in the integrator's way shown above,
+and fails on any negative slack or on a scan output left untimed.
+
 Estimates
 ~~~~~~~~~
 

@@ -101,8 +101,10 @@ HANDOFF_SIGNOFF = $(HANDOFF_SIGNOFF_ROOT)/$(HANDOFF_REPORT_$(1))/timing/$(2)/$(3
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
 
 handoff-check:
-	$(MAKE) --no-print-directory -k -j 2 $(addprefix handoff-check-,$(HANDOFF_CHECKS)); status=$$?; \
-		grep -h 'PASS\|FAIL' $(foreach case,$(HANDOFF_CHECKS),$(HANDOFF_CHECK_DIR)/$(case).txt); exit $$status
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix handoff-check-,$(HANDOFF_CHECKS)) \
+		$(addprefix handoff-scan-,$(HANDOFF_SCAN_CHECKS)); status=$$?; \
+		grep -h 'PASS\|FAIL' $(foreach case,$(HANDOFF_CHECKS),$(HANDOFF_CHECK_DIR)/$(case).txt); \
+		grep -h '^handoff-scan' $(foreach case,$(HANDOFF_SCAN_CHECKS),$(HANDOFF_SCAN_DIR)/$(case).log); exit $$status
 
 handoff-check-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
@@ -116,7 +118,27 @@ handoff-check-%:
 		--handoff $(HANDOFF_CHECK_DIR)/$*.slacks > $(HANDOFF_CHECK_DIR)/$*.txt; \
 		status=$$?; cat $(HANDOFF_CHECK_DIR)/$*.txt; exit $$status
 
-# the lane's functional SDC at SS with the clk_core arrival 5 ps late must fail
+# The scan outputs of each level in shift, timed from its Liberty view in a
+# chip netlist with the hand-off constraints, drivers and loads, as an
+# integrator reads them. Scan outputs are defined in shift alone.
+HANDOFF_SCAN_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(level)-shift-$(corner)))
+HANDOFF_SCAN_DIR ?= $(HANDOFF_WORK)/scan
+
+handoff-scan-%:
+	mkdir -p $(HANDOFF_SCAN_DIR)
+	python3 flow/handoff/wrapper.py --netlist $(HANDOFF)/$(call case_level,$*)/$(call case_level,$*).v \
+		--level $(call case_level,$*) --out $(HANDOFF_SCAN_DIR)/$*.v
+	HANDOFF=$(HANDOFF) HANDOFF_LEVEL=$(call case_level,$*) HANDOFF_CORNER=$(call case_corner,$*) HANDOFF_SCAN_NAME=$* \
+		HANDOFF_SCAN_WRAPPER=$(HANDOFF_SCAN_DIR)/$*.v \
+		HANDOFF_SDC=$(or $(HANDOFF_SCAN_SDC),$(HANDOFF)/$(call case_level,$*)/$(call case_level,$*)_$(call case_mode,$*)_$(call case_corner,$*).sdc) \
+		$(STA) -no_splash -threads 1 -exit flow/handoff/scan_outputs.tcl > $(HANDOFF_SCAN_DIR)/$*.log 2>&1 \
+		|| (tail -5 $(HANDOFF_SCAN_DIR)/$*.log; exit 1)
+	grep '^handoff-scan $*:' $(HANDOFF_SCAN_DIR)/$*.log
+	grep -q '^handoff-scan $*: PASS' $(HANDOFF_SCAN_DIR)/$*.log
+
+# the lane's functional SDC at SS with the clk_core arrival 5 ps late must
+# fail, and so must the top's shift SDC at SS with its clk_core early
+# arrival 400 ps late, at the scan outputs' hold
 handoff-check-bad:
 	mkdir -p $(HANDOFF_WORK)/bad
 	sed 's/^set core_clock_late \([0-9.]*\)$$/set core_clock_late [expr {\1 + 5}]/' \
@@ -125,6 +147,12 @@ handoff-check-bad:
 	! $(MAKE) --no-print-directory handoff-check-pcc_lane-func-SS HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/bad \
 		HANDOFF_CHECK_SDC=$(HANDOFF_WORK)/bad/pcc_lane_func_SS.sdc
 	grep -q '^handoff-check pcc_lane-func-SS: FAIL' $(HANDOFF_WORK)/bad/pcc_lane-func-SS.txt
+	sed 's/^set core_clock_early \([0-9.]*\)$$/set core_clock_early [expr {\1 + 400}]/' \
+		$(HANDOFF)/tusker_pcc/tusker_pcc_shift_SS.sdc > $(HANDOFF_WORK)/bad/tusker_pcc_shift_SS.sdc
+	! cmp -s $(HANDOFF)/tusker_pcc/tusker_pcc_shift_SS.sdc $(HANDOFF_WORK)/bad/tusker_pcc_shift_SS.sdc
+	! $(MAKE) --no-print-directory handoff-scan-tusker_pcc-shift-SS HANDOFF_SCAN_DIR=$(HANDOFF_WORK)/bad \
+		HANDOFF_SCAN_SDC=$(HANDOFF_WORK)/bad/tusker_pcc_shift_SS.sdc
+	grep -q '^handoff-scan tusker_pcc-shift-SS: FAIL' $(HANDOFF_WORK)/bad/tusker_pcc-shift-SS.log
 
 # a few port arcs and the clock insertion of the top's Liberty against flat
 # timing of the routed levels, in the functional mode
