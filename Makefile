@@ -695,3 +695,13 @@ idle-ratio-bad:
 		--window $(POWER_BUILD)/corrupt.window --out $(POWER_BUILD)/corrupt_lane_0 > $(POWER_BUILD)/corrupt.txt
 	cat $(POWER_BUILD)/corrupt.txt
 	grep -q '^activity: FAIL .* output changes differ from the RTL run' $(POWER_BUILD)/corrupt.txt
+
+# the endpoints that each exception of the top's constraints matches on the
+# flat routed levels, and where the crossings end
+.PHONY: exception-endpoints
+exception-endpoints: exception-endpoints-func exception-endpoints-shift
+
+exception-endpoints-%:
+	$(call chip_step,flow/chip/exceptions.tcl,$(CHIP_BUILD)/exceptions_$*.log,$(CHIP_FILES) \
+		FLAT_CORNER=SS FLAT_MODE=$* EXCEPTION_ENDPOINTS=$(CHIP_BUILD)/exceptions_$*.txt,^exceptions)
+	cat $(CHIP_BUILD)/exceptions_$*.txt
