@@ -29,30 +29,11 @@ tusker_pcc,core_area_um2,64222.6
 tusker_pcc,die_area_um2,105837
 tusker_pcc,excepted_endpoints,4964
 tusker_pcc,exceptions,26
-tusker_pcc,hold_slack_ns,0.011467
+tusker_pcc,hold_slack_ns,0.013064
 tusker_pcc,max_delays_ns,17.727
 tusker_pcc,period_ns,0.909
 tusker_pcc,power_mw,205.589
-tusker_pcc,setup_slack_ns,0.03752
-tusker_pcc,synth_cells,18890
-tusker_pcc,timed_endpoints,31233
+tusker_pcc,setup_slack_ns,0.044971
+tusker_pcc,synth_cells,18863
+tusker_pcc,timed_endpoints,31585
 tusker_pcc,wire_length_um,461790
-tusker_pcc_eco1,bench_cycles_per_sample,2
-tusker_pcc_eco1,bench_idle_end_ns,7372.9
-tusker_pcc_eco1,bench_idle_start_ns,1031.7
-tusker_pcc_eco1,bench_latency_cycles,2
-tusker_pcc_eco1,bench_workload_end_ns,35005.6
-tusker_pcc_eco1,bench_workload_start_ns,18716.3
-tusker_pcc_eco1,cell_area_um2,4540.97
-tusker_pcc_eco1,core_area_um2,64098.3
-tusker_pcc_eco1,die_area_um2,105837
-tusker_pcc_eco1,excepted_endpoints,6412
-tusker_pcc_eco1,exceptions,26
-tusker_pcc_eco1,hold_slack_ns,0.011467
-tusker_pcc_eco1,max_delays_ns,17.727
-tusker_pcc_eco1,period_ns,0.909
-tusker_pcc_eco1,power_mw,225.058
-tusker_pcc_eco1,setup_slack_ns,0.037578
-tusker_pcc_eco1,synth_cells,19205
-tusker_pcc_eco1,timed_endpoints,31235
-tusker_pcc_eco1,wire_length_um,471971
