@@ -362,8 +362,8 @@ timed as an integrator reads the top: its Liberty view as one instance in a
 chip netlist whose ports carry the same names, with the hand-off SDC of the
 mode and corner, its BUFx4 drivers on the clocks, BUFx2 drivers on the other
 inputs and its 4 fF load on the outputs. Every scan output has positive
-slack in both modes at both corners (run handoff_scan_1, build of the
-release 1.2 sources):
+slack in both modes at both corners (run record Release 1.2, Scan outputs
+in the top's SS view):
 
 ====== ======== ========================== ==========================
 mode   corner   worst setup slack (ps)     worst hold slack (ps)

@@ -174,8 +174,129 @@ The worst enable paths are the broadcast column gate of column 1 (setup
 ICGx5 SLVT, sized up from the RTL's ICGx1, which took about 190 ps into
 the SRAM's 25 fF clock pin.
 
-Whole run
-~~~~~~~~~
+Record of the top
+~~~~~~~~~~~~~~~~~
+
+The first release run failed only at sign-off's record check (see the
+first whole run below). After it, every recorded figure of the top in
+``runs/signoff.csv`` was renewed from a rebuild of the same sources
+(commit ``2406cd6``, whose layout inputs equal those of ``65adb60``), with
+``signoff run signoff/tusker_pcc.toml --only bench,size,timing,layout
+--record`` (commit ``3419194``). The rows of the retired ECO configuration
+of release 1.1 were removed.
+
+================================ =============== ============= =========================================
+figure                           before          now           cause
+================================ =============== ============= =========================================
+setup slack                      +37.5 ps        +45.0 ps      release 1.0's figure, never renewed
+hold slack                       +11.5 ps        +13.1 ps      release 1.0's figure, never renewed
+synthesized cells                18,890          18,863        gates in place of enable multiplexers
+timed endpoints                  31,233          31,585        the gates' enable registers and new paths
+cell area, wire length, power,   renewed at      unchanged     renewed from this layout before
+excepted endpoints, core area    ``712c0f1``
+bench figures                    1.1             unchanged     the function is that of 1.1
+================================ =============== ============= =========================================
+
+The power stays at 205.589 mW, the figure of the whole run on this layout
+(run 27). The ``--only`` run gave 38.1 mW, because without the lane's own
+sign-off report in the build the power check counts each lane at what its
+Liberty view states.
+
+Excepted endpoints
+~~~~~~~~~~~~~~~~~~
+
+The top's constraints hold 26 exceptions: in each mode two case analyses,
+the bounds on the three reset inputs, their hold false path, and a bound
+and a hold false path for each of the four crossings between clk_core and
+clk_tx or clk_ring. Neither constraint file changed between release 1.1
+and 1.2. ``make exception-endpoints`` lists the endpoints of the paths that
+each one matches, on the flat routed levels at SS, and where they end. It
+was run on the routed 1.1 top (a build of commit ``bea4d13`` with its
+ECO) and on the 1.2 top (the build of commit ``2406cd6``):
+
+======================================== ======= ======= ======= =======
+exception                                func    func    shift   shift
+                                         1.1     1.2     1.1     1.2
+======================================== ======= ======= ======= =======
+max delay from ``rst_core_n``            1,306   944     1,316   954
+max delay from ``rst_tx_n``              7       7       (one    (one
+max delay from ``rst_ring_n``            8       8       bound)  bound)
+hold false path from the resets          1,319   957     1,316   954
+clk_tx to clk_core, bound and hold       198     198     198     198
+clk_core to clk_tx, bound and hold       1       1       1       1
+clk_ring to clk_core, bound and hold     290     290     290     290
+clk_core to clk_ring, bound and hold     324     324     324     324
+endpoints under any exception            1,883   1,521   1,880   1,518
+======================================== ======= ======= ======= =======
+
+The crossings match the same endpoints in both releases: the FIFO's
+synchronizers and held words (198, 1), the lane gates' and lanes' ring
+synchronizers and the ring node (290, 324). The whole fall is at the reset
+inputs, 362 endpoints in each mode. By unit, the summer's fell from 440 to
+52, and the new gates' enable registers added 26 (4 in the broadcast, 2 in
+each history unit, 6 in the step normalizer). The summer's data registers
+of release 1.1 loaded zeros on the synchronized core reset through their
+enable, so the asynchronous assertion of ``rst_core_n`` reached their data
+pins through the synchronizer's clear arc. In release 1.2 these 388
+registers have no reset term. They sit behind gates that the reset holds
+open and are cleared by the masked replicas of the inactive lanes, so no
+reset path reaches them. Sign-off's figure fell by 1,448, which is 4 times
+362: each reset endpoint is matched by its bound and its hold false path
+in each of the two modes. That decomposition is inferred from these
+counts, not read from sign-off's report.
+
+No exception misses an endpoint that it must cover or covers one that it
+must not. The new endpoints are the gates' enable registers, which load 1
+on the reset and whose assertion path is asynchronous like that of every
+other register with a reset term. The release of the reset leaves each
+synchronizer on its own clock and is timed without exception. The
+constraints are unchanged.
+
+Scan outputs in the top's SS view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The session that writes the top's Liberty view at SS (``flow/top/views.tcl``,
+the committed functional constraints without driving cells, the lanes as
+their SS views) prints a setup WNS of -16.5 ps. The paths run from the
+chain ends in lane 4 through its ``scan_out[6]``, ``[7]`` and ``[35]`` pins
+to the ports, in the functional mode:
+
+.. code-block:: text
+
+    321.7 ^ u_lane_4/clk_core (pcc_lane)
+    833.7 ^ u_lane_4/scan_out[6] (pcc_lane)
+    899.2 ^ scan_out[6] (out)
+   1302.0 ^ u_rx.cancel_i[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+            -409.0  882.7   output external delay
+                    -16.5   slack (VIOLATED)
+
+The session reads the constraints before the parasitics, so the port
+budgets count from a register picked near the mean clock arrival of a tree
+without wires, ``u_rx.cancel_i[1]``, which is among the earliest once the
+wires are in. With the parasitics read first, the same session counts from
+``u_hist_1.input_data[1]`` and gives +22.2 ps. An integrator who reads the
+top's Liberty view in a chip netlist with the hand-off SDC, its drivers and
+its 4 fF load sees no negative slack at any scan output (an OpenSTA
+session on the hand-off views of the build of ``2406cd6``):
+
+====== ======== ============================ ============================
+mode   corner   worst setup (ps)             worst hold (ps)
+====== ======== ============================ ============================
+func   SS       +64.8 (``scan_out[6]``)      +252.6 (``scan_out[41]``)
+func   FF       +281.1 (``scan_out[35]``)    +112.4 (``scan_out[12]``)
+shift  SS       +5,352.4 (``scan_out[50]``)  +252.6 (``scan_out[41]``)
+shift  FF       +5,616.9 (``scan_out[50]``)  +112.4 (``scan_out[12]``)
+====== ======== ============================ ============================
+
+The integration notes state the context and these figures, and ``make
+handoff-check`` now times the scan outputs of both levels in the shift
+mode at SS and FF in the same way. Its bad case, the top's shift SDC at SS
+with the early clk_core arrival 400 ps later, fails at the hold of
+``scan_out[41]`` (-147.4 ps). The view session's order of reading was
+left as it is, because the view's arcs do not depend on the port budgets.
+
+First whole run
+~~~~~~~~~~~~~~~
 
 One ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of
 commit ``65adb60`` with an empty build folder, from 06:08:32 to 08:14:31
