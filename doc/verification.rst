@@ -346,8 +346,8 @@ fault                       caught by      first failing line
                             sweep          closes, one sample before the model masks it
 =========================== ============== ======================================================
 
-``summer_no_flush`` and ``step_gate_raw_power`` stand in the sign-off fault
-check. ``active_after_refill`` (the effective active bit falls with the
+All six stand in the top's sign-off fault check, each with ``make
+bench-gating`` as its test. ``active_after_refill`` (the effective active bit falls with the
 refill state instead of the clock enable, one sample late) passes the bench
 as it was before the aiming, and fails now on the first output after each
 close. ``power_capture_request`` (the power capture qualified with the lane
@@ -986,9 +986,9 @@ overload_clear  idle           R18: a clip, a clear by a ring write, a clip in t
                                then lane 1 adapting alone (Mutants)
 =============== ============== ===============================================================
 
-Three faults of release 1.1 are planted by the sign-off fault check of the
-1.1 configuration, beside the ten faults of release 1.0, which ``make
-eco-src`` writes again for the copy's paths:
+Three faults of release 1.1 are planted by the top's sign-off fault check,
+beside the ten faults of release 1.0 and the six of the clock gates above
+(19 in all):
 
 =================== =============================================== =========================================
 patch               fault put back                                  first failure in the named run
