@@ -295,6 +295,28 @@ with the early clk_core arrival 400 ps later, fails at the hold of
 ``scan_out[41]`` (-147.4 ps). The view session's order of reading was
 left as it is, because the view's arcs do not depend on the port budgets.
 
+Stage keys
+~~~~~~~~~~
+
+``scripts/stages.py`` keyed each stage on the tools' make include, the
+synthesis script and the Makefile, but not on the hook that the top's
+route step sources from ``tools/``, nor on the Makefile's other includes.
+From commit ``4e3b119`` every stage hashes ``tools/*.mk``, ``tools/*.tcl``,
+the Makefile and its includes. This was tried on a copy of the stage
+outputs and stamps of the one-piece run's build (commit ``3419194``), in a
+clone of the same commit:
+
+======================================= ====================================== =========
+checkout                                stages run                             time
+======================================= ====================================== =========
+unchanged                               none (18 stages unchanged)             0.4 s
+a comment line added to the route hook  all 18, ``top-route`` among them       7 min 29 s
+======================================= ====================================== =========
+
+A changed hook re-runs every stage, not only the top's route and those
+after it, because every stage keys on all of ``tools/``. That is more than
+needed, and safe. The re-run gave a top DEF byte-identical to the run's.
+
 First whole run
 ~~~~~~~~~~~~~~~
 
