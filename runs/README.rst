@@ -99,6 +99,8 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 26 top   65adb60  release 1.2   whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
 26 lane  65adb60  release 1.2   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
 27 top   712c0f1  record 1.2    whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
+28 lane  3419194  release 1.2   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
+28 top   3419194  release 1.2   whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -174,15 +176,22 @@ the routed top on its extracted parasitics (routing alone left hold at
 byte-identical DEFs. Every check of both whole runs passed but the top's
 record check, whose recorded figures were still those of the 1.1 layout
 (release_1_2). Run 27 is the top's whole sign-off with the release bars
-again, on run 26's build after its record was renewed; it passed.
+again, on run 26's build after its record was renewed; it passed. Run 28
+is release 1.2 signed off in one piece: one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 3419194, after the
+top's record was renewed in full, which passed every check of both whole
+runs and every own check (both DEFs identical to those of a rebuild of
+2406cd6).
 
 Records
 -------
 
 * ``release_1_2.rst``: release 1.2, its expected and measured figures, the
   idle power by unit before and after, the clk_tx tree and the hold
-  padding, the new gates, and the one-piece ``make signoff`` with each
-  step's time.
+  padding, the new gates, the renewed record of the top, the excepted
+  endpoints of each exception on the 1.1 and 1.2 layouts, the scan outputs
+  of the top's SS view, the stage keys, the first whole run and the
+  one-piece ``make signoff`` that signed it off, with each step's time.
 * ``idle_power_4.rst``: the top's idle power by unit on release 1.1, and
   the power and hold-padding goals of release 1.2 failing on it.
 * ``eco_1.rst``: the ECO of release 1.1, its expected and measured

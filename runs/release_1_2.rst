@@ -396,3 +396,80 @@ again on the same build (from 08:33:46 UTC, 3990 s) and ended with SIGNOFF
 PASS, 31 checks, the record check among them
 (``runs/excerpts/tusker_pcc_signoff_6.txt``). A run that passes in one
 piece from a clean clone is still to be made.
+
+One-piece run
+~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of
+commit ``3419194``, which holds every change of the items above that the
+run reads, with an empty build folder, from 10:52:29 to 12:55:59 UTC (2
+hours 3 minutes), on 15 cores. It rebuilt both levels. The lane's and the
+top's DEFs and the top's SS Liberty view are byte-identical to those of
+the rebuild of commit ``2406cd6`` from which the record was renewed, and
+the committed picture of the routed top differs in no pixel from one drawn
+from this run's DEF, so the pictures stand. The steps, as ``build/logs/signoff_summary.txt``
+gives them (the top's sign-off ran beside the own checks from
+``scan-shift-lane`` to ``handoff-liberty-bad``):
+
+====================================================== ====== ======
+step                                                   time s result
+====================================================== ====== ======
+``stages lane-gds lane-views``                            178 pass
+``stages top-gds top-views``                              444 pass
+``make handoff``                                          686 pass
+``signoff run signoff/pcc_lane.toml -j 8 --release``     3238 pass
+``make scan-shift-lane``                                   16 pass
+``make scan-shift-lane-bad``                               19 pass
+``make scan-shift-top``                                    27 pass
+``make scan-shift-top-bad``                                21 pass
+``make reset-four-state``                                   1 pass
+``make reset-four-state-bad``                               2 pass
+``make reset-four-state-netlist``                          58 pass
+``make reset-four-state-netlist-bad``                     144 pass
+``make flat-timing``                                       81 pass
+``make flat-timing-bad``                                    5 pass
+``make flat-clock``                                        26 pass
+``make flat-clock-bad``                                    25 pass
+``make chip-vt``                                            3 pass
+``make chip-vt-bad``                                        4 pass
+``make chip-layout``                                        1 pass
+``make chip-layout-bad``                                    1 pass
+``make idle-ratio``                                       681 pass
+``make idle-ratio-bad``                                   137 pass
+``make hold-padding``                                      52 pass
+``make hold-padding-bad``                                  51 pass
+``make lane-gate-check``                                    0 pass
+``make bench-probes``                                      42 pass
+``make bench-gating``                                      13 pass
+``make bench-gating-bad``                                   2 pass
+``make handoff-liberty``                                   61 pass
+``make handoff-liberty-bad``                                0 pass
+``signoff run signoff/tusker_pcc.toml -j 8 --release``   3590 pass
+``make handoff-check``                                    318 pass
+``make handoff-check-bad``                                 86 pass
+====================================================== ====== ======
+
+Both sign-off runs ended with SIGNOFF PASS, the lane with 29 checks
+(``runs/excerpts/pcc_lane_signoff_9.txt``) and the top with 31
+(``runs/excerpts/tusker_pcc_signoff_7.txt``), the record check of the top
+among them with all 21 figures within 2% of ``runs/signoff.csv``::
+
+    PASS  faults       19 of 19 items passed, 891 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tusker_pcc: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every own check passed and each failed on its bad input, the scan outputs
+of ``handoff-check`` among them (``runs/excerpts/make_signoff_4.txt``). The
+figures equal those of the first whole run: setup +45.0 ps at SS and hold
++13.1 ps at FF at the top, +26.2 and +10.0 ps in the lane, flat timing
++19.5 ps setup at SS and +13.7 ps hold at FF, insertion 544.5 ps, flat skew
+88.2 ps, lane-gate spread 7.5 ps, idle ratio 3.72%, the top's own idle
+power 6.058 mW, full load 185.385 mW, 453 hold buffers on the reference
+bus, static drop 2.06% (an estimate), coverage 1,126 of 1,144 lines and
+539 of 556 branches at the top, mutants 26 of 30 and 14 of 20 at the top
+and 27 and 19 in the lane. All 19 planted faults of the top were caught,
+the four new ones of the clock gates among them. The hand-off views in
+``build/handoff`` are this run's. ``handoff-check`` found every port end of
+both levels within 1 ps of sign-off's at SS and FF in both modes, and every
+scan output with positive slack in shift (worst hold +112.4 ps at the top
+and +38.9 ps in the lane, both at FF).
