@@ -466,7 +466,9 @@ target                      builds
                             checksums
 ``make handoff-check``      the hand-off port slacks against sign-off's,
                             after a whole sign-off run of each level
-                            (``make signoff`` runs it last)
+                            (``make signoff`` runs it last), and the
+                            scan outputs in shift from each level's
+                            Liberty view
 ``make handoff-liberty``    the top's Liberty against flat timing
 ``make doc-pins``           the pin tables above, from the hand-off LEF
 =========================== ==============================================
@@ -526,8 +528,9 @@ reference bus's pins, with a short clk_tx tree of its own, so the bus's
 capture registers are clocked earlier and the bus needs far less hold
 delay.
 
-The figures below are of the release run of 1.2 and, for release 1.1, of
-its own release run (power at TT from ``make idle-ratio``, the clock means
+The figures below are of the release runs of 1.2 (the first, at commit
+``65adb60``, and the one-piece run at ``3419194`` on the same layout gave
+the same figures) and, for release 1.1, of its own release run (power at TT from ``make idle-ratio``, the clock means
 from the hand-off SDC). SRAM power rests on the SRAM's typical-only view
 and is an estimate.
 
