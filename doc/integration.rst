@@ -365,14 +365,14 @@ inputs and its 4 fF load on the outputs. Every scan output has positive
 slack in both modes at both corners (run record Release 1.2, Scan outputs
 in the top's SS view):
 
-====== ======== ========================== ==========================
-mode   corner   worst setup slack (ps)     worst hold slack (ps)
-====== ======== ========================== ==========================
-func   SS       +64.8 (``scan_out[6]``)    +252.6 (``scan_out[41]``)
-func   FF       +281.1 (``scan_out[35]``)  +112.4 (``scan_out[12]``)
-shift  SS       +5,352.4 (``scan_out[50]``) +252.6 (``scan_out[41]``)
-shift  FF       +5,616.9 (``scan_out[50]``) +112.4 (``scan_out[12]``)
-====== ======== ========================== ==========================
+====== ======== ============================ ============================
+mode   corner   worst setup slack (ps)       worst hold slack (ps)
+====== ======== ============================ ============================
+func   SS       +64.8 (``scan_out[6]``)      +252.6 (``scan_out[41]``)
+func   FF       +281.1 (``scan_out[35]``)    +112.4 (``scan_out[12]``)
+shift  SS       +5,352.4 (``scan_out[50]``)  +252.6 (``scan_out[41]``)
+shift  FF       +5,616.9 (``scan_out[50]``)  +112.4 (``scan_out[12]``)
+====== ======== ============================ ============================
 
 The session that writes the top's Liberty view at SS reports a setup slack
 of -16.5 ps at ``scan_out[6]``, ``[7]`` and ``[35]`` in the functional mode
