@@ -22,7 +22,10 @@ module pcc_ring_node #(
     input overload_set
 );
 
-    localparam [31:0] ID_VALUE = 32'h5043_4302;
+    // The ID's upper three bytes are constants; its revision byte comes
+    // from tie cells that a metal change can set (pcc_metal_id).
+    localparam [23:0] ID_UPPER = 24'h5043_43;
+    localparam [7:0] ID_REVISION = 8'h02;
 
     wire req;
     wire req_write;
@@ -43,6 +46,13 @@ module pcc_ring_node #(
     wire unused_engine_quiet;
     reg [RING_RESET_DELAY-1:0] ring_reset_q;
     wire ring_reset;
+    wire [7:0] id_revision;
+
+    pcc_metal_id #(
+        .VALUE(ID_REVISION)
+    ) u_metal_id (
+        .revision(id_revision)
+    );
 
     // the node leaves reset with the lanes, whose ring reset passes
     // through the lane reset stages and the lane's input register
@@ -144,7 +154,7 @@ module pcc_ring_node #(
 
     always @(*) begin
         case (access_address)
-            8'h00: read_data = ID_VALUE;
+            8'h00: read_data = {ID_UPPER, id_revision};
             8'h01: read_data = {24'd0, lane_clk_en};
             8'h02: read_data = {24'd0, lane_active_req};
             8'h03: read_data = {8'd0, lane_state};

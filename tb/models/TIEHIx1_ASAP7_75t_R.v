@@ -1,0 +1,7 @@
+module TIEHIx1_ASAP7_75t_R (
+    output H
+);
+
+    assign H = 1'b1;
+
+endmodule
