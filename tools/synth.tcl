@@ -53,6 +53,12 @@ if {$top eq "tusker_pcc"} {
     read_rtl -top $top {*}$files
 }
 
+# the revision byte's tie pairs stay, the unused cell of each pair too, so
+# that a metal change can move each bit's wire to the other cell
+if {$top eq "tusker_pcc"} {
+    set_dont_touch [get_cells -hierarchical u_ring.u_metal_id.*]
+}
+
 # constraints
 set_thread_count 8
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
