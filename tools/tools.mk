@@ -27,10 +27,16 @@ define synthesize
 	grep -E 'FLOW-040|PROOF-001' $(basename $(2))/synth.log
 endef
 
-# $(call lane_step,script,log)
+# $(call lane_step,script,log,environment)
 define lane_step
 	mkdir -p $(LANE_BUILD)
-	$(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -5 $(2); exit 1)
+	$(3) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -5 $(2); exit 1)
+endef
+
+# $(call lane_step_fails,script,log,environment): passes only if the step fails
+define lane_step_fails
+	mkdir -p $(LANE_BUILD)
+	! $(3) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1
 endef
 
 # settings of the layout tool's own for the top's route step
