@@ -23,7 +23,7 @@ include flow/handoff/handoff.mk
 include eco/eco.mk
 include tb/gating/gating.mk
 
-.PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane ci bench-four-state lane-synth top-synth lane-floorplan lane-place lane-verify equivalence-lane lane-abstract lane-view \
+.PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane ci bench-four-state lane-synth top-synth lane-floorplan lane-gplace lane-spares lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
 
 # reference model and the bench's cases
@@ -79,9 +79,20 @@ lane-floorplan:
 	$(call lane_step,flow/lane/floorplan.tcl,$(LANE_BUILD)/floorplan.log)
 	grep -E '^(outline|scan swap):' $(LANE_BUILD)/floorplan.log
 
+# global placement with the scan chains, the spare cells, then repair and
+# detailed placement
+LANE_STITCH_LOG := $(LANE_BUILD)/gplace.log
+lane-gplace:
+	$(call lane_step,flow/lane/gplace.tcl,$(LANE_STITCH_LOG))
+	grep -E '^scan stitch:' $(LANE_STITCH_LOG)
+
+lane-spares:
+	$(call lane_step,flow/lane/spares.tcl,$(LANE_BUILD)/spares.log)
+	grep -E '^spares: (lane|cluster|[0-9]|shortfall)' $(LANE_BUILD)/spares.log
+
 lane-place:
 	$(call lane_step,flow/lane/place.tcl,$(LANE_BUILD)/place.log)
-	grep -E '^(scan stitch|placed):' $(LANE_BUILD)/place.log
+	grep -E '^placed:' $(LANE_BUILD)/place.log
 
 lane-verify:
 	$(call lane_step,flow/lane/verify.tcl,$(LANE_BUILD)/verify.log)
@@ -138,6 +149,13 @@ top-floorplan:
 	python3 scripts/sram_abstract.py --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $(SRAM_LEF)
 	$(call top_step,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 	grep -E '^(outline|placeable|bumps|scan swap|region|trunk):' $(TOP_BUILD)/floorplan.log
+
+top-gplace:
+	$(call top_step,flow/top/gplace.tcl,$(TOP_BUILD)/gplace.log)
+
+top-spares:
+	$(call top_step,flow/top/spares.tcl,$(TOP_BUILD)/spares.log)
+	grep -E '^spares: (top|cluster|[0-9]|shortfall|revision byte)' $(TOP_BUILD)/spares.log
 
 top-place:
 	$(call top_step,flow/top/place.tcl,$(TOP_BUILD)/place.log)
@@ -251,9 +269,10 @@ check-floorplan-lane-bad:
 	grep -q '^FAULT ring_in on the west edge' $(LANE_BUILD)/check_broken.log
 
 # the CI part of the flow, timed step by step
-CI_STEPS := lane-synth lane-floorplan lane-place lane-verify equivalence-lane check-floorplan-lane \
-	check-floorplan-lane-bad early-lane lane-abstract top-synth top-floorplan top-place check-floorplan-top \
-	check-floorplan-top-bad early-top
+CI_STEPS := lane-synth lane-floorplan lane-gplace lane-spares lane-place lane-verify equivalence-lane \
+	check-floorplan-lane check-floorplan-lane-bad early-lane lane-abstract \
+	top-synth top-floorplan top-gplace top-spares top-place check-floorplan-top check-floorplan-top-bad \
+	early-top
 ci-flow:
 	@mkdir -p $(BUILD)/ci && : > $(BUILD)/ci/times.txt
 	@start=$$(date +%s); \
@@ -280,7 +299,7 @@ scan-shift-lane:
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST)
 	$(call scan_shift,$(SCAN_BUILD)/lane/shift.log,$(SCAN_BUILD)/lane/cells.v $(LANE_FINAL_NETLIST),)
 	grep -qx 'SCAN PASS 49 chains' $(SCAN_BUILD)/lane/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/lane/shift.log; exit 1)
-	python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+	python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane/shift.log --lane-stitch $(LANE_STITCH_LOG) \
 		--lane-record $(SCAN_BUILD)/lane/record.txt --routed $(SCAN_BUILD)/lane/routed.txt
 
 # The same run must fail on a copy with one scan input left open, on that
@@ -300,7 +319,7 @@ scan-shift-lane-bad:
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(SCAN_BUILD)/lane_short/cells.v $(SCAN_BUILD)/lane_short/final.v
 	$(call scan_shift,$(SCAN_BUILD)/lane_short/shift.log,$(SCAN_BUILD)/lane_short/cells.v $(SCAN_BUILD)/lane_short/final.v,)
 	grep -qx 'SCAN PASS 49 chains' $(SCAN_BUILD)/lane_short/shift.log
-	! python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane_short/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+	! python3 scripts/scan_record.py --log $(SCAN_BUILD)/lane_short/shift.log --lane-stitch $(LANE_STITCH_LOG) \
 		--lane-record $(SCAN_BUILD)/lane_short/record.txt --routed $(SCAN_BUILD)/lane_short/routed.txt \
 		> $(SCAN_BUILD)/lane_short/record.log
 	grep '^FAULT' $(SCAN_BUILD)/lane_short/record.log
@@ -316,7 +335,7 @@ scan-shift-top: scan-shift-lane
 	$(call scan_shift,$(SCAN_BUILD)/top/shift.log,$(SCAN_BUILD)/top/cells.v tb/models/fakeram_256x128.v \
 		$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST),-DSCAN_TOP)
 	grep -qx 'SCAN PASS 51 chains' $(SCAN_BUILD)/top/shift.log || (grep -v 'intact$$' $(SCAN_BUILD)/top/shift.log; exit 1)
-	python3 scripts/scan_record.py --log $(SCAN_BUILD)/top/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+	python3 scripts/scan_record.py --log $(SCAN_BUILD)/top/shift.log --lane-stitch $(LANE_STITCH_LOG) \
 		--lane-record $(SCAN_BUILD)/lane/record.txt --routed $(SCAN_BUILD)/top/routed.txt \
 		--top-chains $(TOP_BUILD)/scan_chains.txt
 
@@ -340,7 +359,7 @@ scan-shift-top-bad:
 	$(call scan_shift,$(SCAN_BUILD)/top_short/shift.log,$(SCAN_BUILD)/top_short/cells.v tb/models/fakeram_256x128.v \
 		$(SCAN_BUILD)/top_short/final.v $(LANE_FINAL_NETLIST),-DSCAN_TOP)
 	grep -qx 'SCAN PASS 51 chains' $(SCAN_BUILD)/top_short/shift.log
-	! python3 scripts/scan_record.py --log $(SCAN_BUILD)/top_short/shift.log --lane-stitch $(LANE_BUILD)/place.log \
+	! python3 scripts/scan_record.py --log $(SCAN_BUILD)/top_short/shift.log --lane-stitch $(LANE_STITCH_LOG) \
 		--lane-record $(SCAN_BUILD)/top_short/record.txt --routed $(SCAN_BUILD)/top_short/routed.txt \
 		--top-chains $(TOP_BUILD)/scan_chains.txt > $(SCAN_BUILD)/top_short/record.log
 	grep '^FAULT' $(SCAN_BUILD)/top_short/record.log

@@ -19,13 +19,16 @@ import sys
 TOOLS = ["tools/*.mk", "tools/*.tcl", "Makefile", "flow/handoff/handoff.mk", "eco/eco.mk",
          "tb/gating/gating.mk"]
 LANE_FLOW = ["flow/lane/*.tcl", "flow/sdc/pcc_lane_*.sdc", "scripts/*.py"] + TOOLS
-TOP_FLOW = ["flow/top/*.tcl", "flow/lane/report.tcl", "flow/sdc/tusker_pcc_*.sdc", "scripts/*.py"] + TOOLS
+SPARES = ["flow/spares/*.tcl"]
+TOP_FLOW = ["flow/top/*.tcl", "flow/spares/*.tcl", "flow/lane/report.tcl", "flow/sdc/tusker_pcc_*.sdc", "scripts/*.py"] + TOOLS
 # name, stages read, own inputs, outputs (below the build folder)
 STAGES = [
     ("lane-synth", [], ["rtl/lane/*.v", "rtl/common/*.v", "flow/sdc/pcc_lane_func.sdc"] + TOOLS,
      ["synth/pcc_lane.v"]),
     ("lane-floorplan", ["lane-synth"], LANE_FLOW, ["lane/floorplan.odb"]),
-    ("lane-place", ["lane-floorplan"], LANE_FLOW, ["lane/placed.odb", "lane/placed.def"]),
+    ("lane-gplace", ["lane-floorplan"], LANE_FLOW, ["lane/gplaced.odb"]),
+    ("lane-spares", ["lane-gplace"], LANE_FLOW + SPARES, ["lane/spared.odb"]),
+    ("lane-place", ["lane-spares"], LANE_FLOW, ["lane/placed.odb", "lane/placed.def"]),
     ("lane-cts", ["lane-place"], LANE_FLOW, ["lane/cts.odb"]),
     ("lane-route", ["lane-cts"], LANE_FLOW, ["lane/routed.odb"]),
     ("lane-finish", ["lane-route"], LANE_FLOW,
@@ -36,7 +39,9 @@ STAGES = [
       "lane/views/pcc_lane_FF.lib"]),
     ("top-synth", [], ["rtl/*/*.v", "flow/sdc/tusker_pcc_func.sdc"] + TOOLS, ["synth/tusker_pcc.v"]),
     ("top-floorplan", ["top-synth", "lane-views"], TOP_FLOW, ["top/floorplan.odb"]),
-    ("top-place", ["top-floorplan"], TOP_FLOW, ["top/placed.odb", "top/placed.def"]),
+    ("top-gplace", ["top-floorplan"], TOP_FLOW, ["top/gplaced.odb"]),
+    ("top-spares", ["top-gplace"], TOP_FLOW, ["top/spared.odb"]),
+    ("top-place", ["top-spares"], TOP_FLOW, ["top/placed.odb", "top/placed.def"]),
     ("top-scan", ["top-place"], TOP_FLOW, ["top/scan.odb"]),
     ("top-cts", ["top-scan"], TOP_FLOW, ["top/cts.odb"]),
     ("top-route", ["top-cts"], TOP_FLOW, ["top/routed.odb"]),

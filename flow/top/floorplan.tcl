@@ -141,6 +141,8 @@ foreach region $closed {
 puts [format "placeable: %.0f um2 for %.0f um2 of cells (%.1f%%), west end %.3f x %.3f um" \
     $placeable_area $cell_area [expr {100.0 * $cell_area / $placeable_area}] \
     $west_end_right [expr {$west_end_top - $west_end_bottom}]]
+puts [format "spares: budget %d groups of %.3f um2, %.1f um2; %.1f%% of the placeable rows with the cells" \
+    $spare_groups $spare_group_area $spare_area [expr {100.0 * ($cell_area + $spare_area) / $placeable_area}]]
 
 # layers
 set_routing_layers -signal M2-M7 -clock M6-M7

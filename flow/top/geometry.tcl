@@ -86,24 +86,68 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set spine_area [expr {($die_width - $west_end_right) * ($spine_top - $spine_bottom)}]
-set west_area [expr {$cell_area / $utilization - $spine_area}]
-# west end of height h plus the strip below it: w * h + s * (y - h / 2) = area
-set west_end_height [expr {($west_area - $strip_width * $spine_y) / ($west_end_right - $strip_width / 2.0)}]
-set west_end_rows [expr {max($spine_rows, 2 * int(ceil($west_end_height / $row_height / 2.0)))}]
-if {($west_end_rows - $spine_rows) % 2 != 0} {
-    incr west_end_rows
-}
-set west_end_bottom [um [expr {$spine_bottom - ($west_end_rows - $spine_rows) / 2 * $row_height}]]
-set west_end_top [um [expr {$spine_top + ($west_end_rows - $spine_rows) / 2 * $row_height}]]
-if {$west_end_bottom < $halo || $west_end_top > $die_height - $halo} {
-    error "geometry: $cell_area um2 of cells do not fit the west end at $utilization"
-}
+# The spare groups count in the utilization too (Tusker-PCC specification,
+# Spare cells): as many as the cover of the placeable rows needs at the
+# plan's reach, and the plan's reserve for the clusters and the clk_tx
+# region. The west end is sized again until that count holds.
+source [file join [file dirname [info script]] .. spares sites.tcl]
+set spare_group_area [spare_group_area]
+set spare_groups 0
+set spare_area 0.0
+for {set pass 0} {1} {incr pass} {
+    set spine_area [expr {($die_width - $west_end_right) * ($spine_top - $spine_bottom)}]
+    set west_area [expr {($cell_area + $spare_area) / $utilization - $spine_area}]
+    # west end of height h plus the strip below it: w * h + s * (y - h / 2) = area
+    set west_end_height [expr {($west_area - $strip_width * $spine_y) / ($west_end_right - $strip_width / 2.0)}]
+    set west_end_rows [expr {max($spine_rows, 2 * int(ceil($west_end_height / $row_height / 2.0)))}]
+    if {($west_end_rows - $spine_rows) % 2 != 0} {
+        incr west_end_rows
+    }
+    set west_end_bottom [um [expr {$spine_bottom - ($west_end_rows - $spine_rows) / 2 * $row_height}]]
+    set west_end_top [um [expr {$spine_top + ($west_end_rows - $spine_rows) / 2 * $row_height}]]
+    if {$west_end_bottom < $halo || $west_end_top > $die_height - $halo} {
+        error "geometry: $cell_area um2 of cells and $spare_area um2 of spares do not fit the west end at $utilization"
+    }
 
-# placeable regions
-set placeable [list \
-    [list 0.0 $spine_bottom $die_width $spine_top] \
-    [list 0.0 $west_end_bottom $west_end_right $west_end_top] \
-    [list 0.0 0.0 $strip_width $west_end_bottom]]
-set placeable_area [expr {$spine_area + $west_end_right * ($west_end_top - $west_end_bottom) \
-    + $strip_width * $west_end_bottom}]
+    # placeable regions
+    set placeable [list \
+        [list 0.0 $spine_bottom $die_width $spine_top] \
+        [list 0.0 $west_end_bottom $west_end_right $west_end_top] \
+        [list 0.0 0.0 $strip_width $west_end_bottom]]
+    set placeable_area [expr {$spine_area + $west_end_right * ($west_end_top - $west_end_bottom) \
+        + $strip_width * $west_end_bottom}]
+
+    # rows of the placeable regions, as the floorplan makes them
+    set spare_rows {}
+    for {set row_y 0.0} {$row_y + $row_height <= $die_height + 1e-6} {set row_y [um [expr {$row_y + $row_height}]]} {
+        set spans {}
+        foreach region $placeable {
+            lassign $region x0 y0 x1 y1
+            if {$row_y >= $y0 - 1e-6 && $row_y + $row_height <= $y1 + 1e-6} {
+                lappend spans [list $x0 $x1]
+            }
+        }
+        set x_right -1.0
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span x0 x1
+            if {$x0 <= $x_right} {
+                lset spare_rows end 2 [expr {max($x_right, $x1)}]
+                set x_right [expr {max($x_right, $x1)}]
+            } else {
+                lappend spare_rows [list $x0 $row_y $x1 [expr {$row_y + $row_height}]]
+                set x_right $x1
+            }
+        }
+    }
+    set spare_radius [expr {$spare_reach(top) - $spare_margin}]
+    set needed [expr {[llength [spare_cover [spare_samples $spare_rows $spare_step {}] $spare_radius \
+        $spare_radius {}]] + $spare_reserve(top)}]
+    if {$needed == $spare_groups} {
+        break
+    }
+    if {$pass == 5} {
+        error "geometry: the spare groups do not settle ($spare_groups, then $needed)"
+    }
+    set spare_groups $needed
+    set spare_area [expr {$spare_groups * $spare_group_area}]
+}

@@ -1,14 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/floorplan.odb
+read_db $build/spared.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DFF* ICG* DHL* DLL*}
 
-# placement
-# a density above the planned 52% keeps room for repair, the tree and the
-# SRAMs' hold buffers
-global_placement -timing_driven -density 0.62 -skip_io
+# timing after global placement, with the spares in place
 estimate_parasitics -placement
 puts "timing after global placement:"
 source [file join [file dirname [info script]] report.tcl]
@@ -19,6 +16,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
 puts "timing after repair:"
 source [file join [file dirname [info script]] report.tcl]
 

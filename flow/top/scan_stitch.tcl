@@ -206,6 +206,11 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
+    # spare flops stay outside every chain, with their clock pins tied low
+    # (Tusker-PCC specification, Spare cells)
+    if {[string match spare_g* [$inst getName]]} {
+        continue
+    }
     set clock [clock_root [$inst findITerm CLK]]
     if {![info exists flops($clock)]} {
         error "scan stitch: [$inst getName] has no clock of the top ($clock)"
