@@ -99,6 +99,14 @@ lane-verify:
 	grep -E '^verify' $(LANE_BUILD)/verify.log
 	$(call sdc_names_check,$(LANE_BUILD)/verify.log)
 
+# The same gate on a copy whose register u_loop.clear has its clock pin
+# open, an unclocked register that is not a spare, must fail on that pin.
+lane-verify-bad:
+	$(call lane_step,flow/lane/break_clock.tcl,$(LANE_BUILD)/break_clock.log)
+	$(call lane_step_fails,flow/lane/verify.tcl,$(LANE_BUILD)/verify_bad.log,LANE_VERIFY_DB=$(LANE_BUILD)/unclocked.odb)
+	grep '^verify' $(LANE_BUILD)/verify_bad.log
+	grep -q '^verify: check_setup: u_loop.clear.*/CLK (unclocked register/latch pins)$$' $(LANE_BUILD)/verify_bad.log
+
 equivalence-lane:
 	$(lane_equivalence)
 
@@ -269,7 +277,7 @@ check-floorplan-lane-bad:
 	grep -q '^FAULT ring_in on the west edge' $(LANE_BUILD)/check_broken.log
 
 # the CI part of the flow, timed step by step
-CI_STEPS := lane-synth lane-floorplan lane-gplace lane-spares lane-place lane-verify equivalence-lane \
+CI_STEPS := lane-synth lane-floorplan lane-gplace lane-spares lane-place lane-verify lane-verify-bad equivalence-lane \
 	check-floorplan-lane check-floorplan-lane-bad early-lane lane-abstract \
 	top-synth top-floorplan top-gplace top-spares top-place check-floorplan-top check-floorplan-top-bad \
 	early-top
