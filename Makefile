@@ -194,6 +194,31 @@ check-floorplan-top-bad:
 	grep -q 'FAIL clk_tx sink u_reset[.]u_sync_tx[.]stage1.*/CLK at 3.888 40.230 is outside the clk_tx region' \
 		$(TOP_BUILD)/check_broken_tx.log
 
+# spare cells held to the spare plan, on the database with the scan chains
+.PHONY: check-spares-top check-spares-top-bad
+SPARES_TOP := SPARE_LEVEL=top SPARE_START_DB=$(TOP_BUILD)/spared.odb SPARE_STAGE_LOG=$(TOP_BUILD)/spares.log
+check-spares-top:
+	$(call top_step,flow/spares/check.tcl,$(TOP_BUILD)/check_spares.log,$(SPARES_TOP) SPARE_DB=$(TOP_BUILD)/scan.odb)
+	grep -E '^spares' $(TOP_BUILD)/check_spares.log
+
+# $(call spares_broken_top,fault,line): the check must fail on a copy with
+# that fault, with that line
+define spares_broken_top
+	$(call top_step,flow/spares/break.tcl,$(TOP_BUILD)/break_spares_$(1).log,$(SPARES_TOP) SPARE_BREAK=$(1) SPARE_DB=$(TOP_BUILD)/scan.odb SPARE_BROKEN_DB=$(TOP_BUILD)/spares_$(1).odb)
+	$(call top_step_fails,flow/spares/check.tcl,$(TOP_BUILD)/check_spares_$(1).log,$(SPARES_TOP) SPARE_DB=$(TOP_BUILD)/spares_$(1).odb)
+	grep -E '$(2)' $(TOP_BUILD)/check_spares_$(1).log
+endef
+
+check-spares-top-bad:
+	$(call spares_broken_top,untied,^spares: FAULT tied: spare_g00_nand2/A is open)
+	$(call spares_broken_top,loaded,^spares: FAULT outputs: spare_g01_inv_a/Y drives net spare_break_load)
+	$(call spares_broken_top,moved,^spares: FAULT cluster: ring_node has 0 spare flops within)
+	$(call spares_broken_top,dont_touch,^spares: FAULT dont_touch: spare_g00_nor2 is not dont_touch)
+	$(call spares_broken_top,mix,^spares: FAULT mix: spare_g00 lacks xor2)
+	$(call spares_broken_top,chain,^spares: FAULT chain: spare_g00_flop_a is in a scan chain)
+	$(call spares_broken_top,region,^spares: FAULT region: spare_g[0-9]+_flop_a at .* lies outside the clk_tx region)
+	$(call spares_broken_top,revision,^spares: FAULT revision: bit 1 has 0 tie outputs connected)
+
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/placed.png \
 		IMAGE_RESOLUTION=0.25 openroad -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
@@ -276,11 +301,39 @@ check-floorplan-lane-bad:
 		> $(LANE_BUILD)/check_broken.log
 	grep -q '^FAULT ring_in on the west edge' $(LANE_BUILD)/check_broken.log
 
+# spare cells held to the spare plan
+.PHONY: check-spares-lane check-spares-lane-bad
+SPARES_LANE := SPARE_LEVEL=lane SPARE_START_DB=$(LANE_BUILD)/spared.odb SPARE_STAGE_LOG=$(LANE_BUILD)/spares.log
+check-spares-lane:
+	$(call lane_step,flow/spares/check.tcl,$(LANE_BUILD)/check_spares.log,$(SPARES_LANE) SPARE_DB=$(LANE_BUILD)/placed.odb)
+	grep -E '^spares' $(LANE_BUILD)/check_spares.log
+
+# $(call spares_broken_lane,fault,line): the check must fail on a copy with
+# that fault, with that line
+define spares_broken_lane
+	$(call lane_step,flow/spares/break.tcl,$(LANE_BUILD)/break_spares_$(1).log,$(SPARES_LANE) SPARE_BREAK=$(1) SPARE_DB=$(LANE_BUILD)/placed.odb SPARE_BROKEN_DB=$(LANE_BUILD)/spares_$(1).odb)
+	$(call lane_step_fails,flow/spares/check.tcl,$(LANE_BUILD)/check_spares_$(1).log,$(SPARES_LANE) SPARE_DB=$(LANE_BUILD)/spares_$(1).odb)
+	grep -E '$(2)' $(LANE_BUILD)/check_spares_$(1).log
+endef
+
+# The lane's groups cannot meet the planned reach within its budget, so the
+# check must also fail when the stage's log declares no shortfall.
+check-spares-lane-bad:
+	$(call spares_broken_lane,untied,^spares: FAULT tied: spare_g00_nand2/A is open)
+	$(call spares_broken_lane,loaded,^spares: FAULT outputs: spare_g01_inv_a/Y drives net spare_break_load)
+	$(call spares_broken_lane,moved,^spares: FAULT cluster: ring_node has 0 spare flops within)
+	$(call spares_broken_lane,dont_touch,^spares: FAULT dont_touch: spare_g00_nor2 is not dont_touch)
+	$(call spares_broken_lane,mix,^spares: FAULT mix: spare_g00 lacks xor2)
+	$(call spares_broken_lane,chain,^spares: FAULT chain: spare_g00_flop_a is in a scan chain)
+	grep -v '^spares: shortfall' $(LANE_BUILD)/spares.log > $(LANE_BUILD)/spares_no_shortfall.log
+	$(call lane_step_fails,flow/spares/check.tcl,$(LANE_BUILD)/check_spares_reach.log,$(SPARES_LANE) SPARE_DB=$(LANE_BUILD)/placed.odb SPARE_STAGE_LOG=$(LANE_BUILD)/spares_no_shortfall.log)
+	grep -E '^spares: FAULT reach: [0-9]+ cells beyond 25.0 um' $(LANE_BUILD)/check_spares_reach.log
+
 # the CI part of the flow, timed step by step
 CI_STEPS := lane-synth lane-floorplan lane-gplace lane-spares lane-place lane-verify lane-verify-bad equivalence-lane \
-	check-floorplan-lane check-floorplan-lane-bad early-lane lane-abstract \
-	top-synth top-floorplan top-gplace top-spares top-place check-floorplan-top check-floorplan-top-bad \
-	early-top
+	check-floorplan-lane check-floorplan-lane-bad check-spares-lane check-spares-lane-bad early-lane lane-abstract \
+	top-synth top-floorplan top-gplace top-spares top-place check-floorplan-top check-floorplan-top-bad top-scan \
+	check-spares-top check-spares-top-bad early-top
 ci-flow:
 	@mkdir -p $(BUILD)/ci && : > $(BUILD)/ci/times.txt
 	@start=$$(date +%s); \
