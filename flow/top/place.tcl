@@ -17,6 +17,17 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# second round
+# The reset pins' bounds run from the pin through the scan bypass into the
+# reset terms of the registers, which synthesis may merge deep into a cone,
+# as in the step normalizer of release 1.3; a second round of repair closes
+# what the first leaves.
+if {[sta::worst_slack -max] < 0.0} {
+    repair_timing -setup
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+}
 puts "timing after repair:"
 source [file join [file dirname [info script]] report.tcl]
 
