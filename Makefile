@@ -644,7 +644,7 @@ chip-layout-bad:
 	grep -q '^layout: channel u_lane_0 to u_lane_1 .*: FAIL' $(CHIP_BUILD)/layout_bad.log
 # cost of the reference bus's hold padding, on the routed top and the
 # activity that idle-ratio leaves, and the count of its hold buffers against
-# the goal of release 1.2, a quarter of release 1.1's 2,227
+# the goal of releases 1.2 and 1.3, a quarter of release 1.1's 2,227
 .PHONY: hold-padding hold-padding-bad
 HOLD_PADDING_LIMIT := 557
 hold-padding:
@@ -672,11 +672,13 @@ POWER_SIM := $(POWER_BUILD)/sim/activity_sim
 POWER_TOP_SIM := $(POWER_BUILD)/top_sim/top_sim
 POWER_REPLAY := $(POWER_BUILD)/replay/lane_replay
 POWER_LIMIT_PCT := 15
-# goals of release 1.2 on the figures of release 1.1's release run, whose
-# SRAMs are shown beside the new ones
+# goals of release 1.3: the top's own idle power kept from release 1.2, and
+# full-load standard-cell power at most 1% above release 1.2's 185.385 mW,
+# the spares' leakage included; release 1.2's SRAM figures are shown beside
+# the new ones
 POWER_TOP_IDLE_MW := 8.0
-POWER_FULL_MW := 185.733
-POWER_SRAM_BEFORE_MW := 24.706 25.163
+POWER_FULL_MW := 187.239
+POWER_SRAM_BEFORE_MW := 1.031 6.051
 POWER_GOALS = --limit-pct $(POWER_LIMIT_PCT) --top-idle-limit-mw $(POWER_TOP_IDLE_MW) --full-limit-mw $(POWER_FULL_MW) \
 	--sram-before-mw $(POWER_SRAM_BEFORE_MW)
 POWER_JOBS := 3

@@ -33,11 +33,20 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# target of release 1.2, from its run record's expected figures: the top's
-# own cell area not above release 1.1's (4,540.97 um2 in 1.1's sign-off)
+# target of release 1.2, kept in release 1.3 with the spares inside it: the
+# top's own cell area not above release 1.1's (4,540.97 um2 in 1.1's
+# sign-off)
 [[goal]]
 figure = "cell_area_um2"
 max = 4540.97
+
+# target of release 1.3: power at full load at most 1% above release 1.2's
+# whole run (205.589 mW, SRAMs by their typical-only view, an estimate);
+# the standard cells alone are held to 1% above 185.385 mW by make
+# idle-ratio
+[[goal]]
+figure = "power_mw"
+max = 207.645
 
 # faults of release 1.1's change: the change undone, the overload mask
 # alone undone, and review finding R18 undone. The bench's twelve runs carry
