@@ -51,6 +51,11 @@ set spare_reach(lane) 25.0
 set spare_margin 3.0
 # sample step of the rows, for the sites and for the cover
 set spare_step 3.0
+# A region's groups serve its own cells and those of the level around it,
+# while other groups stay out of it. The rows that a region leaves free
+# above and below it, for the SRAMs' own logic and the buffers of the nets
+# that cross it, hold no group.
+set spare_region_clearance 2.0
 
 # clusters: spare flops needed within reach of the centroid of a unit's
 # registers (instance name patterns, where ?? stands for an escaped bracket)

@@ -24,7 +24,8 @@ proc spare_group_area {} {
 # Samples of a list of row boxes {x0 y0 x1 y1} in um: one row in each band
 # of the step's height, and along it a point each step. Each sample is
 # {x y zone}, the zone being that of the first box of zones that holds it,
-# else "core".
+# "beside" in the rows that a zone leaves free above and below it, else
+# "core".
 proc spare_samples {rows step zones} {
     set rows [lsort -real -index 1 $rows]
     set samples {}
@@ -63,11 +64,27 @@ proc spare_samples {rows step zones} {
                         break
                     }
                 }
+                if {$zone eq "core"} {
+                    foreach {name box} $zones {
+                        lassign $box zx0 zy0 zx1 zy1
+                        if {$x >= $zx0 && $x <= $zx1 && $y >= $zy0 - $::spare_region_clearance \
+                            && $y <= $zy1 + $::spare_region_clearance} {
+                            set zone beside
+                            break
+                        }
+                    }
+                }
                 lappend samples [list $x $y $zone]
             }
         }
     }
     return $samples
+}
+
+# A group covers the samples of its own zone, and a region's samples only
+# its own groups cover; the rows beside a region hold no group.
+proc spare_covers {site_zone sample_zone} {
+    expr {$site_zone eq $sample_zone || ($site_zone ne "beside" && $sample_zone in {core beside})}
 }
 
 proc spare_distance {a b} {
@@ -93,26 +110,23 @@ proc spare_take {index} {
 # Groups for the samples: first those that the clusters need (each a list
 # {name flops centroid}), each sited among the samples within the reach of
 # its centroid, then a greedy cover of the rest at the radius, where a
-# sample is covered only by a group of its own zone. Returns the sites,
+# group covers the samples that spare_covers allows. Returns the sites,
 # each {x y zone why}.
 proc spare_cover {samples radius reach clusters} {
     set count [llength $samples]
-    # samples within the radius of each sample, of its zone
+    # samples that a group at each sample covers
     for {set i 0} {$i < $count} {incr i} {
         set near($i) {}
     }
     for {set i 0} {$i < $count} {incr i} {
-        set a [lindex $samples $i]
-        lassign $a ax ay azone
-        lappend near($i) $i
-        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-            set b [lindex $samples $j]
-            if {[lindex $b 2] ne $azone} {
-                continue
-            }
-            if {abs($ax - [lindex $b 0]) + abs($ay - [lindex $b 1]) <= $radius} {
+        lassign [lindex $samples $i] ax ay azone
+        if {$azone eq "beside"} {
+            continue
+        }
+        for {set j 0} {$j < $count} {incr j} {
+            lassign [lindex $samples $j] bx by bzone
+            if {abs($ax - $bx) + abs($ay - $by) <= $radius && [spare_covers $azone $bzone]} {
                 lappend near($i) $j
-                lappend near($j) $i
             }
         }
     }
@@ -137,7 +151,7 @@ proc spare_cover {samples radius reach clusters} {
             set best_distance 0.0
             for {set i 0} {$i < $count} {incr i} {
                 set sample [lindex $samples $i]
-                if {[lindex $sample 2] ne "core"} {
+                if {[lindex $sample 2] eq "beside"} {
                     continue
                 }
                 set distance [spare_distance $sample $centroid]
@@ -191,13 +205,13 @@ proc spare_cover {samples radius reach clusters} {
     return $sites
 }
 
-# Largest distance from a sample to the nearest group of its zone
+# Largest distance from a sample to the nearest group that covers it
 proc spare_radius_of {samples sites} {
     set radius 0.0
     foreach sample $samples {
         set nearest 1e9
         foreach site $sites {
-            if {[lindex $site 2] eq [lindex $sample 2]} {
+            if {[spare_covers [lindex $site 2] [lindex $sample 2]]} {
                 set nearest [expr {min($nearest, [spare_distance $sample $site])}]
             }
         }
@@ -229,7 +243,7 @@ proc spare_refine {samples sites clusters reach} {
             set distance 1e9
             for {set k 0} {$k < $count} {incr k} {
                 set site [lindex $sites $k]
-                if {[lindex $site 2] ne $zone} {
+                if {![spare_covers [lindex $site 2] $zone]} {
                     continue
                 }
                 set d [spare_distance $sample $site]
@@ -337,7 +351,7 @@ proc spare_score {samples sites} {
     foreach sample $samples {
         set nearest 1e9
         foreach site $sites {
-            if {[lindex $site 2] eq [lindex $sample 2]} {
+            if {[spare_covers [lindex $site 2] [lindex $sample 2]]} {
                 set nearest [expr {min($nearest, [spare_distance $sample $site])}]
             }
         }
@@ -373,7 +387,7 @@ proc spare_search {samples sites clusters reach} {
             set distance 1e9
             for {set i 0} {$i < [llength $sites]} {incr i} {
                 set site [lindex $sites $i]
-                if {[lindex $site 2] eq [lindex $far 2] && [set d [spare_distance $site $far]] < $distance} {
+                if {[spare_covers [lindex $site 2] [lindex $far 2]] && [set d [spare_distance $site $far]] < $distance} {
                     set distance $d
                     set k $i
                 }
