@@ -61,6 +61,12 @@ unset_dont_touch $bus_nets
 set_port_hold_margin $port_hold_margin
 repair_timing -hold -hold_margin 15
 set_port_hold_margin 0
+
+# slew and load of the repaired nets
+# A hold buffer that legalization puts far from its load, where the rows
+# beside the clk_tx region are full, drives a long wire past the slew and
+# capacitance limits; it gets a buffer of its own.
+repair_design -slew_margin 20 -cap_margin 20
 set held [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
