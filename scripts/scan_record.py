@@ -47,9 +47,11 @@ def traced(path, count):
     chains = {}
     flops = None
     for line in Path(path).read_text().splitlines():
-        total = re.match(r"^scan flops (\d+), chained (\d+)$", line)
+        total = re.match(r"^scan flops (\d+), chained (\d+), spare (\d+)$", line)
         if total:
-            flops = (int(total.group(1)), int(total.group(2)))
+            flops = (int(total.group(1)) - int(total.group(3)), int(total.group(2)))
+            continue
+        if re.match(r"^spare \S+ outside the chains: ", line):
             continue
         match = TRACE.match(line.replace(" lanes", ""))
         if not match:

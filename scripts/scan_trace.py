@@ -11,8 +11,12 @@ from pathlib import Path
 from gate_netlist import Functions, Netlist, nets_of
 
 FLOP = re.compile(r"^SDFH")
+# spare flops of the spare plan stay outside every chain, their clock pins
+# tied low (Tusker-PCC specification, Spare cells)
+SPARE = re.compile(r"^spare_g[0-9]+_")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+# repair may take a clock inverter for a data inverter
+INVERTER = re.compile(r"^(INV|CKINV)")
 LANE = "pcc_lane"
 
 
@@ -32,6 +36,7 @@ class Tracer:
                 self.loads.setdefault(netlist.pin_net(name, "SI"), []).append((name, "SI"))
             elif BUFFER.match(base) or INVERTER.match(base):
                 self.loads.setdefault(netlist.pin_net(name, "A"), []).append((name, "A"))
+        self.chained = set()
         self.ports = {}
         for port, net in netlist.assigns.items():
             self.ports[net] = port
@@ -81,6 +86,9 @@ class Tracer:
                 lanes.append(name)
                 net = self.lane_outputs[name][index]
                 continue
+            if SPARE.match(name):
+                sys.exit(f"scan trace: chain {index} in {self.netlist.path} passes the spare flop {name}")
+            self.chained.add(name)
             length += 1
             inversions += 1
             last = name
@@ -99,15 +107,18 @@ def main():
     functions = Functions(args.platform)
     netlist = Netlist(args.netlist)
     tracer = Tracer(netlist, functions)
-    flops = sum(1 for name in netlist.cells if netlist.cells[name][0] != LANE
-                and functions.known(netlist.base(name)) and FLOP.match(netlist.base(name)))
+    flops = [name for name in netlist.cells if netlist.cells[name][0] != LANE
+             and functions.known(netlist.base(name)) and FLOP.match(netlist.base(name))]
     chained = 0
     for index in range(args.chains):
         length, inverted, last, lanes = tracer.chain(index)
         chained += length
         through = f" lanes {' '.join(lanes)}" if lanes else ""
         print(f"chain {index} {length} {'inverted' if inverted else 'true'} {last}{through}")
-    print(f"scan flops {flops}, chained {chained}")
+    spares = sorted(name for name in flops if SPARE.match(name) and name not in tracer.chained)
+    for name in spares:
+        print(f"spare {name} outside the chains: a spare flop of the spare plan, its clock pin tied low")
+    print(f"scan flops {len(flops)}, chained {chained}, spare {len(spares)}")
 
 
 if __name__ == "__main__":
