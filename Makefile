@@ -236,6 +236,19 @@ lane-image-routed:
 		IMAGE_RESOLUTION=0.1 openroad -threads 2 -exit flow/lane/image.tcl > $(LANE_IMAGE_PNG:.png=.log) 2>&1
 	convert $(LANE_IMAGE_PNG) -colors 16 PNG8:doc/images/pcc_lane_routed.png
 
+# pictures of the routed levels with their spare groups outlined (magenta)
+# and the top's revision tie pairs (cyan), for the documents
+.PHONY: lane-image-spares top-image-spares
+SPARES_IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2).png IMAGE_MARKS=$(2).marks \
+	IMAGE_RESOLUTION=$(3) IMAGE_LEFS="$(4)" openroad -threads 2 -exit flow/spares/image.tcl > $(2).log 2>&1 \
+	|| (tail -3 $(2).log; exit 1); grep '^image:' $(2).log; \
+	convert $(2).png -fill none -strokewidth 3 -draw "$$(cat $(2).marks)" -colors 16 PNG8:$(5)
+lane-image-spares:
+	$(call SPARES_IMAGE,$(LANE_FINAL_DEF),$(LANE_BUILD)/spares_image,0.1,,doc/images/pcc_lane_spares.png)
+
+top-image-spares:
+	$(call SPARES_IMAGE,$(TOP_FINAL_DEF),$(TOP_BUILD)/spares_image,0.4,$(SRAM_LEF) $(LANE_LEF),doc/images/tusker_pcc_spares.png)
+
 # scan chains, clock trees, routing and the finished top
 .PHONY: top-scan top-cts top-route top-eco top-finish top-gds
 top-scan:
