@@ -569,7 +569,8 @@ OWN_CHECKS := scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-
 	reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
 	flat-timing flat-timing-bad flat-clock flat-clock-bad \
 	chip-vt chip-vt-bad chip-layout chip-layout-bad idle-ratio idle-ratio-bad hold-padding hold-padding-bad \
-	lane-gate-check bench-probes bench-gating bench-gating-bad handoff-liberty handoff-liberty-bad
+	lane-gate-check bench-probes bench-gating bench-gating-bad handoff-liberty handoff-liberty-bad \
+	check-spares-lane check-spares-lane-bad check-spares-top check-spares-top-bad
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs && summary=$(BUILD)/logs/signoff_summary.txt && : > $$summary; \
