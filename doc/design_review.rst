@@ -505,3 +505,123 @@ that the bench was seen to fail on.
      - ID stays 0x5043_4302. The function is that of release 1.1, so
        software has no need to tell the two apart.
      - ``test=idle`` (register map and reset values)
+
+Review of release 1.3
+---------------------
+
+The third change after release 1.0 (Tusker-PCC specification, Spare cells
+and Releases) was reviewed in the same way, against the requirements and
+the plan's account of the change. The spare cells, the revision byte and a
+later change in metal alone that would use them were worked through it,
+against the floorplan, the clock limits, the starting utilization and the
+gates of CI. Two readings of the plan gave overlapping findings, which are
+merged below. None was rejected, and each changed the plan. A finding is
+minor when a rule of the plan cannot be kept as written, but no limit or
+function is lost.
+
+The spare checks named below belong to the floorplan check in CI
+(``make check-spares-lane`` and ``make check-spares-top``), and each must
+fail on its bad case (``make check-spares-lane-bad``, ``make
+check-spares-top-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - case
+     - case worked
+     - severity
+     - outcome
+     - covered by
+   * - R24
+     - The overload decode of release 1.1 (for I and for Q, an 11-bit
+       all-ones and an 11-bit all-zeros detector with a sign select) maps
+       to three- and four-input cells, and from two-input spares its depth
+       doubles. A plan that matches spares by type and distance alone says
+       nothing of timing. With groups 30 to 60 um apart, a NAND2xp33 takes
+       126 to 236 ps a stage at the slow corner, and the path into the
+       west-end error register must still close in one cycle, because the
+       broadcast has no stage to spare.
+     - serious
+     - The mix is taken from the masters of the 1.1 cones at their drive
+       strengths, with three-input NAND and NOR gates and the AO32 and
+       OA211 gates, and holds no xp33 gate. That it suffices is shown by a
+       scratch change in metal alone on the routed top of release 1.3,
+       which rebuilds those cones from spares, is routed and timed at the
+       slow and fast corners, and is judged for equivalence and for frozen
+       base layers.
+     - ``make rehearsal`` and its run record (Metal-only rehearsal of
+       release 1.3), with its scratch sign-off configuration
+       ``signoff/tusker_pcc_rehearsal.toml`` (equivalence, frozen base
+       layers, routing, timing). Its figures (spares used, nets rerouted,
+       masks touched, worst slack of the rebuilt paths against the base)
+       come from a run still to be made.
+   * - R25
+     - A clock-gate spare used in metal hangs its registers behind a gate
+       that the tree never balanced, about 100 ps at the slow corner for
+       20 flops. That takes flops at release 1.2's 544.5 ps past the
+       595 ps insertion limit, and the skew from 88 ps to about 190 ps.
+       Fed from a tap instead, the gate takes about 40 ps of hold from its
+       neighbours, whose margins are 10 to 13 ps.
+     - moderate
+     - The mix holds no clock gate. A later gating change is made as a
+       data enable from spare gates, for which the group holds a two-input
+       multiplexer (AO22x1 with an inverter on its select) and a hold
+       delay cell.
+     - the spare checks, which hold each level's spares to the plan's mix
+       by master
+   * - R26
+     - One flop a group, placed for reach alone, leaves one or two spare
+       flops near any lane register or column tap. A diamond of 25 um is
+       14.5% of the lane's core, so a 4-bit count in ``lane_delay_loop``,
+       or one new register for each lane of a column, cannot be built.
+     - moderate
+     - Two flops a group, and clusters, sited before the cover: at least
+       eight spare flops within reach of each level's ring node and of
+       the top's west-end receive and error logic, and at least four
+       within reach of each column tap's broadcast stage, of
+       ``pcc_step``, and of the lane's delay loop and NLMS control.
+     - the spare checks, which count the spare flops within reach of each
+       named unit
+   * - R27
+     - Tied spare inputs have no clocked arrival. Timing reports a spare
+       flop's D, SE and SI as unconstrained endpoints, 24 pins for the
+       eight flops at a ring node, so the CI gate on unconstrained
+       endpoints would fail every landing once the spares exist.
+     - moderate
+     - The gate excludes exactly the instances that match the plan's name
+       pattern, ``spare_g*``, with a written reason. An unconstrained
+       endpoint of any other instance still fails it. On the layouts of
+       release 1.3 check_setup lists each spare flop's clock pin, tied low,
+       as an unclocked register pin (26 in the lane), and does not list
+       the tied D, SE and SI pins, whose value is constant.
+     - the constraints gate in CI (``make lane-verify``) and its bad case
+       (``make lane-verify-bad``), whose bad input is an unconstrained
+       endpoint that is not a spare
+   * - R28
+     - Spares created after global placement join no placement group, so
+       detailed placement moves those sited in the clk_tx region, a fence,
+       out to the clk_core rows beside it. A later clk_tx change built from
+       them puts a clk_tx sink outside the region, which the floorplan
+       check fails (R23).
+     - minor
+     - The groups sited in the clk_tx region join the region's placement
+       group, and every other group stays outside it. The region's rows
+       are covered only by its own groups.
+     - the spare checks, which count the spare flops inside the clk_tx
+       region
+   * - R29
+     - The spares, once counted, break the starting utilization. The
+       lane's cells take 4,974 of the 5,000.8 um2 that 58% of its
+       8,622 um2 core allows, which leaves 26.8 um2, and the top's take
+       3,479 of the 3,484 um2 that 52% of its placeable regions allows.
+     - minor
+     - The spares count in the starting utilization, which stays at 58%
+       and 52%. The lane takes 13 groups (28.1 um2; its own logic counts
+       4,970.8 um2 at the spare stage), and where they cannot cover its
+       rows at the reach, the reach grows and the shortfall is reported. The top's west end grows inside the
+       unchanged outline to hold its groups at 52% (Tusker-PCC
+       specification, Spare cells).
+     - the spare checks' utilization of each level with and without the
+       spares, and the spare stage's budget report. The lane's shortfall
+       in reach comes from a run still to be made.

@@ -291,6 +291,12 @@ address name         type reset       contents
 0x07    SCRATCH      RW   0           [31:0] no effect on the design
 ======= ============ ==== =========== ==========================================================
 
+ID[7:0] is the revision, 0x02. From release 1.3 each of its bits comes
+from a pair of tie cells, one high and one low, in the ring node
+(``pcc_metal_id``, ``rtl/top/pcc_metal_id.v``), and the bit's net joins the
+cell of its value. ID still reads 0x5043_4302. A metal change can set the
+revision by moving one wire per bit from one tie output to the other.
+
 Setting a bit of LANE_CLK_EN opens that lane's gate within two cycles,
 starts its history writes and then raises its ``ring_allow``. The history
 counts 1,280 samples read from the FIFO before its refilled bit rises.

@@ -13,7 +13,7 @@ ASAP7 at 1.10 GHz.
 
 This document is the reference for the RTL, the reference model and the
 testbench. What each port and register shows, and the outcome where two
-requests meet, is given in Tusker-PCC interface. It describes release 1.2,
+requests meet, is given in Tusker-PCC interface. It describes release 1.3,
 whose function is that of release 1.1, and Releases gives what differs
 between the releases.
 
@@ -571,6 +571,9 @@ which replace them. The outline below is frozen with the RTL. These are
 the figures of release 1.0. Release 1.1 adds its logic to the routed top
 by an ECO, and release 1.2 adds the top's clock gates and places and routes
 the top again. Neither changes an outline, lane, budget or margin below.
+Release 1.3 adds spare cells at both levels. They count in the
+utilization, and the top's west end grows for them (Spare cells), while
+the outlines and every other figure below stay.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -679,14 +682,277 @@ clk_core chain therefore holds about 8 x 107 + 92 = 948 flops, under the
 bound of 1,000. The margin of about 50 flops a chain leaves room for little
 more pipelining in the lane before the chain count has to grow again.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a fix found late
+can be made in the metal layers alone. The spares stand in groups of one
+fixed mix. A flow stage of their own places them after global placement
+and before detailed placement, from a written plan (``flow/spares``) that
+finds the sites by query of the level's rows and regions. The floorplan
+check holds each level to the plan.
+
+Group
+~~~~~
+
+The mix is taken from the cones that the change of release 1.1 added to the
+top, 34 gates and one flop after synthesis, at their drive strengths.
+
+================= ================================================ =====
+kind              masters, cells of each                           cells
+================= ================================================ =====
+AND               AND3x1 1, AND4x1 2, AND5x1 4                     7
+OR                OR3x1 2, OR4x1 4 (one of them LVT), OR5x1 4      10
+AND-OR, OR-AND    AO32x1 2, OA211x2 2, OA222x2 1, OA332x1 6,       13
+                  OAI22x1 2
+inverting         INVx1 3, NAND2x1 1                               4
+flop              DFFHQNx1 1                                       1
+================= ================================================ =====
+
+A group holds 17 cells, all RVT, in 2.158 um2.
+
+========== ================ ========= =============================================
+member     master           area, um2 use
+========== ================ ========= =============================================
+tie_high   TIEHIx1          0.0437    ties the group's inputs high
+tie_low    TIELOx1          0.0437    ties the group's inputs low
+inv_a      INVx1            0.0437    inversion, and the select of the multiplexer
+inv_b      INVx1            0.0437    inversion
+nand2      NAND2x1          0.0875    two-input terms
+nor2       NOR2x1           0.0875    two-input terms
+nand3      NAND3x1          0.1604    wide AND and OR terms in two levels
+nor3       NOR3x1           0.1604    wide AND and OR terms in two levels
+ao32       AO32x1           0.1166    AND-OR term, as in the 1.1 cones
+oa211      OA211x2          0.1166    OR-AND term, as in the 1.1 cones
+mux        AO22x1           0.1312    two-input multiplexer, with an inverter on
+                                      the select, for data enables and hold muxes
+xor2       XOR2xp5          0.1312    compares for data enables
+xnor2      XNOR2xp5         0.1312    compares for data enables
+buf        BUFx2            0.0729    a longer net
+hold       HB1xp67          0.0583    hold delay
+flop_a     SDFHx1           0.3645    register, the design's scan-flop master
+flop_b     SDFHx1           0.3645    register, the design's scan-flop master
+group                       2.158
+========== ================ ========= =============================================
+
+The overload decode of release 1.1 is, for I and for Q, an 11-bit all-ones
+and an 11-bit all-zeros detector with a sign select. The 1.1 cones built it
+from wide AND and OR gates and OR-AND gates. From spares it is built from
+three-input NAND and NOR gates and the AO32 and OA211 gates, which keep it
+about as shallow, where two-input gates alone would double its depth. The
+gates taken from the cones keep the cones' drive strengths, x1, and x2 for
+the OA211. None is an xp33 gate, because the spares of one rebuilt path
+come from groups 30 to 60 um apart, and across such a wire a NAND2xp33
+takes 126 to 236 ps a stage at the slow corner. The path into the west-end
+error register must still close in one cycle, since the error broadcast has
+no cycle to spare (Sizes and margins, Power, latency and storage). The kit
+has no multiplexer cell, so the group's multiplexer is an AO22x1 with one
+of the group's inverters on its select.
+
+The group holds no clock gate. A gate added in metal would put its own
+delay, about 100 ps at the slow corner for 20 flops, on every register
+behind it, a delay that the tree was never balanced for. On the routed top
+of release 1.2, with 544.5 ps of insertion and 88.2 ps of skew, it would
+take those registers past the 595 ps insertion limit and the skew to about
+190 ps against its 100 ps limit. A later gating change is therefore made
+as a data enable, from the multiplexer, the compare gates and the hold
+delay cell.
+
+Each group holds two flops, so that the clusters below can be met with few
+groups.
+
+Tying and names
+~~~~~~~~~~~~~~~
+
+Every input of a spare is tied to its own group's tie cells. The inputs of
+the NAND2 and NAND3 gates are tied high, and every other input low, the
+flops' clock, D, SE and SI pins among them. Every output is left open. The
+spare gates and the two tie nets of each group are set dont_touch, so that
+repair and optimization leave them as placed. The spare flops are not,
+because a dont_touch flop stops the clock tree builder. A spare flop's
+clock pin is tied low, so it is no sink of any tree, and it stays outside
+every scan chain. The chain check lists the spare flops by name as left out
+for that reason, and the chains of Scan are otherwise unchanged.
+
+================ ======================================= =====================
+object           name                                    example
+================ ======================================= =====================
+spare cell       ``spare_gNN_MEMBER``                    ``spare_g07_nand3``
+tie nets         ``spare_gNN_high``, ``spare_gNN_low``   ``spare_g07_low``
+================ ======================================= =====================
+
+NN numbers the groups of a level in the order in which they are sited. A
+spare flop has no clocked arrival. With its clock pin tied low, timing
+lists that pin as an unclocked register pin, and its D, SE and SI pins,
+tied to a constant, are not listed. The CI gate on unconstrained endpoints
+(check_setup) leaves out exactly the pins of instances that match
+``spare_g*``, for that reason, and still fails on any other entry.
+
+Reach and sites
+~~~~~~~~~~~~~~~
+
+Every placed cell of a level's own logic lies within the reach of the
+centre of a group, by Manhattan distance. The own logic is every standard
+cell of the level but the spares, the revision byte's tie pairs and the tap
+cells. The centre of a group is the mean of its cells' centres.
+
+===== ====== ============ ============
+level reach  sited at     sample step
+===== ====== ============ ============
+top   30 um  27 um        3 um
+lane  25 um  22 um        3 um
+===== ====== ============ ============
+
+Groups are sited at the reach less a margin of 3 um for legalization. The
+level's rows are sampled every 3 um: one row in each band of 3 um, and
+points 3 um apart along it. A region of the database is a zone of its own,
+at the top the clk_tx region. A group inside it joins the region's
+placement group, so detailed placement keeps it there and a later change of
+clk_tx finds its spare flops where Clocks, resets and modes requires every
+clk_tx register to stand. The region's samples are covered only by its own
+groups, while its groups also serve the cells around it. Every other group
+stays outside the region, and the rows that the region leaves free within
+2 um above and below it hold no group, because the FIFO's read registers,
+the broadcast's step registers, the SRAMs' logic and their hold buffers
+fill them (run record Release 1.3, Spares beside the clk_tx region).
+
+The cluster groups are sited first, as below. A greedy cover then adds, one
+at a time, the group at the sample that covers the most samples not yet
+covered, until every sample is covered. The sites are then moved a few
+rounds to the middle of the samples that each serves, and where the budget
+leaves samples beyond the reach, a seeded search moves one group at a time
+and keeps each move that does not widen the largest distance. Each group's
+cells are laid from its site along its row and the row above, and detailed
+placement legalizes them.
+
+The lane's rows fill its core. The top has rows only in its placeable
+regions, so its groups stand along the spine, on a grid in the west end and
+the west strip, and in the clk_tx region. The top places no cells between
+the SRAMs, and no group stands there.
+
+A control change adds several registers in one place, such as a 4-bit count
+in the delay loop or one register for each lane of a column. A diamond of
+25 um radius (1,250 um2) is 14.5% of the lane's core, so groups sited for
+reach alone leave only a few spare flops within reach of any one register.
+Each unit below therefore has a cluster of spare flops within reach of the
+centroid of its registers after global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 44 16
+
+   * - level
+     - unit
+     - registers
+     - spare flops within reach
+   * - top
+     - ring node
+     - ``u_ring.*``
+     - 8
+   * - top
+     - west-end receive and error logic
+     - ``u_rx.*``, ``u_bcast.west_*``
+     - 8
+   * - top
+     - broadcast stage of column tap k, k = 0 to 3
+     - ``u_bcast.gen_column[k].*``
+     - 4 each
+   * - top
+     - ``pcc_step``
+     - ``u_step.*``
+     - 4
+   * - lane
+     - ``lane_ring_node``
+     - ``u_ring.*``
+     - 8
+   * - lane
+     - delay loop
+     - ``u_loop.*``
+     - 4
+   * - lane
+     - NLMS engine's control
+     - the ``u_nlms`` registers outside its datapath: ``active_history``,
+       ``adapting``, ``apply_last``, ``discard_pending``, ``gate_enable``,
+       ``gradient_ready``, ``issue*``, ``pending_valid``, ``start_pipe``,
+       ``step_ready``, ``take_pipe``, ``update_valid``, ``updating``
+     - 4
+
+A cluster counts the flops of the groups already sited within 22 um (lane)
+or 27 um (top) of its centroid. It takes further groups at samples within
+that distance, outside the rows beside a region and at least 4 um from any
+other group. Each is the sample whose group covers the most samples not
+yet covered, or on a tie the one nearest the centroid. The later moves keep
+each cluster group within that distance of its centroid.
+
+Budget
+~~~~~~
+
+The spares count in the starting utilization, which stays at 58% in the
+lane and 52% at the top. Their area is counted apart from the size
+estimates of Sizes and margins, because they drive nothing, and their
+leakage is inside every power figure. The spare stage takes as many groups
+as fit below the level's utilization over its rows, with the own logic
+counted from the globally placed database, the revision byte's tie pairs
+among it.
+
+In the lane the rules conflict, because the outline is fixed.
+
+=============================== ================================
+quantity                        lane
+=============================== ================================
+core                            99.792 x 86.400 um, 8,622 um2
+58% of the core                 5,000.8 um2
+own cells at the spare stage    4,970.8 um2, 57.65%
+left for spares                 30.0 um2
+groups within it                13, 28.1 um2, 26 spare flops
+cover of the rows at 22 um      about 18 groups
+=============================== ================================
+
+The utilization holds. The cluster groups are sited first, and the cover's
+radius then grows from 22 um half a micrometre at a time until the groups
+fit the budget, and the sites are refined and searched as above. The spare
+stage reports the reach then reached over the row samples as a shortfall
+against the 25 um, and the spare check holds every cell of the lane to
+that figure. The run record of the layout gives it.
+
+At the top the west end grows north and south of the spine, in pairs of
+rows, until the own cells and the spares sit at 52% of the placeable
+regions. The spares counted are the cover of the placeable rows at 27 um
+plus a reserve of 8 groups for the clusters and the clk_tx zone. The
+outline, pins, macro places, trunk and lane-gate sites do not change. With
+the cell area of Sizes and margins (3,479 um2) the plan gives:
+
+=============================== ==================== ======================
+quantity                        no spares            with spares
+=============================== ==================== ======================
+west end                        180 rows, 48.60 um   196 rows, 52.92 um
+placeable area                  6,700 um2            6,830 um2
+spare groups                                         30 (22 for the cover,
+                                                     8 reserved), 64.7 um2
+utilization of the own cells    51.9%                50.9%
+utilization with the spares                          51.9%
+=============================== ==================== ======================
+
+The floorplan sizes the west end again from the synthesized top of each
+run, and the spare stage takes its budget from that placement.
+
+Before the release run, a scratch metal-only change on a copy of the routed
+top of release 1.3 rebuilds the cones of release 1.1 (the overload decode,
+the sticky bit and its read-out) from spares alone, feeding the same
+registers, and leaves the original cones without loads. It is routed
+incrementally and judged by equivalence with the RTL, the frozen base
+layers, routing and timing at the slow and fast corners. A shortfall found
+there changes this plan before the release run.
+
 Releases
 --------
 
 Release 1.0 was signed off on commit 79f16b6 and release 1.1 on commit
-bea4d13. Release 1.1 changes the function of the top level only. Release
-1.2 changes no function: its function, ports, register map and ID are those
-of release 1.1, so the testbench of release 1.1 passes on it unchanged. The
-lane partition is that of release 1.0 in every release.
+bea4d13. Release 1.1 changes the function of the top level only. Releases
+1.2 and 1.3 change no function: their function, ports, register map and ID
+are those of release 1.1, so the testbench of release 1.1 passes on both
+unchanged. The lane's RTL is that of release 1.0 in every release, and its
+layout is that of release 1.0 up to release 1.2.
 
 ======= ============= ==========================================================
 release ID            change
@@ -697,6 +963,9 @@ release ID            change
 1.2     0x5043_4302   clock gates at the top and a compact clk_tx domain, for
                       idle power and the reference bus's hold delay, with the
                       function, ports and register map of release 1.1
+1.3     0x5043_4302   spare cells at both levels, and ID[7:0] from tie cells
+                      that a metal change can set, with the function, ports
+                      and register map of release 1.1
 ======= ============= ==========================================================
 
 A change after a release leaves the released RTL, testbench, reference
@@ -735,3 +1004,26 @@ is at most 8.0 mW, the standard-cell power at full load is no higher than
 release 1.1's 185.7 mW, the top's own cell area is no larger than release
 1.1's, and the bus's hold delay is within the bound of Clocks, resets and
 modes.
+
+Release 1.3 is not an ECO either. Both levels are laid out again with spare
+cells (Spare cells), so that a change after this release can be made in
+the metal layers alone. The lane's RTL stays frozen at release 1.0, and the
+top's RTL changes only for the revision byte. ID keeps its value,
+0x5043_4302, but ID[7:0], the revision, comes from a pair of tie cells for
+each bit, one high and one low, which are kept through synthesis and placed
+by the spare stage beside the ring node's read multiplexer. Each bit's net
+joins the cell of its value, so a metal change sets the bit by moving one
+short wire from one tie output to the other, with no spare gate
+(Tusker-PCC interface, Registers). The read multiplexer takes the eight
+bits as signals, so no logic after it folds them. The outlines, pins,
+macro places, trunk and lane-gate sites are those of release 1.0, and of
+the placeable regions only the top's west end grows, for the spares.
+Placement, scan, clock trees and routing of both levels are made anew, and
+the top is built from the new lane's views.
+
+Release 1.3 has goals of its own beside the limits of this specification.
+The spares' count, mix and reach are those of Spare cells, and a shortfall
+of reach is reported. The top's own idle power and the bus's hold delay
+keep the goals of release 1.2, the standard-cell power at full load is at
+most 1% above release 1.2's 185.385 mW, and the spares' leakage and area
+are reported for each level.
