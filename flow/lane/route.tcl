@@ -35,6 +35,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 15
+
+# scan enable and test mode
+# Held constant by the functional constraints, its tree has no slew in the
+# flow's timing, while sign-off reads 0.339 ns at an INVx1 under twelve
+# inverters of it (limit 0.32); it is repaired with the port free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc $::env(LANE_SDC)
 detailed_placement
 check_placement
 global_route -end_incremental
