@@ -36,6 +36,54 @@ read_parasitics
 set stage eco_before
 source [file join [file dirname [info script]] .. lane report.tcl]
 
+# late column trees
+# Routing can slow a column's leaf tree well past its estimate where the
+# tree runs through the crowded rows beside the clk_tx region (column 1
+# came out 37 ps later than after the tree was built, and flat skew 109 ps
+# against 100). Where a column's latest register is over 85 ps after the
+# top's mean, its RVT tree buffers are swapped to their LVT twins, which
+# keeps every cell and wire where it stands.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set top_mean [mean_clock_arrival clk_core slow]
+foreach tap {0 1 2 3 west} {
+    set stage 0
+    while {[$block findInst clk_local_${tap}_[expr {$stage + 1}]] ne "NULL"} {
+        incr stage
+    }
+    set tree {}
+    set latest 0.0
+    set nets [list [[[$block findInst clk_local_${tap}_$stage] findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend tree $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+            }
+        }
+    }
+    if {$latest - $top_mean <= 85.0} {
+        continue
+    }
+    set swapped 0
+    foreach inst $tree {
+        set name [[$inst getMaster] getName]
+        if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} twin]} {
+            $inst swapMaster [[ord::get_db] findMaster $twin]
+            incr swapped
+        }
+    }
+    puts [format "eco clock: column %s latest register %.1f ps, %.1f ps after the mean, %d tree buffers to LVT" \
+        $tap $latest [expr {$latest - $top_mean}] $swapped]
+}
+
 # routed layout as it stands
 set before [dict create]
 foreach inst [$block getInsts] {
