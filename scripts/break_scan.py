@@ -1,4 +1,4 @@
-"""Copy a netlist with its first scan flop broken out of its chain.
+"""Copy a netlist with its first chained scan flop broken out of its chain.
 
 By default the flop's scan input is left open. With --bypass the flop's
 scan input and output are both left open and a buffer joins their nets, so
@@ -9,6 +9,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+# spare flops of the spare plan are on no chain
+SPARE = re.compile(r"^spare_g[0-9]+_")
 
 
 def main():
@@ -19,7 +21,7 @@ def main():
     args = parser.parse_args()
 
     text = open(args.source).read()
-    flop = SCAN_FLOP.search(text)
+    flop = next((match for match in SCAN_FLOP.finditer(text) if not SPARE.match(match.group(1))), None)
     if not flop:
         sys.exit(f"{args.source}: no scan flop")
     if not args.bypass:

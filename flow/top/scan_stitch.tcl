@@ -81,10 +81,15 @@ proc pin_x {iterm_or_bterm} {
     expr {([$box xMin] + [$box xMax]) / 2}
 }
 
-# A chain never ends on a synchronizer's first stage, whose output must reach
-# only the second stage.
+# A chain's segment never ends on a synchronizer's first stage, whose output
+# must reach only the second stage. The ring reset's lane and node stages,
+# which its assertion reaches through the synchronizer's clear, count too
+# (release 1.3's placement put u_reset.ring_lane_q[0] before lane 0's scan
+# input).
 proc first_stage {inst} {
-    regexp {(^|\.)stage0(\[|\$|$)} [$inst getName]
+    set name [$inst getName]
+    expr {[regexp {(^|\.)stage0(\[|\$|$)} $name] || [regexp {^u_reset\.ring_lane_q\\?\[0\\?\]} $name]
+        || [regexp {^u_ring\.ring_reset_q\\?\[[01]\\?\]} $name]}
 }
 
 proc end_clean {chain} {
