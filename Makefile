@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/handoff/handoff.mk
 include eco/eco.mk
 include tb/gating/gating.mk
+include flow/rehearsal/rehearsal.mk
 
 .PHONY: cases cases-check bench-ci bench-ci-top bench-ci-lane ci bench-four-state lane-synth top-synth lane-floorplan lane-gplace lane-spares lane-place lane-verify equivalence-lane lane-abstract lane-view \
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow

@@ -17,7 +17,7 @@ import sys
 # make reads its includes for every stage, and the tools' hooks are sourced by
 # the layout scripts, so each of them is an input of every stage
 TOOLS = ["tools/*.mk", "tools/*.tcl", "Makefile", "flow/handoff/handoff.mk", "eco/eco.mk",
-         "tb/gating/gating.mk"]
+         "tb/gating/gating.mk", "flow/rehearsal/rehearsal.mk"]
 LANE_FLOW = ["flow/lane/*.tcl", "flow/sdc/pcc_lane_*.sdc", "scripts/*.py"] + TOOLS
 SPARES = ["flow/spares/*.tcl"]
 TOP_FLOW = ["flow/top/*.tcl", "flow/spares/*.tcl", "flow/lane/report.tcl", "flow/sdc/tusker_pcc_*.sdc", "scripts/*.py"] + TOOLS

@@ -59,9 +59,12 @@ set spare_region_clearance 2.0
 
 # clusters: spare flops needed within reach of the centroid of a unit's
 # registers (instance name patterns, where ?? stands for an escaped bracket)
+# The west end takes seven groups: the metal-only rehearsal of release 1.3
+# rebuilt the 1.1 change's cones there from 43 spares of six groups, and
+# the four groups within 30 um of them fell short.
 set spare_clusters(top) {
     ring_node   8 {u_ring.*}
-    west_rx     8 {u_rx.* u_bcast.west_*}
+    west_rx    14 {u_rx.* u_bcast.west_*}
     column_0    4 {u_bcast.gen_column??0??.*}
     column_1    4 {u_bcast.gen_column??1??.*}
     column_2    4 {u_bcast.gen_column??2??.*}
