@@ -102,6 +102,20 @@ proc end_clean {chain} {
     error "scan stitch: every flop of a chain is a first synchronizer stage"
 }
 
+# A chain starts on a flop of the ungated tree. Its scan input is a port
+# path, and sign-off holds the clocks of port registers within 5% of the
+# period of the mean, which a flop behind a gate's delay chain can miss
+# (release 1.3: u_summer.gen_column[2].stage_q[0] at 50.2 ps).
+proc head_clean {chain} {
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+        set inst [lindex $chain $index]
+        if {[clock_gate [$inst findITerm CLK]] eq "" && ![first_stage $inst]} {
+            return [linsert [lreplace $chain $index $index] 0 $inst]
+        }
+    }
+    error "scan stitch: no flop of a chain is on the ungated tree"
+}
+
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -236,7 +250,7 @@ set order [lsort -integer -index 1 $order]
 set group_index 0
 foreach group [groups $flops(clk_core) $core_chains] {
     set index [lindex $order $group_index 0]
-    set chain [end_clean [serpentine $group]]
+    set chain [end_clean [head_clean [serpentine $group]]]
     stitch_into_lane $chain $index
     set length($index) [llength $chain]
     incr group_index
