@@ -102,10 +102,11 @@ proc end_clean {chain} {
     error "scan stitch: every flop of a chain is a first synchronizer stage"
 }
 
-# A chain starts on a flop of the ungated tree. Its scan input is a port
-# path, and sign-off holds the clocks of port registers within 5% of the
-# period of the mean, which a flop behind a gate's delay chain can miss
-# (release 1.3: u_summer.gen_column[2].stage_q[0] at 50.2 ps).
+# A chain starts on a flop of the ungated tree where it has one. Its scan
+# input is a port path, and sign-off holds the clocks of port registers
+# within 5% of the period of the mean, which a flop behind a gate's delay
+# chain can miss (release 1.3: u_summer.gen_column[2].stage_q[0] at
+# 50.2 ps). A chain of gated flops alone keeps its order.
 proc head_clean {chain} {
     for {set index 0} {$index < [llength $chain]} {incr index} {
         set inst [lindex $chain $index]
@@ -113,8 +114,10 @@ proc head_clean {chain} {
             return [linsert [lreplace $chain $index $index] 0 $inst]
         }
     }
-    error "scan stitch: no flop of a chain is on the ungated tree"
+    incr ::gated_heads
+    return $chain
 }
+set gated_heads 0
 
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -291,6 +294,7 @@ set core_lengths {}
 for {set index 0} {$index < $core_chains} {incr index} {
     lappend core_lengths $length($index)
 }
+puts "scan stitch: $gated_heads clk_core segments of gated flops alone, which start on a gated flop"
 puts [format "scan stitch: %d clk_core flops in %d top segments of %d to %d, %d clk_ring flops, clk_tx chains of %d and %d" \
     [llength $flops(clk_core)] $core_chains [tcl::mathfunc::min {*}$core_lengths] \
     [tcl::mathfunc::max {*}$core_lengths] $length($ring_chain) $length(49) $length(50)]
