@@ -178,6 +178,16 @@ sets the west end at 180 rows (48.60 um) and the utilization at 51.9%, or
 clock tree and for hold buffers: each of the SRAMs' 1,100 inputs needs about
 50 ps of hold delay, some 450 um2 of buffers in the spine.
 
+From release 1.3 the spare cells count in the same 52% (Tusker-PCC
+specification, Spare cells). The floorplan adds a budget of spare groups,
+the cover of the placeable rows at 27 um plus a reserve of 8, to the cells
+and sizes the west end again, until the budget holds. For the 1.3 netlist
+(3,485 um2 of cells) the budget is 30 groups (64.7 um2), the west end grows
+to 196 rows (52.92 um, y 88.560 to 141.480) and the placeable area to
+6,830 um2, where the cells take 51.0% and the cells and the budget 52.0%.
+The spare stage then places the groups that its cover needs within that
+budget.
+
 clk_tx region
 -------------
 
@@ -351,3 +361,13 @@ edge, half outside the die, and passes only if the check fails on both
 counts. It then moves the second stage of the clk_tx reset synchronizer
 back to the west strip, where it stood in release 1.1, and passes only if
 the check fails on that register alone.
+
+``flow/spares/check.tcl`` holds each level's spares to the spare plan, on
+the lane's placed database and on the top's database with the chains:
+count by master, each group's mix, reach, clusters, the clk_tx groups
+inside the region and the others outside, tied inputs, open outputs,
+dont_touch on the gates and not on the flops, no spare in a chain, the
+utilization with and without the spares, and the top's revision byte.
+``make check-spares-lane-bad`` and ``make check-spares-top-bad`` break a
+copy of the database once for each kind of fault, an untied spare input
+among them, and pass only if the check fails with the expected line.

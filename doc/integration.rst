@@ -572,3 +572,87 @@ SPEF and SDC
 
 Figures in the sections above that name release 1.0 (clock arrivals,
 lane-gate arrivals, static drop, chain lengths) are those of its build.
+
+Release 1.3
+-----------
+
+Release 1.3 changes nothing at the pins, in the registers or in the
+function of release 1.2 (Tusker-PCC specification, Releases). ID still
+reads 0x5043_4302. Both levels are laid out again within the same
+outlines, pins, macro places, trunk and lane-gate sites, with spare cells
+designed in, so that a fix found late can be made in the metal layers
+alone. Every view of both levels is written again, and the constraints,
+modes and corners are those of release 1.2.
+
+Spare cells stand in groups of 17 cells of one mix (Tusker-PCC
+specification, Spare cells). Every input of a spare is tied to its own
+group's tie cells, every output is open, and the gates are dont_touch. The
+spare flops are outside every scan chain, with their clock pins tied low.
+A metal change connects a spare flop's clock pin to a leaf net of the tree
+it joins.
+
+============== ======== ==================================================
+master         a group  use
+============== ======== ==================================================
+TIEHIx1        1        ties the NAND2 and NAND3 inputs high
+TIELOx1        1        ties every other input low
+INVx1          2        inversion, the select of the multiplexer
+NAND2x1        1
+NOR2x1         1
+NAND3x1        1
+NOR3x1         1
+AO32x1         1        AND-OR term
+OA211x2        1        OR-AND term
+AO22x1         1        two-input multiplexer, with an inverter
+XOR2xp5        1
+XNOR2xp5       1
+BUFx2          1
+HB1xp67        1        hold delay
+SDFHx1         2        the design's scan flop, used as a plain register
+============== ======== ==================================================
+
+The groups hold no clock gate, so a gating change is made as a data enable.
+A spare is named ``spare_gNN_MEMBER`` (``spare_g07_nand3``), and each
+group's tie nets ``spare_gNN_high`` and ``spare_gNN_low``. Every spare is
+free at the release.
+
+=================== ======== ======== ===============================================
+level               groups   cells    where
+=================== ======== ======== ===============================================
+each lane           13       221      over the core; every cell of the lane within
+                                      about 31 um of a group (25 um planned, which
+                                      the lane's fixed outline cannot hold)
+top                 23       391      along the spine, in the west end and west
+                                      strip, and 6 groups in the clk_tx region;
+                                      every cell of the top within 30 um of a group
+=================== ======== ======== ===============================================
+
+Each lane's ring node has at least eight spare flops within 25 um, and its
+delay loop and NLMS control at least four. At the top the ring node and the
+west-end receive and error logic have at least eight within 30 um, and each
+column tap's broadcast stage and the step normalizer at least four. The
+groups in the clk_tx region belong to its placement group, so a clk_tx
+register built from them stays in the region. The spares add about 0.9 nW
+a group of leakage at TT, from the Liberty views, and are inside every
+power figure.
+
+The ID register's revision byte, ID[7:0] = 0x02, comes from a pair of tie
+cells for each bit, ``u_ring.u_metal_id.g_bit[N].u_high`` (TIEHIx1) and
+``u_ring.u_metal_id.g_bit[N].u_low`` (TIELOx1), which stand beside the ring
+node's read multiplexer. The bit's net joins the cell of its value, and the
+other cell's output is open. A metal change that needs software to tell
+the revision apart moves one short wire per changed bit from one tie output
+to the other.
+
+================================ ============================================
+view                             in release 1.3
+================================ ============================================
+top and lane GDS, netlist, SPEF  written from the new layouts, with the
+                                 spares and, at the top, the tie pairs
+top and lane LEF                 the same pins, outline and blockages
+top and lane Liberty, SS, TT, FF written from the new layouts; clock
+                                 arrivals and arcs change
+SDC of both levels               the same constraints, modes and corners;
+                                 the mean clock arrivals stated in them
+                                 change
+================================ ============================================
