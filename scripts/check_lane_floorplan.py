@@ -270,13 +270,18 @@ def check_chains(report, design):
         if chain and re.search(r"(^|\.)stage0(\\?\[|\$|$)", chain[-1]):
             faults.append(f"chain {index} ends on the first synchronizer stage {chain[-1]}")
     lengths = sorted(list(on_chain.values()).count(index) for index in range(CORE_CHAINS))
-    missing = [flop for flop in flops if flop not in on_chain]
+    # spare flops of the spare plan stay outside every chain, their clock
+    # pins tied low (Tusker-PCC specification, Spare cells)
+    spares = sorted(flop for flop in flops if flop not in on_chain and re.match(r"^spare_g[0-9]+_", flop))
+    for flop in spares:
+        print(f"      spare {flop} outside the chains: a spare flop of the spare plan, its clock pin tied low")
+    missing = [flop for flop in flops if flop not in on_chain and flop not in spares]
     for fault in faults[:10]:
         print("      " + fault)
     report.check(not faults, f"{CORE_CHAINS} clk_core chains ({lengths[0]} to {lengths[-1]} flops) and one clk_ring "
                  f"chain ({list(on_chain.values()).count(RING_CHAIN)} flops), each on its own clock, "
                  f"none ending on a first synchronizer stage ({len(faults)} faults)")
-    report.check(not missing, f"every scan flop on a chain ({len(missing)} not)")
+    report.check(not missing, f"every scan flop on a chain but the {len(spares)} spares ({len(missing)} not)")
 
 
 def check_layers(report, design, flow):
