@@ -619,18 +619,20 @@ free at the release.
 =================== ======== ======== ===============================================
 level               groups   cells    where
 =================== ======== ======== ===============================================
-each lane           13       221      over the core; every cell of the lane within
-                                      about 31 um of a group (25 um planned, which
-                                      the lane's fixed outline cannot hold)
-top                 23       391      along the spine, in the west end and west
-                                      strip, and 6 groups in the clk_tx region;
-                                      every cell of the top within 30 um of a group
+each lane           13       221      over the core; every row sample within 27.9 um
+                                      of a group (25 um planned, which the fixed
+                                      outline of the lane cannot hold)
+top                 26       442      along the spine, seven in the west end and
+                                      west strip, and 6 groups in the clk_tx region;
+                                      every row sample within 24.3 um of a group
 =================== ======== ======== ===============================================
 
 Each lane's ring node has at least eight spare flops within 25 um, and its
-delay loop and NLMS control at least four. At the top the ring node and the
-west-end receive and error logic have at least eight within 30 um, and each
-column tap's broadcast stage and the step normalizer at least four. The
+delay loop and NLMS control at least four. At the top the ring node has at
+least eight within 30 um and the west-end receive and error logic at least
+fourteen (seven groups, which a rebuild of the 1.1 change's cones was seen
+to need), and each column tap's broadcast stage and the step normalizer at
+least four. The
 groups in the clk_tx region belong to its placement group, so a clk_tx
 register built from them stays in the region. The spares add about 0.9 nW
 a group of leakage at TT, from the Liberty views, and are inside every

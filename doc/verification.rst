@@ -561,6 +561,12 @@ for the LVT and SLVT cells and stripped of timing by
 ``scripts/cell_models.py``, which writes them into the build folder. The
 SRAM, which no chain passes through, is the testbench's model.
 
+From release 1.3 the trace (``scripts/scan_trace.py``) names each spare
+flop of the spare plan, which no chain passes, as left out for that reason
+with its clock pin tied low, and fails where a chain passes a spare flop;
+the record counts every other flop that no chain passes as a fault, as
+before.
+
 The testbench ``tb/scan/scan_shift_tb.sv`` holds ``test_mode`` and
 ``scan_en`` at 1 and the reset pins inactive, as in the shift mode's
 constraints, and runs every clock at 10 ns. The flops start unknown. For
@@ -1034,6 +1040,16 @@ Known gaps
 
 These are weaknesses of the testbench that were found and are not yet
 closed. Each stays listed until a run shows it.
+
+- Release 1.3's metal-only rehearsal does not yet pass on the last
+  development layout (build of commit ``5d9b025``): its rebuilt read-out of
+  ``ack_rdata[3]`` takes lane 3's gate state from the only copy that its
+  mapping finds, at column 3, and misses setup by 451.7 ps at SS, while
+  equivalence passes. On the layout before (``3133cd7``) the same scripts
+  met every rebuilt path by at least 47 ps (run record Release 1.3,
+  Metal-only rehearsal).
+- The rehearsal's exit for routing violations left was not seen failing,
+  and its retry after DRT-1231 never ran.
 
 - The 14-bit saturation of the error (review finding R9) cannot be reached
   through the ports. The largest error in full_scale is 4,361 against a

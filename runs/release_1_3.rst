@@ -58,3 +58,124 @@ states, 937.9 pW a group (12.9 nW at SS); a tied spare sits in one state,
 so the run's figure can differ by some tens of percent, which leaves it
 negligible beside every power figure. The power figures through the SRAM
 rest on its typical-only view and are estimates.
+
+Development of the layouts
+--------------------------
+
+The spare plan and the layout of both levels were developed on builds of
+the commits between ``ecb6cb8`` and ``3133cd7``. Each finding below
+changed the plan or the flow, in its own commit, before the whole run.
+
+================================= ======================================= ==========================================
+finding                           cause                                   change
+================================= ======================================= ==========================================
+top placement -173.7 ps after     rst_core_n's bound runs through the     a second round of repair where the first
+repair, with and without spares   scan bypass into reset terms that       leaves setup misses (``629b2f1``): +0.5 ps
+                                  synthesis merged six levels deep into
+                                  the step normalizer
+flat skew 118.6 ps, port skew     six cover groups in the free rows       no groups in the rows within 2 um of the
+60.0 ps at                        beside the clk_tx region lengthened     region, and the region's groups serve the
+``u_bcast.lane_step_valid[5]``    the leaf clock nets there from 54 to    cells around it (``cfdd6bc``): 92.1 ps
+                                  71 um
+top slew 0.578 ns, 24.4 fF at a   legalization put the buffer 92 um from  repair_design with 20% margins after the
+hold buffer                       its load in the full rows beside the    ECO stage's hold repair (``3e87923``)
+                                  region
+lane slew 0.339 ns at 13 pins     the scan enable tree is constant under  the tree repaired with scan_en and
+                                  the functional constraints, so the      test_mode free, as at the top
+                                  flow saw no slew; an INVx1 under        (``68560fe``)
+                                  twelve inverters
+flat skew 109.3 ps with the new   routing slowed column 1's leaf tree     a late column tree's RVT buffers swapped
+lane's views                      by 37 ps over its estimate              to LVT in the ECO stage (``dfdbaa1``):
+                                                                          87.4 ps
+crossings failed at rst_ring_n    the stitch ended chain 48's top         the ring reset's lane and node stages
+                                  segment on ``u_reset.ring_lane_q[0]``   kept off a segment's end (``dbab040``)
+scan-shift-top-bad passed a       its break took the first scan flop,     the break takes the first chained flop
+broken copy                       now a spare flop on no chain            (``dbab040``)
+rehearsal short of spares at      four groups within 30 um of the 1.1     14 spare flops (seven groups) for the
+30 um                             cones, which took 43 spares of six      west-end cluster (``3133cd7``)
+================================= ======================================= ==========================================
+
+The top's placement was also tried with the spares left out (same
+netlist and lane views): flat skew 92.3 ps, against 109.3 ps with them
+before the clock swap. The column trees next to the clk_tx region are the
+part of the top that the spares' extra cells in the spine disturb most.
+
+Metal-only rehearsal
+--------------------
+
+``make rehearsal`` ran on a copy of the routed top of the build of commit
+``3133cd7`` (3 min 19 s), and ``make rehearsal-signoff`` judged the
+result; it ran again on the build of ``5d9b025``, the development whole
+run's layout, where it does not yet pass (below). The base for the cone comparison is the 1.3 RTL with the 1.1
+change taken out (``flow/rehearsal/base.patch``); its synthesis against
+the 1.3 one found exactly the three endpoints of the 1.1 change, and 25
+gates of the changed netlist in their cones. Those cones were mapped onto
+spare masters alone and built from spares within 30 um of the cones'
+centre (18.1, 117.5), where seven groups stand. The new logic feeds the
+same registers, and ``spare_g00_flop_b`` stands in for ``rx_overload``;
+the original cone gates and flop are left without those loads, in place.
+
+===================================== ========================================================
+figure                                rehearsal
+===================================== ========================================================
+spares used                           42 of the 442 at the top (41 gates and one flop)
+cells added, removed, moved, resized  0, 0, 0, 0
+nets touched                          116 (wires removed from 74), 121 rerouted by the
+                                      layout comparison: 42 new, 74 with changed pins, 5
+                                      moved aside by the router
+router violations, DRC, antennas      0, 0, 0
+layers touched                        M1 to M7 and V1 to V6 (M1 only where pins are reached);
+                                      M8, M9, every cell and the supply nets unchanged
+spare flop's clock                    ``clknet_leaf_5_clk_local_west_3_net``, 29 sinks
+                                      before (the fullest leaf has 32), its buffer 0.7 um
+                                      away
+===================================== ========================================================
+
+The rebuilt paths' worst slack, against the same endpoints in the base
+(the flow's extraction, one corner a session):
+
+======================================= ==================== ====================
+endpoint                                SS setup (base)      FF hold (base)
+======================================= ==================== ====================
+``u_bcast.west_error_valid/D``          +89.6 ps (+273.7)    +85.0 ps (+66.8)
+``u_ring.u_core.ack_rdata[3]/D``        +47.0 ps (+185.0)    +84.8 ps (+39.0)
+spare flop's D (base: ``rx_overload``)  +70.6 ps (+319.5)    +87.6 ps (+48.8)
+paths from the spare flop               +271.5 ps (+559.3)   +99.2 ps (+46.5)
+======================================= ==================== ====================
+
+Each rebuilt path meets setup by at least 47 ps at SS, through cones of
+three-input and AND-OR gates spread over the west end's groups, which is
+what review finding R24 asked to be shown. The design's worst slack is
+that of the base in both sessions.
+
+On the first 1.3 top the same rehearsal fell short at 30 um: four groups
+stood within reach, and the cones needed seven AO22, seven NOR3 and six
+OA211 gates among others. At 45 um it took 43 spares from six groups and
+used up six of the gate masters there. The plan therefore gives the west
+end seven groups (commit ``3133cd7``). ``make rehearsal-bad`` showed both
+failure exits of the scripts: with every spare flop taken, the mapping
+stopped with ``rehearsal: no free SDFHx1_ASAP7_75t_R spare within 30 um of
+18.1 117.5 for u_ring.rx_overload$_SDFFE_PP0P_``, and the change applied a
+second time stopped with ``rehearsal: spare spare_g05_nor3 is in use``.
+The exit for routing violations left was not seen failing, and the DRT-1231
+retry never ran.
+
+``make rehearsal-signoff`` on the 3133cd7 layout passed equivalence (every
+register proved), frozen base layers, routing, slack, electrical, corners,
+parasitics, constrained, exceptions and sdc, and failed clocks on the
+base's own port skew (``u_summer.gen_column[2].stage_q[0]``, 50.2 ps
+against 45.5), a chain that the stitching started on a gated flop; commit
+``31da65d`` starts such chains on an ungated flop.
+
+On the layout of ``5d9b025`` the same scripts used 40 spares and routed
+cleanly, but the rebuilt read-out into ``u_ring.u_core.ack_rdata[3]``
+missed setup by 451.7 ps at SS (the base +193.3 ps). Its mapping takes
+lane 3's gate state, which the TOP_STATUS and lane-state read-out needs,
+from ``_22680_``, an INVx1 beside lane gate 3 at column 3, the only copy
+of that function that it finds, and hangs a 380 um wire on it (97.8 fF,
+1.27 ns of slew). Sign-off found the same: equivalence passed, slack and
+electrical failed on that net. Preferring the polarity whose nearest copy
+lies nearer the endpoints found no nearer copy and was not kept. The
+rebuild has to end at a net of the read-out near the ring node instead of
+lane 3's gate state; until it does, the rehearsal does not pass on the
+1.3 layout.
