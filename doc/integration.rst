@@ -619,13 +619,17 @@ free at the release.
 =================== ======== ======== ===============================================
 level               groups   cells    where
 =================== ======== ======== ===============================================
-each lane           13       221      over the core; every row sample within 27.9 um
-                                      of a group (25 um planned, which the fixed
-                                      outline of the lane cannot hold)
+each lane           13       221      over the core; every cell of the lane within
+                                      29.3 um of a group (25 um planned, which the
+                                      fixed outline of the lane cannot hold)
 top                 26       442      along the spine, seven in the west end and
                                       west strip, and 6 groups in the clk_tx region;
-                                      every row sample within 24.3 um of a group
+                                      every cell of the top within 25.0 um of a group
 =================== ======== ======== ===============================================
+
+The counts and distances are those of the development build of commit
+``5d9b025`` (run record Release 1.3), measured on the placed layouts; the
+release run will state its own.
 
 Each lane's ring node has at least eight spare flops within 25 um, and its
 delay loop and NLMS control at least four. At the top the ring node has at

@@ -101,6 +101,8 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 27 top   712c0f1  record 1.2    whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
 28 lane  3419194  release 1.2   whole      +26.2      0          +10.0  0         0      5,225     61.0%    102.0 x 88.6
 28 top   3419194  release 1.2   whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
+29 lane  5d9b025  spares 1.3    whole      +33.0      0          +9.5   0         0      5,279     61.6%    102.0 x 88.6
+29 top   5d9b025  spares 1.3    routed     -7.2       -7.7       +15.1  7         0      4,385     65.4%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -181,11 +183,18 @@ is release 1.2 signed off in one piece: one ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone of commit 3419194, after the
 top's record was renewed in full, which passed every check of both whole
 runs and every own check (both DEFs identical to those of a rebuild of
-2406cd6).
+2406cd6). Run 29 is the development whole run of release 1.3, a ``make
+signoff`` without the release bars on the build of commit 5d9b025, with
+spare cells at both levels: the lane's row is its sign-off, and the top's
+row the flow's routed figures, since its sign-off had not ended when this
+table was written (release_1_3).
 
 Records
 -------
 
+* ``release_1_3.rst``: release 1.3 in development, its expected figures,
+  the findings of the development builds and their fixes, the metal-only
+  rehearsal on two layouts, and the development whole run.
 * ``release_1_2.rst``: release 1.2, its expected and measured figures, the
   idle power by unit before and after, the clk_tx tree and the hold
   padding, the new gates, the renewed record of the top, the excepted

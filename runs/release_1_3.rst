@@ -179,3 +179,74 @@ lies nearer the endpoints found no nearer copy and was not kept. The
 rebuild has to end at a net of the read-out near the ring node instead of
 lane 3's gate state; until it does, the rehearsal does not pass on the
 1.3 layout.
+
+Development whole run
+---------------------
+
+One ``make signoff`` (without the release bars) ran on the build of
+commit ``5d9b025`` from 17:32 UTC, with CI's clean-clone run beside it for
+part of the time. It is a development run, not the release run: the
+release run, from a clean clone with an empty build folder, has not been
+made.
+
+The lane gave SIGNOFF PASS (29 checks, 4,371 s; excerpt
+``runs/excerpts/pcc_lane_signoff_10.txt``). The top's sign-off and the own
+checks gave:
+
+===================================== =============== ================= =============================
+figure                                release 1.2     goal of 1.3       development run of 1.3
+===================================== =============== ================= =============================
+spare groups, lane                    none            as planned        13 (221 cells, 28.1 um2)
+spare groups, top                     none            as planned        26 (442 cells, 56.1 um2), 6
+                                                                        in the clk_tx region
+reach over the row samples, top       none            30 um             24.3 um, met
+reach over the row samples, lane      none            25 um             27.9 um (30.9 um with the
+                                                                        margin), a shortfall
+utilization at the start, lane        57.7%           58%               57.65% without, 57.98% with
+utilization at the start, top         51.9%           52%               51.10% without, 51.92% with
+setup, lane (sign-off, SS)            +26.2 ps        met               +33.0 ps
+hold, lane (sign-off, FF)             +10.0 ps        met               +9.5 ps
+lane power (sign-off)                 21.0 mW                           21.057 mW
+lane cell area (sign-off)             5,225 um2                         5,279.2 um2
+flat timing, SS func                  +19.5 ps        no negative slack -0.5 ps, missed
+flat timing, FF func hold             +13.7 ps        no negative slack +13.5 ps
+clk_core insertion, flat, SS          544.5 ps        at most 595 ps    554.1 ps
+clk_core skew, flat, SS               88.2 ps         at most 100 ps    98.0 ps
+lane-gate arrival spread              7.5 ps          within 30 ps      10.2 ps
+SLVT share, top's own / chip          11.2% / 10.3%   at most 32%       7.6% / 10.9%
+idle-to-full ratio                    3.72%           at most 15%       3.76%
+top's own idle power (TT)             6.058 mW        at most 8.0 mW    6.109 mW
+standard cells, full load (TT)        185.385 mW      at most 187.239   186.492 mW (+0.6%)
+SRAMs, idle and full (estimate)       1.031, 6.051 mW reported          1.031, 6.052 mW
+reference bus hold padding            453 cells       at most 557       719 cells, missed
+top's own cell area (own count)       4,315.5 um2     at most 4,540.97  4,384.8 um2
+===================================== =============== ================= =============================
+
+The spare checks (``make check-spares-lane`` and ``check-spares-top``, on
+the lane's placed database and the top's database with the chains) found
+no fault, and each bad case failed as intended:
+
+================================ ========================================= =========================================
+item                             lane                                      top
+================================ ========================================= =========================================
+groups, cells                    13, 221                                   26, 442
+farthest cell of own logic       29.3 um (held to the stage's 30.9 um)     25.0 um (30 um)
+clusters, spare flops / needed   ring node 8/8, delay loop 8/4, NLMS       ring node 14/8, west end 14/14, column
+                                 control 4/4                               taps 6/4, 4/4, 4/4, 4/4, step 4/4
+tied inputs, open outputs        507, 195                                  1,014, 390
+dont_touch                       195 gates, 26 flops free                  390 gates, 52 flops free
+clk_tx region                                                              6 groups in its group, 20 outside
+chains traced, no spare on one   5,196 flops                               6,344 flops
+revision byte                                                              0x02 from 8 tie pairs, 0.7 um apart at
+                                                                           most, 1.1 um from their loads
+================================ ========================================= =========================================
+
+Two goals of the specification's targets were missed in this run. Flat
+timing at SS misses by 0.5 ps on ``u_summer.gen_column[1].stage_q[0]`` to
+``u_summer.pair_q[0][18]``, the summer's pair stage, whose capture clock
+comes from the spine gate's tree and whose D pin carries hold buffers
+against the fast corner (sign-off's own extraction passes every slack
+item of the top). The reference bus takes 719 hold buffers against the
+goal of 557 (release 1.2: 453); the route step's hold repair inserted 2,477
+buffers in all and the routed ECO 714. Neither cause is yet traced to the
+spares, and both stay open for the release run.
