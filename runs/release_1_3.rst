@@ -241,6 +241,19 @@ revision byte                                                              0x02 
                                                                            most, 1.1 um from their loads
 ================================ ========================================= =========================================
 
+The top's sign-off had not ended when this record was written (19:43 UTC;
+excerpt ``runs/excerpts/tusker_pcc_signoff_8.txt``). Of its checks so far,
+lock, placement, grid, size, design, structure, electrical, parasitics,
+slack, corners, rtl, equiv, crossings (13 items, with the ring reset's
+stages off the segment ends), bench, macros, lvs, coverage, sdc, power,
+gatesim and ir passed, and clocks failed on one port register:
+``u_fifo.rd_data[119]`` is clocked 46.8 ps after the port registers' mean
+at SS, against 45.5 ps, one of the FIFO's read registers in the rows
+beside the clk_tx region. drc, mutants, faults, goals, levels and record
+were not seen. The record is expected to fail until ``runs/signoff.csv``
+is renewed from the 1.3 layout, since it still holds release 1.2's
+figures.
+
 Two goals of the specification's targets were missed in this run. Flat
 timing at SS misses by 0.5 ps on ``u_summer.gen_column[1].stage_q[0]`` to
 ``u_summer.pair_q[0][18]``, the summer's pair stage, whose capture clock
@@ -248,5 +261,6 @@ comes from the spine gate's tree and whose D pin carries hold buffers
 against the fast corner (sign-off's own extraction passes every slack
 item of the top). The reference bus takes 719 hold buffers against the
 goal of 557 (release 1.2: 453); the route step's hold repair inserted 2,477
-buffers in all and the routed ECO 714. Neither cause is yet traced to the
-spares, and both stay open for the release run.
+buffers in all and the routed ECO 714. Neither cause, nor that of the port
+skew above, is yet traced to the spares, and all three stay open for the
+release run.
