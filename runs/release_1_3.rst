@@ -245,8 +245,8 @@ The top's sign-off had not ended when this record was written (19:43 UTC;
 excerpt ``runs/excerpts/tusker_pcc_signoff_8.txt``). Of its checks so far,
 lock, placement, grid, size, design, structure, electrical, parasitics,
 slack, corners, rtl, equiv, crossings (13 items, with the ring reset's
-stages off the segment ends), bench, macros, lvs, coverage, sdc, power,
-gatesim and ir passed, and clocks failed on one port register:
+stages off the segment ends), bench, macros, lvs, coverage, routing,
+exceptions, constrained, sdc, power, gatesim and ir passed, and clocks failed on one port register:
 ``u_fifo.rd_data[119]`` is clocked 46.8 ps after the port registers' mean
 at SS, against 45.5 ps, one of the FIFO's read registers in the rows
 beside the clk_tx region. drc, mutants, faults, goals, levels and record
