@@ -246,13 +246,13 @@ excerpt ``runs/excerpts/tusker_pcc_signoff_8.txt``). Of its checks so far,
 lock, placement, grid, size, design, structure, electrical, parasitics,
 slack, corners, rtl, equiv, crossings (13 items, with the ring reset's
 stages off the segment ends), bench, macros, lvs, coverage, routing,
-exceptions, constrained, sdc, power, gatesim and ir passed, and clocks failed on one port register:
-``u_fifo.rd_data[119]`` is clocked 46.8 ps after the port registers' mean
-at SS, against 45.5 ps, one of the FIFO's read registers in the rows
-beside the clk_tx region. drc, mutants, faults, goals, levels and record
-were not seen. The record is expected to fail until ``runs/signoff.csv``
-is renewed from the 1.3 layout, since it still holds release 1.2's
-figures.
+exceptions, constrained, sdc, power, gatesim and ir passed, and clocks
+failed on one port register: ``u_fifo.rd_data[119]`` is clocked 46.8 ps
+after the port registers' mean at SS, against 45.5 ps, one of the FIFO's
+read registers in the rows beside the clk_tx region. drc, mutants, faults,
+goals, levels and record were not seen. The record is expected to fail
+until ``runs/signoff.csv`` is renewed from the 1.3 layout, since it still
+holds release 1.2's figures.
 
 Two goals of the specification's targets were missed in this run. Flat
 timing at SS misses by 0.5 ps on ``u_summer.gen_column[1].stage_q[0]`` to
