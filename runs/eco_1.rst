@@ -115,6 +115,36 @@ are from ``signoff run --only frozen,equiv,structure,placement,routing``
 and ``--only timing`` on the ECO's output, and the flat figures from
 ``make flat-timing`` in the patched copy.
 
+Path lines read again
+---------------------
+
+The script's ``eco path`` lines took the first path that
+``find_timing_paths -to`` returned for each pin. Unsorted, that command
+returns the worst path of each path group in turn, and the path delay group
+comes before the clocks. A register that ``rst_core_n`` reaches as well as
+a clk_core register (the reset's ``set_max_delay -ignore_clock_latency``
+puts its paths in the path delay group) therefore gave the reset's path.
+The script now sorts each pin's paths by slack.
+
+The lines were read again, sorted, on the ECO database of a rebuild of
+release 1.1, whose ECO report has the same lines as the one quoted above.
+The setup figures of two pins, which the report printed but this record
+does not quote, were too high:
+
+===================================== ======== ============ ===========
+pin                                   corner   ECO script   worst path
+===================================== ======== ============ ===========
+``u_bcast.west_error_valid`` D        SS       +330.6 ps    +264.3 ps
+``u_bcast.west_error_valid`` D        FF       +553.4 ps    +508.2 ps
+``u_ring.rx_overload`` D              SS       +358.2 ps    +296.1 ps
+``u_ring.rx_overload`` D              FF       +575.8 ps    +535.3 ps
+===================================== ======== ============ ===========
+
+Every hold figure, the lines of the three ``ack_rdata`` pins, the final WNS
+lines and the +60.8 ps of the worst new path are unchanged, so no figure of
+the table above and no decision of the run is affected. Release 1.1 stays as
+built.
+
 Not checked in this run: the ECO script's own failure exits were not shown
 to fail on a bad input. The cone comparison was seen to fail, with exit 1,
 when given the 1.0 netlist as both inputs.

@@ -629,11 +629,13 @@ foreach corner {slow fast} {
         incr failing
     }
 }
+# Each pin's paths are sorted by slack, because unsorted they come group by
+# group and a pin that a reset port also reaches gave its path delay path first.
 foreach connect $eco_connects {
     set pin [string map {[ \\[ ] \\]} [lindex $connect 0]]/[lindex $connect 1]
     foreach corner {slow fast} {
-        set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -to [get_pins $pin]] 0] slack]
-        set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $pin]] 0] slack]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -to [get_pins $pin] -sort_by_slack] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $pin] -sort_by_slack] 0] slack]
         note [format "eco path $corner: %s setup %.1f ps, hold %.1f ps" $pin $setup $hold]
     }
 }

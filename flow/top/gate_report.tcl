@@ -26,7 +26,9 @@ proc late_arrival {pin corner} {
 }
 
 proc enable_slack {pin delay corner} {
-    set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0]
+    # Unsorted, the paths come group by group, and an enable that a reset
+    # port also reaches gave its path delay group's path first.
+    set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner -sort_by_slack] 0]
     if {$path eq ""} {
         error "gate report: the enable at [get_full_name $pin] is not timed"
     }
