@@ -21,7 +21,9 @@ estimate_parasitics -placement
 # The reset pins' bounds run from the pin through the scan bypass into the
 # reset terms of the registers, which synthesis may merge deep into a cone,
 # as in the step normalizer of release 1.3; a second round of repair closes
-# what the first leaves.
+# what the first leaves. Case analysis on test_mode does not cut them,
+# because synthesis builds each bypass as one OA222 whose redundant third
+# term also reads the pin.
 if {[sta::worst_slack -max] < 0.0} {
     repair_timing -setup
     detailed_placement
