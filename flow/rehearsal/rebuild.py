@@ -15,6 +15,8 @@ MASK = cones.MASK
 CUT_SIZE = 5
 CUTS_KEPT = 40
 CONE_LIMIT = 400
+# allowance in um for the distance from a cell's origin in the DEF to its pins
+CELL_MARGIN = 3.0
 # a spare's stage at SS, for the leaves' arrivals
 STAGE_PS = 80.0
 SPARE = re.compile(r"^(spare_g\d+)_(\w+)$")
@@ -692,8 +694,11 @@ def main():
             fail(f"register {inst} not found in the layout")
 
     # layout nets that the cones may use
-    # Only a net whose values the base also has is taken, so that every
-    # gate of the change itself is built again from spares.
+    # A net whose values the base also has is taken anywhere. A net of the
+    # layout that the base lacks is taken only where it reads nothing beyond
+    # what the changed register reads in the base (the read-out's other
+    # terms and stages, for example), so that every gate of the change
+    # itself is built again from spares.
     base_sim = simulations["base"]
     base_values = set()
     for net in base.driver:
@@ -703,15 +708,19 @@ def main():
             base_values.add(base_sim.value(port))
     layout_sim = simulations["layout"]
     classes = {}
+    layout_only = {}
     for net, (inst, _) in layout.driver.items():
         master = layout.insts[inst][0]
         if master.startswith(("TIE", "FILLER", "TAPCELL")) or SPARE.match(inst):
             continue
         value = layout_sim.value(net)
         ones = bin(value).count("1")
-        if ones < cones.MIN_ONES or cones.VECTORS - ones < cones.MIN_ONES or value not in base_values:
+        if ones < cones.MIN_ONES or cones.VECTORS - ones < cones.MIN_ONES:
             continue
-        classes.setdefault(value, []).append(net)
+        if value in base_values:
+            classes.setdefault(value, []).append(net)
+        else:
+            layout_only.setdefault(value, []).append(net)
     for port, kind in layout.ports.items():
         if kind == "input" and port not in held:
             value = layout_sim.value(port)
@@ -740,6 +749,53 @@ def main():
                 class_value[key] = candidate
                 print(f"leaf: {key} {'inverted ' if sign else ''}{' '.join(classes[candidate][:4])}")
                 return graph.leaf(key, candidate) | sign
+        return None
+
+    # registers, macros and input ports that a net reads
+    def support(netlist, net, memo):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if current in netlist.aliases:
+                inputs = [netlist.aliases[current]]
+                own = set()
+            elif current in netlist.ports and netlist.ports[current] == "input":
+                inputs, own = [], {current}
+            elif current not in netlist.driver:
+                inputs, own = [], set()
+            else:
+                inst, _ = netlist.driver[current]
+                master, connections = netlist.insts[inst]
+                if netlist.is_state(master):
+                    inputs, own = [], {inst}
+                else:
+                    inputs = [connections[pin] for pin in netlist.cells[master]["inputs"] if pin in connections]
+                    own = set()
+            missing = [item for item in inputs if item not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            memo[current] = frozenset(own.union(*(memo[item] for item in inputs)))
+        return memo[net]
+
+    base_memo = {}
+    changed_memo = {}
+    base_reads = [frozenset()]
+
+    def keep(net, value):
+        for candidate, sign in ((value, 0), (value ^ MASK, 1)):
+            if candidate not in layout_only or not support(changed, net, changed_memo) <= base_reads[0]:
+                continue
+            classes[candidate] = layout_only.pop(candidate)
+            key = class_id.setdefault(candidate, f"class_{len(class_id)}")
+            class_value[key] = candidate
+            print(f"kept: {key} {'inverted ' if sign else ''}{' '.join(classes[candidate][:4])}, "
+                  f"which reads only what the register reads in the base")
+            return graph.leaf(key, candidate) | sign
         return None
 
     changed_sim = simulations["changed"]
@@ -772,6 +828,8 @@ def main():
             literals[net] = graph.leaf(f"net:{layout_net}", value)
             return literals[net]
         literal = reuse(value)
+        if literal is None:
+            literal = keep(net, value)
         if literal is not None:
             literals[net] = literal
             return literal
@@ -797,18 +855,10 @@ def main():
     sys.setrecursionlimit(20000)
     roots = []
     for key, kind in differing:
+        base_reads[0] = support(base, old_points[key], base_memo) if kind == "changed" else frozenset()
         roots.append(signal(new_points[key]))
     print(f"cones: {len(differing)} endpoints, {count[0]} gates of the changed netlist, "
           f"{len(graph.leaves)} leaves, {sum(1 for node in graph.nodes if node[0] == 'and')} and-nodes")
-
-    # leaves whose complement the layout also has
-    complement_of = {}
-    for key in list(graph.leaves):
-        if key in class_value and (class_value[key] ^ MASK) in classes:
-            other = class_value[key] ^ MASK
-            name = class_id.setdefault(other, f"class_{len(class_id)}")
-            class_value[name] = other
-            complement_of[key] = name
 
     # spares of the layout that are free: every input on its group's ties,
     # the output open
@@ -834,14 +884,22 @@ def main():
     print("spares free: " + ", ".join(f"{master.split('_')[0]} {len(items)}" for master, items in sorted(free.items()))
           + f"; {taken} in use")
 
-    def place_of_net(net):
-        if net in layout.driver:
-            inst = layout.driver[net][0]
-            if inst in places:
-                return places[inst]
+    # A connection is measured to the nearest pin of the net, where the
+    # router joins it.
+    def pins_of_net(net):
+        points = [places[inst] for inst, _ in [layout.driver.get(net, (None, None))] + layout.loads.get(net, [])
+                  if inst in places]
         if net in ports:
-            return ports[net]
-        fail(f"layout net {net} has no placed driver")
+            points.append(ports[net])
+        if not points:
+            fail(f"layout net {net} has no placed pin")
+        return points
+
+    def reach_of(net, here):
+        return min(distance(point, here) for point in pins_of_net(net))
+
+    def nearest(nets, here):
+        return min(nets, key=lambda net: reach_of(net, here))
 
     def leaf_nets(key):
         if key.startswith("net:"):
@@ -857,7 +915,11 @@ def main():
             fail(f"register {inst} has no place in the DEF")
         endpoint_places[key] = places[inst]
     points = list(endpoint_places.values())
-    points += [place_of_net(leaf_nets(key)[0]) for key in graph.leaves if not key.startswith("flop:")]
+    middle = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    for key in graph.leaves:
+        if not key.startswith("flop:"):
+            net = nearest(leaf_nets(key), middle)
+            points.append(min(pins_of_net(net), key=lambda point: distance(point, middle)))
     centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
     nearby = {master: [item for item in items if distance(item[2], centre) <= args.reach]
               for master, items in free.items()}
@@ -883,15 +945,31 @@ def main():
     for key in graph.leaves:
         if key.startswith("flop:"):
             continue
-        known = [arrivals[net] for net in leaf_nets(key) if net in arrivals]
+        net = nearest(leaf_nets(key), centre)
+        known = [arrivals[net]] if net in arrivals else [arrivals[other] for other in leaf_nets(key) if other in arrivals]
         if known:
             leaf_arrival[key] = min(known)
     earliest = min(leaf_arrival.values(), default=0.0)
     late_by_key = {key: (value - earliest) / STAGE_PS for key, value in leaf_arrival.items()}
     if arrivals:
         latest = sorted(leaf_arrival.items(), key=lambda item: -item[1])[:3]
-        print("arrivals: latest leaves " + ", ".join(f"{leaf_nets(key)[0]} {value:.0f} ps" for key, value in latest)
+        print("arrivals: latest leaves " + ", ".join(f"{nearest(leaf_nets(key), centre)} {value:.0f} ps"
+                                                      for key, value in latest)
               + f", earliest {earliest:.0f} ps")
+
+    # leaves whose complement the layout also has within reach; a far
+    # complement costs more than a spare inverter
+    complement_of = {}
+    for key in list(graph.leaves):
+        if key in class_value and (class_value[key] ^ MASK) in classes:
+            other = class_value[key] ^ MASK
+            far = min(reach_of(net, centre) for net in classes[other])
+            if far > args.reach:
+                print(f"complement: {classes[other][0]} of {leaf_nets(key)[0]} not taken, {far:.1f} um from the centre")
+                continue
+            name = class_id.setdefault(other, f"class_{len(class_id)}")
+            class_value[name] = other
+            complement_of[key] = name
 
     library = spare_library(cells)
     clusters = []
@@ -972,16 +1050,19 @@ def main():
     target = [centre for _ in gates]
     spot = [None for _ in gates]
 
+    def links(index, here):
+        points = []
+        for kind, item in fixed[index]:
+            if kind == "point":
+                points.append(item)
+            else:
+                points.append(min((point for net in item for point in pins_of_net(net)),
+                                  key=lambda point: distance(point, here)))
+        return points + [spot[other] or target[other] for other in neighbours[index]]
+
     def retarget():
         for index in range(len(gates)):
-            here = spot[index] or target[index]
-            points = []
-            for kind, item in fixed[index]:
-                if kind == "point":
-                    points.append(item)
-                else:
-                    points.append(min((place_of_net(net) for net in item), key=lambda point: distance(point, here)))
-            points += [spot[other] or target[other] for other in neighbours[index]]
+            points = links(index, spot[index] or target[index])
             if points:
                 target[index] = (sum(point[0] for point in points) / len(points),
                                  sum(point[1] for point in points) / len(points))
@@ -989,13 +1070,18 @@ def main():
     for _ in range(30):
         retarget()
 
-    # each master's cells take its spares by least total distance
+    # each master's cells take its spares by least total distance, and a
+    # connection past the reach less the cells' width costs ten times over
+    def cost_of(index, here):
+        over = sum(max(0.0, distance(here, point) - args.reach + CELL_MARGIN) for point in links(index, here))
+        return distance(here, target[index]) + 10.0 * over
+
     assigned = [None for _ in gates]
     for _ in range(6):
-        for master in {gate["master"] for gate in gates}:
+        for master in sorted({gate["master"] for gate in gates}):
             members = [index for index, gate in enumerate(gates) if gate["master"] == master]
             options = nearby[master]
-            cost = [[distance(item[2], target[index]) for item in options] for index in members]
+            cost = [[cost_of(index, item[2]) for item in options] for index in members]
             for index, column in zip(members, assignment(cost)):
                 assigned[index] = options[column]
                 spot[index] = options[column][2]
@@ -1012,7 +1098,7 @@ def main():
         item = source_point(item)
         if item[0] == "gate":
             return ("new", names[item[1]])
-        return ("net", min(item[1], key=lambda net: distance(place_of_net(net), here)))
+        return ("net", nearest(item[1], here))
 
     demand = {}
     for gate in gates:
@@ -1023,8 +1109,10 @@ def main():
     print(f"mapped: {len(gates)} spares, {depth} cells deep: "
           + ", ".join(f"{master.split('_')[0]} {number}" for master, number in sorted(demand.items())))
     worst = max(distance(choice[2], target[index]) for index, choice in enumerate(assigned))
+    longest = max(distance(spot[index], point) for index in range(len(gates)) for point in links(index, spot[index]))
     print(f"assigned: groups {' '.join(sorted({choice[1] for choice in assigned}))}, each spare within "
-          f"{args.reach:.0f} um of the cones' centre and at most {worst:.1f} um from its pins' centre")
+          f"{args.reach:.0f} um of the cones' centre and at most {worst:.1f} um from its pins' centre; "
+          f"longest connection {longest:.1f} um")
 
     def word(text):
         return "{" + text + "}"

@@ -48,7 +48,7 @@ define rehearsal_cones_step
 	mkdir -p $(REHEARSAL_TOP)
 	$(rehearsal_arrivals_step)
 	$(call rehearsal_cones,$(REHEARSAL_FROM)/final.v,$(REHEARSAL_TOP)) || (tail -3 $(REHEARSAL_TOP)/cones.log; exit 1)
-	grep -E '^(endpoint|cones|spares|arrivals|structure|mapping|mapped|assigned)' $(REHEARSAL_TOP)/cones.log
+	grep -E '^(endpoint|kept|cones|spares|arrivals|complement|structure|mapping|mapped|assigned)' $(REHEARSAL_TOP)/cones.log
 endef
 
 # the change on a copy of the routed database, routed incrementally
