@@ -85,6 +85,7 @@ proc hold_spare {inst group flag} {
 # spares
 set used {}
 set spare_flops {}
+set loads {}
 foreach cell $rehearsal_cells {
     lassign $cell name master replaced pins
     set inst [$block findInst $name]
@@ -125,6 +126,9 @@ foreach cell $rehearsal_cells {
         $iterm connect $net
         $net setDoNotTouch $kept
         touch $net
+        if {$kind ne "tie" && [$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
     }
     hold_spare $inst $group 1
     lappend used $inst
@@ -149,6 +153,7 @@ foreach connect $rehearsal_connects {
     set net [patch_net {*}$reference {}]
     $iterm connect $net
     touch $net
+    lappend loads $iterm
     note "rehearsal endpoint: $name/$pin to [$net getName]"
 }
 
@@ -241,6 +246,7 @@ foreach item $spare_flops {
     $clock connect $net
     hold_spare $flop $group 1
     touch $net
+    lappend loads $clock
     note [format "rehearsal clock: %s on %s (buffer %s, %d sinks before, %.1f um away; fullest leaf %d)" \
         [$flop getName] [$net getName] [$driver getName] $sinks [expr {$distance / 1000.0}] $fullest]
 
@@ -249,22 +255,73 @@ foreach item $spare_flops {
     if {$old eq "NULL"} {
         stop "register $replaced not found"
     }
-    set loads {}
+    set reached {}
     foreach iterm [$old getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             foreach load [[$iterm getNet] getITerms] {
                 if {[$load isInputSignal]} {
-                    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                    lappend reached "[[$load getInst] getName]/[[$load getMTerm] getName]"
                 }
             }
         }
     }
-    note "rehearsal flop: [$flop getName] stands in for $replaced, whose output still reaches [join $loads {, }]"
+    note "rehearsal flop: [$flop getName] stands in for $replaced, whose output still reaches [join $reached {, }]"
 }
 
 foreach inst $used {
     note "rehearsal spare: [$inst getName] [[$inst getMaster] getName]"
 }
+
+# reach of the new connections
+# Every pin that the change connects must lie within the spare plan's reach
+# of another pin of its net, where the router joins it, or the change hangs
+# a long wire on a driver that was not sized for it.
+set reach $::env(REHEARSAL_REACH)
+if {![string is double -strict $reach] || $reach <= 0} {
+    stop "REHEARSAL_REACH is not a distance: '$reach'"
+}
+set dbu [$block getDbUnitsPerMicron]
+set longest 0.0
+set beyond 0
+foreach iterm $loads {
+    set net [$iterm getNet]
+    lassign [inst_center [$iterm getInst]] lx ly
+    set shortest ""
+    foreach other [$net getITerms] {
+        if {$other eq $iterm || [$other getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [inst_center [$other getInst]] ox oy
+        set length [expr {(abs($ox - $lx) + abs($oy - $ly)) / double($dbu)}]
+        if {$shortest eq "" || $length < $shortest} {
+            set shortest $length
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set ox [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set oy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set length [expr {(abs($ox - $lx) + abs($oy - $ly)) / double($dbu)}]
+        if {$shortest eq "" || $length < $shortest} {
+            set shortest $length
+        }
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$shortest eq ""} {
+        stop "net [$net getName] has no pin but $pin"
+    }
+    set longest [expr {max($longest, $shortest)}]
+    if {$shortest > $reach} {
+        puts [format "rehearsal: net %s reaches %s over %.1f um from its nearest pin, beyond the reach of %s um" \
+            [$net getName] $pin $shortest $reach]
+        incr beyond
+    }
+}
+if {$beyond > 0} {
+    stop "$beyond new connections beyond the reach of $reach um"
+}
+note [format "rehearsal connections: %d, the longest %.1f um from its net's nearest pin (reach %s um)" \
+    [llength $loads] $longest $reach]
 
 # routes of the touched nets
 set destroyed 0

@@ -11,8 +11,9 @@ REHEARSAL_SRC := $(REHEARSAL)/src
 REHEARSAL_BASE := $(REHEARSAL)/synth/tusker_pcc.v
 REHEARSAL_TOP := $(REHEARSAL)/top
 REHEARSAL_RTL := $(REHEARSAL_SRC)/rtl/common $(REHEARSAL_SRC)/rtl/lane $(REHEARSAL_SRC)/rtl/top
-# spares are taken within the top's reach of the cones' centre
-REHEARSAL_REACH ?= 30
+# the spare plan's reach at the top: spares are taken within it of the
+# cones' centre, and every new connection within it of its net
+REHEARSAL_REACH ?= $(shell sed -n 's/^set spare_reach(top) *\([0-9.]*\).*/\1/p' flow/spares/plan.tcl)
 
 .PHONY: rehearsal rehearsal-src rehearsal-synth rehearsal-cones rehearsal-top rehearsal-layers rehearsal-timing \
 	rehearsal-gds rehearsal-signoff rehearsal-bad
@@ -54,9 +55,9 @@ endef
 # the change on a copy of the routed database, routed incrementally
 define rehearsal_top_step
 	$(call top_step,flow/rehearsal/rebuild.tcl,$(REHEARSAL_TOP)/rebuild.log,TOP_BUILD=$(REHEARSAL_TOP) \
-		REHEARSAL_FROM=$(REHEARSAL_FROM) REHEARSAL_PATCH=$(REHEARSAL_TOP)/patch.tcl \
+		REHEARSAL_FROM=$(REHEARSAL_FROM) REHEARSAL_PATCH=$(REHEARSAL_TOP)/patch.tcl REHEARSAL_REACH=$(REHEARSAL_REACH) \
 		SRAM_LEF=$(REHEARSAL_FROM)/fakeram_256x128.lef)
-	grep -E '^rehearsal (endpoint|clock|flop|nets|detailed|finish|figures|final)' $(REHEARSAL_TOP)/rebuild.log
+	grep -E '^rehearsal (endpoint|clock|flop|connections|nets|detailed|finish|figures|final)' $(REHEARSAL_TOP)/rebuild.log
 endef
 
 # cells, supply nets and wiring by layer against the routed top
@@ -121,8 +122,9 @@ rehearsal-signoff:
 
 # After make rehearsal, the cone mapping must fail on a copy of the layout's
 # netlist whose spare flops all drive a net, with no spare flop left for the
-# sticky flag, and the change on the database must fail on the changed
-# layout, whose spares it has already used.
+# sticky flag. The change on the database must fail on the changed layout,
+# whose spares it has already used, and with a reach of 1 um, which the
+# change's connections pass.
 REHEARSAL_BAD := $(REHEARSAL)/bad
 rehearsal-bad:
 	mkdir -p $(REHEARSAL_BAD)
@@ -132,6 +134,11 @@ rehearsal-bad:
 	! $(call rehearsal_cones,$(REHEARSAL_BAD)/final.v,$(REHEARSAL_BAD))
 	grep '^rehearsal: no free SDFHx1_ASAP7_75t_R spare within' $(REHEARSAL_BAD)/cones.log
 	$(call top_step_fails,flow/rehearsal/rebuild.tcl,$(REHEARSAL_BAD)/rebuild.log,TOP_BUILD=$(REHEARSAL_BAD) \
-		REHEARSAL_FROM=$(REHEARSAL_TOP) REHEARSAL_PATCH=$(REHEARSAL_TOP)/patch.tcl \
+		REHEARSAL_FROM=$(REHEARSAL_TOP) REHEARSAL_PATCH=$(REHEARSAL_TOP)/patch.tcl REHEARSAL_REACH=$(REHEARSAL_REACH) \
 		SRAM_LEF=$(REHEARSAL_FROM)/fakeram_256x128.lef)
 	grep -E '^rehearsal: spare spare_g[0-9]+_[a-z0-9_]+ is in use' $(REHEARSAL_BAD)/rebuild.log
+	$(call top_step_fails,flow/rehearsal/rebuild.tcl,$(REHEARSAL_BAD)/reach.log,TOP_BUILD=$(REHEARSAL_BAD) \
+		REHEARSAL_FROM=$(REHEARSAL_FROM) REHEARSAL_PATCH=$(REHEARSAL_TOP)/patch.tcl REHEARSAL_REACH=1 \
+		SRAM_LEF=$(REHEARSAL_FROM)/fakeram_256x128.lef)
+	grep -m 3 -E '^rehearsal: net \S+ reaches \S+ over [0-9.]+ um from its nearest pin' $(REHEARSAL_BAD)/reach.log
+	grep -E '^rehearsal: [0-9]+ new connections beyond the reach of 1 um' $(REHEARSAL_BAD)/reach.log
