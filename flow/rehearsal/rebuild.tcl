@@ -336,25 +336,13 @@ dict for {name flag} $touched {
 note "rehearsal nets touched: [dict size $touched], wires removed from $destroyed"
 global_route -end_incremental
 
-# An incremental detailed route can stop on a pin without an access point
-# (DRT-1231) on a net that was not touched. That net's wire is removed too
-# and the route run again.
-set rounds 0
-while {[catch {detailed_route -output_drc $rehearsal_reports/route_drc.rpt -bottom_routing_layer M2 \
+file delete $rehearsal_reports/route_drc.rpt
+if {[catch {detailed_route -output_drc $rehearsal_reports/route_drc.rpt -bottom_routing_layer M2 \
         -top_routing_layer M7} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin] || [incr rounds] > 3} {
-        stop "detailed route stopped: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        stop "detailed route stopped on pin $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] 1
-    note "rehearsal detailed route: pin $pin without access point, wire of [$net getName] removed and route run again"
+    stop "detailed route stopped: $message"
+}
+if {![file exists $rehearsal_reports/route_drc.rpt]} {
+    stop "the router wrote no violation report"
 }
 set violations [report_entries $rehearsal_reports/route_drc.rpt]
 note "rehearsal detailed route: $violations violations left"
@@ -412,6 +400,10 @@ foreach net [$block getNets] {
 }
 note "rehearsal figures: [llength $used] spares used, $added cells added, $removed removed, [llength $moved] moved,\
     [llength $resized] resized, $rerouted nets of changed length"
+if {$violations + $markers + $antennas + [llength $moved] + [llength $resized] + $added + $removed > 0} {
+    close $report
+    stop "the change is not metal-only or not clean"
+}
 
 # extracted parasitics and a first reading at both corners
 # The port budgets' reference registers are chosen as the constraints are
@@ -430,8 +422,3 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -through [get_nets rehearsal_net_*] \
     -group_path_count 10 -endpoint_path_count 1 -digits 1 > $rehearsal_reports/rebuilt_setup.txt
 close $report
-
-if {$violations + $markers + $antennas + [llength $moved] + [llength $resized] + $added + $removed > 0} {
-    puts "rehearsal: the change is not metal-only or not clean"
-    exit 1
-}

@@ -123,8 +123,9 @@ rehearsal-signoff:
 # After make rehearsal, the cone mapping must fail on a copy of the layout's
 # netlist whose spare flops all drive a net, with no spare flop left for the
 # sticky flag. The change on the database must fail on the changed layout,
-# whose spares it has already used, and with a reach of 1 um, which the
-# change's connections pass.
+# whose spares it has already used, with a reach of 1 um, which the
+# change's connections pass, and on a copy of the routed top with a short
+# far from the change, which no route of the change clears.
 REHEARSAL_BAD := $(REHEARSAL)/bad
 rehearsal-bad:
 	mkdir -p $(REHEARSAL_BAD)
@@ -142,3 +143,11 @@ rehearsal-bad:
 		SRAM_LEF=$(REHEARSAL_FROM)/fakeram_256x128.lef)
 	grep -m 3 -E '^rehearsal: net \S+ reaches \S+ over [0-9.]+ um from its nearest pin' $(REHEARSAL_BAD)/reach.log
 	grep -E '^rehearsal: [0-9]+ new connections beyond the reach of 1 um' $(REHEARSAL_BAD)/reach.log
+	$(call top_step,flow/rehearsal/break.tcl,$(REHEARSAL_BAD)/break.log,REHEARSAL_FROM=$(REHEARSAL_FROM) \
+		REHEARSAL_BROKEN=$(REHEARSAL_BAD)/broken)
+	grep '^rehearsal break:' $(REHEARSAL_BAD)/break.log
+	$(call top_step_fails,flow/rehearsal/rebuild.tcl,$(REHEARSAL_BAD)/route.log,TOP_BUILD=$(REHEARSAL_BAD) \
+		REHEARSAL_FROM=$(REHEARSAL_BAD)/broken REHEARSAL_PATCH=$(REHEARSAL_TOP)/patch.tcl \
+		REHEARSAL_REACH=$(REHEARSAL_REACH) SRAM_LEF=$(REHEARSAL_FROM)/fakeram_256x128.lef)
+	grep -E '^rehearsal detailed route: [1-9][0-9]* violations left' $(REHEARSAL_BAD)/route.log
+	grep -E '^rehearsal: the change is not metal-only or not clean' $(REHEARSAL_BAD)/route.log
