@@ -1041,16 +1041,6 @@ Known gaps
 These are weaknesses of the testbench that were found and are not yet
 closed. Each stays listed until a run shows it.
 
-- Release 1.3's metal-only rehearsal does not yet pass on the last
-  development layout (build of commit ``5d9b025``): its rebuilt read-out of
-  ``ack_rdata[3]`` takes lane 3's gate state from the only copy that its
-  mapping finds, at column 3, and misses setup by 451.7 ps at SS, while
-  equivalence passes. On the layout before (``3133cd7``) the same scripts
-  met every rebuilt path by at least 47 ps (run record Release 1.3,
-  Metal-only rehearsal).
-- The rehearsal's exit for routing violations left was not seen failing,
-  and its retry after DRT-1231 never ran.
-
 - The 14-bit saturation of the error (review finding R9) cannot be reached
   through the ports. The largest error in full_scale is 4,361 against a
   limit of 8,191, because a converged canceller fed by a 12-bit receive

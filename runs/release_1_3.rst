@@ -105,11 +105,12 @@ Metal-only rehearsal
 
 ``make rehearsal`` ran on a copy of the routed top of the build of commit
 ``3133cd7`` (3 min 19 s), and ``make rehearsal-signoff`` judged the
-result; it ran again on the build of ``5d9b025``, the development whole
-run's layout, where it does not yet pass (below). The base for the cone comparison is the 1.3 RTL with the 1.1
-change taken out (``flow/rehearsal/base.patch``); its synthesis against
-the 1.3 one found exactly the three endpoints of the 1.1 change, and 25
-gates of the changed netlist in their cones. Those cones were mapped onto
+result. On the build of ``5d9b025``, the development whole run's layout,
+it first missed setup and passed after the mapping changes below. The
+base for the cone comparison is the 1.3 RTL with the 1.1 change taken out
+(``flow/rehearsal/base.patch``); its synthesis against the 1.3 one found
+exactly the three endpoints of the 1.1 change, and 25 gates of the changed
+netlist in their cones. Those cones were mapped onto
 spare masters alone and built from spares within 30 um of the cones'
 centre (18.1, 117.5), where seven groups stand. The new logic feeds the
 same registers, and ``spare_g00_flop_b`` stands in for ``rx_overload``;
@@ -157,8 +158,6 @@ failure exits of the scripts: with every spare flop taken, the mapping
 stopped with ``rehearsal: no free SDFHx1_ASAP7_75t_R spare within 30 um of
 18.1 117.5 for u_ring.rx_overload$_SDFFE_PP0P_``, and the change applied a
 second time stopped with ``rehearsal: spare spare_g05_nor3 is in use``.
-The exit for routing violations left was not seen failing, and the DRT-1231
-retry never ran.
 
 ``make rehearsal-signoff`` on the 3133cd7 layout passed equivalence (every
 register proved), frozen base layers, routing, slack, electrical, corners,
@@ -167,18 +166,145 @@ base's own port skew (``u_summer.gen_column[2].stage_q[0]``, 50.2 ps
 against 45.5), a chain that the stitching started on a gated flop; commit
 ``31da65d`` starts such chains on an ungated flop.
 
-On the layout of ``5d9b025`` the same scripts used 40 spares and routed
-cleanly, but the rebuilt read-out into ``u_ring.u_core.ack_rdata[3]``
-missed setup by 451.7 ps at SS (the base +193.3 ps). Its mapping takes
-lane 3's gate state, which the TOP_STATUS and lane-state read-out needs,
-from ``_22680_``, an INVx1 beside lane gate 3 at column 3, the only copy
-of that function that it finds, and hangs a 380 um wire on it (97.8 fF,
-1.27 ns of slew). Sign-off found the same: equivalence passed, slack and
-electrical failed on that net. Preferring the polarity whose nearest copy
-lies nearer the endpoints found no nearer copy and was not kept. The
-rebuild has to end at a net of the read-out near the ring node instead of
-lane 3's gate state; until it does, the rehearsal does not pass on the
-1.3 layout.
+Rebuilt read-out on the 5d9b025 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layout of ``5d9b025`` the scripts of ``3133cd7`` used 40 spares
+and routed cleanly, but the rebuilt read-out into
+``u_ring.u_core.ack_rdata[3]`` missed setup by 451.7 ps at SS (the base
++193.3 ps). Equivalence passed, and slack and electrical failed in the
+scratch sign-off on the same net.
+
+The mapping walked each changed register's cone back to the first nets
+whose function the base also has. Synthesis had folded the TOP_STATUS
+term into one OA332 gate together with the DELTA and lane-state terms of
+bit 3, so no net of the read-out near the ring node matched the base, and
+the walk copied the whole multiplexer of bit 3 down to the registers. It
+then took lane 3's gate state in the polarity that the layout holds only
+at column 3 (``_22680_``), because a complement was always preferred to a
+spare inverter, and it measured each copy by its driver. The true polarity
+reaches the ring node on ``net2407``, whose driver stands 75 um east but
+whose load is the read-out's own gate.
+
+The mapping was changed in commit ``885370e``:
+
+- A net that the base lacks is kept as an input of the rebuilt cone when
+  it reads no register or port beyond those that the changed register
+  reads in the base. The read-out of bit 3 is then cut at the ring node's
+  OA331 stage (``_18502_``, the terms of addresses 0, 1, 2, 4 and 7), and
+  only the OA332 term, the stage after it and the output gate are built
+  from spares. The overload decode reads the receive registers, which the
+  error-valid register does not read in the base, so it is still rebuilt.
+- Each copy of an input is measured to the nearest pin of its net, where
+  the router joins it, and each spare takes the copy nearest to it.
+- A complement is used only within the reach of the cones' centre, and a
+  spare inverter otherwise.
+- The spare assignment charges every connection past the reach less 3 um.
+
+Commit ``37e3e62`` makes the change on the database stop when any pin
+that it connects lies farther than the spare plan's top reach (30 um,
+read from the plan) from the nearest other pin of its net, and names each
+such net. Commit ``1dc8f99`` stops the step before extraction when the
+route leaves violations, markers or antenna nets, and removes the retry
+after a pin without an access point (DRT-1231). That retry never ran on
+either layout, no input could be made to need it without a contrived
+blocked pin, and it keyed on the router's message text. A route that stops
+now ends the step with the router's message.
+
+``make rehearsal`` on a copy of the routed top of the build of ``5d9b025``
+(commit ``1dc8f99``, 2 min 38 s) gave the figures below, against those of
+the scripts of ``3133cd7`` on the same layout:
+
+===================================== ==================== ====================
+figure                                before               after
+===================================== ==================== ====================
+gates of the changed netlist rebuilt  25                   22
+spares used                           40                   36 of 442 (35 gates,
+                                                           one flop), groups
+                                                           g00 to g03 and g05
+                                                           to g07
+longest new connection                380 um               26.8 um (reach 30 um)
+nets touched (wires removed)          110 (70)             98 (62)
+nets rerouted by the layout           135 (40 new, 70      105 (36 new, 62 with
+comparison                            with changed pins,   changed pins, 7 moved
+                                      25 moved aside)      aside)
+router violations, DRC, antennas      0, 0, 0              0, 0, 0
+cells added, removed, moved, resized  0, 0, 0, 0           0, 0, 0, 0
+layers touched                        M1 to M7, V1 to V6   M1 to M7, V1 to V6
+                                                           (M7 9 pieces added)
+===================================== ==================== ====================
+
+The spare flop joins ``clknet_leaf_8_clk_local_west_3_net`` (25 sinks
+before, the fullest leaf has 32), whose buffer is 13.7 um away. M8, M9,
+every cell and the supply nets are unchanged.
+
+The rebuilt paths against the same endpoints of the base, in the flow's
+extraction with one corner a session:
+
+======================================= ================ ================ ================ ================
+endpoint                                SS setup (base)  SS hold (base)   FF setup (base)  FF hold (base)
+======================================= ================ ================ ================ ================
+``u_bcast.west_error_valid/D``          +103.0 (+155.8)  +186.4 (+147.3)  +399.0 (+422.8)  +85.8 (+66.1)
+``u_ring.u_core.ack_rdata[3]/D``        +136.1 (+193.3)  +167.5 (+94.4)   +488.0 (+514.6)  +73.6 (+39.2)
+spare flop's D (base: ``rx_overload``)  +121.4 (+156.2)  +92.5 (+113.7)   +410.2 (+423.1)  +41.5 (+49.5)
+paths from the spare flop               +510.2 (+512.8)  +119.9 (+113.7)  +708.9 (+713.4)  +50.6 (+49.5)
+======================================= ================ ================ ================ ================
+
+Slacks are in ps. The read-out's worst path now runs from lane 3's gate
+register through its four existing buffers and three spares::
+
+    966.3 v rebuffer2407/Y (BUFx2_ASAP7_75t_SL)
+   1059.4 v spare_g02_oa211/Y (OA211x2_ASAP7_75t_R)
+   1116.7 v spare_g00_mux/Y (AO22x1_ASAP7_75t_R)
+   1149.5 ^ spare_g00_nand2/Y (NAND2x1_ASAP7_75t_R)
+   1150.1 ^ u_ring.u_core.ack_rdata[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+    136.1   slack (MET)
+
+The design's worst slack in these sessions is the base's own, -15.6 ps at
+SS in the base and -15.3 ps with the change, on no rebuilt path. It comes
+from the flow's extraction, and sign-off's own extraction passes the slack
+item (below).
+
+``make rehearsal-bad`` failed as intended at each of its four exits:
+
+- With every spare flop taken in a copy of the netlist, the mapping
+  stopped with ``rehearsal: no free SDFHx1_ASAP7_75t_R spare within 30 um
+  of 22.2 117.5 for u_ring.rx_overload$_SDFFE_PP0P_``.
+- Applied to the changed layout, the change stopped with ``rehearsal:
+  spare spare_g07_ao32 is in use (A1 on _00583_)``.
+- With a reach of 1 um it listed 101 connections, the first ``rehearsal:
+  net _00583_ reaches spare_g07_ao32/A1 over 7.9 um from its nearest pin,
+  beyond the reach of 1 um``, and stopped.
+- On a copy of the routed top that ``flow/rehearsal/break.tcl`` shorts
+  with an M2 square at the east end (456.3, 120.0), the router left 21
+  violations and the step stopped with ``rehearsal: the change is not
+  metal-only or not clean``.
+
+``make rehearsal-signoff`` on this change (signoff 1.6d, ``-j 4``, 12 min
+47 s) gave::
+
+    PASS  frozen       1 of 1 items passed, 170 s
+    PASS  equiv        6 of 6 items passed, 310 s
+    PASS  routing      6 of 6 items passed, 426 s
+    PASS  electrical   13 of 13 items passed, 426 s
+    PASS  slack        42 of 42 items passed, 427 s
+    FAIL  clocks       21 of 22 items passed, 759 s
+            fail port_skew/func/SS/clk_core: 0.0467 ns (at most 0.04545), u_fifo.rd_data[119]$_DFFE_PP_/CLK at 0.5145, mean 0.4678; 1 of 93 port registers over
+    SIGNOFF FAIL tusker_pcc_rehearsal (not signed off): 10 passed; failed: clocks; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+Parasitics, corners, constrained, exceptions and sdc passed as well. The
+one failure is the base's own port skew at ``u_fifo.rd_data[119]``, which
+the top's sign-off of the development whole run also failed (46.8 ps). The
+change touches no clock net of a port register, so every check that
+judges the change itself passed on the 1.3 layout.
+
+The changed scripts ran on the 5d9b025 layout only, not again on that of
+``3133cd7``, and the rebuilt cones were not simulated, since equivalence
+covers their function. A kept net's pins can include a gate of the
+original change that a layout of the base would not have (``net2407`` ends
+at the original OA332), so a connection of a real metal change can come
+out somewhat longer than here. No route that stops on a pin without an
+access point was seen on either layout.
 
 Development whole run
 ---------------------
