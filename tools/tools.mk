@@ -112,12 +112,17 @@ define lane_equivalence
 		status=$$?; tail -15 check.log; test $$status -eq 0
 endef
 
+# The simulator takes every core unless told, and its build and output
+# threads come on top of those that simulate.
+POPPY ?= poppy
+SIM_THREADS ?= 4
+POPPY_SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # $(call four_state,test,seed): one bench run in the four-state simulator
 # The simulator may print its warning summary after the verdict line.
-POPPY ?= poppy
 define four_state
 	mkdir -p $(BUILD)/four_state
-	$(POPPY) sim --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
+	$(POPPY_SIM) --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
 		tb/models/*.v tb/tusker_pcc_tb.sv +test=$(1) +seed=$(2) > $(BUILD)/four_state/$(1).log 2>&1 \
 		|| (tail -5 $(BUILD)/four_state/$(1).log; exit 1)
 	grep -qx 'BENCH PASS' $(BUILD)/four_state/$(1).log && ! grep -q '^BENCH FAIL' $(BUILD)/four_state/$(1).log
@@ -127,40 +132,40 @@ endef
 # the probes bound into the design
 define probe_run
 	mkdir -p $(BUILD)/probes
-	$(POPPY) sim --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
+	$(POPPY_SIM) --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
 		tb/models/*.v tb/tusker_pcc_tb.sv tests/probes/bench_probes.sv +test=$(1) +seed=$(2) \
 		> $(BUILD)/probes/$(1).log 2>&1 || (tail -5 $(BUILD)/probes/$(1).log; exit 1)
 endef
 
 # $(call unit_bench,top,files,log): a unit bench in the simulator
 define unit_bench
-	$(POPPY) sim --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1 || (tail -5 $(3); exit 1)
+	$(POPPY_SIM) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1 || (tail -5 $(3); exit 1)
 endef
 
 # $(call scan_shift,log,netlists and cell models,defines): the scan shift bench
 # on netlists in the four-state simulator, without cell timing
 define scan_shift
-	$(POPPY) sim --timescale 1ns/1ps --top scan_shift_tb -nospecify $(3) $(2) tb/scan/scan_shift_tb.sv \
+	$(POPPY_SIM) --timescale 1ns/1ps --top scan_shift_tb -nospecify $(3) $(2) tb/scan/scan_shift_tb.sv \
 		> $(1) 2>&1 || (tail -5 $(1); exit 1)
 endef
 
 # $(call reset_unknown,log,RTL files,release order): the reset bench in the
 # four-state simulator
 define reset_unknown
-	$(POPPY) sim --timescale 1ns/1ps --top reset_unknown_tb $(2) tb/models/*.v tb/reset/reset_unknown_tb.sv \
+	$(POPPY_SIM) --timescale 1ns/1ps --top reset_unknown_tb $(2) tb/models/*.v tb/reset/reset_unknown_tb.sv \
 		+order=$(3) > $(1) 2>&1 || (tail -5 $(1); exit 1)
 endef
 
 # $(call reset_unknown_netlist,log,cell models and netlists,probe folder,release order):
 # the reset bench on routed netlists, without cell timing
 define reset_unknown_netlist
-	$(POPPY) sim --timescale 1ns/1ps --top reset_unknown_tb -nospecify -DNETLIST -I$(3) $(2) \
+	$(POPPY_SIM) --timescale 1ns/1ps --top reset_unknown_tb -nospecify -DNETLIST -I$(3) $(2) \
 		tb/reset/reset_unknown_tb.sv +order=$(4) > $(1) 2>&1 || (tail -5 $(1); exit 1)
 endef
 
 # $(call cell_check,log,cell models,bench): every cell model driven with 0, 1 and x
 define cell_check
-	$(POPPY) sim --timescale 1ns/1ps --top cell_x_tb -nospecify $(2) $(3) > $(1) 2>&1 || (tail -5 $(1); exit 1)
+	$(POPPY_SIM) --timescale 1ns/1ps --top cell_x_tb -nospecify $(2) $(3) > $(1) 2>&1 || (tail -5 $(1); exit 1)
 endef
 
 # $(call power_run,run,stem,activity files): power of one bench run over both
