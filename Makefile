@@ -40,18 +40,18 @@ cases-check:
 
 # testbench, coverage and mutants at both levels, as in CI, the two levels side by side
 BENCH_CHECKS := lock,design,bench,coverage,mutants
+TOP_BENCH_CORES ?= 7
+LANE_BENCH_CORES ?= 7
 bench-ci:
 	$(MAKE) --no-print-directory -j 3 bench-ci-top bench-ci-lane
 
 bench-ci-top:
-	mkdir -p $(BUILD)/ci && signoff run $(TOP_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/top > $(BUILD)/ci/top.log 2>&1; \
-		status=$$?; cat $(BUILD)/ci/top.log; test $$status -eq 0
+	mkdir -p $(BUILD)/ci && signoff run $(TOP_SIGNOFF) --only $(BENCH_CHECKS) -j $(TOP_BENCH_CORES) --out $(BUILD)/ci/top \
+		> $(BUILD)/ci/top.log 2>&1; status=$$?; cat $(BUILD)/ci/top.log; test $$status -eq 0
 
 bench-ci-lane:
-	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j 7 --out $(BUILD)/ci/lane > $(BUILD)/ci/lane.log 2>&1; \
-		status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
-
-ci: cases-check bench-ci bench-four-state bench-probes bench-gating bench-gating-bad reset-four-state reset-four-state-bad lane-gate-check ci-flow
+	mkdir -p $(BUILD)/ci && signoff run $(LANE_SIGNOFF) --only $(BENCH_CHECKS) -j $(LANE_BENCH_CORES) --out $(BUILD)/ci/lane \
+		> $(BUILD)/ci/lane.log 2>&1; status=$$?; cat $(BUILD)/ci/lane.log; test $$status -eq 0
 
 # the bench in the four-state simulator, where no output may be unknown
 bench-four-state:
@@ -296,11 +296,12 @@ top-view:
 LANE_SIGNOFF ?= signoff/pcc_lane.toml
 TOP_SIGNOFF ?= signoff/tusker_pcc.toml
 
+EARLY_CORES ?= 4
 early-lane:
-	signoff run $(LANE_SIGNOFF) --early $(LANE_BUILD)/placed.def
+	signoff run $(LANE_SIGNOFF) -j $(EARLY_CORES) --early $(LANE_BUILD)/placed.def
 
 early-top:
-	signoff run $(TOP_SIGNOFF) --early $(TOP_BUILD)/placed.def
+	signoff run $(TOP_SIGNOFF) -j $(EARLY_CORES) --early $(TOP_BUILD)/placed.def
 
 # floorplan and scan targets
 check-floorplan-lane:
@@ -343,20 +344,60 @@ check-spares-lane-bad:
 	$(call lane_step_fails,flow/spares/check.tcl,$(LANE_BUILD)/check_spares_reach.log,$(SPARES_LANE) SPARE_DB=$(LANE_BUILD)/placed.odb SPARE_STAGE_LOG=$(LANE_BUILD)/spares_no_shortfall.log)
 	grep -E '^spares: FAULT reach: [0-9]+ cells beyond 25.0 um' $(LANE_BUILD)/check_spares_reach.log
 
-# the CI part of the flow, timed step by step
-CI_STEPS := lane-synth lane-floorplan lane-gplace lane-spares lane-place lane-verify lane-verify-bad equivalence-lane \
-	check-floorplan-lane check-floorplan-lane-bad check-spares-lane check-spares-lane-bad early-lane lane-abstract \
-	top-synth top-floorplan top-gplace top-spares top-place check-floorplan-top check-floorplan-top-bad top-scan \
+# CI, in chains of steps that run side by side, three at a time
+# Threads stay at 15 or fewer. The top's bench (7) runs throughout. Beside it
+# the flow runs first, its steps of 8 threads one by one and then two steps
+# of 4 at once. The cases (4), the lane's bench (6) and the RTL checks in the
+# simulator (2) come last.
+CI_LANE_FLOW := lane-synth lane-floorplan lane-gplace lane-spares lane-place lane-abstract lane-verify lane-verify-bad \
+	equivalence-lane check-floorplan-lane check-floorplan-lane-bad check-spares-lane check-spares-lane-bad top-synth
+CI_TOP_FLOW := top-floorplan top-gplace top-spares top-place check-floorplan-top check-floorplan-top-bad top-scan \
 	check-spares-top check-spares-top-bad early-top
+CI_STEPS := $(CI_LANE_FLOW) $(CI_TOP_FLOW) early-lane
+CI_RTL_STEPS := bench-four-state bench-probes bench-gating bench-gating-bad reset-four-state reset-four-state-bad \
+	lane-gate-check
+CI_SETTINGS := LANE_BENCH_CORES=6 SIM_THREADS=1
+
+# $(call ci_chain,steps): each step waits for the one before it
+ci_chain = $(if $(word 2,$(1)),$(eval ci-step-$(word 2,$(1)): ci-step-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+
+# lane-verify-bad runs the script of lane-verify, which writes and reads
+# back one fixed report, so the two must never run at once.
+$(call ci_chain,$(CI_LANE_FLOW) $(CI_TOP_FLOW))
+$(call ci_chain,top-synth early-lane)
+ci-step-cases-check ci-step-$(firstword $(CI_RTL_STEPS)): ci-step-early-top ci-step-early-lane
+$(call ci_chain,cases-check bench-ci-lane)
+$(call ci_chain,$(CI_RTL_STEPS))
+
+.PHONY: ci-steps ci-flow-steps
+ci-steps: $(addprefix ci-step-,bench-ci-top cases-check bench-ci-lane $(CI_STEPS) $(CI_RTL_STEPS))
+ci-flow-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(BUILD)/ci && : > $(BUILD)/ci/times.txt
+	@export CI_START=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_SETTINGS) ci-steps; \
+	status=$$?; echo "ci $$(( $$(date +%s) - CI_START )) s" | tee -a $(BUILD)/ci/times.txt; \
+	test $$status -eq 0 || { echo "ci: failed in $$(sed -n 's/ .*, failed$$//p' $(BUILD)/ci/times.txt)"; exit 1; }
+
+# the CI part of the flow alone
 ci-flow:
 	@mkdir -p $(BUILD)/ci && : > $(BUILD)/ci/times.txt
-	@start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-		begin=$$(date +%s); \
-		$(MAKE) --no-print-directory $$step || { echo "ci-flow: $$step failed"; exit 1; }; \
-		echo "$$step $$(( $$(date +%s) - begin )) s" | tee -a $(BUILD)/ci/times.txt; \
-	done; \
-	echo "ci-flow $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/times.txt
+	@export CI_START=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow-steps; \
+	status=$$?; echo "ci-flow $$(( $$(date +%s) - CI_START )) s" | tee -a $(BUILD)/ci/times.txt; \
+	test $$status -eq 0 || { echo "ci-flow: failed in $$(sed -n 's/ .*, failed$$//p' $(BUILD)/ci/times.txt)"; exit 1; }
+
+# one step of CI, timed, with its output shown whole once it ends
+# The step's make is named through a variable, because make would not hold
+# back the output of a line that names $(MAKE) itself.
+CI_STEP_MAKE = $(MAKE) --no-print-directory
+ci-step-%:
+	@mkdir -p $(BUILD)/ci; begin=$$(date +%s); echo "== $*"; \
+	$(CI_STEP_MAKE) $*; status=$$?; \
+	times="$* $$(( $$(date +%s) - begin )) s, from $$(( begin - $${CI_START:-$$begin} )) s"; \
+	if [ $$status -ne 0 ]; then echo "$$times, failed" >> $(BUILD)/ci/times.txt; echo "ci: $* failed"; exit 1; fi; \
+	echo "$$times" | tee -a $(BUILD)/ci/times.txt
 
 # scan shift through every chain of the routed netlists
 .PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-top scan-shift-top-bad
