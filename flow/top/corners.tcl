@@ -51,7 +51,10 @@ proc report_entries {file} {
 # arrival at its budget's reference register, and such paths lost 13 to 20
 # ps of hold under sign-off's parasitics, where register paths lost at most
 # 5. Hold repair on global routes asks 20 ps more of them, and their minimum
-# input delay is set back to the constraints' value after it.
+# input delay is set back to the constraints' value after it. The cancel
+# outputs, whose hold also counts from that reference register, get the
+# same margin (release 1.3: -1.0 ps at cancel_q[4] in flat timing at FF,
+# once the reference had moved to a register on another tap).
 set port_hold_margin 20
 proc set_port_hold_margin {margin} {
     global port_hold_reference
@@ -63,4 +66,8 @@ proc set_port_hold_margin {margin} {
         lappend ports [get_ports "scan_in\[$chain\]"]
     }
     set_input_delay {*}$port_hold_reference -min [expr {-$margin}] $ports
+    set_output_delay {*}$port_hold_reference -min [expr {-$margin}] [get_ports cancel_*]
 }
+
+# options of hold repair that the layout tool's hook may add
+set hold_repair_options {}

@@ -84,6 +84,46 @@ foreach tap {0 1 2 3 west} {
         $tap $latest [expr {$latest - $top_mean}] $swapped]
 }
 
+# late port registers
+# Sign-off holds each register that a port reaches to 5% of the period
+# around the mean arrival, and a chain's first or last register can stand
+# in the rows beside the clk_tx region, at the far end of a column's leaf
+# tree (a FIFO read register came 46.8 ps after the mean). Where a register
+# that a data port reaches through buffers alone, or that drives an output
+# through buffers alone, comes over 40 ps after the mean, it leaves its
+# leaf buffer for the net that drives that buffer, one level up the tree,
+# unless that net comes before the top's earliest register, where the
+# register would widen the flat clock skew (one of a scan chain came 7.6 ps
+# before it, and flat skew to 100.2 ps).
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [regexp {^(clk_|rst_|scan_en$|test_mode$)} [$bterm getName]]} {
+            continue
+        }
+        set nets [list $net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                    if {([$bterm getIoType] eq "INPUT") == [$iterm isInputSignal]} {
+                        set next [expr {[$iterm isInputSignal] ? "Y" : "A"}]
+                        lappend nets [[$inst findITerm $next] getNet]
+                    }
+                } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]
+                          && [[$iterm getMTerm] getName] in {D SI QN Q}} {
+                    dict set found [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
 # routed layout as it stands
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -101,14 +141,77 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 global_route -start_incremental
+if {[info exists ::env(TOP_ROUTE_HOOK)]} {
+    source $::env(TOP_ROUTE_HOOK)
+}
+
+# late port registers one level up
+set earliest [expr {$top_mean}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+        || [string match spare_g* [$inst getName]]} {
+        continue
+    }
+    set pin [get_pins [string map {[ \[ ] \]} [$inst getName]]/CLK]
+    if {[lsearch -exact [lmap domain [get_property $pin clocks] {get_full_name $domain}] clk_core] >= 0} {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+}
+set rehung [dict create]
+foreach register [port_registers] {
+    set clock [$register findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$register getName]]/CLK]
+    set late [expr {[get_property $pin arrival_max_rise] - $top_mean}]
+    if {$late <= 40.0 || [lsearch -exact [lmap domain [get_property $pin clocks] {get_full_name $domain}] clk_core] < 0} {
+        continue
+    }
+    set leaf ""
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} {
+        puts [format "eco clock: port register %s %.1f ps after the mean, on no leaf buffer" [$register getName] $late]
+        continue
+    }
+    set above [get_property [get_pins [string map {[ \[ ] \]} [$leaf getName]]/A] arrival_max_rise]
+    if {$above < $earliest + 2.0} {
+        puts [format "eco clock: port register %s %.1f ps after the mean, stays, the net above comes at %.1f ps" \
+            [$register getName] $late $above]
+        continue
+    }
+    set old [$clock getNet]
+    set new [[$leaf findITerm A] getNet]
+    $clock disconnect
+    $clock connect $new
+    dict set rehung [$old getName] 1
+    dict set rehung [$new getName] 1
+    puts [format "eco clock: port register %s %.1f ps after the mean, from %s to %s" \
+        [$register getName] $late [$old getName] [$new getName]]
+}
+
 source [file join [file dirname [info script]] bus_nets.tcl]
 set bus_nets [reference_bus_nets]
 set_dont_touch $bus_nets
 repair_timing -setup -setup_margin 10 -skip_cell_moves
 unset_dont_touch $bus_nets
+
+# Ends that meet the margin already are to be left as they are (the hook's
+# options), because padding them took setup slack from paths that the
+# repair above had closed.
 set_port_hold_margin $port_hold_margin
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}$hold_repair_options
 set_port_hold_margin 0
+
+# setup lost to the hold cells, by sizes and threshold voltages alone
+set_dont_touch $bus_nets
+repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap"
+unset_dont_touch $bus_nets
 
 # slew and load of the repaired nets
 # A hold buffer that legalization puts far from its load, where the rows
@@ -142,6 +245,9 @@ foreach inst [$block getInsts] {
             dict set touched [[$iterm getNet] getName] 1
         }
     }
+}
+dict for {name flag} $rehung {
+    dict set touched $name 1
 }
 dict for {name flag} $touched {
     set wire [[$block findNet $name] getWire]

@@ -81,8 +81,12 @@ repair_design
 # repair here works to 25 ps of slack.
 repair_timing -setup -setup_margin 25
 unset_dont_touch $bus_nets
+# Hold repair is to pad only the ends that miss its margin, through the
+# hook's options. Left to itself the layout tool also padded ends that met
+# the margin narrowly, which took the reference bus to 718 hold cells, 62 ps
+# over its hold at the median where 15 were asked.
 set_port_hold_margin $port_hold_margin
-repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+repair_timing -hold -hold_margin 15 -max_buffer_percent 50 {*}$hold_repair_options
 set_port_hold_margin 0
 detailed_placement
 check_placement
