@@ -553,9 +553,9 @@ check-spares-top-bad``).
      - ``make rehearsal`` and its run record (Metal-only rehearsal of
        release 1.3), with its scratch sign-off configuration
        ``signoff/tusker_pcc_rehearsal.toml`` (equivalence, frozen base
-       layers, routing, timing). Its figures (spares used, nets rerouted,
-       masks touched, worst slack of the rebuilt paths against the base)
-       come from a run still to be made.
+       layers, routing, timing), which gives the spares used, the nets
+       rerouted, the masks touched and the slack of the rebuilt paths
+       against the base.
    * - R25
      - A clock-gate spare used in metal hangs its registers behind a gate
        that the tree never balanced, about 100 ps at the slow corner for
