@@ -390,3 +390,122 @@ goal of 557 (release 1.2: 453); the route step's hold repair inserted 2,477
 buffers in all and the routed ECO 714. Neither cause, nor that of the port
 skew above, is yet traced to the spares, and all three stay open for the
 release run.
+
+Causes of the development run's misses
+--------------------------------------
+
+The three misses of the development run were traced on its layout (build
+of ``5d9b025``) against release 1.2's (build of ``3419194``), in sessions
+with the flow's extraction, then fixed in the top's route step and routed
+ECO and judged on the same clock trees routed again (scratch builds, with
+sign-off's timing checks and the project's flat checks on the result).
+
+Port skew. ``u_fifo.rd_data[119]`` is the first register of scan chain 33,
+so its scan input is a port path and sign-off holds its clock within 5% of
+the period around the mean. It stands in the row just above the clk_tx
+region, at the far end of column 1's leaf tree (the tap, four chain stages,
+then three levels), whose leaf buffer came out at 542.6 ps and the level
+above it at 505.1 ps at SS. In release 1.2 the same register stood in the
+row just below the region and was clocked 10 ps earlier. The tree itself
+was built alike in both releases. Swapping the late leaves to LVT was
+tried first and fell short: the register was still 52.6 ps after the mean
+in the flow's extraction. The routed ECO now moves each register that a
+data port reaches through buffers alone, or that drives an output so, and
+that comes over 40 ps after the mean, from its leaf buffer to the net that
+drives that buffer, unless that net comes before the top's earliest
+register. Without that guard one chain's register came 7.6 ps before the
+earliest and took flat skew to 100.2 ps.
+
+Flat timing. On ``u_summer.gen_column[1].stage_q[0]`` to
+``u_summer.pair_q[0][18]`` neither the capture clock (442 ps at SS from the
+spine gate's tree, 446 ps in 1.2) nor the placement (the pair stage beside
+columns 0 and 1 in both) had changed. The data path took 745 ps from the
+launch clock to the adder's last output, against 649 ps in 1.2, because
+the 1.3 netlist ends that adder in a longer carry chain. Three hold cells on
+the D pin added 114 ps at SS, one from each of the tree step, the route
+step and the ECO, and the path's hold slack at FF ended at 38.7 ps where 15
+ps were asked: the route step's and the ECO's repairs had padded an end
+that already met the margin. The same default padding explains the bus.
+
+Reference bus. The clk_tx insertion at the capture registers at FF was
+78.5 ps on average (81.2 ps in 1.2), the registers stood 0.5 um closer to
+the middle of the spine, and the six spare groups in the clk_tx region
+(102 cells, 12.9 um2) left the region's own registers where they were. The
+padding came from the route step's hold repair: on global routes it left
+the bus at a hold slack of 30.9 ps at the least and 62.1 ps at the median
+(1.2: 22.4 and 38.1 ps) where 15 ps were asked, with 341 BUFx2 and BUFx4
+cells beside 378 HB4xp67 (1.2: 86 beside 367). The layout tool pads ends
+that meet the margin narrowly unless told otherwise, and did so more in
+1.3. Told to pad only the ends that miss it, the same repair gave the bus
+384 cells.
+
+Fixes:
+
+* Hold repair in the route step and the routed ECO pads only the ends that
+  miss the margin (an option set in the tool's hook).
+* The ECO sizes and swaps the threshold voltage of the paths that its hold
+  cells slowed, with the bus held.
+* Late port registers move one level up their leaf tree, as above.
+* The cancel outputs get the input ports' 20 ps of hold margin in repair.
+  Flat timing at FF had missed by 1.0 ps at ``cancel_q[4]`` in one trial,
+  after the reference register of the port budgets had moved to another
+  tap.
+
+===================================== ================== =====================
+figure                                development run    same trees, fixed
+===================================== ================== =====================
+port skew, clk_core (sign-off, SS)    46.8 ps, missed    26.6 ps
+setup, top (sign-off, SS)             +14.4 ps           +19.4 ps
+hold, top (sign-off, FF)              +26.2 ps           +9.8 ps
+flat setup, SS func                   -0.5 ps, missed    +12.2 ps
+pair stage path, SS (flow)            -0.5 ps            +26.0 ps
+flat hold, FF func                    +13.5 ps           +11.4 ps
+clk_core skew, flat, SS               98.0 ps            96.1 ps
+clk_core insertion, flat, SS          554.1 ps           548.5 ps
+lane-gate arrival spread              10.2 ps            5.2 ps
+reference bus hold cells              719, missed        395
+bus hold slack at FF (flow), least    17.6 ps            13.6 ps
+and median                            67.3 ps            34.7 ps
+===================================== ================== =====================
+
+Two aims of the release were not reached on these trees. Flat skew is
+96.1 ps against the 95 ps aimed at: its earliest registers are those
+behind u_hist_0's packer gate (452.5 ps), whose chain of stages is set at
+the tree step in steps of about 28 ps, and its latest are lane 5's flops.
+The hold slack of the top at sign-off fell from 26.2 to 9.8 ps, because
+ends are no longer padded past the margin.
+
+The scan outputs. After the fixes the flat setup slack out of the lanes
+sits at lane 4's ``scan_out[6]`` (+13.4 ps on these trees, +9.8 ps in the
+development run, +34.0 ps in release 1.2). Inside the 1.3 lane that chain's
+last register drives the port through an RVT INVx1 on 9.8 fF, some 25 ps
+slower than in 1.2, while the lane's own 430 ps budget leaves 106 ps to
+spare, because the budget assumes a register of the top about 30 um away
+and not the top's output port. Its flat slack also moves with the register
+that the port budgets take as their reference (+5.0 to +13.4 ps in the
+trials). A lane route step that timed the scan outputs against 560 ps made
+that path 154 ps faster in a scratch lane, but the new lane views moved the
+top's timing-driven placement, and its column trees came out up to 121 ps
+after the mean after routing. That change was set aside for this release
+and stays open.
+
+Second placement repair round. The scan bypass of each reset synchronizer
+is one OA222 cell. Its third term (the pin or the synchronizer's output)
+is redundant, and synthesis adds it for a glitch-free form near registers
+with an asynchronous set, so case analysis on test_mode blocks the first
+term but not the third, and ``rst_core_n`` reaches 944 endpoints in the
+function mode through that input (941 of them through it alone). No
+setting of the synthesis script removed the term: barring OA222 moved it
+into AO222 or AND2 and AO21 cells, and the kit has no multiplexer cell to
+keep whole. Keeping the bypass as one cell would take an instance in the
+RTL, which this release does not change. On the current netlist the first
+round of repair leaves -102.7 ps on ``u_summer.gen_column[3].stage_q[0]``
+to ``u_summer.pair_q[1][18]``, not on a reset path: the placer spreads pair
+stage 1's registers from 28 to 287 um along the spine, away from columns 2
+and 3 at 288 to 379 um, and the second round closes it (+28.8 ps).
+
+The path lines of the ECO script of release 1.1 and the gate report took the
+first path that an unsorted query returned for a pin, which for a register
+that a reset port also reaches is the reset's path. Both scripts now sort
+by slack; the affected figures are listed in the ECO's run record (Path
+lines read again).
