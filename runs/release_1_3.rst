@@ -509,3 +509,32 @@ first path that an unsorted query returned for a pin, which for a register
 that a reset port also reaches is the reset's path. Both scripts now sort
 by slack; the affected figures are listed in the ECO's run record (Path
 lines read again).
+
+Rehearsal on the fixed layout
+-----------------------------
+
+``make rehearsal``, ``rehearsal-bad`` and ``rehearsal-signoff`` ran on a
+copy of the fixed top (the trees of the development run routed again with
+the scripts of ``4892243``, whose final DEF equals that of the second
+development run below). The mapping was that of the rebuilt read-out
+above. It used 36 spares of groups g00 to g03 and g05 to g07, added,
+removed, moved or resized no cell, rerouted 101 nets (36 new, 62 with
+changed pins, 3 moved aside) with no router violation, and touched M1 to
+M7 and V1 to V6, M8, M9, the cells and the supply nets unchanged. Its
+longest new connection is 26.8 um, within the reach of 30 um.
+
+========================================= ================= ================= ================= =================
+endpoint                                  SS setup (base)   SS hold (base)    FF setup (base)   FF hold (base)
+========================================= ================= ================= ================= =================
+``u_bcast.west_error_valid`` D            +104.1 (+155.8)   +183.9 (+146.7)   +398.5 (+422.5)   +84.9 (+66.0)
+``u_ring.u_core.ack_rdata[3]`` D          +147.3 (+198.7)   +166.3 (+95.2)    +491.2 (+515.7)   +73.0 (+39.4)
+spare flop D (base: ``rx_overload``)      +121.1 (+156.3)   +92.0 (+113.5)    +409.2 (+422.8)   +41.4 (+49.5)
+paths from the spare flop                 +513.0 (+582.1)   +118.8 (+113.5)   +710.1 (+743.7)   +50.1 (+44.3)
+========================================= ================= ================= ================= =================
+
+The four bad cases of ``make rehearsal-bad`` each failed as intended (no
+free spare flop within 30 um, a spare already in use, 101 connections
+beyond a reach of 1 um, and 21 router violations left on the copy with a
+short). The scratch sign-off passed equivalence, frozen base layers,
+routing and every timing check (11 checks, ``SIGNOFF PARTIAL`` by its
+``--only``): setup +18.3 ps and hold +9.8 ps over the whole changed top.
