@@ -627,9 +627,10 @@ top                 26       442      along the spine, seven in the west end and
                                       every cell of the top within 25.0 um of a group
 =================== ======== ======== ===============================================
 
-The counts and distances are those of the development build of commit
-``5d9b025`` (run record Release 1.3), measured on the placed layouts; the
-release run will state its own.
+The counts and distances are those of the development builds of commits
+``5d9b025`` and ``4892243``, whose placements are the same (run record
+Release 1.3), measured on the placed layouts; the release run will state
+its own.
 
 Each lane's ring node has at least eight spare flops within 25 um, and its
 delay loop and NLMS control at least four. At the top the ring node has at
@@ -638,9 +639,9 @@ fourteen (seven groups, which a rebuild of the 1.1 change's cones was seen
 to need), and each column tap's broadcast stage and the step normalizer at
 least four. The
 groups in the clk_tx region belong to its placement group, so a clk_tx
-register built from them stays in the region. The spares add about 0.9 nW
-a group of leakage at TT, from the Liberty views, and are inside every
-power figure.
+register built from them stays in the region. The spares add about 2 nW a
+group of leakage at TT (50.8 nW at the top and 25.4 nW a lane in the
+second development run), and are inside every power figure.
 
 The ID register's revision byte, ID[7:0] = 0x02, comes from a pair of tie
 cells for each bit, ``u_ring.u_metal_id.g_bit[N].u_high`` (TIEHIx1) and

@@ -103,6 +103,9 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 28 top   3419194  release 1.2   whole      +45.0      0          +13.1  n/a       0      4,316     64.3%    460.1 x 230.0
 29 lane  5d9b025  spares 1.3    whole      +33.0      0          +9.5   0         0      5,279     61.6%    102.0 x 88.6
 29 top   5d9b025  spares 1.3    routed     -7.2       -7.7       +15.1  7         0      4,385     65.4%    460.1 x 230.0
+30 top   4892243  fixes 1.3     routed     -7.8       -7.8       +11.4  7         0      4,259     62.4%    460.1 x 230.0
+31 lane  4892243  fixes 1.3     whole      +33.0      0          +9.5   0         0      5,279     61.6%    102.0 x 88.6
+31 top   4892243  fixes 1.3     whole      +19.4      0          +9.8   n/a       0      4,216     62.4%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -187,14 +190,23 @@ runs and every own check (both DEFs identical to those of a rebuild of
 signoff`` without the release bars on the build of commit 5d9b025, with
 spare cells at both levels: the lane's row is its sign-off, and the top's
 row the flow's routed figures, since its sign-off had not ended when this
-table was written (release_1_3).
+table was written (release_1_3). Run 30 is the top of run 29 routed again
+from its clock trees with the route step and routed ECO of commit 4892243,
+which pad hold only where it misses and move late port registers up their
+leaf trees; its routed row is the finish step's report, with the cell area
+and utilization of the flat layout check. Run 31 is the second development
+whole run of release 1.3, a ``make signoff`` without the release bars from a
+clean clone of commit 4892243 with the top's record renewed from run 30's
+layout before the top's sign-off: both whole runs and every own check
+passed (the lane's DEF identical to run 29's, the top's to run 30's).
 
 Records
 -------
 
 * ``release_1_3.rst``: release 1.3 in development, its expected figures,
   the findings of the development builds and their fixes, the metal-only
-  rehearsal on two layouts, and the development whole run.
+  rehearsal on three layouts, the two development whole runs, and the
+  causes and fixes of the first one's misses.
 * ``release_1_2.rst``: release 1.2, its expected and measured figures, the
   idle power by unit before and after, the clk_tx tree and the hold
   padding, the new gates, the renewed record of the top, the excepted

@@ -538,3 +538,80 @@ beyond a reach of 1 um, and 21 router violations left on the copy with a
 short). The scratch sign-off passed equivalence, frozen base layers,
 routing and every timing check (11 checks, ``SIGNOFF PARTIAL`` by its
 ``--only``): setup +18.3 ps and hold +9.8 ps over the whole changed top.
+
+Second development run
+----------------------
+
+One ``make signoff`` (without the release bars) ran from a clean clone of
+``4892243`` with an empty build folder, from 21:29 UTC. Its top's record
+was renewed from the same layout while the lane's sign-off ran, and the
+clone took that one commit (``b7a87e4``, ``runs/signoff.csv`` alone)
+before the top's sign-off began. The top's final DEF equals that of the
+scratch build above, and the lane's that of the first development run. It
+is a development run, not the release run.
+
+Both levels gave SIGNOFF PASS: the lane with 28 checks (3,143 s) and the
+top with 30 checks (3,776 s), lock not applicable in a clone outside the
+project's folder (excerpts ``runs/excerpts/pcc_lane_signoff_11.txt``,
+``tusker_pcc_signoff_9.txt`` and ``make_signoff_5.txt``). Every own check
+passed and each failed on its bad input.
+
+===================================== =============== ================= =============================
+figure                                release 1.2     goal of 1.3       second development run of 1.3
+===================================== =============== ================= =============================
+setup, lane (sign-off, SS)            +26.2 ps        met               +33.0 ps
+hold, lane (sign-off, FF)             +10.0 ps        met               +9.5 ps
+setup, top (sign-off, SS)             +45.0 ps        met               +19.4 ps
+hold, top (sign-off, FF)              +13.1 ps        met               +9.8 ps
+port skew, clk_core (sign-off, SS)    reported        at most 45.5 ps   26.6 ps
+flat timing, SS func setup            +19.5 ps        no negative slack +12.2 ps
+flat timing, FF func hold             +13.7 ps        no negative slack +11.4 ps
+clk_core insertion, flat, SS          544.5 ps        at most 595 ps    548.5 ps
+clk_core skew, flat, SS               88.2 ps         at most 100 ps    96.1 ps
+lane-gate arrival spread              7.5 ps          within 30 ps      5.2 ps
+SLVT share, lane / top's own / chip   10.3 / 11.2 /   at most 32%       11.2 / 8.2 / 10.9%
+                                      10.3%
+idle-to-full ratio                    3.72%           at most 15%       3.69%
+top's own idle power (TT)             6.058 mW        at most 8.0 mW    5.960 mW
+standard cells, full load (TT)        185.385 mW      at most 187.239   186.214 mW
+SRAMs, idle and full (estimate)       1.031, 6.051 mW reported          1.031, 6.054 mW
+reference bus hold padding            453 cells       at most 557       395 cells
+top's own cell area (sign-off)        4,315.5 um2     at most 4,540.97  4,215.6 um2
+power at full load (sign-off)         205.589 mW      at most 207.645   206.39 mW
+lane cell area, power (sign-off)      5,225 um2,                        5,279.2 um2, 21.057 mW
+                                      21.0 mW
+spares' leakage (TT)                  none            reported          50.8 nW at the top, 25.4 nW
+                                                                        a lane
+===================================== =============== ================= =============================
+
+The spares' leakage was summed over the spare instances of each routed
+database with the TT Liberty views and no activity, in a session outside
+the flow. It is about 2 nW a group, twice the expected figure, which took
+the views' average over fewer states, and stays negligible beside every
+power figure. The revision byte's 16 tie cells add 0.02 nW. The power
+figures through the SRAM rest on its typical-only view and are estimates.
+
+The spare checks found no fault at either level. At the top 26 groups
+(442 cells) cover the own logic within 25.0 um, the clusters hold 14, 14,
+6, 4, 4, 4 and 4 spare flops where 8, 14 and 4 each are needed, and six
+groups stand in the clk_tx region's group. In the lane 13 groups (221
+cells) cover it within 29.3 um, held to the spare stage's 30.9 um, which
+stays a shortfall against the planned 25 um.
+
+============================================ ========
+step                                         time (s)
+============================================ ========
+lane, synthesis to views                     147
+top, synthesis to views                      348
+hand-off views                               769
+lane sign-off                                3,143
+top sign-off, beside the own checks          3,776
+own checks, each with its bad case           1,789
+hand-off checks and their bad case           379
+whole run                                    7,445
+============================================ ========
+
+Against the expected figures, the top's setup (+19.4 ps) is at the low end
+of the range and its hold (+9.8 ps) within it, the bus padding (395 cells)
+under it, and the cell area (4,215.6 um2) below it, because the top carries
+some 330 fewer hold cells than release 1.2's.
