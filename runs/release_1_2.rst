@@ -170,7 +170,14 @@ step normalizer, 1        x 205.7, y 109.6 um        268.4 / 164.3   +374.2, +19
 ========================= ========================= ================ ================
 
 The worst enable paths are the broadcast column gate of column 1 (setup
-+228.4 ps) and that of column 3 (hold +93.5 ps). Each SRAM gate is an
++228.4 ps) and that of column 3 (hold +93.5 ps).
+
+The report took the first path that an unsorted query returned for each
+enable, which for the SRAM gates was the path from ``rst_core_n``. Read
+again on the release build with the report sorted by slack (release 1.3's
+script), the SRAM gates' setup slack at SS is +214.8 to +347.8 ps, not
++308 to +575 ps, and the worst enable setup path is u_hist_3's SRAM gate
+(+214.8 ps); every other figure of the table is unchanged. Each SRAM gate is an
 ICGx5 SLVT, sized up from the RTL's ICGx1, which took about 190 ps into
 the SRAM's 25 fF clock pin.
 
