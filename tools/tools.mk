@@ -128,6 +128,16 @@ define four_state
 	grep -qx 'BENCH PASS' $(BUILD)/four_state/$(1).log && ! grep -q '^BENCH FAIL' $(BUILD)/four_state/$(1).log
 endef
 
+# $(call four_state_taps,test,seed,taps): the same with every lane and the
+# bench at another tap count, set by tb/lane_taps_TAPS.sv
+define four_state_taps
+	mkdir -p $(BUILD)/four_state
+	$(POPPY_SIM) --timescale 1ns/1ps --top tusker_pcc_tb --top lane_taps_$(3) -G TAPS=$(3) -Itb rtl/common/*.v \
+		rtl/lane/*.v rtl/top/*.v tb/models/*.v tb/tusker_pcc_tb.sv tb/lane_taps_$(3).sv +test=$(1) +seed=$(2) \
+		> $(BUILD)/four_state/$(1)_taps_$(3).log 2>&1 || (tail -5 $(BUILD)/four_state/$(1)_taps_$(3).log; exit 1)
+	grep -qx 'BENCH PASS' $(BUILD)/four_state/$(1)_taps_$(3).log && ! grep -q '^BENCH FAIL' $(BUILD)/four_state/$(1)_taps_$(3).log
+endef
+
 # $(call probe_run,test,seed): one bench run in the four-state simulator with
 # the probes bound into the design
 define probe_run
