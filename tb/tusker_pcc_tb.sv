@@ -2,10 +2,11 @@
 
 `include "tusker_pcc_tb_probes.svh"
 
-module tusker_pcc_tb;
+module tusker_pcc_tb #(
+    parameter int TAPS = 4
+);
 
     localparam int LANES = 8;
-    localparam int TAPS = 4;
     localparam int BLOCK = 32;
     localparam int DEPTH = 4096;
     localparam int LOG = 64;
@@ -169,6 +170,13 @@ module tusker_pcc_tb;
     endfunction
 
     // clocks
+    // A hold leaves out that many rising edges of its clock, which then
+    // goes on at its old phase. A shift delays the next rising edge of
+    // clk_tx once, which moves its phase for good.
+    int core_hold = 0;
+    int tx_hold = 0;
+    int tx_shift_ps = 0;
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
@@ -201,17 +209,29 @@ module tusker_pcc_tb;
         fork
             forever begin
                 #((core_ps - core_ps / 2) / 1000.0);
-                clk_core = 1'b1;
+                if (core_hold > 0) begin
+                    core_hold--;
+                end else begin
+                    clk_core = 1'b1;
+                end
                 #((core_ps / 2) / 1000.0);
                 clk_core = 1'b0;
             end
             begin
                 #((core_ps - core_ps / 2 + tx_phase_ps) / 1000.0);
                 forever begin
-                    clk_tx = 1'b1;
+                    if (tx_hold > 0) begin
+                        tx_hold--;
+                    end else begin
+                        clk_tx = 1'b1;
+                    end
                     #(core_ps / 1000.0);
                     clk_tx = 1'b0;
                     #(core_ps / 1000.0);
+                    if (tx_shift_ps > 0) begin
+                        #(tx_shift_ps / 1000.0);
+                        tx_shift_ps = 0;
+                    end
                 end
             end
             begin

@@ -121,8 +121,9 @@
         stream_on = 1'b1;
     endtask
 
-    // a fresh start of the whole block between two scenarios
-    task automatic restart_all(input int offset);
+    // a fresh start of the whole block between two scenarios, with clk_tx
+    // moved to another phase while every domain is in reset
+    task automatic restart_all(input int offset, input int phase_ps = -1);
         stream_on = 1'b0;
         ring_watch = 1'b0;
         wait_core(40);
@@ -131,6 +132,12 @@
         rst_ring_n = 1'b0;
         core_loose = 1'b1;
         loosen_outputs();
+        if (phase_ps >= 0) begin
+            @(negedge clk_tx);
+            tx_shift_ps = ((phase_ps - tx_phase_ps) % (2 * core_ps) + 2 * core_ps) % (2 * core_ps);
+            tx_phase_ps = phase_ps;
+            wait (tx_shift_ps == 0);
+        end
         wait_core(4);
         bring_up(offset);
     endtask
@@ -369,6 +376,11 @@
         y_q = sat(acc_q >>> 12, 18);
     endfunction
 
+    // The lanes, through a variable bound that keeps the loops over them,
+    // and the arithmetic called inside, from being unrolled. Each unrolled
+    // copy would add to the bench's build.
+    int lane_count = LANES;
+
     // receive path of a pattern sample, before its saturation
     function automatic void receive_full(input int n, input int fifo, output int full_i, output int full_q);
         int sum_i;
@@ -379,7 +391,7 @@
         int v_q;
         sum_i = 0;
         sum_q = 0;
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
             lane_replica(lane, n, fifo, y_i, y_q);
             sum_i += y_i;
             sum_q += y_q;
@@ -538,22 +550,19 @@
         return sat(longint'(c) + ((step * gradient) >>> 21), 18);
     endfunction
 
-    // Adaptation is turned on while no receive sample is valid, so every
-    // gradient is zero, and then exactly one block of pattern samples is
-    // given. The set after its update must be the one the specification
-    // computes from the set before, the block's errors and its power.
-    task automatic check_one_update();
-        logic [31:0] value;
-        longint mu;
-        longint delta;
+    // The sets after the update of one block of pattern samples, from the
+    // sets in coef_i and coef_q, for the lanes in adapting. A lane outside
+    // it keeps its set.
+    int update_i [LANES][TAPS + 2];
+    int update_q [LANES][TAPS + 2];
+
+    function automatic void block_update(input int block, input int fifo, input longint mu, input longint delta,
+                                         input logic [LANES-1:0] adapting);
         longint power;
         longint step;
         longint gradient_i [LANES][TAPS + 2];
         longint gradient_q [LANES][TAPS + 2];
-        int expected_i [LANES][TAPS + 2];
-        int expected_q [LANES][TAPS + 2];
         int first;
-        int fifo;
         int full_i;
         int full_q;
         int e_i;
@@ -561,27 +570,9 @@
         int x_i;
         int x_q;
         int p;
-        int block;
         int v_i;
         int v_q;
-        fifo = FIFO_LATENCY + (latency_match[0] ? 0 : 1);
-        reg_read(0, TOP_MU, value);
-        mu = value[15:0];
-        reg_read(0, TOP_DELTA, value);
-        delta = value[23:0];
-        for (int lane = 0; lane < LANES; lane++) begin
-            reg_write(lane_hop(lane), LANE_CTRL, 1);
-            read_coefficients(lane);
-        end
-        block = current_period() / BLOCK + 2;
-        clip_base = BLOCK * block;
-        replica_from = BLOCK * block;
-        replica_to = BLOCK * block + BLOCK - 1;
-        wait_period(BLOCK * block + 6 * BLOCK);
-        replica_from = -1;
-        replica_to = -1;
-
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
             for (int t = 0; t < TAPS + 2; t++) begin
                 gradient_i[lane][t] = 0;
                 gradient_q[lane][t] = 0;
@@ -598,7 +589,7 @@
                 e_i = 0;
                 e_q = 0;
             end
-            for (int lane = 0; lane < LANES; lane++) begin
+            for (int lane = 0; lane < lane_count; lane++) begin
                 first = n - lane_delay[lane] - fifo;
                 for (int t = 0; t < TAPS + 2; t++) begin
                     reference_sample(lane, (t < TAPS) ? first - t : first - 1 - (t - TAPS), x_i, x_q);
@@ -612,25 +603,54 @@
                 end
             end
         end
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
             power = block_power(lane, BLOCK * block - lane_delay[lane] - fifo);
             step = (power + delta == 0) ? 65535 : (mu << 16) / (power + delta);
             if (step > 65535) begin
                 step = 65535;
             end
             for (int t = 0; t < TAPS + 2; t++) begin
-                expected_i[lane][t] = updated(coef_i[lane][t], step, gradient_i[lane][t]);
-                expected_q[lane][t] = updated(coef_q[lane][t], step, gradient_q[lane][t]);
+                update_i[lane][t] = adapting[lane] ? updated(coef_i[lane][t], step, gradient_i[lane][t]) : coef_i[lane][t];
+                update_q[lane][t] = adapting[lane] ? updated(coef_q[lane][t], step, gradient_q[lane][t]) : coef_q[lane][t];
             end
         end
+    endfunction
+
+    // Adaptation is turned on while no receive sample is valid, so every
+    // gradient is zero, and then exactly one block of pattern samples is
+    // given. The set after its update must be the one the specification
+    // computes from the set before, the block's errors and its power.
+    task automatic check_one_update();
+        logic [31:0] value;
+        longint mu;
+        longint delta;
+        int fifo;
+        int block;
+        fifo = FIFO_LATENCY + (latency_match[0] ? 0 : 1);
+        reg_read(0, TOP_MU, value);
+        mu = value[15:0];
+        reg_read(0, TOP_DELTA, value);
+        delta = value[23:0];
+        for (int lane = 0; lane < LANES; lane++) begin
+            reg_write(lane_hop(lane), LANE_CTRL, 1);
+            read_coefficients(lane);
+        end
+        block = current_period() / BLOCK + 2;
+        clip_base = BLOCK * block;
+        replica_from = BLOCK * block;
+        replica_to = BLOCK * block + BLOCK - 1;
+        wait_period(BLOCK * block + 6 * BLOCK);
+        replica_from = -1;
+        replica_to = -1;
+        block_update(block, fifo, mu, delta, '1);
 
         for (int lane = 0; lane < LANES; lane++) begin
             read_coefficients(lane);
             for (int t = 0; t < TAPS + 2; t++) begin
-                if (coef_i[lane][t] != expected_i[lane][t] || coef_q[lane][t] != expected_q[lane][t]) begin
+                if (coef_i[lane][t] != update_i[lane][t] || coef_q[lane][t] != update_q[lane][t]) begin
                     fail($sformatf("lane %0d tap %0d (%0d, %0d) after one block of adaptation, expected (%0d, %0d)",
-                                   lane, t, coef_i[lane][t], coef_q[lane][t], expected_i[lane][t],
-                                   expected_q[lane][t]));
+                                   lane, t, coef_i[lane][t], coef_q[lane][t], update_i[lane][t],
+                                   update_q[lane][t]));
                 end
             end
         end

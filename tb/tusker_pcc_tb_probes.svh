@@ -96,8 +96,9 @@ module tusker_pcc_tb_error_formed (
         formed_probes++;
     end
 
+    // a clock held low for whole cycles leaves its period as it was
     always @(negedge clk) begin
-        if (last_edge >= 0.0) begin
+        if (last_edge >= 0.0 && (core_period == 0.0 || $realtime - last_edge < 1.5 * core_period)) begin
             core_period = $realtime - last_edge;
         end
         last_edge = $realtime;

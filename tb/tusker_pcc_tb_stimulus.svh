@@ -126,6 +126,11 @@
         return (cycle - stream_edge) / 2;
     endfunction
 
+    // While a clock is held, the words are numbered by clk_tx cycle rather
+    // than by sample period, so that reference sample n stays the word n - F
+    // for as long as the FIFO loses and repeats nothing.
+    bit reference_free = 1'b0;
+
     // reference bus, one word in each sample period
     always @(posedge clk_tx) begin
         logic [191:0] word;
@@ -135,6 +140,9 @@
         int lane;
         word = '0;
         period = current_period();
+        if (reference_free && ref_period >= 0 && period >= 0) begin
+            period = ref_period + 1;
+        end
         if (period >= 0 && period < stream_periods) begin
             if (period != ref_period + 1) begin
                 fail($sformatf("reference word of period %0d follows period %0d", period, ref_period));
@@ -233,9 +241,19 @@
     int clip_offset [MAX_CLIPS];
     int clip_code [MAX_CLIPS];
 
+    // Outside the periods from open_from to open_to every pattern sample is
+    // overloaded, I on even periods and Q on odd ones, so that no error is
+    // used for adaptation while the other half still shows the replicas.
+    bit clip_all = 1'b0;
+    int open_from = -1;
+    int open_to = -1;
+
     function automatic void pattern_sample(input int period, output int v_i, output int v_q);
         v_i = pattern_i(period);
         v_q = pattern_q(period);
+        if (clip_all && !(period >= open_from && period <= open_to)) begin
+            clip_value((period % 2 == 0) ? 0 : 2, v_i, v_q);
+        end
         for (int k = 0; k < clip_count; k++) begin
             if (period == clip_base + clip_offset[k]) begin
                 clip_value(clip_code[k], v_i, v_q);
