@@ -61,6 +61,11 @@ bench-four-state:
 	$(call four_state,power_step,5)
 	$(call four_state,full_scale,7)
 	$(call four_state,reenable,8)
+	$(call four_state,gate_phase,13)
+	$(call four_state,refill,14)
+	$(call four_state_taps,refill,14,8)
+	$(call four_state,fifo_slip,15)
+	$(call four_state,fifo_overflow,16)
 
 # synthesis
 lane-synth: RTL_DIRS = $(LANE_RTL)
@@ -484,10 +489,13 @@ scan-shift-top-bad:
 
 # Every bench run with probes bound into the design, which the sign-off
 # bench may not do: the error broadcast at every lane's update engine, the
-# lane nodes' margin after a ring reset, and the column ports while both
-# gates of a column are closed. Both figures must be printed.
+# lane nodes' margin after a ring reset, the column ports while both gates
+# of a column are closed, every stop of a lane's clock, the cycle of every
+# history read, and the FIFO's reads across clock holds. Every figure must
+# be printed. gate_phase shows only at the lanes' ports, so it runs here
+# and not in the sign-off bench.
 PROBE_RUNS := workload-1 idle-2 delay_limits-3 drift-4 power_step-5 column-6 full_scale-7 reenable-8 \
-	adapt_toggle-9 reset_core-10 reset_tx-11 reset_ring-12
+	adapt_toggle-9 reset_core-10 reset_tx-11 reset_ring-12 gate_phase-13
 .PHONY: bench-probes
 bench-probes: $(addprefix probe-run-,$(PROBE_RUNS))
 	@status=0; for run in $(foreach run,$(PROBE_RUNS),$(word 1,$(subst -, ,$(run)))); do \
@@ -495,9 +503,12 @@ bench-probes: $(addprefix probe-run-,$(PROBE_RUNS))
 		if grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then echo "bench-probes $$run: PASS"; \
 		else grep '^BENCH FAIL' $$log | head -3; echo "bench-probes $$run: FAIL"; status=1; fi; \
 	done; \
-	grep -h '^FIGURE \(error_broadcast_cycles\|ring_reset_margin_cycles\)' $(BUILD)/probes/workload.log $(BUILD)/probes/reset_ring.log; \
+	grep -h '^FIGURE \(error_broadcast_cycles\|ring_reset_margin_cycles\|lane_clock_stops\|fifo_words_watched\)' \
+		$(BUILD)/probes/workload.log $(BUILD)/probes/reset_ring.log $(BUILD)/probes/gate_phase.log $(BUILD)/probes/drift.log; \
 	grep -q '^FIGURE error_broadcast_cycles [0-9]' $(BUILD)/probes/workload.log || { echo "bench-probes: FAIL error broadcast not measured"; status=1; }; \
 	grep -q '^FIGURE ring_reset_margin_cycles [0-9]' $(BUILD)/probes/reset_ring.log || { echo "bench-probes: FAIL ring reset margin not measured"; status=1; }; \
+	grep -q '^FIGURE lane_clock_stops [1-9]' $(BUILD)/probes/gate_phase.log || { echo "bench-probes: FAIL lane clock stops not measured"; status=1; }; \
+	grep -q '^FIGURE fifo_words_watched [1-9]' $(BUILD)/probes/drift.log || { echo "bench-probes: FAIL FIFO reads not watched"; status=1; }; \
 	exit $$status
 
 probe-run-%:

@@ -266,5 +266,9 @@ module tusker_pcc_tb #(
     `include "tusker_pcc_tb_runs.svh"
     `include "tusker_pcc_tb_discard.svh"
     `include "tusker_pcc_tb_overload.svh"
+    `include "tusker_pcc_tb_model.svh"
+    `include "tusker_pcc_tb_refill.svh"
+    `include "tusker_pcc_tb_fifo.svh"
+    `include "tusker_pcc_tb_gate_phase.svh"
 
 endmodule

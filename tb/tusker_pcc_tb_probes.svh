@@ -78,6 +78,29 @@ package tusker_pcc_tb_probes;
     int gate_probes = 0;
     bit gate_open [LANES] = '{default: 1'b0};
 
+    // stops of each lane's gated clock, in clk_core cycles; a stop that a
+    // core reset ends is not counted, because the lane is then reset
+    int stop_probes = 0;
+    int stops_checked [LANES] = '{default: 0};
+    int stops_odd [LANES] = '{default: 0};
+    int stop_shortest [LANES] = '{default: -1};
+    int stop_longest [LANES] = '{default: -1};
+    bit stop_length_seen [1024] = '{default: 1'b0};
+
+    // history reads at the lane's ports
+    int read_probes = 0;
+    int reads_seen [LANES] = '{default: 0};
+
+    // words on the reference bus by their number, written by the bench,
+    // and the FIFO's reads while the bench watches them
+    localparam int BUS_WORDS = 256;
+    logic [191:0] bus_word [BUS_WORDS];
+    int bus_index = -1;
+    int fifo_probes = 0;
+    bit fifo_watch = 1'b0;
+    int fifo_words = 0;
+    int fifo_slips = 0;
+
 endpackage
 
 // error at the subtractor's output in the cycle that it is formed, taken by
@@ -256,5 +279,137 @@ module tusker_pcc_tb_gate (
         if (lane >= 0) begin
             gate_open[lane] = open === 1'b1;
         end
+    end
+endmodule
+
+// Every stop of a lane's gated clock must last an even number of clk_core
+// cycles, so that the lane's first edge after it falls in the phase of the
+// sample period that its registers were left in. The gated clock's edge
+// of a cycle has passed by the falling edge of clk_core.
+module tusker_pcc_tb_gate_stops (
+    input wire clk_core,
+    input wire gclk,
+    input wire rst_core
+);
+    import tusker_pcc_tb_probes::*;
+
+    int lane;
+    bit pulsed = 1'b0;
+    int stopped = 0;
+    bit reset_seen = 1'b0;
+    int reports = 0;
+
+    initial begin
+        lane = lane_in_path($sformatf("%m"), "u_gate_");
+        stop_probes++;
+    end
+
+    always @(posedge gclk) begin
+        pulsed = 1'b1;
+    end
+
+    always @(negedge clk_core) begin
+        if (lane >= 0 && pulsed) begin
+            if (stopped > 0 && !reset_seen) begin
+                stops_checked[lane]++;
+                stop_length_seen[(stopped < 1023) ? stopped : 1023] = 1'b1;
+                if (stop_shortest[lane] < 0 || stopped < stop_shortest[lane]) begin
+                    stop_shortest[lane] = stopped;
+                end
+                if (stopped > stop_longest[lane]) begin
+                    stop_longest[lane] = stopped;
+                end
+                if (stopped % 2 != 0) begin
+                    stops_odd[lane]++;
+                    if (reports < REPORTS) begin
+                        reports++;
+                        fail($sformatf("lane %0d's clock stopped for %0d clk_core cycles, an odd number", lane, stopped));
+                    end
+                end
+            end
+            stopped = 0;
+            reset_seen = 1'b0;
+        end else if (lane >= 0) begin
+            stopped++;
+            if (rst_core !== 1'b0) begin
+                reset_seen = 1'b1;
+            end
+        end
+        pulsed = 1'b0;
+    end
+endmodule
+
+// A lane reads its history only in the second cycle of a lane period, so
+// hist_rd_en is never 1 in a cycle of the lane's clock with sample_strobe
+// at 1.
+module tusker_pcc_tb_read_phase (
+    input wire clk_core,
+    input wire sample_strobe,
+    input wire hist_rd_en
+);
+    import tusker_pcc_tb_probes::*;
+
+    int lane;
+    int reports = 0;
+
+    initial begin
+        lane = lane_in_path($sformatf("%m"), "u_lane_");
+        read_probes++;
+    end
+
+    always @(negedge clk_core) begin
+        if (lane >= 0 && hist_rd_en === 1'b1) begin
+            reads_seen[lane]++;
+            if (sample_strobe === 1'b1 && reports < REPORTS) begin
+                reports++;
+                fail($sformatf("lane %0d reads its history in the first cycle of a lane period", lane));
+            end
+        end
+    end
+endmodule
+
+// While the bench watches, every valid word that the FIFO hands on must be
+// the bus word after the one before it. A word is found by its value among
+// the last words on the bus.
+module tusker_pcc_tb_fifo_reads (
+    input wire         clk_core,
+    input wire         rd_en,
+    input wire         rd_valid,
+    input wire [191:0] rd_data,
+    input wire         running
+);
+    import tusker_pcc_tb_probes::*;
+
+    bit taken = 1'b0;
+    int last = -1;
+    int reports = 0;
+
+    initial begin
+        fifo_probes++;
+    end
+
+    always @(negedge clk_core) begin
+        int found;
+        if (!fifo_watch || running !== 1'b1) begin
+            last = -1;
+        end else if (taken && rd_valid === 1'b1) begin
+            found = -1;
+            for (int back = 0; back < BUS_WORDS && bus_index - back >= 0 && found < 0; back++) begin
+                if (bus_word[(bus_index - back) % BUS_WORDS] === rd_data) begin
+                    found = bus_index - back;
+                end
+            end
+            fifo_words++;
+            if (last >= 0 && found != last + 1) begin
+                fifo_slips++;
+                if (reports < REPORTS) begin
+                    reports++;
+                    fail((found < 0) ? $sformatf("the FIFO handed on a word that was never on the bus, after word %0d", last)
+                                     : $sformatf("the FIFO handed on word %0d after word %0d", found, last));
+                end
+            end
+            last = found;
+        end
+        taken = rd_en === 1'b1;
     end
 endmodule

@@ -499,9 +499,18 @@
                 run_idle();
                 run_overload_clear();
             end
-            "delay_limits": run_delay_limits();
-            "drift": run_drift();
-            "power_step": run_power_step();
+            "delay_limits": begin
+                run_delay_limits();
+                run_refill();
+            end
+            "drift": begin
+                run_drift();
+                run_fifo_slip();
+            end
+            "power_step": begin
+                run_power_step();
+                run_fifo_overflow();
+            end
             "column": run_column();
             "full_scale": begin
                 run_full_scale();
@@ -518,6 +527,10 @@
             "overload": run_overload();
             "overload_reset": run_overload_reset();
             "overload_clear": run_overload_clear();
+            "gate_phase": run_gate_phase();
+            "refill": run_refill();
+            "fifo_slip": run_fifo_slip();
+            "fifo_overflow": run_fifo_overflow();
             default: fail($sformatf("unknown test '%s'", test_name));
         endcase
         finish_bench();

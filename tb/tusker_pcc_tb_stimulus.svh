@@ -174,6 +174,8 @@
                     fail($sformatf("reference word of period %0d differs from the scenario's refcheck file", period));
                 end
             end
+            tusker_pcc_tb_probes::bus_word[period % tusker_pcc_tb_probes::BUS_WORDS] = word;
+            tusker_pcc_tb_probes::bus_index = period;
             ref_data <= word;
             ref_valid <= 1'b1;
         end else begin
@@ -499,6 +501,8 @@
                                    latency));
                 end else if (stepping) begin
                     check_stepping(log_period[entry], out_i, out_q);
+                end else if (modelled) begin
+                    check_modelled(log_period[entry], out_i, out_q);
                 end else begin
                     check_replica(log_period[entry], out_i, out_q);
                 end
