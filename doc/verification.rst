@@ -90,13 +90,23 @@ ring reset margin                at each lane's ports, from the first clk_ring c
                                  at the others
 column ports                     ``sample_strobe``, ``block_strobe`` and ``hist_wr_pos`` at 0 at
                                  a lane's ports while both gates of its column are closed
+lane clock stops                 every stop of a lane's gated clock an even number of clk_core
+                                 cycles, counted at its lane gate, in every run. A stop that a
+                                 core reset ends is not counted, because the lane is reset.
+history read phase               ``hist_rd_en`` never 1 at a lane's ports in a cycle of the
+                                 lane's clock in which ``sample_strobe`` is 1, in every run
+FIFO reads                       while fifo_slip watches, every valid word that the FIFO hands
+                                 on (``rd_data`` of ``pcc_ref_fifo``) equal to the bus word
+                                 after the one it handed on before
 ================================ ===============================================================
 
 Sign-off's bench check refuses a bench that reaches inside the design, so
 the binds stand apart in ``tests/probes/bench_probes.sv``. ``make
 bench-probes`` builds the unchanged bench with that file in the four-state
-simulator and runs all twelve runs, in CI and in ``make signoff``. It fails
-on any BENCH FAIL and when either figure is missing. Sign-off's own bench
+simulator and runs all twelve runs and gate_phase (Clock holds and
+refills), in CI and in ``make signoff``. It fails on any BENCH FAIL and
+when a figure is missing: the two below, ``lane_clock_stops`` of
+gate_phase and ``fifo_words_watched`` of drift. Sign-off's own bench
 runs, the flattened copy of the mutant check and the netlists of gate
 simulation have no probes, and those runs note that the figures were not
 measured.
@@ -169,7 +179,73 @@ and an odd number in the others, so both sample phases are covered.
 full_scale and reenable in the four-state simulator, where the bench's own
 checks also fail on an unknown ``cancel_valid``, or on unknown
 ``cancel_i`` and ``cancel_q`` while it is high. All six pass, in 35 s
-together at commit 627277a.
+together at commit 627277a. It also runs the four tests of Clock holds and
+refills alone, and refill once more with every lane at TAPS 8.
+
+Clock holds and refills
+-----------------------
+
+Four tests cover the closures of the lane gates, the history refill at the
+longest delays and the slips of the reference FIFO. The bench can hold
+clk_core or clk_tx low for whole cycles, after which the clock goes on at
+its old phase, and it moves clk_tx to another phase only while every
+domain is in reset. While a clock is held, the bench numbers the reference
+words by clk_tx cycle, so reference sample n stays word n - F for as long
+as the FIFO loses and repeats nothing. The tests give pattern samples, not
+a scenario of the reference model, and start the block afresh. Overloaded
+samples keep every set as it is while the lanes adapt, and their outputs
+still show the replicas, so each stretch is checked bit for bit against
+sets that the bench computes from one adapted block, at FIFO latency F or
+F + 1 for the whole stretch.
+
+Sign-off allows twelve runs, so refill, fifo_slip and fifo_overflow are
+played at the end of delay_limits, drift and power_step. gate_phase is
+judged by the probes alone and runs only in ``make bench-probes``. Each
+test also runs alone under its own name.
+
+=============== ============= ================================================ ==========================================
+test            run           drives                                           checks
+=============== ============= ================================================ ==========================================
+gate_phase      alone,        32 closes and reopens of every lane gate by      every stop of each lane's clock even and no
+                seed 13       writes to LANE_CLK_EN, each aimed at one cycle   history read in a first cycle (probes), at
+                              of the sample period, 8 of each of the four      least 32 stops and some reads at each lane,
+                              pairs, with 0 to 6 ring cycles between the two   every gate open at the end
+                              writes (closures of 178 to 216 cycles)
+refill          delay_limits  every lane at DELAY 1,278 to 1,284, adapting,    every output from the opening on, against
+                              MU 0x8000. The gates are closed and opened       the arithmetic: the lanes adapt that block
+                              again, then rst_tx_n is pulsed, each aimed so    from zero sets if the bit rose before it
+                              that the effective active bit rises 3 to 6       and not at all if it rose inside it, and
+                              samples before a block boundary, and again 6 to  every lane active at the end of each
+                              8 after one. Samples are overloaded except in    trial
+                              the block after the rise, or the one holding it
+fifo_slip       drift         at four clk_tx phases a quarter period apart,    every output against the sets of that
+                              every lane at DELAY 20 to 69 adapting on one     block at one FIFO latency through all
+                              block after its refill and on overloaded         four holds, TOP_STATUS bits 2 to 0 at
+                              samples after it; clk_core held for 6 cycles,    0b010 after each, and with the probe
+                              clk_tx for 3 cycles twice, clk_core for 6        every word the FIFO hands on in sequence
+fifo_overflow   power_step    16 trials, each after a core reset: clk_core     TOP_STATUS 0x2 before each hold, and
+                              held for 2, 4, 6, 10, 24, 30, 32, 36, 56, 64,    after it 0x2 for 2 to 6 cycles of clk_core
+                              90, 100 and 7,003 cycles, clk_tx for 8, 16 and   and 0x6 for every other hold
+                              100 cycles
+=============== ============= ================================================ ==========================================
+
+The refill aims count 1,291 samples and a lag beyond them: 3 samples from
+the clk_core edge at which the opening write lands (Tusker-PCC interface,
+Ring, Timing), and from the release of rst_tx_n the FIFO latency that the
+first trial showed and 6 samples more. Both lags were measured on the
+RTL, and each aim leaves a sample either way. A history that counts
+refilled 11 samples early lets its lane adapt in the trials whose bit
+rises after a boundary, and after the gates opened that block reads
+positions not yet written since. refill also runs with the bench and every
+lane at TAPS 8, where a delay of 1,284 reaches 1,291 samples back. The
+lanes are set by ``tb/lane_taps_8.sv``, and that run is only in ``make
+bench-four-state``, because sign-off's bench may not set parameters.
+
+The probes of a lane's clock count the cycles of clk_core between two
+edges of the gated clock, at the lane gate, so a hold of clk_core itself
+adds nothing. The error broadcast probe keeps its clock period across a
+hold, and an error formed before a hold is not counted, as after a lane's
+clock restarts.
 
 Clock-gating bench
 ------------------
@@ -1047,6 +1123,19 @@ closed. Each stays listed until a run shows it.
   input never builds a replica sum above three times full scale.
 - Six runs (delay_limits, drift, column, adapt_toggle, reset_tx and
   reset_ring) are not in ``make bench-four-state``.
+- The ring delivers one packet at a time, so gate_phase closes the lane
+  gates for 178 to 216 cycles only. Shorter closures, and a write that
+  lands while a gate is still closing, are not reached there.
+- The refill aims rest on lags measured on the RTL. A change of the FIFO's
+  start or of the gate's opening by more than a sample moves a rise across
+  the boundary, and the run then fails on a block that adapts, or does not,
+  against the aim.
+- fifo_slip and fifo_overflow start each hold at a falling edge of the
+  held clock, wherever that edge falls in the sample period, and no test
+  holds a clock across a ring access.
+- The FIFO probe binds to the ports ``rd_en``, ``rd_valid``, ``rd_data``
+  and ``running`` of ``pcc_ref_fifo``, and sign-off's own bench sees a
+  lost or repeated entry only through the outputs and TOP_STATUS.
 - The clock-gating bench compares no output in 576 periods of reset_tx and
   reset_ring, around the FIFO stop and restart of the tx reset and the
   refill that follows a write in the first ring cycle after a reset
