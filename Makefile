@@ -28,7 +28,7 @@ include flow/rehearsal/rehearsal.mk
 	early-lane early-top check-floorplan-lane check-floorplan-lane-bad ci-flow
 
 # reference model and the bench's cases
-CASE_OPTIONS := --taps $(TAPS) --d-min 17 --d-max 1284 --fifo-latency 6
+CASE_OPTIONS := --taps $(TAPS) --d-min 17 --d-max 1284 --fifo-latency 5
 
 cases:
 	python3 model/generate.py $(CASE_OPTIONS) --out tests/cases

@@ -20,7 +20,7 @@ def options(argv=None):
     parser.add_argument("--taps", type=int, default=6)
     parser.add_argument("--d-min", type=int, default=14)
     parser.add_argument("--d-max", type=int, default=1250)
-    parser.add_argument("--fifo-latency", type=int, default=6,
+    parser.add_argument("--fifo-latency", type=int, default=5,
                         help="smaller of the two FIFO latencies F, in sample periods")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--workers", type=int, default=4)

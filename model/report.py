@@ -10,7 +10,7 @@ def main(argv=None):
     parser.add_argument("--taps", type=int, default=6)
     parser.add_argument("--d-min", type=int, default=14)
     parser.add_argument("--d-max", type=int, default=1250)
-    parser.add_argument("--fifo-latency", type=int, default=6)
+    parser.add_argument("--fifo-latency", type=int, default=5)
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args(argv)

@@ -249,8 +249,8 @@ reason = "each domain's synchronized reset enters the FIFO's other side through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_lane_*.ring_quiet", "u_ring.u_core.ack", "u_ring.u_core.allow_q", "u_ring.u_engine.req"]
-reason = "Gray write pointer of the reference FIFO, each lane node's quiet flag, and the ring handshake's request, acknowledge and allowance, each through two flops"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.overflow_tx", "u_lane_*.ring_quiet", "u_ring.u_core.ack", "u_ring.u_core.allow_q", "u_ring.u_engine.req"]
+reason = "Gray write and read pointers and the writer's overflow flag of the reference FIFO, each lane node's quiet flag, and the ring handshake's request, acknowledge and allowance, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -265,7 +265,7 @@ reason = "held while the acknowledge is high and taken in clk_ring only after th
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.g_entry[*].word_q"]
-reason = "FIFO words, read in clk_core only once the synchronized Gray write pointer shows them written"
+reason = "FIFO words, read at one entry a sample period from the start at a fill of 2 seen through the synchronized write pointer, 7 to 9 clk_core cycles after each is written and as long before it is written again at every clk_tx phase, so a slip of up to 3 sample periods either way still leaves more than one clk_core cycle; a read of an entry not yet written or written again sets the FIFO error bit by the lap bit that the word carries (specification, Power, latency and storage)"
 
 # The core reset synchronizer clears asynchronously, and its output is the
 # synchronous reset of every clk_core register, so the pin's assertion

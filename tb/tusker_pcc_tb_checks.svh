@@ -303,7 +303,7 @@
 
     // exact replica and block power of frozen sets; the FIFO latency is F
     // or F + 1 for a whole run, so both are tried and must stay consistent
-    localparam int FIFO_LATENCY = 6;
+    localparam int FIFO_LATENCY = 5;
 
     int lane_delay [LANES];
     logic [1:0] latency_match = 2'b11;

@@ -105,7 +105,7 @@ module pcc_history (
             refilled <= 1'b0;
         end else if (input_load & input_read & ~refilled) begin
             refill_count <= refill_count + 11'd1;
-            refilled <= refill_count == 11'd1279;
+            refilled <= refill_count == 11'd1290;
         end
     end
 

@@ -21,6 +21,7 @@ module pcc_lane_gate (
 
     reg [1:0] state;
     reg [3:0] close_count;
+    reg closed_odd;
     reg gate_request_q;
     reg gate_enable_q;
 
@@ -34,16 +35,21 @@ module pcc_lane_gate (
         .q(quiet_sync)
     );
 
+    // The gate reopens only after an even number of cycles closed, so every
+    // stop of the lane's clock is a whole number of sample periods and the
+    // lane's period state keeps its phase across it.
     always @(posedge clk_core) begin
         // leaving reset, the gate closes as if the enable had just fallen
         if (rst_core) begin
             state <= CLOSING;
             close_count <= 4'd0;
+            closed_odd <= 1'b0;
             gate_request_q <= 1'b1;
         end else begin
+            closed_odd <= state == CLOSED && !closed_odd;
             case (state)
                 CLOSED: begin
-                    if (clk_en) begin
+                    if (clk_en && closed_odd) begin
                         state <= OPEN;
                         gate_request_q <= 1'b1;
                     end
