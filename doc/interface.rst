@@ -355,8 +355,10 @@ so a read between a write and the next boundary returns the old delay.
 
 A LOOP_CFG hold of 0 is taken as 1 and reads back as 0.
 
-LANE_STATUS bits 0 and 1 are live. Each is 1 while the loop is held at that
-limit. POWER has no reset and is valid from the end of the first block
+LANE_STATUS bits 0 and 1 are the limit bits of the delay loop, set and
+cleared by the rule of Tusker-PCC specification, Delay loop.
+
+POWER has no reset and is valid from the end of the first block
 after the gate opens. The window refills while the first samples of the
 block that starts at a DELAY write's boundary enter the lane, so the power
 of that one block is not defined. It meets only the gradient of the same

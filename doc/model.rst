@@ -90,10 +90,13 @@ reading, and none of the expected figures depends on the choice:
 * The loop votes only while the lane is effectively active. While it is
   inactive, and while ``loop_en`` is 0, the run is cleared.
 * A DELAY write clears the run.
-* A limit bit is set by a step that is not taken and stays set until the
-  delay changes.
 * The loop votes while ``adapt_en`` is 0, as the specification states. A
   balanced frozen set gives no steps.
+
+The limit bits follow the rule of the specification (Delay loop). None of
+the expected figures depends on that rule rather than one that keeps a bit
+set until the delay changes. The only limit bits that the cases expect are
+those read at the end of loop_limits, and both rules give them alike.
 
 Stimulus
 --------

@@ -213,15 +213,20 @@ the L1 magnitudes of the first and last FIR taps of that set::
     vote  = -1 if early > late + threshold, +1 if late > early + threshold, else 0
 
 A run of ``hold`` equal, non-zero votes in consecutive boundaries steps the
-delay by the vote, at that boundary, and clears the run. A zero vote or a
-change of sign clears the run. A vote is taken only while ``loop_en`` is 1
-and the lane is effectively active, and the run is cleared when either is 0
-and by a ring write of the delay. A step that would leave [D_MIN, D_MAX] is
-not taken. It clears the run and sets the limit status bit of that side,
-which stays set until the delay next changes. The loop does not look at
-``adapt_en``, so software sets ``loop_en`` only together with ``adapt_en``,
-because a frozen set whose edge taps differ would otherwise be stepped
-again and again.
+delay by the vote, at that boundary, and clears the run. A zero vote clears
+the run, and a vote of the other sign starts a new run of one. A vote is
+taken only while ``loop_en`` is 1 and the lane is effectively active, and
+the run is cleared when either is 0 and by a ring write of the delay. A step
+that would leave [D_MIN, D_MAX] is refused, and the refusal clears the run.
+
+A refused step sets the limit bit of that side (LANE_STATUS bit 0 for
+D_MIN, bit 1 for D_MAX). It stays set while every vote is toward that side,
+and is cleared by a zero vote or a vote of the other sign, by ``loop_en`` or
+the effective active bit at 0, and by every DELAY write when it is applied.
+
+The loop does not look at ``adapt_en``, so software sets ``loop_en`` only
+together with ``adapt_en``, because a frozen set whose edge taps differ
+would otherwise be stepped again and again.
 
 A step at boundary k is applied to the set being loaded, in the same cycle
 as the swap. For a step of +1 (longer delay) every tap moves down one

@@ -143,10 +143,8 @@ def boundary_step(params, lane, top, rose):
 
     adapt = bool(lane["ctrl"] & 1)
     if lane["delay_write"] is not None:
-        target = min(max(lane["delay_write"], params.d_min), params.d_max)
-        if target != lane["d"]:
-            lane["at_min"] = lane["at_max"] = False
-        lane["d"] = target
+        lane["d"] = min(max(lane["delay_write"], params.d_min), params.d_max)
+        lane["at_min"] = lane["at_max"] = False
         lane["delay_write"] = None
         lane["c"] = [(0, 0)] * (taps + 2)
         lane["pending"] = []
@@ -160,6 +158,8 @@ def boundary_step(params, lane, top, rose):
         vote = -1 if early > late + threshold else (1 if late > early + threshold else 0)
         lane["run"] = lane["run"] + 1 if vote != 0 and vote == lane["sign"] else (1 if vote else 0)
         lane["sign"] = vote
+        lane["at_min"] = lane["at_min"] and vote < 0
+        lane["at_max"] = lane["at_max"] and vote > 0
         if lane["run"] >= hold:
             lane["run"] = lane["sign"] = 0
             target = lane["d"] + vote
@@ -169,7 +169,6 @@ def boundary_step(params, lane, top, rose):
                 lane["at_max"] = True
             else:
                 lane["d"] = target
-                lane["at_min"] = lane["at_max"] = False
                 fir = lane["c"][:taps]
                 im3 = lane["c"][taps:]
                 zero = (0, 0)
@@ -180,6 +179,7 @@ def boundary_step(params, lane, top, rose):
                 lane["pending"] = []
     else:
         lane["run"] = lane["sign"] = 0
+        lane["at_min"] = lane["at_max"] = False
     lane["adapting"] = adapt and lane["active"]
     if lane["adapting"]:
         lane["acc"] = ([(0, 0)] * (taps + 2), 0)

@@ -319,11 +319,9 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
             written = registers["delay_write"][lane]
             if written is not None:
                 registers["delay_write"][lane] = None
-                new_delay = min(max(written, params.d_min), params.d_max)
-                if new_delay != delay[lane]:
-                    at_min[lane] = False
-                    at_max[lane] = False
-                delay[lane] = new_delay
+                delay[lane] = min(max(written, params.d_min), params.d_max)
+                at_min[lane] = False
+                at_max[lane] = False
                 coef_i[lane] = 0
                 coef_q[lane] = 0
                 before_valid[lane] = False
@@ -341,6 +339,8 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
                     vote = 0
                 if vote == 0 or vote != run_sign[lane]:
                     run_count[lane] = 0
+                at_min[lane] &= vote < 0
+                at_max[lane] &= vote > 0
                 run_sign[lane] = vote
                 if vote != 0:
                     run_count[lane] += 1
@@ -354,8 +354,6 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
                         at_max[lane] = True
                     else:
                         delay[lane] = target
-                        at_min[lane] = False
-                        at_max[lane] = False
                         for part in (coef_i, coef_q):
                             fir = part[lane, :taps].copy()
                             im3 = part[lane, taps:].copy()
@@ -373,6 +371,8 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
             else:
                 run_sign[lane] = 0
                 run_count[lane] = 0
+                at_min[lane] = False
+                at_max[lane] = False
             block_adapts[lane] = adapt_en and whole[lane]
 
         # regressors of the block
