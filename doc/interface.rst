@@ -336,7 +336,10 @@ address    name         type reset     contents
 0x00       CTRL         RW   0         [0] ``adapt_en``, [1] ``loop_en``
 0x01       DELAY        RW   D_MIN     [10:0] requested delay on write, delay in use on read
 0x02       LOOP_CFG     RW   0x4_0200  [15:0] threshold, [19:16] hold
-0x03       LANE_STATUS  RO   0         [0] held at D_MIN, [1] held at D_MAX, [2] adapting
+0x03       LANE_STATUS  RO   0         [0] held at D_MIN, [1] held at D_MAX,
+                                       [2] adapting, 1 while the lane takes the errors
+                                       of a block that adapts (specification, Block
+                                       update)
 0x04       POWER        RO   none      [23:0] power P of the last block
 0x10+2t    COEF_I(t)    RO   0         tap t real part, Q1.16 sign-extended to 32 bits,
                                        t = 0 to ``TAPS`` - 1
@@ -358,11 +361,9 @@ A LOOP_CFG hold of 0 is taken as 1 and reads back as 0.
 LANE_STATUS bits 0 and 1 are the limit bits of the delay loop, set and
 cleared by the rule of Tusker-PCC specification, Delay loop.
 
-POWER has no reset and is valid from the end of the first block
-after the gate opens. The window refills while the first samples of the
-block that starts at a DELAY write's boundary enter the lane, so the power
-of that one block is not defined. It meets only the gradient of the same
-block, which is discarded.
+POWER has no reset and is valid for every block that starts after the
+lane's history has refilled, except the block that starts at a DELAY
+write's boundary, whose power is not defined (specification, Delay loop).
 
 COEF_I, COEF_Q and the IM3 registers read the set in use. The two halves of
 a tap are read by two packets and can therefore come from the sets of two
@@ -416,6 +417,12 @@ in the same cycle or the same window, and gives the outcome.
        accumulators, pending set and step wait. The coefficients restart
        from zero when the bit rises again, at least 1,280 samples after the
        gate reopens.
+   * - coefficient set
+     - the effective active bit falls in the lane periods before boundary
+       k, while c(k) is loaded
+     - Order free. The set loaded may carry its pending update. It is
+       never used, because the replica is masked and the coefficients are
+       cleared when the bit rises.
    * - coefficient registers
      - COEF read and a coefficient swap
      - Order free. The read returns the old or the new set.

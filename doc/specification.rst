@@ -199,8 +199,10 @@ applied exactly once.
 The lane's ``adapt_en`` bit is sampled at each block boundary. Block b
 adapts (its gradient is accumulated and later applied) when ``adapt_en`` was
 1 at the start of block b and the lane was effectively active for the whole
-block. An update in progress always completes. The first partial block after
-adaptation or activation starts is not applied.
+block. A change of ``active`` within 3 lane periods of a block's first or
+last sample may count either way. An update in progress always completes.
+The first partial block after adaptation or activation starts is not
+applied.
 
 Delay loop
 ~~~~~~~~~~
