@@ -231,9 +231,9 @@ means the lane was gated or in reset, and 0x00 means the hop count reached
 no node.
 
 After ``rst_ring_n`` is released, the host waits at least 8 clk_ring cycles
-before its first packet. The top level's node and the lanes leave reset
-together, five cycles after the pin, and a packet that starts within about
-5 cycles of the release is lost without a status.
+before its first packet. A packet that starts earlier can be lost without a
+status, in the cycles given in Tusker-PCC interface, First cycle after a
+reset.
 
 The last byte of a handled packet is at ``ring_out`` by cycle 36, counting
 its first byte at ``ring_in`` as cycle 0, and on silicon a clock crossing

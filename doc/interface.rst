@@ -88,7 +88,8 @@ port                         dir width clock     function
 ``clk_core``                 in  1               the lane's clock, from its lane gate at the top level
 ``clk_ring``                 in  1               ring clock, not gated
 ``rst_core``                 in  1     clk_core  synchronous reset, active high, the same cycle in
-                                                 every lane
+                                                 every lane. Like ``ring_allow``, it reaches the
+                                                 lane's allowance two cycles later (Ring, Timing)
 ``rst_ring``                 in  1     clk_ring  synchronous reset, active high, the same cycle in
                                                  every lane
 ``test_mode``                in  1     static    1 in shift mode
@@ -222,7 +223,9 @@ handshake:
   at the third, and raises its acknowledge with the status and read data at
   the fourth (top level) or the sixth (lane, whose coefficient reads take
   two more cycles). The clk_ring half takes the acknowledge at the second
-  clk_ring edge after it, and D is the third.
+  clk_ring edge after it, and D is the third. An access whose clk_core half
+  has not raised its acknowledge when its allowance falls is abandoned
+  without access, and the clk_ring half gives it up as below.
 - A request is given up at the second consecutive clk_ring edge at which
   the node's clk_ring half sees its allowance at 0, which is the fourth
   clk_ring edge after the allowance fell, unless the acknowledge has been
@@ -526,9 +529,11 @@ reset released    outcome of a transfer in the first cycle after the pin rises
                   keeps its value, and an overloaded sample in the first period
                   after the release, or during the refill, sets it as at any
                   other time.
-``rst_ring_n``    Bytes that reach a node still in reset are dropped. A packet
-                  whose byte 0 enters within about 5 clk_ring cycles of the
-                  release is lost, makes no access and returns no status. A packet
-                  whose byte 0 enters in the node's first cycle out of reset is
-                  handled as at any other time.
+``rst_ring_n``    Bytes that reach a node still in reset are dropped. Counting the
+                  clk_ring cycle in which the pin rises as cycle 0, a packet whose
+                  byte 0 enters in cycles 1 to 4 is lost, makes no access and
+                  returns no status. A packet whose byte 0 enters from cycle 5, the
+                  nodes' first cycle out of reset, is handled as at any other time.
+                  These are zero-delay figures, and on silicon the pin's
+                  synchronizer can add a cycle (Ring, Timing).
 ================= ================================================================
