@@ -80,7 +80,7 @@ F            FIFO latency, port to FIFO read, periods    6, or 7 at some clk_tx 
 rule         shortest residual at the port, samples      26
 ============ =========================================== ===================
 
-D_MIN and D_MAX are derived in the specification from the pipeline. F was
+D_MIN and D_MAX are derived in the specification for every ``TAPS``. F was
 measured in simulations of the FIFO over many phases of clk_tx. It is
 fixed for a given phase and returns to the same value after every FIFO
 reset, and the delay loop absorbs the difference between the two values.

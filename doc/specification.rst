@@ -307,7 +307,8 @@ the word in use, and with the read rule of R_READ every fetched word is
 complete from a delay of D_MIN = 17. Because every sample is read into the
 lane before it reaches tap 0, the oldest sample of a window can lie beyond
 the 1,280 samples of the history. Every word is read before any of its
-positions is given to a new sample up to a delay of D_MAX = 1,284.
+positions is given to a new sample up to a delay of D_MAX = 1,284. D_MIN
+and D_MAX do not depend on ``TAPS``.
 
 Ring
 ----
@@ -553,6 +554,8 @@ side, and both pointers are released together. Reading starts once the
 fill reaches 4 entries, and then takes one entry every sample period. An
 entry written without ``ref_valid`` reaches the history as zero samples, so
 the history position never slips.
+A sample period without a FIFO read, as while the FIFO restarts, writes
+zero samples too.
 
 Scan
 ----
