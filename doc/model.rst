@@ -36,7 +36,8 @@ writes of the delay (one clamped), a loop with a hold of 1 and 2, a lane
 dropped and restored, a DELTA change and a core reset, for TAPS of 4, 6 and
 8. It compares every cancelled output, the final delays, coefficients and
 limit bits, and it fails when any rounding, tap offset, shift or loop rule of
-the model is changed.
+the model is changed, but for the limit bits' rule. Its stream ends with
+every limit bit clear, so a change of that rule passes.
 
 The model is built from four modules:
 
