@@ -70,7 +70,7 @@ def scalar_run(params, ref_i, ref_q, rx_i, rx_q, writes, resets):
         boundary = n % pcc.BLOCK == 0
         for lane in lanes:
             was = lane["active"]
-            refilled = lane["opened"] is not None and n >= lane["opened"] + pcc.HISTORY
+            refilled = lane["opened"] is not None and n >= lane["opened"] + pcc.REFILL
             lane["active"] = lane["gate"] and lane["request"] and refilled and not in_reset
             rose = lane["active"] and not was
             if not lane["active"]:

@@ -6,6 +6,10 @@ LANES = 8
 BLOCK = 32
 HISTORY = 1280
 
+# samples a history counts before it is refilled, D_MAX + 8 - 1, so that the
+# first adapted block reads only samples written since the refill started
+REFILL = 1291
+
 # register reset values
 MU_RESET = 0x0800
 DELTA_RESET = 0x000400
@@ -106,7 +110,7 @@ def lane_state(timeline):
 
     def refill_from(lane, start):
         refilled[lane, start:] = False
-        refilled[lane, min(length, start + HISTORY):] = True
+        refilled[lane, min(length, start + REFILL):] = True
 
     for sample, kind, hop, address, value in timeline.sorted_events():
         if kind == "core_reset":
@@ -302,8 +306,8 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
         before_valid, last_valid = last_valid, before_valid
         last_valid[:] = False
 
-        # activation clears the set
-        rising = lane_active[:, 0] & ~previous
+        # activation clears the set, also where the bit rises inside the block
+        rising = (lane_active[:, 0] & ~previous) | (lane_active[:, 1:] & ~lane_active[:, :-1]).any(1)
         coef_i[rising] = 0
         coef_q[rising] = 0
         before_valid[rising] = False

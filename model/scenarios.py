@@ -713,8 +713,10 @@ def build_gating(params):
     s.write(7680, 0, pcc.TOP_LANE_CLK_EN, 0)
     s.read_exact(7680 + 2 * SPACING, 0, 0x03)
     s.read_refused(7680 + 3 * SPACING, 4, pcc.LANE_CTRL)
-    s.write(8704, 0, pcc.TOP_LANE_CLK_EN, 0x46)
-    s.read_exact(8704 + 2 * SPACING, 0, 0x03)
+    # reopened half a block off the grid, so that the refill ends clear of a
+    # block boundary
+    s.write(8720, 0, pcc.TOP_LANE_CLK_EN, 0x46)
+    s.read_exact(8720 + 2 * SPACING, 0, 0x03)
     scenarios.append(s)
 
     # R20: lane 2's clock enable cleared alone while lane 6 adapts; every set
@@ -728,9 +730,9 @@ def build_gating(params):
     s.read_exact(period + SPACING, 0, pcc.TOP_LANE_ACTIVE)
     s.read_refused(period + 2 * SPACING, 3, pcc.LANE_CTRL)
     s.read_set(period + 3 * SPACING, 6)
-    s.write(8448, 0, pcc.TOP_LANE_CLK_EN, 0xFF)
-    s.read_exact(8448 + SPACING, 0, 0x03)
-    s.read_set(8448 + 2 * SPACING, 2, COEF_ADDRESSES[:8])
+    s.write(8464, 0, pcc.TOP_LANE_CLK_EN, 0xFF)
+    s.read_exact(8464 + SPACING, 0, 0x03)
+    s.read_set(8464 + 2 * SPACING, 2, COEF_ADDRESSES[:8])
     scenarios.append(s)
 
     # R21: lane 3 stopped in order and lane 0 by its clock enable alone,

@@ -78,7 +78,7 @@
 
         // replicas masked while the histories refill after the tx reset
         exact_first = 16384 + int'(events_reset_length(16384)) + 32;
-        exact_last = 16384 + int'(events_reset_length(16384)) + 1280;
+        exact_last = 16384 + int'(events_reset_length(16384)) + 1291;
         play_to_end();
         expect_top_status(4'b0010, "after the scenario");
     endtask

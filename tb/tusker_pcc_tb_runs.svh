@@ -421,9 +421,9 @@
         start_case("reset_tx", 0, 1'b0);
 
         // replicas masked from shortly after the release until the
-        // histories have counted 1,280 samples
+        // histories have counted 1,291 samples
         exact_first = 8192 + int'(events_reset_length(8192)) + 32;
-        exact_last = 8192 + int'(events_reset_length(8192)) + 1280;
+        exact_last = 8192 + int'(events_reset_length(8192)) + 1291;
         play_until(8193);
         play_until(8209);
         expect_lane_state(8'hFF, 8'h00, 8'h00, "history refilling after the tx reset");
