@@ -88,7 +88,8 @@ port                         dir width clock     function
 ``clk_core``                 in  1               the lane's clock, from its lane gate at the top level
 ``clk_ring``                 in  1               ring clock, not gated
 ``rst_core``                 in  1     clk_core  synchronous reset, active high, the same cycle in
-                                                 every lane
+                                                 every lane. Like ``ring_allow``, it reaches the
+                                                 lane's allowance two cycles later (Ring, Timing)
 ``rst_ring``                 in  1     clk_ring  synchronous reset, active high, the same cycle in
                                                  every lane
 ``test_mode``                in  1     static    1 in shift mode
@@ -222,7 +223,9 @@ handshake:
   at the third, and raises its acknowledge with the status and read data at
   the fourth (top level) or the sixth (lane, whose coefficient reads take
   two more cycles). The clk_ring half takes the acknowledge at the second
-  clk_ring edge after it, and D is the third.
+  clk_ring edge after it, and D is the third. An access whose clk_core half
+  has not raised its acknowledge when its allowance falls is abandoned
+  without access, and the clk_ring half gives it up as below.
 - A request is given up at the second consecutive clk_ring edge at which
   the node's clk_ring half sees its allowance at 0, which is the fourth
   clk_ring edge after the allowance fell, unless the acknowledge has been
@@ -336,7 +339,10 @@ address    name         type reset     contents
 0x00       CTRL         RW   0         [0] ``adapt_en``, [1] ``loop_en``
 0x01       DELAY        RW   D_MIN     [10:0] requested delay on write, delay in use on read
 0x02       LOOP_CFG     RW   0x4_0200  [15:0] threshold, [19:16] hold
-0x03       LANE_STATUS  RO   0         [0] held at D_MIN, [1] held at D_MAX, [2] adapting
+0x03       LANE_STATUS  RO   0         [0] held at D_MIN, [1] held at D_MAX,
+                                       [2] adapting, 1 while the lane takes the errors
+                                       of a block that adapts (specification, Block
+                                       update)
 0x04       POWER        RO   none      [23:0] power P of the last block
 0x10+2t    COEF_I(t)    RO   0         tap t real part, Q1.16 sign-extended to 32 bits,
                                        t = 0 to ``TAPS`` - 1
@@ -355,12 +361,12 @@ so a read between a write and the next boundary returns the old delay.
 
 A LOOP_CFG hold of 0 is taken as 1 and reads back as 0.
 
-LANE_STATUS bits 0 and 1 are live. Each is 1 while the loop is held at that
-limit. POWER has no reset and is valid from the end of the first block
-after the gate opens. The window refills while the first samples of the
-block that starts at a DELAY write's boundary enter the lane, so the power
-of that one block is not defined. It meets only the gradient of the same
-block, which is discarded.
+LANE_STATUS bits 0 and 1 are the limit bits of the delay loop, set and
+cleared by the rule of Tusker-PCC specification, Delay loop.
+
+POWER has no reset and is valid for every block that starts after the
+lane's history has refilled, except the block that starts at a DELAY
+write's boundary, whose power is not defined (specification, Delay loop).
 
 COEF_I, COEF_Q and the IM3 registers read the set in use. The two halves of
 a tap are read by two packets and can therefore come from the sets of two
@@ -414,6 +420,12 @@ in the same cycle or the same window, and gives the outcome.
        accumulators, pending set and step wait. The coefficients restart
        from zero when the bit rises again, at least 1,280 samples after the
        gate reopens.
+   * - coefficient set
+     - the effective active bit falls in the lane periods before boundary
+       k, while c(k) is loaded
+     - Order free. The set loaded may carry its pending update. It is
+       never used, because the replica is masked and the coefficients are
+       cleared when the bit rises.
    * - coefficient registers
      - COEF read and a coefficient swap
      - Order free. The read returns the old or the new set.
@@ -517,9 +529,11 @@ reset released    outcome of a transfer in the first cycle after the pin rises
                   keeps its value, and an overloaded sample in the first period
                   after the release, or during the refill, sets it as at any
                   other time.
-``rst_ring_n``    Bytes that reach a node still in reset are dropped. A packet
-                  whose byte 0 enters within about 5 clk_ring cycles of the
-                  release is lost, makes no access and returns no status. A packet
-                  whose byte 0 enters in the node's first cycle out of reset is
-                  handled as at any other time.
+``rst_ring_n``    Bytes that reach a node still in reset are dropped. Counting the
+                  clk_ring cycle in which the pin rises as cycle 0, a packet whose
+                  byte 0 enters in cycles 1 to 4 is lost, makes no access and
+                  returns no status. A packet whose byte 0 enters from cycle 5, the
+                  nodes' first cycle out of reset, is handled as at any other time.
+                  These are zero-delay figures, and on silicon the pin's
+                  synchronizer can add a cycle (Ring, Timing).
 ================= ================================================================

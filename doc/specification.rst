@@ -199,8 +199,10 @@ applied exactly once.
 The lane's ``adapt_en`` bit is sampled at each block boundary. Block b
 adapts (its gradient is accumulated and later applied) when ``adapt_en`` was
 1 at the start of block b and the lane was effectively active for the whole
-block. An update in progress always completes. The first partial block after
-adaptation or activation starts is not applied.
+block. A change of ``active`` within 3 lane periods of a block's first or
+last sample may count either way. An update in progress always completes.
+The first partial block after adaptation or activation starts is not
+applied.
 
 Delay loop
 ~~~~~~~~~~
@@ -213,15 +215,20 @@ the L1 magnitudes of the first and last FIR taps of that set::
     vote  = -1 if early > late + threshold, +1 if late > early + threshold, else 0
 
 A run of ``hold`` equal, non-zero votes in consecutive boundaries steps the
-delay by the vote, at that boundary, and clears the run. A zero vote or a
-change of sign clears the run. A vote is taken only while ``loop_en`` is 1
-and the lane is effectively active, and the run is cleared when either is 0
-and by a ring write of the delay. A step that would leave [D_MIN, D_MAX] is
-not taken. It clears the run and sets the limit status bit of that side,
-which stays set until the delay next changes. The loop does not look at
-``adapt_en``, so software sets ``loop_en`` only together with ``adapt_en``,
-because a frozen set whose edge taps differ would otherwise be stepped
-again and again.
+delay by the vote, at that boundary, and clears the run. A zero vote clears
+the run, and a vote of the other sign starts a new run of one. A vote is
+taken only while ``loop_en`` is 1 and the lane is effectively active, and
+the run is cleared when either is 0 and by a ring write of the delay. A step
+that would leave [D_MIN, D_MAX] is refused, and the refusal clears the run.
+
+A refused step sets the limit bit of that side (LANE_STATUS bit 0 for
+D_MIN, bit 1 for D_MAX). It stays set while every vote is toward that side,
+and is cleared by a zero vote or a vote of the other sign, by ``loop_en`` or
+the effective active bit at 0, and by every DELAY write when it is applied.
+
+The loop does not look at ``adapt_en``, so software sets ``loop_en`` only
+together with ``adapt_en``, because a frozen set whose edge taps differ
+would otherwise be stepped again and again.
 
 A step at boundary k is applied to the set being loaded, in the same cycle
 as the swap. For a step of +1 (longer delay) every tap moves down one
@@ -300,7 +307,8 @@ the word in use, and with the read rule of R_READ every fetched word is
 complete from a delay of D_MIN = 17. Because every sample is read into the
 lane before it reaches tap 0, the oldest sample of a window can lie beyond
 the 1,280 samples of the history. Every word is read before any of its
-positions is given to a new sample up to a delay of D_MAX = 1,284.
+positions is given to a new sample up to a delay of D_MAX = 1,284. D_MIN
+and D_MAX do not depend on ``TAPS``.
 
 Ring
 ----
@@ -546,6 +554,8 @@ side, and both pointers are released together. Reading starts once the
 fill reaches 4 entries, and then takes one entry every sample period. An
 entry written without ``ref_valid`` reaches the history as zero samples, so
 the history position never slips.
+A sample period without a FIFO read, as while the FIFO restarts, writes
+zero samples too.
 
 Scan
 ----

@@ -6,6 +6,10 @@ LANES = 8
 BLOCK = 32
 HISTORY = 1280
 
+# samples a history counts before it is refilled, D_MAX + 8 - 1, so that the
+# first adapted block reads only samples written since the refill started
+REFILL = 1291
+
 # register reset values
 MU_RESET = 0x0800
 DELTA_RESET = 0x000400
@@ -106,7 +110,7 @@ def lane_state(timeline):
 
     def refill_from(lane, start):
         refilled[lane, start:] = False
-        refilled[lane, min(length, start + HISTORY):] = True
+        refilled[lane, min(length, start + REFILL):] = True
 
     for sample, kind, hop, address, value in timeline.sorted_events():
         if kind == "core_reset":
@@ -302,8 +306,8 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
         before_valid, last_valid = last_valid, before_valid
         last_valid[:] = False
 
-        # activation clears the set
-        rising = lane_active[:, 0] & ~previous
+        # activation clears the set, also where the bit rises inside the block
+        rising = (lane_active[:, 0] & ~previous) | (lane_active[:, 1:] & ~lane_active[:, :-1]).any(1)
         coef_i[rising] = 0
         coef_q[rising] = 0
         before_valid[rising] = False
@@ -319,11 +323,9 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
             written = registers["delay_write"][lane]
             if written is not None:
                 registers["delay_write"][lane] = None
-                new_delay = min(max(written, params.d_min), params.d_max)
-                if new_delay != delay[lane]:
-                    at_min[lane] = False
-                    at_max[lane] = False
-                delay[lane] = new_delay
+                delay[lane] = min(max(written, params.d_min), params.d_max)
+                at_min[lane] = False
+                at_max[lane] = False
                 coef_i[lane] = 0
                 coef_q[lane] = 0
                 before_valid[lane] = False
@@ -341,6 +343,8 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
                     vote = 0
                 if vote == 0 or vote != run_sign[lane]:
                     run_count[lane] = 0
+                at_min[lane] &= vote < 0
+                at_max[lane] &= vote > 0
                 run_sign[lane] = vote
                 if vote != 0:
                     run_count[lane] += 1
@@ -354,8 +358,6 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
                         at_max[lane] = True
                     else:
                         delay[lane] = target
-                        at_min[lane] = False
-                        at_max[lane] = False
                         for part in (coef_i, coef_q):
                             fir = part[lane, :taps].copy()
                             im3 = part[lane, taps:].copy()
@@ -373,6 +375,8 @@ def run(params, ref_i, ref_q, rx_i, rx_q, rx_valid, timeline, trace=False):
             else:
                 run_sign[lane] = 0
                 run_count[lane] = 0
+                at_min[lane] = False
+                at_max[lane] = False
             block_adapts[lane] = adapt_en and whole[lane]
 
         # regressors of the block
