@@ -139,11 +139,11 @@ define four_state_taps
 endef
 
 # $(call probe_run,test,seed): one bench run in the four-state simulator with
-# the probes bound into the design
+# the probes of PROBE_FILES bound into the design
 define probe_run
 	mkdir -p $(BUILD)/probes
 	$(POPPY_SIM) --timescale 1ns/1ps --top tusker_pcc_tb -Itb rtl/common/*.v rtl/lane/*.v rtl/top/*.v \
-		tb/models/*.v tb/tusker_pcc_tb.sv tests/probes/bench_probes.sv +test=$(1) +seed=$(2) \
+		tb/models/*.v tb/tusker_pcc_tb.sv $(PROBE_FILES) +test=$(1) +seed=$(2) \
 		> $(BUILD)/probes/$(1).log 2>&1 || (tail -5 $(BUILD)/probes/$(1).log; exit 1)
 endef
 
