@@ -494,6 +494,9 @@ scan-shift-top-bad:
 # history read, and the FIFO's reads across clock holds. Every figure must
 # be printed. gate_phase shows only at the lanes' ports, so it runs here
 # and not in the sign-off bench.
+# The binds of the lane clock stops, the history read phase and the FIFO's
+# reads stand in a file of their own beside the locked one.
+PROBE_FILES := tests/probes/bench_probes.sv tests/probes/clock_probes.sv
 PROBE_RUNS := workload-1 idle-2 delay_limits-3 drift-4 power_step-5 column-6 full_scale-7 reenable-8 \
 	adapt_toggle-9 reset_core-10 reset_tx-11 reset_ring-12 gate_phase-13
 .PHONY: bench-probes

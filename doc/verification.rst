@@ -101,7 +101,8 @@ FIFO reads                       while fifo_slip watches, every valid word that 
 ================================ ===============================================================
 
 Sign-off's bench check refuses a bench that reaches inside the design, so
-the binds stand apart in ``tests/probes/bench_probes.sv``. ``make
+the binds stand apart in ``tests/probes/bench_probes.sv``, and those of the
+last three probes in ``tests/probes/clock_probes.sv``. ``make
 bench-probes`` builds the unchanged bench with that file in the four-state
 simulator and runs all twelve runs and gate_phase (Clock holds and
 refills), in CI and in ``make signoff``. It fails on any BENCH FAIL and
