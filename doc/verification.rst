@@ -181,7 +181,8 @@ full_scale and reenable in the four-state simulator, where the bench's own
 checks also fail on an unknown ``cancel_valid``, or on unknown
 ``cancel_i`` and ``cancel_q`` while it is high. All six pass, in 35 s
 together at commit 627277a. It also runs the four tests of Clock holds and
-refills alone, and refill once more with every lane at TAPS 8.
+refills alone, and refill once more with every lane at TAPS 8. The eleven
+runs pass in 13 s together at commit 138ac21, on four threads.
 
 Clock holds and refills
 -----------------------
@@ -241,6 +242,12 @@ positions not yet written since. refill also runs with the bench and every
 lane at TAPS 8, where a delay of 1,284 reaches 1,291 samples back. The
 lanes are set by ``tb/lane_taps_8.sv``, and that run is only in ``make
 bench-four-state``, because sign-off's bench may not set parameters.
+
+At commit 138ac21 every test passes. gate_phase gives 264 stops over the
+eight lanes, none odd, and fifo_slip matches F at two of its phases and
+F + 1 at the other two, with 3,679 words watched and none out of
+sequence. The three host runs take 0.1 to 0.2 s more each in Verilator,
+and ``make bench-probes`` with gate_phase takes 14 s on two threads.
 
 The probes of a lane's clock count the cycles of clk_core between two
 edges of the gated clock, at the lane gate, so a hold of clk_core itself
