@@ -246,7 +246,7 @@ bench-four-state``, because sign-off's bench may not set parameters.
 At commit 138ac21 every test passes. gate_phase gives 264 stops over the
 eight lanes, none odd, and fifo_slip matches F at two of its phases and
 F + 1 at the other two, with 3,679 words watched and none out of
-sequence. The three host runs take 0.1 to 0.2 s more each in Verilator,
+sequence. The three host runs take at most 0.15 s more each in Verilator,
 and ``make bench-probes`` with gate_phase takes 14 s on two threads.
 
 The probes of a lane's clock count the cycles of clk_core between two
