@@ -125,10 +125,34 @@ proc port_registers {} {
 }
 
 # routed layout as it stands
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $snapshot
 }
+
+# legalization of what changed since a snapshot
+# Cells of the snapshot's master are locked, so only new and resized cells
+# move.
+proc legalize_changed {snapshot} {
+    set block [ord::get_db_block]
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $snapshot [$inst getName]] && [lindex [dict get $snapshot [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            dict set held [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name status} $held {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    check_placement
+}
+
+set before [placement_snapshot]
 
 # repair on the extracted layout
 # The margins are those of the route step. Cells that stand keep their
@@ -213,23 +237,20 @@ set_dont_touch $bus_nets
 repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap"
 unset_dont_touch $bus_nets
 
-# slew and load of the repaired nets
-# A hold buffer that legalization puts far from its load, where the rows
-# beside the clk_tx region are full, drives a long wire past the slew and
-# capacitance limits; it gets a buffer of its own.
+# slew and load of the repaired nets, on their global routes
+# A cell resized where the rows beside the clk_tx region are full is placed
+# far from its driver or load. Hold repair moved a hold buffer 60 um from
+# the scan flop that drives it; the placement estimate gave that wire
+# 216 ps of slew and sign-off's extraction 329 ps, over the 320 ps limit.
+# The changed nets are therefore routed globally, once legal, and repaired
+# on those routes, and the repair's own cells are legalized in turn.
+legalize_changed $before
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+set legal [placement_snapshot]
 repair_design -slew_margin 20 -cap_margin 20
-set held [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-        dict set held [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {name status} $held {
-    [$block findInst $name] setPlacementStatus $status
-}
-check_placement
+legalize_changed $legal
 
 # routes of the touched nets
 set touched [dict create]
