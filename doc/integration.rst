@@ -75,15 +75,18 @@ symbol       meaning                                     current figure
 ============ =========================================== ===================
 D_MIN        shortest lane delay, DELAY units            17
 D_MAX        longest lane delay, DELAY units             1,284
-F            FIFO latency, port to FIFO read, periods    6, or 7 at some clk_tx phases
+F            FIFO latency, port to FIFO read, periods    5, or 6 at some clk_tx phases
 ``TAPS``     window length, samples                      4
-rule         shortest residual at the port, samples      26
+rule         shortest residual at the port, samples      25
 ============ =========================================== ===================
 
 D_MIN and D_MAX are derived in the specification for every ``TAPS``. F was
-measured in simulations of the FIFO over many phases of clk_tx. It is
-fixed for a given phase and returns to the same value after every FIFO
-reset, and the delay loop absorbs the difference between the two values.
+measured in the top-level testbench at 16 phases of clk_tx: 5 at 9 of
+them, 6 at the other 7. It is fixed for a given phase and returns to the
+same value after every FIFO reset, and the delay loop absorbs the
+difference between the two values. F is one sample less than in releases
+1.0 to 1.2, so software that writes DELAY as the residual less F must take
+F = 5 from release 1.3 on.
 
 The loop steps the delay by at most one sample every ``hold`` blocks (4
 blocks, 128 samples, by default). A residual that drifts outside [D_MIN,
@@ -105,8 +108,10 @@ clock        frequency source                                        relation
 
 clk_tx must come from the same reference as clk_core at exactly half its
 frequency, because the reference FIFO is written and read at one entry per
-sample period and has 3 entries of margin on each side. A clock that slips
-overflows or underflows the FIFO and sets the FIFO error bit in TOP_STATUS.
+sample period. A slip of up to 3 sample periods either way loses no entry
+and sets no error (specification, Power, latency and storage). A clock
+that slips further overflows or underflows the FIFO and sets the FIFO
+error bit in TOP_STATUS, however long it stops.
 After either clock has been restarted or relocked, ``rst_tx_n`` must be
 pulsed so that the FIFO restarts at its fixed fill. The phase between the
 two clocks is not needed. It moves the reference latency F by at most one
@@ -201,8 +206,8 @@ pin            minimum length     outcome when asserted alone
                                   is disabled. Software runs the lane enable sequence
                                   again.
 ``rst_tx_n``   8 clk_tx cycles    the FIFO restarts and every history is rewritten.
-                                  Lanes resume by themselves after 1,280 samples
-                                  (2.33 us), with their coefficients from zero.
+                                  Lanes resume by themselves after 1,291 samples
+                                  (2.35 us), with their coefficients from zero.
 ``rst_ring_n`` 4 clk_ring cycles  the ring packet in flight is lost. Registers and
                                   lanes are untouched.
 ============== ================== =====================================================
@@ -254,8 +259,8 @@ A lane is opened in three steps, each a ring write:
    accesses by the time the write of step 1 has returned.
 #. Set the lane's bit in LANE_ACTIVE.
 
-The active bit takes effect once the history has been refilled, 1,280
-samples (2.33 us) after the gate opened. Its effective state is bit 16 + l
+The active bit takes effect once the history has been refilled, 1,291
+samples (2.35 us) after the gate opened. Its effective state is bit 16 + l
 of LANE_STATE for lane l. The coefficients start from zero, and adaptation
 starts at the next block boundary when ``adapt_en`` is set.
 
@@ -576,13 +581,28 @@ lane-gate arrivals, static drop, chain lengths) are those of its build.
 Release 1.3
 -----------
 
-Release 1.3 changes nothing at the pins, in the registers or in the
-function of release 1.2 (Tusker-PCC specification, Releases). ID still
-reads 0x5043_4302. Both levels are laid out again within the same
-outlines, pins, macro places, trunk and lane-gate sites, with spare cells
-designed in, so that a fix found late can be made in the metal layers
-alone. Every view of both levels is written again, and the constraints,
-modes and corners are those of release 1.2.
+Release 1.3 changes nothing at the pins or in the registers of release
+1.2, and ID still reads 0x5043_4302. Four details of the top level's
+function change (Tusker-PCC specification, Releases), and software and
+integrators must allow for them:
+
+- The FIFO latency F is 5, or 6 at some clk_tx phases (6 or 7 before), so
+  DELAY is the residual at the port less 5, and the shortest residual is
+  25 samples (Reference and coarse delay).
+- A slip of either clock by up to 3 sample periods loses no reference
+  entry and sets no error. Every larger overflow or underflow sets
+  TOP_STATUS bit 2, however long the clock stops (Clocks).
+- A history refills in 1,291 samples (2.35 us), 11 more than before, so a
+  lane's active bit takes effect that much later after its gate opens or
+  ``rst_tx_n`` is pulsed (Lane enable sequence).
+- A lane gate reopens only after an even number of clk_core cycles closed,
+  so a LANE_CLK_EN write can take one cycle longer to open it.
+
+Both levels are laid out again within the same outlines, pins, macro
+places, trunk and lane-gate sites, with spare cells designed in, so that a
+fix found late can be made in the metal layers alone. Every view of both
+levels is written again, and the constraints, modes and corners are those
+of release 1.2.
 
 Spare cells stand in groups of 17 cells of one mix (Tusker-PCC
 specification, Spare cells). Every input of a spare is tied to its own

@@ -80,12 +80,17 @@ top level drives and samples each from its own register. The clk_core ports are 
 lane period is two cycles, beginning with the cycle in which
 ``sample_strobe`` is 1 at the port, so every clk_core port runs on a
 two-cycle period whose phase ``sample_strobe`` carries across the boundary.
-The index relations are those of the specification (Lane port timing).
+The lane registers that phase on its gated clock, so its clock may stop only
+for an even number of clk_core cycles, and the top level's lane gate keeps
+to that. While the clock is stopped the outputs hold what the last edge
+left. The index relations are those of the specification (Lane port
+timing).
 
 ============================ === ===== ========= ======================================================
 port                         dir width clock     function
 ============================ === ===== ========= ======================================================
-``clk_core``                 in  1               the lane's clock, from its lane gate at the top level
+``clk_core``                 in  1               the lane's clock, from its lane gate at the top level;
+                                                 stops only for an even number of cycles
 ``clk_ring``                 in  1               ring clock, not gated
 ``rst_core``                 in  1     clk_core  synchronous reset, active high, the same cycle in
                                                  every lane. Like ``ring_allow``, it reaches the
@@ -300,9 +305,10 @@ from a pair of tie cells, one high and one low, in the ring node
 cell of its value. ID still reads 0x5043_4302. A metal change can set the
 revision by moving one wire per bit from one tie output to the other.
 
-Setting a bit of LANE_CLK_EN opens that lane's gate within two cycles,
-starts its history writes and then raises its ``ring_allow``. The history
-counts 1,280 samples read from the FIFO before its refilled bit rises.
+Setting a bit of LANE_CLK_EN opens that lane's gate within three cycles,
+starts its history writes and then raises its ``ring_allow``. A gate
+reopens only after an even number of cycles closed. The history counts
+1,291 samples read from the FIFO before its refilled bit rises.
 Clearing the bit drops the lane's effective active bit, ``ring_allow`` and
 its history writes in the next cycle. The gate closes once at least 8 cycles
 have passed and the lane's ``ring_quiet``, synchronized, is 1. LANE_CLK_EN
@@ -316,9 +322,10 @@ MU and DELTA are taken by each step when it enters the normalizer. A step
 already in the normalizer keeps the values it started with.
 
 TOP_STATUS bit 0 and bit 2 are sticky and only a core reset clears them.
-Bit 1 rises once the FIFO has reached its starting fill of 4 entries after
-a restart, and stays 1 until the next FIFO reset. Bit 2 is set by an
-overflow or an underflow of the FIFO. Bits 0 to 2 are read-only.
+Bit 1 rises when the FIFO starts reading after a restart, and stays 1
+until the next FIFO reset. Bit 2 is set by an overflow or an underflow of
+the FIFO of any length. A slip of up to 3 sample periods either way sets
+neither (specification, Power, latency and storage). Bits 0 to 2 are read-only.
 
 Bit 3, ``rx_overload``, is sticky. It is set at the end of the clk_core
 cycle in which an overloaded sample is accepted. A write to TOP_STATUS with
@@ -418,7 +425,7 @@ in the same cycle or the same window, and gives the outcome.
      - gate closing, or LANE_ACTIVE cleared, during an update
      - The effective active bit falls, and the lane clears its gradient
        accumulators, pending set and step wait. The coefficients restart
-       from zero when the bit rises again, at least 1,280 samples after the
+       from zero when the bit rises again, at least 1,291 samples after the
        gate reopens.
    * - coefficient set
      - the effective active bit falls in the lane periods before boundary
@@ -474,7 +481,7 @@ in the same cycle or the same window, and gives the outcome.
    * - reference history
      - FIFO restart while lanes run
      - Every history refills. Each lane's effective active bit is 0 until
-       its history has counted 1,280 samples, and its coefficients then
+       its history has counted 1,291 samples, and its coefficients then
        restart from zero. Registers keep their values.
    * - receive phase
      - ``rx_valid`` in both cycles of a period
@@ -525,7 +532,7 @@ reset released    outcome of a transfer in the first cycle after the pin rises
 ``rst_tx_n``      Reference entries are written from the cycle in which the write
                   pointer is released, three clk_tx cycles after the synchronized
                   reset falls. Earlier cycles are not written. Reading starts at a
-                  fill of 4, and every history then refills. ``rx_overload``
+                  fill of 2, and every history then refills. ``rx_overload``
                   keeps its value, and an overloaded sample in the first period
                   after the release, or during the refill, sets it as at any
                   other time.

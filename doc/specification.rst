@@ -254,9 +254,12 @@ Lane activation
 
 A lane's effective active bit is its active register bit, its open gate and
 its refilled history, all together. A lane's history counts as refilled
-once 1,280 reference samples have been written into it since its gate
-opened or the reference FIFO restarted. Each time a gate opens, the
-effective active bit therefore stays 0 for at least 1,280 samples.
+once 1,291 reference samples have been written into it since its gate
+opened or the reference FIFO restarted. That is D_MAX + 8 - 1, the oldest
+sample that the first adapted block can read at the longest delay and the
+longest window, so that block reads only samples written since the refill
+started. Each time a gate opens, the effective active bit therefore stays
+0 for at least 1,291 samples.
 
 While the effective active bit is 0 the lane's replica is masked to zero at
 the summer, the lane receives no valid error, and its update state
@@ -308,7 +311,14 @@ complete from a delay of D_MIN = 17. Because every sample is read into the
 lane before it reaches tap 0, the oldest sample of a window can lie beyond
 the 1,280 samples of the history. Every word is read before any of its
 positions is given to a new sample up to a delay of D_MAX = 1,284. D_MIN
-and D_MAX do not depend on ``TAPS``.
+and D_MAX do not depend on ``TAPS``. The history's refill of 1,291 samples
+(Lane activation) covers the window at D_MAX for every accepted ``TAPS``.
+
+The lane's period state is registered on its gated clock, so the top level
+stops a lane's clock only for an even number of clk_core cycles, whole lane
+periods. The lane gate reopens only after an even number of cycles closed,
+and every relation above then holds from the lane's first edge after it
+reopens.
 
 Ring
 ----
@@ -395,7 +405,7 @@ Lane enable sequence
 Software opens a lane in three steps. It sets the lane's bit in LANE_CLK_EN,
 configures the lane (CTRL, DELAY, LOOP_CFG), and then sets its bit in
 LANE_ACTIVE. The clock enable opens the lane gate and starts writing that
-carrier's history. The history is refilled 1,280 samples later, and only
+carrier's history. The history is refilled 1,291 samples later, and only
 then does the active bit take effect. To stop a lane, software clears its
 LANE_ACTIVE bit and then its LANE_CLK_EN bit. Clearing LANE_CLK_EN alone
 also drops the effective active bit at once.
@@ -550,8 +560,10 @@ rst_ring_n alone      The packet in flight is aborted. Every register keeps its 
 ===================== =====================================================================
 
 The FIFO resets as a unit. Each side's reset is synchronized into the other
-side, and both pointers are released together. Reading starts once the
-fill reaches 4 entries, and then takes one entry every sample period. An
+side, and both pointers are released together. Reading starts one cycle
+after the write pointer, seen through its synchronizer, shows 2 entries,
+and then takes one entry every sample period (Power, latency and storage).
+An
 entry written without ``ref_valid`` reaches the history as zero samples, so
 the history position never slips.
 A sample period without a FIFO read, as while the FIFO restarts, writes
@@ -666,9 +678,19 @@ the 128 bits. Each SRAM port takes one packed write and one lane read every
 five sample periods, in different cycles of the period, so they never meet.
 
 The reference FIFO is written and read at one entry per sample period,
-because the clocks are locked at 1:2. Its fill therefore stays within one
-entry of the starting fill of 4, which leaves 3 of its 8 entries as margin
-on each side.
+because the clocks are locked at 1:2, and its reads are not qualified by the
+write pointer once reading has started. The start rule (Resets of one
+domain) puts every read 7 to 9 clk_core cycles (3.5 to 4.5 sample periods)
+after its entry was written, and as long before the entry is written again,
+at every phase of clk_tx. A slip of up to 3 sample periods either way
+therefore loses no entry and sets no error, and still leaves at least one
+clk_core cycle (909 ps) between the read and each write of the entry. Each word
+carries the lap of the write pointer, so a read of an entry not yet written
+or already written again sets the FIFO error bit. The writer also sets it
+once it runs 12 entries ahead of the read pointer as synchronized into
+clk_tx, which catches an overflow of any length while clk_core is stopped.
+A slip of 4 sample periods loses an entry at some phases of clk_tx and sets
+the error bit wherever it does.
 
 The step normalizer serves one lane per cycle, so the eight steps of a block
 take 8 of its 64 cycles. A radix-2 divider time-shared over the lanes would
@@ -958,11 +980,14 @@ Releases
 --------
 
 Release 1.0 was signed off on commit 79f16b6 and release 1.1 on commit
-bea4d13. Release 1.1 changes the function of the top level only. Releases
-1.2 and 1.3 change no function: their function, ports, register map and ID
-are those of release 1.1, so the testbench of release 1.1 passes on both
-unchanged. The lane's RTL is that of release 1.0 in every release, and its
-layout is that of release 1.0 up to release 1.2.
+bea4d13. Release 1.1 changes the function of the top level only. Release
+1.2 changes no function: its function, ports, register map and ID are those
+of release 1.1, so the testbench of release 1.1 passes on it unchanged.
+Release 1.3 keeps the ports, register map and ID of release 1.1 and changes
+four details of the top level's function (table below). Its testbench
+takes the new FIFO latency and refill and adds tests for each. The lane's
+RTL is that of release 1.0 in every release, and its layout is that of
+release 1.0 up to release 1.2.
 
 ======= ============= ==========================================================
 release ID            change
@@ -974,8 +999,12 @@ release ID            change
                       idle power and the reference bus's hold delay, with the
                       function, ports and register map of release 1.1
 1.3     0x5043_4302   spare cells at both levels, and ID[7:0] from tie cells
-                      that a metal change can set, with the function, ports
-                      and register map of release 1.1
+                      that a metal change can set. The FIFO latency F is 5
+                      (6 before), and a slip of up to 3 sample periods either
+                      way loses no entry. Every FIFO overflow sets the FIFO
+                      error bit, whatever its length. A history refills in
+                      1,291 samples (1,280 before). A lane gate stays closed
+                      for an even number of clk_core cycles.
 ======= ============= ==========================================================
 
 A change after a release leaves the released RTL, testbench, reference

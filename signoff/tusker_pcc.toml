@@ -265,7 +265,7 @@ reason = "held while the acknowledge is high and taken in clk_ring only after th
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.g_entry[*].word_q"]
-reason = "FIFO words, read at one entry a sample period from the start at a fill of 2 seen through the synchronized write pointer, 7 to 9 clk_core cycles after each is written and as long before it is written again at every clk_tx phase, so a slip of up to 3 sample periods either way still leaves more than one clk_core cycle; a read of an entry not yet written or written again sets the FIFO error bit by the lap bit that the word carries (specification, Power, latency and storage)"
+reason = "FIFO words, read at one entry a sample period from the start at a fill of 2 seen through the synchronized write pointer, 7 to 9 clk_core cycles after each is written and as long before it is written again at every clk_tx phase, so a slip of up to 3 sample periods either way still leaves at least one clk_core cycle; a read of an entry not yet written or written again sets the FIFO error bit by the lap bit that the word carries (specification, Power, latency and storage)"
 
 # The core reset synchronizer clears asynchronously, and its output is the
 # synchronous reset of every clk_core register, so the pin's assertion
