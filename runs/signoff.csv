@@ -24,16 +24,16 @@ tusker_pcc,bench_idle_start_ns,1031.7
 tusker_pcc,bench_latency_cycles,2
 tusker_pcc,bench_workload_end_ns,35005.6
 tusker_pcc,bench_workload_start_ns,18716.3
-tusker_pcc,cell_area_um2,4215.59
-tusker_pcc,core_area_um2,65092.1
+tusker_pcc,cell_area_um2,4296.52
+tusker_pcc,core_area_um2,65340.6
 tusker_pcc,die_area_um2,105837
-tusker_pcc,excepted_endpoints,4964
+tusker_pcc,excepted_endpoints,5048
 tusker_pcc,exceptions,26
-tusker_pcc,hold_slack_ns,0.009814
+tusker_pcc,hold_slack_ns,0.012202
 tusker_pcc,max_delays_ns,17.727
 tusker_pcc,period_ns,0.909
 tusker_pcc,power_mw,206.389
-tusker_pcc,setup_slack_ns,0.019384
-tusker_pcc,synth_cells,18818
-tusker_pcc,timed_endpoints,31585
-tusker_pcc,wire_length_um,462884
+tusker_pcc,setup_slack_ns,0.012621
+tusker_pcc,synth_cells,18955
+tusker_pcc,timed_endpoints,31713
+tusker_pcc,wire_length_um,472215
