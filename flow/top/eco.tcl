@@ -84,6 +84,78 @@ foreach tap {0 1 2 3 west} {
         $tap $latest [expr {$latest - $top_mean}] $swapped]
 }
 
+# late and early gated trees
+# A clock gate's registers can stand far from the gate, where its tree
+# spans the die, and the flat clock skew is set by the latest and earliest
+# of them (u_hist_3's packer tree 88.5 ps after the top's mean, the summer's
+# column 3 gates 15 to 21 ps before it, flat skew 108.9 ps against 100).
+# A gate whose latest register is over 85 ps after the mean takes its SLVT
+# twin (23.7 ps earlier), and the SLVT buffers of a gate whose earliest
+# register is over 12 ps before the mean take their RVT twins (16.4 ps
+# later). Every cell and wire stays where it stands.
+proc gated_registers {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^BUF} [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+proc vt_twin {inst vt} {
+    set name [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch] && [regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$vt" twin] && $twin ne $name} {
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        return 1
+    }
+    return 0
+}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_g* [$gate getName]]} {
+        continue
+    }
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} [$gate getName]]/CLK]
+    if {[lsearch -exact [lmap domain [get_property $clock_pin clocks] {get_full_name $domain}] clk_core] < 0} {
+        continue
+    }
+    set pins [gated_registers $gate]
+    if {[llength $pins] == 0} {
+        continue
+    }
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $top_mean}]
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $top_mean}]
+    if {$latest > 85.0 && [vt_twin $gate SL]} {
+        puts [format "eco clock: gate %s latest register %.1f ps after the mean, to SLVT" [$gate getName] $latest]
+    } elseif {$earliest < -12.0} {
+        set swapped 0
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^BUF.*_SL$} [[$inst getMaster] getName]]} {
+                    incr swapped [vt_twin $inst R]
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        puts [format "eco clock: gate %s earliest register %.1f ps before the mean, %d tree buffers to RVT" \
+            [$gate getName] [expr {-$earliest}] $swapped]
+    }
+}
+
 # late port registers
 # Sign-off holds each register that a port reaches to 5% of the period
 # around the mean arrival, and a chain's first or last register can stand
