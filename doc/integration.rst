@@ -644,13 +644,13 @@ each lane           13       221      over the core; every cell of the lane with
                                       fixed outline of the lane cannot hold)
 top                 26       442      along the spine, seven in the west end and
                                       west strip, and 6 groups in the clk_tx region;
-                                      every cell of the top within 25.0 um of a group
+                                      every cell of the top within 23.7 um of a group
 =================== ======== ======== ===============================================
 
-The counts and distances are those of the development builds of commits
-``5d9b025`` and ``4892243``, whose placements are the same (run record
-Release 1.3), measured on the placed layouts; the release run will state
-its own.
+The counts and distances are those of the whole run of commit
+``5d34ced`` (run record Release 1.3: four repairs of the top level's
+function), measured on the placed layouts; the release run will state its
+own.
 
 Each lane's ring node has at least eight spare flops within 25 um, and its
 delay loop and NLMS control at least four. At the top the ring node has at

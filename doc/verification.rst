@@ -1152,10 +1152,17 @@ closed. Each stays listed until a run shows it.
   clk_core, 150 to 300 ps after its edge, and each run aims its packets at
   one cycle of the sample period (the second for kind 0x05). The model's
   offset of 6 samples is taken from the design and rests on these aims.
-- In the simulator the FIFO latency came out as F + 1 at each of 16 clk_tx
-  phases, so the clock-gating cases' outputs for F are never the ones
-  matched. A design one reference sample off for a whole stretch would pass
-  both benches, since the specification allows either latency.
+- The top-level testbench's workload run matched the FIFO latency F at 9
+  of 16 clk_tx phases (seeds 21 to 36) and F + 1 at the other 7. A design
+  one reference sample off for a whole stretch would pass both benches,
+  since the specification allows either latency.
+- At the 9 phases that give F, the workload run fails its single read of
+  LANE_STATUS bit 2 at about period 5,660: lane 2's delay loop dithers
+  between two delays at that latency and steps one period before the
+  read, and the bit is 0 from a step's boundary until the next block's
+  first error, as the design and the model agree. The sign-off seed gives
+  F + 1 and passes. The read should take the bit from either of two reads,
+  as the discard check does; that change is not made.
 - The clock-gating bench checks the gates' deadlines in the sweep, with one
   lane open at a time, and at the closes of queue and frozen_power and the
   ends of the three new runs. Its other runs check only that every gate's

@@ -106,6 +106,10 @@ figures are in the ``tools/logs`` folder, and sign-off's summaries in
 30 top   4892243  fixes 1.3     routed     -7.8       -7.8       +11.4  7         0      4,259     62.4%    460.1 x 230.0
 31 lane  4892243  fixes 1.3     whole      +33.0      0          +9.5   0         0      5,279     61.6%    102.0 x 88.6
 31 top   4892243  fixes 1.3     whole      +19.4      0          +9.8   n/a       0      4,216     62.4%    460.1 x 230.0
+32 lane  37765a6  repairs 1.3   whole      +33.0      0          +9.5   0         0      5,279     61.6%    102.0 x 88.6
+32 top   37765a6  repairs 1.3   whole      +12.6      0          +12.2  n/a       0      4,297     63.3%    460.1 x 230.0
+33 lane  5d34ced  repairs 1.3   whole      +33.0      0          +9.5   0         0      5,279     61.6%    102.0 x 88.6
+33 top   5d34ced  repairs 1.3   whole      +12.6      0          +12.2  n/a       0      4,297     63.3%    460.1 x 230.0
 == ===== ======== ============= ========== ========== ========== ====== ========= ====== ========= ======== ===============
 
 The RTL column gives the time (UTC) at which the RTL was read, or its
@@ -199,6 +203,15 @@ whole run of release 1.3, a ``make signoff`` without the release bars from a
 clean clone of commit 4892243 with the top's record renewed from run 30's
 layout before the top's sign-off: both whole runs and every own check
 passed (the lane's DEF identical to run 29's, the top's to run 30's).
+Runs 32 and 33 are the whole runs of release 1.3 with the top's four
+repairs of its function (repairs_1_3), each a ``make signoff`` without the
+release bars from a clean clone. In run 32 (commit 37765a6, with the
+top's record renewed from its layout before the top's sign-off) both
+sign-off runs passed and every own check but flat-clock, at a flat skew of
+108.9 ps against 100. Run 33 (commit 5d34ced) adds the routed ECO's
+threshold swaps of late and early gated trees: both sign-off runs and
+every own check passed, flat skew 89.6 ps. The lane's DEF is run 29's in
+both.
 
 Records
 -------
@@ -207,6 +220,10 @@ Records
   the findings of the development builds and their fixes, the metal-only
   rehearsal on three layouts, the two development whole runs, and the
   causes and fixes of the first one's misses.
+* ``repairs_1_3.rst``: the top's four repairs of its function in release
+  1.3 (lane-gate closures, refill, the FIFO's centre and its error), the
+  FIFO sweep, the routed ECO's slew and clock-tree fixes, and the two
+  whole runs.
 * ``release_1_2.rst``: release 1.2, its expected and measured figures, the
   idle power by unit before and after, the clk_tx tree and the hold
   padding, the new gates, the renewed record of the top, the excepted
