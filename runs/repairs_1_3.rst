@@ -231,6 +231,37 @@ top cell area                    at most 4,540.97 um2 4,297 um2
 The power figures rest on the SRAM's typical-only model and are estimates.
 The full-load standard cells stand 0.43 mW under their goal.
 
+Rehearsal on the repaired layout
+--------------------------------
+
+``make rehearsal``, ``rehearsal-bad`` and ``rehearsal-signoff`` ran in the
+clone of ``5d34ced`` on a copy of its routed top, with the mapping of the
+rebuilt read-out (run record Release 1.3). It used 44 spares of groups g00
+to g03 and g05 to g07, added, removed, moved or resized no cell, made 121
+connections (the longest 27.4 um from its net's nearest pin, within 30 um)
+and rerouted 122 nets (44 new, 67 with changed pins, 11 moved aside) with
+no router violation, touching M1 to M7 and V1 to V6; the cells and supply
+nets are unchanged.
+
+======================== ================= =================
+rebuilt paths            base              changed
+======================== ================= =================
+SS setup / hold          +236.4 / +79.4 ps +26.0 / +117.9 ps
+FF setup / hold          +444.0 / +30.5 ps +422.2 / +49.8 ps
+======================== ================= =================
+
+The four bad cases failed as intended (no free spare flop within 30 um, a
+spare in use, 95 connections beyond a reach of 1 um, and 28 router
+violations left on the copy with a short). The scratch sign-off passed
+equivalence, frozen base layers, routing and every timing check (11
+checks, ``SIGNOFF PARTIAL`` by its ``--only``): setup +9.9 ps and hold
++12.2 ps over the whole changed top. The rebuilt paths' setup at SS is
++26.0 ps where the layout of ``4892243`` gave +104.1 ps.
+
+The top's record took sign-off's power from this run's build with the
+lane's whole run beside it, 207.078 mW (an estimate, the SRAMs by their
+typical-only view).
+
 Not done or open
 ----------------
 

@@ -32,7 +32,7 @@ tusker_pcc,exceptions,26
 tusker_pcc,hold_slack_ns,0.012202
 tusker_pcc,max_delays_ns,17.727
 tusker_pcc,period_ns,0.909
-tusker_pcc,power_mw,206.389
+tusker_pcc,power_mw,207.078
 tusker_pcc,setup_slack_ns,0.012621
 tusker_pcc,synth_cells,18955
 tusker_pcc,timed_endpoints,31713
