@@ -110,8 +110,9 @@ clk_tx must come from the same reference as clk_core at exactly half its
 frequency, because the reference FIFO is written and read at one entry per
 sample period. A slip of up to 3 sample periods either way loses no entry
 and sets no error (specification, Power, latency and storage). A clock
-that slips further overflows or underflows the FIFO and sets the FIFO
-error bit in TOP_STATUS, however long it stops.
+that slips further can overflow or underflow the FIFO, and every overflow
+or underflow sets the FIFO error bit in TOP_STATUS, however long the clock
+stops.
 After either clock has been restarted or relocked, ``rst_tx_n`` must be
 pulsed so that the FIFO restarts at its fixed fill. The phase between the
 two clocks is not needed. It moves the reference latency F by at most one
@@ -590,8 +591,9 @@ integrators must allow for them:
   DELAY is the residual at the port less 5, and the shortest residual is
   25 samples (Reference and coarse delay).
 - A slip of either clock by up to 3 sample periods loses no reference
-  entry and sets no error. Every larger overflow or underflow sets
-  TOP_STATUS bit 2, however long the clock stops (Clocks).
+  entry and sets no error. A larger slip can overflow or underflow the
+  FIFO, and every overflow or underflow sets TOP_STATUS bit 2, however
+  long the clock stops (Clocks).
 - A history refills in 1,291 samples (2.35 us), 11 more than before, so a
   lane's active bit takes effect that much later after its gate opens or
   ``rst_tx_n`` is pulsed (Lane enable sequence).
